@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan. Each finding below gives the failing case, its severity, the fix now in the plan
+and the interface specification, and the test or run that covers it. A second reading of
+the plan found cases 16 to 21. Runs are the testbench runs named in tb/README.rst. Whether
+a run has passed on the RTL is recorded in runs/, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Two connections alternating beat by beat on one engine make every stream beat cost
+       two W beats, about 32 bytes a cycle.
+     - high
+     - Traffic contract: an engine receives a connection's segment whole; engines may
+       interleave. Two CRC32C trees, so a lane can close one range and open another.
+     - ``workload``; ``splits`` prints W beats per stream beat for per-beat alternation
+       across engines and for 1,460-byte segments
+   * - 2
+     - A state read at the buffer head costs a cycle a beat; an earlier read is stale for
+       A-B-A.
+     - high
+     - State read when the beat is taken, one beat ahead; consecutive beats of one
+       connection continue the run without a write-back; a beat whose connection still
+       has a write-back in flight is held until the write is forwarded into its state.
+     - ``splits`` (A-B-A, A-B-C-A at full rate, every byte and tuple compared)
+   * - 3
+     - A second writer to a cursor word loses an entry.
+     - high
+     - Only the engine writes cursor words. Items land in a buffer and a pool; an item is
+       written into a cursor word only while its connection is out of the pipeline, and
+       every such write is forwarded to a beat waiting for that connection's state.
+     - ``splits`` (one-cycle descriptor source, entry ending just before a PDU-boundary
+       beat); scoreboard: every credited item used exactly once
+   * - 4
+     - First-write latency has no margin with extra stages.
+     - medium
+     - State read at the take, gate enable from the port, complete line bypasses an empty
+       queue, AW with the first W; the latency case counted in the plan (14 cycles).
+     - ``latency`` on RTL and the final netlist
+   * - 5
+     - ``c / 128`` puts low connection IDs on one engine.
+     - medium
+     - Engine ``c mod ENGINES``, index ``c / ENGINES``.
+     - ``workload`` on consecutive low IDs
+   * - 6
+     - An engine gate that opens only for beats never lets the engine leave reset.
+     - high
+     - Gate enable is the OR of reset, sweep, BIST, beats, internal work, B waits, intake
+       items, credits and chain accesses, a cycle ahead; every gate open in reset.
+     - four-state reset check; gate-level runs from all ones; ``idle``
+   * - 7
+     - Credits lost during the sweep, after ``rst_n`` alone, and for contexts.
+     - high
+     - Ports not ready until the sweep ends; ``rst_n`` restores one credit per list at both
+       ends; the context is a credited item of the data list.
+     - ``resets`` (descriptor in the sweep and in the first ready cycle, ``rst_n`` alone in
+       mid-traffic, then all 512 connections); ``splits`` (context mid-transfer)
+   * - 8
+     - A reset of one domain, or BIST, clears state the other side still uses.
+     - high
+     - ``ring_rst_n`` clears only the ring stop and bridge; the core half stays in reset
+       until the ring half is clear; a held request is answered not ready; BIST start
+       refused unless drained and held, engine locked until ``rst_n``.
+     - ``resets`` (each cycle of a ring transfer, odd transfer count); ``ring_bist``
+       (refused start)
+   * - 9
+     - An unknown PDU with an unchecked PLEN stops an engine.
+     - high
+     - PLEN, HLEN, PDO, DATAL and DATAO checked before PLEN is used; a failure or a header
+       digest mismatch makes the connection fatal.
+     - ``errors`` (PLEN 0, 8, 23, PDO 16, DATAL mismatch, unknown type)
+   * - 10
+     - Engine counts other than four.
+     - medium
+     - Throughput goal at four; out-of-range TUSER dropped and counted; a five-engine
+       floorplan needs a third macro row.
+     - elaboration at ENGINES 2, 3 and 5; ``errors`` (out-of-range TUSER)
+   * - 11
+     - Latency exactly 16 with single-stage units.
+     - high
+     - As 4.
+     - As 4
+   * - 12
+     - Engine gate enable deadlocks after reset.
+     - high
+     - As 6.
+     - As 6
+   * - 13
+     - The stage budget was 40 ps too generous and the CRC loops did not fit.
+     - medium
+     - Budget restated (about 490 ps of logic); only a fixed 16-byte update and a seed
+       select in each loop; length correction by a multiplication in the next stage.
+     - placed timing at SS with scan flip-flops; loop slacks in the run record
+   * - 14
+     - Equal bands cannot hold the macro rows.
+     - medium
+     - Bands sized by area; channels sized by macro type; regfiles stacked if a row
+       overruns.
+     - floorplan check script (utilization per engine band); global-route overflow map;
+       ``signoff run --early``
+   * - 15
+     - The throughput goal of 62 bytes a cycle was looser than 86 GB/s.
+     - low
+     - Goal 63 bytes a cycle on the jumbo-segment workload.
+     - ``workload``
+   * - 16
+     - A block that spans two PDUs loses its guard when the second header is split across
+       segments, because the header-phase residue word had no room for it.
+     - high
+     - The residue word keeps the guard in every phase. TTAG and DATAO are compared byte by
+       byte on arrival, DATAL against PLEN - PDO - digest, so none of them is stored, and
+       the transfer offset lives in the data cursor word.
+     - ``splits`` (PDUs ending mid-block, second header split across segments)
+   * - 17
+     - H2CData of another command is written to the active transfer's buffer.
+     - high
+     - The context carries the TTAG; a TTAG or DATAO mismatch is a header error before any
+       write. One R2T at a time per connection is part of the software contract.
+     - ``errors`` (H2CData of a second command while the first is active)
+   * - 18
+     - A closed or fatal connection ID cannot be reused without ``rst_n``.
+     - high
+     - Connection-clear descriptor, no credit needed, acknowledged by event 4.
+     - ``errors`` (clear and reuse of each fatal connection)
+   * - 19
+     - The target cannot tell that a transfer is complete or that its data digest failed.
+     - high
+     - Transfer-done events 2 and 3 after the last digest check and the last write
+       responses of the transfer.
+     - ``errors`` (data digest error), ``backpressure`` (events after delayed B)
+   * - 20
+     - One prefetched item a list stalls the engine at every transfer boundary.
+     - medium
+     - A data list may hold the next context and its first entry ahead of the cursor, each
+       with its own credit and reserved pool slot; the sustained workload makes every PDU
+       its own transfer.
+     - ``workload``
+   * - 21
+     - BIST on one engine blocks descriptors for all engines.
+     - high
+     - From a BIST start until ``rst_n``, the intake drops and counts descriptors for that
+       engine.
+     - ``ring_bist`` (descriptors to the engine under test while the others carry traffic)

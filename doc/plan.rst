@@ -1,0 +1,264 @@
+Buckram-DIX plan
+================
+
+Buckram-DIX is the NVMe/TCP receive engine of a storage-target NIC. It sits between the TCP
+offload on its west edge and the DMA fabric on its east and north edges, parses H2CData
+PDUs for up to 512 connections, checks their CRC32C digests, writes the data to host
+buffers and writes a T10 tuple for every protection block to a separate buffer. The block
+is flat, on ASAP7, with a 1.351 GHz core clock (740 ps) and a 100 MHz register ring.
+
+What is seen at the ports and registers is specified in the interface specification
+(doc/interface.rst). This plan gives the design: the pipeline, the memories, clocking and
+resets, the floorplan, and the sizes and margins behind them.
+
+Status
+------
+
+This plan is the design's specification. The units named in it are being written; the
+README says which exist and what has been run. Figures marked estimate come from
+hand calculation, not from a run.
+
+Data flow
+---------
+
+One 64-byte stream beat a cycle enters at the west edge. Connection ``c`` belongs to
+engine ``c mod ENGINES`` and uses index ``c / ENGINES`` in that engine's memories, so
+consecutive IDs spread over the engines. Each engine consumes one 16-byte lane a cycle, so
+four engines match the stream.
+
+- ``dispatcher`` registers the beat, decodes its engine and writes it into that engine's
+  ingress buffer one cycle later. Its ready outputs come from flops.
+- Each ``engine`` is a horizontal band from the dispatcher strip to the merge strip.
+- ``data_merge`` and ``metadata_merge`` (east) arbitrate complete bursts of the engines
+  onto the two write masters and route write responses back by ID.
+- ``descriptor_intake`` (north) checks and steers descriptors and merges the credit and
+  event returns.
+- ``ring_stop`` and ``ring_bridge`` (north) carry register accesses from the ring clock
+  into a core-clock register chain through the top bank and every engine bank.
+
+Engine pipeline
+---------------
+
+An engine works on connection runs: consecutive beats of one connection. The connection's
+three state words (residue, data cursor, metadata cursor, 128 bits each, one regfile pair
+each) are read when a beat is taken from the ingress buffer and written back once, when the
+run ends. A run ends when the next beat belongs to another connection, or after 8 idle
+cycles, by an empty close lane that carries the run's final state to the write-back.
+Consecutive beats of one connection therefore never wait for a write-back.
+
+.. list-table:: Stages of one lane
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - beat
+     - ``ingress_buffer``, ``connection_context``
+     - 4-beat buffer with fall-through; state read one cycle after the take, with
+       forwarding of every write of the same index
+   * - P0
+     - ``lane_slicer``, ``pdu_parser``
+     - selects the lane, classifies every byte (header, header digest, pad, data, data
+       digest, next PDU), captures header fields, tracks the PDU boundary; loop on the
+       parse state
+   * - P1
+     - ``digest_crc`` loop, ``cursor``
+     - CRC32C loop; header field checks (TTAG, DATAO, DATAL, lengths); data and metadata
+       entries, contexts, transfer offset, block boundaries, destination runs; loop on the
+       cursor state
+   * - P2
+     - ``digest_crc`` correction, ``guard_crc`` loop
+     - digest range values corrected; guard loop
+   * - P3
+     - ``guard_crc`` correction, digest compare
+     - guard values corrected; header and data digest verdicts
+   * - P4
+     - ``tuple_builder``, write-back
+     - tuples to ``metadata_stage``; runs to ``packer``, gated by the run's fatal state and
+       verdicts; state words written back for a close lane
+
+A lane may hold the end of one PDU and the start of the next. Every header is checked
+before its PLEN is used, so a lane never holds two PDU boundaries.
+
+A lane closes at most one digest range. The only lanes that would close two (a header
+digest range and a data digest range) belong to PDUs with one or two data bytes; such a
+lane is parsed in two cycles.
+
+CRC loops
+---------
+
+Only a fixed 16-byte update and a seed select sit in each loop, so the loop is one
+cycle by requirement. The loop computes ``R' = X * x^128 + F(lane)`` modulo the
+polynomial, where ``F`` is the contribution of the lane from a zero state with every byte
+outside the range zeroed, and ``X`` is either the loop register or a seed. A range that
+starts at byte ``a`` of a lane is seeded with ``init * x^(-8a)``, a constant from a table.
+A range that ends at byte ``b`` leaves ``16 - b`` trailing zero bytes in the register; the
+next stage takes them out by one multiplication by ``x^(-8(16-b))`` modulo the polynomial.
+The same correction gives the true state of a range that stops short of a lane end without
+ending (a segment that ends mid-lane, or the end of a run), and that true state is what
+the residue word keeps and what a resumed range is seeded with. A guard range that resumes
+at byte ``a`` after a PDU boundary is seeded with ``R * x^(-8(d+a))`` from its register
+``R`` and trailing count ``d``.
+
+Each CRC unit has two trees, so one lane can end one range and start the next: a block
+boundary for the guard, and the end of one PDU's data with the start of the next header
+for the digest unit.
+
+A resumed range needs the corrected value two cycles after the lane that stopped it. When
+a resuming lane follows its stopping lane directly (a segment that ended mid-lane, followed
+at once by the next segment of the same connection), P0 waits one cycle. This happens once
+per such segment end.
+
+Header checks and fatal connections
+-----------------------------------
+
+P0 captures type, flags, HLEN, PDO and PLEN and passes TTAG, DATAO and DATAL bytes with
+their field position. P1 compares them byte by byte with the active transfer's TTAG, its
+transfer offset, and PLEN - PDO - 4 x DDGSTF. A failure there, or a header digest mismatch
+at P3, is a late fatal: it gates the lane's own data at P4, is kept in a sticky flag of the
+run until the write-back, and enters the parse state at P0 one cycle later. No data of the
+PDU is written before its header has passed every check and its header digest has been
+compared, because data lanes reach P4 after the verdict of any earlier lane of the run.
+
+Descriptors, pool and credits
+-----------------------------
+
+Items land in a 4-entry landing buffer per engine. An item whose list cursor word is empty
+and whose connection is not in the pipeline is written into the cursor word with a bit
+mask (a context sets the transfer fields of all three words). Otherwise it goes into the
+engine's pool of 12 slots. A running connection takes its next items from the pool at P1,
+looked up one cycle ahead by index and list.
+
+Every credit on the port is backed by a reserved place: the empty cursor word, or a
+reserved pool slot. A list has at most one credit outstanding. When an item arrives and a
+pool slot can be reserved, the credit for the next item goes out at once, so a data list
+holds up to two items ahead of its cursor (the next context and its first entry) and a
+metadata list one. When no slot is free the credit waits until the cursor word empties.
+This keeps a transfer boundary from waiting for the credit loop, and no arrival can find
+its place taken, so the landing buffer always drains.
+
+A connection-clear item waits until no beat of the connection is in the engine and the
+completion tracker is idle, then writes the connection's three words to their reset value,
+frees its pool slots and reservations, restores one credit per list, and returns event 4.
+
+Write side
+----------
+
+``packer`` realigns each destination run to 64-byte host lines with strobes, keeps up to
+four complete lines, and offers bursts of lines already complete, at most four beats, never
+across 4 KiB or an entry end. A complete line bypasses an empty queue. A partial line is
+pushed when the connection changes, at an entry end, on a flush, or after 8 idle cycles.
+``metadata_stage`` builds 16-byte lines of two tuples in the staging RAM (64 lines), and
+the engine stalls when the staging RAM is nearly full. ``completion_tracker`` releases a
+transfer-done event once the write responses cover every line and tuple of the transfer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - per engine
+     - macro
+     - count
+     - word
+   * - residue
+     - ``fakeregfile_128x64``
+     - 2
+     - parse state (PDU offset, bytes left, PDO, flags), digest range value, guard value,
+       TTAG of the active transfer
+   * - data cursor
+     - ``fakeregfile_128x64``
+     - 2
+     - entry address and bytes left, transfer offset, block size, application tag, flags
+   * - metadata cursor
+     - ``fakeregfile_128x64``
+     - 2
+     - entry address and bytes left, reference tag, flags
+   * - metadata staging
+     - ``fakeram7_64x256``
+     - 1
+     - one 16-byte metadata line with its address and strobes
+
+Entries are at most 1 MiB and transfers at most 2 MiB, so byte counts fit in 21 bits.
+After ``rst_n`` each engine writes every regfile word to zero in a 128-cycle sweep. SRAM
+enables are asserted only on an access.
+
+Clocks and resets
+-----------------
+
+``clk`` drives everything but the ring stop and the ring half of the bridge, which run on
+``ring_clk``. Every flip-flop is a scan flip-flop without an asynchronous reset, so each
+reset passes a two-stage synchronizer in its own domain and only control state is reset.
+
+Clock gating is hierarchical: one gate per engine near the clock root, one per unit in an
+engine, one per register bank. The engine gate's enable is registered beside the gate on
+the ungated clock. It is the OR, a cycle ahead, of reset, sweep or BIST, a beat for the
+engine arriving at the port or in the dispatcher, work in the engine (ingress buffer,
+pipeline, pool, packer, staging, completion tracker with writes waiting for B), an item
+for the engine in the intake, credits waiting to go out, and a register-chain access for
+the engine's bank. Every gate is open while its reset is asserted, and in ``shift`` every
+gate passes the clock (test enable is ``scan_en``).
+
+Latency
+-------
+
+The latency case (64-byte aligned buffer, PDO 28, a PDU starting at a beat, the engine
+gated off) counted cycle by cycle, cycle 0 being the handshake of beat 0 at the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - beat 0 accepted; the engine gate's enable register sees it at the port
+   * - 1
+     - beat 0 in the dispatcher register, written into the ingress buffer; state read issued
+   * - 2
+     - state words at the regfile outputs, taken into the current beat
+   * - 3 to 6
+     - beat 0, lanes 0 to 3, at P0 (data bytes 0 to 35 of the PDU)
+   * - 7, 8
+     - beat 1, lanes 0 and 1, at P0 (data bytes 36 to 67; the first line is complete)
+   * - 12
+     - beat 1 lane 1 at P4, into the packer
+   * - 13
+     - first line in the engine's output register
+   * - 14
+     - first W beat at the port register, handshake at the end of the cycle
+
+That is 14 cycles against the limit of 16. A second register stage anywhere on this path
+would leave one cycle.
+
+Timing budget
+-------------
+
+740 ps less 22 ps of uncertainty, about 40 ps of skew, a scan flip-flop's clock-to-Q
+(about 105 ps) and setup with the scan mux (about 40 ps), and 5% OCV on clock and logic,
+leave about 490 ps of logic and wire per stage at SS, about 14 RVT gate levels. The loops
+are held to that: the digest loop is an XOR tree of 6 levels behind a 2-input seed select
+and the byte masks; the guard loop is shorter. The multiplications modulo the polynomial
+sit in their own stages. LVT is allowed on the loops.
+
+Floorplan
+---------
+
+The outline is 1.5:1, from a starting utilization of 66%. The engines are horizontal
+bands, engine 0 southmost, sized by area. Macros sit in two rows flush with the south and
+north core edges (engines 0 and 1 south, engines 2 and 3 north, mirrored), west to east
+residues, data cursors, metadata cursors, staging, each facing the unit that uses it, pins
+on the west edge on M4 facing a channel sized by macro type. The stream enters on the west
+edge (M4, M6), the masters leave on the east edge, and descriptors, ring, resets and test
+sit on the north edge (M5, M7). Signals use M1 to M7; M8 and M9 carry the grid, fed from
+bumps at a 50 um pitch in a VDD and VSS checkerboard. The floorplan scripts derive the
+outline and channels from the synthesized netlist and print the derivation.
+
+Power and IR
+------------
+
+Full load is the sustained workload. Idle (link up, no PDUs) and one engine at full rate
+are runs of the same testbench; their standard-cell power ratios are measured at TT from
+activity on the routed netlist. For static IR the macros count 3 mW (regfile) and 5 mW
+(staging RAM) at full load, 92 mW in all. The limit of 3% at 1.25 times full-load power is
+2.4% at full load, since static drop is linear in current.
