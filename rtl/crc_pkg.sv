@@ -1,0 +1,137 @@
+// CRC arithmetic shared by the digest and guard units, in normal (MSB-first) polynomial form.
+package crc_pkg;
+
+  // CRC32C: reflected 0x82F63B78 is 0x1EDC6F41 in normal form
+  localparam logic [31:0] CRC32C_POLY = 32'h1EDC6F41;
+  localparam logic [31:0] CRC32C_INIT = 32'hFFFFFFFF;
+
+  // CRC-16/T10-DIF
+  localparam logic [15:0] T10_POLY = 16'h8BB7;
+  localparam logic [15:0] T10_INIT = 16'h0000;
+
+  // ONE BIT STEP FORWARD
+  function automatic logic [31:0] step32(input logic [31:0] state, input logic bit_in);
+    logic feedback;
+    feedback = state[31] ^ bit_in;
+    step32 = {state[30:0], 1'b0} ^ (feedback ? CRC32C_POLY : 32'h0);
+  endfunction
+
+  function automatic logic [15:0] step16(input logic [15:0] state, input logic bit_in);
+    logic feedback;
+    feedback = state[15] ^ bit_in;
+    step16 = {state[14:0], 1'b0} ^ (feedback ? T10_POLY : 16'h0);
+  endfunction
+
+  // ONE BIT STEP BACKWARD (multiply by x^-1)
+  function automatic logic [31:0] unstep32(input logic [31:0] state);
+    logic [31:0] reduced;
+    reduced = state[0] ? (state ^ CRC32C_POLY) : state;
+    unstep32 = {state[0], reduced[31:1]};
+  endfunction
+
+  function automatic logic [15:0] unstep16(input logic [15:0] state);
+    logic [15:0] reduced;
+    reduced = state[0] ? (state ^ T10_POLY) : state;
+    unstep16 = {state[0], reduced[15:1]};
+  endfunction
+
+  // LANE CONTRIBUTION FROM A ZERO STATE
+  // CRC32C takes each byte LSB first; bytes of the lane outside mask are zero.
+  function automatic logic [31:0] lane32(input logic [127:0] data, input logic [15:0] mask);
+    logic [31:0] state;
+    state = 32'h0;
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        state = step32(state, data[8*byte_index+bit_index] & mask[byte_index]);
+      end
+    end
+    lane32 = state;
+  endfunction
+
+  // CRC-16/T10-DIF takes each byte MSB first
+  function automatic logic [15:0] lane16(input logic [127:0] data, input logic [15:0] mask);
+    logic [15:0] state;
+    state = 16'h0;
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        state = step16(state, data[8*byte_index+bit_index] & mask[byte_index]);
+      end
+    end
+    lane16 = state;
+  endfunction
+
+  // STATE ADVANCED OVER 16 ZERO BYTES
+  function automatic logic [31:0] advance32(input logic [31:0] state);
+    logic [31:0] result;
+    result = state;
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      result = step32(result, 1'b0);
+    end
+    advance32 = result;
+  endfunction
+
+  function automatic logic [15:0] advance16(input logic [15:0] state);
+    logic [15:0] result;
+    result = state;
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      result = step16(result, 1'b0);
+    end
+    advance16 = result;
+  endfunction
+
+  // x^(-8 * bytes) MOD P, FOR CONSTANT TABLES
+  function automatic logic [31:0] back_factor32(input int bytes);
+    logic [31:0] result;
+    result = 32'h1;
+    for (int bit_index = 0; bit_index < 8 * bytes; bit_index++) begin
+      result = unstep32(result);
+    end
+    back_factor32 = result;
+  endfunction
+
+  function automatic logic [15:0] back_factor16(input int bytes);
+    logic [15:0] result;
+    result = 16'h1;
+    for (int bit_index = 0; bit_index < 8 * bytes; bit_index++) begin
+      result = unstep16(result);
+    end
+    back_factor16 = result;
+  endfunction
+
+  // PRODUCT MOD P
+  function automatic logic [31:0] multiply32(input logic [31:0] state, input logic [31:0] factor);
+    logic [31:0] shifted;
+    logic [31:0] result;
+    shifted = state;
+    result = 32'h0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (factor[bit_index]) begin
+        result = result ^ shifted;
+      end
+      shifted = step32(shifted, 1'b0);
+    end
+    multiply32 = result;
+  endfunction
+
+  function automatic logic [15:0] multiply16(input logic [15:0] state, input logic [15:0] factor);
+    logic [15:0] shifted;
+    logic [15:0] result;
+    shifted = state;
+    result = 16'h0;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (factor[bit_index]) begin
+        result = result ^ shifted;
+      end
+      shifted = step16(shifted, 1'b0);
+    end
+    multiply16 = result;
+  endfunction
+
+  // BIT ORDER OF THE REFLECTED CRC32C RESULT
+  function automatic logic [31:0] reverse32(input logic [31:0] value);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      reverse32[bit_index] = value[31-bit_index];
+    end
+  endfunction
+
+endpackage
