@@ -294,23 +294,9 @@ module buckram_dix #(
     );
   end
 
-  // TOP BANK BEHIND ITS OWN GATE
-  logic top_bank_enable;
-  logic top_bank_clk;
-
-  always_ff @(posedge clk) begin
-    top_bank_enable <= core_reset | bank_wake[0] | dropped_beat | descriptor_format_error | descriptor_bist_drop;
-  end
-
-  clock_gate u_top_bank_gate (
-    .clk         (clk),
-    .enable      (top_bank_enable | dropped_beat | descriptor_format_error | descriptor_bist_drop),
-    .test_enable (scan_en),
-    .gated_clk   (top_bank_clk)
-  );
-
+  // TOP BANK
   top_registers #(.ENGINES(ENGINES)) u_top_registers (
-    .clk                    (top_bank_clk),
+    .clk                    (clk),
     .reset                  (core_reset),
     .test_enable            (scan_en),
     .access_valid           (bank_valid[0]),
@@ -372,7 +358,7 @@ module buckram_dix #(
       .gated_clk   (engine_clk[engine_index])
     );
 
-    engine #(.ENGINE_INDEX(engine_index)) u_engine (
+    engine #(.ENGINE_INDEX(engine_index), .ENGINES(ENGINES)) u_engine (
       .clk                        (engine_clk[engine_index]),
       .reset                      (core_reset),
       .test_enable                (scan_en),
@@ -425,7 +411,7 @@ module buckram_dix #(
   logic data_merge_busy;
   logic meta_merge_busy;
 
-  burst_merge #(.ENGINES(ENGINES), .DATA_W(512)) u_data_merge (
+  data_merge #(.ENGINES(ENGINES)) u_data_merge (
     .clk                  (clk),
     .reset                (core_reset),
     .burst_valid          (data_burst_valid),
@@ -437,24 +423,24 @@ module buckram_dix #(
     .beat_pop             (data_beat_pop),
     .write_response       (data_write_response),
     .write_response_error (data_write_response_error),
-    .awvalid              (m_data_awvalid),
-    .awready              (m_data_awready),
-    .awaddr               (m_data_awaddr),
-    .awlen                (m_data_awlen),
-    .awid                 (m_data_awid),
-    .wvalid               (m_data_wvalid),
-    .wready               (m_data_wready),
-    .wdata                (m_data_wdata),
-    .wstrb                (m_data_wstrb),
-    .wlast                (m_data_wlast),
-    .bvalid               (m_data_bvalid),
-    .bready               (m_data_bready),
-    .bid                  (m_data_bid),
-    .bresp                (m_data_bresp),
+    .m_data_awvalid       (m_data_awvalid),
+    .m_data_awready       (m_data_awready),
+    .m_data_awaddr        (m_data_awaddr),
+    .m_data_awlen         (m_data_awlen),
+    .m_data_awid          (m_data_awid),
+    .m_data_wvalid        (m_data_wvalid),
+    .m_data_wready        (m_data_wready),
+    .m_data_wdata         (m_data_wdata),
+    .m_data_wstrb         (m_data_wstrb),
+    .m_data_wlast         (m_data_wlast),
+    .m_data_bvalid        (m_data_bvalid),
+    .m_data_bready        (m_data_bready),
+    .m_data_bid           (m_data_bid),
+    .m_data_bresp         (m_data_bresp),
     .busy                 (data_merge_busy)
   );
 
-  burst_merge #(.ENGINES(ENGINES), .DATA_W(128)) u_metadata_merge (
+  metadata_merge #(.ENGINES(ENGINES)) u_metadata_merge (
     .clk                  (clk),
     .reset                (core_reset),
     .burst_valid          (meta_burst_valid),
@@ -466,20 +452,20 @@ module buckram_dix #(
     .beat_pop             (meta_beat_pop),
     .write_response       (meta_write_response),
     .write_response_error (meta_write_response_error),
-    .awvalid              (m_meta_awvalid),
-    .awready              (m_meta_awready),
-    .awaddr               (m_meta_awaddr),
-    .awlen                (m_meta_awlen),
-    .awid                 (m_meta_awid),
-    .wvalid               (m_meta_wvalid),
-    .wready               (m_meta_wready),
-    .wdata                (m_meta_wdata),
-    .wstrb                (m_meta_wstrb),
-    .wlast                (m_meta_wlast),
-    .bvalid               (m_meta_bvalid),
-    .bready               (m_meta_bready),
-    .bid                  (m_meta_bid),
-    .bresp                (m_meta_bresp),
+    .m_meta_awvalid       (m_meta_awvalid),
+    .m_meta_awready       (m_meta_awready),
+    .m_meta_awaddr        (m_meta_awaddr),
+    .m_meta_awlen         (m_meta_awlen),
+    .m_meta_awid          (m_meta_awid),
+    .m_meta_wvalid        (m_meta_wvalid),
+    .m_meta_wready        (m_meta_wready),
+    .m_meta_wdata         (m_meta_wdata),
+    .m_meta_wstrb         (m_meta_wstrb),
+    .m_meta_wlast         (m_meta_wlast),
+    .m_meta_bvalid        (m_meta_bvalid),
+    .m_meta_bready        (m_meta_bready),
+    .m_meta_bid           (m_meta_bid),
+    .m_meta_bresp         (m_meta_bresp),
     .busy                 (meta_merge_busy)
   );
 

@@ -17,6 +17,8 @@ module cursor
   input  item_t         meta_item,
   output logic          consume_data,
   output logic          consume_meta,
+  output logic          data_emptied,     // the data entry is used up after this lane
+  output logic          meta_emptied,
 
   // GUARD UNIT STATE FOR RESUMED BLOCKS
   input  logic [15:0]   guard_loop_state,
@@ -376,6 +378,8 @@ module cursor
   end
 
   assign consume_data = take_data & ~stall & ~downstream_stall;
+  assign data_emptied = lane.valid & ~stall & ~downstream_stall & ~lane.drop & (data_now.entry_valid | take_data) & ~data_next.entry_valid;
+  assign meta_emptied = lane.valid & ~stall & ~downstream_stall & ~lane.drop & (meta_now.entry_valid | take_meta) & ~meta_next.entry_valid;
   assign consume_meta = take_meta & ~stall & ~downstream_stall;
 
   // STATE AND OUTPUT REGISTERS

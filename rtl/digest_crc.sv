@@ -1,6 +1,7 @@
 // CRC32C of the header and data digest ranges, 16 bytes a cycle with byte-granular ends.
 module digest_crc (
   input  logic         clk,
+  input  logic         advance,       // the pipeline moves this cycle
 
   // LANE AT THE LOOP STAGE
   input  logic         lane_valid,
@@ -19,7 +20,9 @@ module digest_crc (
   output logic         closed_valid,
   output logic [31:0]  closed_value,  // normal form, before the final inversion
   output logic         paused_valid,
-  output logic [31:0]  paused_value
+  output logic [31:0]  paused_value,
+  output logic [31:0]  state,         // loop register and its trailing zero bytes
+  output logic [3:0]   deficit
 );
 
   import crc_pkg::*;
@@ -42,7 +45,7 @@ module digest_crc (
   assign loop_input = loop_seed ? seed_value : loop_state;
   assign loop_next = advance32(loop_input) ^ lane32(lane_data, loop_mask);
   assign split_next = advance32(loop_state) ^ lane32(lane_data, close_mask);
-  assign loop_active = lane_valid & (loop_seed | (|loop_mask));
+  assign loop_active = advance & lane_valid & (loop_seed | (|loop_mask));
 
   always_ff @(posedge clk) begin
     if (loop_active) begin
@@ -52,17 +55,22 @@ module digest_crc (
   end
 
   always_ff @(posedge clk) begin
-    split_valid <= lane_valid & close_split;
-    loop_close_valid <= lane_valid & close_loop;
-    loop_pause_valid <= lane_valid & pause_loop;
+    if (advance) begin
+      split_valid <= lane_valid & close_split;
+      loop_close_valid <= lane_valid & close_loop;
+      loop_pause_valid <= lane_valid & pause_loop;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (lane_valid & close_split) begin
+    if (advance & lane_valid & close_split) begin
       split_state <= split_next;
       split_deficit <= 4'(5'd16 - close_end);
     end
   end
+
+  assign state = loop_state;
+  assign deficit = loop_deficit;
 
   // CORRECTION STAGE
   logic [31:0] close_factor;
@@ -87,15 +95,17 @@ module digest_crc (
   end
 
   always_ff @(posedge clk) begin
-    closed_valid <= split_valid | loop_close_valid;
-    paused_valid <= loop_pause_valid;
+    if (advance) begin
+      closed_valid <= split_valid | loop_close_valid;
+      paused_valid <= loop_pause_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (split_valid | loop_close_valid) begin
+    if (advance & (split_valid | loop_close_valid)) begin
       closed_value <= multiply32(close_source, close_factor);
     end
-    if (loop_pause_valid) begin
+    if (advance & loop_pause_valid) begin
       paused_value <= multiply32(loop_state, pause_factor);
     end
   end

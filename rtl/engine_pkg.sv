@@ -3,7 +3,7 @@ package engine_pkg;
 
   // RESIDUE WORD (two 128x64 regfiles)
   typedef struct packed {
-    logic [7:0]  spare;
+    logic [19:0] spare;
     logic [15:0] ttag;            // TTAG of the active transfer's context
     logic [15:0] guard;           // guard of the open block, true form
     logic [31:0] digest;          // open digest range, or the expected digest

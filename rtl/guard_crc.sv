@@ -1,6 +1,7 @@
 // CRC-16/T10-DIF guard of protection blocks, 16 bytes a cycle; a block may end and the next start in one lane.
 module guard_crc (
   input  logic         clk,
+  input  logic         advance,       // the pipeline moves this cycle
 
   // LANE AT THE LOOP STAGE
   input  logic         lane_valid,
@@ -19,7 +20,9 @@ module guard_crc (
   output logic         closed_valid,
   output logic [15:0]  closed_value,  // guard of the block
   output logic         paused_valid,
-  output logic [15:0]  paused_value
+  output logic [15:0]  paused_value,
+  output logic [15:0]  state,         // loop register and its trailing zero bytes
+  output logic [3:0]   deficit
 );
 
   import crc_pkg::*;
@@ -42,7 +45,7 @@ module guard_crc (
   assign loop_input = loop_seed ? seed_value : loop_state;
   assign loop_next = advance16(loop_input) ^ lane16(lane_data, loop_mask);
   assign split_next = advance16(loop_state) ^ lane16(lane_data, close_mask);
-  assign loop_active = lane_valid & (loop_seed | (|loop_mask));
+  assign loop_active = advance & lane_valid & (loop_seed | (|loop_mask));
 
   always_ff @(posedge clk) begin
     if (loop_active) begin
@@ -52,17 +55,22 @@ module guard_crc (
   end
 
   always_ff @(posedge clk) begin
-    split_valid <= lane_valid & close_split;
-    loop_close_valid <= lane_valid & close_loop;
-    loop_pause_valid <= lane_valid & pause_loop;
+    if (advance) begin
+      split_valid <= lane_valid & close_split;
+      loop_close_valid <= lane_valid & close_loop;
+      loop_pause_valid <= lane_valid & pause_loop;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (lane_valid & close_split) begin
+    if (advance & lane_valid & close_split) begin
       split_state <= split_next;
       split_deficit <= 4'(5'd16 - close_end);
     end
   end
+
+  assign state = loop_state;
+  assign deficit = loop_deficit;
 
   // CORRECTION STAGE
   logic [15:0] close_factor;
@@ -87,15 +95,17 @@ module guard_crc (
   end
 
   always_ff @(posedge clk) begin
-    closed_valid <= split_valid | loop_close_valid;
-    paused_valid <= loop_pause_valid;
+    if (advance) begin
+      closed_valid <= split_valid | loop_close_valid;
+      paused_valid <= loop_pause_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (split_valid | loop_close_valid) begin
+    if (advance & (split_valid | loop_close_valid)) begin
       closed_value <= multiply16(close_source, close_factor);
     end
-    if (loop_pause_valid) begin
+    if (advance & loop_pause_valid) begin
       paused_value <= multiply16(loop_state, pause_factor);
     end
   end

@@ -91,7 +91,8 @@ module pdu_parser
   always_comb begin
     lane = '0;
     next = current;
-    lane.valid = lane_valid;
+    byte_value = 8'h00;
+    offset_at = 9'd0;
     lane.run_start = run_start;
     lane.run_close = run_close;
     lane.index = lane_index;
@@ -303,6 +304,7 @@ module pdu_parser
   always_ff @(posedge clk) begin
     if (!stall) begin
       lane_out <= lane;
+      lane_out.valid <= lane_valid;
       if (lane_valid) begin
         state <= next;
         paused <= lane.digest_pause;
