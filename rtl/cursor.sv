@@ -3,6 +3,7 @@ module cursor
   import engine_pkg::*;
 (
   input  logic          clk,
+  input  logic          reset,
 
   // LANE FROM THE PARSER
   input  parse_lane_t   lane,
@@ -19,10 +20,10 @@ module cursor
   output logic          consume_meta,
   output logic          data_emptied,     // the data entry is used up after this lane
   output logic          meta_emptied,
+  output logic          transfer_ended,   // the transfer's last entry was used up in this lane
 
   // GUARD UNIT STATE FOR RESUMED BLOCKS
   input  logic [15:0]   guard_loop_state,
-  input  logic [3:0]    guard_loop_deficit,
 
   input  logic          downstream_stall,  // the packer or staging cannot take a lane
   output logic          stall,             // this lane waits at this stage
@@ -43,6 +44,8 @@ module cursor
   output logic [15:0]   out_guard_close_mask,
   output logic [4:0]    out_guard_close_end,
   output logic          out_guard_split,
+  output logic          out_guard_close_seed,
+  output logic [15:0]   out_guard_close_seed_value,
   output logic          out_guard_close,
   output logic          out_guard_pause,
   output logic [1:0]    out_run_valid,
@@ -86,6 +89,8 @@ module cursor
   logic [15:0]   next_guard_close_mask;
   logic [4:0]    next_guard_close_end;
   logic          next_guard_split;
+  logic          next_guard_close_seed;
+  logic [15:0]   next_guard_close_seed_value;
   logic          next_guard_close;
   logic          next_guard_pause;
 
@@ -95,6 +100,7 @@ module cursor
   logic [15:0]   ttag_state;
   logic          ending_state;
   logic          guard_fresh;        // no data of this run has reached the guard yet
+  logic [4:0]    last_data_end;      // where the run's previous data lane ended
 
   data_word_t    data_now;
   meta_word_t    meta_now;
@@ -107,6 +113,11 @@ module cursor
   logic [15:0]   ttag_next;
   logic          ending_next;
   logic          take_data;
+  logic          take_context;
+  data_word_t    data_after_context;
+  meta_word_t    meta_after_context;
+  logic [15:0]   ttag_after_context;
+  logic          ending_after_context;
   logic          take_meta;
   logic          wait_item;
   logic          check_fail;
@@ -145,6 +156,7 @@ module cursor
     ttag_next = ttag_now;
     ending_next = ending_now;
     take_data = 1'b0;
+    take_context = 1'b0;
     take_meta = 1'b0;
     wait_item = 1'b0;
     check_fail = 1'b0;
@@ -168,6 +180,7 @@ module cursor
     if (lane.valid && !lane.run_close && !data_now.active && !data_now.entry_valid
         && data_item_valid && (data_item.kind == KIND_CONTEXT)) begin
       take_data = 1'b1;
+      take_context = 1'b1;
       data_next.active = 1'b1;
       data_next.transfer_offset = 21'd0;
       data_next.block_4k = data_item.payload[0];
@@ -176,6 +189,11 @@ module cursor
       meta_next.reference_tag = data_item.payload[63:32];
       ending_next = 1'b0;
     end
+
+    data_after_context = data_next;
+    meta_after_context = meta_next;
+    ttag_after_context = ttag_next;
+    ending_after_context = ending_next;
 
     // HEADER FIELD CHECKS
     data_count = lane.data_end - lane.data_first;
@@ -338,7 +356,7 @@ module cursor
     next_guard_loop_end = lane.data_end;
     next_guard_close_end = block_close_position;
     guard_seed_source = fresh_now ? load_residue.guard : guard_loop_state;
-    guard_back_bytes = 6'(lane.data_first) + (fresh_now ? 6'd0 : 6'(guard_loop_deficit));
+    guard_back_bytes = 6'(lane.data_first) + (fresh_now ? 6'd0 : 6'(5'd16 - last_data_end));
     guard_factor = 16'h1;
     for (int bytes = 0; bytes < 32; bytes++) begin
       if (guard_back_bytes == 6'(bytes)) begin
@@ -351,7 +369,7 @@ module cursor
         // a block starts at the first data byte
         next_guard_seed = 1'b1;
         next_guard_seed_value = 16'h0;
-      end else if (fresh_now || (lane.data_first != 5'd0) || (guard_loop_deficit != 4'd0)) begin
+      end else if (fresh_now || (lane.data_first != 5'd0) || (last_data_end != 5'd16)) begin
         next_guard_seed = 1'b1;
       end
       if (block_continues) begin
@@ -362,11 +380,12 @@ module cursor
             next_guard_loop_mask[position] = data_bits[position];
           end
         end
+        // the closing block takes the resume seed, the new block starts from zero
         next_guard_split = 1'b1;
-        if (next_guard_seed) begin
-          // the closing block's seed is taken by the split tree from the loop register
-          next_guard_seed = 1'b1;
-        end
+        next_guard_close_seed = next_guard_seed;
+        next_guard_close_seed_value = next_guard_seed_value;
+        next_guard_seed = 1'b1;
+        next_guard_seed_value = 16'h0;
       end else begin
         next_guard_loop_mask = data_bits;
         next_guard_close = block_closes;
@@ -377,25 +396,36 @@ module cursor
     stall = lane.valid & wait_item;
   end
 
-  assign consume_data = take_data & ~stall & ~downstream_stall;
+  // A context is applied even when the same lane then waits for its first entry.
+  assign consume_data = (take_data & ~stall & ~downstream_stall) | (take_context & stall & ~downstream_stall);
   assign data_emptied = lane.valid & ~stall & ~downstream_stall & ~lane.drop & (data_now.entry_valid | take_data) & ~data_next.entry_valid;
+  assign transfer_ended = lane.valid & ~stall & ~downstream_stall & ~lane.drop & data_after_context.active & ~data_next.active;
   assign meta_emptied = lane.valid & ~stall & ~downstream_stall & ~lane.drop & (meta_now.entry_valid | take_meta) & ~meta_next.entry_valid;
   assign consume_meta = take_meta & ~stall & ~downstream_stall;
 
   // STATE AND OUTPUT REGISTERS
   always_ff @(posedge clk) begin
-    if (lane.valid && !stall && !downstream_stall) begin
+    if (lane.valid && stall && take_context && !downstream_stall) begin
+      data_state <= data_after_context;
+      meta_state <= meta_after_context;
+      ttag_state <= ttag_after_context;
+      ending_state <= ending_after_context;
+      guard_fresh <= fresh_now;
+    end else if (lane.valid && !stall && !downstream_stall) begin
       data_state <= data_next;
       meta_state <= meta_next;
       ttag_state <= ttag_next;
       ending_state <= lane.pdu_end ? 1'b0 : ending_next;
       guard_fresh <= fresh_now & (data_count == 5'd0);
+      if (data_count != 5'd0) begin
+        last_data_end <= lane.data_end;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!downstream_stall) begin
-      out_valid <= lane.valid & ~stall;
+      out_valid <= lane.valid & ~stall & ~reset;
       out_run_start <= lane.run_start;
       out_run_close <= lane.run_close;
       out_index <= lane.index;
@@ -433,6 +463,8 @@ module cursor
       out_guard_close_mask <= next_guard_close_mask;
       out_guard_close_end <= next_guard_close_end;
       out_guard_split <= next_guard_split;
+      out_guard_close_seed <= next_guard_close_seed;
+      out_guard_close_seed_value <= next_guard_close_seed_value;
       out_guard_close <= next_guard_close;
       out_guard_pause <= next_guard_pause;
 

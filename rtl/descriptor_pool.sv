@@ -3,8 +3,8 @@ module descriptor_pool
   import engine_pkg::*;
 #(
   parameter int ENGINES = 4,
-  parameter int SLOTS = 16,
-  parameter int PREFETCH_SLOTS = 10
+  parameter int SLOTS = 20,
+  parameter int PREFETCH_SLOTS = 14
 ) (
   input  logic          clk,
   input  logic          reset,
@@ -25,6 +25,7 @@ module descriptor_pool
   input  logic [6:0]    consume_index,
   input  logic          cursor_data_empty,  // the cursor stage used up its data entry
   input  logic          cursor_meta_empty,
+  input  logic          transfer_ended,     // the cursor stage ended the connection's transfer
 
   // CONNECTIONS WHOSE WORDS THE PIPELINE OWNS
   input  logic [6:0]    busy_index [8],
@@ -289,10 +290,14 @@ module descriptor_pool
   assign clear_done = clear_write & word_grant;
 
   // CREDIT CANDIDATES
-  // A list is looked at when something changes its held items; one candidate a cycle.
-  localparam int CANDIDATES = 16;
+  // A list is looked at when something changes what it holds; one candidate a cycle from a
+  // circular queue. A list that found no credit is looked at again on its next change.
+  localparam int CANDIDATES = 32;
+  localparam int CANDIDATE_W = $clog2(CANDIDATES);
   logic [CANDIDATES-1:0][7:0] candidate;
-  logic [$clog2(CANDIDATES):0] candidate_count;
+  logic [CANDIDATE_W-1:0]     candidate_head;
+  logic [CANDIDATE_W-1:0]     candidate_tail;
+  logic [CANDIDATE_W:0]       candidate_count;
   logic [7:0]  candidate_now;
   logic        candidate_present;
   logic [6:0]  candidate_index;
@@ -302,17 +307,17 @@ module descriptor_pool
   logic        candidate_grant;
   logic        candidate_reserve;
   logic [2:0]  held_limit;
+  logic        candidate_pop;
 
   assign candidate_present = candidate_count != 0;
-  assign candidate_now = candidate[0];
+  assign candidate_now = candidate[candidate_head];
   assign candidate_index = candidate_now[6:0];
   assign candidate_meta = candidate_now[7];
 
   always_comb begin
     held_count = {2'b00, candidate_meta ? cursor_full_meta[candidate_index] : cursor_full_data[candidate_index]};
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if ((slot_state[slot] != FREE) && (slot_index[slot] == candidate_index) && (slot_meta[slot] == candidate_meta)
-          && (slot_item[slot].kind != KIND_CLEAR)) begin
+      if ((slot_state[slot] != FREE) && (slot_index[slot] == candidate_index) && (slot_meta[slot] == candidate_meta)) begin
         held_count = held_count + 3'd1;
       end
     end
@@ -425,6 +430,8 @@ module descriptor_pool
       transfer_active <= '0;
       clearing <= 1'b0;
       candidate_count <= '0;
+      candidate_head <= '0;
+      candidate_tail <= '0;
       queue_count <= '0;
       descriptor_error <= 1'b0;
     end else begin
@@ -456,6 +463,9 @@ module descriptor_pool
       end
       if (cursor_data_empty) begin
         cursor_full_data[consume_index] <= 1'b0;
+      end
+      if (transfer_ended) begin
+        transfer_active[consume_index] <= 1'b0;
       end
       if (cursor_meta_empty) begin
         cursor_full_meta[consume_index] <= 1'b0;
@@ -531,11 +541,14 @@ module descriptor_pool
         end
       end
 
-      // candidates: drop the head once looked at, add lists whose held items changed
-      candidate_count <= candidate_count - (($clog2(CANDIDATES)+1)'(candidate_present && (credit_push || !candidate_grant)))
-                       + push_count();
-      for (int entry = 0; entry < CANDIDATES; entry++) begin
-        candidate[entry] <= next_candidate(entry);
+      // candidates
+      candidate_head <= candidate_head + CANDIDATE_W'(candidate_pop);
+      candidate_tail <= candidate_tail + CANDIDATE_W'(push_total);
+      candidate_count <= candidate_count - (CANDIDATE_W+1)'(candidate_pop) + (CANDIDATE_W+1)'(push_total);
+      for (int source = 0; source < 4; source++) begin
+        if (push_valid[source]) begin
+          candidate[candidate_tail + CANDIDATE_W'(push_offset[source])] <= new_candidate[source];
+        end
       end
 
       // credit queue
@@ -558,47 +571,38 @@ module descriptor_pool
 
   // CANDIDATE QUEUE CONTENT
   // New candidates: an arrival's list, a consumed or emptied cursor list, a filled list.
-  logic [2:0][7:0] new_candidate;
-  logic [2:0]      new_candidate_valid;
+  logic [3:0][7:0] new_candidate;
+  logic [3:0]      new_candidate_valid;
 
   always_comb begin
     new_candidate[0] = {arrival_meta, arrival_index};
     new_candidate_valid[0] = arrival_valid & arrival_credit;
-    new_candidate[1] = {cursor_meta_empty | consume_meta, consume_index};
-    new_candidate_valid[1] = consume_data | consume_meta | cursor_data_empty | cursor_meta_empty;
-    new_candidate[2] = {fill_item.kind == KIND_META, fill_index};
-    new_candidate_valid[2] = fill_go;
+    new_candidate[1] = {1'b0, consume_index};
+    new_candidate_valid[1] = consume_data | cursor_data_empty;
+    new_candidate[2] = {1'b1, consume_index};
+    new_candidate_valid[2] = consume_meta | cursor_meta_empty;
+    new_candidate[3] = {fill_item.kind == KIND_META, fill_index};
+    new_candidate_valid[3] = fill_go;
   end
 
-  function automatic logic [$clog2(CANDIDATES):0] push_count();
-    push_count = '0;
-    for (int source = 0; source < 3; source++) begin
-      if (new_candidate_valid[source]) begin
-        push_count = push_count + 1'b1;
-      end
-    end
-    if ((32'(candidate_count) + 32'(push_count)) > CANDIDATES) begin
-      push_count = '0;
-    end
-  endfunction
+  // pushes fit while the queue has room for all three; a list lost here comes back on its
+  // next change, and a list with nothing held is also looked at when its cursor empties
+  logic [3:0]      push_valid;
+  logic [3:0][2:0] push_offset;
+  logic [2:0]      push_total;
 
-  function automatic logic [7:0] next_candidate(input int entry);
-    int position;
-    int base;
-    base = int'(candidate_count) - ((candidate_present && (credit_push || !candidate_grant)) ? 1 : 0);
-    next_candidate = ((candidate_present && (credit_push || !candidate_grant)) && (entry < CANDIDATES - 1)) ? candidate[entry+1] : candidate[entry];
-    if ((32'(candidate_count) + 3) <= CANDIDATES) begin
-      position = base;
-      for (int source = 0; source < 3; source++) begin
-        if (new_candidate_valid[source]) begin
-          if (position == entry) begin
-            next_candidate = new_candidate[source];
-          end
-          position = position + 1;
-        end
+  always_comb begin
+    push_total = 3'd0;
+    for (int source = 0; source < 4; source++) begin
+      push_valid[source] = new_candidate_valid[source] & ((32'(candidate_count) + 4) <= CANDIDATES);
+      push_offset[source] = push_total;
+      if (push_valid[source]) begin
+        push_total = push_total + 3'd1;
       end
     end
-  endfunction
+  end
+
+  assign candidate_pop = candidate_present & (credit_push | ~candidate_grant);
 
   always_comb begin
     holding = 1'b0;

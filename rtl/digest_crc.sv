@@ -13,6 +13,8 @@ module digest_crc (
   input  logic [15:0]  close_mask,    // bytes of a range that ends while another opens
   input  logic [4:0]   close_end,
   input  logic         close_split,   // the ending range is in close_mask
+  input  logic         close_seed,    // the ending range starts from close_seed_value
+  input  logic [31:0]  close_seed_value,
   input  logic         close_loop,    // the range in the loop ends in this lane
   input  logic         pause_loop,    // the range in the loop stops after this lane for now
 
@@ -44,7 +46,7 @@ module digest_crc (
 
   assign loop_input = loop_seed ? seed_value : loop_state;
   assign loop_next = advance32(loop_input) ^ lane32(lane_data, loop_mask);
-  assign split_next = advance32(loop_state) ^ lane32(lane_data, close_mask);
+  assign split_next = advance32(close_seed ? close_seed_value : loop_state) ^ lane32(lane_data, close_mask);
   assign loop_active = advance & lane_valid & (loop_seed | (|loop_mask));
 
   always_ff @(posedge clk) begin

@@ -411,6 +411,7 @@ module engine
 
   pdu_parser u_pdu_parser (
     .clk           (clk),
+    .reset         (reset),
     .lane_valid    (issue_lane | issue_close),
     .run_start     (issue_start),
     .run_close     (issue_close),
@@ -451,6 +452,9 @@ module engine
   item_t       meta_item;
   logic        consume_data;
   logic        consume_meta;
+  logic        cursor_data_empty;
+  logic        cursor_meta_empty;
+  logic        transfer_ended;
   logic [15:0] guard_state;
   logic [3:0]  guard_deficit;
 
@@ -467,6 +471,8 @@ module engine
   logic [15:0]   p2_guard_close_mask;
   logic [4:0]    p2_guard_close_end;
   logic          p2_guard_split;
+  logic          p2_guard_close_seed;
+  logic [15:0]   p2_guard_close_seed_value;
   logic          p2_guard_close;
   logic          p2_guard_pause;
   logic [1:0]    p2_run_valid;
@@ -491,6 +497,7 @@ module engine
 
   cursor u_cursor (
     .clk                    (clk),
+    .reset                  (reset),
     .lane                   (p1),
     .load_data              (p1_load_data),
     .load_meta              (p1_load_meta),
@@ -503,8 +510,8 @@ module engine
     .consume_meta           (consume_meta),
     .data_emptied           (cursor_data_empty),
     .meta_emptied           (cursor_meta_empty),
+    .transfer_ended         (transfer_ended),
     .guard_loop_state       (guard_state),
-    .guard_loop_deficit     (guard_deficit),
     .downstream_stall       (pipe_stall),
     .stall                  (cursor_stall),
     .out_valid              (p2_valid),
@@ -522,6 +529,8 @@ module engine
     .out_guard_close_mask   (p2_guard_close_mask),
     .out_guard_close_end    (p2_guard_close_end),
     .out_guard_split        (p2_guard_split),
+    .out_guard_close_seed   (p2_guard_close_seed),
+    .out_guard_close_seed_value (p2_guard_close_seed_value),
     .out_guard_close        (p2_guard_close),
     .out_guard_pause        (p2_guard_pause),
     .out_run_valid          (p2_run_valid),
@@ -626,6 +635,8 @@ module engine
     .close_mask   (digest_close_mask),
     .close_end    (digest_close_end),
     .close_split  (digest_close_split),
+    .close_seed   (digest_close_split & p1.digest_resume),
+    .close_seed_value (digest_resume_value),
     .close_loop   (digest_close_loop),
     .pause_loop   (p1.digest_pause),
     .closed_valid (digest_closed_valid),
@@ -641,6 +652,9 @@ module engine
   logic        p1_guard_fresh;
   logic        p2_guard_fresh;
   logic [15:0] run_loaded_guard;
+  logic [15:0] p2_loaded_guard;
+  logic [15:0] p3_loaded_guard;
+  logic [15:0] p4_loaded_guard;
 
   always_ff @(posedge clk) begin
     if (!pipe_stall) begin
@@ -653,6 +667,7 @@ module engine
           p1_guard_fresh <= 1'b0;
         end
         p2_guard_fresh <= p1.run_start ? ~(|p1.data_mask) : (p1_guard_fresh & ~(|p1.data_mask));
+        p2_loaded_guard <= p1.run_start ? p1_load_residue.guard : run_loaded_guard;
       end
     end
   end
@@ -675,6 +690,8 @@ module engine
     .close_mask   (p2_guard_close_mask),
     .close_end    (p2_guard_close_end),
     .close_split  (p2_guard_split),
+    .close_seed   (p2_guard_close_seed),
+    .close_seed_value (p2_guard_close_seed_value),
     .close_loop   (p2_guard_close),
     .pause_loop   (p2_guard_pause),
     .closed_valid (guard_closed_valid),
@@ -715,8 +732,15 @@ module engine
   residue_word_t p3_load_residue;
 
   always_ff @(posedge clk) begin
-    if (!pipe_stall) begin
+    if (reset) begin
+      p3_valid <= 1'b0;
+    end else if (!pipe_stall) begin
       p3_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pipe_stall) begin
       p3_run_start <= p2_run_start;
       p3_run_close <= p2_run_close;
       p3_index <= p2_index;
@@ -745,6 +769,7 @@ module engine
       p3_data_word <= p2_data_word;
       p3_meta_word <= p2_meta_word;
       p3_guard_fresh <= p2_guard_fresh;
+      p3_loaded_guard <= p2_loaded_guard;
     end
   end
 
@@ -860,8 +885,15 @@ module engine
   logic [31:0]   p4_digest_value;
 
   always_ff @(posedge clk) begin
-    if (!pipe_stall) begin
+    if (reset) begin
+      p4_valid <= 1'b0;
+    end else if (!pipe_stall) begin
       p4_valid <= p3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pipe_stall) begin
       p4_run_close <= p3_run_close;
       p4_index <= p3_index;
       p4_run_id <= p3_run_id;
@@ -888,6 +920,7 @@ module engine
       p4_data_word <= p3_data_word;
       p4_meta_word <= p3_meta_word;
       p4_guard_fresh <= p3_guard_fresh;
+      p4_loaded_guard <= p3_loaded_guard;
       p4_digest_value <= digest_range_open(p3_residue) ? digest_paused_value : expected_now;
     end
   end
@@ -1065,8 +1098,6 @@ module engine
   logic         descriptor_error;
   logic         pool_holding;
   logic         pool_busy;
-  logic         cursor_data_empty;
-  logic         cursor_meta_empty;
 
   always_comb begin
     busy_index[0] = run_index;
@@ -1113,6 +1144,7 @@ module engine
     .consume_index     (p1.index),
     .cursor_data_empty (cursor_data_empty),
     .cursor_meta_empty (cursor_meta_empty),
+    .transfer_ended    (transfer_ended),
     .busy_index        (busy_index),
     .busy_valid        (busy_valid_set),
     .word_write        (pool_write),
@@ -1148,7 +1180,7 @@ module engine
     writeback_residue.digest = p4_digest_value;
     writeback_residue.digest_mismatch = compare_mismatch;
     writeback_residue.transfer_error = transfer_error;
-    writeback_residue.guard = p4_guard_fresh ? run_loaded_guard : guard_paused_value;
+    writeback_residue.guard = p4_guard_fresh ? p4_loaded_guard : guard_paused_value;
     writeback_residue.spare = '0;
   end
 
@@ -1192,7 +1224,7 @@ module engine
     .hold                 (hold),
     .bist_start           (bist_start),
     .bist_locked          (locked),
-    .ready                (sweep_done),
+    .ready                (sweep_done & ~hold & ~locked),
     .drained              (drained),
     .bist_running         (bist_running),
     .bist_done            (bist_done),

@@ -3,6 +3,7 @@ module pdu_parser
   import engine_pkg::*;
 (
   input  logic          clk,
+  input  logic          reset,
 
   // LANE FROM THE SLICER
   input  logic          lane_valid,
@@ -302,7 +303,9 @@ module pdu_parser
   logic paused;
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (reset) begin
+      lane_out.valid <= 1'b0;
+    end else if (!stall) begin
       lane_out <= lane;
       lane_out.valid <= lane_valid;
       if (lane_valid) begin
