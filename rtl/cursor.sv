@@ -200,7 +200,7 @@ module cursor
     if (!(|lane.data_mask)) begin
       data_count = 5'd0;
     end
-    offset_after_data = data_now.transfer_offset + 21'(data_count);
+    offset_after_data = data_after_context.transfer_offset + 21'(data_count);
     expected_datal = lane.plen - 20'(lane.state.pdo) - (lane.state.ddgst ? 20'd4 : 20'd0);
     if (lane.valid && !lane.drop) begin
       for (int position = 0; position < 16; position++) begin
@@ -208,15 +208,20 @@ module cursor
         expected_byte = 8'h00;
         if ((code == 5'd1) || (code == 5'd2)) begin
           expected_byte = ttag_next[8*(code-5'd1)+:8];
+          // the next context may still be on its way: wait for it rather than fail
           if (!data_next.active) begin
-            check_fail = 1'b1;
+            if (data_item_valid) begin
+              check_fail = 1'b1;
+            end else begin
+              wait_item = 1'b1;
+            end
           end
         end
         if ((code >= 5'd3) && (code <= 5'd6)) begin
           if (lane.pdu_end && (5'(position) >= lane.pdu_end_position)) begin
             expected_byte = 8'({11'h0, offset_after_data} >> (8 * (code - 5'd3)));
           end else begin
-            expected_byte = 8'({11'h0, data_now.transfer_offset} >> (8 * (code - 5'd3)));
+            expected_byte = 8'({11'h0, data_after_context.transfer_offset} >> (8 * (code - 5'd3)));
           end
         end
         if ((code >= 5'd7) && (code <= 5'd10)) begin
@@ -351,6 +356,8 @@ module cursor
     next_guard_loop_mask = 16'h0;
     next_guard_close_mask = 16'h0;
     next_guard_split = 1'b0;
+    next_guard_close_seed = 1'b0;
+    next_guard_close_seed_value = 16'h0;
     next_guard_close = 1'b0;
     next_guard_seed = 1'b0;
     next_guard_loop_end = lane.data_end;

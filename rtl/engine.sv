@@ -731,6 +731,16 @@ module engine
   logic          p3_guard_fresh;
   residue_word_t p3_load_residue;
 
+  // a header error is counted when its run first turns fatal
+  logic p2_late;
+  logic p3_header_error;
+
+  always_ff @(posedge clk) begin
+    if (!pipe_stall) begin
+      p3_header_error <= p2_late & ~sticky_fatal[p2_run_id];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       p3_valid <= 1'b0;
@@ -837,8 +847,6 @@ module engine
   end
 
   // STICKY LATE FATAL OF EACH RUN
-  logic p2_late;
-
   assign p2_late = p2_valid & ~p2_drop & (p2_check_fail | p2_beyond);
 
   always_ff @(posedge clk) begin
@@ -913,7 +921,7 @@ module engine
       p4_transfer_error <= transfer_error_now;
       p4_pdu_end <= p3_pdu_end;
       p4_pdu_end_h2c <= p3_pdu_end_h2c;
-      p4_header_error <= p3_valid & ~p3_drop & ~sticky_fatal[p3_run_id] & (p3_check_fail | p3_beyond);
+      p4_header_error <= p3_header_error;
       p4_header_digest_fail <= header_digest_fail & ~sticky_fatal[p3_run_id];
       p4_data_digest_fail <= data_digest_fail;
       p4_residue <= p3_residue;
