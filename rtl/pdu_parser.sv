@@ -65,6 +65,10 @@ module pdu_parser
     // DATA END OF THE OLD PDU
     data_end_here = 1'b0;
     data_end_position = lane_end;
+    if (current.plen_known & current.h2c & (current.bytes_left <= (current.ddgst ? 20'd4 : 20'd0))) begin
+      // only the data digest is left
+      data_end_position = lane_start;
+    end
     if (current.plen_known & current.h2c) begin
       if (current.bytes_left > (current.ddgst ? 20'd4 : 20'd0)) begin
         if ((current.bytes_left - (current.ddgst ? 20'd4 : 20'd0)) <= 20'(span)) begin
