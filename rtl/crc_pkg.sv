@@ -134,4 +134,125 @@ package crc_pkg;
     end
   endfunction
 
+  // MATRIX FORMS
+  // Each output bit is the parity of the input bits named by a constant mask, so that
+  // synthesis builds balanced trees rather than a chain through 128 steps.
+  typedef logic [127:0] lane_row_t;
+
+  function automatic lane_row_t [31:0] lane32_matrix();
+    logic [127:0] unit;
+    logic [31:0]  column;
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      unit = '0;
+      unit[bit_index] = 1'b1;
+      column = lane32(unit, 16'hFFFF);
+      for (int row = 0; row < 32; row++) begin
+        lane32_matrix[row][bit_index] = column[row];
+      end
+    end
+  endfunction
+
+  function automatic lane_row_t [15:0] lane16_matrix();
+    logic [127:0] unit;
+    logic [15:0]  column;
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      unit = '0;
+      unit[bit_index] = 1'b1;
+      column = lane16(unit, 16'hFFFF);
+      for (int row = 0; row < 16; row++) begin
+        lane16_matrix[row][bit_index] = column[row];
+      end
+    end
+  endfunction
+
+  // the state's own contribution over a 16-byte lane, or over -8n bits
+  function automatic logic [31:0][31:0] advance32_matrix();
+    logic [31:0] column;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      column = advance32(32'(1) << bit_index);
+      for (int row = 0; row < 32; row++) begin
+        advance32_matrix[row][bit_index] = column[row];
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0][15:0] advance16_matrix();
+    logic [15:0] column;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      column = advance16(16'(1) << bit_index);
+      for (int row = 0; row < 16; row++) begin
+        advance16_matrix[row][bit_index] = column[row];
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0][31:0] back32_matrix(input int bytes);
+    logic [31:0] column;
+    logic [31:0] factor;
+    factor = back_factor32(bytes);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      column = multiply32(32'(1) << bit_index, factor);
+      for (int row = 0; row < 32; row++) begin
+        back32_matrix[row][bit_index] = column[row];
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0][15:0] back16_matrix(input int bytes);
+    logic [15:0] column;
+    logic [15:0] factor;
+    factor = back_factor16(bytes);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      column = multiply16(16'(1) << bit_index, factor);
+      for (int row = 0; row < 16; row++) begin
+        back16_matrix[row][bit_index] = column[row];
+      end
+    end
+  endfunction
+
+  // correction tables indexed by the byte count
+  function automatic logic [15:0][31:0][31:0] back32_table();
+    for (int bytes = 0; bytes < 16; bytes++) begin
+      back32_table[bytes] = back32_matrix(bytes);
+    end
+  endfunction
+
+  function automatic logic [31:0][15:0][15:0] back16_table();
+    for (int bytes = 0; bytes < 32; bytes++) begin
+      back16_table[bytes] = back16_matrix(bytes);
+    end
+  endfunction
+
+  // PRODUCTS BY A CONSTANT MATRIX
+  function automatic logic [31:0] apply_lane32(input lane_row_t [31:0] matrix, input logic [127:0] data);
+    for (int row = 0; row < 32; row++) begin
+      apply_lane32[row] = ^(data & matrix[row]);
+    end
+  endfunction
+
+  function automatic logic [15:0] apply_lane16(input lane_row_t [15:0] matrix, input logic [127:0] data);
+    for (int row = 0; row < 16; row++) begin
+      apply_lane16[row] = ^(data & matrix[row]);
+    end
+  endfunction
+
+  function automatic logic [31:0] apply32(input logic [31:0][31:0] matrix, input logic [31:0] value);
+    for (int row = 0; row < 32; row++) begin
+      apply32[row] = ^(value & matrix[row]);
+    end
+  endfunction
+
+  function automatic logic [15:0] apply16(input logic [15:0][15:0] matrix, input logic [15:0] value);
+    for (int row = 0; row < 16; row++) begin
+      apply16[row] = ^(value & matrix[row]);
+    end
+  endfunction
+
+  // byte mask to bit mask
+  function automatic logic [127:0] bit_mask(input logic [15:0] mask);
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      bit_mask[8*byte_index+:8] = {8{mask[byte_index]}};
+    end
+  endfunction
+
 endpackage

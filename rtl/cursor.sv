@@ -71,6 +71,8 @@ module cursor
 
   import crc_pkg::*;
 
+  localparam logic [31:0][15:0][15:0] GUARD_BACK = back16_table();
+
   // CURSOR STAGE RESULTS, REGISTERED BELOW
   logic [1:0]    next_run_valid;
   logic [63:0]   next_run_address [2];
@@ -139,7 +141,6 @@ module cursor
   logic [4:0]    code;
   logic [15:0]   guard_seed_source;
   logic [5:0]    guard_back_bytes;
-  logic [15:0]   guard_factor;
   logic [15:0]   data_bits;
 
   always_comb begin
@@ -364,13 +365,7 @@ module cursor
     next_guard_close_end = block_close_position;
     guard_seed_source = fresh_now ? load_residue.guard : guard_loop_state;
     guard_back_bytes = 6'(lane.data_first) + (fresh_now ? 6'd0 : 6'(5'd16 - last_data_end));
-    guard_factor = 16'h1;
-    for (int bytes = 0; bytes < 32; bytes++) begin
-      if (guard_back_bytes == 6'(bytes)) begin
-        guard_factor = back_factor16(bytes);
-      end
-    end
-    next_guard_seed_value = multiply16(guard_seed_source, guard_factor);
+    next_guard_seed_value = apply16(GUARD_BACK[guard_back_bytes[4:0]], guard_seed_source);
     if (data_count != 5'd0) begin
       if (block_offset == 12'd0) begin
         // a block starts at the first data byte

@@ -219,9 +219,22 @@ module descriptor_pool
   // CLEAR MACHINE
   logic              clearing;
   logic [6:0]        clearing_index;
-  logic [SLOT_W-1:0] clearing_slot;
   logic              clear_write;
   logic              clear_done;
+
+  logic              clear_found;
+  logic [SLOT_W-1:0] clear_slot;
+
+  always_comb begin
+    clear_found = 1'b0;
+    clear_slot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if ((slot_state[slot] == FULL) && (slot_item[slot].kind == KIND_CLEAR)) begin
+        clear_found = 1'b1;
+        clear_slot = SLOT_W'(slot);
+      end
+    end
+  end
 
   assign clear_waiting = clearing;
   assign clear_index = clearing_index;
@@ -399,7 +412,7 @@ module descriptor_pool
 
   // ROOM FOR TWO MORE UNRESERVED ARRIVALS
   always_ff @(posedge clk) begin
-    item_room <= ~reset & (free_count >= (SLOT_W+1)'(3)) & ~clearing;
+    item_room <= ~reset & (free_count >= (SLOT_W+1)'(3));
   end
 
   // SLOT AND LIST UPDATES
@@ -491,9 +504,13 @@ module descriptor_pool
       end
 
       // arrivals
-      if (item_write && arrival_clear && !clearing) begin
-        clearing <= 1'b1;
-        clearing_index <= arrival_index;
+      // a clear waits in a slot until the one before it is done
+      if (item_write && arrival_clear) begin
+        slot_state[first_free] <= FULL;
+        slot_index[first_free] <= arrival_index;
+        slot_meta[first_free] <= 1'b0;
+        slot_second[first_free] <= 1'b0;
+        slot_item[first_free] <= arrival_item;
       end else if (arrival_valid) begin
         if (!arrival_credit) begin
           descriptor_error <= 1'b1;
@@ -525,7 +542,12 @@ module descriptor_pool
         end
       end
 
-      // clear: free the connection's slots and restore its credits
+      // clear: start the oldest waiting one, then free the connection's slots and restore its credits
+      if (!clearing && clear_found) begin
+        clearing <= 1'b1;
+        clearing_index <= slot_index[clear_slot];
+        slot_state[clear_slot] <= FREE;
+      end
       if (clear_done) begin
         clearing <= 1'b0;
         credit_out_data[clearing_index] <= 1'b1;
@@ -534,7 +556,7 @@ module descriptor_pool
         cursor_full_meta[clearing_index] <= 1'b0;
         transfer_active[clearing_index] <= 1'b0;
         for (int slot = 0; slot < SLOTS; slot++) begin
-          if (slot_index[slot] == clearing_index) begin
+          if ((slot_index[slot] == clearing_index) && (slot_item[slot].kind != KIND_CLEAR)) begin
             slot_state[slot] <= FREE;
             slot_second[slot] <= 1'b0;
           end

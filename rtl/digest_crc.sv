@@ -29,6 +29,10 @@ module digest_crc (
 
   import crc_pkg::*;
 
+  localparam lane_row_t [31:0] LANE = lane32_matrix();
+  localparam logic [31:0][31:0] ADVANCE = advance32_matrix();
+  localparam logic [15:0][31:0][31:0] BACK = back32_table();
+
   // LOOP STAGE
   // Only a fixed 16-byte update and the seed select sit in the loop. Bytes past a range
   // end enter as zeros, and the trailing-zero count is taken out in the next stage.
@@ -45,8 +49,8 @@ module digest_crc (
   logic        loop_active;
 
   assign loop_input = loop_seed ? seed_value : loop_state;
-  assign loop_next = advance32(loop_input) ^ lane32(lane_data, loop_mask);
-  assign split_next = advance32(close_seed ? close_seed_value : loop_state) ^ lane32(lane_data, close_mask);
+  assign loop_next = apply32(ADVANCE, loop_input) ^ apply_lane32(LANE, lane_data & bit_mask(loop_mask));
+  assign split_next = apply32(ADVANCE, close_seed ? close_seed_value : loop_state) ^ apply_lane32(LANE, lane_data & bit_mask(close_mask));
   assign loop_active = advance & lane_valid & (loop_seed | (|loop_mask));
 
   always_ff @(posedge clk) begin
@@ -75,26 +79,11 @@ module digest_crc (
   assign deficit = loop_deficit;
 
   // CORRECTION STAGE
-  logic [31:0] close_factor;
-  logic [31:0] pause_factor;
   logic [31:0] close_source;
   logic [3:0]  close_deficit;
 
   assign close_source = split_valid ? split_state : loop_state;
   assign close_deficit = split_valid ? split_deficit : loop_deficit;
-
-  always_comb begin
-    close_factor = 32'h1;
-    pause_factor = 32'h1;
-    for (int bytes = 0; bytes < 16; bytes++) begin
-      if (close_deficit == 4'(bytes)) begin
-        close_factor = back_factor32(bytes);
-      end
-      if (loop_deficit == 4'(bytes)) begin
-        pause_factor = back_factor32(bytes);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -105,10 +94,10 @@ module digest_crc (
 
   always_ff @(posedge clk) begin
     if (advance & (split_valid | loop_close_valid)) begin
-      closed_value <= multiply32(close_source, close_factor);
+      closed_value <= apply32(BACK[close_deficit], close_source);
     end
     if (advance & loop_pause_valid) begin
-      paused_value <= multiply32(loop_state, pause_factor);
+      paused_value <= apply32(BACK[loop_deficit], loop_state);
     end
   end
 

@@ -569,13 +569,17 @@ module engine
   logic [31:0] digest_paused_value;
   logic [31:0] digest_resume_value;
 
-  function automatic logic [31:0] digest_seed(input logic [3:0] position);
-    digest_seed = CRC32C_INIT;
+  // seeds of a digest range that starts at byte a: init * x^(-8a)
+  function automatic logic [15:0][31:0] digest_seed_table();
     for (int bytes = 0; bytes < 16; bytes++) begin
-      if (position == 4'(bytes)) begin
-        digest_seed = multiply32(CRC32C_INIT, back_factor32(bytes));
-      end
+      digest_seed_table[bytes] = multiply32(CRC32C_INIT, back_factor32(bytes));
     end
+  endfunction
+
+  localparam logic [15:0][31:0] DIGEST_SEED = digest_seed_table();
+
+  function automatic logic [31:0] digest_seed(input logic [3:0] position);
+    digest_seed = DIGEST_SEED[position];
   endfunction
 
   assign digest_resume_value = p1.run_start ? p1_load_residue.digest : digest_paused_value;
@@ -646,6 +650,17 @@ module engine
     .state        (),
     .deficit      ()
   );
+
+  // which digest range closed in a lane
+  logic p2_closed_header;
+  logic p3_closed_header;
+
+  always_ff @(posedge clk) begin
+    if (!pipe_stall) begin
+      p2_closed_header <= p1.header_close;
+      p3_closed_header <= p2_closed_header;
+    end
+  end
 
   // per-run values that the close lane needs at the write-back
   logic [1:0]  p2_run_id;
@@ -798,50 +813,99 @@ module engine
   logic [31:0] expected_digest;
   logic        compare_mismatch;
   logic        transfer_error;
+  logic [31:0] expected_before;
+  logic [31:0] header_expected;
+  logic [31:0] data_expected;
   logic [31:0] expected_now;
+  logic        mismatch_before;
+  logic        header_mismatch;
+  logic        data_mismatch;
   logic        mismatch_now;
   logic        transfer_error_now;
   logic        header_verdict;
   logic        data_verdict;
+  logic        header_first;
+  logic        data_first;
   logic        header_digest_fail;
   logic        data_digest_fail;
-  logic [7:0]  expected_byte;
+  logic [1:0]  digest_byte_index;
 
+  // A lane can hold the end of one digest and the start of the other; each is compared
+  // with its own value, and a digest split over lanes keeps its partial result.
   always_comb begin
-    expected_now = p3_run_start ? p3_load_residue.digest : expected_digest;
-    mismatch_now = p3_run_start ? p3_load_residue.digest_mismatch : compare_mismatch;
+    expected_before = p3_run_start ? p3_load_residue.digest : expected_digest;
+    mismatch_before = p3_run_start ? p3_load_residue.digest_mismatch : compare_mismatch;
     transfer_error_now = p3_run_start ? p3_load_residue.transfer_error : transfer_error;
+    header_expected = expected_before;
+    data_expected = expected_before;
+    expected_now = expected_before;
     if (digest_closed_valid) begin
       expected_now = reverse32(digest_closed_value) ^ 32'hFFFFFFFF;
-      mismatch_now = 1'b0;
+      if (p3_closed_header) begin
+        header_expected = expected_now;
+      end else begin
+        data_expected = expected_now;
+      end
     end
     header_verdict = 1'b0;
     data_verdict = 1'b0;
+    header_first = 1'b0;
+    data_first = 1'b0;
+    header_mismatch = 1'b0;
+    data_mismatch = 1'b0;
     for (int position = 0; position < 16; position++) begin
-      expected_byte = expected_now[8*p3_digest_index[2*position+:2]+:8];
-      if ((p3_header_digest_mask[position] && p3_residue.hdgst) || (p3_data_digest_mask[position] && p3_residue.ddgst)) begin
-        if (p3_data[8*position+:8] != expected_byte) begin
-          mismatch_now = 1'b1;
+      digest_byte_index = p3_digest_index[2*position+:2];
+      if (p3_header_digest_mask[position]) begin
+        if (p3_data[8*position+:8] != header_expected[8*digest_byte_index+:8]) begin
+          header_mismatch = 1'b1;
+        end
+        if (digest_byte_index == 2'd0) begin
+          header_first = 1'b1;
+        end
+        if (digest_byte_index == 2'd3) begin
+          header_verdict = 1'b1;
         end
       end
-      if (p3_header_digest_mask[position] && (p3_digest_index[2*position+:2] == 2'd3)) begin
-        header_verdict = 1'b1;
-      end
-      if (p3_data_digest_mask[position] && (p3_digest_index[2*position+:2] == 2'd3)) begin
-        data_verdict = 1'b1;
+      if (p3_data_digest_mask[position]) begin
+        if (p3_data[8*position+:8] != data_expected[8*digest_byte_index+:8]) begin
+          data_mismatch = 1'b1;
+        end
+        if (digest_byte_index == 2'd0) begin
+          data_first = 1'b1;
+        end
+        if (digest_byte_index == 2'd3) begin
+          data_verdict = 1'b1;
+        end
       end
     end
-    header_digest_fail = p3_valid & ~p3_drop & header_verdict & mismatch_now;
-    data_digest_fail = p3_valid & ~p3_drop & data_verdict & mismatch_now;
+    if ((|p3_header_digest_mask) && !header_first) begin
+      header_mismatch = header_mismatch | mismatch_before;
+    end
+    if ((|p3_data_digest_mask) && !data_first) begin
+      data_mismatch = data_mismatch | mismatch_before;
+    end
+    header_digest_fail = p3_valid & ~p3_drop & header_verdict & header_mismatch;
+    data_digest_fail = p3_valid & ~p3_drop & data_verdict & data_mismatch;
     if (data_digest_fail) begin
       transfer_error_now = 1'b1;
+    end
+    // what a lane that ends inside a digest carries to the next
+    mismatch_now = 1'b0;
+    if ((|p3_header_digest_mask) && !header_verdict) begin
+      mismatch_now = header_mismatch;
+    end
+    if ((|p3_data_digest_mask) && !data_verdict) begin
+      mismatch_now = data_mismatch;
+    end
+    if (!(|p3_header_digest_mask) && !(|p3_data_digest_mask)) begin
+      mismatch_now = mismatch_before;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!pipe_stall && p3_valid) begin
       expected_digest <= expected_now;
-      compare_mismatch <= (header_verdict | data_verdict) ? 1'b0 : mismatch_now;
+      compare_mismatch <= mismatch_now;
       transfer_error <= p3_transfer_done ? 1'b0 : transfer_error_now;
     end
   end

@@ -29,6 +29,10 @@ module guard_crc (
 
   import crc_pkg::*;
 
+  localparam lane_row_t [15:0] LANE = lane16_matrix();
+  localparam logic [15:0][15:0] ADVANCE = advance16_matrix();
+  localparam logic [31:0][15:0][15:0] BACK = back16_table();
+
   // LOOP STAGE
   // Only a fixed 16-byte update and the seed select sit in the loop. Bytes past a range
   // end enter as zeros, and the trailing-zero count is taken out in the next stage.
@@ -45,8 +49,8 @@ module guard_crc (
   logic        loop_active;
 
   assign loop_input = loop_seed ? seed_value : loop_state;
-  assign loop_next = advance16(loop_input) ^ lane16(lane_data, loop_mask);
-  assign split_next = advance16(close_seed ? close_seed_value : loop_state) ^ lane16(lane_data, close_mask);
+  assign loop_next = apply16(ADVANCE, loop_input) ^ apply_lane16(LANE, lane_data & bit_mask(loop_mask));
+  assign split_next = apply16(ADVANCE, close_seed ? close_seed_value : loop_state) ^ apply_lane16(LANE, lane_data & bit_mask(close_mask));
   assign loop_active = advance & lane_valid & (loop_seed | (|loop_mask));
 
   always_ff @(posedge clk) begin
@@ -75,26 +79,11 @@ module guard_crc (
   assign deficit = loop_deficit;
 
   // CORRECTION STAGE
-  logic [15:0] close_factor;
-  logic [15:0] pause_factor;
   logic [15:0] close_source;
   logic [3:0]  close_deficit;
 
   assign close_source = split_valid ? split_state : loop_state;
   assign close_deficit = split_valid ? split_deficit : loop_deficit;
-
-  always_comb begin
-    close_factor = 16'h1;
-    pause_factor = 16'h1;
-    for (int bytes = 0; bytes < 16; bytes++) begin
-      if (close_deficit == 4'(bytes)) begin
-        close_factor = back_factor16(bytes);
-      end
-      if (loop_deficit == 4'(bytes)) begin
-        pause_factor = back_factor16(bytes);
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -105,10 +94,10 @@ module guard_crc (
 
   always_ff @(posedge clk) begin
     if (advance & (split_valid | loop_close_valid)) begin
-      closed_value <= multiply16(close_source, close_factor);
+      closed_value <= apply16(BACK[close_deficit], close_source);
     end
     if (advance & loop_pause_valid) begin
-      paused_value <= multiply16(loop_state, pause_factor);
+      paused_value <= apply16(BACK[loop_deficit], loop_state);
     end
   end
 

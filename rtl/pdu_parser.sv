@@ -170,7 +170,8 @@ module pdu_parser
               end
               if (current.plen_known && current.ddgst && (5'(position) >= data_end_position) && (!old_ends || (5'(position) < old_end))) begin
                 lane.data_digest_mask[position] = 1'b1;
-                lane.digest_index[2*position+:2] = 2'(5'(position) - data_end_position);
+                // index 0 to 3 counted back from the PDU end, so a digest split over lanes keeps its order
+                lane.digest_index[2*position+:2] = 2'(20'd4 - (current.bytes_left - 20'(5'(position) - lane_start)));
               end
             end
           end else begin
