@@ -188,7 +188,6 @@ module cursor
       data_next.application_tag = data_item.payload[79:64];
       ttag_next = data_item.payload[95:80];
       meta_next.reference_tag = data_item.payload[63:32];
-      ending_next = 1'b0;
     end
 
     data_after_context = data_next;
