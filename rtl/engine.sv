@@ -562,6 +562,8 @@ module engine
   logic [15:0] digest_close_mask;
   logic [4:0]  digest_close_end;
   logic        digest_close_split;
+  logic        digest_close_seed;
+  logic [31:0] digest_close_seed_value;
   logic        digest_close_loop;
   logic        digest_closed_valid;
   logic [31:0] digest_closed_value;
@@ -592,8 +594,11 @@ module engine
     digest_close_mask = 16'h0;
     digest_close_end = p1.lane_end;
     digest_close_split = 1'b0;
+    digest_close_seed = 1'b0;
+    digest_close_seed_value = digest_resume_value;
     digest_close_loop = 1'b0;
     if (p1.header_close && p1.data_open) begin
+      digest_close_seed = p1.digest_resume;
       digest_close_mask = p1.header_mask;
       digest_close_end = p1.header_close_end;
       digest_close_split = 1'b1;
@@ -602,6 +607,9 @@ module engine
       digest_loop_seed = 1'b1;
       digest_seed_value = digest_seed(p1.data_open_position);
     end else if (p1.data_close && p1.header_open) begin
+      // a short PDU's data range can open and end in this lane
+      digest_close_seed = p1.data_open | p1.digest_resume;
+      digest_close_seed_value = p1.data_open ? digest_seed(p1.data_open_position) : digest_resume_value;
       digest_close_mask = p1.data_mask;
       digest_close_end = p1.data_end;
       digest_close_split = 1'b1;
@@ -639,8 +647,8 @@ module engine
     .close_mask   (digest_close_mask),
     .close_end    (digest_close_end),
     .close_split  (digest_close_split),
-    .close_seed   (digest_close_split & p1.digest_resume),
-    .close_seed_value (digest_resume_value),
+    .close_seed   (digest_close_seed),
+    .close_seed_value (digest_close_seed_value),
     .close_loop   (digest_close_loop),
     .pause_loop   (p1.digest_pause),
     .closed_valid (digest_closed_valid),
