@@ -87,6 +87,13 @@ module pdu_parser
     // is parsed in the next cycle.
     cut = header_close_here & data_end_here & ~run_close;
     cut_end = header_close_position;
+
+    // The next header's TTAG and DATAO are checked against the transfer that its context
+    // opens, which the cursor stage applies at a lane start: such a header starts a lane.
+    if (old_ends & ((old_end + 5'd10) < lane_end) & ~run_close & ~cut) begin
+      cut = 1'b1;
+      cut_end = old_end;
+    end
     end_used = cut ? cut_end : lane_end;
   end
 
