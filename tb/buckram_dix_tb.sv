@@ -1,0 +1,1869 @@
+`timescale 1ns/1ps
+
+module buckram_dix_tb;
+  import buckram_model_pkg::*;
+  import buckram_tb_pkg::*;
+
+  localparam int USER_W = 9;
+  localparam int ID_W = 2;
+
+  // CLOCKS AND RESETS
+
+  real period_ns = 0.74;
+  real ring_period_ns = 10.0;
+  real drive_delay_ns = 0.15;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+
+  // PORTS
+
+  logic s_axis_tvalid = 0;
+  logic s_axis_tready;
+  logic [511:0] s_axis_tdata = '0;
+  logic [63:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 0;
+  logic [USER_W-1:0] s_axis_tuser = '0;
+  logic [ENGINES-1:0] s_axis_engine_ready;
+
+  logic m_data_awvalid;
+  logic m_data_awready;
+  logic [63:0] m_data_awaddr;
+  logic [7:0] m_data_awlen;
+  logic [ID_W-1:0] m_data_awid;
+  logic m_data_wvalid;
+  logic m_data_wready;
+  logic [511:0] m_data_wdata;
+  logic [63:0] m_data_wstrb;
+  logic m_data_wlast;
+  logic m_data_bvalid;
+  logic m_data_bready;
+  logic [ID_W-1:0] m_data_bid;
+  logic [1:0] m_data_bresp;
+
+  logic m_meta_awvalid;
+  logic m_meta_awready;
+  logic [63:0] m_meta_awaddr;
+  logic [7:0] m_meta_awlen;
+  logic [ID_W-1:0] m_meta_awid;
+  logic m_meta_wvalid;
+  logic m_meta_wready;
+  logic [127:0] m_meta_wdata;
+  logic [15:0] m_meta_wstrb;
+  logic m_meta_wlast;
+  logic m_meta_bvalid;
+  logic m_meta_bready;
+  logic [ID_W-1:0] m_meta_bid;
+  logic [1:0] m_meta_bresp;
+
+  logic desc_valid = 0;
+  logic desc_ready;
+  logic [127:0] desc_data = '0;
+  logic desc_credit_valid;
+  logic desc_credit_ready = 0;
+  logic [USER_W-1:0] desc_credit_conn;
+  logic [2:0] desc_credit_kind;
+
+  logic ring_in_valid = 0;
+  logic [63:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [63:0] ring_out_data;
+
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  buckram_dix dut (.*);
+
+  // AXI slave side, index 0 data and 1 metadata
+  logic aw_ready[2] = '{0, 0};
+  logic w_ready[2] = '{0, 0};
+  logic b_valid[2] = '{0, 0};
+  logic [ID_W-1:0] b_id[2] = '{0, 0};
+  logic [1:0] b_resp[2] = '{0, 0};
+  assign m_data_awready = aw_ready[0];
+  assign m_data_wready = w_ready[0];
+  assign m_data_bvalid = b_valid[0];
+  assign m_data_bid = b_id[0];
+  assign m_data_bresp = b_resp[0];
+  assign m_meta_awready = aw_ready[1];
+  assign m_meta_wready = w_ready[1];
+  assign m_meta_bvalid = b_valid[1];
+  assign m_meta_bid = b_id[1];
+  assign m_meta_bresp = b_resp[1];
+
+  // RUN STATE
+
+  buckram_model model;
+  random_source random;
+  host_allocator hosts;
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint max_cycles = 100000;
+  bit finished = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, text);
+    if (errors == 40) $display("ERROR further errors not printed");
+  endfunction
+
+  function automatic void info(string text);
+    $display("%0.3f ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // STREAM SOURCE
+
+  segment engine_queue[ENGINES][$];
+  int engine_position[ENGINES] = '{default: 0};
+  bit stream_enable = 1;
+  int stream_gap_percent = 0;
+  bit [ENGINES-1:0] engine_mask = '1;
+  int last_engine = ENGINES - 1;
+  int beat_engine = 0;
+  bit beat_pending = 0;
+  longint stream_bytes = 0;
+  longint stream_beats = 0;
+  longint conn_stream_bytes[int];
+  longint first_beat_cycle = -1;
+  longint engine_idle_cycle[ENGINES] = '{default: -1};
+  longint bytes_by_cycle[longint];      // stream bytes accepted up to each cycle, while recording
+  bit record_rate = 0;
+
+  function automatic void queue_segments(segment pieces[$]);
+    foreach (pieces[i]) engine_queue[pieces[i].conn % ENGINES].push_back(pieces[i]);
+  endfunction
+
+  function automatic int stream_segments_left();
+    int count = 0;
+    foreach (engine_queue[e]) count += engine_queue[e].size();
+    return count;
+  endfunction
+
+  function automatic void drive_stream();
+    if (beat_pending) return;
+    s_axis_tvalid = 0;
+    if (!stream_enable) return;
+    if (stream_gap_percent != 0 && random.chance(stream_gap_percent)) return;
+    for (int i = 1; i <= ENGINES; i++) begin
+      int engine = (last_engine + i) % ENGINES;
+      segment piece;
+      int count;
+      if (!engine_mask[engine] || !s_axis_engine_ready[engine] || engine_queue[engine].size() == 0) continue;
+      piece = engine_queue[engine][0];
+      if (piece.release_cycle > cycle) continue;
+      count = piece.bytes.size() - engine_position[engine];
+      if (count > 64) count = 64;
+      s_axis_tdata = '0;
+      for (int b = 0; b < count; b++) s_axis_tdata[8 * b +: 8] = piece.bytes[engine_position[engine] + b];
+      s_axis_tkeep = count == 64 ? '1 : (64'd1 << count) - 1;
+      s_axis_tlast = engine_position[engine] + count == piece.bytes.size();
+      s_axis_tuser = piece.conn[USER_W-1:0];
+      s_axis_tvalid = 1;
+      beat_engine = engine;
+      last_engine = engine;
+      return;
+    end
+  endfunction
+
+  // DESCRIPTOR SOURCE
+
+  logic [127:0] source_items[int][$];   // by conn * 2 + list
+  longint source_release[int][$];
+  int source_order[$];                  // key of every unsent item, in posting order
+  int credits[int];
+  int credits_sent[int];
+  int credits_returned[int];
+  logic [127:0] direct_items[$];
+  bit direct_with_credit[$];
+  bit conn_blocked[int];
+  logic [127:0] desc_item = '0;
+  bit desc_item_credit = 0;
+  bit desc_pending = 0;
+  bit desc_enable = 1;
+  int desc_gap_percent = 0;
+  int credit_ready_percent = 100;
+  longint descriptors_accepted = 0;
+
+  function automatic int key_of(int conn, int list);
+    return conn * 2 + list;
+  endfunction
+
+  function automatic int credit_of(int key);
+    return credits.exists(key) ? credits[key] : 1;
+  endfunction
+
+  function automatic void post_item(logic [127:0] item, longint release_after = -1);
+    int key = key_of(descriptor_conn(item), descriptor_list(item));
+    source_items[key].push_back(item);
+    source_release[key].push_back(release_after);
+    source_order.push_back(key);
+  endfunction
+
+  function automatic void post_plan(connection_plan plan);
+    foreach (plan.data_items[i]) post_item(plan.data_items[i], plan.data_release[i]);
+    foreach (plan.meta_items[i]) post_item(plan.meta_items[i]);
+  endfunction
+
+  // Sent ahead of the credited items, whatever the credits
+  function automatic void post_direct(logic [127:0] item, bit with_credit);
+    int key;
+    direct_items.push_back(item);
+    direct_with_credit.push_back(with_credit);
+    if (with_credit) begin
+      key = key_of(descriptor_conn(item), descriptor_list(item));
+      credits[key] = credit_of(key) - 1;
+      credits_sent[key] = (credits_sent.exists(key) ? credits_sent[key] : 0) + 1;
+    end
+  endfunction
+
+  // The source drops what it held for the connection
+  function automatic void post_clear(int conn);
+    int kept[$];
+    conn_blocked[conn] = 1;
+    for (int list = 0; list < 2; list++) begin
+      source_items.delete(key_of(conn, list));
+      source_release.delete(key_of(conn, list));
+    end
+    foreach (source_order[i]) if (source_order[i] / 2 != conn) kept.push_back(source_order[i]);
+    source_order = kept;
+    post_direct(clear_descriptor(conn), 0);
+  endfunction
+
+  function automatic int source_items_left();
+    return source_order.size() + direct_items.size();
+  endfunction
+
+  // The oldest item whose list holds a credit goes first, as software posts in the order
+  // of need
+  function automatic void drive_descriptors();
+    bit skipped[int];
+    int scan;
+    if (desc_pending) return;
+    desc_valid = 0;
+    if (!desc_enable) return;
+    if (direct_items.size() != 0) begin
+      desc_item = direct_items.pop_front();
+      desc_item_credit = direct_with_credit.pop_front();
+      desc_data = desc_item;
+      desc_valid = 1;
+      return;
+    end
+    if (desc_gap_percent != 0 && random.chance(desc_gap_percent)) return;
+    scan = source_order.size() < 256 ? source_order.size() : 256;
+    for (int i = 0; i < scan; i++) begin
+      int key = source_order[i];
+      int conn = key / 2;
+      if (skipped.exists(key)) continue;
+      if (credit_of(key) <= 0 || (conn_blocked.exists(conn) && conn_blocked[conn]) ||
+          (source_release[key][0] >= 0 &&
+           (conn_stream_bytes.exists(conn) ? conn_stream_bytes[conn] : 0) < source_release[key][0])) begin
+        skipped[key] = 1;
+        continue;
+      end
+      desc_item = source_items[key].pop_front();
+      void'(source_release[key].pop_front());
+      source_order.delete(i);
+      desc_item_credit = 1;
+      desc_data = desc_item;
+      desc_valid = 1;
+      credits[key] = credit_of(key) - 1;
+      credits_sent[key] = (credits_sent.exists(key) ? credits_sent[key] : 0) + 1;
+      return;
+    end
+  endfunction
+
+  // After rst_n, or a clear for one connection (conn >= 0)
+  function automatic void restore_credits(int conn);
+    if (conn < 0) begin
+      credits.delete();
+      credits_sent.delete();
+      credits_returned.delete();
+      return;
+    end
+    for (int list = 0; list < 2; list++) begin
+      int key = key_of(conn, list);
+      credits.delete(key);
+      credits_sent.delete(key);
+      credits_returned.delete(key);
+    end
+  endfunction
+
+  function automatic void flush_source();
+    source_items.delete();
+    source_release.delete();
+    source_order = {};
+    direct_items = {};
+    direct_with_credit = {};
+    conn_blocked.delete();
+  endfunction
+
+  // AXI SLAVES
+
+  class burst_record;
+    longint unsigned address;
+    int length;
+    int id;
+    longint presented;
+    bit address_done;
+    int beats_done;
+    int entry = -1;
+    int bytes_of_transfer[int];
+    longint due;
+  endclass
+
+  burst_record bursts[2][$];
+  burst_record responses[2][ENGINES][$];
+  bit aw_pending[2] = '{0, 0};
+  bit w_pending[2] = '{0, 0};
+  bit b_pending[2] = '{0, 0};
+  logic [63:0] held_awaddr[2];
+  logic [7:0] held_awlen[2];
+  logic [ID_W-1:0] held_awid[2];
+  logic [511:0] held_wdata[2];
+  logic [63:0] held_wstrb[2];
+  logic held_wlast[2];
+  int aw_ready_percent = 100;
+  int w_ready_percent = 100;
+  int b_delay_max = 4;
+  int error_response_countdown = -1;    // bursts until an SLVERR, -1 for none
+  int error_response_master = 0;
+  bit error_response_owed[ENGINES] = '{default: 0};
+  longint w_beats[2] = '{0, 0};
+  longint first_w_cycle = -1;
+  bit written[longint unsigned];
+  int transfer_written[int];
+  int transfer_acked[int];
+  bit [6:0] bench_error_bits[ENGINES] = '{default: 0};
+
+  function automatic int bursts_in_flight();
+    int count = bursts[0].size() + bursts[1].size();
+    for (int m = 0; m < 2; m++) for (int id = 0; id < ENGINES; id++) count += responses[m][id].size();
+    return count;
+  endfunction
+
+  function automatic void flush_axi();
+    for (int m = 0; m < 2; m++) begin
+      bursts[m] = {};
+      for (int id = 0; id < ENGINES; id++) responses[m][id] = {};
+      aw_pending[m] = 0;
+      w_pending[m] = 0;
+      b_pending[m] = 0;
+      b_valid[m] = 0;
+    end
+  endfunction
+
+  function automatic void drive_axi();
+    for (int m = 0; m < 2; m++) begin
+      aw_ready[m] = aw_ready_percent >= 100 || random.chance(aw_ready_percent);
+      w_ready[m] = w_ready_percent >= 100 || random.chance(w_ready_percent);
+      if (!b_pending[m]) begin
+        int choices[$];
+        b_valid[m] = 0;
+        for (int id = 0; id < ENGINES; id++)
+          if (responses[m][id].size() != 0 && responses[m][id][0].due <= cycle) choices.push_back(id);
+        if (choices.size() != 0) begin
+          int id = choices[random.below(choices.size())];
+          b_valid[m] = 1;
+          b_id[m] = id;
+          b_resp[m] = 2'b00;
+          if (error_response_countdown == 0 && m == error_response_master) begin
+            b_resp[m] = 2'b10;
+            error_response_countdown = -1;
+          end else if (error_response_countdown > 0 && m == error_response_master) begin
+            error_response_countdown--;
+          end
+        end
+      end
+    end
+    desc_credit_ready = credit_ready_percent >= 100 || random.chance(credit_ready_percent);
+  endfunction
+
+  function automatic void write_byte(int master, burst_record burst, longint unsigned address, byte unsigned value);
+    expected_byte_t slot;
+    if (!model.memory.exists(address)) begin
+      fail($sformatf("%s write of byte %h outside every posted entry", master ? "metadata" : "data", address));
+      return;
+    end
+    slot = model.memory[address];
+    if (slot.meta != master) fail($sformatf("byte %h written on the wrong master", address));
+    if (written.exists(address)) begin
+      fail($sformatf("byte %h written twice", address));
+      return;
+    end
+    if (slot.value != value)
+      fail($sformatf("byte %h (connection %0d transfer %0d, %s byte %0d) is %h, expected %h", address, slot.conn,
+                     slot.transfer, slot.meta ? "tuple" : "data", slot.offset, value, slot.value));
+    written[address] = 1;
+    transfer_written[slot.transfer] = (transfer_written.exists(slot.transfer) ? transfer_written[slot.transfer] : 0) + 1;
+    burst.bytes_of_transfer[slot.transfer] =
+        (burst.bytes_of_transfer.exists(slot.transfer) ? burst.bytes_of_transfer[slot.transfer] : 0) + 1;
+    if (burst.entry < 0) burst.entry = slot.entry;
+    else if (burst.entry != slot.entry)
+      fail($sformatf("burst at %h crosses from one list entry into another at %h", burst.address, address));
+    if (slot.conn % ENGINES != burst.id)
+      fail($sformatf("burst at %h has AWID %0d for connection %0d", burst.address, burst.id, slot.conn));
+  endfunction
+
+  function automatic void monitor_master(int m, logic awvalid, logic awready, logic [63:0] awaddr, logic [7:0] awlen,
+                                         logic [ID_W-1:0] awid, logic wvalid, logic wready, logic [511:0] wdata,
+                                         logic [63:0] wstrb, logic wlast, logic bvalid, logic bready,
+                                         logic [ID_W-1:0] bid, logic [1:0] bresp);
+    string name = m ? "m_meta" : "m_data";
+    int width = m ? 16 : 64;
+    bit aw_new;
+    bit w_new;
+    burst_record current;
+
+    // handshake stability
+    if (aw_pending[m] && (!awvalid || awaddr != held_awaddr[m] || awlen != held_awlen[m] || awid != held_awid[m]))
+      fail($sformatf("%s AW changed or dropped before awready", name));
+    if (w_pending[m] && (!wvalid || wdata != held_wdata[m] || wstrb != held_wstrb[m] || wlast != held_wlast[m]))
+      fail($sformatf("%s W changed or dropped before wready", name));
+    aw_new = awvalid && !aw_pending[m];
+    w_new = wvalid && !w_pending[m];
+
+    // new burst
+    if (aw_new) begin
+      burst_record burst = new();
+      burst.address = awaddr;
+      burst.length = awlen;
+      burst.id = awid;
+      burst.presented = cycle;
+      if (awlen > 3) fail($sformatf("%s burst of %0d beats", name, awlen + 1));
+      if (awaddr % width != 0) fail($sformatf("%s AWADDR %h not %0d-byte aligned", name, awaddr, width));
+      if ((awaddr & 64'hFFF) + width * (awlen + 1) > 4096)
+        fail($sformatf("%s burst at %h of %0d beats crosses 4 KiB", name, awaddr, awlen + 1));
+      bursts[m].push_back(burst);
+    end
+
+    // current W burst: the oldest without all its beats
+    current = null;
+    for (int i = 0; i < bursts[m].size(); i++)
+      if (bursts[m][i].beats_done <= bursts[m][i].length) begin
+        current = bursts[m][i];
+        break;
+      end
+    if (w_new) begin
+      if (current == null) fail($sformatf("%s W beat with no burst address", name));
+      else if (current.beats_done == 0 && current.presented != cycle)
+        fail($sformatf("%s first W beat of the burst at %h came after its awvalid", name, current.address));
+    end
+    if (aw_new && (!w_new || current == null || current.presented != cycle || current.beats_done != 0))
+      fail($sformatf("%s awvalid at %h rose without the burst's first wvalid", name, awaddr));
+
+    // address handshake
+    if (awvalid && awready) begin
+      bit found = 0;
+      for (int i = 0; i < bursts[m].size(); i++)
+        if (!bursts[m][i].address_done) begin
+          bursts[m][i].address_done = 1;
+          found = 1;
+          break;
+        end
+      if (!found) fail($sformatf("%s AW handshake with no burst", name));
+    end
+
+    // data handshake
+    if (wvalid && wready && current != null) begin
+      longint unsigned address = current.address + width * current.beats_done;
+      if (wlast != (current.beats_done == current.length))
+        fail($sformatf("%s wlast %0d on beat %0d of a %0d-beat burst", name, wlast, current.beats_done,
+                       current.length + 1));
+      for (int b = 0; b < width; b++)
+        if (wstrb[b]) write_byte(m, current, address + b, wdata[8 * b +: 8]);
+      current.beats_done++;
+      w_beats[m]++;
+      if (m == 0 && first_w_cycle < 0) first_w_cycle = cycle;
+    end
+
+    // complete bursts wait for their response
+    while (bursts[m].size() != 0 && bursts[m][0].address_done && bursts[m][0].beats_done > bursts[m][0].length) begin
+      burst_record done = bursts[m].pop_front();
+      done.due = cycle + 1 + random.below(b_delay_max + 1);
+      responses[m][done.id].push_back(done);
+    end
+
+    // write response
+    if (bvalid && bready) begin
+      if (responses[m][bid].size() == 0) begin
+        fail($sformatf("%s B handshake for ID %0d with no burst", name, bid));
+      end else begin
+        burst_record done = responses[m][bid].pop_front();
+        foreach (done.bytes_of_transfer[t])
+          transfer_acked[t] = (transfer_acked.exists(t) ? transfer_acked[t] : 0) + done.bytes_of_transfer[t];
+        if (bresp != 0) begin
+          error_response_owed[bid] = 1;
+          bench_error_bits[bid][5] = 1;
+        end
+      end
+    end
+
+    aw_pending[m] = awvalid && !awready;
+    held_awaddr[m] = awaddr;
+    held_awlen[m] = awlen;
+    held_awid[m] = awid;
+    w_pending[m] = wvalid && !wready;
+    held_wdata[m] = wdata;
+    held_wstrb[m] = wstrb;
+    held_wlast[m] = wlast;
+    b_pending[m] = bvalid && !bready;
+  endfunction
+
+  // CREDITS AND EVENTS
+
+  bit model_live = 0;
+  int reset_low_cycles = 0;
+
+  int events_received = 0;
+  bit credit_pending = 0;
+  logic [USER_W-1:0] held_credit_conn;
+  logic [2:0] held_credit_kind;
+
+  function automatic void check_event(int conn, int kind);
+    expected_event_t expected[$];
+    expected_event_t item;
+    int total;
+    if (model.events.exists(conn)) expected = model.events[conn];
+    while (expected.size() != 0 && expected[0].optional && expected[0].kind != kind) void'(expected.pop_front());
+    if (expected.size() == 0) begin
+      fail($sformatf("unexpected event kind %0d for connection %0d", kind, conn));
+      return;
+    end
+    item = expected.pop_front();
+    model.events[conn] = expected;
+    if (kind == EVENT_DONE || kind == EVENT_DONE_ERROR) begin
+      int engine = conn % ENGINES;
+      int want = item.kind;
+      if (error_response_owed[engine]) begin
+        want = EVENT_DONE_ERROR;
+        error_response_owed[engine] = 0;
+      end
+      if (want != kind)
+        fail($sformatf("connection %0d transfer %0d ended with event kind %0d, expected %0d", conn, item.transfer,
+                       kind, want));
+      if (!item.optional) begin
+        transfer_info_t info = model.transfers[item.transfer];
+        total = info.data_bytes + info.meta_bytes;
+        if (info.waiting_tuples != 0 || (transfer_acked.exists(item.transfer) ? transfer_acked[item.transfer] : 0) != total)
+          fail($sformatf("connection %0d transfer %0d done with %0d of %0d bytes acknowledged", conn, item.transfer,
+                         transfer_acked.exists(item.transfer) ? transfer_acked[item.transfer] : 0, total));
+      end
+    end else if (item.kind != kind) begin
+      fail($sformatf("connection %0d event kind %0d, expected %0d", conn, kind, item.kind));
+    end
+    if (kind == EVENT_CLEAR_DONE) begin
+      conn_blocked[conn] = 0;
+      restore_credits(conn);
+    end
+  endfunction
+
+  function automatic void monitor_credits();
+    int conn = desc_credit_conn;
+    int kind = desc_credit_kind;
+    if (credit_pending && (!desc_credit_valid || desc_credit_conn != held_credit_conn || desc_credit_kind != held_credit_kind))
+      fail("credit or event changed or dropped before desc_credit_ready");
+    if (desc_credit_valid && desc_credit_ready) begin
+      if (!model_live) begin
+        if (rst_n || reset_low_cycles > 5) fail($sformatf("credit or event kind %0d during reset", kind));
+      end else if (conn >= CONNECTIONS) fail($sformatf("credit for connection %0d", conn));
+      else if (kind == EVENT_DATA_CREDIT || kind == EVENT_META_CREDIT) begin
+        int key = key_of(conn, kind);
+        credits[key] = credit_of(key) + 1;
+        credits_returned[key] = (credits_returned.exists(key) ? credits_returned[key] : 0) + 1;
+        if (credits_returned[key] > (credits_sent.exists(key) ? credits_sent[key] : 0) + 1)
+          fail($sformatf("connection %0d list %0d: %0d credits returned for %0d items sent", conn, kind,
+                         credits_returned[key], credits_sent.exists(key) ? credits_sent[key] : 0));
+      end else if (kind <= EVENT_CLEAR_DONE) begin
+        events_received++;
+        check_event(conn, kind);
+      end else begin
+        fail($sformatf("credit kind %0d", kind));
+      end
+    end
+    credit_pending = desc_credit_valid && !desc_credit_ready;
+    held_credit_conn = desc_credit_conn;
+    held_credit_kind = desc_credit_kind;
+  endfunction
+
+  // RESET OBSERVATION
+
+  longint release_cycle = -1;         // first edge with rst_n high
+  longint first_ready_cycle[3];       // tready, every engine_ready, desc_ready
+  longint first_accept_cycle[2];      // stream beat, descriptor
+  bit sweep_watch = 0;
+  bit [ENGINES-1:0] engines_locked = '0;
+  bit [ENGINES-1:0] engines_held = '0;
+  bit contract_watch = 0;
+
+  function automatic void monitor_resets();
+    if (!rst_n) begin
+      reset_low_cycles++;
+      // two synchronizer stages and the reset register itself
+      if (reset_low_cycles > 5) begin
+        if (s_axis_tready || s_axis_engine_ready != 0 || desc_ready)
+          fail("a port is ready while rst_n is low");
+        if (m_data_awvalid || m_data_wvalid || m_meta_awvalid || m_meta_wvalid || desc_credit_valid)
+          fail("an output is valid while rst_n is low");
+      end
+      return;
+    end
+    if (reset_low_cycles != 0) begin
+      release_cycle = cycle;
+      sweep_watch = 1;
+      first_ready_cycle = '{-1, -1, -1};
+      first_accept_cycle = '{-1, -1};
+    end
+    reset_low_cycles = 0;
+    if (!sweep_watch) return;
+    if (s_axis_tready && first_ready_cycle[0] < 0) first_ready_cycle[0] = cycle;
+    if (&s_axis_engine_ready && first_ready_cycle[1] < 0) first_ready_cycle[1] = cycle;
+    if (desc_ready && first_ready_cycle[2] < 0) first_ready_cycle[2] = cycle;
+    if (s_axis_tvalid && s_axis_tready && first_accept_cycle[0] < 0) first_accept_cycle[0] = cycle;
+    if (desc_valid && desc_ready && first_accept_cycle[1] < 0) first_accept_cycle[1] = cycle;
+    if (first_ready_cycle[0] < 0 || first_ready_cycle[1] < 0 || first_ready_cycle[2] < 0) begin
+      if (m_data_awvalid || m_data_wvalid || m_meta_awvalid || m_meta_wvalid || desc_credit_valid)
+        fail("an output is valid during the memory sweep");
+      if (cycle - release_cycle >= 141) begin
+        fail($sformatf("ports not ready %0d cycles after rst_n rose (tready %0d, engine_ready %b, desc_ready %0d)",
+                       cycle - release_cycle, s_axis_tready, s_axis_engine_ready, desc_ready));
+        sweep_watch = 0;
+      end
+    end else begin
+      info($sformatf("sweep over: tready after %0d, engine_ready after %0d, desc_ready after %0d cycles",
+                     first_ready_cycle[0] - release_cycle, first_ready_cycle[1] - release_cycle,
+                     first_ready_cycle[2] - release_cycle));
+      sweep_watch = 0;
+    end
+  endfunction
+
+  // CORE-CLOCK MONITOR
+
+  always @(posedge clk) begin
+    longint accepted;
+    accepted = 0;
+    cycle++;
+    if (!finished) begin
+      monitor_resets();
+
+      // stream
+      if (s_axis_tvalid && s_axis_tready) begin
+        automatic segment piece = engine_queue[beat_engine][0];
+        automatic int count = $countones(s_axis_tkeep);
+        automatic byte_queue_t bytes = {};
+        if (!s_axis_engine_ready[beat_engine]) fail("bench sent a beat against the traffic contract");
+        for (int b = 0; b < count; b++) bytes.push_back(s_axis_tdata[8 * b +: 8]);
+        if (model_live) begin
+          model.stream(piece.conn, bytes);
+          conn_stream_bytes[piece.conn] = (conn_stream_bytes.exists(piece.conn) ? conn_stream_bytes[piece.conn] : 0) + count;
+        end
+        if (first_beat_cycle < 0) first_beat_cycle = cycle;
+        accepted = count;
+        stream_bytes += count;
+        stream_beats++;
+        engine_position[beat_engine] += count;
+        if (engine_position[beat_engine] == piece.bytes.size()) begin
+          void'(engine_queue[beat_engine].pop_front());
+          engine_position[beat_engine] = 0;
+          if (engine_queue[beat_engine].size() == 0) engine_idle_cycle[beat_engine] = cycle;
+        end
+      end
+      if (contract_watch && model_live && s_axis_tvalid && !s_axis_tready && s_axis_engine_ready[beat_engine] &&
+          sweep_watch == 0)
+        fail($sformatf("s_axis_tready low for a beat to ready engine %0d", beat_engine));
+      beat_pending = s_axis_tvalid && !s_axis_tready;
+      if (record_rate) bytes_by_cycle[cycle] = stream_bytes;
+      if ((s_axis_engine_ready & (engines_locked | engines_held)) != 0 && rst_n)
+        fail($sformatf("engine_ready %b for a held or locked engine", s_axis_engine_ready));
+
+      // descriptors
+      if (desc_valid && desc_ready) begin
+        descriptors_accepted++;
+        if (model_live) void'(model.post(desc_item, desc_item_credit));
+      end
+      desc_pending = desc_valid && !desc_ready;
+
+      monitor_master(0, m_data_awvalid, m_data_awready, m_data_awaddr, m_data_awlen, m_data_awid, m_data_wvalid,
+                     m_data_wready, m_data_wdata, m_data_wstrb, m_data_wlast, m_data_bvalid, m_data_bready,
+                     m_data_bid, m_data_bresp);
+      monitor_master(1, m_meta_awvalid, m_meta_awready, m_meta_awaddr, m_meta_awlen, m_meta_awid, m_meta_wvalid,
+                     m_meta_wready, {384'd0, m_meta_wdata}, {48'd0, m_meta_wstrb}, m_meta_wlast, m_meta_bvalid,
+                     m_meta_bready, m_meta_bid, m_meta_bresp);
+      monitor_credits();
+
+      if (cycle >= max_cycles) begin
+        fail($sformatf("watchdog: %0d cycles", cycle));
+        finish_run();
+      end
+    end
+  end
+
+  // Inputs change a fixed time after the edge, once the outputs have settled
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_delay_ns);
+      if (!finished && model != null) begin
+        drive_stream();
+        drive_descriptors();
+        drive_axi();
+      end
+    end
+  end
+
+  // RING
+
+  longint ring_cycle = 0;
+  bit ring_live = 0;
+  int ring_reset_cycles = 0;
+  bit forward_expected = 0;
+  logic [63:0] forward_packet;
+  bit ring_open[16] = '{default: 0};
+  bit ring_answered[16] = '{default: 0};
+  logic [63:0] ring_response[16];
+  longint ring_response_cycle[16];
+  int ring_tag = 0;
+  int ring_forwarded = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!finished) begin
+      if (!ring_rst_n) begin
+        ring_reset_cycles++;
+        if (ring_reset_cycles > 4 && ring_out_valid) fail("ring output valid during ring_rst_n");
+      end else begin
+        ring_reset_cycles = 0;
+      end
+
+      if (ring_out_valid) begin
+        logic [63:0] packet;
+        packet = ring_out_data;
+        if (forward_expected && packet == forward_packet) begin
+          ring_forwarded++;
+        end else if (packet[63:56] == STATION && packet[55:54] == RING_RESPONSE) begin
+          int tag;
+          tag = packet[51:48];
+          if (!ring_open[tag]) begin
+            fail($sformatf("ring response %h with no open request", packet));
+          end else begin
+            ring_open[tag] = 0;
+            ring_answered[tag] = 1;
+            ring_response[tag] = packet;
+            ring_response_cycle[tag] = ring_cycle;
+          end
+        end else begin
+          fail($sformatf("ring packet %h came out unexpected", packet));
+        end
+        if (forward_expected && packet != forward_packet && ring_live)
+          fail($sformatf("ring packet %h not forwarded in the next cycle", forward_packet));
+      end else if (forward_expected && ring_live) begin
+        fail($sformatf("ring packet %h not forwarded in the next cycle", forward_packet));
+      end
+
+      forward_expected = ring_in_valid &&
+                         !(ring_in_data[63:56] == STATION && ring_in_data[55:54] inside {RING_READ, RING_WRITE});
+      forward_packet = ring_in_data;
+    end
+  end
+
+  task automatic ring_send(logic [63:0] packet);
+    @(posedge ring_clk);
+    #(1.0);
+    ring_in_valid = 1;
+    ring_in_data = packet;
+    @(posedge ring_clk);
+    #(1.0);
+    ring_in_valid = 0;
+    ring_in_data = '0;
+  endtask
+
+  // One request and its response; status -1 when none came
+  task automatic ring_access(input int packet_type, input int bank, input int offset, input logic [31:0] data,
+                             output int status, output logic [31:0] value, input int timeout = 300);
+    int tag = ring_tag;
+    ring_tag = (ring_tag + 1) % 16;
+    if (ring_open[tag]) fail($sformatf("ring tag %0d reused while open", tag));
+    ring_open[tag] = 1;
+    ring_answered[tag] = 0;
+    ring_send(ring_packet(STATION, packet_type, 0, tag, bank, offset, data));
+    for (int i = 0; i < timeout && !ring_answered[tag]; i++) @(posedge ring_clk);
+    if (!ring_answered[tag]) begin
+      status = -1;
+      value = '0;
+      ring_open[tag] = 0;
+      return;
+    end
+    status = ring_response[tag][53:52];
+    value = ring_response[tag][31:0];
+    if (packet_type == RING_WRITE && status == STATUS_OK && value != data)
+      fail($sformatf("ring write response echoes %h, written %h", value, data));
+  endtask
+
+  task automatic read_register(input int bank, input int offset, output logic [31:0] value);
+    int status;
+    ring_access(RING_READ, bank, offset, 0, status, value);
+    if (status != STATUS_OK) fail($sformatf("ring read of bank %0d offset %h: status %0d", bank, offset, status));
+  endtask
+
+  task automatic write_register(input int bank, input int offset, input logic [31:0] value);
+    int status;
+    logic [31:0] echo;
+    ring_access(RING_WRITE, bank, offset, value, status, echo);
+    if (status != STATUS_OK) fail($sformatf("ring write of bank %0d offset %h: status %0d", bank, offset, status));
+  endtask
+
+  task automatic expect_register(input int bank, input int offset, input logic [31:0] expected, input string name,
+                                 input logic [31:0] mask = '1);
+    logic [31:0] value;
+    read_register(bank, offset, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("bank %0d %s is %h, expected %h (mask %h)", bank, name, value, expected, mask));
+  endtask
+
+  // Counters and error bits against the model, for the engines in the mask
+  task automatic check_counters(bit [ENGINES-1:0] engines = '1, bit full = 1);
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_counters_t expected = model.engine_counters[e];
+      if (!engines[e]) continue;
+      expect_register(1 + e, ENGINE_PDUS, expected.pdus, "PDUS");
+      expect_register(1 + e, ENGINE_BLOCKS, expected.blocks, "BLOCKS");
+      if (full) begin
+        expect_register(1 + e, ENGINE_SKIPPED_PDUS, expected.skipped_pdus, "SKIPPED_PDUS");
+        expect_register(1 + e, ENGINE_HEADER_ERRORS, expected.header_errors, "HEADER_ERRORS");
+        expect_register(1 + e, ENGINE_HEADER_DIGEST_ERRORS, expected.header_digest_errors, "HEADER_DIGEST_ERRORS");
+        expect_register(1 + e, ENGINE_DATA_DIGEST_ERRORS, expected.data_digest_errors, "DATA_DIGEST_ERRORS");
+        expect_register(1 + e, ENGINE_DESCRIPTOR_ERRORS, expected.descriptor_errors, "DESCRIPTOR_ERRORS");
+        expect_register(1 + e, ENGINE_ERRORS, model.engine_error_bits[e] | bench_error_bits[e], "ERRORS", 32'h7F);
+      end
+    end
+    if (full) begin
+      expect_register(0, TOP_DROPPED_BEATS, model.dropped_beats, "DROPPED_BEATS");
+      expect_register(0, TOP_DESCRIPTOR_DROPS, model.descriptor_drops, "DESCRIPTOR_DROPS");
+      expect_register(0, TOP_ERRORS, model.top_error_bits, "ERRORS", 32'h7);
+    end
+  endtask
+
+  // WAITING
+
+  function automatic int events_outstanding();
+    int count = 0;
+    foreach (model.events[conn]) begin
+      expected_event_t pending[$] = model.events[conn];
+      foreach (pending[i]) if (!pending[i].optional) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int bytes_outstanding();
+    return model.memory.num() - written.num();
+  endfunction
+
+  function automatic int stalled_connections();
+    int count = 0;
+    foreach (model.waiting[conn]) if (model.waiting[conn].size() != 0) count++;
+    return count;
+  endfunction
+
+  function automatic int work_outstanding();
+    return stream_segments_left() + bursts_in_flight() + events_outstanding() + bytes_outstanding() +
+           stalled_connections() + (beat_pending ? 1 : 0);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Until the stream is sent, every expected byte is written and acknowledged and every
+  // expected event is seen
+  task automatic wait_idle(int timeout, string what);
+    int quiet = 0;
+    for (int i = 0; i < timeout; i++) begin
+      @(posedge clk);
+      if (work_outstanding() == 0 && direct_items.size() == 0) quiet++;
+      else quiet = 0;
+      if (quiet == 20) return;
+    end
+    fail($sformatf("%s not finished after %0d cycles: %0d segments, %0d bursts, %0d events, %0d bytes outstanding, %0d connections waiting for items, %0d items unsent",
+                   what, timeout, stream_segments_left(), bursts_in_flight(), events_outstanding(), bytes_outstanding(),
+                   stalled_connections(), source_items_left()));
+    report_outstanding();
+  endtask
+
+  function automatic void report_outstanding();
+    int shown = 0;
+    int sent[2] = '{0, 0};
+    int returned[2] = '{0, 0};
+    foreach (credits_sent[key]) sent[key % 2] += credits_sent[key];
+    foreach (credits_returned[key]) returned[key % 2] += credits_returned[key];
+    $display("  credited items sent: %0d data list, %0d metadata list; credits returned: %0d data list, %0d metadata list",
+             sent[0], sent[1], returned[0], returned[1]);
+    foreach (model.memory[address]) begin
+      if (!written.exists(address) && shown < 5) begin
+        $display("  byte %h of connection %0d transfer %0d not written", address, model.memory[address].conn,
+                 model.memory[address].transfer);
+        shown++;
+      end
+    end
+    foreach (model.events[conn]) if (model.events[conn].size() != 0 && shown < 10) begin
+      $display("  connection %0d still expects %0d events, first kind %0d", conn, model.events[conn].size(),
+               model.events[conn][0].kind);
+      shown++;
+    end
+    foreach (model.waiting[conn]) if (model.waiting[conn].size() != 0 && shown < 15) begin
+      $display("  connection %0d has %0d payload bytes waiting for a list item", conn, model.waiting[conn].size());
+      shown++;
+    end
+  endfunction
+
+  // RESETS
+
+  task automatic drop_optional_expectations();
+    longint unsigned addresses[$];
+    foreach (model.memory[address]) if (model.memory[address].optional) addresses.push_back(address);
+    foreach (addresses[i]) begin
+      model.memory.delete(addresses[i]);
+      written.delete(addresses[i]);
+    end
+    foreach (model.events[conn]) begin
+      expected_event_t pending[$] = model.events[conn];
+      expected_event_t kept[$];
+      foreach (pending[i]) if (!pending[i].optional) kept.push_back(pending[i]);
+      model.events[conn] = kept;
+    end
+  endtask
+
+  // rst_n for length_ns, from the current time; the ring reset too if both is set
+  task automatic core_reset(real length_ns, bit both = 0, bit keep_source = 0);
+    stream_enable = 0;
+    if (!keep_source) desc_enable = 0;
+    model.make_outstanding_optional();
+    rst_n = 0;
+    if (both) begin
+      ring_rst_n = 0;
+      ring_live = 0;
+    end
+    model_live = 0;
+    #(length_ns);
+    rst_n = 1;
+    if (both) ring_rst_n = 1;
+  endtask
+
+  // Bench state that a core reset ends, once the block is seen in reset
+  task automatic settle_core_reset();
+    wait (reset_low_cycles > 6 || rst_n);
+    foreach (engine_queue[e]) engine_queue[e] = {};
+    foreach (engine_position[e]) engine_position[e] = 0;
+    beat_pending = 0;
+    s_axis_tvalid = 0;
+    flush_axi();
+    error_response_owed = '{default: 0};
+    bench_error_bits = '{default: 0};
+    engines_locked = '0;
+    engines_held = '0;
+    drop_optional_expectations();
+    model.reset();
+    conn_stream_bytes.delete();
+    flush_source();
+    desc_valid = 0;
+    desc_pending = 0;
+    restore_credits(-1);
+  endtask
+
+  task automatic wait_ready(int timeout = 400);
+    for (int i = 0; i < timeout; i++) begin
+      @(posedge clk);
+      if (s_axis_tready && desc_ready && (&(s_axis_engine_ready | engines_locked))) return;
+    end
+    fail("ports not ready after reset");
+  endtask
+
+  // Power-on reset of both domains
+  task automatic start_up();
+    model_live = 0;
+    #(ring_period_ns * 6);
+    @(posedge clk);
+    #(drive_delay_ns);
+    ring_rst_n = 1;
+    rst_n = 1;
+    model_live = 1;
+    wait_ready();
+    #(ring_period_ns * 4);
+    ring_live = 1;
+    contract_watch = 1;
+  endtask
+
+  // END OF RUN
+
+  task automatic final_checks();
+    int shown = 0;
+    if (bytes_outstanding() != 0) begin
+      fail($sformatf("%0d expected bytes never written", bytes_outstanding()));
+      report_outstanding();
+    end
+    if (events_outstanding() != 0) fail($sformatf("%0d expected events never seen", events_outstanding()));
+    if (stalled_connections() != 0) begin
+      fail($sformatf("%0d connections hold payload that waits for a list item", stalled_connections()));
+      report_outstanding();
+    end
+    foreach (model.problems[i]) fail($sformatf("scenario problem: %s", model.problems[i]));
+    foreach (source_items[key]) begin
+      int conn = key / 2;
+      if (source_items[key].size() != 0 && !model.connection_fatal(conn) && !engines_locked[conn % ENGINES] &&
+          shown < 5) begin
+        fail($sformatf("connection %0d list %0d: %0d items never sent for want of a credit", conn, key % 2,
+                       source_items[key].size()));
+        shown++;
+      end
+    end
+    foreach (credits[key]) begin
+      int conn = key / 2;
+      if (credits[key] < 1 && !model.connection_fatal(conn) && !engines_locked[conn % ENGINES] && shown < 10) begin
+        fail($sformatf("connection %0d list %0d holds no credit at the end", conn, key % 2));
+        shown++;
+      end
+    end
+    if (m_data_awvalid || m_data_wvalid || m_meta_awvalid || m_meta_wvalid) fail("write master still valid at the end");
+  endtask
+
+  task automatic finish_run();
+    finished = 1;
+    for (int e = 0; e < ENGINES; e++)
+      $display("engine %0d model: %0d PDUs, %0d blocks, %0d skipped, %0d header errors, %0d header digest errors, %0d data digest errors, %0d descriptor errors",
+               e, model.engine_counters[e].pdus, model.engine_counters[e].blocks, model.engine_counters[e].skipped_pdus,
+               model.engine_counters[e].header_errors, model.engine_counters[e].header_digest_errors,
+               model.engine_counters[e].data_digest_errors, model.engine_counters[e].descriptor_errors);
+    $display("run %s seed %0d: %0d cycles, %0d stream beats, %0d data W beats, %0d metadata W beats, %0d events",
+             test_name, seed, cycle, stream_beats, w_beats[0], w_beats[1], events_received);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // RUNS
+
+  // TRAFFIC HELPERS
+
+  // Posts every plan's lists and queues its payload, cut by cuts[] and taken in turn
+  // among the connections of each engine
+  task automatic send_plans(connection_plan plans[$], int cuts[$], bit post = 1);
+    segment lists[ENGINES][$][$];
+    for (int i = 0; i < plans.size(); i++) begin
+      segment pieces[$];
+      if (post) post_plan(plans[i]);
+      cut_segments(plans[i].conn, plans[i].payload, cuts, pieces);
+      lists[plans[i].conn % ENGINES].push_back(pieces);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      segment merged[$];
+      interleave(lists[e], merged);
+      queue_segments(merged);
+    end
+  endtask
+
+  function automatic connection_plan jumbo_plan(int conn, int transfers);
+    connection_plan plan = new(conn);
+    repeat (transfers) plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+    return plan;
+  endfunction
+
+  // Random split of total into parts of at least least bytes
+  typedef int size_queue_t[$];
+
+  function automatic size_queue_t split(int total, int parts, int least);
+    size_queue_t result;
+    int left = total;
+    if (parts * least > total) parts = total / least;
+    if (parts < 1) parts = 1;
+    for (int i = 0; i < parts - 1; i++) begin
+      int room = left - least * (parts - i);
+      int size = least + (room > 0 ? random.range(0, room) : 0);
+      result.push_back(size);
+      left -= size;
+    end
+    result.push_back(left);
+    return result;
+  endfunction
+
+  function automatic transfer_spec random_spec(int most_blocks_512 = 8);
+    transfer_spec spec = new();
+    spec.block_size = random.chance(50) ? 512 : 4096;
+    spec.blocks = spec.block_size == 512 ? random.range(1, most_blocks_512) : random.range(1, 2);
+    spec.pdu_bytes = split(spec.total_bytes(), random.range(1, 3), 1);
+    spec.entry_bytes = split(spec.total_bytes(), random.range(1, 3), 16);
+    spec.meta_tuples = split(spec.blocks, random.range(1, 2), 1);
+    spec.entry_offset = random.range(0, 4095);
+    spec.meta_offset = 8 * random.range(0, 511);
+    spec.header_digest = random.chance(75);
+    spec.data_digest = random.chance(75);
+    spec.pdo = (spec.header_digest ? 28 : 24) + 4 * random.range(0, 3) * random.range(0, 1);
+    return spec;
+  endfunction
+
+  function automatic void print_rate(string name, longint beats_before, longint w_before);
+    longint beats = stream_beats - beats_before;
+    longint w = w_beats[0] - w_before;
+    if (beats > 0) info($sformatf("%s: %0d stream beats, %0d data W beats, %0.3f W beats per stream beat",
+                                  name, beats, w, real'(w) / real'(beats)));
+  endfunction
+
+  // Stream bytes per cycle between two recorded cycles
+  function automatic real window_rate(longint start, longint stop);
+    if (!bytes_by_cycle.exists(start) || !bytes_by_cycle.exists(stop) || stop <= start) return 0.0;
+    return real'(bytes_by_cycle[stop] - bytes_by_cycle[start]) / real'(stop - start);
+  endfunction
+
+  task automatic wait_stream_done(int timeout);
+    for (int i = 0; i < timeout && stream_segments_left() != 0; i++) @(posedge clk);
+    if (stream_segments_left() != 0) fail($sformatf("stream not sent after %0d cycles", timeout));
+  endtask
+
+  // WORKLOAD
+
+  task automatic run_workload();
+    connection_plan plans[$];
+    longint start;
+    longint stop;
+    max_cycles = 20000;
+    for (int conn = 0; conn < 4 * ENGINES; conn++) plans.push_back(jumbo_plan(conn, 4));
+    record_rate = 1;
+    send_plans(plans, '{8960});
+    wait_stream_done(12000);
+    record_rate = 0;
+
+    // steady state: from the first beats until the first engine runs dry
+    start = first_beat_cycle + 200;
+    stop = engine_idle_cycle[0];
+    foreach (engine_idle_cycle[e]) if (engine_idle_cycle[e] < stop) stop = engine_idle_cycle[e];
+    stop -= 20;
+    if (stop - start < 2000) fail($sformatf("steady-state window only %0d cycles", stop - start));
+    info($sformatf("steady-state window cycles %0d to %0d", start, stop));
+    $display("FIGURE window_start_ns %0.1f", start * period_ns);
+    $display("FIGURE window_end_ns %0.1f", stop * period_ns);
+    $display("FIGURE stream_bytes_per_cycle %0.2f", window_rate(start, stop));
+    print_rate("workload", 0, 0);
+
+    wait_idle(3000, "workload");
+    check_counters('1, 0);
+  endtask
+
+  // LATENCY
+
+  task automatic run_latency();
+    connection_plan plan = new(0);
+    segment pieces[$];
+    max_cycles = 3000;
+    plan.add_simple_transfer(1, 512, 512, hosts, random, 64);
+    post_plan(plan);
+    wait_cycles(300);
+    if (source_items_left() != 0) fail("latency descriptors not taken");
+    first_beat_cycle = -1;
+    first_w_cycle = -1;
+    cut_segments(0, plan.payload, '{plan.payload.size()}, pieces);
+    queue_segments(pieces);
+    wait_idle(1000, "latency transfer");
+    if (first_w_cycle < 0 || first_beat_cycle < 0) fail("latency: no beat or no W beat");
+    else $display("FIGURE first_write_latency %0d", first_w_cycle - first_beat_cycle);
+    check_counters(4'b0001, 0);
+  endtask
+
+  // IDLE
+
+  task automatic read_every_register();
+    logic [31:0] value;
+    int status;
+    expect_register(0, TOP_ID, BLOCK_ID, "ID");
+    expect_register(0, TOP_ENGINES, ENGINES, "ENGINES");
+    expect_register(0, TOP_STATUS, 1, "STATUS", 32'h1);
+    expect_register(0, TOP_DROPPED_BEATS, 0, "DROPPED_BEATS");
+    expect_register(0, TOP_DESCRIPTOR_DROPS, 0, "DESCRIPTOR_DROPS");
+    expect_register(0, TOP_ERRORS, 0, "ERRORS", 32'h7);
+    read_register(0, TOP_SCRATCH, value);
+    ring_access(RING_READ, 0, TOP_REGISTERS, 0, status, value);
+    if (status != STATUS_ADDRESS_ERROR) fail($sformatf("top offset %h: status %0d, expected address error", TOP_REGISTERS, status));
+    for (int e = 0; e < ENGINES; e++) begin
+      expect_register(1 + e, ENGINE_STATUS, 32'h01, "STATUS", 32'h7B);
+      expect_register(1 + e, ENGINE_CONTROL, 0, "CONTROL", 32'h3);
+      expect_register(1 + e, ENGINE_ERRORS, 0, "ERRORS", 32'h7F);
+      for (int offset = ENGINE_PDUS; offset <= ENGINE_BLOCKS; offset++)
+        expect_register(1 + e, offset, 0, $sformatf("counter %h", offset));
+      read_register(1 + e, ENGINE_BIST_RESULT, value);
+      ring_access(RING_READ, 1 + e, ENGINE_REGISTERS, 0, status, value);
+      if (status != STATUS_ADDRESS_ERROR)
+        fail($sformatf("engine %0d offset %h: status %0d, expected address error", e, ENGINE_REGISTERS, status));
+    end
+  endtask
+
+  task automatic run_idle();
+    connection_plan plans[$];
+    longint start;
+    max_cycles = 20000;
+    for (int conn = 0; conn < 2 * ENGINES; conn++) plans.push_back(jumbo_plan(conn, 1));
+    foreach (plans[i]) post_plan(plans[i]);
+    wait_cycles(100);
+    read_every_register();
+
+    // link up, no PDUs
+    start = cycle;
+    $display("FIGURE window_start_ns %0.1f", start * period_ns);
+    wait_cycles(2500);
+    $display("FIGURE window_end_ns %0.1f", cycle * period_ns);
+    if (stream_beats != 0 || w_beats[0] != 0 || w_beats[1] != 0) fail("traffic during the idle window");
+
+    send_plans(plans, '{8960}, 0);
+    wait_idle(3000, "idle run traffic");
+    check_counters('1, 0);
+  endtask
+
+  // ONE ENGINE
+
+  task automatic run_one_engine();
+    connection_plan plans[$];
+    longint start;
+    longint stop;
+    max_cycles = 12000;
+    for (int i = 0; i < 4; i++) plans.push_back(jumbo_plan(ENGINES * i, 3));
+    record_rate = 1;
+    send_plans(plans, '{8960});
+    wait_stream_done(8000);
+    record_rate = 0;
+    start = first_beat_cycle + 100;
+    stop = engine_idle_cycle[0] - 20;
+    $display("FIGURE window_start_ns %0.1f", start * period_ns);
+    $display("FIGURE window_end_ns %0.1f", stop * period_ns);
+    info($sformatf("one engine: %0.2f stream bytes per cycle", window_rate(start, stop)));
+    wait_idle(2000, "one engine");
+    check_counters('1, 0);
+  endtask
+
+  // SPLITS
+
+  task automatic run_splits();
+    connection_plan plans[$];
+    connection_plan plan;
+    transfer_spec spec;
+    segment lists[$][$];
+    segment pieces[$];
+    segment merged[$];
+    int cuts[$];
+    longint beats_before;
+    longint w_before;
+    max_cycles = 30000;
+
+    // engine 0, A-B-A: odd entries, blocks across pages and entries, 512-byte blocks
+    plan = new(0);
+    spec = new();
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.entry_bytes = '{1000, 24, 2000, 1072};
+    spec.entry_offset = 12'hF10;
+    spec.pdu_bytes = '{1500, 2596};
+    spec.meta_tuples = '{3, 5};
+    plan.add_transfer(spec, hosts, random);
+    spec = new();
+    spec.block_size = 4096;
+    spec.blocks = 2;
+    spec.entry_bytes = '{3000, 17, 5175};
+    spec.entry_offset = 12'h123;
+    spec.pdu_bytes = '{4096, 4096};
+    spec.meta_tuples = '{1, 1};
+    plan.add_transfer(spec, hosts, random);
+    plans.push_back(plan);
+    plan = new(4);
+    spec = new();
+    spec.block_size = 512;
+    spec.blocks = 4;
+    spec.entry_offset = 12'h7C1;
+    spec.pdu_bytes = '{700, 1348};
+    plan.add_transfer(spec, hosts, random);
+    plan.add_simple_transfer(2, 4096, 3000, hosts, random, 12'hFF0);
+    plans.push_back(plan);
+
+    // engine 1, A-B-C-A
+    for (int i = 0; i < 3; i++) begin
+      plan = new(1 + ENGINES * i);
+      repeat (2) begin
+        spec = random_spec();
+        plan.add_transfer(spec, hosts, random);
+      end
+      plans.push_back(plan);
+    end
+
+    // short random segments, taken in turn on engines 0 and 1
+    foreach (plans[i]) begin
+      pieces = {};
+      cuts = {};
+      repeat (200) cuts.push_back(random.range(1, 130));
+      post_plan(plans[i]);
+      cut_segments(plans[i].conn, plans[i].payload, cuts, pieces);
+      lists.push_back(pieces);
+    end
+    for (int e = 0; e < 2; e++) begin
+      segment engine_lists[$][$];
+      merged = {};
+      foreach (plans[i]) if (plans[i].conn % ENGINES == e) engine_lists.push_back(lists[i]);
+      interleave(engine_lists, merged);
+      queue_segments(merged);
+    end
+
+    // engine 2: a block over two PDUs, the second header cut between segments with
+    // connection 6 in between
+    plan = new(2);
+    spec = new();
+    spec.block_size = 4096;
+    spec.pdu_bytes = '{2000, 2096};
+    plan.add_transfer(spec, hosts, random);
+    post_plan(plan);
+    pieces = {};
+    cut_segments(2, plan.payload, '{28 + 2000 + 4 + 10, 8960}, pieces);
+    begin
+      connection_plan other = new(6);
+      segment other_pieces[$];
+      other.add_simple_transfer(4, 512, 2048, hosts, random);
+      post_plan(other);
+      cut_segments(6, other.payload, '{1460}, other_pieces);
+      queue_segments('{pieces[0], other_pieces[0], pieces[1]});
+      other_pieces.delete(0);
+      queue_segments(other_pieces);
+    end
+
+    // engine 3: an entry ends just before the beat with a PDU boundary, so its
+    // successor is needed at once; the next context goes out mid-transfer
+    plan = new(3);
+    spec = new();
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.pdu_bytes = '{2048, 2048};
+    spec.entry_bytes = '{2048 - 28, 4096 - 2020};
+    plan.add_transfer(spec, hosts, random);
+    spec = new();
+    spec.context_release = 1000;
+    plan.add_transfer(spec, hosts, random);
+    send_plans('{plan}, '{8960});
+    send_plans('{jumbo_plan(7, 2)}, '{8960});
+
+    wait_idle(12000, "splits");
+
+    // 1,460-byte segments on every engine
+    plans = {};
+    for (int conn = 8; conn < 8 + 2 * ENGINES; conn++) plans.push_back(jumbo_plan(conn, 2));
+    beats_before = stream_beats;
+    w_before = w_beats[0];
+    send_plans(plans, '{1460});
+    wait_idle(8000, "1460-byte segments");
+    print_rate("1460-byte segments", beats_before, w_before);
+
+    // one beat a connection, engines in turn
+    plans = {};
+    for (int conn = 16; conn < 16 + ENGINES; conn++) begin
+      plan = new(conn);
+      plan.add_simple_transfer(2, 512, 1024, hosts, random, 12'h1C);
+      plans.push_back(plan);
+    end
+    beats_before = stream_beats;
+    w_before = w_beats[0];
+    send_plans(plans, '{64});
+    wait_idle(4000, "engines alternating by beat");
+    print_rate("engines alternating by beat", beats_before, w_before);
+
+    check_counters('1, 1);
+  endtask
+
+  // ERRORS
+
+  task automatic run_errors();
+    connection_plan plans[$];
+    connection_plan plan;
+    pdu_fields_t fields;
+    int fatal_conns[$] = '{0, 4, 8, 12, 1, 9, 2, 6};
+    byte_queue_t data;
+    max_cycles = 40000;
+
+    // malformed descriptors, before any credited item
+    post_direct(entry_descriptor(5, 3, 64'h1000, 64, 0), 0);
+    post_direct(entry_descriptor(KIND_DATA_ENTRY, CONNECTIONS + 88, 64'h1000, 64, 1), 0);
+    post_direct(entry_descriptor(KIND_DATA_ENTRY, 3, 64'h1000, 8, 1), 1);
+    post_direct(entry_descriptor(KIND_META_ENTRY, 7, 64'h2004, 8, 1), 1);
+    post_direct(entry_descriptor(KIND_META_ENTRY, 11, 64'h2000, 12, 1), 1);
+    post_direct(entry_descriptor(KIND_DATA_ENTRY, 15, 64'h1000, (1 << 20) + 16, 1), 1);
+    wait_cycles(40);
+
+    // an item without a credit, while no credit can come back
+    plan = new(10);
+    plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+    credit_ready_percent = 0;
+    wait_cycles(2);
+    post_direct(plan.data_items[0], 1);
+    post_direct(context_descriptor(10, 16'h7777, 0, 0, 1), 0);
+    wait_cycles(30);
+    credit_ready_percent = 100;
+    plan.data_items.delete(0);
+    plan.data_release.delete(0);
+    plans.push_back(plan);
+
+    // full-rate connections on every engine
+    for (int conn = 16; conn < 32; conn++) plans.push_back(jumbo_plan(conn, 3));
+    plans.push_back(jumbo_plan(3, 2));
+    plans.push_back(jumbo_plan(7, 2));
+    plans.push_back(jumbo_plan(11, 2));
+    plans.push_back(jumbo_plan(15, 2));
+
+    // header checks
+    foreach (fatal_conns[i]) begin
+      int conn = fatal_conns[i];
+      plan = new(conn);
+      plan.add_simple_transfer(2, 4096, 4096, hosts, random);
+      plans.push_back(plan);
+      fields = h2c_fields(plan.next_ttag - 16'h0040, 0);
+      data = random.bytes(4096);
+      plan.payload = {};
+      case (conn)
+        0: fields.plen = 0;
+        4: fields.plen = 8;
+        8: fields.plen = 23;
+        12: fields.pdo = 16;
+        1: fields.datal = 4000;
+        9: fields.bad_header_digest = 1;
+        2: begin
+          plan.add_bytes(build_pdu(fields, data));
+          fields.ttag = fields.ttag + 16'h0040;
+          data = random.bytes(4096);
+        end
+        6: begin
+          plan.add_bytes(build_pdu(fields, data));
+          fields.datao = 8192;
+          data = random.bytes(4096);
+        end
+      endcase
+      plan.add_bytes(build_pdu(fields, data));
+      fields = h2c_fields(fields.ttag, 4096);
+      plan.add_bytes(build_pdu(fields, random.bytes(4096)));
+    end
+
+    // another type, skipped with its header digest unchecked, then a good transfer
+    plan = new(5);
+    fields = h2c_fields(0, 0);
+    fields.pdu_type = 8'h7F;
+    fields.hlen = 32;
+    fields.bad_header_digest = 1;
+    plan.add_bytes(build_pdu(fields, random.bytes(300)));
+    plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+    plans.push_back(plan);
+
+    // data digest error ends the transfer with an error event; the next is good
+    plan = new(13);
+    begin
+      transfer_spec spec = new();
+      spec.block_size = 512;
+      spec.blocks = 4;
+      spec.bad_last_data_digest = 1;
+      plan.add_transfer(spec, hosts, random);
+    end
+    plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+    plans.push_back(plan);
+
+    send_plans(plans, '{8960});
+    wait_idle(20000, "error traffic");
+    check_counters('1, 1);
+
+    // clear every fatal connection and use it again
+    foreach (fatal_conns[i]) begin
+      if (!model.connection_fatal(fatal_conns[i])) fail($sformatf("connection %0d should be fatal", fatal_conns[i]));
+      post_clear(fatal_conns[i]);
+    end
+    wait_idle(2000, "connection clears");
+    plans = {};
+    foreach (fatal_conns[i]) plans.push_back(jumbo_plan(fatal_conns[i], 1));
+    send_plans(plans, '{8960});
+    wait_idle(6000, "traffic after clears");
+    foreach (fatal_conns[i])
+      if (model.connection_fatal(fatal_conns[i])) fail($sformatf("connection %0d still fatal", fatal_conns[i]));
+    check_counters('1, 1);
+
+    // error bits clear by writing ones
+    for (int e = 0; e < ENGINES; e++) begin
+      write_register(1 + e, ENGINE_ERRORS, 32'h7F);
+      model.engine_error_bits[e] = '0;
+      bench_error_bits[e] = '0;
+      expect_register(1 + e, ENGINE_ERRORS, 0, "ERRORS after clearing", 32'h7F);
+    end
+    write_register(0, TOP_ERRORS, 32'h7);
+    model.top_error_bits = '0;
+    expect_register(0, TOP_ERRORS, 0, "ERRORS after clearing", 32'h7);
+  endtask
+
+  // RESETS
+
+  task automatic reset_and_reopen(bit both);
+    settle_core_reset();
+    wait (rst_n);
+    model_live = 1;
+    if (both) begin
+      #(ring_period_ns * 4);
+      ring_live = 1;
+    end
+    stream_enable = 1;
+    desc_enable = 1;
+  endtask
+
+  task automatic check_first_cycle_access();
+    wait_ready();
+    wait_cycles(4);
+    if (first_accept_cycle[1] != first_ready_cycle[2])
+      fail($sformatf("descriptor offered in the sweep accepted in cycle %0d, desc_ready rose in %0d",
+                     first_accept_cycle[1], first_ready_cycle[2]));
+    if (first_accept_cycle[0] != first_ready_cycle[1] && first_accept_cycle[0] != first_ready_cycle[0])
+      fail($sformatf("first stream beat accepted in cycle %0d, engines ready in %0d",
+                     first_accept_cycle[0], first_ready_cycle[1]));
+  endtask
+
+  // rst_n at a given ring cycle of a ring write of CONTROL.hold; the write must take
+  // effect at most once, and the reset clears it
+  task automatic reset_during_ring_write(int delay, int engine);
+    int status = -2;
+    logic [31:0] echo;
+    fork
+      ring_access(RING_WRITE, 1 + engine, ENGINE_CONTROL, 32'h1, status, echo, 200);
+      begin
+        @(posedge ring_clk);
+        repeat (delay) @(posedge ring_clk);
+        #(2.0);
+        core_reset(4 * ring_period_ns);
+      end
+    join
+    if (status != STATUS_OK && status != STATUS_NOT_READY)
+      fail($sformatf("ring write with rst_n %0d ring cycles in: status %0d", delay, status));
+    reset_and_reopen(0);
+    wait_ready();
+  endtask
+
+  task automatic run_resets();
+    connection_plan plans[$];
+    connection_plan plan;
+    logic [31:0] value;
+    int status;
+    int duration;
+    longint start;
+    max_cycles = 60000;
+
+    // rst_n alone in mid-traffic
+    for (int conn = 0; conn < 4 * ENGINES; conn++) plans.push_back(jumbo_plan(conn, 2));
+    send_plans(plans, '{8960});
+    wait_cycles(700);
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+
+    // every connection, offered from the sweep on
+    plans = {};
+    for (int conn = 0; conn < CONNECTIONS; conn++) begin
+      plan = new(conn);
+      plan.add_simple_transfer(1, 512, 512, hosts, random, 64 * random.range(0, 63));
+      plans.push_back(plan);
+    end
+    send_plans(plans, '{8960});
+    check_first_cycle_access();
+    wait_idle(15000, "traffic on every connection after rst_n");
+    check_counters('1, 0);
+
+    // ring_rst_n alone in mid-traffic: traffic and memory undisturbed
+    plans = {};
+    for (int conn = 32; conn < 32 + 4 * ENGINES; conn++) plans.push_back(jumbo_plan(conn, 1));
+    send_plans(plans, '{8960});
+    wait_cycles(300);
+    ring_live = 0;
+    ring_rst_n = 0;
+    #(4 * ring_period_ns);
+    ring_rst_n = 1;
+    for (int i = 0; i < 6; i++) begin
+      int tag = ring_tag;
+      ring_tag = (ring_tag + 1) % 16;
+      ring_open[tag] = 1;
+      ring_answered[tag] = 0;
+      @(posedge ring_clk);
+      #(1.0);
+      ring_in_valid = 1;
+      ring_in_data = ring_packet(STATION, RING_READ, 0, tag, 0, TOP_ID, 0);
+    end
+    @(posedge ring_clk);
+    #(1.0);
+    ring_in_valid = 0;
+    repeat (60) @(posedge ring_clk);
+    for (int i = 0; i < 6; i++) begin
+      int tag = (ring_tag + 10 + i) % 16;
+      if (i >= 3 && !ring_answered[tag]) fail($sformatf("request %0d ring cycles after ring_rst_n not answered", i));
+      if (ring_answered[tag] && ring_response[tag][53:52] == STATUS_OK && ring_response[tag][31:0] != BLOCK_ID)
+        fail("ID read after ring_rst_n gave a wrong value");
+      ring_open[tag] = 0;
+    end
+    ring_live = 1;
+    expect_register(0, TOP_ID, BLOCK_ID, "ID after ring_rst_n");
+    wait_idle(6000, "traffic across ring_rst_n");
+
+    // both together in mid-traffic, then an access on each port at once
+    plans = {};
+    for (int conn = 48; conn < 48 + 4 * ENGINES; conn++) plans.push_back(jumbo_plan(conn, 1));
+    send_plans(plans, '{8960});
+    wait_cycles(400);
+    core_reset(4 * ring_period_ns, 1);
+    reset_and_reopen(1);
+    plans = {};
+    for (int conn = 64; conn < 64 + ENGINES; conn++) plans.push_back(jumbo_plan(conn, 1));
+    send_plans(plans, '{8960});
+    check_first_cycle_access();
+    expect_register(0, TOP_ID, BLOCK_ID, "ID after both resets");
+    wait_idle(4000, "traffic after both resets");
+
+    // ring requests during rst_n are answered not ready
+    fork
+      core_reset(30 * ring_period_ns, 0, 1);
+      begin
+        #(8 * ring_period_ns);
+        ring_access(RING_READ, 0, TOP_ID, 0, status, value);
+        if (status != STATUS_NOT_READY) fail($sformatf("ring read during rst_n: status %0d", status));
+      end
+    join
+    reset_and_reopen(0);
+    wait_ready();
+
+    // rst_n in each ring cycle of a ring transfer
+    start = ring_cycle;
+    write_register(0, TOP_SCRATCH, 32'h5A5A_0001);
+    duration = ring_cycle - start;
+    info($sformatf("a ring write takes %0d ring cycles", duration));
+    if (duration > 16) duration = 16;
+    for (int delay = 0; delay <= duration; delay++) begin
+      reset_during_ring_write(delay, delay % ENGINES);
+      if (delay % 2 == 0) read_register(0, TOP_ID, value);
+    end
+
+    // after an odd and an even number of ring transfers
+    read_register(0, TOP_ID, value);
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+    expect_register(0, TOP_ID, BLOCK_ID, "ID after an odd transfer count");
+    expect_register(0, TOP_ID, BLOCK_ID, "ID");
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+    expect_register(0, TOP_ID, BLOCK_ID, "ID after an even transfer count");
+    for (int e = 0; e < ENGINES; e++) expect_register(1 + e, ENGINE_STATUS, 32'h01, "STATUS", 32'h03);
+
+    plans = {};
+    for (int conn = 100; conn < 100 + ENGINES; conn++) plans.push_back(jumbo_plan(conn, 1));
+    send_plans(plans, '{8960});
+    wait_idle(4000, "traffic after the ring sweep");
+    check_counters('1, 1);
+  endtask
+
+  // RING AND MEMORY BIST
+
+  task automatic run_ring_bist();
+    connection_plan plans[$];
+    connection_plan plan;
+    logic [31:0] value;
+    int status;
+    int polls;
+    int forwarded;
+    max_cycles = 80000;
+
+    // packets for other stations, responses and reserved types pass unchanged
+    forwarded = ring_forwarded;
+    @(posedge ring_clk);
+    #(1.0);
+    ring_in_valid = 1;
+    ring_in_data = ring_packet(8'h05, RING_READ, 0, 3, 0, 0, 32'h1111_2222);
+    @(posedge ring_clk);
+    #(1.0);
+    ring_in_data = ring_packet(STATION, RING_RESPONSE, 0, 4, 1, 2, 32'h3333_4444);
+    @(posedge ring_clk);
+    #(1.0);
+    ring_in_data = ring_packet(STATION, 3, 0, 5, 0, 6, 32'h5555_6666);
+    @(posedge ring_clk);
+    #(1.0);
+    ring_in_data = ring_packet(8'hFF, RING_WRITE, 0, 6, 2, 1, 32'h7777_8888);
+    @(posedge ring_clk);
+    #(1.0);
+    ring_in_valid = 0;
+    repeat (3) @(posedge ring_clk);
+    if (ring_forwarded - forwarded != 4) fail($sformatf("%0d of 4 packets forwarded", ring_forwarded - forwarded));
+
+    // registers
+    expect_register(0, TOP_ID, BLOCK_ID, "ID");
+    expect_register(0, TOP_ENGINES, ENGINES, "ENGINES");
+    write_register(0, TOP_SCRATCH, 32'hA5A5_5A5A);
+    expect_register(0, TOP_SCRATCH, 32'hA5A5_5A5A, "SCRATCH");
+    write_register(0, TOP_SCRATCH, 32'h0123_4567);
+    expect_register(0, TOP_SCRATCH, 32'h0123_4567, "SCRATCH");
+    ring_access(RING_WRITE, 0, 8'h40, 32'h1, status, value);
+    if (status != STATUS_ADDRESS_ERROR) fail($sformatf("write to top offset 40: status %0d", status));
+    ring_access(RING_READ, 2, 8'hFF, 0, status, value);
+    if (status != STATUS_ADDRESS_ERROR) fail($sformatf("read of engine 1 offset FF: status %0d", status));
+
+    // hold an engine
+    write_register(3, ENGINE_CONTROL, 32'h1);
+    engines_held[2] = 1;
+    expect_register(3, ENGINE_CONTROL, 32'h1, "CONTROL", 32'h3);
+    expect_register(3, ENGINE_STATUS, 32'h06, "STATUS held and drained", 32'h07);
+    engines_held[2] = 0;
+    write_register(3, ENGINE_CONTROL, 32'h0);
+    expect_register(3, ENGINE_STATUS, 32'h01, "STATUS", 32'h03);
+
+    // traffic on engines 0 to 2
+    for (int conn = 0; conn < 4 * ENGINES; conn++)
+      if (conn % ENGINES != 3) plans.push_back(jumbo_plan(conn, 3));
+    send_plans(plans, '{8960});
+    wait_cycles(300);
+
+    // a start without hold is refused in mid-traffic
+    write_register(2, ENGINE_CONTROL, 32'h2);
+    bench_error_bits[1][4] = 1;
+    expect_register(2, ENGINE_ERRORS, 32'h10, "ERRORS after a refused start", 32'h10);
+    expect_register(2, ENGINE_STATUS, 32'h01, "STATUS after a refused start", 32'h79);
+
+    // BIST on engine 3
+    write_register(4, ENGINE_CONTROL, 32'h1);
+    engines_held[3] = 1;
+    polls = 0;
+    do begin
+      read_register(4, ENGINE_STATUS, value);
+      polls++;
+    end while (!value[STATUS_DRAINED] && polls < 50);
+    if (!value[STATUS_DRAINED]) fail("engine 3 never drained");
+    write_register(4, ENGINE_CONTROL, 32'h3);
+    engines_locked[3] = 1;
+    model.engine_locked[3] = 1;
+    read_register(4, ENGINE_STATUS, value);
+    if (!value[STATUS_LOCKED] || !(value[STATUS_BIST_RUNNING] || value[STATUS_BIST_DONE]))
+      fail($sformatf("engine 3 STATUS %h after BIST start", value));
+    expect_register(4, ENGINE_CONTROL, 32'h1, "CONTROL reads start as 0", 32'h3);
+
+    // descriptors for the engine under test are dropped without credit
+    post_direct(context_descriptor(3, 16'h0303, 0, 0, 1), 1);
+    post_direct(entry_descriptor(KIND_DATA_ENTRY, 7, 64'h0000_0300_0000_0000, 4096, 1), 1);
+    post_direct(entry_descriptor(KIND_META_ENTRY, 11, 64'h0000_0300_0001_0000, 8, 1), 1);
+
+    polls = 0;
+    do begin
+      repeat (20) @(posedge ring_clk);
+      read_register(4, ENGINE_STATUS, value);
+      polls++;
+    end while (!value[STATUS_BIST_DONE] && polls < 400);
+    info($sformatf("engine 3 BIST status %h after %0d polls", value, polls));
+    if (!value[STATUS_BIST_DONE] || !value[STATUS_BIST_PASSED] || !value[STATUS_LOCKED] || value[STATUS_READY])
+      fail($sformatf("engine 3 STATUS %h after BIST", value));
+    expect_register(4, ENGINE_BIST_RESULT, 0, "BIST_RESULT");
+    wait_idle(20000, "traffic beside BIST");
+    check_counters(4'b0111, 1);
+    expect_register(0, TOP_DESCRIPTOR_DROPS, 3, "DESCRIPTOR_DROPS");
+    expect_register(0, TOP_ERRORS, 32'h4, "ERRORS", 32'h7);
+    expect_register(4, ENGINE_ERRORS, 32'h0, "ERRORS", 32'h40);
+
+    // rst_n ends the lock
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+    plans = {};
+    plans.push_back(jumbo_plan(3, 1));
+    plans.push_back(jumbo_plan(7, 1));
+    send_plans(plans, '{8960});
+    wait_idle(4000, "engine 3 after rst_n");
+    check_counters(4'b1000, 1);
+  endtask
+
+  // BACKPRESSURE
+
+  task automatic run_backpressure();
+    connection_plan plans[$];
+    int cuts[$];
+    max_cycles = 40000;
+    aw_ready_percent = 60;
+    w_ready_percent = 70;
+    b_delay_max = 40;
+    credit_ready_percent = 50;
+    desc_gap_percent = 20;
+    stream_gap_percent = 10;
+    for (int conn = 0; conn < 4 * ENGINES; conn++) begin
+      connection_plan plan = new(conn * 5 % CONNECTIONS);
+      repeat (3) plan.add_transfer(random_spec(), hosts, random);
+      plans.push_back(plan);
+    end
+    repeat (100) cuts.push_back(random.range(64, 4000));
+    send_plans(plans, cuts);
+    wait_idle(30000, "backpressure traffic");
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    credit_ready_percent = 100;
+    check_counters('1, 1);
+  endtask
+
+  // TRANSFERS
+
+  task automatic run_transfers();
+    connection_plan plans[$];
+    connection_plan plan;
+    int cuts[$];
+    max_cycles = 40000;
+    for (int i = 0; i < 2 * ENGINES; i++) begin
+      plan = new(200 + i);
+      repeat (8) plan.add_transfer(random_spec(4), hosts, random);
+      plans.push_back(plan);
+    end
+    repeat (100) cuts.push_back(random.range(16, 3000));
+    send_plans(plans, cuts);
+    wait_idle(20000, "many transfers");
+    check_counters('1, 1);
+
+    // an error response ends the engine's next transfer with an error event
+    plan = new(2);
+    plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+    error_response_master = 0;
+    error_response_countdown = 10;
+    send_plans('{plan}, '{8960});
+    wait_idle(3000, "transfer with an error response");
+    if (error_response_countdown != -1) fail("error response never sent");
+    if (error_response_owed[2]) fail("no transfer-done event after the error response");
+    plan = new(2);
+    plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+    send_plans('{plan}, '{8960});
+    wait_idle(3000, "transfer after the error response");
+    check_counters(4'b0100, 1);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.74;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    drive_delay_ns = period_ns * 0.2;
+    random = new(seed);
+    hosts = new();
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(3.3);
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+    model = new();
+    info($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "idle": run_idle();
+      "one_engine": run_one_engine();
+      "splits": run_splits();
+      "errors": run_errors();
+      "resets": run_resets();
+      "ring_bist": run_ring_bist();
+      "backpressure": run_backpressure();
+      "transfers": run_transfers();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule
