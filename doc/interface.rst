@@ -256,7 +256,8 @@ and counted.
    * - H2CData with HLEN other than 24, PDO 16 (or any PDO too small), DATAL 0, or PLEN
        not PDO + DATAL + digest
      - fatal, HEADER_ERRORS
-   * - H2CData with no active transfer, TTAG mismatch or DATAO mismatch
+   * - H2CData whose data list offers an entry where a context is due, TTAG mismatch or
+       DATAO mismatch
      - fatal, HEADER_ERRORS
    * - header digest mismatch
      - fatal, HEADER_DIGEST_ERRORS; nothing of the PDU's data is written
@@ -264,7 +265,8 @@ and counted.
      - DATA_DIGEST_ERRORS; the data is already written; the transfer ends with an error
        event
    * - data beyond the transfer's last data entry
-     - fatal, HEADER_ERRORS; the bytes up to the end of the entry are written
+     - fatal, HEADER_ERRORS; the bytes up to the end of the entry are written, and no tuple
+       for a block that the entries leave incomplete
    * - PDU of another type
      - skipped, SKIPPED_PDUS
    * - TUSER of ``128 * ENGINES`` or more
@@ -351,7 +353,8 @@ transfer's last byte and the last write response of the transfer on both masters
 target may take it as the completion of the write.
 
 The engine waits when a list's next item is needed and has not arrived, which holds the
-engine's other connections too. Software posts a transfer's entries as credits allow, and
+engine's other connections too. An H2CData header that finds no active transfer waits in
+the same way for the next context of the connection's data list. Software posts a transfer's entries as credits allow, and
 sends one R2T at a time for each connection, so that H2CData PDUs of one connection arrive
 for the active transfer in DATAO order.
 
@@ -478,8 +481,8 @@ answered at once with status not ready, as is a request that the block held when
    * - 0x00
      - STATUS
      - ro
-     - bit 0 ready, bit 1 held, bit 2 drained, bit 3 BIST running, bit 4 BIST done, bit 5
-       BIST passed, bit 6 locked until ``rst_n``
+     - bit 0 ready (sweep over, not held, not locked), bit 1 held, bit 2 drained, bit 3
+       BIST running, bit 4 BIST done, bit 5 BIST passed, bit 6 locked until ``rst_n``
    * - 0x01
      - CONTROL
      - rw
@@ -558,6 +561,12 @@ sweep ends, at most 140 ``clk`` cycles after the first rising edge of ``clk`` at
 Minimum lengths: ``rst_n`` must stay low for at least 4 ``ring_clk`` periods and 8 ``clk``
 periods, so that the ring half of the bridge sees it; ``ring_rst_n`` for at least 4
 ``ring_clk`` periods and 8 ``clk`` periods. Both clocks run during either reset.
+
+Since the resets pass synchronizers, the block's outputs follow them a few cycles late.
+From the sixth ``clk`` cycle of ``rst_n`` low, no valid output of the ``clk`` domain is
+asserted; from the fifth ``ring_clk`` cycle of ``ring_rst_n`` low the ring output is idle.
+A ring request sent in the first three ``ring_clk`` cycles after ``ring_rst_n`` rises may be
+lost; every later one is answered.
 
 Meeting requests
 ----------------
