@@ -66,7 +66,7 @@ module descriptor_pool
   slot_state_t [SLOTS-1:0] slot_state;
   logic [SLOTS-1:0][6:0]   slot_index;
   logic [SLOTS-1:0]        slot_meta;       // list: 0 data, 1 metadata
-  logic [SLOTS-1:0]        slot_second;     // a first item of the same list is held too
+  logic [SLOTS-1:0][1:0]   slot_rank;       // order among the held items of one list
   item_t [SLOTS-1:0]       slot_item;
 
   // PER-CONNECTION LIST STATE
@@ -135,7 +135,7 @@ module descriptor_pool
     data_slot_now = '0;
     meta_slot_now = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if ((slot_state[slot] == FULL) && (slot_index[slot] == lookup_index) && !slot_second[slot]
+      if ((slot_state[slot] == FULL) && (slot_index[slot] == lookup_index) && (slot_rank[slot] == 2'd0)
           && (slot_item[slot].kind != KIND_CLEAR)) begin
         // the first item's slot is freed this cycle: its successor becomes first
         if (!slot_meta[slot] && !(consume_data && (SLOT_W'(slot) == data_slot))) begin
@@ -149,7 +149,7 @@ module descriptor_pool
       end
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if ((slot_state[slot] == FULL) && (slot_index[slot] == lookup_index) && slot_second[slot]) begin
+      if ((slot_state[slot] == FULL) && (slot_index[slot] == lookup_index) && (slot_rank[slot] == 2'd1)) begin
         if (!slot_meta[slot] && consume_data && (slot_index[data_slot] == lookup_index) && !data_found_now) begin
           data_found_now = 1'b1;
           data_slot_now = SLOT_W'(slot);
@@ -172,6 +172,13 @@ module descriptor_pool
     meta_item <= slot_item[meta_slot_now];
   end
 
+  // A LIST WHOSE FIRST ITEM LEAVES IN THIS CYCLE
+  function automatic logic removed(input logic [6:0] index, input logic meta);
+    removed = (consume_data && !meta && (slot_index[data_slot] == index))
+            || (consume_meta && meta && (slot_index[meta_slot] == index))
+            || (fill_go && (fill_index == index) && (slot_meta[fill_slot] == meta));
+  endfunction
+
   // CONNECTIONS OWNED BY THE PIPELINE
   function automatic logic is_busy(input logic [6:0] index);
     is_busy = 1'b0;
@@ -193,7 +200,7 @@ module descriptor_pool
     fill_found = 1'b0;
     fill_slot = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if ((slot_state[slot] == FULL) && !slot_second[slot] && !is_busy(slot_index[slot])) begin
+      if ((slot_state[slot] == FULL) && (slot_rank[slot] == 2'd0) && !is_busy(slot_index[slot])) begin
         if (slot_item[slot].kind == KIND_META) begin
           if (!cursor_full_meta[slot_index[slot]]) begin
             fill_found = 1'b1;
@@ -322,8 +329,14 @@ module descriptor_pool
   logic [2:0]  held_limit;
   logic        candidate_pop;
 
-  assign candidate_present = candidate_count != 0;
-  assign candidate_now = candidate[candidate_head];
+  // With no change to look at, every list is looked at in turn, so a list that found no
+  // slot for a reservation gets its credit once one frees.
+  logic [7:0]  scan_list;
+  logic        candidate_queued;
+
+  assign candidate_queued = candidate_count != 0;
+  assign candidate_present = 1'b1;
+  assign candidate_now = candidate_queued ? candidate[candidate_head] : scan_list;
   assign candidate_index = candidate_now[6:0];
   assign candidate_meta = candidate_now[7];
 
@@ -335,7 +348,8 @@ module descriptor_pool
       end
     end
     held_limit = candidate_meta ? 3'd2 : 3'd3;
-    candidate_reservable = (32'(reserved_count) < PREFETCH_SLOTS) & any_free;
+    // an arrival may take a free slot in the same cycle
+    candidate_reservable = (32'(reserved_count) < PREFETCH_SLOTS) & (free_count >= (SLOT_W+1)'(2));
     candidate_grant = 1'b0;
     candidate_reserve = 1'b0;
     if (candidate_present && !clearing_matches(candidate_index)) begin
@@ -389,14 +403,14 @@ module descriptor_pool
   logic              arrival_credit;
   logic [SLOT_W-1:0] arrival_slot;
   logic              arrival_reserved;
-  logic              arrival_second;
+  logic [1:0]        arrival_rank;
 
   always_comb begin
     arrival_valid = item_write & ~arrival_clear;
     arrival_credit = arrival_meta ? credit_out_meta[arrival_index] : credit_out_data[arrival_index];
     arrival_reserved = 1'b0;
     arrival_slot = first_free;
-    arrival_second = 1'b0;
+    arrival_rank = 2'd0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if ((slot_state[slot] == RESERVED) && (slot_index[slot] == arrival_index) && (slot_meta[slot] == arrival_meta)) begin
         arrival_reserved = 1'b1;
@@ -405,8 +419,11 @@ module descriptor_pool
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       if ((slot_state[slot] == FULL) && (slot_index[slot] == arrival_index) && (slot_meta[slot] == arrival_meta)) begin
-        arrival_second = 1'b1;
+        arrival_rank = arrival_rank + 2'd1;
       end
+    end
+    if (removed(arrival_index, arrival_meta) && (arrival_rank != 2'd0)) begin
+      arrival_rank = arrival_rank - 2'd1;
     end
   end
 
@@ -420,7 +437,7 @@ module descriptor_pool
 
   always_comb begin
     reserve_slot = first_free;
-    if (arrival_valid && arrival_credit && !arrival_reserved && (arrival_slot == first_free)) begin
+    if ((arrival_valid && arrival_credit && !arrival_reserved) || (item_write && arrival_clear)) begin
       // the arrival takes the first free slot: reserve the next one
       for (int slot = SLOTS - 1; slot >= 0; slot--) begin
         if ((slot_state[slot] == FREE) && (SLOT_W'(slot) != first_free)) begin
@@ -434,7 +451,7 @@ module descriptor_pool
     if (reset) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_state[slot] <= FREE;
-        slot_second[slot] <= 1'b0;
+        slot_rank[slot] <= 2'd0;
       end
       credit_out_data <= '1;
       credit_out_meta <= '1;
@@ -450,14 +467,16 @@ module descriptor_pool
     end else begin
       descriptor_error <= 1'b0;
 
+      // the items behind a removed one move up
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if ((slot_state[slot] == FULL) && (slot_rank[slot] != 2'd0) && removed(slot_index[slot], slot_meta[slot])) begin
+          slot_rank[slot] <= slot_rank[slot] - 2'd1;
+        end
+      end
+
       // consumption by the cursor stage
       if (consume_data) begin
         slot_state[data_slot] <= FREE;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if ((slot_index[slot] == slot_index[data_slot]) && !slot_meta[slot]) begin
-            slot_second[slot] <= 1'b0;
-          end
-        end
         if (slot_item[data_slot].kind == KIND_DATA) begin
           cursor_full_data[consume_index] <= 1'b1;
         end
@@ -467,11 +486,6 @@ module descriptor_pool
       end
       if (consume_meta) begin
         slot_state[meta_slot] <= FREE;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if ((slot_index[slot] == slot_index[meta_slot]) && slot_meta[slot]) begin
-            slot_second[slot] <= 1'b0;
-          end
-        end
         cursor_full_meta[consume_index] <= 1'b1;
       end
       if (cursor_data_empty) begin
@@ -487,11 +501,6 @@ module descriptor_pool
       // fills of cursor words
       if (fill_go) begin
         slot_state[fill_slot] <= FREE;
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if ((slot_index[slot] == fill_index) && (slot_meta[slot] == slot_meta[fill_slot])) begin
-            slot_second[slot] <= 1'b0;
-          end
-        end
         if (fill_item.kind == KIND_DATA) begin
           cursor_full_data[fill_index] <= 1'b1;
         end
@@ -509,7 +518,7 @@ module descriptor_pool
         slot_state[first_free] <= FULL;
         slot_index[first_free] <= arrival_index;
         slot_meta[first_free] <= 1'b0;
-        slot_second[first_free] <= 1'b0;
+        slot_rank[first_free] <= 2'd0;
         slot_item[first_free] <= arrival_item;
       end else if (arrival_valid) begin
         if (!arrival_credit) begin
@@ -523,7 +532,7 @@ module descriptor_pool
           slot_state[arrival_slot] <= FULL;
           slot_index[arrival_slot] <= arrival_index;
           slot_meta[arrival_slot] <= arrival_meta;
-          slot_second[arrival_slot] <= arrival_second;
+          slot_rank[arrival_slot] <= arrival_rank;
           slot_item[arrival_slot] <= arrival_item;
         end
       end
@@ -558,7 +567,7 @@ module descriptor_pool
         for (int slot = 0; slot < SLOTS; slot++) begin
           if ((slot_index[slot] == clearing_index) && (slot_item[slot].kind != KIND_CLEAR)) begin
             slot_state[slot] <= FREE;
-            slot_second[slot] <= 1'b0;
+            slot_rank[slot] <= 2'd0;
           end
         end
       end
@@ -624,7 +633,28 @@ module descriptor_pool
     end
   end
 
-  assign candidate_pop = candidate_present & (credit_push | ~candidate_grant);
+  assign candidate_pop = candidate_queued & (credit_push | ~candidate_grant);
+
+  // the scan keeps the clock for one pass after the last change
+  logic [8:0] scan_left;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_left <= 9'd256;
+    end else if (item_write || consume_data || consume_meta || cursor_data_empty || cursor_meta_empty || fill_go || credit_push || transfer_ended) begin
+      scan_left <= 9'd256;
+    end else if (scan_left != 9'd0) begin
+      scan_left <= scan_left - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_list <= 8'd0;
+    end else if (!candidate_queued && (credit_push || !candidate_grant)) begin
+      scan_list <= scan_list + 8'd1;
+    end
+  end
 
   always_comb begin
     holding = 1'b0;
@@ -635,6 +665,6 @@ module descriptor_pool
     end
   end
 
-  assign busy = clearing | (queue_count != 0) | (candidate_count != 0) | fill_found;
+  assign busy = clearing | (queue_count != 0) | (candidate_count != 0) | fill_found | (scan_left != 9'd0);
 
 endmodule
