@@ -293,12 +293,9 @@ module descriptor_pool
       fill_data_mask.application_tag = '1;
       fill_meta_word.reference_tag = fill_item.payload[63:32];
       fill_meta_mask.reference_tag = '1;
+      // the previous transfer's done may still wait for its PDU end: leave its flags
       fill_residue_word.ttag = fill_item.payload[95:80];
-      fill_residue_word.transfer_ending = 1'b0;
-      fill_residue_word.transfer_error = 1'b0;
       fill_residue_mask.ttag = '1;
-      fill_residue_mask.transfer_ending = 1'b1;
-      fill_residue_mask.transfer_error = 1'b1;
     end
     word_write = clear_write | fill_found;
     word_index = clear_write ? clearing_index : fill_index;
