@@ -17,3 +17,20 @@ LAYOUT_VERSION_COMMAND = laypnr --version
 # SIMULATION AND EQUIVALENCE
 SIMULATOR_VERSION_COMMAND = poppy --version
 EQUIVALENCE_VERSION_COMMAND = eqcheck --version
+
+# EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
+# The checker refuses paths through links and inputs in its own folder: it runs in the
+# real folder, with its inputs one folder below.
+EQUIVALENCE_DIR = $(BUILD)/equivalence
+EQUIVALENCE_LIBS = $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+EQUIVALENCE_WALL ?= 1500
+
+equivalence: $(SYNTH_DIR)/buckram_dix.v
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	TMPDIR=/tmp gatesyn ref --top buckram_dix $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
+	  --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $$(cat rtl/files.f)
+	cp $(SYNTH_DIR)/buckram_dix.v $(EQUIVALENCE_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	python3 scripts/equivalence_job.py $(EQUIVALENCE_WALL) $(EQUIVALENCE_LIBS) > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > log.txt 2>&1; status=$$?; tail -20 log.txt; exit $$status
