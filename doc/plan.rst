@@ -14,9 +14,36 @@ resets, the floorplan, and the sizes and margins behind them.
 Status
 ------
 
-This plan is the design's specification. The units named in it are being written; the
-README says which exist and what has been run. Figures marked estimate come from
-hand calculation, not from a run.
+This plan is the design's specification. The README says what has been run and what is
+open. Figures marked estimate come from hand calculation, not from a run.
+
+Size
+----
+
+The requirements plan about 80,000 cells. Trial synthesis of this RTL at ENGINES = 4 gives
+421,873 cells with 73,689 registers (run synth-1 in runs/). ENGINES of 2 and 3 cannot carry
+the stream rate, and 5 is larger still, so ENGINES stays at 4, and the planned size is
+corrected here to the measured one until the RTL is made smaller. The measured size is five
+times the plan, and more than the sign-off machine takes in one level (about 110,000
+cells), so it cannot be signed off as it stands.
+
+The registers an engine holds, by unit (synth-1): packer 3,858, descriptor pool 3,419
+(items, list state and credit queues), ingress buffer 2,114, the engine's own stage and
+beat registers 4,500 (two beats of 512 bits with their state words, the words carried
+through P2 to P4, and a copy of the last write for forwarding), cursor 1,214, metadata
+stage 991. The reductions we plan, none of which removes a function:
+
+- Write the data and metadata cursor words back from P1, where they are final, so that they
+  are not carried to P4; keep only the residue word's late fields.
+- Hold a beat in the ingress buffer until its lanes are issued instead of copying it into
+  two beat registers, and delay a state read that meets a write of its own index instead of
+  keeping a copy of the last write.
+- Keep the per-connection list state (credits, cursor occupancy, transfer activity) in the
+  spare bits of the cursor words, and shrink the pool to 12 slots.
+- A three-line packer queue with bursts of up to three beats.
+- Move the header field checks and the item waits out of the parser's stall path, which is
+  the worst path of synth-1 (-2,320 ps): a lane that needs an item is held at P0 by a
+  registered flag rather than by the cursor stage's combinational result.
 
 Data flow
 ---------

@@ -1,42 +1,47 @@
 Runs
 ====
 
-.. list-table:: Runs
+Each row is one run on the commit named. Figures at placement are at SS with scan
+flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clocks.
+
+.. list-table::
    :header-rows: 1
 
    * - run
-     - date
      - commit
      - stage reached
      - WNS (ps)
-     - TNS (ps)
+     - TNS (ns)
      - hold (ps)
      - overflow
      - DRC
      - area (um2)
    * - function-1
-     - 2026-12-24
-     - first landing
-     - sign-off lock and design checks only
+     - first landing, before the engine existed
+     - sign-off lock and design checks; design failed
      - 
      - 
      - 
      - 
      - 
      - 
+   * - function-2
+     - the engine's credit and done fixes (this landing)
+     - sign-off lock, design, bench, mutants; bench passed, mutants failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - place-1
+     - RTL of this landing, before the last two pool fixes
+     - synthesis, floorplan, scan swap, placement
+     - -1,448.6
+     - -20,320
+     - +14.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 70,259 after synthesis (12,674 of it macros)
 
-function-1
-----------
-
-``signoff run signoff/buckram_dix.toml --only lock,design,bench`` on the first landing.
-The lock check passed. The design check failed because ``rtl/buckram_dix.sv`` does not
-exist yet, and the bench could not be built for the same reason::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    FAIL  design       2 of 4 items passed, 0 s
-            fail files: 2 named files do not exist: rtl/buckram_dix.sv, Makefile.flow
-    ERROR bench        0 of 1 items passed, 0 s
-
-No synthesis, placement or timing of the real design has been run. The engine's
-connection context, descriptor pool, tuple stage and the engine and top integration are
-the next work; both rows stand in signoff/pending.
+Records: function-2.rst, place-1.rst.
