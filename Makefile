@@ -18,6 +18,8 @@ units:
 	    [ -z "$$command" ] && continue; \
 	    case "$$command" in \#*) continue;; esac; \
 	    echo "== $$command"; \
+	    mdir=$$(echo "$$command" | sed -n 's/.*-Mdir \([^ ]*\).*/\1/p'); \
+	    [ -z "$$mdir" ] || mkdir -p "$$mdir"; \
 	    if bash -c "$$command" > $(BUILD)/units/last.log 2>&1; then tail -1 $(BUILD)/units/last.log; \
 	    else tail -20 $(BUILD)/units/last.log; echo "UNIT FAIL: $$command"; status=1; fi; \
 	  done < "$$list"; \
