@@ -24,7 +24,7 @@ EQUIVALENCE_VERSION_COMMAND = eqcheck --version
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 EQUIVALENCE_LIBS = $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
-EQUIVALENCE_WALL ?= 1500
+EQUIVALENCE_WALL ?= 900
 
 equivalence: $(SYNTH_DIR)/buckram_dix.v
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
