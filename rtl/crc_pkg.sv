@@ -35,51 +35,49 @@ package crc_pkg;
     unstep16 = {state[0], reduced[15:1]};
   endfunction
 
-  // LANE CONTRIBUTION FROM A ZERO STATE
-  // CRC32C takes each byte LSB first; bytes of the lane outside mask are zero.
-  function automatic logic [31:0] lane32(input logic [127:0] data, input logic [15:0] mask);
+  // BYTES FROM A ZERO STATE
+  // CRC32C takes each byte LSB first, CRC-16/T10-DIF MSB first. Byte 0 is the first byte.
+  function automatic logic [31:0] lane32(input logic [127:0] data, input int bytes);
     logic [31:0] state;
     state = 32'h0;
-    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+    for (int byte_index = 0; byte_index < bytes; byte_index++) begin
       for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        state = step32(state, data[8*byte_index+bit_index] & mask[byte_index]);
+        state = step32(state, data[8*byte_index+bit_index]);
       end
     end
     lane32 = state;
   endfunction
 
-  // CRC-16/T10-DIF takes each byte MSB first
-  function automatic logic [15:0] lane16(input logic [127:0] data, input logic [15:0] mask);
+  function automatic logic [15:0] lane16(input logic [127:0] data, input int bytes);
     logic [15:0] state;
     state = 16'h0;
-    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+    for (int byte_index = 0; byte_index < bytes; byte_index++) begin
       for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        state = step16(state, data[8*byte_index+bit_index] & mask[byte_index]);
+        state = step16(state, data[8*byte_index+bit_index]);
       end
     end
     lane16 = state;
   endfunction
 
-  // STATE ADVANCED OVER 16 ZERO BYTES
-  function automatic logic [31:0] advance32(input logic [31:0] state);
-    logic [31:0] result;
-    result = state;
-    for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      result = step32(result, 1'b0);
+  // STATE FOLDED INTO THE LEADING BYTES
+  // A state X followed by bytes D gives the same register as a zero state followed by D with
+  // X added to its first 32 (or 16) message bits, so the tree needs no separate state matrix.
+  function automatic logic [127:0] fold32(input logic [127:0] data, input logic [31:0] state);
+    fold32 = data;
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        fold32[8*byte_index+bit_index] ^= state[31-8*byte_index-bit_index];
+      end
     end
-    advance32 = result;
   endfunction
 
-  function automatic logic [15:0] advance16(input logic [15:0] state);
-    logic [15:0] result;
-    result = state;
-    for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      result = step16(result, 1'b0);
-    end
-    advance16 = result;
+  function automatic logic [127:0] fold16(input logic [127:0] data, input logic [15:0] state);
+    fold16 = data;
+    fold16[7:0] ^= state[15:8];
+    fold16[15:8] ^= state[7:0];
   endfunction
 
-  // x^(-8 * bytes) MOD P, FOR CONSTANT TABLES
+  // x^(-8 * bytes) MOD P
   function automatic logic [31:0] back_factor32(input int bytes);
     logic [31:0] result;
     result = 32'h1;
@@ -139,61 +137,30 @@ package crc_pkg;
   // synthesis builds balanced trees rather than a chain through 128 steps.
   typedef logic [127:0] lane_row_t;
 
-  function automatic lane_row_t [31:0] lane32_matrix();
+  function automatic lane_row_t [31:0] lane32_matrix(input int bytes);
     logic [127:0] unit;
     logic [31:0]  column;
-    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+    lane32_matrix = '0;
+    for (int bit_index = 0; bit_index < 8 * bytes; bit_index++) begin
       unit = '0;
       unit[bit_index] = 1'b1;
-      column = lane32(unit, 16'hFFFF);
+      column = lane32(unit, bytes);
       for (int row = 0; row < 32; row++) begin
         lane32_matrix[row][bit_index] = column[row];
       end
     end
   endfunction
 
-  function automatic lane_row_t [15:0] lane16_matrix();
+  function automatic lane_row_t [15:0] lane16_matrix(input int bytes);
     logic [127:0] unit;
     logic [15:0]  column;
-    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+    lane16_matrix = '0;
+    for (int bit_index = 0; bit_index < 8 * bytes; bit_index++) begin
       unit = '0;
       unit[bit_index] = 1'b1;
-      column = lane16(unit, 16'hFFFF);
+      column = lane16(unit, bytes);
       for (int row = 0; row < 16; row++) begin
         lane16_matrix[row][bit_index] = column[row];
-      end
-    end
-  endfunction
-
-  // the state's own contribution over a 16-byte lane, or over -8n bits
-  function automatic logic [31:0][31:0] advance32_matrix();
-    logic [31:0] column;
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      column = advance32(32'(1) << bit_index);
-      for (int row = 0; row < 32; row++) begin
-        advance32_matrix[row][bit_index] = column[row];
-      end
-    end
-  endfunction
-
-  function automatic logic [15:0][15:0] advance16_matrix();
-    logic [15:0] column;
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      column = advance16(16'(1) << bit_index);
-      for (int row = 0; row < 16; row++) begin
-        advance16_matrix[row][bit_index] = column[row];
-      end
-    end
-  endfunction
-
-  function automatic logic [31:0][31:0] back32_matrix(input int bytes);
-    logic [31:0] column;
-    logic [31:0] factor;
-    factor = back_factor32(bytes);
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      column = multiply32(32'(1) << bit_index, factor);
-      for (int row = 0; row < 32; row++) begin
-        back32_matrix[row][bit_index] = column[row];
       end
     end
   endfunction
@@ -211,12 +178,6 @@ package crc_pkg;
   endfunction
 
   // correction tables indexed by the byte count
-  function automatic logic [15:0][31:0][31:0] back32_table();
-    for (int bytes = 0; bytes < 16; bytes++) begin
-      back32_table[bytes] = back32_matrix(bytes);
-    end
-  endfunction
-
   function automatic logic [31:0][15:0][15:0] back16_table();
     for (int bytes = 0; bytes < 32; bytes++) begin
       back16_table[bytes] = back16_matrix(bytes);
@@ -233,12 +194,6 @@ package crc_pkg;
   function automatic logic [15:0] apply_lane16(input lane_row_t [15:0] matrix, input logic [127:0] data);
     for (int row = 0; row < 16; row++) begin
       apply_lane16[row] = ^(data & matrix[row]);
-    end
-  endfunction
-
-  function automatic logic [31:0] apply32(input logic [31:0][31:0] matrix, input logic [31:0] value);
-    for (int row = 0; row < 32; row++) begin
-      apply32[row] = ^(value & matrix[row]);
     end
   endfunction
 

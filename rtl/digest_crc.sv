@@ -10,7 +10,7 @@ module digest_crc (
   input  logic [4:0]   loop_end,      // one past its last byte in this lane
   input  logic         loop_seed,     // the loop starts from seed_value, not from its register
   input  logic [31:0]  seed_value,
-  input  logic [15:0]  close_mask,    // bytes of a range that ends while another opens
+  input  logic [15:0]  close_mask,    // bytes of a range that ends while another opens, all below byte 12
   input  logic [4:0]   close_end,
   input  logic         close_split,   // the ending range is in close_mask
   input  logic         close_seed,    // the ending range starts from close_seed_value
@@ -23,42 +23,66 @@ module digest_crc (
   output logic [31:0]  closed_value,  // normal form, before the final inversion
   output logic         paused_valid,
   output logic [31:0]  paused_value,
-  output logic [31:0]  state,         // loop register and its trailing zero bytes
-  output logic [3:0]   deficit
+  output logic [31:0]  state,         // true state of the loop range
+  output logic [3:0]   deficit        // zero, as no bytes trail the state
 );
 
   import crc_pkg::*;
 
-  localparam lane_row_t [31:0] LANE = lane32_matrix();
-  localparam logic [31:0][31:0] ADVANCE = advance32_matrix();
-  localparam logic [15:0][31:0][31:0] BACK = back32_table();
+  // In a split lane the closing range is followed by four digest bytes and at least one
+  // byte of the opening range, so it lies in the first 12 bytes.
+  localparam int SPLIT_BYTES = 12;
+
+  localparam lane_row_t [31:0] LANE = lane32_matrix(16);
+  localparam lane_row_t [31:0] SPLIT = lane32_matrix(SPLIT_BYTES);
 
   // LOOP STAGE
-  // Only a fixed 16-byte update and the seed select sit in the loop. Bytes past a range
-  // end enter as zeros, and the trailing-zero count is taken out in the next stage.
-  logic [31:0] loop_state;
-  logic [3:0]  loop_deficit;
-  logic [31:0] loop_input;
-  logic [31:0] loop_next;
-  logic [31:0] split_next;
-  logic [31:0] split_state;
-  logic [3:0]  split_deficit;
-  logic        split_valid;
-  logic        loop_close_valid;
-  logic        loop_pause_valid;
-  logic        loop_active;
+  // The range's bytes move to the end of the tree together with the state folded into its
+  // first bytes, so the register holds the true state wherever the range stops and no
+  // correction follows. State bits pushed past the end are a polynomial below x^32 and are
+  // added as they are. A copy of the register feeds everything outside the loop, to keep
+  // the loop's own nets lightly loaded.
+  logic [31:0]  loop_state;
+  logic [31:0]  loop_copy;
+  logic [31:0]  loop_input;
+  logic [4:0]   loop_shift;
+  logic [127:0] loop_bytes;
+  logic [31:0]  loop_carry;
+  logic [31:0]  loop_next;
+  logic         loop_active;
 
   assign loop_input = loop_seed ? seed_value : loop_state;
-  assign loop_next = apply32(ADVANCE, loop_input) ^ apply_lane32(LANE, lane_data & bit_mask(loop_mask));
-  assign split_next = apply32(ADVANCE, close_seed ? close_seed_value : loop_state) ^ apply_lane32(LANE, lane_data & bit_mask(close_mask));
+  assign loop_shift = 5'd16 - loop_end;
+  assign loop_bytes = fold32(lane_data & bit_mask(loop_mask), loop_input) << (8 * loop_shift);
+  assign loop_carry = loop_input << (8 * loop_end);
+  assign loop_next = apply_lane32(LANE, loop_bytes) ^ loop_carry;
   assign loop_active = advance & lane_valid & (loop_seed | (|loop_mask));
 
   always_ff @(posedge clk) begin
     if (loop_active) begin
       loop_state <= loop_next;
-      loop_deficit <= 4'(5'd16 - loop_end);
+      loop_copy <= loop_next;
     end
   end
+
+  // split range, the same way over the first 12 bytes
+  logic [31:0]  close_input;
+  logic [4:0]   split_shift;
+  logic [127:0] close_bytes;
+  logic [127:0] split_bytes;
+  logic [31:0]  split_carry;
+  logic [31:0]  split_next;
+  logic [31:0]  split_state;
+  logic         split_valid;
+  logic         loop_close_valid;
+  logic         loop_pause_valid;
+
+  assign close_input = close_seed ? close_seed_value : loop_copy;
+  assign split_shift = 5'(SPLIT_BYTES) - close_end;
+  assign close_bytes = fold32(lane_data & bit_mask(close_mask), close_input);
+  assign split_bytes = {32'h0, close_bytes[8*SPLIT_BYTES-1:0] << (8 * split_shift)};
+  assign split_carry = close_input << (8 * close_end);
+  assign split_next = apply_lane32(SPLIT, split_bytes) ^ split_carry;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -71,20 +95,14 @@ module digest_crc (
   always_ff @(posedge clk) begin
     if (advance & lane_valid & close_split) begin
       split_state <= split_next;
-      split_deficit <= 4'(5'd16 - close_end);
     end
   end
 
-  assign state = loop_state;
-  assign deficit = loop_deficit;
+  assign state = loop_copy;
+  assign deficit = 4'd0;
 
-  // CORRECTION STAGE
-  logic [31:0] close_source;
-  logic [3:0]  close_deficit;
-
-  assign close_source = split_valid ? split_state : loop_state;
-  assign close_deficit = split_valid ? split_deficit : loop_deficit;
-
+  // OUTPUT STAGE
+  // A split lane can also pause the range that opens in it, so both outputs have a source.
   always_ff @(posedge clk) begin
     if (advance) begin
       closed_valid <= split_valid | loop_close_valid;
@@ -94,10 +112,10 @@ module digest_crc (
 
   always_ff @(posedge clk) begin
     if (advance & (split_valid | loop_close_valid)) begin
-      closed_value <= apply32(BACK[close_deficit], close_source);
+      closed_value <= split_valid ? split_state : loop_copy;
     end
     if (advance & loop_pause_valid) begin
-      paused_value <= apply32(BACK[loop_deficit], loop_state);
+      paused_value <= loop_copy;
     end
   end
 
