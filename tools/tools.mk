@@ -34,3 +34,9 @@ equivalence: $(SYNTH_DIR)/buckram_dix.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	python3 scripts/equivalence_job.py $(EQUIVALENCE_WALL) $(EQUIVALENCE_LIBS) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > log.txt 2>&1; status=$$?; tail -20 log.txt; exit $$status
+
+# SIMULATION FOR THE PROJECT'S SIGN-OFF SCRIPTS
+# The scripts fill in the names in braces.
+SIMULATION_COMMAND = TMPDIR=/tmp poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top {top} -f {files} {extra}
+ACTIVITY_OPTIONS = --activity {file} --activity-scope {scope} --activity-from {from_ps}
+POWER_START_OPTIONS = -initreg 1
