@@ -1,4 +1,4 @@
-// Realigns an engine's lane runs to 64-byte host lines and offers bursts of complete lines.
+// Realigns an engine's lane runs to 64-byte host lines and offers each complete line as a one-beat burst.
 module packer (
   input  logic             clk,
   input  logic             reset,
@@ -33,381 +33,381 @@ module packer (
   localparam logic [1:0] STEP_FIRST = 2'd0;   // run not yet started
   localparam logic [1:0] STEP_END = 2'd1;     // line holding the run's first part still to push
   localparam logic [1:0] STEP_TAIL = 2'd2;    // closing line after a straddle still to push
-  localparam int BUFFER_LINES = 3;
   localparam int IDLE_LIMIT = 8;
 
   // LINE INCREMENT
-  // Written as a log-depth prefix of ANDs, because a plain add became a long carry
-  // chain behind the lane inputs.
+  // The carry ripples inside 8-bit blocks and skips whole blocks, because a plain add
+  // came out larger and a ripple over 58 bits too slow.
   function automatic logic [57:0] next_line_of(input logic [57:0] line);
-    logic [57:0] ones;
-    ones = line;
-    for (int distance = 1; distance < 58; distance = distance * 2) begin
-      for (int i = 57; i >= distance; i--) begin
-        ones[i] = ones[i] & ones[i - distance];
+    logic [7:0]  block_ones;
+    logic [7:0]  block_carry;
+    logic [57:0] carry;
+    for (int b = 0; b < 8; b++) begin
+      block_ones[b] = 1'b1;
+      for (int i = 8 * b; i < 8 * b + 8 && i < 58; i++) begin
+        block_ones[b] = block_ones[b] & line[i];
       end
     end
-    next_line_of[0] = !line[0];
-    for (int i = 1; i < 58; i++) begin
-      next_line_of[i] = line[i] ^ ones[i - 1];
+    block_carry[0] = 1'b1;
+    for (int b = 1; b < 8; b++) begin
+      block_carry[b] = block_carry[b - 1] & block_ones[b - 1];
     end
+    for (int b = 0; b < 8; b++) begin
+      carry[8 * b] = block_carry[b];
+      for (int i = 8 * b + 1; i < 8 * b + 8 && i < 58; i++) begin
+        carry[i] = carry[i - 1] & line[i - 1];
+      end
+    end
+    next_line_of = line ^ carry;
   endfunction
 
-  // RUN ALIGNMENT
-  // Each run is rotated so that every byte sits at its host address modulo 16. The
-  // low mask marks the bytes of the run's first 16-byte chunk and the high mask the
-  // bytes that wrap into the following chunk.
-  logic [1:0][3:0]   align_shift;
-  logic [1:0][127:0] align_data;
-  logic [1:0][15:0]  align_low;
-  logic [1:0][15:0]  align_high;
-  logic [1:0][3:0]   byte_distance [16];
-  logic [1:0][6:0]   run_end;
-  logic [1:0]        run_straddle;
-  logic [1:0]        run_exact;
-  logic [1:0]        run_ends_line;
-  logic [1:0]        run_needs_end;
-  logic [1:0]        run_needs_tail;
-  logic [1:0]        run_leaves_open;
-  logic [1:0][57:0]  run_line;
-  logic [1:0][57:0]  run_next_line;
+  // RUN FIELDS
+  logic [1:0][3:0] lane_shift;
+  logic [1:0][6:0] lane_end;
+  logic [1:0]      lane_straddle;
+  logic [1:0]      lane_needs_end;
+  logic [1:0]      lane_needs_tail;
+  logic [1:0]      lane_leaves_open;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      align_shift[r] = run_address[r][3:0] - run_first[r];
-      align_data[r] = lane_data;
-      for (int k = 0; k < 4; k++) begin
-        if (align_shift[r][k]) begin
-          align_data[r] = (align_data[r] << (8 * (1 << k))) | (align_data[r] >> (128 - 8 * (1 << k)));
-        end
-      end
-      for (int j = 0; j < 16; j++) begin
-        byte_distance[j][r] = 4'(j) - run_address[r][3:0];
-        align_low[r][j] = ({1'b0, byte_distance[j][r]} < run_count[r]) && (4'(j) >= run_address[r][3:0]);
-        align_high[r][j] = ({1'b0, byte_distance[j][r]} < run_count[r]) && (4'(j) < run_address[r][3:0]);
-      end
-      run_end[r] = {1'b0, run_address[r][5:0]} + {2'b00, run_count[r]};
-      run_ends_line[r] = run_end[r] >= 7'd64;
-      run_straddle[r] = run_end[r] > 7'd64;
-      run_exact[r] = run_end[r] == 7'd64;
-      run_needs_end[r] = run_ends_line[r] || (run_close[r] && !run_straddle[r]);
-      run_needs_tail[r] = run_straddle[r] && run_close[r];
-      run_leaves_open[r] = !run_close[r] && !run_exact[r];
-      run_line[r] = run_address[r][63:6];
-      run_next_line[r] = next_line_of(run_address[r][63:6]);
+      lane_shift[r] = run_address[r][3:0] - run_first[r];
+      lane_end[r] = {1'b0, run_address[r][5:0]} + {2'b00, run_count[r]};
+      lane_straddle[r] = lane_end[r] > 7'd64;
+      lane_needs_end[r] = lane_end[r][6] || (run_close[r] && !lane_straddle[r]);
+      lane_needs_tail[r] = lane_straddle[r] && run_close[r];
+      lane_leaves_open[r] = !run_close[r] && (lane_end[r] != 7'd64);
     end
   end
 
-  // STAGE ONE REGISTER
-  logic              stage_valid;
-  logic              stage_covered;
-  logic [1:0]        stage_step;
-  logic              stage_run;
-  logic [6:0]        stage_connection;
-  logic              stage_merge;
-  logic              stage_first_last;
-  logic              stage_first_push;
-  logic              stage_second_run;
-  logic [1:0][127:0] stage_data;
-  logic [1:0][15:0]  stage_low;
-  logic [1:0][15:0]  stage_high;
-  logic [1:0][1:0]   stage_chunk;
-  logic [1:0][57:0]  stage_line;
-  logic [1:0][57:0]  stage_next_line;
-  logic [1:0]        stage_straddle;
-  logic [1:0]        stage_needs_end;
-  logic [1:0]        stage_needs_tail;
-  logic [1:0]        stage_close;
-  logic              stage_leaves_open;
+  // STAGE REGISTER
+  // A lane's second run waits in the second fields until the first run is done.
+  logic            stage_valid;
+  logic            stage_covered;
+  logic [1:0]      stage_step;
+  logic            stage_second;
+  logic            stage_merge;
+  logic [6:0]      stage_connection;
+  logic [127:0]    stage_data;
+  logic [1:0][3:0] current_shift;   // one copy for each half of the lane
+  logic [5:0]      current_start;
+  logic [6:0]      current_end;
+  logic            current_close;
+  logic [57:0]     current_line;
+  logic [3:0]      second_shift;
+  logic [5:0]      second_start;
+  logic [6:0]      second_end;
+  logic            second_close;
+  logic [57:0]     second_line;
 
-  // OPEN LINE PREDICTION
-  // The input stage follows the open line in lane order, so that the merge decision
-  // and the registered ready need no compare against the open line itself. A flush
-  // or time-out only empties the open line early, which the prediction treats as open.
-  // The stage one register still holds the last lane taken, so its last run gives
-  // the line that the prediction follows.
-  logic        predict_open;
-  logic        predict_covered;
-  logic [57:0] predict_line;
-  logic        lane_merge;
-  logic        lane_flush_first;
-  logic        lane_two_runs;
-  logic        lane_last_step;
-  logic        lane_step_push;
-  logic        lane_final_run;
+  // CURRENT RUN
+  logic         current_straddle;
+  logic         current_needs_end;
+  logic         current_needs_tail;
+  logic [6:0]   current_limit;
+  logic [57:0]  current_next_line;
+  logic         second_straddle;
+  logic         second_needs_end;
+  logic         second_needs_tail;
+  logic [63:0]  from_start;
+  logic [127:0] rotated;
+
+  assign current_straddle = current_end[6] && (current_end[5:0] != 6'd0);
+  assign current_needs_end = current_end[6] || (current_close && !current_straddle);
+  assign current_needs_tail = current_straddle && current_close;
+  assign current_limit = current_end[6] ? 7'd64 : current_end;
+  assign current_next_line = next_line_of(current_line);
+  assign second_straddle = second_end[6] && (second_end[5:0] != 6'd0);
+  assign second_needs_end = second_end[6] || (second_close && !second_straddle);
+  assign second_needs_tail = second_straddle && second_close;
+
+  // Bytes outside a line's strobe range are free, so a run writes every byte from
+  // its start up and a new line writes all 64.
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      from_start[i] = 6'(i) >= current_start;
+    end
+  end
+
+  // Each byte moves to its host address modulo 16. Each half of the lane reads its
+  // own copy of the shift, because a single copy drove 128 loads.
+  logic [127:0] rotate_level [5];
 
   always_comb begin
-    if (stage_straddle[stage_second_run]) begin
-      predict_line = stage_next_line[stage_second_run];
-    end else begin
-      predict_line = stage_line[stage_second_run];
+    rotate_level[0] = stage_data;
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 16; b++) begin
+        if (current_shift[b / 8][k]) begin
+          rotate_level[k + 1][8*b +: 8] = rotate_level[k][8*((b + 16 - (1 << k)) % 16) +: 8];
+        end else begin
+          rotate_level[k + 1][8*b +: 8] = rotate_level[k][8*b +: 8];
+        end
+      end
     end
-    lane_merge = predict_open && !predict_covered && (lane_connection == stage_connection)
-               && (run_line[0] == predict_line);
-    lane_flush_first = predict_open && !lane_merge;
-    lane_two_runs = run_valid[1];
-    lane_final_run = lane_two_runs;
-    if (lane_two_runs) begin
-      lane_last_step = !lane_flush_first && run_needs_end[0] && !run_straddle[0]
-                     && !run_needs_end[1] && !run_needs_tail[1];
-      lane_step_push = 1'b1;
-    end else begin
-      lane_last_step = (2'(lane_flush_first) + 2'(run_needs_end[0]) + 2'(run_needs_tail[0])) <= 2'd1;
-      lane_step_push = lane_flush_first || run_needs_end[0] || run_needs_tail[0];
-    end
+    rotated = rotate_level[4];
   end
 
   // OPEN LINE
-  logic              open_valid;
-  logic              open_covered;
-  logic [6:0]        open_connection;
-  logic [57:0]       open_line;
-  logic [511:0]      open_data;
-  logic [63:0]       open_strobe;
-  logic [3:0]        idle_count;
+  // A run joins the open line only where that line ends, so the strobes are always
+  // one range of bytes. The open line also holds a complete line while the beat
+  // register is taken.
+  logic         open_valid;
+  logic         open_complete;
+  logic         open_covered;
+  logic [57:0]  open_line;
+  logic [511:0] open_data;
+  logic [5:0]   open_low;
+  logic [6:0]   open_high;
+  logic         open_partial;
 
-  // QUEUE
-  logic [2:0]        queue_count;
-  logic              queue_full;
-  logic [511:0]      buffer_data [BUFFER_LINES];
-  logic [63:0]       buffer_strobe [BUFFER_LINES];
-  logic [57:0]       buffer_line [BUFFER_LINES];
-  logic [1:0]        buffer_read;
-  logic [1:0]        buffer_write;
-  logic [3:1]        queue_link;
-  logic [57:0]       head_line;
-  logic [6:0]        tail_connection;
-  logic              tail_close;
-  logic [57:0]       tail_next_line;
-  logic              burst_active;
-  logic [1:0]        burst_remaining;
-  logic              flush_pending;
+  assign open_partial = open_valid && !open_complete;
 
-  assign queue_full = queue_count == 3'd4;
+  // BEAT REGISTER
+  logic         beat_valid;
+  logic [57:0]  beat_line;
+  logic [5:0]   beat_low;
+  logic [6:0]   beat_high;
 
   // LINE STEP
-  logic              current_run;
-  logic [127:0]      current_data;
-  logic [63:0]       current_mask_first;
-  logic [63:0]       current_mask_wrap;
-  logic [63:0]       second_mask_first;
-  logic              current_flush_first;
-  logic              step_push;
-  logic              step_merged;
-  logic              step_close;
-  logic              step_run_done;
-  logic              step_lane_done;
-  logic [1:0]        step_next;
-  logic              step_next_run;
-  logic              step_stall;
-  logic              open_next_valid;
-  logic              open_keep;
-  logic              open_from_lane;
-  logic [63:0]       open_write_mask;
-  logic              open_source_run;
-  logic [57:0]       open_next_line;
-  logic              idle_expired;
+  logic         first_flush;
+  logic         idle_expired;
+  logic [3:0]   idle_count;
+  logic         timeout_push;
+  logic         step_push;
+  logic         step_merged;
+  logic         step_keep;
+  logic         step_open_after;
+  logic         step_run_done;
+  logic [1:0]   step_next;
+  logic         step_write_all;
+  logic         step_write_start;
+  logic         step_take_run;
+  logic         step_take_next;
 
-  assign current_run = stage_run;
-  assign current_data = stage_data[current_run];
   assign idle_expired = idle_count == 4'(IDLE_LIMIT);
-  assign current_flush_first = (stage_step == STEP_FIRST) && open_valid && (current_run || !stage_merge);
+  assign first_flush = (stage_step == STEP_FIRST) && open_partial && !stage_merge;
+  assign timeout_push = !stage_valid && open_partial && (open_covered || idle_expired);
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      current_mask_first[16*s +: 16] = ((stage_chunk[current_run] == 2'(s)) ? stage_low[current_run] : 16'h0000)
-                                     | (((s > 0) && (stage_chunk[current_run] == 2'(s - 1))) ? stage_high[current_run] : 16'h0000);
-      second_mask_first[16*s +: 16] = ((stage_chunk[1] == 2'(s)) ? stage_low[1] : 16'h0000)
-                                    | (((s > 0) && (stage_chunk[1] == 2'(s - 1))) ? stage_high[1] : 16'h0000);
-    end
-    current_mask_wrap = {48'h0, stage_straddle[current_run] ? stage_high[current_run] : 16'h0000};
-  end
-
+  // STEP DECODE
+  // A step that pushes and leaves no open line still writes the pushed line into
+  // the open line, where it waits as complete if the beat register is taken.
   always_comb begin
     step_push = 1'b0;
     step_merged = 1'b0;
-    step_close = 1'b0;
-    step_run_done = 1'b0;
-    step_lane_done = 1'b0;
-    step_next = stage_step;
-    step_next_run = stage_run;
-    open_next_valid = open_valid;
-    open_keep = 1'b1;
-    open_from_lane = 1'b0;
-    open_write_mask = 64'h0;
-    open_source_run = current_run;
-    open_next_line = open_line;
-
-    if (stage_valid) begin
+    step_keep = 1'b0;
+    step_open_after = 1'b1;
+    step_run_done = 1'b1;
+    step_next = STEP_FIRST;
+    step_write_all = 1'b0;
+    step_write_start = 1'b0;
+    step_take_run = 1'b0;
+    step_take_next = 1'b0;
+    if (!stage_valid) begin
+      step_push = timeout_push;
+      step_open_after = 1'b0;
+    end else begin
       case (stage_step)
         STEP_FIRST: begin
-          if (current_flush_first) begin
+          if (first_flush) begin
             step_push = 1'b1;
-            open_next_valid = 1'b1;
-            open_keep = 1'b0;
-            open_from_lane = 1'b1;
-            open_write_mask = current_mask_first;
-            open_next_line = stage_line[current_run];
-            if (stage_needs_end[current_run]) begin
+            step_write_all = 1'b1;
+            step_take_run = 1'b1;
+            if (current_needs_end) begin
+              step_run_done = 1'b0;
               step_next = STEP_END;
-            end else begin
-              step_run_done = 1'b1;
             end
-          end else if (stage_needs_end[current_run]) begin
+          end else if (current_needs_end) begin
             step_push = 1'b1;
             step_merged = 1'b1;
-            step_close = stage_close[current_run] && !stage_straddle[current_run];
-            open_keep = 1'b0;
-            open_next_valid = stage_straddle[current_run];
-            open_from_lane = stage_straddle[current_run];
-            open_write_mask = current_mask_wrap;
-            open_next_line = stage_next_line[current_run];
-            if (stage_needs_tail[current_run]) begin
+            step_keep = open_partial && !current_straddle;
+            step_open_after = current_straddle;
+            step_write_all = current_straddle;
+            step_write_start = !current_straddle;
+            step_take_run = !current_straddle;
+            step_take_next = current_straddle;
+            if (current_needs_tail) begin
+              step_run_done = 1'b0;
               step_next = STEP_TAIL;
-            end else begin
-              step_run_done = 1'b1;
             end
           end else begin
-            open_next_valid = 1'b1;
-            open_keep = open_valid;
-            open_from_lane = 1'b1;
-            open_write_mask = current_mask_first;
-            open_next_line = stage_line[current_run];
-            step_run_done = 1'b1;
+            step_keep = open_partial;
+            step_write_all = !open_partial;
+            step_write_start = open_partial;
+            step_take_run = 1'b1;
           end
         end
         STEP_END: begin
           step_push = 1'b1;
-          step_close = stage_close[current_run] && !stage_straddle[current_run];
-          open_keep = 1'b0;
-          open_next_valid = stage_straddle[current_run];
-          open_from_lane = stage_straddle[current_run];
-          open_write_mask = current_mask_wrap;
-          open_next_line = stage_next_line[current_run];
-          if (stage_needs_tail[current_run]) begin
+          step_open_after = current_straddle;
+          step_write_all = current_straddle;
+          step_take_next = current_straddle;
+          if (current_needs_tail) begin
+            step_run_done = 1'b0;
             step_next = STEP_TAIL;
-          end else begin
-            step_run_done = 1'b1;
           end
         end
         default: begin
           step_push = 1'b1;
-          step_close = 1'b1;
-          open_keep = 1'b0;
-          open_next_valid = 1'b0;
-          step_run_done = 1'b1;
+          step_open_after = 1'b0;
         end
       endcase
-
-      // A second run that needs no push of its own starts its line in the same cycle.
-      if (step_run_done) begin
-        if (!current_run && stage_second_run) begin
-          if (!open_next_valid && !stage_needs_end[1] && !stage_needs_tail[1]) begin
-            open_next_valid = 1'b1;
-            open_keep = 1'b0;
-            open_from_lane = 1'b1;
-            open_write_mask = second_mask_first;
-            open_source_run = 1'b1;
-            open_next_line = stage_line[1];
-            step_lane_done = 1'b1;
-          end else begin
-            step_next_run = 1'b1;
-            step_next = STEP_FIRST;
-          end
-        end else begin
-          step_lane_done = 1'b1;
-        end
-      end
-    end else if (open_valid && (open_covered || idle_expired)) begin
-      step_push = 1'b1;
-      open_keep = 1'b0;
-      open_next_valid = 1'b0;
     end
-
-    step_stall = step_push && queue_full;
   end
 
-  // PUSH LINE
-  logic              push;
-  logic [511:0]      push_data;
-  logic [63:0]       push_strobe;
-  logic [63:0]       push_merge_mask;
-  logic [57:0]       push_line;
-  logic [6:0]        push_connection;
-  logic              push_link;
+  // PUSH
+  // A pushed line goes to the beat register only when that is empty and no complete
+  // line waits ahead of it. The pop of this cycle is not looked at, so it reaches
+  // only the beat valid flag and the ready flag, and never the wide enables.
+  logic         step_blocked;
+  logic         step_go;
+  logic         push;
+  logic         push_to_beat;
+  logic         move_complete;
 
-  assign push = step_push && !queue_full;
-  assign push_merge_mask = step_merged ? current_mask_first : 64'h0;
-  assign push_strobe = open_strobe | push_merge_mask;
-  assign push_line = open_valid ? open_line : stage_line[current_run];
-  assign push_connection = open_valid ? open_connection : stage_connection;
-  assign push_link = (push_connection == tail_connection) && !tail_close && (push_line == tail_next_line)
-                   && (push_line[5:0] != 6'd0);
+  assign step_blocked = (open_complete && beat_valid)
+                      || (step_push && step_open_after && (beat_valid || open_complete));
+  assign step_go = (stage_valid || timeout_push) && !step_blocked;
+  assign push = step_push && step_go;
+  assign push_to_beat = push && !beat_valid && !open_complete;
+  assign move_complete = open_complete && !beat_valid;
+
+  // OPEN LINE UPDATE
+  // A step that writes from the run's start up waits only behind a complete line,
+  // so its writes need no more than that test.
+  logic [63:0] open_write;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      push_data[8*i +: 8] = push_merge_mask[i] ? current_data[8*(i % 16) +: 8] : open_data[8*i +: 8];
+      open_write[i] = (step_go && step_write_all)
+                    || (step_write_start && !(open_complete && beat_valid) && from_start[i]);
     end
   end
-
-  // STAGE ONE UPDATE
-  logic capture;
-  logic stage_advance;
-
-  // A lane record without runs carries no bytes and only restarts the time-out.
-  assign capture = lane_valid && run_valid[0];
-  assign stage_advance = stage_valid && !step_stall;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid <= 1'b0;
-      stage_covered <= 1'b0;
-      stage_step <= STEP_FIRST;
-      stage_run <= 1'b0;
-    end else if (capture) begin
-      stage_valid <= 1'b1;
-      stage_covered <= flush_request;
-      stage_step <= STEP_FIRST;
-      stage_run <= 1'b0;
+      open_valid <= 1'b0;
+      open_complete <= 1'b0;
+      open_covered <= 1'b0;
+    end else if (step_go && step_push && !step_open_after) begin
+      open_valid <= !push_to_beat;
+      open_complete <= !push_to_beat;
+      open_covered <= 1'b0;
+    end else if (step_go) begin
+      open_valid <= step_open_after;
+      open_complete <= 1'b0;
+      open_covered <= step_open_after && (stage_covered || flush_request || (step_keep && open_covered));
+    end else if (move_complete) begin
+      open_valid <= 1'b0;
+      open_complete <= 1'b0;
+      open_covered <= 1'b0;
     end else begin
-      stage_covered <= stage_covered || flush_request;
-      if (stage_advance) begin
-        stage_valid <= !step_lane_done;
-        stage_step <= step_next;
-        stage_run <= step_next_run;
-      end
+      open_covered <= open_covered || (flush_request && open_valid);
+    end
+  end
+
+  logic [57:0] open_line_next;
+  logic [6:0]  open_high_next;
+
+  always_comb begin
+    open_line_next = open_line;
+    open_high_next = open_high;
+    if (step_go && step_take_next) begin
+      open_line_next = current_next_line;
+      open_high_next = {1'b0, current_end[5:0]};
+    end else if (step_go && step_take_run) begin
+      open_line_next = current_line;
+      open_high_next = current_limit;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      stage_connection <= lane_connection;
-      stage_merge <= lane_merge;
-      stage_first_last <= lane_last_step;
-      stage_first_push <= lane_step_push;
-      stage_second_run <= run_valid[1];
-      stage_data <= align_data;
-      stage_low <= align_low;
-      stage_high <= align_high;
-      stage_chunk[0] <= run_address[0][5:4];
-      stage_chunk[1] <= run_address[1][5:4];
-      stage_line <= run_line;
-      stage_next_line <= run_next_line;
-      stage_straddle <= run_straddle;
-      stage_needs_end <= run_needs_end;
-      stage_needs_tail <= run_needs_tail;
-      stage_close <= run_close;
-      stage_leaves_open <= run_leaves_open[0];
+    open_line <= open_line_next;
+    open_high <= open_high_next;
+    if (step_go && step_take_next) begin
+      open_low <= 6'd0;
+    end else if (step_go && step_take_run) begin
+      open_low <= step_keep ? open_low : current_start;
+    end
+    for (int i = 0; i < 64; i++) begin
+      open_data[8*i +: 8] <= ({8{open_write[i]}} & rotated[8*(i % 16) +: 8])
+                           | ({8{!open_write[i]}} & open_data[8*i +: 8]);
     end
   end
 
-  // PREDICTION UPDATE
+  // BEAT UPDATE
+  // An empty beat register loads in every cycle, because what it takes without a
+  // push is never offered. Its enable is then the valid flag alone.
+  logic        beat_load;
+  logic        beat_merge;
+  logic [63:0] beat_take_lane;
+  logic [63:0] beat_take_open;
+
+  assign beat_load = move_complete || push_to_beat;
+  assign beat_merge = step_merged && !open_complete;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      beat_take_lane[i] = !beat_valid && beat_merge && from_start[i];
+      beat_take_open[i] = !beat_valid && !(beat_merge && from_start[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= beat_load || (beat_valid && !beat_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!beat_valid) begin
+      beat_line <= beat_merge ? current_line : open_line;
+      beat_low <= (beat_merge && !open_partial) ? current_start : open_low;
+      beat_high <= beat_merge ? current_limit : open_high;
+    end
+    for (int i = 0; i < 64; i++) begin
+      beat_data[8*i +: 8] <= ({8{beat_take_lane[i]}} & rotated[8*(i % 16) +: 8])
+                           | ({8{beat_take_open[i]}} & open_data[8*i +: 8])
+                           | ({8{beat_valid}} & beat_data[8*i +: 8]);
+    end
+  end
+
+  // strobes from the range
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      beat_strobe[i] = (6'(i) >= beat_low) && (7'(i) < beat_high);
+    end
+  end
+
+  // one beat per burst
+  assign burst_valid = beat_valid;
+  assign burst_length = 8'd0;
+  assign burst_address = {beat_line, 6'd0};
+
+  // OPEN LINE PREDICTION
+  // A lane is compared, as it is taken, with the line that the open line will hold
+  // once the stage's lane is done, so that the merge decision is a register. A lane
+  // is taken only when the stage's lane finishes in this cycle, so that line is the
+  // open line's next value. A flush or time-out can only empty the open line early,
+  // and a merge predicted for a line that is no longer open is ignored.
+  logic        predict_open;
+  logic        predict_covered;
+  logic        lane_merge;
+  logic        lane_flush_first;
+  logic        capture;
+
+  assign capture = lane_valid && run_valid[0];
+  assign lane_merge = predict_open && !predict_covered && (lane_connection == stage_connection)
+                    && (run_address[0][5:0] == open_high_next[5:0]) && (run_address[0][63:6] == open_line_next);
+  assign lane_flush_first = predict_open && !lane_merge;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       predict_open <= 1'b0;
       predict_covered <= 1'b0;
     end else if (capture) begin
-      predict_open <= run_leaves_open[lane_final_run];
+      predict_open <= lane_leaves_open[run_valid[1]];
       predict_covered <= flush_request;
     end else begin
       predict_open <= predict_open && !(!stage_valid && push);
@@ -415,39 +415,72 @@ module packer (
     end
   end
 
-  // OPEN LINE UPDATE
+  // STAGE UPDATE
+  logic stage_advance;
+  logic stage_to_second;
+  logic stage_done;
+
+  assign stage_advance = stage_valid && !step_blocked;
+  assign stage_to_second = step_run_done && stage_second;
+  assign stage_done = stage_advance && step_run_done && !stage_second;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      open_valid <= 1'b0;
-      open_covered <= 1'b0;
-      open_strobe <= 64'h0;
-    end else if (step_stall || (!stage_valid && !step_push)) begin
-      open_covered <= open_covered || (flush_request && open_valid);
+      stage_valid <= 1'b0;
+      stage_covered <= 1'b0;
+      stage_step <= STEP_FIRST;
+    end else if (capture) begin
+      stage_valid <= 1'b1;
+      stage_covered <= flush_request;
+      stage_step <= STEP_FIRST;
     end else begin
-      open_valid <= open_next_valid;
-      open_strobe <= (open_keep ? open_strobe : 64'h0) | open_write_mask;
-      if (!open_next_valid) begin
-        open_covered <= 1'b0;
-      end else if (open_from_lane) begin
-        open_covered <= stage_covered || flush_request || (open_keep && open_covered);
-      end else begin
-        open_covered <= open_covered || flush_request;
+      stage_covered <= stage_covered || flush_request;
+      if (stage_done) begin
+        stage_valid <= 1'b0;
+      end
+      if (stage_advance) begin
+        stage_step <= step_next;
       end
     end
   end
 
+  // lane fields
   always_ff @(posedge clk) begin
-    if (stage_advance && open_from_lane) begin
-      open_line <= open_next_line;
-      open_connection <= stage_connection;
-      for (int i = 0; i < 64; i++) begin
-        if (open_write_mask[i]) begin
-          open_data[8*i +: 8] <= stage_data[open_source_run][8*(i % 16) +: 8];
-        end
-      end
+    if (capture) begin
+      stage_connection <= lane_connection;
     end
   end
 
+  // The ready flag promises a free stage in the next cycle, so the lane fields load
+  // on it alone. Only the connection, which the prediction reads after the lane is
+  // done, waits for a lane.
+  always_ff @(posedge clk) begin
+    if (packer_ready) begin
+      stage_data <= lane_data;
+      stage_merge <= lane_merge;
+      stage_second <= run_valid[1];
+      current_shift <= {2{lane_shift[0]}};
+      current_start <= run_address[0][5:0];
+      current_end <= lane_end[0];
+      current_close <= run_close[0];
+      current_line <= run_address[0][63:6];
+      second_shift <= lane_shift[1];
+      second_start <= run_address[1][5:0];
+      second_end <= lane_end[1];
+      second_close <= run_close[1];
+      second_line <= run_address[1][63:6];
+    end else if (stage_advance && stage_to_second) begin
+      stage_merge <= 1'b0;
+      stage_second <= 1'b0;
+      current_shift <= {2{second_shift}};
+      current_start <= second_start;
+      current_end <= second_end;
+      current_close <= second_close;
+      current_line <= second_line;
+    end
+  end
+
+  // TIME-OUT
   always_ff @(posedge clk) begin
     if (reset) begin
       idle_count <= 4'd0;
@@ -458,193 +491,80 @@ module packer (
     end
   end
 
-  // QUEUE UPDATE
-  logic [2:0]   queue_after_pop;
-  logic [2:0]   queue_next_count;
-  logic         push_to_head;
-  logic         head_from_buffer;
-  logic [3:1]   link_next;
-  logic [1:0]   chain_next;
-  logic         burst_active_next;
-
-  assign queue_after_pop = queue_count - 3'(beat_pop);
-  assign queue_next_count = queue_after_pop + 3'(push);
-  assign push_to_head = push && (queue_after_pop == 3'd0);
-  assign head_from_buffer = beat_pop && (queue_count >= 3'd2);
-
-  always_comb begin
-    link_next = beat_pop ? {1'b0, queue_link[3:2]} : queue_link;
-    if (push && (queue_after_pop != 3'd0)) begin
-      link_next[queue_after_pop] = push_link;
-    end
-    if (!link_next[1]) begin
-      chain_next = 2'd0;
-    end else if (!link_next[2]) begin
-      chain_next = 2'd1;
-    end else if (!link_next[3]) begin
-      chain_next = 2'd2;
-    end else begin
-      chain_next = 2'd3;
-    end
-  end
+  // READY
+  // The ready flag is registered, so it is computed for the lane that the stage will
+  // hold in the next cycle. That lane must finish in one step even if the beat
+  // register is not popped in that cycle.
+  logic       next_stage_valid;
+  logic [1:0] next_step;
+  logic       next_flush_first;
+  logic       next_more;
+  logic       next_needs_end;
+  logic       next_needs_tail;
+  logic       next_straddle;
+  logic       next_last;
+  logic       next_push;
+  logic       next_open_after;
+  logic       next_beat_valid;
+  logic       next_complete;
 
   always_comb begin
-    if (burst_start) begin
-      burst_active_next = burst_length[1:0] != 2'd0;
-    end else if (beat_pop && burst_active) begin
-      burst_active_next = burst_remaining != 2'd1;
-    end else begin
-      burst_active_next = burst_active;
+    next_stage_valid = capture || (stage_valid && !stage_done);
+    next_step = stage_advance ? step_next : stage_step;
+    next_flush_first = !stage_advance && first_flush;
+    next_more = stage_second;
+    next_needs_end = current_needs_end;
+    next_needs_tail = current_needs_tail;
+    next_straddle = current_straddle;
+    if (capture) begin
+      next_step = STEP_FIRST;
+      next_flush_first = lane_flush_first;
+      next_more = run_valid[1];
+      next_needs_end = lane_needs_end[0];
+      next_needs_tail = lane_needs_tail[0];
+      next_straddle = lane_straddle[0];
+    end else if (stage_advance && stage_to_second) begin
+      next_more = 1'b0;
+      next_needs_end = second_needs_end;
+      next_needs_tail = second_needs_tail;
+      next_straddle = second_straddle;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      queue_count <= 3'd0;
-      queue_link <= 3'b000;
-      buffer_read <= 2'd0;
-      buffer_write <= 2'd0;
-      burst_active <= 1'b0;
-      burst_remaining <= 2'd0;
-      burst_valid <= 1'b0;
-      burst_length <= 8'd0;
-    end else begin
-      queue_count <= queue_next_count;
-      queue_link <= link_next;
-      if (head_from_buffer) begin
-        buffer_read <= (buffer_read == 2'(BUFFER_LINES - 1)) ? 2'd0 : buffer_read + 2'd1;
+    case (next_step)
+      STEP_FIRST: begin
+        next_push = next_flush_first || next_needs_end;
+        next_open_after = next_flush_first || !next_needs_end || next_straddle;
+        next_last = !next_more && (next_flush_first ? !next_needs_end : !next_needs_tail);
       end
-      if (push && !push_to_head) begin
-        buffer_write <= (buffer_write == 2'(BUFFER_LINES - 1)) ? 2'd0 : buffer_write + 2'd1;
-      end
-      burst_active <= burst_active_next;
-      if (burst_start) begin
-        burst_remaining <= burst_length[1:0];
-      end else if (beat_pop && burst_active) begin
-        burst_remaining <= burst_remaining - 2'd1;
-      end
-      burst_valid <= (queue_next_count != 3'd0) && !burst_active_next;
-      burst_length <= {6'd0, chain_next};
-    end
-  end
-
-  // Three buffer entries, so the read select names each one and never reads past
-  // the end.
-  logic [511:0] buffer_head_data;
-  logic [63:0]  buffer_head_strobe;
-  logic [57:0]  buffer_head_line;
-
-  always_comb begin
-    case (buffer_read)
-      2'd0: begin
-        buffer_head_data = buffer_data[0];
-        buffer_head_strobe = buffer_strobe[0];
-        buffer_head_line = buffer_line[0];
-      end
-      2'd1: begin
-        buffer_head_data = buffer_data[1];
-        buffer_head_strobe = buffer_strobe[1];
-        buffer_head_line = buffer_line[1];
+      STEP_END: begin
+        next_push = 1'b1;
+        next_open_after = next_straddle;
+        next_last = !next_more && !next_needs_tail;
       end
       default: begin
-        buffer_head_data = buffer_data[2];
-        buffer_head_strobe = buffer_strobe[2];
-        buffer_head_line = buffer_line[2];
+        next_push = 1'b1;
+        next_open_after = 1'b0;
+        next_last = !next_more;
       end
     endcase
-  end
 
-  always_ff @(posedge clk) begin
-    if (push && !push_to_head) begin
-      buffer_data[buffer_write] <= push_data;
-      buffer_strobe[buffer_write] <= push_strobe;
-      buffer_line[buffer_write] <= push_line;
-    end
-    if (head_from_buffer) begin
-      beat_data <= buffer_head_data;
-      beat_strobe <= buffer_head_strobe;
-      head_line <= buffer_head_line;
-    end else if (push_to_head) begin
-      beat_data <= push_data;
-      beat_strobe <= push_strobe;
-      head_line <= push_line;
-    end
-    if (push) begin
-      tail_connection <= push_connection;
-      tail_next_line <= next_line_of(push_line);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      tail_close <= 1'b1;
-    end else if (push) begin
-      tail_close <= step_close;
-    end
-  end
-
-  assign burst_address = {head_line, 6'd0};
-
-  // READY
-  // The ready flag is registered, so it is computed for the lane that stage one will
-  // hold in the next cycle: that lane must finish in one step, with queue room if
-  // its step pushes a line.
-  logic       next_stage_valid;
-  logic       next_last_step;
-  logic       next_step_push;
-  logic [1:0] next_phase_step;
-  logic       next_phase_run;
-
-  always_comb begin
-    next_phase_step = stage_advance ? step_next : stage_step;
-    next_phase_run = stage_advance ? step_next_run : stage_run;
-    next_stage_valid = capture || (stage_valid && !(stage_advance && step_lane_done));
-    if (capture) begin
-      next_last_step = lane_last_step;
-      next_step_push = lane_step_push;
-    end else if (!next_phase_run) begin
-      case (next_phase_step)
-        STEP_FIRST: begin
-          next_last_step = stage_first_last;
-          next_step_push = stage_first_push;
-        end
-        STEP_END: begin
-          next_last_step = !stage_needs_tail[0]
-                         && (!stage_second_run || (!stage_straddle[0] && !stage_needs_end[1] && !stage_needs_tail[1]));
-          next_step_push = 1'b1;
-        end
-        default: begin
-          next_last_step = !stage_second_run || (!stage_needs_end[1] && !stage_needs_tail[1]);
-          next_step_push = 1'b1;
-        end
-      endcase
-    end else begin
-      case (next_phase_step)
-        STEP_FIRST: begin
-          next_last_step = (2'(stage_leaves_open) + 2'(stage_needs_end[1]) + 2'(stage_needs_tail[1])) <= 2'd1;
-          next_step_push = stage_leaves_open || stage_needs_end[1] || stage_needs_tail[1];
-        end
-        STEP_END: begin
-          next_last_step = !stage_needs_tail[1];
-          next_step_push = 1'b1;
-        end
-        default: begin
-          next_last_step = 1'b1;
-          next_step_push = 1'b1;
-        end
-      endcase
-    end
+    next_beat_valid = beat_load || (beat_valid && !beat_pop);
+    next_complete = (step_go && step_push && !step_open_after && !push_to_beat)
+                  || (open_complete && !move_complete && !step_go);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       packer_ready <= 1'b0;
     end else begin
-      packer_ready <= !next_stage_valid || (next_last_step && (!next_step_push || (queue_next_count != 3'd4)));
+      packer_ready <= !next_stage_valid
+                    || (next_last && !(next_complete && next_beat_valid)
+                        && !(next_push && next_open_after && (next_beat_valid || next_complete)));
     end
   end
 
   // FLUSH
+  logic flush_pending;
   logic flush_complete;
 
   assign flush_complete = flush_pending && !flush_request && !(stage_valid && stage_covered)
@@ -662,7 +582,6 @@ module packer (
     end
   end
 
-  assign busy = stage_valid || open_valid || (queue_count != 3'd0) || burst_active || flush_pending
-              || line_pushed || flush_done;
+  assign busy = stage_valid || open_valid || beat_valid || flush_pending || line_pushed || flush_done;
 
 endmodule

@@ -394,6 +394,25 @@ module packer_tb;
     end
   end
 
+  // OFFER STABILITY
+  // A burst that is offered and not started keeps its address and first beat.
+  logic         offer_waiting = 1'b0;
+  logic [63:0]  offer_address;
+  logic [511:0] offer_data;
+  logic [63:0]  offer_strobe;
+
+  always @(posedge clk) begin
+    if (!reset && offer_waiting) begin
+      check(burst_valid, "offered burst withdrawn before it started");
+      check(burst_address == offer_address, "offered burst address changed before it started");
+      check(beat_data == offer_data && beat_strobe == offer_strobe, "offered first beat changed before it started");
+    end
+    offer_waiting <= !reset && burst_valid && !burst_start;
+    offer_address <= burst_address;
+    offer_data <= beat_data;
+    offer_strobe <= beat_strobe;
+  end
+
   initial begin
     #2000000;
     $display("FAIL watchdog");
