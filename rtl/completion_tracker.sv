@@ -1,6 +1,6 @@
 // Holds an engine's transfer-done requests until both masters have acknowledged their writes.
 module completion_tracker #(
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 2,
   parameter int COUNT_W = 12
 ) (
   input  logic       clk,
@@ -43,19 +43,16 @@ module completion_tracker #(
   localparam logic [2:0] KIND_DONE_ERROR = 3'd3;
 
   // LINE AND BURST COUNTERS
-  // Lines are counted as they are pushed and as they are popped onto W, bursts as
-  // they start and as their responses return. Every compare is modulo the counter
-  // width, so the responses outstanding on a master must stay below 2^(COUNT_W-1).
+  // Lines are counted from their push until their pop onto W, bursts from their start
+  // until their response, so at most 2^COUNT_W - 1 of each may be open on a master.
   logic [1:0]               line_pushed;
   logic [1:0]               flush_done;
   logic [1:0]               burst_start;
   logic [1:0]               beat_pop;
   logic [1:0]               write_response;
-  logic [1:0][COUNT_W-1:0]  pushed;
-  logic [1:0][COUNT_W-1:0]  pushed_next;
-  logic [1:0][COUNT_W-1:0]  issued;
-  logic [1:0][COUNT_W-1:0]  started;
-  logic [1:0][COUNT_W-1:0]  acknowledged;
+  logic [1:0][COUNT_W-1:0]  lines_held;
+  logic [1:0][COUNT_W-1:0]  lines_held_next;
+  logic [1:0][COUNT_W-1:0]  bursts_open;
 
   assign line_pushed = {meta_line_pushed, data_line_pushed};
   assign flush_done = {meta_flush_done, data_flush_done};
@@ -63,30 +60,20 @@ module completion_tracker #(
   assign beat_pop = {meta_beat_pop, data_beat_pop};
   assign write_response = {meta_write_response, data_write_response};
 
-  function automatic logic reached(input logic [COUNT_W-1:0] count, input logic [COUNT_W-1:0] target);
-    logic [COUNT_W-1:0] difference;
-    difference = count - target;
-    return !difference[COUNT_W-1];
-  endfunction
-
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      pushed_next[m] = pushed[m] + COUNT_W'(line_pushed[m]);
+      lines_held_next[m] = lines_held[m] + COUNT_W'(line_pushed[m]) - COUNT_W'(beat_pop[m]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pushed <= '0;
-      issued <= '0;
-      started <= '0;
-      acknowledged <= '0;
+      lines_held <= '0;
+      bursts_open <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        pushed[m] <= pushed_next[m];
-        issued[m] <= issued[m] + COUNT_W'(beat_pop[m]);
-        started[m] <= started[m] + COUNT_W'(burst_start[m]);
-        acknowledged[m] <= acknowledged[m] + COUNT_W'(write_response[m]);
+        lines_held[m] <= lines_held_next[m];
+        bursts_open[m] <= bursts_open[m] + COUNT_W'(burst_start[m]) - COUNT_W'(write_response[m]);
       end
     end
   end
@@ -96,15 +83,16 @@ module completion_tracker #(
   // fixes the last line it needs, the pop of that line fixes the last burst,
   // and the response of that burst releases it. A request is armed one cycle
   // after it is taken, because a flush done only covers flush requests sent in
-  // earlier cycles.
+  // earlier cycles. Each step counts down what is still to come on its master:
+  // first the lines up to the last one pushed before the flush, then the bursts
+  // started up to the pop of that line.
   logic [DEPTH-1:0]                     entry_valid;
   logic [DEPTH-1:0]                     entry_armed;
   logic [DEPTH-1:0][6:0]                entry_connection;
   logic [DEPTH-1:0]                     entry_error;
   logic [DEPTH-1:0][1:0]                entry_snapped;
   logic [DEPTH-1:0][1:0]                entry_captured;
-  logic [DEPTH-1:0][1:0][COUNT_W-1:0]   entry_line_target;
-  logic [DEPTH-1:0][1:0][COUNT_W-1:0]   entry_burst_target;
+  logic [DEPTH-1:0][1:0][COUNT_W-1:0]   entry_left;
   logic [POINTER_W-1:0]                 write_pointer;
   logic [POINTER_W-1:0]                 read_pointer;
   logic [POINTER_W:0]                   entry_count;
@@ -118,8 +106,7 @@ module completion_tracker #(
   assign response_error = (data_write_response && data_write_response_error)
                         || (meta_write_response && meta_write_response_error);
   assign release_ready = entry_valid[read_pointer] && (entry_captured[read_pointer] == 2'b11)
-                       && reached(acknowledged[0], entry_burst_target[read_pointer][0])
-                       && reached(acknowledged[1], entry_burst_target[read_pointer][1]);
+                       && (entry_left[read_pointer][0] == '0) && (entry_left[read_pointer][1] == '0);
   assign release_now = release_ready && (!event_valid || event_taken);
 
   always_ff @(posedge clk) begin
@@ -138,7 +125,7 @@ module completion_tracker #(
           if (flush_done[m] && entry_valid[i] && entry_armed[i] && !entry_snapped[i][m]) begin
             entry_snapped[i][m] <= 1'b1;
           end
-          if (entry_snapped[i][m] && !entry_captured[i][m] && reached(issued[m], entry_line_target[i][m])) begin
+          if (entry_snapped[i][m] && !entry_captured[i][m] && (entry_left[i][m] == '0)) begin
             entry_captured[i][m] <= 1'b1;
           end
         end
@@ -165,10 +152,11 @@ module completion_tracker #(
     for (int i = 0; i < DEPTH; i++) begin
       for (int m = 0; m < 2; m++) begin
         if (flush_done[m] && entry_valid[i] && entry_armed[i] && !entry_snapped[i][m]) begin
-          entry_line_target[i][m] <= pushed_next[m];
-        end
-        if (entry_snapped[i][m] && !entry_captured[i][m] && reached(issued[m], entry_line_target[i][m])) begin
-          entry_burst_target[i][m] <= started[m];
+          entry_left[i][m] <= lines_held_next[m];
+        end else if (entry_snapped[i][m] && !entry_captured[i][m] && (entry_left[i][m] == '0)) begin
+          entry_left[i][m] <= bursts_open[m] - COUNT_W'(write_response[m]);
+        end else if (entry_snapped[i][m] && (entry_left[i][m] != '0)) begin
+          entry_left[i][m] <= entry_left[i][m] - COUNT_W'(entry_captured[i][m] ? write_response[m] : beat_pop[m]);
         end
       end
     end
@@ -204,7 +192,6 @@ module completion_tracker #(
     end
   end
 
-  assign busy = (entry_count != '0) || event_valid || flush_request || (pushed[0] != issued[0])
-              || (pushed[1] != issued[1]) || (started[0] != acknowledged[0]) || (started[1] != acknowledged[1]);
+  assign busy = (entry_count != '0) || event_valid || flush_request || (lines_held != '0) || (bursts_open != '0);
 
 endmodule

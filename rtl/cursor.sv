@@ -4,6 +4,7 @@ module cursor
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_enable,
 
   // LANE FROM THE PARSER
   input  parse_lane_t   lane,
@@ -71,39 +72,64 @@ module cursor
 
   import crc_pkg::*;
 
-  localparam logic [31:0][15:0][15:0] GUARD_BACK = back16_table();
+  // A seed goes back by up to 31 bytes: a table for the count below 16, then a step of 16.
+  function automatic logic [15:0][15:0][15:0] guard_back_low();
+    for (int bytes = 0; bytes < 16; bytes++) begin
+      guard_back_low[bytes] = back16_matrix(bytes);
+    end
+  endfunction
 
-  // CURSOR STAGE RESULTS, REGISTERED BELOW
-  logic [1:0]    next_run_valid;
-  logic [63:0]   next_run_address [2];
-  logic [3:0]    next_run_first [2];
-  logic [4:0]    next_run_count [2];
-  logic [1:0]    next_run_close_entry;
-  logic          next_tuple_valid;
-  logic [63:0]   next_tuple_address;
-  logic [31:0]   next_tuple_reference;
-  logic [15:0]   next_tuple_application;
-  logic          next_tuple_close;
-  logic [15:0]   next_guard_loop_mask;
-  logic [4:0]    next_guard_loop_end;
-  logic [15:0]   next_guard_seed_value;
-  logic          next_guard_seed;
-  logic [15:0]   next_guard_close_mask;
-  logic [4:0]    next_guard_close_end;
-  logic          next_guard_split;
-  logic          next_guard_close_seed;
-  logic [15:0]   next_guard_close_seed_value;
-  logic          next_guard_close;
-  logic          next_guard_pause;
+  localparam logic [15:0][15:0][15:0] GUARD_BACK_LOW = guard_back_low();
+  localparam logic [15:0][15:0] GUARD_BACK_16 = back16_matrix(16);
 
+  // STAGE CLOCKS
+  // Every register of the stage holds while the lanes below it hold, so the stage sits
+  // behind a gate instead of an enable on each register. The cursor state has a second
+  // gate that also closes for a lane that waits.
+  logic stage_clk;
+  logic state_clk;
+  logic state_enable;
 
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (~downstream_stall | reset),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (test_enable),
+    .gated_clk   (state_clk)
+  );
+
+  // CURSOR STATE
+  // The words keep the start of the last run and the address of the last tuple; the
+  // step registers say how far the true cursor lies beyond them. The same registers
+  // then serve as the run and tuple outputs of the lane.
   data_word_t    data_state;
+  logic [4:0]    data_step;
   meta_word_t    meta_state;
+  logic          meta_step;
   logic [15:0]   ttag_state;
   logic          ending_state;
   logic          guard_fresh;        // no data of this run has reached the guard yet
-  logic [4:0]    last_data_end;      // where the run's previous data lane ended
+  logic [4:0]    last_back;          // bytes after the run's previous data lane ended
+  logic [4:0]    resume_back;        // last_back, or zero while the run is fresh
 
+  data_word_t    data_real;
+  meta_word_t    meta_real;
+
+  always_comb begin
+    data_real = data_state;
+    data_real.address = data_state.address + 64'(data_step);
+    meta_real = meta_state;
+    meta_real.address = meta_state.address + 61'(meta_step);
+    meta_real.reference_tag = meta_state.reference_tag + 32'(meta_step);
+  end
+
+  // LANE RESULTS
   data_word_t    data_now;
   meta_word_t    meta_now;
   logic [15:0]   ttag_now;
@@ -111,48 +137,73 @@ module cursor
   logic          fresh_now;
 
   data_word_t    data_next;
+  logic [4:0]    data_step_next;
   meta_word_t    meta_next;
   logic [15:0]   ttag_next;
   logic          ending_next;
   logic          take_data;
   logic          take_context;
   data_word_t    data_after_context;
-  meta_word_t    meta_after_context;
-  logic [15:0]   ttag_after_context;
-  logic          ending_after_context;
   logic          take_meta;
   logic          wait_item;
   logic          check_fail;
   logic          beyond;
 
+  logic [1:0]    next_run_valid;
+  logic [63:0]   next_run_address;
+  logic [3:0]    next_run_first [2];
+  logic [4:0]    next_run_count [2];
+  logic [1:0]    next_run_close_entry;
+  logic          next_tuple_valid;
+  logic          next_tuple_close;
+  logic [15:0]   next_guard_loop_mask;
+  logic [15:0]   next_guard_seed_value;
+  logic          next_guard_seed;
+  logic [15:0]   next_guard_close_mask;
+  logic          next_guard_split;
+  logic          next_guard_close_seed;
+  logic [15:0]   next_guard_close_seed_value;
+  logic          next_guard_close;
+
   // DATA RUN GEOMETRY
   logic [4:0]    data_count;
-  logic [20:0]   first_count;
   logic          first_exhausts;
+  logic [4:0]    first_count;
   logic [4:0]    second_count;
+  logic          entry_from_item;
+  logic          second_run;
+  logic [20:0]   left_of_first;
+  logic [20:0]   left_of_second;
+  logic [20:0]   offset_after_data;
+  logic [4:0]    block_low_sum;
+  logic          block_near_end;
+  logic [20:0]   expected_offset;
+  logic [19:0]   expected_datal;
+  logic [15:0][7:0] expected_field;
+  logic [3:0]    field_shift;
+  logic [255:0]  field_twice;
+  logic [127:0]  expected_lane;
+  logic [15:0]   field_here;
+  logic [15:0]   past_end;
+  logic          ttag_here;
+  logic          offset_after_end;
+  logic [3:0]    code;
   logic [11:0]   block_offset;
-  logic [12:0]   block_left;
   logic          block_closes;
   logic [4:0]    block_close_position;
   logic          block_continues;
-  logic [20:0]   offset_after_data;
-  logic [19:0]   expected_datal;
-  logic [7:0]    expected_byte;
-  logic [4:0]    code;
   logic [15:0]   guard_seed_source;
   logic [5:0]    guard_back_bytes;
-  logic [15:0]   data_bits;
 
   always_comb begin
-    code = 5'd0;
-    expected_byte = 8'h00;
-    data_now = lane.run_start ? load_data : data_state;
-    meta_now = lane.run_start ? load_meta : meta_state;
+    data_now = lane.run_start ? load_data : data_real;
+    meta_now = lane.run_start ? load_meta : meta_real;
     ttag_now = lane.run_start ? load_residue.ttag : ttag_state;
     ending_now = lane.run_start ? load_residue.transfer_ending : ending_state;
     fresh_now = lane.run_start ? 1'b1 : guard_fresh;
 
     data_next = data_now;
+    data_step_next = 5'd0;
     meta_next = meta_now;
     ttag_next = ttag_now;
     ending_next = ending_now;
@@ -164,17 +215,13 @@ module cursor
     beyond = 1'b0;
 
     next_run_valid = 2'b00;
-    next_run_address[0] = data_now.address;
-    next_run_address[1] = 64'h0;
+    next_run_address = data_now.address;
     next_run_first[0] = lane.data_first[3:0];
     next_run_first[1] = 4'd0;
     next_run_count[0] = 5'd0;
     next_run_count[1] = 5'd0;
     next_run_close_entry = 2'b00;
     next_tuple_valid = 1'b0;
-    next_tuple_address = {meta_now.address, 3'b000};
-    next_tuple_reference = meta_now.reference_tag;
-    next_tuple_application = data_now.application_tag;
     next_tuple_close = 1'b0;
 
     // CONTEXT TAKES EFFECT AFTER THE LAST ENTRY OF THE PREVIOUS TRANSFER
@@ -191,44 +238,72 @@ module cursor
     end
 
     data_after_context = data_next;
-    meta_after_context = meta_next;
-    ttag_after_context = ttag_next;
-    ending_after_context = ending_next;
 
     // HEADER FIELD CHECKS
+    // One lane holds at most one PDU boundary, so every DATAO byte of a lane belongs
+    // to the same PDU: before the boundary the offset so far, after it the offset
+    // after this lane's data.
     data_count = lane.data_end - lane.data_first;
     if (!(|lane.data_mask)) begin
       data_count = 5'd0;
     end
-    offset_after_data = data_after_context.transfer_offset + 21'(data_count);
+    offset_after_data = data_now.transfer_offset + 21'(data_count);
     expected_datal = lane.plen - 20'(lane.state.pdo) - (lane.state.ddgst ? 20'd4 : 20'd0);
+
+    field_shift = 4'd0;
+    for (int position = 0; position < 16; position++) begin
+      code = lane.field_code[4*position+:4];
+      field_here[position] = code != FIELD_NONE;
+      past_end[position] = 5'(position) >= lane.pdu_end_position;
+      if (field_here[position]) begin
+        field_shift = field_shift | (code - 4'(position));
+      end
+    end
+    ttag_here = 1'b0;
+    offset_after_end = 1'b0;
+    for (int position = 0; position < 16; position++) begin
+      code = lane.field_code[4*position+:4];
+      if ((code == 4'd1) || (code == 4'd2)) begin
+        ttag_here = 1'b1;
+      end
+      if ((code >= 4'd3) && (code <= 4'd6) && past_end[position]) begin
+        offset_after_end = lane.pdu_end;
+      end
+    end
+    // a context starts the transfer at offset zero
+    if (take_context) begin
+      expected_offset = offset_after_end ? 21'(data_count) : 21'd0;
+    end else begin
+      expected_offset = offset_after_end ? offset_after_data : data_now.transfer_offset;
+    end
+
+    expected_field = '0;
+    expected_field[1] = ttag_next[7:0];
+    expected_field[2] = ttag_next[15:8];
+    expected_field[3] = expected_offset[7:0];
+    expected_field[4] = expected_offset[15:8];
+    expected_field[5] = {3'b000, expected_offset[20:16]};
+    expected_field[7] = expected_datal[7:0];
+    expected_field[8] = expected_datal[15:8];
+    expected_field[9] = {4'h0, expected_datal[19:16]};
+
+    // The field bytes of a lane are consecutive bytes of one header, so one rotation
+    // lines the expected bytes up with them. Fields of two headers meet in one lane only
+    // after a PLEN below 24, which has failed its own check by then.
+    field_twice = {expected_field, expected_field};
+    expected_lane = field_twice[8*field_shift+:128];
     if (lane.valid && !lane.drop) begin
       for (int position = 0; position < 16; position++) begin
-        code = {1'b0, lane.field_code[4*position+:4]};
-        expected_byte = 8'h00;
-        if ((code == 5'd1) || (code == 5'd2)) begin
-          expected_byte = ttag_next[8*(code-5'd1)+:8];
-          // the next context may still be on its way: wait for it rather than fail
-          if (!data_next.active) begin
-            if (data_item_valid) begin
-              check_fail = 1'b1;
-            end else begin
-              wait_item = 1'b1;
-            end
-          end
-        end
-        if ((code >= 5'd3) && (code <= 5'd6)) begin
-          if (lane.pdu_end && (5'(position) >= lane.pdu_end_position)) begin
-            expected_byte = 8'({11'h0, offset_after_data} >> (8 * (code - 5'd3)));
-          end else begin
-            expected_byte = 8'({11'h0, data_after_context.transfer_offset} >> (8 * (code - 5'd3)));
-          end
-        end
-        if ((code >= 5'd7) && (code <= 5'd10)) begin
-          expected_byte = 8'({12'h0, expected_datal} >> (8 * (code - 5'd7)));
-        end
-        if ((code != 5'd0) && (lane.data[8*position+:8] != expected_byte)) begin
+        if (field_here[position] && (lane.data[8*position+:8] != expected_lane[8*position+:8])) begin
           check_fail = 1'b1;
+        end
+      end
+      // the next context may still be on its way: wait for it rather than fail
+      if (ttag_here && !data_next.active) begin
+        if (data_item_valid) begin
+          check_fail = 1'b1;
+        end else begin
+          wait_item = 1'b1;
         end
       end
       if (lane.hlen_seen) begin
@@ -257,13 +332,18 @@ module cursor
     end
 
     // DATA ENTRIES
-    first_count = 21'(data_count);
+    // A lane takes at most one entry from the list: the first when the cursor holds
+    // none, or the next when the first runs out. One subtraction serves both.
     first_exhausts = 1'b0;
+    first_count = data_count;
     second_count = 5'd0;
+    entry_from_item = 1'b0;
+    second_run = 1'b0;
     if (lane.valid && !lane.drop && (data_count != 5'd0)) begin
       if (!data_now.entry_valid) begin
         if (data_item_valid && (data_item.kind == KIND_DATA) && !take_data) begin
           take_data = 1'b1;
+          entry_from_item = 1'b1;
           data_next.address = data_item.payload[63:0];
           data_next.entry_left = data_item.payload[84:64];
           data_next.entry_last = data_item.last;
@@ -274,16 +354,15 @@ module cursor
       end
       if (!wait_item) begin
         if (data_next.entry_left <= 21'(data_count)) begin
-          first_count = data_next.entry_left;
           first_exhausts = 1'b1;
-          second_count = data_count - 5'(data_next.entry_left);
+          first_count = data_next.entry_left[4:0];
+          second_count = data_count - data_next.entry_left[4:0];
         end
         next_run_valid[0] = 1'b1;
-        next_run_address[0] = data_next.address;
-        next_run_count[0] = 5'(first_count);
+        next_run_address = data_next.address;
+        next_run_count[0] = first_count;
         next_run_close_entry[0] = first_exhausts;
-        data_next.address = data_next.address + 64'(first_count);
-        data_next.entry_left = data_next.entry_left - first_count;
+        data_step_next = first_count;
         if (first_exhausts) begin
           data_next.entry_valid = 1'b0;
           if (data_next.entry_last) begin
@@ -295,33 +374,50 @@ module cursor
           end else if (second_count != 5'd0) begin
             if (data_item_valid && (data_item.kind == KIND_DATA) && !take_data) begin
               take_data = 1'b1;
+              second_run = 1'b1;
               next_run_valid[1] = 1'b1;
-              next_run_address[1] = data_item.payload[63:0];
-              next_run_first[1] = 4'(lane.data_first + 5'(first_count));
+              next_run_first[1] = 4'(lane.data_first + data_next.entry_left[4:0]);
               next_run_count[1] = second_count;
-              data_next.address = data_item.payload[63:0] + 64'(second_count);
-              data_next.entry_left = data_item.payload[84:64] - 21'(second_count);
+              data_next.address = data_item.payload[63:0];
+              data_step_next = second_count;
               data_next.entry_last = data_item.last;
-              data_next.entry_valid = data_item.payload[84:64] != 21'(second_count);
-              next_run_close_entry[1] = data_item.payload[84:64] == 21'(second_count);
-              if ((data_item.payload[84:64] == 21'(second_count)) && data_item.last) begin
-                data_next.active = 1'b0;
-                ending_next = 1'b1;
-              end
             end else begin
               wait_item = 1'b1;
             end
           end
         end
-        data_next.transfer_offset = data_now.transfer_offset + 21'(data_count);
+        data_next.transfer_offset = offset_after_data;
+      end
+    end
+
+    // both remainders are formed beside the decisions that choose between them
+    left_of_first = (entry_from_item ? data_item.payload[84:64] : data_now.entry_left) - 21'(data_count);
+    left_of_second = data_item.payload[84:64] - 21'(data_count - data_now.entry_left[4:0]);
+    if (next_run_valid[0]) begin
+      if (second_run) begin
+        data_next.entry_left = left_of_second;
+      end else begin
+        data_next.entry_left = first_exhausts ? 21'd0 : left_of_first;
+      end
+    end
+    if (second_run) begin
+      data_next.entry_valid = left_of_second != 21'd0;
+      next_run_close_entry[1] = left_of_second == 21'd0;
+      if ((left_of_second == 21'd0) && data_item.last) begin
+        data_next.active = 1'b0;
+        ending_next = 1'b1;
       end
     end
 
     // BLOCK BOUNDARY
+    // A lane holds at most 16 data bytes, so a block can only end in it when the offset
+    // lies in the block's last 16 bytes. Blocks are a multiple of 32 bytes, so the end
+    // position needs only the offset's low five bits.
     block_offset = data_now.block_4k ? data_now.transfer_offset[11:0] : {3'b000, data_now.transfer_offset[8:0]};
-    block_left = (data_now.block_4k ? 13'd4096 : 13'd512) - {1'b0, block_offset};
-    block_closes = (data_count != 5'd0) && (block_left <= 13'(data_count));
-    block_close_position = lane.data_first + 5'(block_left);
+    block_near_end = data_now.block_4k ? (&data_now.transfer_offset[11:4]) : (&data_now.transfer_offset[8:4]);
+    block_low_sum = {1'b0, data_now.transfer_offset[3:0]} + data_count;
+    block_closes = (data_count != 5'd0) && block_near_end && block_low_sum[4];
+    block_close_position = lane.data_first - block_offset[4:0];
     block_continues = block_closes && (block_close_position < lane.data_end);
 
     if (lane.valid && !lane.drop && block_closes && !wait_item) begin
@@ -338,12 +434,7 @@ module cursor
       end
       if (!wait_item) begin
         next_tuple_valid = 1'b1;
-        next_tuple_address = {meta_next.address, 3'b000};
-        next_tuple_reference = meta_next.reference_tag;
-        next_tuple_application = data_next.application_tag;
-        meta_next.address = meta_next.address + 61'd1;
         meta_next.entry_left = meta_next.entry_left - 18'd1;
-        meta_next.reference_tag = meta_next.reference_tag + 32'd1;
         if (meta_next.entry_left == 18'd0) begin
           meta_next.entry_valid = 1'b0;
           next_tuple_close = 1'b1;
@@ -352,7 +443,6 @@ module cursor
     end
 
     // GUARD MASKS AND SEED
-    data_bits = lane.data_mask;
     next_guard_loop_mask = 16'h0;
     next_guard_close_mask = 16'h0;
     next_guard_split = 1'b0;
@@ -360,25 +450,26 @@ module cursor
     next_guard_close_seed_value = 16'h0;
     next_guard_close = 1'b0;
     next_guard_seed = 1'b0;
-    next_guard_loop_end = lane.data_end;
-    next_guard_close_end = block_close_position;
     guard_seed_source = fresh_now ? load_residue.guard : guard_loop_state;
-    guard_back_bytes = 6'(lane.data_first) + (fresh_now ? 6'd0 : 6'(5'd16 - last_data_end));
-    next_guard_seed_value = apply16(GUARD_BACK[guard_back_bytes[4:0]], guard_seed_source);
+    guard_back_bytes = 6'(lane.data_first) + (lane.run_start ? 6'd0 : 6'(resume_back));
+    next_guard_seed_value = apply16(GUARD_BACK_LOW[guard_back_bytes[3:0]], guard_seed_source);
+    if (guard_back_bytes[4]) begin
+      next_guard_seed_value = apply16(GUARD_BACK_16, next_guard_seed_value);
+    end
     if (data_count != 5'd0) begin
       if (block_offset == 12'd0) begin
         // a block starts at the first data byte
         next_guard_seed = 1'b1;
         next_guard_seed_value = 16'h0;
-      end else if (fresh_now || (lane.data_first != 5'd0) || (last_data_end != 5'd16)) begin
+      end else if (fresh_now || (lane.data_first != 5'd0) || (last_back != 5'd0)) begin
         next_guard_seed = 1'b1;
       end
       if (block_continues) begin
         for (int position = 0; position < 16; position++) begin
           if (5'(position) < block_close_position) begin
-            next_guard_close_mask[position] = data_bits[position];
+            next_guard_close_mask[position] = lane.data_mask[position];
           end else begin
-            next_guard_loop_mask[position] = data_bits[position];
+            next_guard_loop_mask[position] = lane.data_mask[position];
           end
         end
         // the closing block takes the resume seed, the new block starts from zero
@@ -388,11 +479,10 @@ module cursor
         next_guard_seed = 1'b1;
         next_guard_seed_value = 16'h0;
       end else begin
-        next_guard_loop_mask = data_bits;
+        next_guard_loop_mask = lane.data_mask;
         next_guard_close = block_closes;
       end
     end
-    next_guard_pause = lane.guard_pause & ~block_closes;
 
     stall = lane.valid & wait_item;
   end
@@ -404,73 +494,83 @@ module cursor
   assign meta_emptied = lane.valid & ~stall & ~downstream_stall & ~lane.drop & (meta_now.entry_valid | take_meta) & ~meta_next.entry_valid;
   assign consume_meta = take_meta & ~stall & ~downstream_stall;
 
-  // STATE AND OUTPUT REGISTERS
-  always_ff @(posedge clk) begin
-    if (lane.valid && stall && take_context && !downstream_stall) begin
-      data_state <= data_after_context;
-      meta_state <= meta_after_context;
-      ttag_state <= ttag_after_context;
-      ending_state <= ending_after_context;
-      guard_fresh <= fresh_now;
-    end else if (lane.valid && !stall && !downstream_stall) begin
-      data_state <= data_next;
-      meta_state <= meta_next;
-      ttag_state <= ttag_next;
-      ending_state <= lane.pdu_end ? 1'b0 : ending_next;
-      guard_fresh <= fresh_now & (data_count == 5'd0);
-      if (data_count != 5'd0) begin
-        last_data_end <= lane.data_end;
-      end
+  // STATE REGISTERS
+  // A waiting lane that takes a context stores it; nothing else of that lane is done yet.
+  assign state_enable = lane.valid & (~stall | take_context) & ~downstream_stall;
+
+  always_ff @(posedge state_clk) begin
+    data_state <= data_next;
+    data_step <= data_step_next;
+    meta_state <= meta_next;
+    meta_step <= next_tuple_valid & ~stall;
+    ttag_state <= ttag_next;
+    ending_state <= (lane.pdu_end && !stall) ? 1'b0 : ending_next;
+    guard_fresh <= fresh_now & (stall | (data_count == 5'd0));
+    if (!stall && (data_count != 5'd0)) begin
+      last_back <= 5'd16 - lane.data_end;
+      resume_back <= 5'd16 - lane.data_end;
+    end else begin
+      resume_back <= fresh_now ? 5'd0 : last_back;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!downstream_stall) begin
-      out_valid <= lane.valid & ~stall & ~reset;
-      out_run_start <= lane.run_start;
-      out_run_close <= lane.run_close;
-      out_index <= lane.index;
-      out_data <= lane.data;
-      out_drop <= lane.drop;
-      out_check_fail <= check_fail;
-      out_beyond <= beyond;
-      out_transfer_done <= lane.pdu_end & ending_next & ~lane.drop;
-      out_pdu_end <= lane.pdu_end & ~lane.drop;
-      out_pdu_end_h2c <= lane.pdu_end_h2c;
-      out_header_digest_mask <= lane.header_digest_mask;
-      out_data_digest_mask <= lane.data_digest_mask;
-      out_digest_index <= lane.digest_index;
-      out_residue <= lane.state;
-      out_residue.ttag <= ttag_next;
-      out_residue.transfer_ending <= lane.pdu_end ? 1'b0 : ending_next;
-      out_data_word <= data_next;
-      out_run_valid <= next_run_valid & {2{~stall}};
-      out_run_address[0] <= next_run_address[0];
-      out_run_address[1] <= next_run_address[1];
-      out_run_first[0] <= next_run_first[0];
-      out_run_first[1] <= next_run_first[1];
-      out_run_count[0] <= next_run_count[0];
-      out_run_count[1] <= next_run_count[1];
-      out_run_close_entry <= next_run_close_entry;
-      out_tuple_valid <= next_tuple_valid & ~stall;
-      out_tuple_address <= next_tuple_address;
-      out_tuple_reference <= next_tuple_reference;
-      out_tuple_application <= next_tuple_application;
-      out_tuple_close <= next_tuple_close;
-      out_guard_loop_mask <= next_guard_loop_mask;
-      out_guard_loop_end <= next_guard_loop_end;
-      out_guard_seed_value <= next_guard_seed_value;
-      out_guard_seed <= next_guard_seed;
-      out_guard_close_mask <= next_guard_close_mask;
-      out_guard_close_end <= next_guard_close_end;
-      out_guard_split <= next_guard_split;
-      out_guard_close_seed <= next_guard_close_seed;
-      out_guard_close_seed_value <= next_guard_close_seed_value;
-      out_guard_close <= next_guard_close;
-      out_guard_pause <= next_guard_pause;
+  // OUTPUT REGISTERS
+  logic [40:0] residue_low;
 
-      out_meta_word <= meta_next;
-    end
+  always_ff @(posedge stage_clk) begin
+    out_valid <= lane.valid & ~stall & ~reset;
+    out_run_start <= lane.run_start;
+    out_run_close <= lane.run_close;
+    out_index <= lane.index;
+    out_data <= lane.data;
+    out_drop <= lane.drop;
+    out_check_fail <= check_fail;
+    out_beyond <= beyond;
+    out_transfer_done <= lane.pdu_end & ending_next & ~lane.drop;
+    out_pdu_end <= lane.pdu_end & ~lane.drop;
+    out_pdu_end_h2c <= lane.pdu_end_h2c;
+    out_header_digest_mask <= lane.header_digest_mask;
+    out_data_digest_mask <= lane.data_digest_mask;
+    out_digest_index <= lane.digest_index;
+    residue_low <= lane.state[40:0];
+    out_run_valid <= next_run_valid & {2{~stall}};
+    out_run_address[0] <= next_run_address;
+    out_run_first[0] <= next_run_first[0];
+    out_run_first[1] <= next_run_first[1];
+    out_run_count[0] <= next_run_count[0];
+    out_run_count[1] <= next_run_count[1];
+    out_run_close_entry <= next_run_close_entry;
+    out_tuple_valid <= next_tuple_valid & ~stall;
+    out_tuple_close <= next_tuple_close;
+    out_guard_loop_mask <= next_guard_loop_mask;
+    out_guard_loop_end <= lane.data_end;
+    out_guard_seed_value <= next_guard_seed_value;
+    out_guard_seed <= next_guard_seed;
+    out_guard_close_mask <= next_guard_close_mask;
+    out_guard_close_end <= block_close_position;
+    out_guard_split <= next_guard_split;
+    out_guard_close_seed <= next_guard_close_seed;
+    out_guard_close_seed_value <= next_guard_close_seed_value;
+    out_guard_close <= next_guard_close;
+    out_guard_pause <= lane.guard_pause & ~block_closes;
+  end
+
+  // OUTPUTS HELD IN THE CURSOR STATE
+  // Only a lane that passes reaches the next stage, and it updates the state on the
+  // same edge, so these are read while the state still belongs to that lane. The
+  // residue's guard, digest, digest flags and spare bits are left zero: the write-back
+  // replaces every one of them.
+  always_comb begin
+    out_residue = '0;
+    out_residue.ttag = ttag_state;
+    out_residue.transfer_ending = ending_state;
+    out_residue[40:0] = residue_low;
+    out_run_address[1] = data_state.address;
+    out_tuple_address = {meta_state.address, 3'b000};
+    out_tuple_reference = meta_state.reference_tag;
+    out_tuple_application = data_state.application_tag;
+    out_data_word = data_real;
+    out_meta_word = meta_real;
   end
 
 endmodule

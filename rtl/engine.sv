@@ -498,6 +498,7 @@ module engine
   cursor u_cursor (
     .clk                    (clk),
     .reset                  (reset),
+    .test_enable            (test_enable),
     .lane                   (p1),
     .load_data              (p1_load_data),
     .load_meta              (p1_load_meta),
@@ -1108,6 +1109,7 @@ module engine
   metadata_stage u_metadata_stage (
     .clk            (write_clk),
     .reset          (reset),
+    .test_enable    (test_enable),
     .tuple_valid    (tuple_to_stage & ~pipe_stall),
     .tuple_address  (p4_tuple_address),
     .tuple          (tuple_bytes),

@@ -63,6 +63,7 @@ module metadata_merge_tb;
     metadata_stage u_stage (
       .clk(clk),
       .reset(reset),
+      .test_enable(1'b0),
       .tuple_valid(tuple_valid[e]),
       .tuple_address(tuple_address[e]),
       .tuple(tuple[e]),

@@ -12,6 +12,7 @@ module metadata_stage_tb;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
+  logic         test_enable = 1'b0;
   logic         tuple_valid = 1'b0;
   logic [63:0]  tuple_address = '0;
   logic [63:0]  tuple = '0;
