@@ -69,11 +69,12 @@ module engine
   import crc_pkg::*;
 
   // MEMORY PORTS
-  logic           read_enable;
-  logic [6:0]     read_address;
+  // Macro order: residue low and high, data cursor low and high, metadata cursor low and high.
+  logic [5:0]     read_enable;
+  logic [6:0]     read_address [6];
   logic [383:0]   read_words;
-  logic           write_enable;
-  logic [6:0]     write_address;
+  logic [5:0]     write_enable;
+  logic [6:0]     write_address [6];
   logic [383:0]   write_words;
   logic [383:0]   write_mask;
   logic           bist_select;
@@ -90,14 +91,13 @@ module engine
   logic           drained;
   logic           bist_clk;
 
-  // Macro order: residue low and high, data cursor low and high, metadata cursor low and high.
   for (genvar macro = 0; macro < 6; macro++) begin : g_regfile
     regfile_128x64 u_regfile (
       .clk                (clk),
-      .read_enable        (read_enable),
-      .read_address       (read_address),
-      .write_enable       (write_enable & (|write_mask[64*macro+:64])),
-      .write_address      (write_address),
+      .read_enable        (read_enable[macro]),
+      .read_address       (read_address[macro]),
+      .write_enable       (write_enable[macro]),
+      .write_address      (write_address[macro]),
       .write_data         (write_words[64*macro+:64]),
       .write_mask         (write_mask[64*macro+:64]),
       .read_data          (read_words[64*macro+:64]),
@@ -124,114 +124,40 @@ module engine
   assign sweep_done = sweep_address[7];
 
   // INGRESS BUFFER
-  logic         head_valid;
-  logic [511:0] head_data;
+  logic [1:0]   lane_number;
+  logic [1:0]   next_lane_number;
+  logic [127:0] lane_data;
   logic [6:0]   head_bytes;
-  logic         head_last;
+  logic [6:0]   second_bytes;
+  logic         beat_finished;
+  logic [2:0]   held_valid;
+  logic [6:0]   held_index [3];
+  logic         head_valid;
   logic [6:0]   head_index;
-  logic         head_take;
-  logic [3:0]   held_valid;
-  logic [6:0]   held_index [4];
 
   ingress_buffer u_ingress_buffer (
     .clk         (clk),
     .reset       (reset),
+    .test_enable (test_enable),
     .write       (beat_write),
     .write_data  (beat_data),
     .write_bytes (beat_bytes),
     .write_last  (beat_last),
     .write_index (beat_index),
     .free        (ingress_free),
-    .head_valid  (head_valid),
-    .head_data   (head_data),
+    .next_lane   (next_lane_number),
+    .lane_data   (lane_data),
     .head_bytes  (head_bytes),
-    .head_last   (head_last),
-    .head_index  (head_index),
-    .take        (head_take),
+    .second_bytes(second_bytes),
+    .pop         (beat_finished),
     .held_valid  (held_valid),
     .held_index  (held_index)
   );
 
-  // WRITE FORWARDING
-  // A beat waiting for its connection's words takes every write of that index, including
-  // the write on the edge of its own read, which the regfile answers with the old word.
-  logic           last_write_enable;
-  logic [6:0]     last_write_address;
-  logic [383:0]   last_write_words;
-  logic [383:0]   last_write_mask;
+  assign head_valid = held_valid[0];
+  assign head_index = held_index[0];
 
-  always_ff @(posedge clk) begin
-    last_write_enable <= write_enable;
-    last_write_address <= write_address;
-    last_write_words <= write_words;
-    last_write_mask <= write_mask;
-  end
-
-  function automatic logic [383:0] merge_write(input logic [383:0] words, input logic [6:0] index,
-                                               input logic enable, input logic [6:0] address,
-                                               input logic [383:0] data, input logic [383:0] mask);
-    merge_write = words;
-    if (enable && (address == index)) begin
-      merge_write = (words & ~mask) | (data & mask);
-    end
-  endfunction
-
-  // NEXT BEAT: STATE READ
-  logic           next_valid;
-  logic           next_pending;
-  logic [511:0]   next_data;
-  logic [6:0]     next_bytes;
-  logic [6:0]     next_index;
-  logic [383:0]   next_words;
-  logic [383:0]   next_words_now;
-  logic           next_to_current;
-
-  always_comb begin
-    if (next_pending) begin
-      next_words_now = merge_write(read_words, next_index, last_write_enable, last_write_address, last_write_words, last_write_mask);
-    end else begin
-      next_words_now = next_words;
-    end
-    next_words_now = merge_write(next_words_now, next_index, write_enable, write_address, write_words, write_mask);
-  end
-
-  assign head_take = head_valid & (~next_valid | next_to_current) & sweep_done & ~bist_select;
-  assign read_enable = head_take;
-  assign read_address = head_index;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      next_valid <= 1'b0;
-      next_pending <= 1'b0;
-    end else begin
-      if (head_take) begin
-        next_valid <= 1'b1;
-        next_pending <= 1'b1;
-      end else begin
-        if (next_to_current) begin
-          next_valid <= 1'b0;
-        end
-        next_pending <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      next_data <= head_data;
-      next_bytes <= head_bytes;
-      next_index <= head_index;
-    end
-    next_words <= next_words_now;
-  end
-
-  // CURRENT BEAT AND RUN CONTROL
-  logic           current_valid;
-  logic [511:0]   current_data;
-  logic [6:0]     current_bytes;
-  logic [6:0]     current_index;
-  logic [383:0]   current_words;
-  logic [5:0]     current_position;
+  // RUN STATE
   logic           run_open;
   logic [6:0]     run_index;
   logic [1:0]     run_id;
@@ -239,48 +165,15 @@ module engine
   logic           stall_issue;
   logic           pipe_stall;
   logic           cursor_stall;
-
-  // lane geometry
-  logic [1:0]     lane_number;
-  logic [6:0]     lane_remaining;
-  logic [4:0]     lane_start;
-  logic [4:0]     lane_end;
-  logic [127:0]   lane_data;
-  logic [4:0]     consumed_end;
-  logic           beat_finished;
-
-  // issue decision
+  logic           head_in_run;       // the oldest beat belongs to the open run
+  logic           issue;
   logic           issue_lane;
   logic           issue_close;
   logic           issue_start;
-  logic           writeback_pending;
-  logic           hazard;
-  logic           clear_wants_run;
-
-  residue_word_t  load_residue_now;
-  data_word_t     load_data_now;
-  meta_word_t     load_meta_now;
-
-  assign load_residue_now = current_words[127:0];
-  assign load_data_now = current_words[255:128];
-  assign load_meta_now = current_words[383:256];
-
-  always_comb begin
-    lane_number = current_position[5:4];
-    lane_remaining = current_bytes - {lane_number, 4'b0000};
-    lane_start = {1'b0, current_position[3:0]};
-    lane_end = (lane_remaining >= 7'd16) ? 5'd16 : lane_remaining[4:0];
-    lane_data = current_data[128*lane_number+:128];
-  end
-
-  // parser outputs for the presented lane
-  logic           digest_open;
-  logic           data_present;
-  logic [4:0]     data_first_now;
-  parse_lane_t    p1;
-  logic [1:0]     p1_run_id;
 
   // close lanes on their way to the write-back
+  parse_lane_t    p1;
+  digest_ranges_t p1_ranges;
   logic [3:0]     close_in_flight;
   logic [6:0]     close_index [4];
   logic           p2_valid;
@@ -304,20 +197,147 @@ module engine
     close_index[3] = p4_index;
   end
 
-  always_comb begin
-    writeback_pending = 1'b0;
+  // STATE READ FOR THE NEXT RUN START
+  // The words of a connection are read only once nothing can write them before its run
+  // starts: no run of it is open and no close lane of it is in flight. The pool does not
+  // fill the words of a beat in the first two places of the buffer, so a read is never
+  // stale and no write has to be forwarded.
+  logic           target_valid;
+  logic [6:0]     target_index;
+  logic           target_clear;
+  logic           residue_read;
+  logic           residue_enable;
+  logic           read_pending;
+  logic           words_take;
+  logic           words_valid;
+  logic           words_clk;
+  residue_word_t  start_residue;
+
+  // Each candidate index is compared in parallel and the result picked with the target.
+  function automatic logic index_clear(input logic [6:0] index, input logic open, input logic [6:0] open_index,
+                                       input logic [3:0] closing, input logic [6:0] closing_index [4]);
+    index_clear = ~(open & (open_index == index));
     for (int stage = 0; stage < 4; stage++) begin
-      if (close_in_flight[stage] && (close_index[stage] == current_index)) begin
-        writeback_pending = 1'b1;
+      if (closing[stage] && (closing_index[stage] == index)) begin
+        index_clear = 1'b0;
+      end
+    end
+  endfunction
+
+  always_comb begin
+    if (!head_valid) begin
+      target_valid = beat_write;
+      target_index = beat_index;
+      target_clear = index_clear(beat_index, run_open, run_index, close_in_flight, close_index);
+    end else if (!head_in_run) begin
+      target_valid = 1'b1;
+      target_index = head_index;
+      target_clear = index_clear(head_index, run_open, run_index, close_in_flight, close_index);
+    end else begin
+      target_valid = held_valid[1] & (held_index[1] != head_index);
+      target_index = held_index[1];
+      target_clear = index_clear(held_index[1], run_open, run_index, close_in_flight, close_index);
+    end
+  end
+
+  // The residue macros are read whenever a target waits, so that their enable does not wait
+  // for the index compares; a read counts only once its target is clear.
+  assign residue_read = target_valid & target_clear & ~words_valid & ~read_pending & sweep_done & ~bist_select;
+  assign residue_enable = target_valid & ~words_valid & ~read_pending & sweep_done & ~bist_select;
+
+  // The regfile keeps its outputs until the next read, so the words are taken only once
+  // the previous start lane has left P1, which still uses the old ones.
+  assign words_take = read_pending & ~(p1.valid & p1.run_start & stall_issue);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+      words_valid <= 1'b0;
+    end else begin
+      if (residue_read) begin
+        read_pending <= 1'b1;
+      end else if (words_take) begin
+        read_pending <= 1'b0;
+      end
+      if (words_take) begin
+        words_valid <= 1'b1;
+      end else if (issue_start) begin
+        words_valid <= 1'b0;
       end
     end
   end
 
-  logic clear_waiting;
-  logic [6:0] clear_index;
+  clock_gate u_words_gate (
+    .clk         (clk),
+    .enable      (words_take | reset),
+    .test_enable (test_enable),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    start_residue <= read_words[127:0];
+  end
+
+  // The cursor words are read while the start lane waits at P0 and are taken from the
+  // regfile outputs at P1, where they stay until the next start.
+  logic           offer_start;
+
+  always_comb begin
+    for (int macro = 0; macro < 6; macro++) begin
+      read_enable[macro] = (macro < 2) ? residue_enable : offer_start;
+      read_address[macro] = (macro < 2) ? target_index : head_index;
+    end
+  end
+
+  // LANE GEOMETRY
+  // The end and span of the offered lane are kept in registers, found a cycle ahead for
+  // each way the head can move.
+  logic [5:0]     lane_position;
+  logic [4:0]     lane_start;
+  logic [4:0]     lane_end;
+  logic [4:0]     lane_span;
+  logic [4:0]     consumed_end;
+  logic [4:0]     end_after_lane;
+  logic [4:0]     end_after_beat;
+  logic [4:0]     end_of_arrival;
+
+  function automatic logic [4:0] lane_bytes(input logic [6:0] remaining);
+    lane_bytes = (remaining >= 7'd16) ? 5'd16 : remaining[4:0];
+  endfunction
+
+  always_comb begin
+    lane_number = lane_position[5:4];
+    lane_start = {1'b0, lane_position[3:0]};
+    end_after_lane = lane_bytes(head_bytes - {lane_number + 2'd1, 4'b0000});
+    end_after_beat = lane_bytes(held_valid[1] ? second_bytes : beat_bytes);
+    end_of_arrival = lane_bytes(beat_bytes);
+  end
+
+  // ISSUE DECISION
+  // The lane offered to the parser depends on registers alone; the stalls only decide
+  // whether it is taken.
+  logic           offer_lane;
+  logic           offer_close;
+  logic           offer;
+  logic           hazard;
+  logic           clear_wants_run;
+  logic           clear_waiting;
+  logic [6:0]     clear_index;
+
+  logic           digest_open;
+  logic           data_present;
+  logic           data_at_zero;
+  logic [1:0]     p1_run_id;
 
   assign clear_wants_run = clear_waiting & run_open & (clear_index == run_index);
   assign stall_issue = cursor_stall | pipe_stall;
+
+  always_comb begin
+    offer_lane = head_in_run;
+    offer_start = head_valid & ~run_open & words_valid & sweep_done & ~bist_select;
+    offer_close = run_open & (head_valid ? ~head_in_run : ((idle_count == 4'd8) | clear_wants_run));
+    offer = (offer_lane | offer_start | offer_close) & sweep_done & ~bist_select;
+  end
 
   // A resumed range needs the corrected value of the lane that stopped it, and a resumed
   // guard needs its loop register after the previous data lane: such a lane waits a cycle.
@@ -327,79 +347,98 @@ module engine
       if (p1.digest_pause && digest_open) begin
         hazard = 1'b1;
       end
-      if ((|p1.data_mask) && data_present && !((p1.data_end == 5'd16) && (data_first_now == 5'd0))) begin
+      if ((|p1.data_mask) && data_present && !((p1.data_end == 5'd16) && data_at_zero)) begin
         hazard = 1'b1;
       end
     end
   end
 
+  assign issue = offer & ~stall_issue & ~(offer_lane & hazard);
+  assign issue_lane = issue & (offer_lane | offer_start);
+  assign issue_close = issue & offer_close;
+  assign issue_start = issue & offer_start;
+  assign beat_finished = issue_lane & (({1'b0, lane_number, 4'b0000} + 7'(consumed_end)) >= head_bytes);
+
   always_comb begin
-    issue_lane = 1'b0;
-    issue_close = 1'b0;
-    issue_start = 1'b0;
-    if (!stall_issue && sweep_done && !bist_select) begin
-      if (current_valid) begin
-        if (run_open && (current_index == run_index)) begin
-          issue_lane = ~hazard;
-        end else if (run_open) begin
-          issue_close = 1'b1;
-        end else if (!writeback_pending) begin
-          issue_lane = 1'b1;
-          issue_start = 1'b1;
-        end
-      end else if (run_open && ((idle_count == 4'd8) || clear_wants_run)) begin
-        issue_close = 1'b1;
-      end
+    if (beat_finished) begin
+      next_lane_number = 2'd0;
+    end else if (issue_lane && (consumed_end == lane_end)) begin
+      next_lane_number = lane_number + 2'd1;
+    end else begin
+      next_lane_number = lane_number;
     end
   end
 
-  assign beat_finished = issue_lane & (({1'b0, lane_number, 4'b0000} + 7'(consumed_end)) >= current_bytes);
-  assign next_to_current = next_valid & (~current_valid | beat_finished);
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      current_valid <= 1'b0;
       run_open <= 1'b0;
       run_id <= 2'd0;
       idle_count <= 4'd0;
+      lane_position <= 6'd0;
     end else begin
-      if (next_to_current) begin
-        current_valid <= 1'b1;
-      end else if (beat_finished) begin
-        current_valid <= 1'b0;
-      end
       if (issue_close) begin
         run_open <= 1'b0;
       end
       if (issue_start) begin
         run_open <= 1'b1;
-        run_index <= current_index;
+        run_index <= head_index;
         run_id <= run_id + 2'd1;
       end
-      if (issue_lane || issue_close || current_valid) begin
+      if (issue_lane || issue_close || head_valid) begin
         idle_count <= 4'd0;
       end else if (run_open && (idle_count != 4'd8)) begin
         idle_count <= idle_count + 4'd1;
       end
+      if (beat_finished) begin
+        lane_position <= 6'd0;
+      end else if (issue_lane) begin
+        if (consumed_end == lane_end) begin
+          lane_position <= {lane_number + 2'd1, 4'b0000};
+        end else begin
+          lane_position <= {lane_number, consumed_end[3:0]};
+        end
+      end
+    end
+  end
+
+  // HEAD IN RUN, A CYCLE AHEAD
+  // The index compares are made for every beat that can be the head next, and for the open
+  // run and a run started now, so that only the selection waits for the issue decision.
+  logic next_is_second;
+  logic next_is_head;
+  logic next_head_valid;
+  logic next_in_run;
+  logic next_in_started;
+
+  always_comb begin
+    next_is_second = beat_finished & held_valid[1];
+    next_is_head = ~beat_finished & head_valid;
+    next_head_valid = beat_finished ? (held_valid[1] | beat_write) : (head_valid | beat_write);
+    next_in_run = next_is_second ? (run_index == held_index[1])
+                : (next_is_head ? (run_index == head_index) : (run_index == beat_index));
+    next_in_started = next_is_second ? (head_index == held_index[1]) : (next_is_head | (head_index == beat_index));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_in_run <= 1'b0;
+    end else begin
+      head_in_run <= next_head_valid & (issue_start ? next_in_started : (run_open & ~issue_close & next_in_run));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (next_to_current) begin
-      current_data <= next_data;
-      current_bytes <= next_bytes;
-      current_index <= next_index;
-      current_words <= next_words_now;
-      current_position <= 6'd0;
-    end else begin
-      current_words <= merge_write(current_words, current_index, write_enable, write_address, write_words, write_mask);
-      if (issue_lane) begin
-        if (consumed_end == lane_end) begin
-          current_position <= {lane_number + 2'd1, 4'b0000};
-        end else begin
-          current_position <= {lane_number, consumed_end[3:0]};
-        end
-      end
+    if (beat_finished) begin
+      lane_end <= end_after_beat;
+      lane_span <= end_after_beat;
+    end else if (issue_lane && (consumed_end == lane_end)) begin
+      lane_end <= end_after_lane;
+      lane_span <= end_after_lane;
+    end else if (issue_lane) begin
+      lane_span <= lane_end - consumed_end;
+    end else if (!head_valid) begin
+      lane_end <= end_of_arrival;
+      lane_span <= end_of_arrival;
     end
   end
 
@@ -407,41 +446,49 @@ module engine
   logic [1:0] lane_run_id;
   logic [3:0] sticky_fatal;
 
-  assign lane_run_id = issue_start ? run_id + 2'd1 : run_id;
+  // The parser sees what the run state offers; a lane it parses is used only if issued.
+  logic lane_closes;
+
+  assign lane_closes = run_open & ~head_in_run;
+  assign lane_run_id = offer_start ? run_id + 2'd1 : run_id;
 
   pdu_parser u_pdu_parser (
     .clk           (clk),
     .reset         (reset),
-    .lane_valid    (issue_lane | issue_close),
-    .run_start     (issue_start),
-    .run_close     (issue_close),
-    .lane_index    (issue_close ? run_index : current_index),
+    .test_enable   (test_enable),
+    .run_start     (~run_open),
+    .run_close     (lane_closes),
+    .lane_index    (run_open ? run_index : head_index),
     .lane_data     (lane_data),
-    .lane_start    (issue_close ? 5'd0 : lane_start),
-    .lane_end      (issue_close ? 5'd0 : lane_end),
-    .load_state    (load_residue_now),
-    .late_fatal    (sticky_fatal[lane_run_id] & ~issue_start),
+    .lane_start    (lane_start),
+    .lane_end      (lane_end),
+    .lane_span     (lane_span),
+    .load_state    (start_residue),
+    .late_fatal    (sticky_fatal[run_id] & run_open),
+    .issue         (issue),
     .stall         (stall_issue),
     .consumed_end  (consumed_end),
     .digest_open   (digest_open),
     .data_present  (data_present),
-    .data_first_now(data_first_now),
-    .lane_out      (p1)
+    .data_at_zero  (data_at_zero),
+    .lane_out      (p1),
+    .ranges_out    (p1_ranges)
   );
 
-  // words loaded with a run's first lane, and the run id beside the parser's lane
+  // RUN VALUES BESIDE THE PARSER'S LANE
+  // A start lane at P1 takes its cursor words from the regfile outputs and its residue word
+  // from the capture register, both held until it moves on.
   data_word_t    p1_load_data;
   meta_word_t    p1_load_meta;
   residue_word_t p1_load_residue;
 
+  assign p1_load_data = read_words[255:128];
+  assign p1_load_meta = read_words[383:256];
+  assign p1_load_residue = start_residue;
+
   always_ff @(posedge clk) begin
     if (!stall_issue) begin
       p1_run_id <= lane_run_id;
-      if (issue_start) begin
-        p1_load_data <= load_data_now;
-        p1_load_meta <= load_meta_now;
-        p1_load_residue <= load_residue_now;
-      end
     end
   end
 
@@ -588,52 +635,17 @@ module engine
   assign digest_resume_value = p1.run_start ? p1_load_residue.digest : digest_paused_value;
 
   always_comb begin
-    digest_loop_mask = 16'h0;
-    digest_loop_end = p1.lane_end;
-    digest_loop_seed = 1'b0;
-    digest_seed_value = digest_resume_value;
-    digest_close_mask = 16'h0;
-    digest_close_end = p1.lane_end;
-    digest_close_split = 1'b0;
-    digest_close_seed = 1'b0;
-    digest_close_seed_value = digest_resume_value;
-    digest_close_loop = 1'b0;
-    if (p1.header_close && p1.data_open) begin
-      digest_close_seed = p1.digest_resume;
-      digest_close_mask = p1.header_mask;
-      digest_close_end = p1.header_close_end;
-      digest_close_split = 1'b1;
-      digest_loop_mask = p1.data_mask;
-      digest_loop_end = p1.data_end;
-      digest_loop_seed = 1'b1;
-      digest_seed_value = digest_seed(p1.data_open_position);
-    end else if (p1.data_close && p1.header_open) begin
-      // a short PDU's data range can open and end in this lane
-      digest_close_seed = p1.data_open | p1.digest_resume;
-      digest_close_seed_value = p1.data_open ? digest_seed(p1.data_open_position) : digest_resume_value;
-      digest_close_mask = p1.data_mask;
-      digest_close_end = p1.data_end;
-      digest_close_split = 1'b1;
-      digest_loop_mask = p1.header_mask;
-      digest_loop_seed = 1'b1;
-      digest_seed_value = digest_seed(p1.header_open_position);
-    end else if (|p1.header_mask) begin
-      digest_loop_mask = p1.header_mask;
-      digest_loop_end = p1.header_close ? p1.header_close_end : p1.lane_end;
-      digest_loop_seed = p1.header_open | p1.digest_resume;
-      if (p1.header_open) begin
-        digest_seed_value = digest_seed(p1.header_open_position);
-      end
-      digest_close_loop = p1.header_close;
-    end else if (|p1.data_mask) begin
-      digest_loop_mask = p1.data_mask;
-      digest_loop_end = p1.data_end;
-      digest_loop_seed = p1.data_open | p1.digest_resume;
-      if (p1.data_open) begin
-        digest_seed_value = digest_seed(p1.data_open_position);
-      end
-      digest_close_loop = p1.data_close;
-    end
+    digest_loop_mask = ({16{p1_ranges.loop_data}} & p1.data_mask) | ({16{p1_ranges.loop_header}} & p1.header_mask);
+    digest_loop_end = p1_ranges.loop_end;
+    digest_loop_seed = p1_ranges.loop_seed;
+    digest_seed_value = p1_ranges.loop_seed_fixed ? digest_seed(p1_ranges.loop_seed_position) : digest_resume_value;
+    digest_close_mask = ({16{p1_ranges.close_header}} & p1.header_mask) | ({16{p1_ranges.close_data}} & p1.data_mask);
+    digest_close_end = p1_ranges.close_end;
+    digest_close_split = p1_ranges.split;
+    digest_close_seed = p1_ranges.close_seed;
+    digest_close_seed_value = p1_ranges.close_seed_fixed ? digest_seed(p1_ranges.close_seed_position)
+                                                         : digest_resume_value;
+    digest_close_loop = p1_ranges.close_loop;
   end
 
   digest_crc u_digest_crc (
@@ -660,15 +672,24 @@ module engine
     .deficit      ()
   );
 
+  // STAGE REGISTERS FROM P1 ON
+  // Everything past P1 moves together, so its registers share one gate.
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (~pipe_stall | reset),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
   // which digest range closed in a lane
   logic p2_closed_header;
   logic p3_closed_header;
 
-  always_ff @(posedge clk) begin
-    if (!pipe_stall) begin
-      p2_closed_header <= p1.header_close;
-      p3_closed_header <= p2_closed_header;
-    end
+  always_ff @(posedge stage_clk) begin
+    p2_closed_header <= p1.header_close;
+    p3_closed_header <= p2_closed_header;
   end
 
   // per-run values that the close lane needs at the write-back
@@ -677,22 +698,18 @@ module engine
   logic        p2_guard_fresh;
   logic [15:0] run_loaded_guard;
   logic [15:0] p2_loaded_guard;
-  logic [15:0] p3_loaded_guard;
-  logic [15:0] p4_loaded_guard;
 
-  always_ff @(posedge clk) begin
-    if (!pipe_stall) begin
-      p2_run_id <= p1_run_id;
-      if (p1.valid && !cursor_stall) begin
-        if (p1.run_start) begin
-          p1_guard_fresh <= ~(|p1.data_mask);
-          run_loaded_guard <= p1_load_residue.guard;
-        end else if (|p1.data_mask) begin
-          p1_guard_fresh <= 1'b0;
-        end
-        p2_guard_fresh <= p1.run_start ? ~(|p1.data_mask) : (p1_guard_fresh & ~(|p1.data_mask));
-        p2_loaded_guard <= p1.run_start ? p1_load_residue.guard : run_loaded_guard;
+  always_ff @(posedge stage_clk) begin
+    p2_run_id <= p1_run_id;
+    if (p1.valid && !cursor_stall) begin
+      if (p1.run_start) begin
+        p1_guard_fresh <= ~(|p1.data_mask);
+        run_loaded_guard <= p1_load_residue.guard;
+      end else if (|p1.data_mask) begin
+        p1_guard_fresh <= 1'b0;
       end
+      p2_guard_fresh <= p1.run_start ? ~(|p1.data_mask) : (p1_guard_fresh & ~(|p1.data_mask));
+      p2_loaded_guard <= p1.run_start ? p1_load_residue.guard : run_loaded_guard;
     end
   end
 
@@ -727,6 +744,26 @@ module engine
   );
 
   // P3: DIGEST COMPARE
+  // The bytes of one digest sit in consecutive positions, so the byte index at a position
+  // is the position plus a turn of the digest. The turn and the first and last bytes are
+  // found at P2, and the expected value is turned once at P3.
+  typedef struct packed {
+    logic [1:0] turn;
+    logic       first;
+    logic       verdict;
+  } digest_bytes_t;
+
+  function automatic digest_bytes_t digest_bytes(input logic [15:0] mask, input logic [31:0] index);
+    digest_bytes = '0;
+    for (int position = 0; position < 16; position++) begin
+      if (mask[position]) begin
+        digest_bytes.turn = digest_bytes.turn | (index[2*position+:2] - 2'(position));
+        digest_bytes.first = digest_bytes.first | (index[2*position+:2] == 2'd0);
+        digest_bytes.verdict = digest_bytes.verdict | (index[2*position+:2] == 2'd3);
+      end
+    end
+  endfunction
+
   logic          p3_run_start;
   logic [1:0]    p3_run_id;
   logic [127:0]  p3_data;
@@ -748,21 +785,18 @@ module engine
   logic          p3_pdu_end_h2c;
   logic [15:0]   p3_header_digest_mask;
   logic [15:0]   p3_data_digest_mask;
-  logic [31:0]   p3_digest_index;
-  residue_word_t p3_residue;
-  data_word_t    p3_data_word;
-  meta_word_t    p3_meta_word;
-  logic          p3_guard_fresh;
+  digest_bytes_t p3_header_digest;
+  digest_bytes_t p3_data_digest;
+  residue_word_t p2_close_record;
+  residue_word_t p3_close_record;
   residue_word_t p3_load_residue;
 
   // a header error is counted when its run first turns fatal
   logic p2_late;
   logic p3_header_error;
 
-  always_ff @(posedge clk) begin
-    if (!pipe_stall) begin
-      p3_header_error <= p2_late & ~sticky_fatal[p2_run_id];
-    end
+  always_ff @(posedge stage_clk) begin
+    p3_header_error <= p2_late & ~sticky_fatal[p2_run_id];
   end
 
   always_ff @(posedge clk) begin
@@ -773,50 +807,43 @@ module engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!pipe_stall) begin
-      p3_run_start <= p2_run_start;
-      p3_run_close <= p2_run_close;
-      p3_index <= p2_index;
-      p3_run_id <= p2_run_id;
-      p3_data <= p2_data;
-      p3_drop <= p2_drop;
-      p3_check_fail <= p2_check_fail;
-      p3_beyond <= p2_beyond;
-      p3_run_valid <= p2_run_valid;
-      p3_run_address <= p2_run_address;
-      p3_run_first <= p2_run_first;
-      p3_run_count <= p2_run_count;
-      p3_run_close_entry <= p2_run_close_entry;
-      p3_tuple_valid <= p2_tuple_valid;
-      p3_tuple_address <= p2_tuple_address;
-      p3_tuple_reference <= p2_tuple_reference;
-      p3_tuple_application <= p2_tuple_application;
-      p3_tuple_close <= p2_tuple_close;
-      p3_transfer_done <= p2_transfer_done;
-      p3_pdu_end <= p2_pdu_end;
-      p3_pdu_end_h2c <= p2_pdu_end_h2c;
-      p3_header_digest_mask <= p2_header_digest_mask;
-      p3_data_digest_mask <= p2_data_digest_mask;
-      p3_digest_index <= p2_digest_index;
-      p3_residue <= p2_residue;
-      p3_data_word <= p2_data_word;
-      p3_meta_word <= p2_meta_word;
-      p3_guard_fresh <= p2_guard_fresh;
-      p3_loaded_guard <= p2_loaded_guard;
-    end
+  always_ff @(posedge stage_clk) begin
+    p3_run_start <= p2_run_start;
+    p3_run_close <= p2_run_close;
+    p3_index <= p2_index;
+    p3_run_id <= p2_run_id;
+    // A close lane has no bytes; its data register carries the run's state to the write-back.
+    p3_data <= p2_run_close ? 128'(p2_close_record) : p2_data;
+    p3_drop <= p2_drop;
+    p3_check_fail <= p2_check_fail;
+    p3_beyond <= p2_beyond;
+    p3_run_valid <= p2_run_valid;
+    p3_run_address <= p2_run_address;
+    p3_run_first <= p2_run_first;
+    p3_run_count <= p2_run_count;
+    p3_run_close_entry <= p2_run_close_entry;
+    p3_tuple_valid <= p2_tuple_valid;
+    p3_tuple_address <= p2_tuple_address;
+    p3_tuple_reference <= p2_tuple_reference;
+    p3_tuple_application <= p2_tuple_application;
+    p3_tuple_close <= p2_tuple_close;
+    p3_transfer_done <= p2_transfer_done;
+    p3_pdu_end <= p2_pdu_end;
+    p3_pdu_end_h2c <= p2_pdu_end_h2c;
+    p3_header_digest_mask <= p2_header_digest_mask;
+    p3_data_digest_mask <= p2_data_digest_mask;
+    p3_header_digest <= digest_bytes(p2_header_digest_mask, p2_digest_index);
+    p3_data_digest <= digest_bytes(p2_data_digest_mask, p2_digest_index);
   end
 
   // the words loaded with the run reach P3 beside its first lane
   residue_word_t p2_load_residue;
 
-  always_ff @(posedge clk) begin
-    if (!pipe_stall) begin
-      if (!cursor_stall) begin
-        p2_load_residue <= p1_load_residue;
-      end
-      p3_load_residue <= p2_load_residue;
+  always_ff @(posedge stage_clk) begin
+    if (!cursor_stall) begin
+      p2_load_residue <= p1_load_residue;
     end
+    p3_load_residue <= p2_load_residue;
   end
 
   logic [31:0] expected_digest;
@@ -837,7 +864,8 @@ module engine
   logic        data_first;
   logic        header_digest_fail;
   logic        data_digest_fail;
-  logic [1:0]  digest_byte_index;
+  logic [31:0] header_turned;
+  logic [31:0] data_turned;
 
   // A lane can hold the end of one digest and the start of the other; each is compared
   // with its own value, and a digest split over lanes keeps its partial result.
@@ -856,35 +884,20 @@ module engine
         data_expected = expected_now;
       end
     end
-    header_verdict = 1'b0;
-    data_verdict = 1'b0;
-    header_first = 1'b0;
-    data_first = 1'b0;
+    header_verdict = p3_header_digest.verdict;
+    data_verdict = p3_data_digest.verdict;
+    header_first = p3_header_digest.first;
+    data_first = p3_data_digest.first;
     header_mismatch = 1'b0;
     data_mismatch = 1'b0;
+    header_turned = 32'({header_expected, header_expected} >> (8 * p3_header_digest.turn));
+    data_turned = 32'({data_expected, data_expected} >> (8 * p3_data_digest.turn));
     for (int position = 0; position < 16; position++) begin
-      digest_byte_index = p3_digest_index[2*position+:2];
-      if (p3_header_digest_mask[position]) begin
-        if (p3_data[8*position+:8] != header_expected[8*digest_byte_index+:8]) begin
-          header_mismatch = 1'b1;
-        end
-        if (digest_byte_index == 2'd0) begin
-          header_first = 1'b1;
-        end
-        if (digest_byte_index == 2'd3) begin
-          header_verdict = 1'b1;
-        end
+      if (p3_header_digest_mask[position] && (p3_data[8*position+:8] != header_turned[8*(position%4)+:8])) begin
+        header_mismatch = 1'b1;
       end
-      if (p3_data_digest_mask[position]) begin
-        if (p3_data[8*position+:8] != data_expected[8*digest_byte_index+:8]) begin
-          data_mismatch = 1'b1;
-        end
-        if (digest_byte_index == 2'd0) begin
-          data_first = 1'b1;
-        end
-        if (digest_byte_index == 2'd3) begin
-          data_verdict = 1'b1;
-        end
+      if (p3_data_digest_mask[position] && (p3_data[8*position+:8] != data_turned[8*(position%4)+:8])) begin
+        data_mismatch = 1'b1;
       end
     end
     if ((|p3_header_digest_mask) && !header_first) begin
@@ -911,12 +924,19 @@ module engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!pipe_stall && p3_valid) begin
-      expected_digest <= expected_now;
-      compare_mismatch <= mismatch_now;
-      transfer_error <= p3_transfer_done ? 1'b0 : transfer_error_now;
-    end
+  logic compare_clk;
+
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      ((~pipe_stall & p3_valid) | reset),
+    .test_enable (test_enable),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    expected_digest <= expected_now;
+    compare_mismatch <= mismatch_now;
+    transfer_error <= p3_transfer_done ? 1'b0 : transfer_error_now;
   end
 
   // STICKY LATE FATAL OF EACH RUN
@@ -959,10 +979,7 @@ module engine
   logic          p4_header_error;
   logic          p4_header_digest_fail;
   logic          p4_data_digest_fail;
-  residue_word_t p4_residue;
-  data_word_t    p4_data_word;
-  meta_word_t    p4_meta_word;
-  logic          p4_guard_fresh;
+  residue_word_t p4_close_record;
   logic [31:0]   p4_digest_value;
 
   always_ff @(posedge clk) begin
@@ -973,37 +990,44 @@ module engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!pipe_stall) begin
-      p4_run_close <= p3_run_close;
-      p4_index <= p3_index;
-      p4_run_id <= p3_run_id;
-      p4_data <= p3_data;
-      p4_drop <= p3_drop | sticky_fatal[p3_run_id] | header_digest_fail | p3_check_fail;
-      p4_run_valid <= p3_run_valid;
-      p4_run_address <= p3_run_address;
-      p4_run_first <= p3_run_first;
-      p4_run_count <= p3_run_count;
-      p4_run_close_entry <= p3_run_close_entry;
-      p4_tuple_valid <= p3_tuple_valid;
-      p4_tuple_address <= p3_tuple_address;
-      p4_tuple_reference <= p3_tuple_reference;
-      p4_tuple_application <= p3_tuple_application;
-      p4_tuple_close <= p3_tuple_close;
-      p4_transfer_done <= p3_transfer_done;
-      p4_transfer_error <= transfer_error_now;
-      p4_pdu_end <= p3_pdu_end;
-      p4_pdu_end_h2c <= p3_pdu_end_h2c;
-      p4_header_error <= p3_header_error;
-      p4_header_digest_fail <= header_digest_fail & ~sticky_fatal[p3_run_id];
-      p4_data_digest_fail <= data_digest_fail;
-      p4_residue <= p3_residue;
-      p4_data_word <= p3_data_word;
-      p4_meta_word <= p3_meta_word;
-      p4_guard_fresh <= p3_guard_fresh;
-      p4_loaded_guard <= p3_loaded_guard;
-      p4_digest_value <= digest_range_open(p3_residue) ? digest_paused_value : expected_now;
-    end
+  always_ff @(posedge stage_clk) begin
+    p4_run_close <= p3_run_close;
+    p4_index <= p3_index;
+    p4_run_id <= p3_run_id;
+    p4_data <= p3_data;
+    p4_drop <= p3_drop | sticky_fatal[p3_run_id] | header_digest_fail | p3_check_fail;
+    p4_run_valid <= p3_run_valid;
+    p4_run_address <= p3_run_address;
+    p4_run_first <= p3_run_first;
+    p4_run_count <= p3_run_count;
+    p4_run_close_entry <= p3_run_close_entry;
+    p4_tuple_valid <= p3_tuple_valid;
+    p4_tuple_address <= p3_tuple_address;
+    p4_tuple_reference <= p3_tuple_reference;
+    p4_tuple_application <= p3_tuple_application;
+    p4_tuple_close <= p3_tuple_close;
+    p4_transfer_done <= p3_transfer_done;
+    p4_transfer_error <= transfer_error_now;
+    p4_pdu_end <= p3_pdu_end;
+    p4_pdu_end_h2c <= p3_pdu_end_h2c;
+    p4_header_error <= p3_header_error;
+    p4_header_digest_fail <= header_digest_fail & ~sticky_fatal[p3_run_id];
+    p4_data_digest_fail <= data_digest_fail;
+    p4_digest_value <= p3_close_record.spare[1] ? digest_paused_value : expected_now;
+  end
+
+  // CLOSE RECORD
+  // The residue fields a close lane writes back, with the run's loaded guard, whether no
+  // data reached the guard (spare bit 0) and whether a digest range stays open (spare bit 1).
+  always_comb begin
+    p2_close_record = p2_residue;
+    p2_close_record.digest = '0;
+    p2_close_record.digest_mismatch = 1'b0;
+    p2_close_record.transfer_error = 1'b0;
+    p2_close_record.guard = p2_loaded_guard;
+    p2_close_record.spare = 20'(digest_range_open(p2_residue)) << 1 | 20'(p2_guard_fresh);
+    p3_close_record = residue_word_t'(p3_data);
+    p4_close_record = residue_word_t'(p4_data);
   end
 
   function automatic logic digest_range_open(input residue_word_t word);
@@ -1184,10 +1208,10 @@ module engine
   always_comb begin
     busy_index[0] = run_index;
     busy_valid_set[0] = run_open;
-    busy_index[1] = current_index;
-    busy_valid_set[1] = current_valid;
-    busy_index[2] = next_index;
-    busy_valid_set[2] = next_valid;
+    busy_index[1] = head_valid ? head_index : beat_index;
+    busy_valid_set[1] = head_valid | beat_write;
+    busy_index[2] = held_index[1];
+    busy_valid_set[2] = held_valid[1];
     busy_index[3] = p1.index;
     busy_valid_set[3] = p1.valid;
     for (int stage = 0; stage < 4; stage++) begin
@@ -1197,14 +1221,14 @@ module engine
   end
 
   always_comb begin
-    clear_allowed = ~tracker_busy & ~(run_open & (run_index == clear_index))
-                  & ~(current_valid & (current_index == clear_index))
-                  & ~(next_valid & (next_index == clear_index));
-    for (int entry = 0; entry < 4; entry++) begin
+    clear_allowed = ~tracker_busy & ~(run_open & (run_index == clear_index));
+    for (int entry = 0; entry < 3; entry++) begin
       if (held_valid[entry] && (held_index[entry] == clear_index)) begin
         clear_allowed = 1'b0;
       end
-      if (close_in_flight[entry] && (close_index[entry] == clear_index)) begin
+    end
+    for (int stage = 0; stage < 4; stage++) begin
+      if (close_in_flight[stage] && (close_index[stage] == clear_index)) begin
         clear_allowed = 1'b0;
       end
     end
@@ -1216,7 +1240,7 @@ module engine
     .item_write        (item_write),
     .item_data         (item_data),
     .item_room         (item_room),
-    .lookup_index      (stall_issue ? p1.index : (issue_close ? run_index : current_index)),
+    .lookup_index      (run_open ? run_index : head_index),
     .data_item_valid   (data_item_valid),
     .data_item         (data_item),
     .meta_item_valid   (meta_item_valid),
@@ -1251,46 +1275,60 @@ module engine
   );
 
   // WRITE PORT: SWEEP, WRITE-BACK OF A CLOSE LANE, POOL FILLS AND CLEARS
-  logic         writeback;
-  residue_word_t writeback_residue;
+  // A close lane writes the cursor words from P2, where they are final, and the residue word
+  // from P4. The two go to different macros, so they never meet. A write-back repeats while
+  // the pipeline stalls, with the same words.
+  logic          writeback_cursor;
+  logic          writeback_residue;
+  residue_word_t residue_back;
 
-  assign writeback = p4_valid & p4_run_close & ~pipe_stall;
+  assign writeback_cursor = p2_valid & p2_run_close;
+  assign writeback_residue = p4_valid & p4_run_close;
 
   always_comb begin
-    writeback_residue = p4_residue;
-    writeback_residue.fatal = p4_residue.fatal | sticky_fatal[p4_run_id];
-    writeback_residue.digest = p4_digest_value;
-    writeback_residue.digest_mismatch = compare_mismatch;
-    writeback_residue.transfer_error = transfer_error;
-    writeback_residue.guard = p4_guard_fresh ? p4_loaded_guard : guard_paused_value;
-    writeback_residue.spare = '0;
+    residue_back = p4_close_record;
+    residue_back.fatal = p4_close_record.fatal | sticky_fatal[p4_run_id];
+    residue_back.digest = p4_digest_value;
+    residue_back.digest_mismatch = compare_mismatch;
+    residue_back.transfer_error = transfer_error;
+    residue_back.guard = p4_close_record.spare[0] ? p4_close_record.guard : guard_paused_value;
+    residue_back.spare = '0;
   end
 
   always_comb begin
     pool_grant = 1'b0;
+    write_words = pool_write_words;
+    write_mask = pool_write_mask;
+    for (int macro = 0; macro < 6; macro++) begin
+      write_enable[macro] = 1'b0;
+      write_address[macro] = pool_write_index;
+    end
     if (!sweep_done) begin
-      write_enable = 1'b1;
-      write_address = sweep_address[6:0];
       write_words = '0;
       write_mask = '1;
-    end else if (writeback) begin
-      write_enable = 1'b1;
-      write_address = p4_index;
-      write_words = {p4_meta_word, p4_data_word, writeback_residue};
+      for (int macro = 0; macro < 6; macro++) begin
+        write_enable[macro] = 1'b1;
+        write_address[macro] = sweep_address[6:0];
+      end
+    end else if (writeback_cursor || writeback_residue) begin
+      write_words = {p2_meta_word, p2_data_word, residue_back};
       write_mask = '1;
+      for (int macro = 0; macro < 6; macro++) begin
+        write_enable[macro] = (macro < 2) ? writeback_residue : writeback_cursor;
+        write_address[macro] = (macro < 2) ? p4_index : p2_index;
+      end
     end else begin
-      write_enable = pool_write & ~bist_select;
-      write_address = pool_write_index;
-      write_words = pool_write_words;
-      write_mask = pool_write_mask;
+      for (int macro = 0; macro < 6; macro++) begin
+        write_enable[macro] = pool_write & ~bist_select & (|pool_write_mask[64*macro+:64]);
+      end
       pool_grant = ~bist_select;
     end
   end
 
   // REGISTER BANK AND MEMORY BIST
 
-  assign drained = ~head_valid & ~next_valid & ~current_valid & ~run_open & ~p1.valid & ~p2_valid & ~p3_valid & ~p4_valid
-                 & ~pool_holding & ~pool_busy & ~write_side_busy & (ingress_free == 3'd4);
+  assign drained = ~head_valid & ~beat_write & ~run_open & ~p1.valid & ~p2_valid & ~p3_valid & ~p4_valid
+                 & ~pool_holding & ~pool_busy & ~write_side_busy & (ingress_free == 3'd3);
 
   engine_registers u_engine_registers (
     .clk                  (clk),
@@ -1353,7 +1391,7 @@ module engine
   );
 
   // WORK LEFT IN THE ENGINE
-  assign busy = ~sweep_done | head_valid | next_valid | current_valid | run_open
+  assign busy = ~sweep_done | head_valid | beat_write | read_pending | run_open
               | p1.valid | p2_valid | p3_valid | p4_valid
               | pool_busy | write_side_busy | bist_running | credit_valid | access_valid;
 

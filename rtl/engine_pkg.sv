@@ -117,4 +117,22 @@ package engine_pkg;
     residue_word_t state;
   } parse_lane_t;
 
+  // DIGEST RANGES OF A LANE, FOUND AT P0 FOR THE DIGEST UNIT AT P1
+  typedef struct packed {
+    logic        loop_header;         // the loop takes the header bytes
+    logic        loop_data;           // the loop takes the data bytes
+    logic        close_header;        // the closing range is the header
+    logic        close_data;
+    logic [4:0]  loop_end;
+    logic [4:0]  close_end;
+    logic        split;
+    logic        close_loop;
+    logic        loop_seed;
+    logic        loop_seed_fixed;     // a table seed rather than the resumed value
+    logic [3:0]  loop_seed_position;
+    logic        close_seed;
+    logic        close_seed_fixed;
+    logic [3:0]  close_seed_position;
+  } digest_ranges_t;
+
 endpackage

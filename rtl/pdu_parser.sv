@@ -4,300 +4,418 @@ module pdu_parser
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          test_enable,
 
-  // LANE FROM THE SLICER
-  input  logic          lane_valid,
+  // LANE OFFERED BY THE ISSUE LOGIC
   input  logic          run_start,
   input  logic          run_close,
   input  logic [6:0]    lane_index,
   input  logic [127:0]  lane_data,
-  input  logic [4:0]    lane_start,
+  input  logic [4:0]    lane_start,     // bounds of the head's lane, also offered with a close
   input  logic [4:0]    lane_end,
+  input  logic [4:0]    lane_span,      // lane_end - lane_start, kept in a register
   input  residue_word_t load_state,
   input  logic          late_fatal,     // a later stage failed this run's header
-  input  logic          stall,          // the cursor stage holds its lane
+  input  logic          issue,          // the offered lane enters P1
+  input  logic          stall,          // P1 holds its lane
 
   output logic [4:0]    consumed_end,   // this cycle parses lane_start up to here
   output logic          digest_open,    // a digest range is open at the lane start
-  output logic          data_present,   // the lane carries data bytes
-  output logic [4:0]    data_first_now,
-  output parse_lane_t   lane_out
+  output logic          data_present,   // the whole lane, uncut, carries data bytes
+  output logic          data_at_zero,   // and its first data byte is byte 0
+  output parse_lane_t   lane_out,
+  output digest_ranges_t ranges_out     // digest ranges of lane_out
 );
 
   residue_word_t state;
   residue_word_t current;
   residue_word_t next;
   parse_lane_t   lane;
+  logic          paused;
 
   // LANE GEOMETRY
   logic [4:0]  span;
+  logic        live;
   logic        old_ends;
   logic [4:0]  old_end;
-  logic        old_h2c;
+  logic [2:0]  digest_bytes;
+  logic [4:0]  data_left;
+  logic        only_digest_left;
+  logic        data_ends;
   logic [4:0]  data_end_position;
   logic        data_end_here;
-  logic [4:0]  header_close_position;
   logic        header_close_here;
-  logic        cut;
-  logic [4:0]  cut_end;
+  logic [4:0]  header_close_position;
+  logic        header_cut;
+  logic        boundary_cut;
   logic [4:0]  end_used;
-  logic [8:0]  offset_at;
-  logic [4:0]  new_offset;
-  logic [19:0] old_plen;
-  logic [19:0] plen_assembled;
-  logic [7:0]  byte_value;
+  logic [4:0]  lane_used;
 
+  // A failure found after P0 only marks the lane dropped and the state fatal; the lane is
+  // otherwise parsed as usual, which nothing downstream of a dropped lane can see.
   always_comb begin
     current = run_start ? load_state : state;
-    current.fatal = current.fatal | late_fatal;
-    span = lane_end - lane_start;
+    span = lane_span;
+    live = ~current.fatal & ~run_close;
 
-    // OLD PDU END
-    old_ends = current.plen_known & (current.bytes_left <= 20'(span)) & ~current.fatal & ~run_close;
+    // old PDU end
+    old_ends = current.plen_known & (current.bytes_left[19:5] == 15'd0) & (current.bytes_left[4:0] <= span) & live;
     old_end = lane_start + current.bytes_left[4:0];
 
-    // TYPE OF THE OLD PDU
-    old_h2c = current.h2c;
-    if (current.offset == 8'd0) begin
-      old_h2c = lane_data[8*lane_start+:8] == 8'h06;
-    end
+    // data end of the old PDU
+    digest_bytes = current.ddgst ? 3'd4 : 3'd0;
+    data_left = current.bytes_left[4:0] - 5'(digest_bytes);
+    only_digest_left = current.plen_known & current.h2c & (current.bytes_left <= 20'(digest_bytes));
+    data_ends = current.plen_known & current.h2c & (current.bytes_left > 20'(digest_bytes))
+              & (current.bytes_left[19:6] == 14'd0) & (current.bytes_left[5:0] <= (6'(span) + 6'(digest_bytes)));
+    data_end_position = only_digest_left ? lane_start : (data_ends ? lane_start + data_left : lane_end);
+    data_end_here = data_ends & ((current.offset == 8'd255)
+                  | ((9'(current.pdo) + 9'(digest_bytes)) < (9'(current.offset) + 9'(current.bytes_left[4:0]))));
 
-    // DATA END OF THE OLD PDU
-    data_end_here = 1'b0;
-    data_end_position = lane_end;
-    if (current.plen_known & current.h2c & (current.bytes_left <= (current.ddgst ? 20'd4 : 20'd0))) begin
-      // only the data digest is left
-      data_end_position = lane_start;
-    end
-    if (current.plen_known & current.h2c) begin
-      if (current.bytes_left > (current.ddgst ? 20'd4 : 20'd0)) begin
-        if ((current.bytes_left - (current.ddgst ? 20'd4 : 20'd0)) <= 20'(span)) begin
-          data_end_position = lane_start + 5'(current.bytes_left - (current.ddgst ? 20'd4 : 20'd0));
-          data_end_here = (current.offset < 8'd255) ? ({1'b0, current.pdo} < 9'(current.offset) + 9'(data_end_position - lane_start)) : 1'b1;
-        end
-      end
-    end
-
-    // HEADER CLOSE OF THE OLD PDU
-    header_close_here = old_h2c & (current.offset < 8'd24) & (9'(current.offset) + 9'(span) >= 9'd24) & ~current.fatal;
+    // header close of the old PDU
+    header_close_here = live & current.h2c & (current.offset < 8'd24) & ((9'(current.offset) + 9'(span)) >= 9'd24);
     header_close_position = lane_start + 5'(8'd24 - current.offset);
 
-    // A LANE CLOSES AT MOST ONE DIGEST RANGE
-    // Two closes only happen for data lengths of a few bytes; the second half of the lane
-    // is parsed in the next cycle.
-    cut = header_close_here & data_end_here & ~run_close;
-    cut_end = header_close_position;
+    // A lane closes at most one digest range. Two closes only happen for data lengths of a
+    // few bytes, so the second half of such a lane is parsed in the next cycle.
+    header_cut = header_close_here & data_end_here;
 
     // The next header's TTAG and DATAO are checked against the transfer that its context
     // opens, which the cursor stage applies at a lane start: such a header starts a lane.
-    if (old_ends & ((old_end + 5'd10) < lane_end) & ~run_close & ~cut) begin
-      cut = 1'b1;
-      cut_end = old_end;
-    end
-    end_used = cut ? cut_end : lane_end;
+    boundary_cut = old_ends & ((current.bytes_left[4:0] + 5'd10) < span) & ~run_close & ~header_cut;
+
+    end_used = header_cut ? header_close_position : (boundary_cut ? old_end : lane_end);
+
+    // A close lane carries no bytes; the bounds offered with it only matter here.
+    lane_used = run_close ? 5'd0 : end_used;
   end
 
-  assign consumed_end = end_used;
+  assign consumed_end = lane_used;
 
-  // BYTE CLASSIFICATION AND HEADER CAPTURE
+  // HEADER BYTES 0 TO 7 OF THE PDU IN THE LANE
+  // A cut lane holds no header bytes, so they are found for the whole lane. Before byte 8
+  // of a PDU its length is unknown and the lane cannot hold its end, so the bytes are
+  // those of the old PDU; later they can only be those of a new one.
+  logic [4:0]       header_base;
+  logic [7:0]       header_valid;
+  logic [7:0][7:0]  header_byte;
+  logic             new_start;
+  logic             old_h2c;
+  logic             next_h2c;
+  logic [19:0]      plen_assembled;
+  logic             plen_high;
+  logic [15:0]      type_byte;
+  logic [15:0]      high_nibble_set;
+  logic [15:0]      byte_set;
+
+  // The type byte and the PLEN bits above 19 are reduced to a flag per byte before they
+  // are selected.
   always_comb begin
+    for (int position = 0; position < 16; position++) begin
+      type_byte[position] = lane_data[8*position+:8] == 8'h06;
+      high_nibble_set[position] = |lane_data[8*position+4+:4];
+      byte_set[position] = |lane_data[8*position+:8];
+    end
+    header_base = current.plen_known ? old_end : lane_start - current.offset[4:0];
+    for (int k = 0; k < 8; k++) begin
+      header_valid[k] = live & (current.plen_known ? old_ends : (current.offset <= 8'(k)))
+                      & ((header_base + 5'(k)) < lane_end);
+      header_byte[k] = lane_data[8*(4'(header_base + 5'(k)))+:8];
+    end
+    new_start = current.plen_known & header_valid[0];
+    old_h2c = (current.offset == 8'd0) ? type_byte[lane_start[3:0]] : current.h2c;
+    next_h2c = header_valid[0] ? type_byte[header_base[3:0]] : current.h2c;
+
+    plen_assembled = new_start ? 20'd0 : current.bytes_left;
+    if (header_valid[4]) begin
+      plen_assembled[7:0] = header_byte[4];
+    end
+    if (header_valid[5]) begin
+      plen_assembled[15:8] = header_byte[5];
+    end
+    if (header_valid[6]) begin
+      plen_assembled[19:16] = header_byte[6][3:0];
+    end
+    plen_high = (header_valid[6] & high_nibble_set[4'(header_base + 5'd6)])
+              | (header_valid[7] & byte_set[4'(header_base + 5'd7)]);
+  end
+
+  // BYTE CLASSIFICATION
+  // Positions are compared with thresholds of the old PDU, whose byte offset at position p
+  // is current.offset + p - lane_start.
+  logic [4:0]  header_limit;
+  logic [4:0]  field_low;
+  logic [4:0]  field_high;
+  logic [4:0]  header_digest_low;
+  logic [4:0]  header_digest_high;
+  logic [4:0]  data_low;
+  logic [3:0]  field_base;
+  logic [1:0]  header_digest_base;
+  logic [1:0]  data_digest_base;
+
+  function automatic logic [4:0] position_at(input logic [4:0] start, input logic [8:0] distance);
+    position_at = (distance > 9'd16) ? 5'd31 : start + distance[4:0];
+  endfunction
+
+  always_comb begin
+    header_limit = position_at(lane_start, (current.offset < 8'd24) ? 9'd24 - 9'(current.offset) : 9'd0);
+    field_low = position_at(lane_start, (current.offset < 8'd10) ? 9'd10 - 9'(current.offset) : 9'd0);
+    field_high = position_at(lane_start, (current.offset < 8'd20) ? 9'd20 - 9'(current.offset) : 9'd0);
+    header_digest_low = position_at(lane_start, (current.offset < 8'd24) ? 9'd24 - 9'(current.offset) : 9'd0);
+    header_digest_high = position_at(lane_start, (current.offset < 8'd28) ? 9'd28 - 9'(current.offset) : 9'd0);
+    data_low = position_at(lane_start, (current.pdo > current.offset) ? 9'(current.pdo) - 9'(current.offset) : 9'd0);
+    field_base = current.offset[3:0] - 4'd9 - lane_start[3:0];
+    header_digest_base = current.offset[1:0] - lane_start[1:0];
+    data_digest_base = lane_start[1:0] + current.bytes_left[1:0];
+  end
+
+  logic [15:0] in_lane;
+  logic [15:0] old_part;
+  logic [15:0] header_mask;
+  logic [15:0] header_digest_mask;
+  logic [15:0] data_mask;
+  logic [15:0] data_digest_mask;
+  logic [63:0] field_code;
+  logic [31:0] digest_index;
+  logic [4:0]  new_offset;
+  logic [15:0] whole_data_mask;
+
+  always_comb begin
+    for (int position = 0; position < 16; position++) begin
+      in_lane[position] = live & (5'(position) >= lane_start) & (5'(position) < end_used);
+      old_part[position] = ~old_ends | (5'(position) < old_end);
+      new_offset = 5'(position) - old_end;
+      header_mask[position] = 1'b0;
+      header_digest_mask[position] = 1'b0;
+      data_digest_mask[position] = 1'b0;
+      field_code[4*position+:4] = 4'd0;
+      digest_index[2*position+:2] = 2'd0;
+      // Data and data digest bytes come after byte 8, where the type is the stored one.
+      data_mask[position] = in_lane[position] & current.h2c & current.plen_known
+                          & (5'(position) >= data_low) & (5'(position) < data_end_position);
+      if (in_lane[position] && old_part[position] && current.h2c && current.plen_known && current.ddgst
+          && (5'(position) >= data_end_position)) begin
+        data_digest_mask[position] = 1'b1;
+      end
+      if (in_lane[position] && old_part[position] && old_h2c) begin
+        header_mask[position] = 5'(position) < header_limit;
+        if ((5'(position) >= field_low) && (5'(position) < field_high)) begin
+          field_code[4*position+:4] = field_base + 4'(position);
+        end
+        if (current.hdgst && (5'(position) >= header_digest_low) && (5'(position) < header_digest_high)) begin
+          header_digest_mask[position] = 1'b1;
+          digest_index[2*position+:2] = header_digest_base + 2'(position);
+        end
+      end
+      if (data_digest_mask[position]) begin
+        // counted back from the PDU end, so a digest split over lanes keeps its order
+        digest_index[2*position+:2] = 2'(position) - data_digest_base;
+      end
+      // Data bytes lie before the data end, so they never belong to a new PDU. A cut only
+      // shortens the lane, so these bytes include those of a cut lane.
+      whole_data_mask[position] = live & current.h2c & current.plen_known & (5'(position) >= lane_start)
+                                & (5'(position) < lane_end) & (5'(position) >= data_low)
+                                & (5'(position) < data_end_position);
+      if (in_lane[position] && !old_part[position] && next_h2c) begin
+        header_mask[position] = 1'b1;
+        if (new_offset >= 5'd10) begin
+          field_code[4*position+:4] = 4'(new_offset - 5'd9);
+        end
+      end
+    end
+  end
+
+  // STATE AFTER THE LANE
+  // The state is found for each place the lane can end, in parallel, and picked by the cut.
+  // A lane cut at its header end whose PDU ends before it has a length below 24 and fails
+  // its checks, so that case is treated as if the PDU went on.
+  residue_word_t next_full;
+  residue_word_t next_header;
+  residue_word_t next_boundary;
+  logic [4:0]    used_new;
+  logic [8:0]    offset_sum;
+  logic [8:0]    offset_saturated;
+  logic [19:0]   header_left;
+  logic          pause_full;
+  logic          pause_header;
+
+  // A 20-bit count less a lane's worth of bytes: the upper bits are decremented in parallel
+  // and picked by the borrow of the low six.
+  function automatic logic [19:0] less_small(input logic [19:0] count, input logic [4:0] amount);
+    logic [6:0]  low;
+    low = {1'b0, count[5:0]} - {2'b00, amount};
+    less_small = {low[6] ? count[19:6] - 14'd1 : count[19:6], low[5:0]};
+  endfunction
+
+  always_comb begin
+    used_new = lane_end - old_end;
+    offset_sum = 9'(current.offset) + 9'(span);
+    offset_saturated = (offset_sum > 9'd255) ? 9'd255 : offset_sum;
+
+    // whole lane
+    next_full = current;
+    next_full.h2c = next_h2c;
+    if (header_valid[1]) begin
+      next_full.hdgst = header_byte[1][0];
+      next_full.ddgst = header_byte[1][1];
+    end else if (new_start) begin
+      next_full.hdgst = 1'b0;
+      next_full.ddgst = 1'b0;
+    end
+    if (new_start) begin
+      next_full.pdo = 8'd0;
+    end
+    if (header_valid[2] && !next_h2c) begin
+      next_full.pdo = header_byte[2];
+    end
+    if (header_valid[3] && next_h2c) begin
+      next_full.pdo = header_byte[3];
+    end
+    if (old_ends) begin
+      next_full.offset = 8'(used_new);
+      next_full.plen_known = used_new >= 5'd8;
+      if (used_new == 5'd0) begin
+        next_full.h2c = 1'b0;
+        next_full.hdgst = 1'b0;
+        next_full.ddgst = 1'b0;
+        next_full.pdo = 8'd0;
+        next_full.bytes_left = 20'd0;
+      end else if (used_new >= 5'd8) begin
+        next_full.bytes_left = less_small(plen_assembled, used_new);
+      end else begin
+        next_full.bytes_left = plen_assembled;
+      end
+    end else begin
+      next_full.offset = offset_saturated[7:0];
+      if (current.plen_known) begin
+        next_full.bytes_left = less_small(current.bytes_left, span);
+      end else if (offset_sum >= 9'd8) begin
+        next_full.plen_known = 1'b1;
+        // the offset here is at most 7 + 16
+        next_full.bytes_left = less_small(plen_assembled, offset_sum[4:0]);
+      end else begin
+        next_full.bytes_left = plen_assembled;
+      end
+    end
+
+    // A digest range left open by a whole lane: a new PDU's header, a header not yet
+    // closed, or data with bytes still to come.
+    if (old_ends) begin
+      pause_full = (lane_end < 5'd16) & header_valid[0] & type_byte[header_base[3:0]];
+    end else begin
+      pause_full = (lane_end < 5'd16) & next_h2c
+                 & (((offset_saturated != 9'd0) & (offset_saturated < 9'd24))
+                    | (current.plen_known & (offset_saturated > 9'(current.pdo))
+                       & (current.bytes_left > (20'(span) + 20'(digest_bytes)))));
+    end
+
+    // cut at the header end
+    header_left = current.bytes_left + 20'(current.offset) - 20'd24;
+    next_header = current;
+    next_header.offset = 8'd24;
+    next_header.bytes_left = header_left;
+    pause_header = (header_close_position < 5'd16) & current.plen_known & (current.pdo < 8'd24)
+                 & (header_left > 20'(digest_bytes));
+
+    // cut at the PDU end
+    next_boundary = current;
+    next_boundary.offset = 8'd0;
+    next_boundary.plen_known = 1'b0;
+    next_boundary.h2c = 1'b0;
+    next_boundary.hdgst = 1'b0;
+    next_boundary.ddgst = 1'b0;
+    next_boundary.pdo = 8'd0;
+    next_boundary.bytes_left = 20'd0;
+
+    if (!live) begin
+      next = current;
+    end else if (header_cut) begin
+      next = next_header;
+    end else if (boundary_cut) begin
+      next = next_boundary;
+    end else begin
+      next = next_full;
+    end
+  end
+
+  // LANE RECORD
+  logic       whole;
+  logic [4:0] data_high;
+  logic       data_found;
+  logic       old_header_found;
+  logic       header_found;
+
+  always_comb begin
+    whole = ~header_cut & ~boundary_cut;
+    data_high = (data_end_position < end_used) ? data_end_position : end_used;
+    data_found = live & current.h2c & current.plen_known & (data_low < data_high);
+    old_header_found = live & old_h2c & (lane_start < header_limit) & (lane_start < end_used)
+                     & (~old_ends | (lane_start < old_end));
+
     lane = '0;
-    next = current;
-    byte_value = 8'h00;
-    offset_at = 9'd0;
     lane.run_start = run_start;
     lane.run_close = run_close;
     lane.index = lane_index;
     lane.data = lane_data;
-    lane.lane_end = end_used;
-    lane.drop = current.fatal;
-    lane.data_first = end_used;
-    lane.data_end = end_used;
-    lane.header_close_end = header_close_position;
-    plen_assembled = current.bytes_left;
-    old_plen = current.bytes_left + 20'(current.offset);
-    new_offset = 5'd0;
+    lane.lane_end = lane_used;
+    lane.drop = current.fatal | late_fatal;
+    lane.header_mask = header_mask;
+    lane.header_digest_mask = header_digest_mask;
+    lane.data_mask = data_mask;
+    lane.data_digest_mask = data_digest_mask;
+    lane.field_code = field_code;
+    lane.digest_index = digest_index;
+    lane.header_close_end = run_close ? 5'(8'd24 - current.offset) : header_close_position;
 
-    if (!current.fatal && !run_close) begin
-      for (int position = 0; position < 16; position++) begin
-        byte_value = lane_data[8*position+:8];
-        if ((5'(position) >= lane_start) && (5'(position) < end_used)) begin
-          if (!old_ends || (5'(position) < old_end)) begin
-            // OLD PDU
-            offset_at = 9'(current.offset) + 9'(5'(position) - lane_start);
-            if (current.offset == 8'd255) begin
-              offset_at = 9'd255;
-            end
-            if (offset_at == 9'd0) begin
-              next.h2c = byte_value == 8'h06;
-              lane.type_seen = 1'b1;
-            end
-            if (offset_at == 9'd1) begin
-              next.hdgst = byte_value[0];
-              next.ddgst = byte_value[1];
-            end
-            if (offset_at == 9'd2) begin
-              lane.hlen_seen = 1'b1;
-              lane.hlen_value = byte_value;
-              if (!next.h2c) begin
-                next.pdo = byte_value;
-              end
-            end
-            if ((offset_at == 9'd3) && next.h2c) begin
-              next.pdo = byte_value;
-              lane.pdo_seen = 1'b1;
-            end
-            if (offset_at == 9'd4) begin
-              plen_assembled[7:0] = byte_value;
-            end
-            if (offset_at == 9'd5) begin
-              plen_assembled[15:8] = byte_value;
-            end
-            if (offset_at == 9'd6) begin
-              plen_assembled[19:16] = byte_value[3:0];
-              lane.plen_high = lane.plen_high | (|byte_value[7:4]);
-            end
-            if (offset_at == 9'd7) begin
-              lane.plen_high = lane.plen_high | (|byte_value);
-              lane.plen_done = 1'b1;
-            end
-            if (old_h2c) begin
-              if (offset_at < 9'd24) begin
-                lane.header_mask[position] = 1'b1;
-              end
-              if ((offset_at >= 9'd10) && (offset_at < 9'd20)) begin
-                lane.field_code[4*position+:4] = 4'(offset_at - 9'd9);
-              end
-              if (next.hdgst && (offset_at >= 9'd24) && (offset_at < 9'd28)) begin
-                lane.header_digest_mask[position] = 1'b1;
-                lane.digest_index[2*position+:2] = 2'(offset_at - 9'd24);
-              end
-              if (current.plen_known && (offset_at >= 9'({1'b0, current.pdo})) && (5'(position) < data_end_position)) begin
-                lane.data_mask[position] = 1'b1;
-              end
-              if (current.plen_known && current.ddgst && (5'(position) >= data_end_position) && (!old_ends || (5'(position) < old_end))) begin
-                lane.data_digest_mask[position] = 1'b1;
-                // index 0 to 3 counted back from the PDU end, so a digest split over lanes keeps its order
-                lane.digest_index[2*position+:2] = 2'(20'd4 - (current.bytes_left - 20'(5'(position) - lane_start)));
-              end
-            end
-          end else begin
-            // NEW PDU, ITS FIRST FIFTEEN BYTES AT MOST
-            new_offset = 5'(position) - old_end;
-            if (new_offset == 5'd0) begin
-              next.h2c = byte_value == 8'h06;
-              lane.type_seen = 1'b1;
-              next.hdgst = 1'b0;
-              next.ddgst = 1'b0;
-              next.pdo = 8'd0;
-              plen_assembled = 20'd0;
-            end
-            if (new_offset == 5'd1) begin
-              next.hdgst = byte_value[0];
-              next.ddgst = byte_value[1];
-            end
-            if (new_offset == 5'd2) begin
-              lane.hlen_seen = 1'b1;
-              lane.hlen_value = byte_value;
-              if (!next.h2c) begin
-                next.pdo = byte_value;
-              end
-            end
-            if ((new_offset == 5'd3) && next.h2c) begin
-              next.pdo = byte_value;
-              lane.pdo_seen = 1'b1;
-            end
-            if (new_offset == 5'd4) begin
-              plen_assembled[7:0] = byte_value;
-            end
-            if (new_offset == 5'd5) begin
-              plen_assembled[15:8] = byte_value;
-            end
-            if (new_offset == 5'd6) begin
-              plen_assembled[19:16] = byte_value[3:0];
-              lane.plen_high = lane.plen_high | (|byte_value[7:4]);
-            end
-            if (new_offset == 5'd7) begin
-              lane.plen_high = lane.plen_high | (|byte_value);
-              lane.plen_done = 1'b1;
-            end
-            if (next.h2c) begin
-              lane.header_mask[position] = 1'b1;
-              if (new_offset >= 5'd10) begin
-                lane.field_code[4*position+:4] = 4'(new_offset - 5'd9);
-              end
-            end
-          end
-        end
-      end
-    end
+    // header fields
+    lane.type_seen = header_valid[0] & whole;
+    lane.hlen_seen = header_valid[2] & whole;
+    lane.hlen_value = (header_valid[2] & whole) ? header_byte[2] : 8'h00;
+    lane.pdo_seen = header_valid[3] & next_h2c & whole;
+    lane.plen_done = header_valid[7] & whole;
+    lane.plen_high = plen_high & whole;
 
-    // DATA RANGE GEOMETRY
-    for (int position = 15; position >= 0; position--) begin
-      if (lane.data_mask[position]) begin
-        lane.data_first = 5'(position);
-      end
-    end
-    for (int position = 0; position < 16; position++) begin
-      if (lane.data_mask[position]) begin
-        lane.data_end = 5'(position) + 5'd1;
-      end
-    end
-    lane.data_open = (|lane.data_mask) & (current.offset < 8'd255) & ({1'b0, current.pdo} >= 9'(current.offset));
+    // data range geometry
+    // The data bytes of a lane run from data_low up to the data end or the lane end.
+    lane.data_first = data_found ? data_low : lane_used;
+    lane.data_end = data_found ? data_high : lane_used;
+    lane.data_open = data_found & (current.offset < 8'd255) & (current.pdo >= current.offset);
     lane.data_open_position = lane.data_first[3:0];
-    lane.data_close = (|lane.data_mask) & data_end_here;
+    lane.data_close = data_found & data_end_here;
 
-    // HEADER RANGE GEOMETRY
-    lane.header_open = 1'b0;
-    lane.header_open_position = 4'd0;
-    for (int position = 15; position >= 0; position--) begin
-      if (lane.header_mask[position] && lane.type_seen) begin
-        lane.header_open = 1'b1;
-        lane.header_open_position = 4'(position);
-      end
-    end
+    // header range geometry
+    // A type byte in the lane opens a header at the lane start when the old PDU is still in
+    // its header, or else at the old PDU's end.
+    header_found = old_header_found | (old_ends & (old_end < end_used) & next_h2c);
+    lane.header_open = lane.type_seen & header_found;
+    lane.header_open_position = lane.header_open ? (old_header_found ? lane_start[3:0] : old_end[3:0]) : 4'd0;
     lane.header_close = header_close_here;
 
-    // DIGEST BYTES OF THE NEW PDU CANNOT BE IN THIS LANE
-    lane.pdu_end = old_ends & (old_end <= end_used);
+    // the new PDU's digest bytes cannot be in this lane
+    lane.pdu_end = old_ends & ~header_cut;
     lane.pdu_end_h2c = old_h2c;
-    lane.pdu_end_position = old_end;
-
-    // STATE AFTER THE LANE
-    if (!current.fatal && !run_close) begin
-      if (lane.pdu_end) begin
-        next.offset = 8'(end_used - old_end);
-        next.plen_known = (end_used - old_end) >= 5'd8;
-        if (end_used == old_end) begin
-          next.h2c = 1'b0;
-          next.hdgst = 1'b0;
-          next.ddgst = 1'b0;
-          next.pdo = 8'd0;
-          next.bytes_left = 20'd0;
-        end else if ((end_used - old_end) >= 5'd8) begin
-          next.bytes_left = plen_assembled - 20'(end_used - old_end);
-        end else begin
-          next.bytes_left = plen_assembled;
-        end
-      end else begin
-        next.offset = ((9'(current.offset) + 9'(end_used - lane_start)) > 9'd255) ? 8'd255 : 8'(current.offset + 8'(end_used - lane_start));
-        if (current.plen_known) begin
-          next.bytes_left = current.bytes_left - 20'(end_used - lane_start);
-        end else if ((9'(current.offset) + 9'(end_used - lane_start)) >= 9'd8) begin
-          next.plen_known = 1'b1;
-          next.bytes_left = plen_assembled - 20'(9'(current.offset) + 9'(end_used - lane_start));
-        end else begin
-          next.bytes_left = plen_assembled;
-        end
-      end
+    lane.pdu_end_position = run_close ? current.bytes_left[4:0] : old_end;
+    if (lane.pdu_end) begin
+      lane.plen = boundary_cut ? current.bytes_left : plen_assembled;
+    end else begin
+      lane.plen = current.plen_known ? current.bytes_left + 20'(current.offset) : plen_assembled;
     end
-    lane.plen = lane.pdu_end ? plen_assembled : (current.plen_known ? old_plen : plen_assembled);
 
-    // DIGEST RANGE OPEN AFTER THE LANE AND STOPPING SHORT OF ITS END
-    lane.digest_pause = (run_close | (end_used < 5'd16)) & (next.h2c & ~next.fatal) & ((next.offset < 8'd24) & (next.offset > 8'd0) | data_open_after(next));
+    // range open after the lane, stopping here for now
+    if (run_close) begin
+      lane.digest_pause = digest_open;
+    end else if (!live || boundary_cut) begin
+      lane.digest_pause = 1'b0;
+    end else if (header_cut) begin
+      lane.digest_pause = pause_header;
+    end else begin
+      lane.digest_pause = pause_full;
+    end
     lane.digest_resume = digest_open & (run_start | paused);
-    lane.guard_pause = run_close | ((|lane.data_mask) & (lane.data_end < 5'd16) & ~lane.data_close);
+    lane.digest_pause = lane.digest_pause & ~late_fatal;
+    lane.guard_pause = run_close | ((|data_mask) & (lane.data_end < 5'd16) & ~lane.data_close);
     lane.state = next;
+    lane.state.fatal = next.fatal | late_fatal;
   end
 
   function automatic logic data_open_after(input residue_word_t word);
@@ -307,24 +425,90 @@ module pdu_parser
   // OPEN RANGE AT THE LANE START
   always_comb begin
     digest_open = (current.h2c & ~current.fatal) & (((current.offset < 8'd24) & (current.offset > 8'd0)) | data_open_after(current));
-    data_present = |lane.data_mask;
-    data_first_now = lane.data_first;
+    data_present = |whole_data_mask;
+    data_at_zero = whole_data_mask[0];
   end
 
-  // The last lane stopped a digest range short of its end
-  logic paused;
+  // P1 REGISTER
+  // The lane record is clocked only while P1 moves on; its valid bit and the parse state
+  // stay on the free-running clock because they are reset.
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (~stall | reset),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
+  parse_lane_t lane_record;
+  logic        lane_out_valid;
+
+  always_ff @(posedge lane_clk) begin
+    lane_record <= lane;
+    ranges_out <= digest_ranges(lane, header_found, data_found);
+  end
+
+  // Which range the digest loop runs and which one closes beside it: a header closing with
+  // data opening, a short PDU's data closing with the next header opening, or one range.
+  function automatic digest_ranges_t digest_ranges(input parse_lane_t record, input logic header_any,
+                                                   input logic data_any);
+    logic header_then_data;
+    logic data_then_header;
+    logic header_only;
+    logic data_only;
+    header_then_data = record.header_close & record.data_open;
+    data_then_header = ~header_then_data & record.data_close & record.header_open;
+    header_only = ~header_then_data & ~data_then_header & header_any;
+    data_only = ~header_then_data & ~data_then_header & ~header_any & data_any;
+    digest_ranges.loop_data = header_then_data | data_only;
+    digest_ranges.loop_header = data_then_header | header_only;
+    digest_ranges.close_header = header_then_data;
+    digest_ranges.close_data = data_then_header;
+    if (header_then_data || data_only) begin
+      digest_ranges.loop_end = record.data_end;
+    end else if (header_only && record.header_close) begin
+      digest_ranges.loop_end = record.header_close_end;
+    end else begin
+      digest_ranges.loop_end = record.lane_end;
+    end
+    if (header_then_data) begin
+      digest_ranges.close_end = record.header_close_end;
+    end else if (data_then_header) begin
+      digest_ranges.close_end = record.data_end;
+    end else begin
+      digest_ranges.close_end = record.lane_end;
+    end
+    digest_ranges.split = header_then_data | data_then_header;
+    digest_ranges.close_loop = (header_only & record.header_close) | (data_only & record.data_close);
+    digest_ranges.loop_seed = header_then_data | data_then_header
+                            | (header_only & (record.header_open | record.digest_resume))
+                            | (data_only & (record.data_open | record.digest_resume));
+    digest_ranges.loop_seed_fixed = header_then_data | data_then_header | (header_only & record.header_open)
+                                  | (data_only & record.data_open);
+    digest_ranges.loop_seed_position = (header_then_data | data_only) ? record.data_open_position
+                                                                      : record.header_open_position;
+    digest_ranges.close_seed = (header_then_data & record.digest_resume)
+                             | (data_then_header & (record.data_open | record.digest_resume));
+    digest_ranges.close_seed_fixed = data_then_header & record.data_open;
+    digest_ranges.close_seed_position = record.data_open_position;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_out.valid <= 1'b0;
+      lane_out_valid <= 1'b0;
     end else if (!stall) begin
-      lane_out <= lane;
-      lane_out.valid <= lane_valid;
-      if (lane_valid) begin
-        state <= next;
-        paused <= lane.digest_pause;
-      end
+      lane_out_valid <= issue;
     end
+    if (issue && !stall) begin
+      state <= lane.state;
+      paused <= lane.digest_pause;
+    end
+  end
+
+  always_comb begin
+    lane_out = lane_record;
+    lane_out.valid = lane_out_valid;
   end
 
 endmodule
