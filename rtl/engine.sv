@@ -1237,6 +1237,7 @@ module engine
   descriptor_pool #(.ENGINES(ENGINES)) u_descriptor_pool (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (test_enable),
     .item_write        (item_write),
     .item_data         (item_data),
     .item_room         (item_room),
