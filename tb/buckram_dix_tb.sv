@@ -205,7 +205,7 @@ module buckram_dix_tb;
 
   function automatic void post_plan(connection_plan plan);
     foreach (plan.data_items[i]) post_item(plan.data_items[i], plan.data_release[i]);
-    foreach (plan.meta_items[i]) post_item(plan.meta_items[i]);
+    foreach (plan.meta_items[i]) post_item(plan.meta_items[i], plan.meta_release[i]);
   endfunction
 
   // Sent ahead of the credited items, whatever the credits
@@ -823,6 +823,64 @@ module buckram_dix_tb;
       fail($sformatf("bank %0d %s is %h, expected %h (mask %h)", bank, name, value, expected, mask));
   endtask
 
+  // Requests and pass-through packets back to back, so that responses meet busy slots and
+  // refusals; every request must get one response with its own tag
+  task automatic ring_burst(int packets);
+    bit sent[16] = '{default: 0};
+    int refused = 0;
+    int served = 0;
+    int status;
+
+    for (int i = 0; i < packets + 400; i++) begin
+      int free_tag = -1;
+      @(posedge ring_clk);
+
+      // responses seen at this edge
+      for (int tag = 0; tag < 16; tag++) begin
+        if (sent[tag] && ring_answered[tag]) begin
+          sent[tag] = 0;
+          status = ring_response[tag][53:52];
+          if (status == STATUS_OK) begin
+            served++;
+            if (ring_response[tag][31:0] != BLOCK_ID)
+              fail($sformatf("ring burst: ID read with tag %0d returned %h", tag, ring_response[tag][31:0]));
+          end else if (status == STATUS_NOT_READY) begin
+            refused++;
+          end else begin
+            fail($sformatf("ring burst: tag %0d answered with status %0d", tag, status));
+          end
+        end
+        if (!sent[tag] && !ring_open[tag] && free_tag < 0 && tag != ring_tag) free_tag = tag;
+      end
+
+      #(1.0);
+      ring_in_valid = 0;
+      ring_in_data = '0;
+      if (i < packets) begin
+        ring_in_valid = 1;
+        if (free_tag >= 0 && random.chance(60)) begin
+          ring_open[free_tag] = 1;
+          ring_answered[free_tag] = 0;
+          sent[free_tag] = 1;
+          ring_in_data = ring_packet(STATION, RING_READ, 0, free_tag, 0, TOP_ID, 0);
+        end else begin
+          ring_in_data = ring_packet(8'h20 + 8'(i % 16), RING_READ, 0, i % 16, 1, 2, 32'(i));
+        end
+      end else begin
+        bit open = 0;
+        foreach (sent[tag]) open |= sent[tag];
+        if (!open) break;
+      end
+    end
+
+    foreach (sent[tag]) if (sent[tag]) begin
+      fail($sformatf("ring burst: request with tag %0d never answered", tag));
+      ring_open[tag] = 0;
+    end
+    info($sformatf("ring burst: %0d requests served, %0d refused", served, refused));
+    if (served == 0 || refused == 0) fail("ring burst: no refusal or no served request");
+  endtask
+
   // Counters and error bits against the model, for the engines in the mask
   task automatic check_counters(bit [ENGINES-1:0] engines = '1, bit full = 1);
     for (int e = 0; e < ENGINES; e++) begin
@@ -914,6 +972,14 @@ module buckram_dix_tb;
     end
     foreach (model.waiting[conn]) if (model.waiting[conn].size() != 0 && shown < 15) begin
       $display("  connection %0d has %0d payload bytes waiting for a list item", conn, model.waiting[conn].size());
+      for (int list = 0; list < 2; list++) begin
+        int key = key_of(conn, list);
+        int place = -1;
+        foreach (source_order[i]) if (source_order[i] == key && place < 0) place = i;
+        $display("    list %0d: %0d credits held, %0d items unsent, the first at place %0d of %0d in posting order",
+                 list, credit_of(key), source_items.exists(key) ? source_items[key].size() : 0, place,
+                 source_order.size());
+      end
       shown++;
     end
   endfunction
@@ -1062,6 +1128,25 @@ module buckram_dix_tb;
       queue_segments(merged);
     end
   endtask
+
+  // PDUs of other types at the shortest legal PLEN (HLEN plus the header digest), each
+  // starting at one of lane bytes 6 to 13 behind the end of a padding PDU, for segments
+  // that start at a lane boundary
+  function automatic void add_skipped_pdus(connection_plan plan);
+    pdu_fields_t fields = h2c_fields(0, 0);
+    byte_queue_t none = {};
+    for (int start = 6; start <= 13; start++) begin
+      int body = (start - int'(plan.payload.size()) - 24) & 15;
+      fields.pdu_type = 8'h04;
+      fields.hlen = 24;
+      fields.header_digest = 0;
+      plan.add_bytes(build_pdu(fields, random.bytes(body)));
+      fields.pdu_type = 8'h05 + 8'(start);
+      fields.hlen = start % 2 ? 32 : 24;
+      fields.header_digest = !(start % 2);
+      plan.add_bytes(build_pdu(fields, none));
+    end
+  endfunction
 
   function automatic connection_plan jumbo_plan(int conn, int transfers);
     connection_plan plan = new(conn);
@@ -1223,7 +1308,7 @@ module buckram_dix_tb;
     connection_plan plans[$];
     longint start;
     longint stop;
-    max_cycles = 12000;
+    max_cycles = 40000;
     for (int i = 0; i < 4; i++) plans.push_back(jumbo_plan(ENGINES * i, 3));
     record_rate = 1;
     send_plans(plans, '{8960});
@@ -1235,7 +1320,23 @@ module buckram_dix_tb;
     $display("FIGURE window_end_ns %0.1f", stop * period_ns);
     info($sformatf("one engine: %0.2f stream bytes per cycle", window_rate(start, stop)));
     wait_idle(2000, "one engine");
-    check_counters('1, 0);
+
+    // each engine alone at full rate, with short segments of random length
+    for (int e = 0; e < ENGINES; e++) begin
+      int cuts[$];
+      plans = {};
+      for (int i = 0; i < 4; i++) plans.push_back(jumbo_plan(ENGINES * (8 + i) + e, 1));
+      repeat (200) cuts.push_back(random.range(1, 200));
+      send_plans(plans, cuts);
+      wait_idle(8000, $sformatf("engine %0d alone", e));
+
+      // one connection in beats of 1 to 40 bytes, which the engine takes faster than whole beats
+      cuts = {};
+      repeat (300) cuts.push_back(random.range(1, 40));
+      send_plans('{jumbo_plan(ENGINES * 12 + e, 1)}, cuts);
+      wait_idle(8000, $sformatf("engine %0d in short beats", e));
+    end
+    check_counters('1, 1);
   endtask
 
   // SPLITS
@@ -1346,6 +1447,50 @@ module buckram_dix_tb;
 
     wait_idle(12000, "splits");
 
+    // entries and contexts that arrive while their connection streams, one tuple an entry
+    plans = {};
+    for (int conn = 20; conn < 20 + ENGINES; conn++) begin
+      plan = new(conn);
+      repeat (2) begin
+        spec = new();
+        spec.block_size = 512;
+        spec.blocks = 12;
+        spec.entry_bytes = '{1024, 512, 1536, 512, 1024, 1536};
+        spec.meta_tuples = '{1, 1, 2, 1, 1, 1, 1, 1, 1, 1, 1};
+        spec.context_release = plan.payload.size() + 64;
+        spec.entry_release = plan.payload.size() + 64;
+        plan.add_transfer(spec, hosts, random);
+      end
+      plans.push_back(plan);
+    end
+    cuts = {};
+    repeat (200) cuts.push_back(random.range(1, 120));
+    send_plans(plans, cuts);
+    wait_idle(12000, "late entries");
+
+    // host lines whose next line number carries through every bit below 2^(60+e) or
+    // 2^(56+e): a second run of a lane (new entry) and a first run crossing the boundary
+    plans = {};
+    for (int e = 0; e < ENGINES; e++) begin
+      longint unsigned high = 64'd1 << (60 + e);
+      longint unsigned low = 64'd1 << (56 + e);
+      plan = new(24 + e);
+      spec = new();
+      spec.block_size = 512;
+      spec.blocks = 2;
+      spec.entry_bytes = '{40, 984};
+      spec.entry_addresses = '{high - 256, high - 8};
+      plan.add_transfer(spec, hosts, random);
+      spec = new();
+      spec.block_size = 512;
+      spec.blocks = 2;
+      spec.entry_addresses = '{low - 256};
+      plan.add_transfer(spec, hosts, random);
+      plans.push_back(plan);
+    end
+    send_plans(plans, '{8960});
+    wait_idle(4000, "entries across address carries");
+
     // 1,460-byte segments on every engine
     plans = {};
     for (int conn = 8; conn < 8 + 2 * ENGINES; conn++) plans.push_back(jumbo_plan(conn, 2));
@@ -1404,7 +1549,12 @@ module buckram_dix_tb;
     plans.push_back(plan);
 
     // full-rate connections on every engine
-    for (int conn = 16; conn < 32; conn++) plans.push_back(jumbo_plan(conn, 3));
+    for (int conn = 16; conn < 32; conn++) begin
+      plan = new(conn);
+      if (conn < 16 + ENGINES) add_skipped_pdus(plan);
+      repeat (3) plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+      plans.push_back(plan);
+    end
     plans.push_back(jumbo_plan(3, 2));
     plans.push_back(jumbo_plan(7, 2));
     plans.push_back(jumbo_plan(11, 2));
@@ -1701,6 +1851,7 @@ module buckram_dix_tb;
     if (status != STATUS_ADDRESS_ERROR) fail($sformatf("write to top offset 40: status %0d", status));
     ring_access(RING_READ, 2, 8'hFF, 0, status, value);
     if (status != STATUS_ADDRESS_ERROR) fail($sformatf("read of engine 1 offset FF: status %0d", status));
+    ring_burst(120);
 
     // hold an engine
     write_register(3, ENGINE_CONTROL, 32'h1);
@@ -1761,16 +1912,48 @@ module buckram_dix_tb;
     expect_register(0, TOP_ERRORS, 32'h4, "ERRORS", 32'h7);
     expect_register(4, ENGINE_ERRORS, 32'h0, "ERRORS", 32'h40);
 
+    // BIST on the other engines at once, after their traffic
+    for (int e = 0; e < 3; e++) begin
+      write_register(1 + e, ENGINE_CONTROL, 32'h1);
+      engines_held[e] = 1;
+    end
+    for (int e = 0; e < 3; e++) begin
+      polls = 0;
+      do begin
+        read_register(1 + e, ENGINE_STATUS, value);
+        polls++;
+      end while (!value[STATUS_DRAINED] && polls < 50);
+      if (value[STATUS_READY] || !value[STATUS_HELD] || !value[STATUS_DRAINED])
+        fail($sformatf("engine %0d STATUS %h when held after its traffic", e, value));
+    end
+    for (int e = 0; e < 3; e++) begin
+      write_register(1 + e, ENGINE_CONTROL, 32'h3);
+      engines_locked[e] = 1;
+      model.engine_locked[e] = 1;
+    end
+    for (int e = 0; e < 3; e++) begin
+      polls = 0;
+      do begin
+        repeat (20) @(posedge ring_clk);
+        read_register(1 + e, ENGINE_STATUS, value);
+        polls++;
+      end while (!value[STATUS_BIST_DONE] && polls < 400);
+      if (!value[STATUS_BIST_DONE] || !value[STATUS_BIST_PASSED] || !value[STATUS_LOCKED] || value[STATUS_READY])
+        fail($sformatf("engine %0d STATUS %h after BIST", e, value));
+      expect_register(1 + e, ENGINE_BIST_RESULT, 0, "BIST_RESULT");
+      expect_register(1 + e, ENGINE_ERRORS, model.engine_error_bits[e] | bench_error_bits[e], "ERRORS after BIST",
+                      32'h7F);
+    end
+
     // rst_n ends the lock
     core_reset(4 * ring_period_ns);
     reset_and_reopen(0);
     wait_ready();
     plans = {};
-    plans.push_back(jumbo_plan(3, 1));
-    plans.push_back(jumbo_plan(7, 1));
+    for (int conn = 3; conn < 3 + 2 * ENGINES; conn++) plans.push_back(jumbo_plan(conn, 1));
     send_plans(plans, '{8960});
-    wait_idle(4000, "engine 3 after rst_n");
-    check_counters(4'b1000, 1);
+    wait_idle(4000, "every engine after rst_n");
+    check_counters('1, 1);
   endtask
 
   // BACKPRESSURE
@@ -1778,21 +1961,25 @@ module buckram_dix_tb;
   task automatic run_backpressure();
     connection_plan plans[$];
     int cuts[$];
-    max_cycles = 40000;
+    max_cycles = 60000;
     aw_ready_percent = 60;
     w_ready_percent = 70;
     b_delay_max = 40;
     credit_ready_percent = 50;
     desc_gap_percent = 20;
     stream_gap_percent = 10;
-    for (int conn = 0; conn < 4 * ENGINES; conn++) begin
-      connection_plan plan = new(conn * 5 % CONNECTIONS);
-      repeat (3) plan.add_transfer(random_spec(), hosts, random);
-      plans.push_back(plan);
+    for (int batch = 0; batch < 2; batch++) begin
+      plans = {};
+      cuts = {};
+      for (int conn = 0; conn < 4 * ENGINES; conn++) begin
+        connection_plan plan = new((conn * 5 + batch * 7) % CONNECTIONS);
+        repeat (3) plan.add_transfer(random_spec(), hosts, random);
+        plans.push_back(plan);
+      end
+      repeat (100) cuts.push_back(random.range(64, 4000));
+      send_plans(plans, cuts);
+      wait_idle(20000, "backpressure traffic");
     end
-    repeat (100) cuts.push_back(random.range(64, 4000));
-    send_plans(plans, cuts);
-    wait_idle(30000, "backpressure traffic");
     aw_ready_percent = 100;
     w_ready_percent = 100;
     credit_ready_percent = 100;
@@ -1805,7 +1992,7 @@ module buckram_dix_tb;
     connection_plan plans[$];
     connection_plan plan;
     int cuts[$];
-    max_cycles = 40000;
+    max_cycles = 50000;
     for (int i = 0; i < 2 * ENGINES; i++) begin
       plan = new(200 + i);
       repeat (8) plan.add_transfer(random_spec(4), hosts, random);
@@ -1814,6 +2001,45 @@ module buckram_dix_tb;
     repeat (100) cuts.push_back(random.range(16, 3000));
     send_plans(plans, cuts);
     wait_idle(20000, "many transfers");
+    check_counters('1, 1);
+
+    // the same connections under write backpressure and in short segments: PDUs whose data
+    // ends a few bytes into a new entry that starts just short of a line end, and metadata
+    // entries of several tuples that runs leave part used
+    aw_ready_percent = 40;
+    w_ready_percent = 60;
+    b_delay_max = 40;
+    credit_ready_percent = 50;
+    plans = {};
+    for (int i = 0; i < 2 * ENGINES; i++) begin
+      plan = new(200 + i);
+      repeat (2) begin
+        transfer_spec spec = new();
+        spec.block_size = 512;
+        spec.blocks = 2;
+        spec.pdu_bytes = '{512, 512};
+        spec.entry_bytes = '{512 - 3 - i, 512 + 3 + i};
+        spec.entry_offsets = '{64 * i, 64 - 1 - i % 3};
+        spec.meta_tuples = '{2};
+        plan.add_transfer(spec, hosts, random);
+        spec = new();
+        spec.block_size = 512;
+        spec.blocks = 8;
+        spec.pdu_bytes = split(4096, random.range(1, 3), 1);
+        spec.entry_bytes = split(4096, random.range(1, 3), 16);
+        spec.meta_tuples = i % 2 ? '{3, 5} : '{8};
+        plan.add_transfer(spec, hosts, random);
+      end
+      plans.push_back(plan);
+    end
+    cuts = {};
+    repeat (200) cuts.push_back(random.range(16, 600));
+    send_plans(plans, cuts);
+    wait_idle(20000, "transfers under backpressure");
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_delay_max = 4;
+    credit_ready_percent = 100;
     check_counters('1, 1);
 
     // an error response ends the engine's next transfer with an error event

@@ -37,6 +37,8 @@ package buckram_tb_pkg;
     int pdu_bytes[$];        // data bytes per PDU, empty for one PDU
     int entry_bytes[$];      // data entry lengths, empty for one entry
     int entry_offset = 0;    // first entry start in its page
+    int entry_offsets[$];    // every entry's start in its page, empty for random ones
+    longint unsigned entry_addresses[$];  // fixed entry addresses, ahead of the offsets
     int meta_tuples[$];      // tuples per metadata entry, empty for one entry
     int meta_offset = 0;
     int pdo = 28;
@@ -44,6 +46,7 @@ package buckram_tb_pkg;
     bit data_digest = 1;
     bit bad_last_data_digest = 0;
     int context_release = -1;  // stream bytes accepted before the context may be sent
+    int entry_release = -1;    // the same for the data and metadata entries
 
     function int total_bytes();
       return block_size * blocks;
@@ -57,6 +60,7 @@ package buckram_tb_pkg;
     logic [127:0] data_items[$];
     int data_release[$];     // stream bytes accepted before each data item may go
     logic [127:0] meta_items[$];
+    int meta_release[$];
     byte_queue_t payload;
 
     function new(int conn);
@@ -70,13 +74,14 @@ package buckram_tb_pkg;
       data_release.push_back(release_after);
     endfunction
 
-    function void add_data_entry(longint unsigned address, int length, bit last);
+    function void add_data_entry(longint unsigned address, int length, bit last, int release_after = -1);
       data_items.push_back(entry_descriptor(KIND_DATA_ENTRY, conn, address, length, last));
-      data_release.push_back(-1);
+      data_release.push_back(release_after);
     endfunction
 
-    function void add_meta_entry(longint unsigned address, int length, bit last);
+    function void add_meta_entry(longint unsigned address, int length, bit last, int release_after = -1);
       meta_items.push_back(entry_descriptor(KIND_META_ENTRY, conn, address, length, last));
+      meta_release.push_back(release_after);
     endfunction
 
     function void add_bytes(byte_queue_t bytes);
@@ -108,8 +113,10 @@ package buckram_tb_pkg;
       foreach (entries[i]) sum += entries[i];
       if (sum != total) $fatal(1, "transfer entries total %0d, data %0d", sum, total);
       foreach (entries[i]) begin
-        address = hosts.data(entries[i], i == 0 ? spec.entry_offset : random.range(0, 4095));
-        add_data_entry(address, entries[i], i == entries.size() - 1);
+        if (i < spec.entry_addresses.size()) address = spec.entry_addresses[i];
+        else if (i < spec.entry_offsets.size()) address = hosts.data(entries[i], spec.entry_offsets[i]);
+        else address = hosts.data(entries[i], i == 0 ? spec.entry_offset : random.range(0, 4095));
+        add_data_entry(address, entries[i], i == entries.size() - 1, spec.entry_release);
       end
 
       sum = 0;
@@ -117,7 +124,7 @@ package buckram_tb_pkg;
       if (sum != spec.blocks) $fatal(1, "metadata entries hold %0d tuples, %0d blocks", sum, spec.blocks);
       foreach (tuples[i]) begin
         address = hosts.meta(8 * tuples[i], i == 0 ? spec.meta_offset : 8 * random.range(0, 511));
-        add_meta_entry(address, 8 * tuples[i], i == tuples.size() - 1);
+        add_meta_entry(address, 8 * tuples[i], i == tuples.size() - 1, spec.entry_release);
       end
 
       // PDUs in DATAO order
