@@ -68,10 +68,17 @@ Engine pipeline
 
 An engine works on connection runs: consecutive beats of one connection. The connection's
 three state words (residue, data cursor, metadata cursor, 128 bits each, one regfile pair
-each) are read when a beat is taken from the ingress buffer and written back once, when the
-run ends. A run ends when the next beat belongs to another connection, or after 8 idle
-cycles, by an empty close lane that carries the run's final state to the write-back.
-Consecutive beats of one connection therefore never wait for a write-back.
+each) are read for the first beat of a run and written back once, when the run ends. A run
+ends when the next beat belongs to another connection, or after 8 idle cycles, by an empty
+close lane that carries the run's final state to the write-back. Consecutive beats of one
+connection therefore never wait for a write-back.
+
+A run's words are read only once no run of the same connection is open and no close lane
+of it is in P1 to P4, so a read never meets a write of its own index and nothing is
+forwarded. The A-B-A case waits for A's close lane to leave P4, which costs a few cycles
+once per such pattern. The data and metadata cursor words are final at P1 and are written
+back from P2; the residue word is written back from P4. The two writes go to different
+macros. A write-back is repeated with the same words while the pipeline is stalled.
 
 .. list-table:: Stages of one lane
    :header-rows: 1
@@ -80,9 +87,10 @@ Consecutive beats of one connection therefore never wait for a write-back.
      - unit
      - work
    * - beat
-     - ``ingress_buffer``, ``connection_context``
-     - 4-beat buffer with fall-through; state read one cycle after the take, with
-       forwarding of every write of the same index
+     - ``ingress_buffer``
+     - 3-beat buffer, each entry behind its own clock gate; the oldest beat is read in
+       place, lane by lane, and the state words of a run's first beat are read while its
+       first lane is offered to P0
    * - P0
      - ``lane_slicer``, ``pdu_parser``
      - selects the lane, classifies every byte (header, header digest, pad, data, data
@@ -153,31 +161,49 @@ Descriptors, pool and credits
 Items land in a 4-entry landing buffer per engine. An item whose list cursor word is empty
 and whose connection is not in the pipeline is written into the cursor word with a bit
 mask (a context sets the transfer fields of all three words). Otherwise it goes into the
-engine's pool of 12 slots. A running connection takes its next items from the pool at P1,
-looked up one cycle ahead by index and list.
+engine's pool of 14 slots, each 87 bits wide and written on its own gated clock (a context
+keeps TTAG[15:5] in address bits that a context does not use). A running connection takes
+its next items from the pool at P1, looked up one cycle ahead by index and list. A fill or
+a clear borrows the lookup port for one cycle, so the cursor stage may wait a cycle.
+
+The pool keeps one credit bit and one cursor-occupancy bit per list, in 16 rows of 16
+lists, each row on its own gated clock. Credit decisions come from one register each for
+arrivals, fills and pipeline events, a walk of the slots and a scan of all 256 lists; a
+grant is decided in one cycle and made in the next.
 
 Every credit on the port is backed by a reserved place: the empty cursor word, or a
 reserved pool slot. A list has at most one credit outstanding. When an item arrives and a
 pool slot can be reserved, the credit for the next item goes out at once, so a data list
 holds up to two items ahead of its cursor (the next context and its first entry) and a
-metadata list one. When no slot is free the credit waits until the cursor word empties.
-This keeps a transfer boundary from waiting for the credit loop, and no arrival can find
-its place taken, so the landing buffer always drains.
+metadata list one. At most 10 of the 14 slots are reserved ahead for lists whose
+connection is not in the pipeline; a connection in the pipeline may reserve beyond that
+while three slots are free. A reservation is given back when its cursor word empties with
+nothing of that list held. When no slot can be reserved the credit waits until the cursor
+word empties. This keeps a transfer boundary from waiting for the credit loop, and no
+arrival can find its place taken, so the landing buffer always drains.
 
 A connection-clear item waits until no beat of the connection is in the engine and the
 completion tracker is idle, then writes the connection's three words to their reset value,
-frees its pool slots and reservations, restores one credit per list, and returns event 4.
+frees its pool slots and reservations, restores one credit per list, and then returns
+event 4.
 
 Write side
 ----------
 
-``packer`` realigns each destination run to 64-byte host lines with strobes, keeps up to
-four complete lines, and offers bursts of lines already complete, at most four beats, never
-across 4 KiB or an entry end. A complete line bypasses an empty queue. A partial line is
-pushed when the connection changes, at an entry end, on a flush, or after 8 idle cycles.
-``metadata_stage`` builds 16-byte lines of two tuples in the staging RAM (64 lines), and
-the engine stalls when the staging RAM is nearly full. ``completion_tracker`` releases a
-transfer-done event once the write responses cover every line and tuple of the transfer.
+``packer`` realigns each destination run to 64-byte host lines with strobes. A lane joins
+the open line only if it belongs to the same connection and line and starts at the byte
+after the line's last byte, so a line's strobes are always one contiguous range; otherwise
+the open line is pushed first. The open line can hold one complete line while the output
+register is busy, so at most two complete lines wait, and every burst is one beat. A
+complete line goes straight to an empty output register. A partial line is pushed when the
+connection changes, at an entry end, on a flush, or after 8 idle cycles.
+
+``metadata_stage`` builds 16-byte lines of two tuples and passes every line through the
+staging RAM (64 lines), whose output register drives the metadata merge; the engine stalls
+when the staging RAM is nearly full. It accepts a tuple at most every other cycle.
+``completion_tracker`` keeps two entries per master, each with one countdown of lines and
+bursts, and releases a transfer-done event once the write responses cover every line and
+tuple of the transfer.
 
 Memories
 --------
