@@ -72,15 +72,55 @@ module cursor
 
   import crc_pkg::*;
 
-  // A seed goes back by up to 31 bytes: a table for the count below 16, then a step of 16.
-  function automatic logic [15:0][15:0][15:0] guard_back_low();
-    for (int bytes = 0; bytes < 16; bytes++) begin
-      guard_back_low[bytes] = back16_matrix(bytes);
+  // A seed goes back by up to 31 bytes, a product by x^(-8 * bytes) modulo the guard
+  // polynomial. The table holds only that factor, so the byte count picks 16 bits and the
+  // product itself is a fixed network of gates.
+  function automatic logic [31:0][15:0] guard_factors();
+    for (int bytes = 0; bytes < 32; bytes++) begin
+      guard_factors[bytes] = back_factor16(bytes);
     end
   endfunction
 
-  localparam logic [15:0][15:0][15:0] GUARD_BACK_LOW = guard_back_low();
-  localparam logic [15:0][15:0] GUARD_BACK_16 = back16_matrix(16);
+  // Multiplication by x^k as a matrix, column j holding x^(j + k) mod P.
+  function automatic logic [15:0][15:0] guard_power_matrix(input int degree);
+    logic [15:0] column;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      column = 16'(1) << bit_index;
+      for (int step = 0; step < degree; step++) begin
+        column = step16(column, 1'b0);
+      end
+      for (int row = 0; row < 16; row++) begin
+        guard_power_matrix[row][bit_index] = column[row];
+      end
+    end
+  endfunction
+
+  localparam logic [31:0][15:0] GUARD_FACTORS = guard_factors();
+  localparam logic [15:0][15:0] GUARD_X4 = guard_power_matrix(4);
+  localparam logic [15:0][15:0] GUARD_X8 = guard_power_matrix(8);
+  localparam logic [15:0][15:0] GUARD_X12 = guard_power_matrix(12);
+
+  // The source's multiples by x^0 to x^15 come from registers alone. Four of them are
+  // taken straight from the source and the rest one step on, so that none is more than
+  // seven gates deep and all are ready before the factor.
+  function automatic logic [15:0][15:0] guard_multiples(input logic [15:0] value);
+    guard_multiples[0] = value;
+    guard_multiples[4] = apply16(GUARD_X4, value);
+    guard_multiples[8] = apply16(GUARD_X8, value);
+    guard_multiples[12] = apply16(GUARD_X12, value);
+    for (int degree = 1; degree < 16; degree++) begin
+      if ((degree % 4) != 0) begin
+        guard_multiples[degree] = step16(guard_multiples[degree - 1], 1'b0);
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0] guard_multiply(input logic [15:0][15:0] multiples, input logic [15:0] factor);
+    guard_multiply = 16'h0000;
+    for (int degree = 0; degree < 16; degree++) begin
+      guard_multiply = guard_multiply ^ (multiples[degree] & {16{factor[degree]}});
+    end
+  endfunction
 
   // STAGE CLOCKS
   // Every register of the stage holds while the lanes below it hold, so the stage sits
@@ -167,6 +207,7 @@ module cursor
 
   // DATA RUN GEOMETRY
   logic [4:0]    data_count;
+  logic          lane_data;
   logic          first_exhausts;
   logic [4:0]    first_count;
   logic [4:0]    second_count;
@@ -180,11 +221,9 @@ module cursor
   logic [20:0]   expected_offset;
   logic [19:0]   expected_datal;
   logic [15:0][7:0] expected_field;
-  logic [3:0]    field_shift;
-  logic [255:0]  field_twice;
-  logic [127:0]  expected_lane;
-  logic [15:0]   field_here;
-  logic [15:0]   past_end;
+  logic [7:0]    field_byte;
+  logic          field_seen;
+  logic          field_mismatch;
   logic          ttag_here;
   logic          offset_after_end;
   logic [3:0]    code;
@@ -193,7 +232,8 @@ module cursor
   logic [4:0]    block_close_position;
   logic          block_continues;
   logic [15:0]   guard_seed_source;
-  logic [5:0]    guard_back_bytes;
+  logic [4:0]    guard_back_bytes;
+  logic [15:0]   guard_factor;
 
   always_comb begin
     data_now = lane.run_start ? load_data : data_real;
@@ -242,23 +282,13 @@ module cursor
     // HEADER FIELD CHECKS
     // One lane holds at most one PDU boundary, so every DATAO byte of a lane belongs
     // to the same PDU: before the boundary the offset so far, after it the offset
-    // after this lane's data.
+    // after this lane's data. The parser puts data_first on data_end in a lane without
+    // data, so the count needs no test of the mask.
+    lane_data = |lane.data_mask;
     data_count = lane.data_end - lane.data_first;
-    if (!(|lane.data_mask)) begin
-      data_count = 5'd0;
-    end
     offset_after_data = data_now.transfer_offset + 21'(data_count);
     expected_datal = lane.plen - 20'(lane.state.pdo) - (lane.state.ddgst ? 20'd4 : 20'd0);
 
-    field_shift = 4'd0;
-    for (int position = 0; position < 16; position++) begin
-      code = lane.field_code[4*position+:4];
-      field_here[position] = code != FIELD_NONE;
-      past_end[position] = 5'(position) >= lane.pdu_end_position;
-      if (field_here[position]) begin
-        field_shift = field_shift | (code - 4'(position));
-      end
-    end
     ttag_here = 1'b0;
     offset_after_end = 1'b0;
     for (int position = 0; position < 16; position++) begin
@@ -266,7 +296,7 @@ module cursor
       if ((code == 4'd1) || (code == 4'd2)) begin
         ttag_here = 1'b1;
       end
-      if ((code >= 4'd3) && (code <= 4'd6) && past_end[position]) begin
+      if ((code >= 4'd3) && (code <= 4'd6) && (5'(position) >= lane.pdu_end_position)) begin
         offset_after_end = lane.pdu_end;
       end
     end
@@ -287,17 +317,25 @@ module cursor
     expected_field[8] = expected_datal[15:8];
     expected_field[9] = {4'h0, expected_datal[19:16]};
 
-    // The field bytes of a lane are consecutive bytes of one header, so one rotation
-    // lines the expected bytes up with them. Fields of two headers meet in one lane only
-    // after a PLEN below 24, which has failed its own check by then.
-    field_twice = {expected_field, expected_field};
-    expected_lane = field_twice[8*field_shift+:128];
-    if (lane.valid && !lane.drop) begin
+    // Each expected byte meets the lane byte that carries its field code, so the late
+    // expected offset passes only the compare. Fields of two headers meet in one lane
+    // only after a PLEN below 24, which has failed its own check by then.
+    field_mismatch = 1'b0;
+    for (int field = 1; field < 16; field++) begin
+      field_byte = 8'h00;
+      field_seen = 1'b0;
       for (int position = 0; position < 16; position++) begin
-        if (field_here[position] && (lane.data[8*position+:8] != expected_lane[8*position+:8])) begin
-          check_fail = 1'b1;
+        if (lane.field_code[4*position+:4] == 4'(field)) begin
+          field_byte = field_byte | lane.data[8*position+:8];
+          field_seen = 1'b1;
         end
       end
+      if (field_seen && (field_byte != expected_field[field])) begin
+        field_mismatch = 1'b1;
+      end
+    end
+    if (lane.valid && !lane.drop) begin
+      check_fail = field_mismatch;
       // the next context may still be on its way: wait for it rather than fail
       if (ttag_here && !data_next.active) begin
         if (data_item_valid) begin
@@ -339,7 +377,7 @@ module cursor
     second_count = 5'd0;
     entry_from_item = 1'b0;
     second_run = 1'b0;
-    if (lane.valid && !lane.drop && (data_count != 5'd0)) begin
+    if (lane.valid && !lane.drop && lane_data) begin
       if (!data_now.entry_valid) begin
         if (data_item_valid && (data_item.kind == KIND_DATA) && !take_data) begin
           take_data = 1'b1;
@@ -416,7 +454,7 @@ module cursor
     block_offset = data_now.block_4k ? data_now.transfer_offset[11:0] : {3'b000, data_now.transfer_offset[8:0]};
     block_near_end = data_now.block_4k ? (&data_now.transfer_offset[11:4]) : (&data_now.transfer_offset[8:4]);
     block_low_sum = {1'b0, data_now.transfer_offset[3:0]} + data_count;
-    block_closes = (data_count != 5'd0) && block_near_end && block_low_sum[4];
+    block_closes = lane_data && block_near_end && block_low_sum[4];
     block_close_position = lane.data_first - block_offset[4:0];
     block_continues = block_closes && (block_close_position < lane.data_end);
 
@@ -451,12 +489,11 @@ module cursor
     next_guard_close = 1'b0;
     next_guard_seed = 1'b0;
     guard_seed_source = fresh_now ? load_residue.guard : guard_loop_state;
-    guard_back_bytes = 6'(lane.data_first) + (lane.run_start ? 6'd0 : 6'(resume_back));
-    next_guard_seed_value = apply16(GUARD_BACK_LOW[guard_back_bytes[3:0]], guard_seed_source);
-    if (guard_back_bytes[4]) begin
-      next_guard_seed_value = apply16(GUARD_BACK_16, next_guard_seed_value);
-    end
-    if (data_count != 5'd0) begin
+    // a run's first lane goes back by data_first alone, so it takes its own factor
+    guard_back_bytes = lane.data_first + resume_back;
+    guard_factor = lane.run_start ? GUARD_FACTORS[lane.data_first] : GUARD_FACTORS[guard_back_bytes];
+    next_guard_seed_value = guard_multiply(guard_multiples(guard_seed_source), guard_factor);
+    if (lane_data) begin
       if (block_offset == 12'd0) begin
         // a block starts at the first data byte
         next_guard_seed = 1'b1;
@@ -505,8 +542,8 @@ module cursor
     meta_step <= next_tuple_valid & ~stall;
     ttag_state <= ttag_next;
     ending_state <= (lane.pdu_end && !stall) ? 1'b0 : ending_next;
-    guard_fresh <= fresh_now & (stall | (data_count == 5'd0));
-    if (!stall && (data_count != 5'd0)) begin
+    guard_fresh <= fresh_now & (stall | !lane_data);
+    if (!stall && lane_data) begin
       last_back <= 5'd16 - lane.data_end;
       resume_back <= 5'd16 - lane.data_end;
     end else begin
