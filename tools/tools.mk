@@ -14,8 +14,26 @@ HIERARCHY_COMMAND = gatesyn elab --top buckram_dix --keep-hier -G ENGINES=$(ENGI
 LAYOUT_COMMAND = TMPDIR=/tmp laypnr -threads $(THREADS) -exit
 LAYOUT_VERSION_COMMAND = laypnr --version
 
+# Options of the place-and-route tool's own, which the stage scripts take from the environment.
+# Its tree builder spends skew on the data paths unless it is bounded, and copies clock gates
+# unless told not to; its repair places a crowded die again behind the tree unless told not to,
+# which moves flops off their leaf buffers; its detailed router stops at a time limit.
+LAYOUT_TREE_OPTIONS = -max_skew 30 -max_sink_slew 60 -no_gate_clones
+LAYOUT_REPAIR_OPTIONS = -skip_placing_again
+LAYOUT_ROUTE_OPTIONS = -droute_time_limit $(FLOW_ROUTE_SECONDS)
+LAYOUT_ECO_ROUTE_OPTIONS = -droute_time_limit $(FLOW_ECO_ROUTE_SECONDS)
+# Its extraction refuses a route with opens or shorts unless told to keep the result.
+LAYOUT_EXTRACT_OPTIONS = -allow_connection_faults
+
+# The global router's congestion table counts edges over the capacity that the flow holds back
+# for detailed routing. Its last GRT-9010 note says whether any edge is over its full capacity;
+# this succeeds when none is.
+GLOBAL_ROUTE_FITS = grep -h "GRT-9010" $(1) | tail -1 | grep -q "all have free tracks"
+
 # SIMULATION AND EQUIVALENCE
 SIMULATOR_VERSION_COMMAND = poppy --version
+# Gate-level shift of the scan chains; the script appends the file list, top and plusargs.
+SCAN_SIMULATION_COMMAND = TMPDIR=/tmp poppy sim -nospecify --timescale 1ns/1ps --threads 4
 EQUIVALENCE_VERSION_COMMAND = eqcheck --version
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
