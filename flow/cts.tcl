@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 set out [stage_dir cts]
 set block [ord::get_db_block]
+set gates_before [llength [get_cells -filter "ref_name =~ ICG*"]]
 
 # CLOCK WIRES
 # The tree runs on M5 and above, whose resistance is well under the platform's clock estimate.
@@ -22,10 +25,10 @@ foreach inst [$block getInsts] {
 
 # TREE
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -sink_clustering_enable -repair_clock_nets
+    {*}[tool_options TREE]
 
-# Each SRAM clock pin goes on the output of the nearest leaf buffer below its old net, so that it
-# sees the flops' latency and its load stays off the clock gate.
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the leaf net whose driver
+# is nearest the pin, so that it sees the flops' latency and its load and wire stay off the leaf.
 proc leaf_nets {net} {
     set leaves {}
     set frontier [list $net]
@@ -46,9 +49,13 @@ proc leaf_nets {net} {
     }
     return $leaves
 }
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set sram_index 0
 foreach pair $sram_clocks {
     lassign $pair iterm net
-    lassign [[$iterm getInst] getLocation] x y
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best $net
     set best_distance 1e30
     foreach leaf [leaf_nets $net] {
@@ -59,23 +66,43 @@ foreach pair $sram_clocks {
             if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
         }
     }
-    $iterm connect $best
+    set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$sram_index"]
+    set pin_net [odb::dbNet_create $block "sram_clock_$sram_index"]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    $buffer setLocation [expr {$x - [$sram_buffer getWidth] - 2 * [$block getDbUnitsPerMicron]}] $y
+    $buffer setPlacementStatus PLACED
+    incr sram_index
 }
+puts "Clock SRAM pins: $sram_index, each behind a buffer of its own"
+
+set gates_after [llength [get_cells -filter "ref_name =~ ICG*"]]
+puts "Clock gates: $gates_before before the tree, $gates_after after it"
+if {$gates_after != $gates_before} { error "the tree builder added or removed clock gates" }
 
 # TIMING BEHIND THE TREE
 # The port budgets follow the tree's mean arrival, so the constraints are read again now.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_mode_constraints
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold
+report_scenes tree
+
+repair_design
+repair_timing -setup {*}[tool_options REPAIR]
+repair_timing -hold {*}[tool_options REPAIR]
 detailed_placement
 check_placement
+estimate_parasitics -placement
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
+# REPORTS
+report_design_area
+report_scenes repaired
+report_clock_tree
+report_checks -path_delay max -scenes ss_func -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $out/worst_paths.txt
+report_checks -path_delay min -scenes {ff_func ff_shift} -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $out/worst_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt
 
 write_db $out/$design.odb
 write_def $out/$design.def

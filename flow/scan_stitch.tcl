@@ -68,6 +68,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[first_stage [[lindex $members end] getName]]} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }
+    if {[first_stage [[lindex $members end] getName]]} {
+        error "chain $chain would end on the synchronizer stage [[lindex $members end] getName]"
+    }
     lappend order $members
 }
 
@@ -75,6 +78,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set ring_set [lmap entry $ring_flops { lindex $entry 0 }]
+set unread_outputs 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lindex $order $chain]
     set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -98,7 +102,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
         $scan_input connect $previous
-        set previous [[$inst findITerm QN] getNet]
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_shift_[incr unread_outputs]"]
+            $output connect $previous
+        }
         set previous_inst $inst
     }
 

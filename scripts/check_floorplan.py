@@ -149,6 +149,8 @@ def check_utilization(report, design, plan, masters):
         if component["at"] is None:
             unplaced += 1
             continue
+        if re.match(r"(FILLER|DECAP)", component["master"]):
+            continue
         box = box_of(component, masters)
         area = (box[2] - box[0]) * (box[3] - box[1])
         if master["class"].startswith("BLOCK"):
@@ -159,7 +161,7 @@ def check_utilization(report, design, plan, masters):
     report.result("placed", unplaced == 0, f"{unplaced} components without a place")
     placed_utilization = (cells + macros) / core_area
     report.result("utilization", placed_utilization <= plan["utilization"] + PLACED_GROWTH_LIMIT,
-                  f"placed cells, taps and macros over the core {100 * placed_utilization:.1f} % "
+                  f"placed cells, taps and macros (fill aside) over the core {100 * placed_utilization:.1f} % "
                   f"(at most {100 * (plan['utilization'] + PLACED_GROWTH_LIMIT):.0f} %)")
     macro_boxes = [box_of(c, masters) for c in design["components"].values()
                    if c["at"] and masters[c["master"]]["class"].startswith("BLOCK")]
@@ -259,26 +261,52 @@ def check_scan(report, design, masters, chains_expected, first_stages):
                   f"{len(flops)} scan flops, {len(plain)} plain flops{', such as ' + plain[0] if plain else ''}")
     driver_of = {}
     loads_of = defaultdict(list)
+    ports_of = defaultdict(list)
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             if instance == "PIN":
+                ports_of[net].append(pin)
                 continue
-            if pin in ("QN", "Q", "Y"):
+            if pin in ("QN", "Q", "Y", "GCLK"):
                 driver_of[net] = (instance, pin)
             loads_of[net].append((instance, pin))
     net_of = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             net_of[(instance, pin)] = net
+
+    def master_of(instance):
+        return design["components"].get(instance, {}).get("master", "")
+
     def source(net):
         # Follow buffers and inverters back to the flop or port that drives the net.
         for _ in range(64):
             driver = driver_of.get(net)
             if driver is None or driver[0] in flops:
                 return driver
-            if not re.search(r"BUF|INV", design["components"].get(driver[0], {}).get("master", "")):
+            if not re.search(r"BUF|INV", master_of(driver[0])):
                 return driver
             net = net_of.get((driver[0], "A"))
+        return None
+
+    def clock_port(instance):
+        # Follow the clock pin back through buffers, inverters and clock gates to a port.
+        net = net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            if ports_of.get(net):
+                return ports_of[net][0]
+            driver = driver_of.get(net)
+            if driver is None:
+                return None
+            master = master_of(driver[0])
+            if re.match(r"(BUF|INV|CKINV|HB)", master):
+                net = net_of.get((driver[0], "A"))
+            elif master.startswith("ICG"):
+                net = net_of.get((driver[0], "CLK"))
+            else:
+                return None
         return None
 
     own = sum(1 for f in flops if source(net_of.get((f, "SI"))) == (f, "QN"))
@@ -286,54 +314,79 @@ def check_scan(report, design, masters, chains_expected, first_stages):
         report.result("scan-chains", own == len(flops),
                       f"not stitched yet: {own} of {len(flops)} scan inputs wait on their own flop's output")
         return
-    # Walk each chain from its scan_in port to the next SI pin, through buffers, inverters and
-    # lockup latches, until no SI pin follows.
-    def next_flop(net):
-        frontier = [net]
-        for _ in range(8):
-            found = [i for n in frontier for i, p in loads_of.get(n, []) if p == "SI" and i in flops]
-            if found:
-                return found[0]
-            following = []
-            for n in frontier:
-                for instance, pin in loads_of.get(n, []):
-                    master = design["components"].get(instance, {}).get("master", "")
-                    if pin in ("A", "D") and re.search(r"BUF|INV|DLL", master):
-                        following.append(net_of.get((instance, "Y")) or net_of.get((instance, "Q")))
-            frontier = [n for n in following if n]
-        return None
 
+    def next_flop(net):
+        # The next scan flop along the shift path, and the latches passed on the way, through
+        # buffers, inverters and lockup latches.
+        frontier = [(net, [])]
+        for _ in range(64):
+            for current, latches in frontier:
+                found = [i for i, p in loads_of.get(current, []) if p == "SI" and i in flops]
+                if found:
+                    return found[0], latches
+            following = []
+            for current, latches in frontier:
+                for instance, pin in loads_of.get(current, []):
+                    master = master_of(instance)
+                    if pin == "A" and re.search(r"BUF|INV|HB", master):
+                        following.append((net_of.get((instance, "Y")), latches))
+                    elif pin == "D" and master.startswith("DLL"):
+                        following.append((net_of.get((instance, "Q")), latches + [instance]))
+            frontier = [(n, latches) for n, latches in following if n]
+        return None, []
+
+    # Walk each chain from its scan_in port, and note where it changes clock.
     lengths = []
     ends = []
+    crossings = []
     seen = set()
     for index in range(CHAINS):
         length = 0
-        flop = next_flop(f"scan_in[{index}]")
+        flop, latches = next_flop(f"scan_in[{index}]")
         last = None
         while flop is not None and flop not in seen:
             seen.add(flop)
             length += 1
+            if last is not None and clock_port(last) != clock_port(flop):
+                crossings.append((index, last, flop, latches))
             last = flop
-            flop = next_flop(net_of.get((flop, "QN")))
+            flop, latches = next_flop(net_of.get((flop, "QN")))
         ends.append((index, last))
         lengths.append(length)
-    report.result("scan-chains", all(lengths) and len(lengths) == CHAINS,
-                  f"{len([n for n in lengths if n])} chains of {CHAINS}, lengths {min(lengths)} to {max(lengths)}")
-    report.result("scan-chains", max(lengths) - min(lengths) <= 1, f"balanced within {max(lengths) - min(lengths)} flops")
-    report.result("scan-chains", len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flops on a chain")
+    found = len([n for n in lengths if n])
+    report.result("scan-count", found == CHAINS, f"{found} chains from the {CHAINS} scan_in ports")
+    report.result("scan-balance", max(lengths) - min(lengths) <= 1,
+                  f"lengths {min(lengths)} to {max(lengths)} flops, within {max(lengths) - min(lengths)} (at most 1)")
+    report.result("scan-coverage", len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flops on a chain")
+
+    # A chain may change clock once, behind a latch on the launching flop's clock.
+    for index, before, after, latches in crossings:
+        good = [latch for latch in latches if clock_port(latch) == clock_port(before)]
+        report.result("scan-lockup", len(good) == 1,
+                      f"chain {index} goes from {clock_port(before)} to {clock_port(after)} at {after} "
+                      f"{'behind the lockup latch ' + good[0] if len(good) == 1 else 'with ' + str(len(latches)) + ' latches, none on ' + str(clock_port(before))}")
+    changes = defaultdict(int)
+    for index, *_ in crossings:
+        changes[index] += 1
+    report.result("scan-lockup", all(count <= 1 for count in changes.values()),
+                  f"{len(crossings)} clock changes in {len(changes)} chains (at most one a chain)")
+    latches_on_chains = {latch for *_, latches in crossings for latch in latches}
+    stray = [name for name, c in design["components"].items() if c["master"].startswith("DLL") and name not in latches_on_chains]
+    report.result("scan-lockup", not stray, f"{len(stray)} latches on no clock change{', such as ' + stray[0] if stray else ''}")
+
     for index, last in ends:
         frontier = [net_of.get((last, "QN"))] if last else []
         reached = False
-        for _ in range(8):
-            if any(("PIN", f"scan_out[{index}]") in design["nets"].get(net, []) for net in frontier):
+        for _ in range(64):
+            if any(f"scan_out[{index}]" in ports_of.get(net, []) for net in frontier):
                 reached = True
                 break
             frontier = [net_of.get((i, "Y")) for net in frontier for i, p in loads_of.get(net, [])
-                        if p == "A" and re.search(r"BUF|INV", design["components"].get(i, {}).get("master", ""))]
+                        if p == "A" and re.search(r"BUF|INV|HB", master_of(i))]
             frontier = [net for net in frontier if net]
-        report.result("scan-chains", reached, f"chain {index} ends at {last} and {'drives' if reached else 'does not drive'} scan_out[{index}]")
+        report.result("scan-ends", reached, f"chain {index} ends at {last} and {'drives' if reached else 'does not drive'} scan_out[{index}]")
         stage = next((path for path in first_stages if last and last.startswith(path + ".stage1")), None)
-        report.result("scan-chains", stage is None, f"chain {index} ends {'on the first stage of ' + stage if stage else 'on no synchronizer first stage'}")
+        report.result("scan-ends", stage is None, f"chain {index} ends {'on the first stage of ' + stage if stage else 'on no synchronizer first stage'}")
 
 
 def main():

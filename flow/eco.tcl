@@ -1,0 +1,67 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+set out [stage_dir eco]
+set block [ord::get_db_block]
+read_mode_constraints
+
+# The route may still hold a few opens and shorts; their nets are extracted as they stand.
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}[tool_options EXTRACT]
+    write_spef $spef
+    foreach scene [sta::scenes] { read_spef -corner [$scene name] $spef }
+}
+
+# Master, place and nets of each instance, to find what the repair touched.
+proc instance_signatures {} {
+    set signatures {}
+    foreach inst [$::block getInsts] {
+        set signature [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend signature [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set signatures [$inst getName] $signature
+    }
+    return $signatures
+}
+
+# TIMING OF THE ROUTED DESIGN
+extract_and_read $out/routed.spef
+report_scenes routed
+
+# ECO
+# Hold is mended in full, setup only by sizing, so that the wiring of most nets stays.
+set before [instance_signatures]
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 3 {*}[tool_options REPAIR]
+repair_timing -hold {*}[tool_options REPAIR]
+detailed_placement
+set after [instance_signatures]
+
+# Each net on a changed, new or removed instance loses its wiring and is routed again.
+set touched {}
+dict for {name signature} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
+    foreach net [lrange $signature 4 end] { if {$net ne ""} { dict set touched $net 1 } }
+}
+dict for {name signature} $before {
+    if {[dict exists $after $name]} continue
+    foreach net [lrange $signature 4 end] { if {$net ne ""} { dict set touched $net 1 } }
+}
+set unwired 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unwired }
+}
+set changed [expr {[llength [dict keys $after]] - [llength [dict keys $before]]}]
+puts "ECO: [dict size $touched] nets touched, $unwired wires taken out, $changed more instances"
+global_route -end_incremental
+
+# The reroute runs in a session of its own, without the timing scenes, to keep the memory down.
+write_db $out/$design.odb
+write_def $out/$design.def

@@ -1,0 +1,18 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set out [stage_dir eco_route]
+
+# REROUTE
+# Only the nets that the ECO took the wires off are routed again, with the violations left by
+# the first route.
+set options [expr {[info exists ::env(FLOW_ECO_ROUTE_OPTIONS)] ? $::env(FLOW_ECO_ROUTE_OPTIONS) : ""}]
+set started [clock seconds]
+detailed_route -output_drc $out/drc.rpt -verbose 1 {*}$options
+set violations 0
+if {[file exists $out/drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $out/drc.rpt]]]]
+}
+puts "Route: $violations violations after [expr {[clock seconds] - $started}] s"
+
+write_db $out/$design.odb
+write_def $out/$design.def

@@ -1,0 +1,58 @@
+# TIMING SCENES
+# Both modes at SS and FF. setup.tcl has read the slow libraries; the fast ones come next, and each
+# scene takes its libraries by file. The SRAMs have one view, which serves both corners.
+set scene_libraries {}
+foreach corner {SS FF} {
+    foreach vt $vt_list {
+        foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            set file $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+            if {$corner eq "FF"} { read_liberty $file }
+            dict lappend scene_libraries $corner $file
+        }
+    }
+}
+set macro_libraries [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram7_64x256.lib]
+
+set modes {func shift}
+foreach mode $modes { set_mode $mode }
+foreach mode $modes {
+    foreach corner {SS FF} {
+        define_scene [string tolower $corner]_$mode -mode $mode -liberty [concat [dict get $scene_libraries $corner] $macro_libraries]
+    }
+}
+
+# Options that only the team's place-and-route tool takes come from the make include of the tools.
+proc tool_options {name} {
+    expr {[info exists ::env(FLOW_${name}_OPTIONS)] ? $::env(FLOW_${name}_OPTIONS) : ""}
+}
+
+proc read_mode_constraints {} {
+    foreach mode $::modes {
+        set_mode $mode
+        read_sdc constraints/buckram_dix_$mode.sdc
+    }
+}
+read_mode_constraints
+
+# Worst setup and hold slack of each scene, in ps, one line each.
+proc report_scenes {label} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set line [format "Timing %s %-8s" $label $name]
+        foreach side {max min} {
+            set worst ""
+            foreach path [find_timing_paths -path_delay $side -scenes $name -group_path_count 1] {
+                set slack [expr {[$path slack] * 1e12}]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            append line [format "  %s %s" [expr {$side eq "max" ? "setup" : "hold"}] \
+                [expr {$worst eq "" ? "none" : [format %.1f $worst]}]]
+        }
+        puts $line
+    }
+    foreach side {max min} {
+        with_output_to_variable text { report_tns -$side -digits 1 }
+        puts "Timing $label [string trim $text]"
+    }
+}
