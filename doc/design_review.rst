@@ -28,23 +28,25 @@ a run has passed on the RTL is recorded in runs/, not here.
      - A state read at the buffer head costs a cycle a beat; an earlier read is stale for
        A-B-A.
      - high
-     - State read when the beat is taken, one beat ahead; consecutive beats of one
-       connection continue the run without a write-back; a beat whose connection still
-       has a write-back in flight is held until the write is forwarded into its state.
+     - State read for a run's first beat while its first lane is offered; consecutive
+       beats of one connection continue the run without a write-back; a run's words are
+       read only once no run of the connection is open and no close lane of it is in P1
+       to P4, so a read never meets a write of its own index and nothing is forwarded.
      - ``splits`` (A-B-A, A-B-C-A at full rate, every byte and tuple compared)
    * - 3
      - A second writer to a cursor word loses an entry.
      - high
      - Only the engine writes cursor words. Items land in a buffer and a pool; an item is
-       written into a cursor word only while its connection is out of the pipeline, and
-       every such write is forwarded to a beat waiting for that connection's state.
+       written into a cursor word only while its connection is out of the pipeline, and a
+       run's words are read only after every write of that connection has completed.
      - ``splits`` (one-cycle descriptor source, entry ending just before a PDU-boundary
        beat); scoreboard: every credited item used exactly once
    * - 4
      - First-write latency has no margin with extra stages.
      - medium
-     - State read at the take, gate enable from the port, complete line bypasses an empty
-       queue, AW with the first W; the latency case counted in the plan (14 cycles).
+     - State read with the first lane, gate enable from the port, a complete line goes
+       straight to an empty output register, AW with the first W; the latency case
+       counted in the plan (14 cycles; the latency run measures 15).
      - ``latency`` on RTL and the final netlist
    * - 5
      - ``c / 128`` puts low connection IDs on one engine.
