@@ -125,7 +125,7 @@ module engine
 
   // INGRESS BUFFER
   logic [1:0]   lane_number;
-  logic [1:0]   next_lane_number;
+  logic         lane_advance;
   logic [127:0] lane_data;
   logic [6:0]   head_bytes;
   logic [6:0]   second_bytes;
@@ -145,7 +145,7 @@ module engine
     .write_last  (beat_last),
     .write_index (beat_index),
     .free        (ingress_free),
-    .next_lane   (next_lane_number),
+    .advance     (lane_advance),
     .lane_data   (lane_data),
     .head_bytes  (head_bytes),
     .second_bytes(second_bytes),
@@ -174,6 +174,7 @@ module engine
   // close lanes on their way to the write-back
   parse_lane_t    p1;
   digest_ranges_t p1_ranges;
+  seed_select_t   p1_seed_select [4];
   logic [3:0]     close_in_flight;
   logic [6:0]     close_index [4];
   logic           p2_valid;
@@ -213,7 +214,6 @@ module engine
   logic           words_clk;
   residue_word_t  start_residue;
 
-  // Each candidate index is compared in parallel and the result picked with the target.
   function automatic logic index_clear(input logic [6:0] index, input logic open, input logic [6:0] open_index,
                                        input logic [3:0] closing, input logic [6:0] closing_index [4]);
     index_clear = ~(open & (open_index == index));
@@ -228,16 +228,14 @@ module engine
     if (!head_valid) begin
       target_valid = beat_write;
       target_index = beat_index;
-      target_clear = index_clear(beat_index, run_open, run_index, close_in_flight, close_index);
     end else if (!head_in_run) begin
       target_valid = 1'b1;
       target_index = head_index;
-      target_clear = index_clear(head_index, run_open, run_index, close_in_flight, close_index);
     end else begin
       target_valid = held_valid[1] & (held_index[1] != head_index);
       target_index = held_index[1];
-      target_clear = index_clear(held_index[1], run_open, run_index, close_in_flight, close_index);
     end
+    target_clear = index_clear(target_index, run_open, run_index, close_in_flight, close_index);
   end
 
   // The residue macros are read whenever a target waits, so that their enable does not wait
@@ -297,6 +295,8 @@ module engine
   logic [4:0]     lane_end;
   logic [4:0]     lane_span;
   logic [4:0]     consumed_end;
+  logic           lane_whole;
+  logic           lane_last;
   logic [4:0]     end_after_lane;
   logic [4:0]     end_after_beat;
   logic [4:0]     end_of_arrival;
@@ -311,6 +311,7 @@ module engine
     end_after_lane = lane_bytes(head_bytes - {lane_number + 2'd1, 4'b0000});
     end_after_beat = lane_bytes(held_valid[1] ? second_bytes : beat_bytes);
     end_of_arrival = lane_bytes(beat_bytes);
+    lane_last = ({1'b0, lane_number, 4'b0000} + 7'(lane_end)) >= head_bytes;
   end
 
   // ISSUE DECISION
@@ -357,17 +358,9 @@ module engine
   assign issue_lane = issue & (offer_lane | offer_start);
   assign issue_close = issue & offer_close;
   assign issue_start = issue & offer_start;
-  assign beat_finished = issue_lane & (({1'b0, lane_number, 4'b0000} + 7'(consumed_end)) >= head_bytes);
-
-  always_comb begin
-    if (beat_finished) begin
-      next_lane_number = 2'd0;
-    end else if (issue_lane && (consumed_end == lane_end)) begin
-      next_lane_number = lane_number + 2'd1;
-    end else begin
-      next_lane_number = lane_number;
-    end
-  end
+  // A whole lane ends the beat if it is the beat's last, which is known from registers.
+  assign beat_finished = issue_lane & lane_whole & lane_last;
+  assign lane_advance = issue_lane & lane_whole & ~lane_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -392,7 +385,7 @@ module engine
       if (beat_finished) begin
         lane_position <= 6'd0;
       end else if (issue_lane) begin
-        if (consumed_end == lane_end) begin
+        if (lane_whole) begin
           lane_position <= {lane_number + 2'd1, 4'b0000};
         end else begin
           lane_position <= {lane_number, consumed_end[3:0]};
@@ -431,7 +424,7 @@ module engine
     if (beat_finished) begin
       lane_end <= end_after_beat;
       lane_span <= end_after_beat;
-    end else if (issue_lane && (consumed_end == lane_end)) begin
+    end else if (lane_advance) begin
       lane_end <= end_after_lane;
       lane_span <= end_after_lane;
     end else if (issue_lane) begin
@@ -447,7 +440,14 @@ module engine
   logic [3:0] sticky_fatal;
 
   // The parser sees what the run state offers; a lane it parses is used only if issued.
-  logic lane_closes;
+  // Its state register takes the next run's words once the open run closes, or as they
+  // are read if no run is open, so a start lane parses from a register.
+  logic          lane_closes;
+  logic          parser_load;
+  residue_word_t parser_load_state;
+
+  assign parser_load = issue_close | (words_take & ~run_open);
+  assign parser_load_state = words_take ? residue_word_t'(read_words[127:0]) : start_residue;
 
   assign lane_closes = run_open & ~head_in_run;
   assign lane_run_id = offer_start ? run_id + 2'd1 : run_id;
@@ -463,16 +463,19 @@ module engine
     .lane_start    (lane_start),
     .lane_end      (lane_end),
     .lane_span     (lane_span),
-    .load_state    (start_residue),
+    .load          (parser_load),
+    .load_state    (parser_load_state),
     .late_fatal    (sticky_fatal[run_id] & run_open),
     .issue         (issue),
     .stall         (stall_issue),
     .consumed_end  (consumed_end),
+    .lane_whole    (lane_whole),
     .digest_open   (digest_open),
     .data_present  (data_present),
     .data_at_zero  (data_at_zero),
     .lane_out      (p1),
-    .ranges_out    (p1_ranges)
+    .ranges_out    (p1_ranges),
+    .seed_select   (p1_seed_select)
   );
 
   // RUN VALUES BESIDE THE PARSER'S LANE
@@ -628,23 +631,28 @@ module engine
 
   localparam logic [15:0][31:0] DIGEST_SEED = digest_seed_table();
 
-  function automatic logic [31:0] digest_seed(input logic [3:0] position);
-    digest_seed = DIGEST_SEED[position];
-  endfunction
-
-  assign digest_resume_value = p1.run_start ? p1_load_residue.digest : digest_paused_value;
+  // Each byte of the two seeds is picked with its own copy of the choice.
+  always_comb begin
+    for (int seed_byte = 0; seed_byte < 4; seed_byte++) begin
+      digest_resume_value[8*seed_byte+:8] = p1_seed_select[seed_byte].run_start ? p1_load_residue.digest[8*seed_byte+:8]
+                                                                                : digest_paused_value[8*seed_byte+:8];
+      digest_seed_value[8*seed_byte+:8] = p1_seed_select[seed_byte].loop_fixed
+                                        ? DIGEST_SEED[p1_seed_select[seed_byte].loop_position][8*seed_byte+:8]
+                                        : digest_resume_value[8*seed_byte+:8];
+      digest_close_seed_value[8*seed_byte+:8] = p1_seed_select[seed_byte].close_fixed
+                                              ? DIGEST_SEED[p1_seed_select[seed_byte].close_position][8*seed_byte+:8]
+                                              : digest_resume_value[8*seed_byte+:8];
+    end
+  end
 
   always_comb begin
     digest_loop_mask = ({16{p1_ranges.loop_data}} & p1.data_mask) | ({16{p1_ranges.loop_header}} & p1.header_mask);
     digest_loop_end = p1_ranges.loop_end;
     digest_loop_seed = p1_ranges.loop_seed;
-    digest_seed_value = p1_ranges.loop_seed_fixed ? digest_seed(p1_ranges.loop_seed_position) : digest_resume_value;
     digest_close_mask = ({16{p1_ranges.close_header}} & p1.header_mask) | ({16{p1_ranges.close_data}} & p1.data_mask);
     digest_close_end = p1_ranges.close_end;
     digest_close_split = p1_ranges.split;
     digest_close_seed = p1_ranges.close_seed;
-    digest_close_seed_value = p1_ranges.close_seed_fixed ? digest_seed(p1_ranges.close_seed_position)
-                                                         : digest_resume_value;
     digest_close_loop = p1_ranges.close_loop;
   end
 
@@ -994,17 +1002,10 @@ module engine
     p4_run_close <= p3_run_close;
     p4_index <= p3_index;
     p4_run_id <= p3_run_id;
-    p4_data <= p3_data;
     p4_drop <= p3_drop | sticky_fatal[p3_run_id] | header_digest_fail | p3_check_fail;
     p4_run_valid <= p3_run_valid;
-    p4_run_address <= p3_run_address;
-    p4_run_first <= p3_run_first;
-    p4_run_count <= p3_run_count;
     p4_run_close_entry <= p3_run_close_entry;
     p4_tuple_valid <= p3_tuple_valid;
-    p4_tuple_address <= p3_tuple_address;
-    p4_tuple_reference <= p3_tuple_reference;
-    p4_tuple_application <= p3_tuple_application;
     p4_tuple_close <= p3_tuple_close;
     p4_transfer_done <= p3_transfer_done;
     p4_transfer_error <= transfer_error_now;
@@ -1015,6 +1016,21 @@ module engine
     p4_data_digest_fail <= data_digest_fail;
     p4_digest_value <= p3_close_record.spare[1] ? digest_paused_value : expected_now;
   end
+
+  // The wide P4 fields only pass from P3 to other units, so they are held inverted: the
+  // flip-flops have only an inverted output, and this takes the inverters off both sides.
+  localparam int P4_WIDE_BITS = 128 + 2 * (64 + 4 + 5) + 64 + 32 + 16;
+
+  logic [P4_WIDE_BITS-1:0] p4_wide_inverted;
+
+  always_ff @(posedge stage_clk) begin
+    p4_wide_inverted <= ~{p3_data, p3_run_address[1], p3_run_address[0], p3_run_first[1], p3_run_first[0],
+                          p3_run_count[1], p3_run_count[0], p3_tuple_address, p3_tuple_reference,
+                          p3_tuple_application};
+  end
+
+  assign {p4_data, p4_run_address[1], p4_run_address[0], p4_run_first[1], p4_run_first[0], p4_run_count[1],
+          p4_run_count[0], p4_tuple_address, p4_tuple_reference, p4_tuple_application} = ~p4_wide_inverted;
 
   // CLOSE RECORD
   // The residue fields a close lane writes back, with the run's loaded guard, whether no
@@ -1319,8 +1335,10 @@ module engine
         write_address[macro] = (macro < 2) ? p4_index : p2_index;
       end
     end else begin
+      // Every macro is enabled for a pool write and one whose mask is clear keeps its word,
+      // so the enable does not wait for the mask.
       for (int macro = 0; macro < 6; macro++) begin
-        write_enable[macro] = pool_write & ~bist_select & (|pool_write_mask[64*macro+:64]);
+        write_enable[macro] = pool_write & ~bist_select;
       end
       pool_grant = ~bist_select;
     end

@@ -135,4 +135,13 @@ package engine_pkg;
     logic [3:0]  close_seed_position;
   } digest_ranges_t;
 
+  // SEED SELECTS OF A LANE, ONE COPY FOR EACH BYTE OF THE DIGEST SEEDS
+  typedef struct packed {
+    logic        run_start;
+    logic        loop_fixed;
+    logic [3:0]  loop_position;
+    logic        close_fixed;
+    logic [3:0]  close_position;
+  } seed_select_t;
+
 endpackage

@@ -13,14 +13,14 @@ module ingress_buffer (
   output logic [2:0]   free,         // registered count of free entries
 
   // LANES OF THE OLDEST BEAT
-  input  logic [1:0]   next_lane,    // lane of the oldest beat offered in the next cycle
+  input  logic         advance,      // the next lane of the oldest beat is offered next
   output logic [127:0] lane_data,
   output logic [6:0]   head_bytes,
   output logic [6:0]   second_bytes, // the beat after the oldest
   input  logic         pop,          // the oldest beat's last lane is issued
 
   // INDICES HELD, OLDEST FIRST
-  output logic [2:0]   held_valid,
+  output logic [2:0]   held_valid,   // registered, a thermometer of the count
   output logic [6:0]   held_index [3]
 );
 
@@ -30,9 +30,10 @@ module ingress_buffer (
   logic [6:0]             queue_bytes [ENTRIES];
   logic [6:0]             queue_index [ENTRIES];
   logic [1:0]             head;
-  logic [1:0]             next_head;
   logic [1:0]             tail;
   logic [2:0]             count;
+  logic [2:0]             count_kept;
+  logic [2:0]             count_popped;
   logic                   push;
   logic [ENTRIES-1:0]     entry_clk;
 
@@ -43,7 +44,6 @@ module ingress_buffer (
   // The dispatcher writes only against the registered free count, never into a full buffer.
   assign push = write;
   assign tail = slot_after(head, count);
-  assign next_head = slot_after(head, 3'(pop));
 
   // ENTRY STORAGE
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -65,16 +65,34 @@ module ingress_buffer (
 
   // SIZES AND INDICES, OLDEST FIRST
   // These few bits move down a queue, so the oldest beat's index and size come from
-  // registers rather than through the head pointer.
+  // registers rather than through the head pointer. Both outcomes of the pop are found
+  // from registers, and the pop, which is late, only picks one.
+  logic [6:0] bytes_kept [ENTRIES];
+  logic [6:0] bytes_popped [ENTRIES];
+  logic [6:0] index_kept [ENTRIES];
+  logic [6:0] index_popped [ENTRIES];
+
+  always_comb begin
+    for (int position = 0; position < ENTRIES; position++) begin
+      bytes_kept[position] = queue_bytes[position];
+      index_kept[position] = queue_index[position];
+      if (push && (3'(position) == count)) begin
+        bytes_kept[position] = write_bytes;
+        index_kept[position] = write_index;
+      end
+      bytes_popped[position] = queue_bytes[(position < ENTRIES - 1) ? position + 1 : position];
+      index_popped[position] = queue_index[(position < ENTRIES - 1) ? position + 1 : position];
+      if (push && (3'(position + 1) == count)) begin
+        bytes_popped[position] = write_bytes;
+        index_popped[position] = write_index;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int position = 0; position < ENTRIES; position++) begin
-      if (push && (3'(position) == (count - 3'(pop)))) begin
-        queue_bytes[position] <= write_bytes;
-        queue_index[position] <= write_index;
-      end else if (pop && (position < ENTRIES - 1)) begin
-        queue_bytes[position] <= queue_bytes[position+1];
-        queue_index[position] <= queue_index[position+1];
-      end
+      queue_bytes[position] <= pop ? bytes_popped[position] : bytes_kept[position];
+      queue_index[position] <= pop ? index_popped[position] : index_kept[position];
     end
   end
 
@@ -83,7 +101,6 @@ module ingress_buffer (
 
   always_comb begin
     for (int position = 0; position < ENTRIES; position++) begin
-      held_valid[position] = 3'(position) < count;
       held_index[position] = queue_index[position];
     end
   end
@@ -91,14 +108,30 @@ module ingress_buffer (
   // OLDEST BEAT
   // The lane is picked by a registered one-hot select, kept once for each quarter of the
   // lane, which takes the select decode and most of its fan-out off the parser's paths.
+  // The next select is the same one, the next lane or the first lane of the next entry.
   logic [3:0][4*ENTRIES-1:0] pick;
+  logic [3:0][4*ENTRIES-1:0] pick_next_lane;
+  logic [3:0][4*ENTRIES-1:0] pick_next_entry;
+
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      pick_next_lane[quarter] = '0;
+      pick_next_entry[quarter] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        pick_next_lane[quarter][4*entry+1+:3] = pick[quarter][4*entry+:3];
+        pick_next_entry[quarter][4*((entry + 1) % ENTRIES)] = |pick[quarter][4*entry+:4];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int quarter = 0; quarter < 4; quarter++) begin
       if (reset) begin
         pick[quarter] <= (4*ENTRIES)'(1);
-      end else begin
-        pick[quarter] <= (4*ENTRIES)'(1) << {next_head, next_lane};
+      end else if (pop) begin
+        pick[quarter] <= pick_next_entry[quarter];
+      end else if (advance) begin
+        pick[quarter] <= pick_next_lane[quarter];
       end
     end
   end
@@ -117,15 +150,26 @@ module ingress_buffer (
   end
 
   // POINTERS
+  always_comb begin
+    count_kept = count + 3'(push);
+    count_popped = count + 3'(push) - 3'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= 2'd0;
       count <= 3'd0;
       free <= 3'(ENTRIES);
+      held_valid <= '0;
+    end else if (pop) begin
+      head <= slot_after(head, 3'd1);
+      count <= count_popped;
+      free <= 3'(ENTRIES) - count_popped;
+      held_valid <= {push & held_valid[2], held_valid[2] | (push & held_valid[1]), held_valid[1] | push};
     end else begin
-      head <= next_head;
-      count <= count + 3'(push) - 3'(pop);
-      free <= 3'(ENTRIES) - (count + 3'(push) - 3'(pop));
+      count <= count_kept;
+      free <= 3'(ENTRIES) - count_kept;
+      held_valid <= {held_valid[2] | (push & held_valid[1]), held_valid[1] | (push & held_valid[0]), held_valid[0] | push};
     end
   end
 

@@ -14,17 +14,20 @@ module pdu_parser
   input  logic [4:0]    lane_start,     // bounds of the head's lane, also offered with a close
   input  logic [4:0]    lane_end,
   input  logic [4:0]    lane_span,      // lane_end - lane_start, kept in a register
+  input  logic          load,           // the state register takes load_state
   input  residue_word_t load_state,
   input  logic          late_fatal,     // a later stage failed this run's header
   input  logic          issue,          // the offered lane enters P1
   input  logic          stall,          // P1 holds its lane
 
   output logic [4:0]    consumed_end,   // this cycle parses lane_start up to here
+  output logic          lane_whole,     // consumed_end is lane_end
   output logic          digest_open,    // a digest range is open at the lane start
   output logic          data_present,   // the whole lane, uncut, carries data bytes
   output logic          data_at_zero,   // and its first data byte is byte 0
   output parse_lane_t   lane_out,
-  output digest_ranges_t ranges_out     // digest ranges of lane_out
+  output digest_ranges_t ranges_out,    // digest ranges of lane_out
+  output seed_select_t  seed_select [4]  // seed choice of lane_out, a copy per seed byte
 );
 
   residue_word_t state;
@@ -43,6 +46,7 @@ module pdu_parser
   logic        only_digest_left;
   logic        data_ends;
   logic [4:0]  data_end_position;
+  logic [4:0]  data_end_distance;
   logic        data_end_here;
   logic        header_close_here;
   logic [4:0]  header_close_position;
@@ -53,8 +57,9 @@ module pdu_parser
 
   // A failure found after P0 only marks the lane dropped and the state fatal; the lane is
   // otherwise parsed as usual, which nothing downstream of a dropped lane can see.
+  // A run's first lane finds its loaded state in the register.
   always_comb begin
-    current = run_start ? load_state : state;
+    current = state;
     span = lane_span;
     live = ~current.fatal & ~run_close;
 
@@ -69,6 +74,7 @@ module pdu_parser
     data_ends = current.plen_known & current.h2c & (current.bytes_left > 20'(digest_bytes))
               & (current.bytes_left[19:6] == 14'd0) & (current.bytes_left[5:0] <= (6'(span) + 6'(digest_bytes)));
     data_end_position = only_digest_left ? lane_start : (data_ends ? lane_start + data_left : lane_end);
+    data_end_distance = only_digest_left ? 5'd0 : (data_ends ? data_left : span);
     data_end_here = data_ends & ((current.offset == 8'd255)
                   | ((9'(current.pdo) + 9'(digest_bytes)) < (9'(current.offset) + 9'(current.bytes_left[4:0]))));
 
@@ -90,7 +96,24 @@ module pdu_parser
     lane_used = run_close ? 5'd0 : end_used;
   end
 
+  // A distance from the lane start against the end of the lane as used, compared with
+  // each end in parallel and picked by the cut.
+  function automatic logic within_used(input logic [8:0] distance, input logic cut_header, input logic cut_boundary,
+                                       input logic [4:0] header_distance, input logic [4:0] boundary_distance,
+                                       input logic [4:0] whole_distance);
+    if (cut_header) begin
+      within_used = distance < 9'(header_distance);
+    end else if (cut_boundary) begin
+      within_used = distance < 9'(boundary_distance);
+    end else begin
+      within_used = distance < 9'(whole_distance);
+    end
+  endfunction
+
   assign consumed_end = lane_used;
+
+  // The cut lane whose header ends exactly at the lane end still counts as whole.
+  assign lane_whole = header_cut ? ((9'(current.offset) + 9'(span)) == 9'd24) : ~boundary_cut;
 
   // HEADER BYTES 0 TO 7 OF THE PDU IN THE LANE
   // A cut lane holds no header bytes, so they are found for the whole lane. Before byte 8
@@ -107,6 +130,12 @@ module pdu_parser
   logic [15:0]      type_byte;
   logic [15:0]      high_nibble_set;
   logic [15:0]      byte_set;
+  logic [15:0][8:0] zero_below;    // bits below j of the byte at a position are all 0
+  logic [19:6]      plen_borrowed; // bits of plen_assembled[19:6] that a borrow flips
+  logic [8:0]       stored_zero_middle;
+  logic [4:0]       stored_zero_top;
+  logic [8:0]       zero_middle;
+  logic [4:0]       zero_top;
 
   // The type byte and the PLEN bits above 19 are reduced to a flag per byte before they
   // are selected.
@@ -115,11 +144,18 @@ module pdu_parser
       type_byte[position] = lane_data[8*position+:8] == 8'h06;
       high_nibble_set[position] = |lane_data[8*position+4+:4];
       byte_set[position] = |lane_data[8*position+:8];
+      for (int bits = 0; bits < 9; bits++) begin
+        zero_below[position][bits] = (lane_data[8*position+:8] & 8'((9'd1 << bits) - 9'd1)) == 8'h00;
+      end
     end
     header_base = current.plen_known ? old_end : lane_start - current.offset[4:0];
     for (int k = 0; k < 8; k++) begin
-      header_valid[k] = live & (current.plen_known ? old_ends : (current.offset <= 8'(k)))
-                      & ((header_base + 5'(k)) < lane_end);
+      // header_base + k against lane_end, taken from the lane start
+      if (current.plen_known) begin
+        header_valid[k] = live & old_ends & ((current.bytes_left[4:0] + 5'(k)) < span);
+      end else begin
+        header_valid[k] = live & (current.offset <= 8'(k)) & ((5'(k) - current.offset[4:0]) < span);
+      end
       header_byte[k] = lane_data[8*(4'(header_base + 5'(k)))+:8];
     end
     new_start = current.plen_known & header_valid[0];
@@ -138,35 +174,61 @@ module pdu_parser
     end
     plen_high = (header_valid[6] & high_nibble_set[4'(header_base + 5'd6)])
               | (header_valid[7] & byte_set[4'(header_base + 5'd7)]);
+
+    // A borrow out of PLEN's low six bits flips each higher bit whose lower bits above
+    // bit 5 are all 0. Those zero runs are found per byte before the bytes are selected,
+    // so the decrement does not wait for the selected bytes.
+    for (int bits = 0; bits < 9; bits++) begin
+      stored_zero_middle[bits] = new_start | ((current.bytes_left[15:8] & 8'((9'd1 << bits) - 9'd1)) == 8'h00);
+    end
+    for (int bits = 0; bits < 5; bits++) begin
+      stored_zero_top[bits] = new_start | ((current.bytes_left[19:16] & 4'((5'd1 << bits) - 5'd1)) == 4'h0);
+    end
+    zero_middle = header_valid[5] ? zero_below[4'(header_base + 5'd5)] : stored_zero_middle;
+    zero_top = header_valid[6] ? zero_below[4'(header_base + 5'd6)][4:0] : stored_zero_top;
+    plen_borrowed[6] = 1'b1;
+    plen_borrowed[7] = ~plen_assembled[6];
+    for (int bits = 0; bits < 8; bits++) begin
+      plen_borrowed[8+bits] = ~plen_assembled[6] & ~plen_assembled[7] & zero_middle[bits];
+    end
+    for (int bits = 0; bits < 4; bits++) begin
+      plen_borrowed[16+bits] = ~plen_assembled[6] & ~plen_assembled[7] & zero_middle[8] & zero_top[bits];
+    end
   end
 
   // BYTE CLASSIFICATION
-  // Positions are compared with thresholds of the old PDU, whose byte offset at position p
-  // is current.offset + p - lane_start.
-  logic [4:0]  header_limit;
-  logic [4:0]  field_low;
-  logic [4:0]  field_high;
-  logic [4:0]  header_digest_low;
-  logic [4:0]  header_digest_high;
+  // A position p at or after lane_start is taken by its distance from the lane start,
+  // p - lane_start, which is known from a register. The old PDU's thresholds become
+  // distances from the lane start (the threshold less current.offset), so no position is
+  // added up before the compares.
   logic [4:0]  data_low;
+  logic [4:0]  distance_10;
+  logic [4:0]  distance_20;
+  logic [4:0]  distance_24;
+  logic [4:0]  distance_28;
+  logic [8:0]  distance_data;
+  logic [4:0]  old_length;
   logic [3:0]  field_base;
   logic [1:0]  header_digest_base;
-  logic [1:0]  data_digest_base;
+
+  function automatic logic [4:0] distance_to(input logic [7:0] offset, input logic [4:0] threshold);
+    distance_to = (offset < 8'(threshold)) ? threshold - offset[4:0] : 5'd0;
+  endfunction
 
   function automatic logic [4:0] position_at(input logic [4:0] start, input logic [8:0] distance);
     position_at = (distance > 9'd16) ? 5'd31 : start + distance[4:0];
   endfunction
 
   always_comb begin
-    header_limit = position_at(lane_start, (current.offset < 8'd24) ? 9'd24 - 9'(current.offset) : 9'd0);
-    field_low = position_at(lane_start, (current.offset < 8'd10) ? 9'd10 - 9'(current.offset) : 9'd0);
-    field_high = position_at(lane_start, (current.offset < 8'd20) ? 9'd20 - 9'(current.offset) : 9'd0);
-    header_digest_low = position_at(lane_start, (current.offset < 8'd24) ? 9'd24 - 9'(current.offset) : 9'd0);
-    header_digest_high = position_at(lane_start, (current.offset < 8'd28) ? 9'd28 - 9'(current.offset) : 9'd0);
-    data_low = position_at(lane_start, (current.pdo > current.offset) ? 9'(current.pdo) - 9'(current.offset) : 9'd0);
-    field_base = current.offset[3:0] - 4'd9 - lane_start[3:0];
-    header_digest_base = current.offset[1:0] - lane_start[1:0];
-    data_digest_base = lane_start[1:0] + current.bytes_left[1:0];
+    distance_10 = distance_to(current.offset, 5'd10);
+    distance_20 = distance_to(current.offset, 5'd20);
+    distance_24 = distance_to(current.offset, 5'd24);
+    distance_28 = distance_to(current.offset, 5'd28);
+    distance_data = (current.pdo > current.offset) ? 9'(current.pdo) - 9'(current.offset) : 9'd0;
+    data_low = position_at(lane_start, distance_data);
+    old_length = old_ends ? current.bytes_left[4:0] : 5'd31;
+    field_base = current.offset[3:0] - 4'd9;
+    header_digest_base = current.offset[1:0];
   end
 
   logic [15:0] in_lane;
@@ -177,45 +239,63 @@ module pdu_parser
   logic [15:0] data_digest_mask;
   logic [63:0] field_code;
   logic [31:0] digest_index;
-  logic [4:0]  new_offset;
   logic [15:0] whole_data_mask;
+  logic [4:0]  from_start;
+  logic [4:0]  new_offset;
+  logic        after_data_low;
+  logic        before_data_end;
+  logic        before_used_end;
 
   always_comb begin
     for (int position = 0; position < 16; position++) begin
-      in_lane[position] = live & (5'(position) >= lane_start) & (5'(position) < end_used);
-      old_part[position] = ~old_ends | (5'(position) < old_end);
-      new_offset = 5'(position) - old_end;
+      from_start = 5'(position) - lane_start;
+      after_data_low = (5'(position) >= lane_start) & (9'(from_start) >= distance_data);
+      if (only_digest_left) begin
+        before_data_end = 1'b0;
+      end else if (data_ends) begin
+        before_data_end = from_start < data_left;
+      end else begin
+        before_data_end = 5'(position) < lane_end;
+      end
+      if (header_cut) begin
+        before_used_end = from_start < distance_24;
+      end else if (boundary_cut) begin
+        before_used_end = from_start < current.bytes_left[4:0];
+      end else begin
+        before_used_end = 5'(position) < lane_end;
+      end
+      in_lane[position] = live & (5'(position) >= lane_start) & before_used_end;
+      old_part[position] = from_start < old_length;
+      new_offset = from_start - current.bytes_left[4:0];
       header_mask[position] = 1'b0;
       header_digest_mask[position] = 1'b0;
       data_digest_mask[position] = 1'b0;
       field_code[4*position+:4] = 4'd0;
       digest_index[2*position+:2] = 2'd0;
       // Data and data digest bytes come after byte 8, where the type is the stored one.
-      data_mask[position] = in_lane[position] & current.h2c & current.plen_known
-                          & (5'(position) >= data_low) & (5'(position) < data_end_position);
+      data_mask[position] = in_lane[position] & current.h2c & current.plen_known & after_data_low & before_data_end;
       if (in_lane[position] && old_part[position] && current.h2c && current.plen_known && current.ddgst
-          && (5'(position) >= data_end_position)) begin
+          && !before_data_end) begin
         data_digest_mask[position] = 1'b1;
       end
       if (in_lane[position] && old_part[position] && old_h2c) begin
-        header_mask[position] = 5'(position) < header_limit;
-        if ((5'(position) >= field_low) && (5'(position) < field_high)) begin
-          field_code[4*position+:4] = field_base + 4'(position);
+        header_mask[position] = from_start < distance_24;
+        if ((from_start >= distance_10) && (from_start < distance_20)) begin
+          field_code[4*position+:4] = field_base + from_start[3:0];
         end
-        if (current.hdgst && (5'(position) >= header_digest_low) && (5'(position) < header_digest_high)) begin
+        if (current.hdgst && (from_start >= distance_24) && (from_start < distance_28)) begin
           header_digest_mask[position] = 1'b1;
-          digest_index[2*position+:2] = header_digest_base + 2'(position);
+          digest_index[2*position+:2] = header_digest_base + from_start[1:0];
         end
       end
       if (data_digest_mask[position]) begin
         // counted back from the PDU end, so a digest split over lanes keeps its order
-        digest_index[2*position+:2] = 2'(position) - data_digest_base;
+        digest_index[2*position+:2] = from_start[1:0] - current.bytes_left[1:0];
       end
       // Data bytes lie before the data end, so they never belong to a new PDU. A cut only
       // shortens the lane, so these bytes include those of a cut lane.
-      whole_data_mask[position] = live & current.h2c & current.plen_known & (5'(position) >= lane_start)
-                                & (5'(position) < lane_end) & (5'(position) >= data_low)
-                                & (5'(position) < data_end_position);
+      whole_data_mask[position] = live & current.h2c & current.plen_known & (5'(position) < lane_end)
+                                & after_data_low & before_data_end;
       if (in_lane[position] && !old_part[position] && next_h2c) begin
         header_mask[position] = 1'b1;
         if (new_offset >= 5'd10) begin
@@ -239,6 +319,14 @@ module pdu_parser
   logic          pause_full;
   logic          pause_header;
 
+  // PLEN less the bytes used, with the bits that a borrow flips found ahead
+  function automatic logic [19:0] less_plen(input logic [19:0] count, input logic [19:6] borrowed,
+                                            input logic [4:0] amount);
+    logic [6:0]  low;
+    low = {1'b0, count[5:0]} - {2'b00, amount};
+    less_plen = {low[6] ? count[19:6] ^ borrowed : count[19:6], low[5:0]};
+  endfunction
+
   // A 20-bit count less a lane's worth of bytes: the upper bits are decremented in parallel
   // and picked by the borrow of the low six.
   function automatic logic [19:0] less_small(input logic [19:0] count, input logic [4:0] amount);
@@ -248,7 +336,7 @@ module pdu_parser
   endfunction
 
   always_comb begin
-    used_new = lane_end - old_end;
+    used_new = span - current.bytes_left[4:0];
     offset_sum = 9'(current.offset) + 9'(span);
     offset_saturated = (offset_sum > 9'd255) ? 9'd255 : offset_sum;
 
@@ -281,7 +369,7 @@ module pdu_parser
         next_full.pdo = 8'd0;
         next_full.bytes_left = 20'd0;
       end else if (used_new >= 5'd8) begin
-        next_full.bytes_left = less_small(plen_assembled, used_new);
+        next_full.bytes_left = less_plen(plen_assembled, plen_borrowed, used_new);
       end else begin
         next_full.bytes_left = plen_assembled;
       end
@@ -292,7 +380,7 @@ module pdu_parser
       end else if (offset_sum >= 9'd8) begin
         next_full.plen_known = 1'b1;
         // the offset here is at most 7 + 16
-        next_full.bytes_left = less_small(plen_assembled, offset_sum[4:0]);
+        next_full.bytes_left = less_plen(plen_assembled, plen_borrowed, offset_sum[4:0]);
       end else begin
         next_full.bytes_left = plen_assembled;
       end
@@ -348,9 +436,11 @@ module pdu_parser
   always_comb begin
     whole = ~header_cut & ~boundary_cut;
     data_high = (data_end_position < end_used) ? data_end_position : end_used;
-    data_found = live & current.h2c & current.plen_known & (data_low < data_high);
-    old_header_found = live & old_h2c & (lane_start < header_limit) & (lane_start < end_used)
-                     & (~old_ends | (lane_start < old_end));
+    data_found = live & current.h2c & current.plen_known & (distance_data < 9'(data_end_distance))
+               & within_used(distance_data, header_cut, boundary_cut, distance_24, current.bytes_left[4:0], span);
+    old_header_found = live & old_h2c & (current.offset < 8'd24)
+                     & within_used(9'd0, header_cut, boundary_cut, distance_24, current.bytes_left[4:0], span)
+                     & (~old_ends | (current.bytes_left[4:0] != 5'd0));
 
     lane = '0;
     lane.run_start = run_start;
@@ -386,7 +476,10 @@ module pdu_parser
     // header range geometry
     // A type byte in the lane opens a header at the lane start when the old PDU is still in
     // its header, or else at the old PDU's end.
-    header_found = old_header_found | (old_ends & (old_end < end_used) & next_h2c);
+    header_found = old_header_found
+                 | (old_ends & within_used(9'(current.bytes_left[4:0]), header_cut, boundary_cut, distance_24,
+                                           current.bytes_left[4:0], span)
+                    & next_h2c);
     lane.header_open = lane.type_seen & header_found;
     lane.header_open_position = lane.header_open ? (old_header_found ? lane_start[3:0] : old_end[3:0]) : 4'd0;
     lane.header_close = header_close_here;
@@ -441,12 +534,30 @@ module pdu_parser
     .gated_clk   (lane_clk)
   );
 
-  parse_lane_t lane_record;
+  // The record is held inverted, so that the flip-flops' inverted outputs drive the
+  // later stages without inverters.
+  parse_lane_t lane_record_inverted;
   logic        lane_out_valid;
 
+  digest_ranges_t ranges;
+
+  assign ranges = digest_ranges(lane, header_found, data_found);
+
   always_ff @(posedge lane_clk) begin
-    lane_record <= lane;
-    ranges_out <= digest_ranges(lane, header_found, data_found);
+    lane_record_inverted <= ~lane;
+    ranges_out <= ranges;
+  end
+
+  // Each copy of the seed choice drives one byte of the two seeds in the engine, which
+  // keeps the select nets short ahead of the digest unit.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_seed_select
+    always_ff @(posedge lane_clk) begin
+      seed_select[copy].run_start <= lane.run_start;
+      seed_select[copy].loop_fixed <= ranges.loop_seed_fixed;
+      seed_select[copy].loop_position <= ranges.loop_seed_position;
+      seed_select[copy].close_fixed <= ranges.close_seed_fixed;
+      seed_select[copy].close_position <= ranges.close_seed_position;
+    end
   end
 
   // Which range the digest loop runs and which one closes beside it: a header closing with
@@ -500,14 +611,18 @@ module pdu_parser
     end else if (!stall) begin
       lane_out_valid <= issue;
     end
-    if (issue && !stall) begin
+    if (load) begin
+      state <= load_state;
+    end else if (issue && !stall) begin
       state <= lane.state;
+    end
+    if (issue && !stall) begin
       paused <= lane.digest_pause;
     end
   end
 
   always_comb begin
-    lane_out = lane_record;
+    lane_out = ~lane_record_inverted;
     lane_out.valid = lane_out_valid;
   end
 
