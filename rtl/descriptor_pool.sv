@@ -60,7 +60,6 @@ module descriptor_pool
 );
 
   localparam int WORD_W = 87;
-  localparam int COUNT_W = $clog2(SLOTS + 1);
 
   // ARRIVING ITEM
   logic              arrival_meta;
@@ -85,6 +84,8 @@ module descriptor_pool
   logic [SLOTS-1:0]        slot_clear;      // holds a connection clear
   logic [SLOTS-1:0]        slot_meta;       // list: 0 data, 1 metadata
   logic [SLOTS-1:0][6:0]   slot_index;
+  logic [SLOTS-1:0][6:0]   lookup_key;      // copies of slot_index for the lookup and arrivals alone
+  logic [SLOTS-1:0][7:0]   arrival_key;     // list and index
   logic [SLOTS-1:0][1:0]   slot_rank;       // order among the held items of one list
   logic [WORD_W-1:0]       slot_word [SLOTS];
   logic [SLOTS-1:0]        slot_freed;
@@ -105,6 +106,14 @@ module descriptor_pool
   logic         pipe_meta_set;
   logic         pipe_meta_clear;
   logic         arrival_item;
+  logic [3:0]   credit_row_index;           // row written this cycle
+  logic [15:0]  credit_change;              // bits of that row written
+  logic [15:0]  credit_value;
+  logic         credit_row_write;
+  logic [3:0]   cursor_row_index;
+  logic [15:0]  cursor_change;
+  logic [15:0]  cursor_value;
+  logic         cursor_row_write;
 
   // LOOKUP PORT WORDS, FILL AND CLEAR PROGRESS
   logic [WORD_W-1:0] data_word;
@@ -118,24 +127,45 @@ module descriptor_pool
   logic              clear_push;
 
   // FREE SLOTS
-  logic [SLOTS-1:0]   first_free;
-  logic [COUNT_W-1:0] free_count;
-  logic [COUNT_W-1:0] reserved_count;
+  // Counts are kept as thermometer codes, summed as trees: bit k is set for k or more.
+  // Fewer than PREFETCH_SLOTS slots are reserved or full when free and clear slots number
+  // ROOM_W or more.
+  localparam int ROOM_W = SLOTS - PREFETCH_SLOTS + 1;
 
-  assign first_free = ~slot_used & (slot_used + SLOTS'(1));
-
-  always_comb begin
-    free_count = '0;
-    reserved_count = '0;
+  function automatic logic [ROOM_W:1] at_least(input logic [SLOTS-1:0] bits);
+    logic [ROOM_W:1] least [SLOTS];
+    logic [ROOM_W:1] merged;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (!slot_used[slot]) begin
-        free_count = free_count + 1'b1;
-      end
-      if (slot_used[slot] && !slot_clear[slot]) begin
-        reserved_count = reserved_count + 1'b1;
+      least[slot] = ROOM_W'(bits[slot]);
+    end
+    for (int step = 1; step < SLOTS; step = step * 2) begin
+      for (int slot = 0; slot + step < SLOTS; slot = slot + 2 * step) begin
+        merged = least[slot] | least[slot+step];
+        for (int count = 2; count <= ROOM_W; count++) begin
+          for (int part = 1; part < count; part++) begin
+            merged[count] = merged[count] | (least[slot][part] & least[slot+step][count-part]);
+          end
+        end
+        least[slot] = merged;
       end
     end
-  end
+    return least[0];
+  endfunction
+
+  // at most two items are ahead of another of the same list
+  function automatic logic [1:0] rank_of(input logic [ROOM_W:1] ahead);
+    return ahead[2] ? 2'd2 : {1'b0, ahead[1]};
+  endfunction
+
+  logic [SLOTS-1:0]  first_free;
+  logic [SLOTS-1:0]  count_used;            // copies of slot_used for the counts and arrivals
+  logic [SLOTS-1:0]  arrival_used;
+  logic [ROOM_W:1]   free_count;
+  logic [ROOM_W:1]   open_count;            // free or holding a clear
+
+  assign first_free = ~slot_used & (slot_used + SLOTS'(1));
+  assign free_count = at_least(~count_used);
+  assign open_count = at_least(~count_used | slot_clear);
 
   // CONNECTIONS OWNED BY THE PIPELINE
   function automatic logic is_busy(input logic [6:0] index);
@@ -147,32 +177,68 @@ module descriptor_pool
     end
   endfunction
 
-  // LOOKUP OF THE FIRST HELD ITEM OF EACH LIST
-  // The first item's slot is freed this cycle when the cursor stage takes it: its successor
-  // becomes first.
+  // CURSOR STAGE EVENTS
+  // The cursor stage decides late in its cycle, so its events are registered here and
+  // applied to the slots and list state one cycle later, all on the same edge.
+  logic             pipe_data_take;
+  logic             pipe_meta_take;
+  logic [SLOTS-1:0] pipe_data_slot;         // slot of the item taken
+  logic [SLOTS-1:0] pipe_meta_slot;
+  logic             pipe_ended;
+
+  // LOOKUP OF THE NEXT HELD ITEMS OF EACH LIST
+  // An item taken last cycle still holds its slot and rank 0, so the lookup starts behind it.
+  // For the data list the next two items are read, and a take by the cursor stage in this
+  // cycle picks between them at the output, not at the slot multiplexers.
+  logic             data_skip;
+  logic             meta_skip;
   logic [SLOTS-1:0] data_first;
+  logic [SLOTS-1:0] data_second;
   logic [SLOTS-1:0] meta_first;
   logic             data_found;
+  logic             data_second_found;
   logic             meta_found;
   logic [SLOTS-1:0] data_taken;             // slots presented to the cursor stage
   logic [SLOTS-1:0] meta_taken;
-  logic             promote_data;
-  logic             promote_meta;
+  logic             lookup_match;
+  logic             pick_data;
+  logic             pick_meta;
 
-  assign promote_data = consume_data & (consume_index == lookup_index);
-  assign promote_meta = consume_meta & (consume_index == lookup_index);
+  assign data_skip = pipe_data_take & (pipe_index == lookup_index);
+  assign meta_skip = pipe_meta_take & (pipe_index == lookup_index);
+  assign lookup_match = consume_index == lookup_index;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      data_first[slot] = slot_full[slot] & ~slot_clear[slot] & ~slot_meta[slot] & (slot_index[slot] == lookup_index)
-                       & (slot_rank[slot] == {1'b0, promote_data});
-      meta_first[slot] = slot_full[slot] & ~slot_clear[slot] & slot_meta[slot] & (slot_index[slot] == lookup_index)
-                       & (slot_rank[slot] == {1'b0, promote_meta});
+      data_first[slot] = slot_full[slot] & ~slot_clear[slot] & ~slot_meta[slot] & (lookup_key[slot] == lookup_index)
+                       & (slot_rank[slot] == {1'b0, data_skip});
+      data_second[slot] = slot_full[slot] & ~slot_clear[slot] & ~slot_meta[slot] & (lookup_key[slot] == lookup_index)
+                        & (slot_rank[slot] == {data_skip, ~data_skip});
+      meta_first[slot] = slot_full[slot] & ~slot_clear[slot] & slot_meta[slot] & (lookup_key[slot] == lookup_index)
+                       & (slot_rank[slot] == {1'b0, meta_skip});
     end
   end
 
-  assign data_found = |data_first;
-  assign meta_found = |meta_first;
+  // Whether an item is found is taken from each rank apart, so that the skip comes last.
+  always_comb begin
+    logic [2:0] data_rank_held;
+    logic [1:0] meta_rank_held;
+    data_rank_held = '0;
+    meta_rank_held = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int rank = 0; rank < 3; rank++) begin
+        data_rank_held[rank] = data_rank_held[rank] | (slot_full[slot] & ~slot_clear[slot] & ~slot_meta[slot]
+                             & (lookup_key[slot] == lookup_index) & (slot_rank[slot] == 2'(rank)));
+      end
+      for (int rank = 0; rank < 2; rank++) begin
+        meta_rank_held[rank] = meta_rank_held[rank] | (slot_full[slot] & ~slot_clear[slot] & slot_meta[slot]
+                             & (lookup_key[slot] == lookup_index) & (slot_rank[slot] == 2'(rank)));
+      end
+    end
+    data_found = data_skip ? data_rank_held[1] : data_rank_held[0];
+    data_second_found = data_skip ? data_rank_held[2] : data_rank_held[1];
+    meta_found = meta_skip ? meta_rank_held[1] : meta_rank_held[0];
+  end
 
   // FILL CANDIDATE UNDER THE POINTER
   logic [SLOTS-1:0] fill_pointer;           // one-hot, walks the slots
@@ -182,6 +248,9 @@ module descriptor_pool
   logic             pointer_meta;
   logic             pointer_context;
   logic [6:0]       pointer_index;
+  logic [15:0]      pointer_row;            // decoded list state row and bit of the pointer's list
+  logic [15:0]      pointer_bit;
+  logic             pointer_cursor;
   logic [SLOTS-1:0] pointer_slot;
   logic             pointer_ready;
   logic             fill_ready;             // the slot looked at last cycle may be filled
@@ -189,8 +258,7 @@ module descriptor_pool
   logic [6:0]       fill_ready_index;
   logic             fill_ready_meta;
   logic             fill_ready_context;
-  logic [2:0]       fill_denied;
-  logic             fill_force;
+  logic             fill_ready_cursor;      // the list's cursor word holds an entry
   logic             fill_try;
   logic             fill_steal;
   logic             clear_steal;
@@ -203,6 +271,8 @@ module descriptor_pool
     pointer_meta <= 1'b0;
     pointer_context <= 1'b0;
     pointer_index <= '0;
+    pointer_row <= '0;
+    pointer_bit <= '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (fill_pointer[slot]) begin
         pointer_full <= slot_full[slot];
@@ -211,6 +281,8 @@ module descriptor_pool
         pointer_meta <= slot_meta[slot];
         pointer_context <= slot_word[slot][WORD_W-1];
         pointer_index <= slot_index[slot];
+        pointer_row <= 16'(1) << slot_index[slot][6:3];
+        pointer_bit <= 16'(1) << {slot_index[slot][2:0], slot_meta[slot]};
       end
     end
     pointer_slot <= fill_pointer;
@@ -218,9 +290,16 @@ module descriptor_pool
 
   // A context needs an empty data cursor too: in list order it follows the last entry of the
   // transfer before it, so the transfer has ended when that entry is used up. The cursor bit
-  // is read only when no update of it is on its way.
-  assign pointer_ready = pointer_full & ~pointer_clear & pointer_first & ~slots_changed
-                       & ~cursor_bits[{pointer_index, pointer_meta}] & ~pipe_event & ~fill_pending;
+  // is read a cycle later, after a cycle in which only a clear could write it, and the
+  // clearing connection is not filled.
+  assign pointer_ready = pointer_full & ~pointer_clear & pointer_first & ~slots_changed & ~pipe_event & ~fill_pending;
+
+  always_comb begin
+    pointer_cursor = 1'b0;
+    for (int row = 0; row < 16; row++) begin
+      pointer_cursor = pointer_cursor | (pointer_row[row] & (|(pointer_bit & cursor_bits[16*row +: 16])));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -235,50 +314,85 @@ module descriptor_pool
     fill_ready_index <= pointer_index;
     fill_ready_meta <= pointer_meta;
     fill_ready_context <= pointer_context;
+    fill_ready_cursor <= pointer_cursor;
   end
 
-  // One fill at a time, none while the cursor bits of a pipeline event are written, none for a
-  // connection being cleared. The slot is checked again: it may have been freed.
-  assign fill_force = fill_denied == 3'd7;
-  assign fill_try = fill_ready & (|(fill_ready_slot & slot_full)) & ~is_busy(fill_ready_index) & ~fill_valid
-                  & ~fill_pending & ~pipe_event & ~clear_steal & ~clear_written
-                  & ~(clearing & (fill_ready_index == clearing_index));
-  assign fill_steal = fill_try & (fill_force | (fill_ready_meta ? ~meta_found : ~data_found));
+  // One fill at a time, none while the cursor bits of a pipeline event are written, none
+  // while a clear is under way. The slot is checked again: it may have been freed.
+  assign fill_try = fill_ready & ~fill_ready_cursor & (|(fill_ready_slot & slot_full)) & ~is_busy(fill_ready_index)
+                  & ~fill_valid & ~fill_pending & ~pipe_event & ~clearing;
+  assign fill_steal = fill_try;
 
   // READ PORTS
-  // A fill or a clear borrows the lookup port of its list for one cycle; the lookup then
-  // shows no item and the cursor stage waits a cycle at most. A clear selects no slot, so
-  // its word data is zero.
+  // The data list has a first and a second read port. A fill or a clear borrows the second
+  // data port, or the metadata port, for one cycle, so the cursor stage may then wait a
+  // cycle. A clear loads zero words.
+  // A metadata item is taken only where a block closes, and blocks are 512 bytes or more,
+  // so one list never has takes in consecutive cycles. The metadata list has one port, and
+  // the lookup after a take shows no item.
+  logic              data_steal;
+  logic              meta_steal;
   logic [SLOTS-1:0]  data_select;
   logic [SLOTS-1:0]  meta_select;
   logic [WORD_W-1:0] data_read;
+  logic [WORD_W-1:0] data_read_second;
   logic [WORD_W-1:0] meta_read;
-  logic              data_present;
-  logic              meta_present;
+  logic              data_valid_first;
+  logic              data_valid_second;
+  logic              meta_valid_first;
+  logic [WORD_W-1:0] data_word_first;
+  logic [WORD_W-1:0] data_word_second;
+  logic [85:3]       meta_word_first;
+  logic [SLOTS-1:0]  data_taken_first;
+  logic [SLOTS-1:0]  data_taken_second;
+  logic [SLOTS-1:0]  meta_taken_first;
 
-  assign data_present = data_found & ~clear_steal & ~(fill_steal & ~fill_ready_meta);
-  assign meta_present = meta_found & ~clear_steal & ~(fill_steal & fill_ready_meta);
+  assign data_steal = clear_steal | (fill_steal & ~fill_ready_meta);
+  assign meta_steal = clear_steal | (fill_steal & fill_ready_meta);
 
   always_comb begin
-    data_select = data_present ? data_first : ((fill_steal & ~fill_ready_meta) ? fill_ready_slot : '0);
-    meta_select = meta_present ? meta_first : ((fill_steal & fill_ready_meta) ? fill_ready_slot : '0);
+    data_select = (fill_steal & ~fill_ready_meta) ? fill_ready_slot : data_second;
+    meta_select = (fill_steal & fill_ready_meta) ? fill_ready_slot : meta_first;
     data_read = '0;
+    data_read_second = '0;
     meta_read = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      data_read = data_read | ({WORD_W{data_select[slot]}} & slot_word[slot]);
+      data_read = data_read | ({WORD_W{data_first[slot]}} & slot_word[slot]);
+      data_read_second = data_read_second | ({WORD_W{data_select[slot]}} & slot_word[slot]);
       meta_read = meta_read | ({WORD_W{meta_select[slot]}} & slot_word[slot]);
     end
   end
 
-  // Items that arrive in this cycle are seen by the next lookup.
+  // Items that arrive in this cycle are seen by the next lookup. A take of the looked-up
+  // list in this cycle, known only late, picks the second item.
   always_ff @(posedge clk) begin
-    data_item_valid <= data_present;
-    meta_item_valid <= meta_present;
-    data_taken <= data_first;
-    meta_taken <= meta_first;
-    data_word <= data_read;
-    meta_word <= meta_read[85:3];
+    if (reset) begin
+      pick_data <= 1'b0;
+      pick_meta <= 1'b0;
+    end else begin
+      pick_data <= consume_data & lookup_match;
+      pick_meta <= consume_meta & lookup_match;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    data_valid_first <= data_found;
+    data_valid_second <= data_second_found & ~data_steal;
+    meta_valid_first <= meta_found & ~meta_steal;
+    data_taken_first <= data_first;
+    data_taken_second <= data_second;
+    meta_taken_first <= meta_first;
+    data_word_first <= data_read;
+    data_word_second <= clear_steal ? '0 : data_read_second;
+    meta_word_first <= clear_steal ? '0 : meta_read[85:3];
+  end
+
+  assign data_item_valid = pick_data ? data_valid_second : data_valid_first;
+  assign meta_item_valid = meta_valid_first & ~pick_meta;
+  assign data_word = pick_data ? data_word_second : data_word_first;
+  assign meta_word = meta_word_first;
+  assign data_taken = pick_data ? data_taken_second : data_taken_first;
+  assign meta_taken = meta_taken_first;
 
   assign data_item.last = data_word[85];
   assign data_item.kind = data_word[86] ? KIND_CONTEXT : KIND_DATA;
@@ -300,7 +414,6 @@ module descriptor_pool
       fill_valid <= 1'b0;
       fill_pending <= 1'b0;
       fill_pointer <= SLOTS'(1);
-      fill_denied <= '0;
     end else begin
       fill_valid <= fill_steal;
       if (fill_go && !fill_context) begin
@@ -309,11 +422,6 @@ module descriptor_pool
         fill_pending <= 1'b0;
       end
       fill_pointer <= {fill_pointer[SLOTS-2:0], fill_pointer[SLOTS-1]};
-      if (fill_steal) begin
-        fill_denied <= '0;
-      end else if (fill_try) begin
-        fill_denied <= fill_denied + 3'd1;
-      end
     end
   end
 
@@ -399,9 +507,12 @@ module descriptor_pool
   logic          mask_meta_entry;
   logic          mask_context;
   logic          mask_clear;
+  logic [11:0]   mask_clear_part;           // copies of mask_clear, one for each 32 mask bits
+  logic [383:0]  clear_mask;
 
   always_ff @(posedge clk) begin
     mask_clear <= clear_steal;
+    mask_clear_part <= {12{clear_steal}};
     mask_data_entry <= clear_steal | (fill_steal & ~fill_ready_meta & ~fill_ready_context);
     mask_meta_entry <= clear_steal | (fill_steal & fill_ready_meta);
     mask_context <= clear_steal | (fill_steal & fill_ready_context);
@@ -415,23 +526,20 @@ module descriptor_pool
     write_residue_word = '0;
     write_residue_mask = '0;
 
-    write_data_word.address = data_word[63:0];
-    write_data_word.entry_left = data_word[84:64];
-    write_data_word.entry_last = data_word[85];
+    write_data_word.address = data_word_second[63:0];
+    write_data_word.entry_left = data_word_second[84:64];
+    write_data_word.entry_last = data_word_second[85];
     write_data_word.entry_valid = mask_data_entry & ~mask_clear;
     write_data_word.active = mask_context & ~mask_clear;
-    write_data_word.block_4k = data_word[0];
-    write_data_word.application_tag = data_word[79:64];
+    write_data_word.block_4k = data_word_second[0];
+    write_data_word.application_tag = data_word_second[79:64];
     write_meta_word.address = meta_word[63:3];
     write_meta_word.entry_left = meta_word[84:67];
     write_meta_word.entry_last = meta_word[85];
     write_meta_word.entry_valid = mask_meta_entry & ~mask_clear;
-    write_meta_word.reference_tag = data_word[63:32];
-    write_residue_word.ttag = {data_word[11:1], data_word[84:80]};
+    write_meta_word.reference_tag = data_word_second[63:32];
+    write_residue_word.ttag = {data_word_second[11:1], data_word_second[84:80]};
 
-    write_data_mask = {$bits(data_word_t){mask_clear}};
-    write_meta_mask = {$bits(meta_word_t){mask_clear}};
-    write_residue_mask = {$bits(residue_word_t){mask_clear}};
     write_data_mask.address = {64{mask_data_entry}};
     write_data_mask.entry_left = {21{mask_data_entry}};
     write_data_mask.entry_last = mask_data_entry;
@@ -453,12 +561,20 @@ module descriptor_pool
   assign word_write = clear_write | fill_write;
   assign word_index = clear_loaded ? clearing_index : fill_index;
   assign word_data = {write_meta_word, write_data_word, write_residue_word};
-  assign word_mask = {write_meta_mask, write_data_mask, write_residue_mask};
+
+  always_comb begin
+    for (int part = 0; part < 12; part++) begin
+      clear_mask[32*part +: 32] = {32{mask_clear_part[part]}};
+    end
+  end
+
+  // a clear writes every bit of the three words
+  assign word_mask = {write_meta_mask, write_data_mask, write_residue_mask} | clear_mask;
 
   // CREDIT CANDIDATES
   // A list is looked at when an item of it arrives or is filled, or when its cursor stage
-  // takes or uses up an item, from one register each. Otherwise the list of the slot under the fill pointer
-  // and the next list of a scan over all of them take turns. A list whose change was written
+  // takes or uses up an item, from one register each. Otherwise the list of the slot under
+  // the fill pointer and the next list of a scan over all of them take turns. A list whose change was written
   // over, or that found no slot for a reservation, is met again by the pointer or the scan.
   logic                       fill_change;
   logic [7:0]                 fill_change_list;
@@ -471,17 +587,24 @@ module descriptor_pool
   logic                       pointer_turn;
   logic                       candidate_queued;
   logic [7:0]                 candidate_now;
+  logic [7:0]                 next_list;      // taken at the last pop, looked at after the candidate
   logic [6:0]                 candidate_index;
+  logic [6:0]                 candidate_key;  // copy of candidate_index for the busy checks
   logic                       candidate_meta;
   logic [7:0]                 scan_list;
-  logic [2:0]                 held_count;
-  logic [2:0]                 held_limit;
+  logic [ROOM_W:1]            held_in_slots;
+  logic                       held_none;
+  logic                       held_under;
   logic                       candidate_ports;
   logic                       candidate_open;
   logic                       candidate_reservable;
   logic                       candidate_grant;
   logic                       candidate_reserve;
   logic                       candidate_pop;
+  logic [15:0]                candidate_row;  // decoded list state row and bit of the candidate
+  logic [15:0]                candidate_bit;
+  logic [15:0]                credit_row_select;  // copies of the two for the credit bits
+  logic [15:0]                credit_bit_select;
   logic                       grant_pending;  // a grant decided last cycle
   logic                       grant_reserve;
   logic [6:0]                 grant_index;
@@ -507,14 +630,37 @@ module descriptor_pool
     end
   end
 
-  // the next candidate is taken when the current one is looked at
-  always_ff @(posedge clk) begin
+  // Candidates pass through two registers, so that the slots and list bits of the next one
+  // are found from a register. Both move on, on a clock of their own, when the current one
+  // is looked at.
+  logic candidate_clk;
+
+  clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (candidate_pop | reset),
+    .test_enable (test_enable),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     if (reset) begin
+      next_list <= '0;
       candidate_index <= '0;
+      candidate_key <= '0;
       candidate_meta <= 1'b0;
-    end else if (candidate_pop) begin
-      candidate_index <= candidate_now[6:0];
-      candidate_meta <= candidate_now[7];
+      candidate_row <= 16'h0001;
+      candidate_bit <= 16'h0001;
+      credit_row_select <= 16'h0001;
+      credit_bit_select <= 16'h0001;
+    end else begin
+      next_list <= candidate_now;
+      candidate_index <= next_list[6:0];
+      candidate_key <= next_list[6:0];
+      candidate_meta <= next_list[7];
+      candidate_row <= 16'(1) << next_list[6:3];
+      candidate_bit <= 16'(1) << {next_list[2:0], next_list[7]};
+      credit_row_select <= 16'(1) << next_list[6:3];
+      credit_bit_select <= 16'(1) << {next_list[2:0], next_list[7]};
     end
   end
 
@@ -524,38 +670,57 @@ module descriptor_pool
   // A grant waits while an item arrives, so that the item may take the first free slot and a
   // second item of its list in the next cycle still finds no credit. It also waits for the
   // list state ports.
-  // The slots held for the candidate are found a cycle ahead; a count taken while slots
-  // changed is not used.
-  logic [7:0]       held_list;
+  // The slots held for the candidate and the free slot counts are found a cycle ahead, and
+  // are not used when slots changed. The candidate's list bits are read through its decoded
+  // row and bit.
   logic [SLOTS-1:0] held_slots;
+  logic [SLOTS-1:0] held_now;
+  logic [SLOTS-1:0] held_kept;
+  logic             prefetch_room;
+  logic             spare_room;
 
-  assign held_list = candidate_pop ? candidate_now : {candidate_meta, candidate_index};
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      held_now[slot] = slot_used[slot] & ~slot_clear[slot] & (slot_index[slot] == next_list[6:0])
+                     & (slot_meta[slot] == next_list[7]);
+      held_kept[slot] = slot_used[slot] & ~slot_clear[slot] & (slot_index[slot] == candidate_index)
+                      & (slot_meta[slot] == candidate_meta);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      held_slots[slot] <= slot_used[slot] & ~slot_clear[slot] & (slot_index[slot] == held_list[6:0])
-                        & (slot_meta[slot] == held_list[7]);
+    held_slots <= candidate_pop ? held_now : held_kept;
+    prefetch_room <= open_count[ROOM_W] & free_count[2];
+    spare_room <= free_count[3];
+  end
+
+  always_comb begin
+    cursor_at_candidate = 1'b0;
+    credit_at_candidate = 1'b0;
+    for (int row = 0; row < 16; row++) begin
+      cursor_at_candidate = cursor_at_candidate | (candidate_row[row] & (|(candidate_bit & cursor_bits[16*row +: 16])));
+      credit_at_candidate = credit_at_candidate | (credit_row_select[row] & (|(credit_bit_select & credit_bits[16*row +: 16])));
     end
   end
 
   always_comb begin
-    held_count = {2'b00, cursor_at_candidate};
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (held_slots[slot]) begin
-        held_count = held_count + 3'd1;
-      end
+    held_in_slots = at_least(held_slots);
+    held_none = ~cursor_at_candidate & ~held_in_slots[1];
+    // held items and the cursor word stay under the limit: three for data, two for metadata
+    if (candidate_meta) begin
+      held_under = cursor_at_candidate ? ~held_in_slots[1] : ~held_in_slots[2];
+    end else begin
+      held_under = cursor_at_candidate ? ~held_in_slots[2] : ~held_in_slots[3];
     end
-    held_limit = candidate_meta ? 3'd2 : 3'd3;
-    candidate_reservable = ((32'(reserved_count) < PREFETCH_SLOTS) & (free_count >= COUNT_W'(2)))
-                         | (is_busy(candidate_index) & (free_count >= COUNT_W'(3)));
-    candidate_open = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_index))
+    candidate_reservable = prefetch_room | (is_busy(candidate_key) & spare_room);
+    candidate_open = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
                    & ~credit_at_candidate;
     candidate_grant = 1'b0;
     candidate_reserve = 1'b0;
     if (candidate_open) begin
-      if (held_count == 3'd0) begin
+      if (held_none) begin
         candidate_grant = 1'b1;
-      end else if ((held_count < held_limit) && candidate_reservable) begin
+      end else if (held_under && candidate_reservable) begin
         candidate_grant = 1'b1;
         candidate_reserve = 1'b1;
       end
@@ -582,6 +747,8 @@ module descriptor_pool
   localparam int QUEUE = 4;
   logic [QUEUE-1:0][9:0]    queue_entry;
   logic [$clog2(QUEUE):0]   queue_count;
+  logic [$clog2(QUEUE)-1:0] queue_write;
+  logic [$clog2(QUEUE)-1:0] queue_read;
   logic                     queue_room;
   logic                     queue_push;
   logic [9:0]               queue_value;
@@ -593,7 +760,13 @@ module descriptor_pool
                           - ($clog2(QUEUE)+1)'(credit_valid & credit_taken);
 
   always_ff @(posedge clk) begin
-    queue_room <= reset | (queue_count_next < ($clog2(QUEUE)+1)'(QUEUE - 1));
+    if (queue_push && !(credit_valid && credit_taken)) begin
+      queue_room <= reset | (queue_count < ($clog2(QUEUE)+1)'(QUEUE - 2));
+    end else if (!queue_push && credit_valid && credit_taken) begin
+      queue_room <= 1'b1;
+    end else begin
+      queue_room <= reset | (queue_count < ($clog2(QUEUE)+1)'(QUEUE - 1));
+    end
   end
 
   // A clear event goes first, then events, then credits.
@@ -604,7 +777,7 @@ module descriptor_pool
   // A grant is decided in one cycle and made in the next, unless something has changed the
   // lists since; the list is then met again later.
   assign credit_push = grant_pending & queue_room & ~event_push & ~clear_push & ~clear_done & ~item_write
-                     & ~(consume_data | consume_meta | cursor_data_empty | cursor_meta_empty);
+                     & ~pipe_event;
   assign queue_push = credit_push | clear_push | event_push;
 
   always_comb begin
@@ -617,8 +790,14 @@ module descriptor_pool
   end
 
   assign credit_valid = queue_count != 0;
-  assign credit_index = queue_entry[0][6:0];
-  assign credit_kind = queue_entry[0][9:7];
+  assign credit_index = queue_entry[queue_read][6:0];
+  assign credit_kind = queue_entry[queue_read][9:7];
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_entry[queue_write] <= queue_value;
+    end
+  end
 
   // LANDING OF AN ARRIVING ITEM
   logic             arrival_credit;
@@ -627,29 +806,22 @@ module descriptor_pool
   logic [SLOTS-1:0] arrival_reserved;
   logic [SLOTS-1:0] arrival_slot;
   logic [1:0]       arrival_rank;
-  logic [SLOTS-1:0] arrival_ahead;
-  logic             arrival_first;
-  logic             arrival_second;
+  logic [SLOTS-1:0] arrival_ahead;          // before a fill of this cycle
+  logic [SLOTS-1:0] arrival_after_fill;
 
   always_comb begin
     arrival_credit = credit_at_arrival;
     arrival_land = item_write & (arrival_clear | arrival_credit);
     for (int slot = 0; slot < SLOTS; slot++) begin
-      arrival_list[slot] = slot_used[slot] & ~slot_clear[slot] & (slot_index[slot] == arrival_index)
-                         & (slot_meta[slot] == arrival_meta);
+      arrival_list[slot] = arrival_used[slot] & ~slot_clear[slot] & (arrival_key[slot] == {arrival_meta, arrival_index});
     end
     arrival_reserved = arrival_list & ~slot_full;
     arrival_slot = (!arrival_clear && (|arrival_reserved)) ? arrival_reserved : first_free;
     // items of the list that stay after this cycle, at most two ahead of the new one
-    arrival_ahead = arrival_list & slot_full & ~(data_taken & {SLOTS{consume_data}})
-                  & ~(meta_taken & {SLOTS{consume_meta}}) & ~(fill_slot & {SLOTS{fill_go}});
-    arrival_second = 1'b0;
-    arrival_first = 1'b0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      arrival_second = arrival_second | (arrival_ahead[slot] & arrival_first);
-      arrival_first = arrival_first | arrival_ahead[slot];
-    end
-    arrival_rank = arrival_second ? 2'd2 : {1'b0, arrival_first};
+    arrival_ahead = arrival_list & slot_full & ~(pipe_data_slot & {SLOTS{pipe_data_take}})
+                  & ~(pipe_meta_slot & {SLOTS{pipe_meta_take}});
+    arrival_after_fill = arrival_ahead & ~fill_slot;
+    arrival_rank = fill_go ? rank_of(at_least(arrival_after_fill)) : rank_of(at_least(arrival_ahead));
   end
 
   // ROOM FOR ONE MORE UNRESERVED ARRIVAL AFTER THE ONE IN FLIGHT
@@ -660,18 +832,20 @@ module descriptor_pool
   assign room_taken = item_write | (credit_push & grant_reserve);
 
   always_ff @(posedge clk) begin
-    item_room <= ~reset & (free_count >= (room_taken ? COUNT_W'(3) : COUNT_W'(2)));
+    item_room <= ~reset & (room_taken ? free_count[3] : free_count[2]);
   end
 
   // ITEM STORAGE
-  // Each slot's word is written only by an arrival, on a clock of its own.
+  // Each slot's word is written on a clock of its own by every arriving item while the slot
+  // is not full, so that the gate's enable stays short. Only the item that lands makes the
+  // slot full, and the word of a slot that is not full is never read.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic              slot_clk;
     logic [WORD_W-1:0] word;
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (arrival_land & arrival_slot[slot]),
+      .enable      (item_write & ~slot_full[slot]),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
@@ -681,6 +855,34 @@ module descriptor_pool
     end
 
     assign slot_word[slot] = word;
+  end
+
+  // SLOT MATCHES
+  // The slots of the connection or list of a pipeline event, a clear and a fill are found a
+  // cycle ahead, from each slot's list in the next cycle: a free slot takes the list of the
+  // arrival or else of the grant. The clear's slots are used three cycles after its index
+  // is taken at the earliest, so they are found from the index of the cycle before.
+  logic [SLOTS-1:0] pipe_match;
+  logic [SLOTS-1:0] clear_match;
+  logic [SLOTS-1:0] fill_match;
+  logic free_pipe_match;                    // the list a free slot takes matches
+  logic free_clear_match;
+  logic free_fill_match;
+
+  assign free_pipe_match = item_write ? (arrival_index == consume_index) : (grant_index == consume_index);
+  assign free_clear_match = item_write ? (arrival_index == clearing_index) : (grant_index == clearing_index);
+  assign free_fill_match = item_write ? ({arrival_meta, arrival_index} == {fill_ready_meta, fill_ready_index})
+                                      : ({grant_meta, grant_index} == {fill_ready_meta, fill_ready_index});
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pipe_match[slot] <= slot_used[slot] ? (slot_index[slot] == consume_index) : free_pipe_match;
+      clear_match[slot] <= slot_used[slot] ? (slot_index[slot] == clearing_index) : free_clear_match;
+      if (fill_steal) begin
+        fill_match[slot] <= slot_used[slot] ? ({slot_meta[slot], slot_index[slot]} == {fill_ready_meta, fill_ready_index})
+                                            : free_fill_match;
+      end
+    end
   end
 
   // SLOT UPDATES
@@ -694,30 +896,32 @@ module descriptor_pool
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      consume_match[slot] = slot_used[slot] & ~slot_clear[slot] & (slot_index[slot] == consume_index);
+      consume_match[slot] = slot_used[slot] & ~slot_clear[slot] & pipe_match[slot];
     end
-    consume_left = consume_match & slot_full & ~(data_taken & {SLOTS{consume_data}})
-                 & ~(meta_taken & {SLOTS{consume_meta}});
+    consume_left = consume_match & slot_full & ~(pipe_data_slot & {SLOTS{pipe_data_take}})
+                 & ~(pipe_meta_slot & {SLOTS{pipe_meta_take}});
     data_left = |(consume_left & ~slot_meta);
     meta_left = |(consume_left & slot_meta);
   end
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_freed[slot] = (consume_data & data_taken[slot]) | (consume_meta & meta_taken[slot])
+      slot_freed[slot] = (pipe_data_take & pipe_data_slot[slot]) | (pipe_meta_take & pipe_meta_slot[slot])
                        | (fill_go & fill_slot[slot]) | (!clearing && clear_pick[slot])
-                       | (clear_done & ~slot_clear[slot] & (slot_index[slot] == clearing_index))
+                       | (clear_done & ~slot_clear[slot] & clear_match[slot])
                        | (consume_match[slot] & ~slot_full[slot]
-                          & (slot_meta[slot] ? (cursor_meta_empty & ~meta_left) : (cursor_data_empty & ~data_left)));
+                          & (slot_meta[slot] ? (pipe_meta_clear & ~meta_left) : (pipe_data_clear & ~data_left)));
       rank_down[slot] = slot_full[slot] & (slot_rank[slot] != 2'd0)
-                      & ((consume_match[slot] & (slot_meta[slot] ? consume_meta : consume_data))
-                         | (fill_go & (fill_index == slot_index[slot]) & (fill_meta == slot_meta[slot])));
+                      & ((consume_match[slot] & (slot_meta[slot] ? pipe_meta_take : pipe_data_take))
+                         | (fill_go & fill_match[slot]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_used <= '0;
+      count_used <= '0;
+      arrival_used <= '0;
       slot_full <= '0;
       slot_rank <= '0;
     end else begin
@@ -727,113 +931,145 @@ module descriptor_pool
         end
         if (slot_freed[slot]) begin
           slot_used[slot] <= 1'b0;
+          count_used[slot] <= 1'b0;
+          arrival_used[slot] <= 1'b0;
           slot_full[slot] <= 1'b0;
           slot_rank[slot] <= 2'd0;
         end
         if (arrival_land && arrival_slot[slot]) begin
           slot_used[slot] <= 1'b1;
+          count_used[slot] <= 1'b1;
+          arrival_used[slot] <= 1'b1;
           slot_full[slot] <= 1'b1;
-          slot_clear[slot] <= arrival_clear;
-          slot_meta[slot] <= arrival_meta;
-          slot_index[slot] <= arrival_index;
           slot_rank[slot] <= arrival_clear ? 2'd0 : arrival_rank;
         end
         if (credit_push && grant_reserve && first_free[slot]) begin
           slot_used[slot] <= 1'b1;
+          count_used[slot] <= 1'b1;
+          arrival_used[slot] <= 1'b1;
           slot_full[slot] <= 1'b0;
-          slot_clear[slot] <= 1'b0;
-          slot_meta[slot] <= grant_meta;
-          slot_index[slot] <= grant_index;
         end
       end
     end
+  end
+
+  // The list of a free slot follows the arrival, or else the grant, on every cycle of its
+  // own clock: whichever lands there brings its own list, and an item that lands in its
+  // reservation has the same list. The list of a free slot is never read.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_list
+    logic       list_clk;
+    logic       clear;
+    logic       meta;
+    logic [6:0] index;
+    logic [6:0] lookup;
+    logic [7:0] arrival;
+
+    clock_gate u_list_gate (
+      .clk         (clk),
+      .enable      (~slot_used[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (list_clk)
+    );
+
+    always_ff @(posedge list_clk) begin
+      clear <= item_write & arrival_clear;
+      meta <= item_write ? arrival_meta : grant_meta;
+      index <= item_write ? arrival_index : grant_index;
+      lookup <= item_write ? arrival_index : grant_index;
+      arrival <= item_write ? {arrival_meta, arrival_index} : {grant_meta, grant_index};
+    end
+
+    assign slot_clear[slot] = clear;
+    assign slot_meta[slot] = meta;
+    assign slot_index[slot] = index;
+    assign lookup_key[slot] = lookup;
+    assign arrival_key[slot] = arrival;
   end
 
   always_ff @(posedge clk) begin
     slots_changed <= reset | arrival_land | (credit_push & grant_reserve) | (|slot_freed);
   end
 
-  // LIST STATE UPDATES
-  // One row of each array is read and written back a cycle, on a clock of its own; reset
-  // opens every row's clock and writes the reset value to all of them. Arrivals and
-  // pipeline events take the ports first; a clear, a fill and a grant wait for them. The
-  // cursor bits of a pipeline event are written a cycle late.
+  // CURSOR STAGE EVENT REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
       pipe_event <= 1'b0;
+      pipe_data_take <= 1'b0;
+      pipe_meta_take <= 1'b0;
+      pipe_data_clear <= 1'b0;
+      pipe_meta_clear <= 1'b0;
+      pipe_ended <= 1'b0;
     end else begin
       pipe_event <= consume_data | consume_meta | cursor_data_empty | cursor_meta_empty;
+      pipe_data_take <= consume_data;
+      pipe_meta_take <= consume_meta;
+      pipe_data_clear <= cursor_data_empty;
+      pipe_meta_clear <= cursor_meta_empty;
+      pipe_ended <= transfer_ended;
     end
   end
 
   // a context taken by the cursor stage leaves the entry empty
   always_ff @(posedge clk) begin
     pipe_index <= consume_index;
+    pipe_data_slot <= data_taken;
+    pipe_meta_slot <= meta_taken;
     pipe_data_set <= consume_data & ~data_word[86];
-    pipe_data_clear <= cursor_data_empty;
     pipe_meta_set <= consume_meta;
-    pipe_meta_clear <= cursor_meta_empty;
   end
-
-  logic [6:0]  credit_port_index;
-  logic [15:0] credit_row;
-  logic [15:0] credit_row_next;
-  logic        credit_row_write;
-  logic [6:0]  cursor_port_index;
-  logic [15:0] cursor_row;
-  logic [15:0] cursor_row_next;
-  logic        cursor_row_write;
 
   assign arrival_item = item_write & ~arrival_clear;
+  assign credit_at_arrival = credit_bits[{arrival_index, arrival_meta}];
 
-  assign credit_port_index = item_write ? arrival_index
-                           : (clear_done ? clearing_index : (grant_pending ? grant_index : candidate_index));
-  assign credit_row = credit_bits[16*credit_port_index[6:3] +: 16];
-  assign credit_at_arrival = credit_row[{arrival_index[2:0], arrival_meta}];
-  assign credit_at_candidate = credit_row[{candidate_index[2:0], candidate_meta}];
-
+  // LIST STATE WRITES
+  // Each row is written on a clock of its own, from its own bits and a shared pattern of
+  // the bits to change, so that no row is read for a write; reset opens every row's clock.
+  // Arrivals and pipeline events take the ports first; a clear, a fill and a grant wait for
+  // them.
   always_comb begin
-    credit_row_next = credit_row;
+    credit_change = '0;
+    credit_value = '0;
+    credit_row_index = grant_index[6:3];
     if (item_write) begin
-      credit_row_next[{arrival_index[2:0], arrival_meta}] = ~arrival_item & credit_at_arrival;
+      credit_row_index = arrival_index[6:3];
+      credit_change[{arrival_index[2:0], arrival_meta}] = arrival_item;
     end else if (clear_done) begin
-      credit_row_next[{clearing_index[2:0], 1'b0}] = 1'b1;
-      credit_row_next[{clearing_index[2:0], 1'b1}] = 1'b1;
+      credit_row_index = clearing_index[6:3];
+      credit_change[{clearing_index[2:0], 1'b0}] = 1'b1;
+      credit_change[{clearing_index[2:0], 1'b1}] = 1'b1;
+      credit_value = '1;
     end else if (credit_push) begin
-      credit_row_next[{grant_index[2:0], grant_meta}] = 1'b1;
+      credit_change[{grant_index[2:0], grant_meta}] = 1'b1;
+      credit_value = '1;
     end
     if (reset) begin
-      credit_row_next = 16'hFFFF;
+      credit_change = '1;
+      credit_value = '1;
     end
-    credit_row_write = item_write | clear_done | credit_push;
+    credit_row_write = arrival_item | clear_done | credit_push;
   end
 
-  assign cursor_port_index = pipe_event ? pipe_index
-                           : (clear_done ? clearing_index : (fill_pending ? fill_index : candidate_index));
-  assign cursor_row = cursor_bits[16*cursor_port_index[6:3] +: 16];
-  assign cursor_at_candidate = cursor_row[{candidate_index[2:0], candidate_meta}];
-
   always_comb begin
-    cursor_row_next = cursor_row;
+    cursor_change = '0;
+    cursor_value = '0;
+    cursor_row_index = fill_index[6:3];
     if (pipe_event) begin
-      if (pipe_data_clear) begin
-        cursor_row_next[{pipe_index[2:0], 1'b0}] = 1'b0;
-      end else if (pipe_data_set) begin
-        cursor_row_next[{pipe_index[2:0], 1'b0}] = 1'b1;
-      end
-      if (pipe_meta_clear) begin
-        cursor_row_next[{pipe_index[2:0], 1'b1}] = 1'b0;
-      end else if (pipe_meta_set) begin
-        cursor_row_next[{pipe_index[2:0], 1'b1}] = 1'b1;
-      end
+      cursor_row_index = pipe_index[6:3];
+      cursor_change[{pipe_index[2:0], 1'b0}] = pipe_data_clear | pipe_data_set;
+      cursor_change[{pipe_index[2:0], 1'b1}] = pipe_meta_clear | pipe_meta_set;
+      cursor_value[{pipe_index[2:0], 1'b0}] = ~pipe_data_clear;
+      cursor_value[{pipe_index[2:0], 1'b1}] = ~pipe_meta_clear;
     end else if (clear_done) begin
-      cursor_row_next[{clearing_index[2:0], 1'b0}] = 1'b0;
-      cursor_row_next[{clearing_index[2:0], 1'b1}] = 1'b0;
+      cursor_row_index = clearing_index[6:3];
+      cursor_change[{clearing_index[2:0], 1'b0}] = 1'b1;
+      cursor_change[{clearing_index[2:0], 1'b1}] = 1'b1;
     end else if (fill_pending) begin
-      cursor_row_next[{fill_index[2:0], fill_meta}] = 1'b1;
+      cursor_change[{fill_index[2:0], fill_meta}] = 1'b1;
+      cursor_value[{fill_index[2:0], fill_meta}] = 1'b1;
     end
     if (reset) begin
-      cursor_row_next = 16'h0000;
+      cursor_change = '1;
+      cursor_value = '0;
     end
     cursor_row_write = pipe_event | clear_done | fill_pending;
   end
@@ -846,24 +1082,24 @@ module descriptor_pool
 
     clock_gate u_credit_gate (
       .clk         (clk),
-      .enable      (reset | (credit_row_write & (credit_port_index[6:3] == 4'(row)))),
+      .enable      (reset | (credit_row_write & (credit_row_index == 4'(row)))),
       .test_enable (test_enable),
       .gated_clk   (credit_clk)
     );
 
     clock_gate u_cursor_gate (
       .clk         (clk),
-      .enable      (reset | (cursor_row_write & (cursor_port_index[6:3] == 4'(row)))),
+      .enable      (reset | (cursor_row_write & (cursor_row_index == 4'(row)))),
       .test_enable (test_enable),
       .gated_clk   (cursor_clk)
     );
 
     always_ff @(posedge credit_clk) begin
-      credit_held <= credit_row_next;
+      credit_held <= (credit_held & ~credit_change) | (credit_value & credit_change);
     end
 
     always_ff @(posedge cursor_clk) begin
-      cursor_held <= cursor_row_next;
+      cursor_held <= (cursor_held & ~cursor_change) | (cursor_value & cursor_change);
     end
 
     assign credit_bits[16*row +: 16] = credit_held;
@@ -887,15 +1123,17 @@ module descriptor_pool
       pipe_change_meta <= 1'b0;
       scan_turn <= 1'b0;
       queue_count <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
     end else begin
       if (fill_go) begin
         fill_change <= 1'b1;
       end else if (candidate_pop && fill_change) begin
         fill_change <= 1'b0;
       end
-      if (consume_data || consume_meta || cursor_data_empty || cursor_meta_empty) begin
-        pipe_change_data <= consume_data | cursor_data_empty;
-        pipe_change_meta <= consume_meta | cursor_meta_empty;
+      if (pipe_event) begin
+        pipe_change_data <= pipe_data_take | pipe_data_clear;
+        pipe_change_meta <= pipe_meta_take | pipe_meta_clear;
       end else if (candidate_pop && !fill_change) begin
         if (pipe_change_data) begin
           pipe_change_data <= 1'b0;
@@ -913,19 +1151,12 @@ module descriptor_pool
       end
 
       // credit queue
-      if (queue_push && !(credit_valid && credit_taken)) begin
-        queue_entry[queue_count[$clog2(QUEUE)-1:0]] <= queue_value;
-        queue_count <= queue_count + 1'b1;
-      end else if (!queue_push && credit_valid && credit_taken) begin
-        for (int entry = 0; entry < QUEUE - 1; entry++) begin
-          queue_entry[entry] <= queue_entry[entry+1];
-        end
-        queue_count <= queue_count - 1'b1;
-      end else if (queue_push && credit_valid && credit_taken) begin
-        for (int entry = 0; entry < QUEUE - 1; entry++) begin
-          queue_entry[entry] <= queue_entry[entry+1];
-        end
-        queue_entry[queue_count[$clog2(QUEUE)-1:0] - 1'b1] <= queue_value;
+      queue_count <= queue_count_next;
+      if (queue_push) begin
+        queue_write <= queue_write + 1'b1;
+      end
+      if (credit_valid && credit_taken) begin
+        queue_read <= queue_read + 1'b1;
       end
     end
   end
@@ -938,19 +1169,24 @@ module descriptor_pool
   always_ff @(posedge clk) begin
     if (reset) begin
       scan_left <= 9'd256;
-    end else if (item_write || consume_data || consume_meta || cursor_data_empty || cursor_meta_empty
-                 || fill_go || credit_push || transfer_ended || (|busy_valid)) begin
+    end else if (item_write || pipe_event || fill_valid || grant_pending || pipe_ended || (|busy_valid)) begin
       scan_left <= 9'd256;
     end else if (scan_left != 9'd0) begin
       scan_left <= scan_left - 9'd1;
     end
   end
 
+  logic [7:0] scan_next;
+  logic       scan_step;
+
+  assign scan_next = scan_list + 8'd1;
+  assign scan_step = candidate_pop & ~candidate_queued & ~pointer_turn;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       scan_list <= 8'd0;
-    end else if (candidate_pop && !candidate_queued && !pointer_turn) begin
-      scan_list <= scan_list + 8'd1;
+    end else if (scan_step) begin
+      scan_list <= scan_next;
     end
   end
 
@@ -961,8 +1197,8 @@ module descriptor_pool
     if (item_write) begin
       arrival_change_list <= {arrival_meta, arrival_index};
     end
-    if (consume_data || consume_meta || cursor_data_empty || cursor_meta_empty) begin
-      pipe_change_index <= consume_index;
+    if (pipe_event) begin
+      pipe_change_index <= pipe_index;
     end
   end
 
