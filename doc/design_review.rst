@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and
 the plan. Each finding below gives the failing case, its severity, the fix now in the plan
 and the interface specification, and the test or run that covers it. A second reading of
-the plan found cases 16 to 21. Runs are the testbench runs named in tb/README.rst. Whether
+the plan found cases 16 to 21. Case 22 was found by working through the rebuilt pool's
+reservation rule and is open. Runs are the testbench runs named in tb/README.rst. Whether
 a run has passed on the RTL is recorded in runs/, not here.
 
 .. list-table::
@@ -152,3 +153,20 @@ a run has passed on the RTL is recorded in runs/, not here.
      - From a BIST start until ``rst_n``, the intake drops and counts descriptors for that
        engine.
      - ``ring_bist`` (descriptors to the engine under test while the others carry traffic)
+   * - 22
+     - Items for connections that wait behind a stalled run fill the pool, and the running
+       connection's next item finds no room. Five idle connections each hold a full data
+       cursor word and two prefetched items (10 of 14 slots). The running connection uses up
+       its last data entry, and before its next entry the source posts, against credits
+       backed by empty cursor words, a data and a metadata item for the connection at the
+       buffer head and a data item for the next one. Those cannot go into cursor words
+       while their beats are in the engine, so they take three of the four free slots,
+       ``desc_ready`` drops with the running connection's item in the intake, and the
+       engine never moves again. Clears for the waiting connections do the same.
+     - high
+     - None yet. A fixed cap on reservations (3 outside the pipeline, 5 in all) stalled the
+       ``splits`` and ``backpressure`` runs and lost the workload rate. Two fixes remain to
+       be tried: fill items of connections that only wait in the ingress buffer and read
+       their words again when their run starts, or give the item that the running
+       connection waits for a place outside the pool's shared free count.
+     - none; the sequence was worked out by hand and has not been simulated
