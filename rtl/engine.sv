@@ -1099,6 +1099,7 @@ module engine
   packer u_packer (
     .clk             (write_clk),
     .reset           (reset),
+    .test_enable     (test_enable),
     .lane_valid      (lane_to_packer & ~pipe_stall),
     .lane_connection (p4_index),
     .lane_data       (p4_data),

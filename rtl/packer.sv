@@ -2,6 +2,7 @@
 module packer (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_enable,
 
   // LANE INPUT
   input  logic             lane_valid,
@@ -38,7 +39,7 @@ module packer (
   // LINE INCREMENT
   // The carry ripples inside 8-bit blocks and skips whole blocks, because a plain add
   // came out larger and a ripple over 58 bits too slow.
-  function automatic logic [57:0] next_line_of(input logic [57:0] line);
+  function automatic logic [57:0] increment_carry_of(input logic [57:0] line);
     logic [7:0]  block_ones;
     logic [7:0]  block_carry;
     logic [57:0] carry;
@@ -58,7 +59,7 @@ module packer (
         carry[i] = carry[i - 1] & line[i - 1];
       end
     end
-    next_line_of = line ^ carry;
+    increment_carry_of = carry;
   endfunction
 
   // RUN FIELDS
@@ -81,55 +82,52 @@ module packer (
   end
 
   // STAGE REGISTER
-  // A lane's second run waits in the second fields until the first run is done.
-  logic            stage_valid;
-  logic            stage_covered;
-  logic [1:0]      stage_step;
-  logic            stage_second;
-  logic            stage_merge;
-  logic [6:0]      stage_connection;
-  logic [127:0]    stage_data;
-  logic [1:0][3:0] current_shift;   // one copy for each half of the lane
-  logic [5:0]      current_start;
-  logic [6:0]      current_end;
-  logic            current_close;
-  logic [57:0]     current_line;
-  logic [3:0]      second_shift;
-  logic [5:0]      second_start;
-  logic [6:0]      second_end;
-  logic            second_close;
-  logic [57:0]     second_line;
+  // Both runs of a lane load together. The first run's fields are the current run,
+  // and the second run's fields move there once the first is done.
+  logic                 stage_valid;
+  logic                 stage_covered;
+  logic [1:0]           stage_step;
+  logic                 stage_second;
+  logic                 stage_merge;
+  logic [6:0]           stage_connection;
+  logic [127:0]         stage_data;
+  logic [3:0][3:0]      current_shift;  // one copy for each quarter of the lane
+  logic [3:0]           second_shift;
+  logic [1:0][5:0]      run_start;
+  logic [1:0][6:0]      run_end;
+  logic [1:0]           run_straddle;
+  logic [1:0]           run_needs_end;
+  logic [1:0]           run_needs_tail;
+  logic [1:0][57:0]     run_line;
 
   // CURRENT RUN
-  logic         current_straddle;
-  logic         current_needs_end;
-  logic         current_needs_tail;
-  logic [6:0]   current_limit;
-  logic [57:0]  current_next_line;
-  logic         second_straddle;
-  logic         second_needs_end;
-  logic         second_needs_tail;
-  logic [63:0]  from_start;
-  logic [127:0] rotated;
+  logic [5:0]      current_start;
+  logic [6:0]      current_end;
+  logic [57:0]     current_line;
+  logic [57:0]     current_carry;
+  logic            current_straddle;
+  logic            current_needs_end;
+  logic            current_needs_tail;
+  logic [6:0]      current_limit;
+  logic            second_straddle;
+  logic            second_needs_end;
+  logic            second_needs_tail;
+  logic [127:0]    rotated;
 
-  assign current_straddle = current_end[6] && (current_end[5:0] != 6'd0);
-  assign current_needs_end = current_end[6] || (current_close && !current_straddle);
-  assign current_needs_tail = current_straddle && current_close;
+  assign current_start = run_start[0];
+  assign current_end = run_end[0];
+  assign current_line = run_line[0];
+
+  assign current_straddle = run_straddle[0];
+  assign current_needs_end = run_needs_end[0];
+  assign current_needs_tail = run_needs_tail[0];
   assign current_limit = current_end[6] ? 7'd64 : current_end;
-  assign current_next_line = next_line_of(current_line);
-  assign second_straddle = second_end[6] && (second_end[5:0] != 6'd0);
-  assign second_needs_end = second_end[6] || (second_close && !second_straddle);
-  assign second_needs_tail = second_straddle && second_close;
+  assign current_carry = increment_carry_of(current_line);
+  assign second_straddle = run_straddle[1];
+  assign second_needs_end = run_needs_end[1];
+  assign second_needs_tail = run_needs_tail[1];
 
-  // Bytes outside a line's strobe range are free, so a run writes every byte from
-  // its start up and a new line writes all 64.
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      from_start[i] = 6'(i) >= current_start;
-    end
-  end
-
-  // Each byte moves to its host address modulo 16. Each half of the lane reads its
+  // Each byte moves to its host address modulo 16. Each quarter of the lane reads its
   // own copy of the shift, because a single copy drove 128 loads.
   logic [127:0] rotate_level [5];
 
@@ -137,7 +135,7 @@ module packer (
     rotate_level[0] = stage_data;
     for (int k = 0; k < 4; k++) begin
       for (int b = 0; b < 16; b++) begin
-        if (current_shift[b / 8][k]) begin
+        if (current_shift[b / 4][k]) begin
           rotate_level[k + 1][8*b +: 8] = rotate_level[k][8*((b + 16 - (1 << k)) % 16) +: 8];
         end else begin
           rotate_level[k + 1][8*b +: 8] = rotate_level[k][8*b +: 8];
@@ -150,21 +148,22 @@ module packer (
   // OPEN LINE
   // A run joins the open line only where that line ends, so the strobes are always
   // one range of bytes. The open line also holds a complete line while the beat
-  // register is taken.
+  // is taken.
   logic         open_valid;
   logic         open_complete;
   logic         open_covered;
+  logic [57:0]  open_base;
+  logic         open_after_base;   // the open line follows the base line
   logic [57:0]  open_line;
-  logic [511:0] open_data;
   logic [5:0]   open_low;
   logic [6:0]   open_high;
   logic         open_partial;
 
   assign open_partial = open_valid && !open_complete;
 
-  // BEAT REGISTER
+  // BEAT
   logic         beat_valid;
-  logic [57:0]  beat_line;
+  logic [57:0]  beat_line_n;       // inverted, so that the flop's output drives the port
   logic [5:0]   beat_low;
   logic [6:0]   beat_high;
 
@@ -174,13 +173,10 @@ module packer (
   logic [3:0]   idle_count;
   logic         timeout_push;
   logic         step_push;
-  logic         step_merged;
   logic         step_keep;
   logic         step_open_after;
   logic         step_run_done;
   logic [1:0]   step_next;
-  logic         step_write_all;
-  logic         step_write_start;
   logic         step_take_run;
   logic         step_take_next;
 
@@ -189,17 +185,12 @@ module packer (
   assign timeout_push = !stage_valid && open_partial && (open_covered || idle_expired);
 
   // STEP DECODE
-  // A step that pushes and leaves no open line still writes the pushed line into
-  // the open line, where it waits as complete if the beat register is taken.
   always_comb begin
     step_push = 1'b0;
-    step_merged = 1'b0;
     step_keep = 1'b0;
     step_open_after = 1'b1;
     step_run_done = 1'b1;
     step_next = STEP_FIRST;
-    step_write_all = 1'b0;
-    step_write_start = 1'b0;
     step_take_run = 1'b0;
     step_take_next = 1'b0;
     if (!stage_valid) begin
@@ -210,7 +201,6 @@ module packer (
         STEP_FIRST: begin
           if (first_flush) begin
             step_push = 1'b1;
-            step_write_all = 1'b1;
             step_take_run = 1'b1;
             if (current_needs_end) begin
               step_run_done = 1'b0;
@@ -218,11 +208,8 @@ module packer (
             end
           end else if (current_needs_end) begin
             step_push = 1'b1;
-            step_merged = 1'b1;
             step_keep = open_partial && !current_straddle;
             step_open_after = current_straddle;
-            step_write_all = current_straddle;
-            step_write_start = !current_straddle;
             step_take_run = !current_straddle;
             step_take_next = current_straddle;
             if (current_needs_tail) begin
@@ -231,15 +218,12 @@ module packer (
             end
           end else begin
             step_keep = open_partial;
-            step_write_all = !open_partial;
-            step_write_start = open_partial;
             step_take_run = 1'b1;
           end
         end
         STEP_END: begin
           step_push = 1'b1;
           step_open_after = current_straddle;
-          step_write_all = current_straddle;
           step_take_next = current_straddle;
           if (current_needs_tail) begin
             step_run_done = 1'b0;
@@ -255,9 +239,9 @@ module packer (
   end
 
   // PUSH
-  // A pushed line goes to the beat register only when that is empty and no complete
-  // line waits ahead of it. The pop of this cycle is not looked at, so it reaches
-  // only the beat valid flag and the ready flag, and never the wide enables.
+  // A pushed line goes to the beat only when that is empty and no complete line
+  // waits ahead of it. The pop of this cycle is not looked at, so it reaches only
+  // the beat valid flag and the ready flag, and never the enables.
   logic         step_blocked;
   logic         step_go;
   logic         push;
@@ -271,18 +255,62 @@ module packer (
   assign push_to_beat = push && !beat_valid && !open_complete;
   assign move_complete = open_complete && !beat_valid;
 
-  // OPEN LINE UPDATE
-  // A step that writes from the run's start up waits only behind a complete line,
-  // so its writes need no more than that test.
-  logic [63:0] open_write;
+  // LINE BUFFERS
+  // Two line buffers take turns as the open line and the beat, so a line goes to the
+  // beat without a copy. Each byte has its own clock gate and takes the rotated lane
+  // when written. A run writes every byte from its start up, and the line after a
+  // straddle is written whole, because bytes outside a line's strobe range are free.
+  logic                  open_select;     // buffer of the open line
+  logic [1:0][511:0]     line_data;
+  logic                  lane_go;
+  logic                  lane_target;
+  logic                  next_go;
+  logic [63:0]           from_start;
+  logic [1:0][63:0]      byte_write;
+
+  assign lane_go = step_go && stage_valid && (stage_step == STEP_FIRST);
+  assign lane_target = open_select ^ (first_flush || open_complete);
+  assign next_go = step_go && step_take_next;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      open_write[i] = (step_go && step_write_all)
-                    || (step_write_start && !(open_complete && beat_valid) && from_start[i]);
+      from_start[i] = 6'(i) >= current_start;
+      for (int p = 0; p < 2; p++) begin
+        byte_write[p][i] = (lane_go && (lane_target == 1'(p)) && from_start[i])
+                         || (next_go && (open_select != 1'(p)));
+      end
     end
   end
 
+  for (genvar p = 0; p < 2; p++) begin : g_buffer
+    for (genvar i = 0; i < 64; i++) begin : g_byte
+      logic       byte_clk;
+      logic [7:0] byte_data;
+
+      clock_gate u_byte_gate (
+        .clk         (clk),
+        .enable      (byte_write[p][i]),
+        .test_enable (test_enable),
+        .gated_clk   (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        byte_data <= rotated[8*(i % 16) +: 8];
+      end
+
+      assign line_data[p][8*i +: 8] = byte_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_select <= 1'b0;
+    end else if (push_to_beat || move_complete) begin
+      open_select <= !open_select;
+    end
+  end
+
+  // OPEN LINE UPDATE
   always_ff @(posedge clk) begin
     if (reset) begin
       open_valid <= 1'b0;
@@ -305,52 +333,44 @@ module packer (
     end
   end
 
-  logic [57:0] open_line_next;
-  logic [6:0]  open_high_next;
+  logic open_clk;
 
-  always_comb begin
-    open_line_next = open_line;
-    open_high_next = open_high;
-    if (step_go && step_take_next) begin
-      open_line_next = current_next_line;
-      open_high_next = {1'b0, current_end[5:0]};
-    end else if (step_go && step_take_run) begin
-      open_line_next = current_line;
-      open_high_next = current_limit;
-    end
-  end
+  clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (step_go && (step_take_next || step_take_run)),
+    .test_enable (test_enable),
+    .gated_clk   (open_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    open_line <= open_line_next;
-    open_high <= open_high_next;
-    if (step_go && step_take_next) begin
+  // The open line keeps the run's line and a flag for the line after it, so that the
+  // increment is on the way to the beat and not behind the step decode.
+  always_ff @(posedge open_clk) begin
+    open_base <= current_line;
+    open_after_base <= step_take_next;
+    if (step_take_next) begin
+      open_high <= {1'b0, current_end[5:0]};
       open_low <= 6'd0;
-    end else if (step_go && step_take_run) begin
-      open_low <= step_keep ? open_low : current_start;
-    end
-    for (int i = 0; i < 64; i++) begin
-      open_data[8*i +: 8] <= ({8{open_write[i]}} & rotated[8*(i % 16) +: 8])
-                           | ({8{!open_write[i]}} & open_data[8*i +: 8]);
+    end else begin
+      open_high <= current_limit;
+      if (!step_keep) begin
+        open_low <= current_start;
+      end
     end
   end
+
+  assign open_line = open_base ^ (open_after_base ? increment_carry_of(open_base) : 58'd0);
 
   // BEAT UPDATE
-  // An empty beat register loads in every cycle, because what it takes without a
-  // push is never offered. Its enable is then the valid flag alone.
-  logic        beat_load;
-  logic        beat_merge;
-  logic [63:0] beat_take_lane;
-  logic [63:0] beat_take_open;
+  // The beat's fields load in every cycle while it is empty, because what they take
+  // without a push is never offered. So the lane's own fields are chosen whenever its
+  // first step could push its line, which needs registers only.
+  logic beat_load;
+  logic beat_merge;
+  logic beat_clk;
 
   assign beat_load = move_complete || push_to_beat;
-  assign beat_merge = step_merged && !open_complete;
-
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      beat_take_lane[i] = !beat_valid && beat_merge && from_start[i];
-      beat_take_open[i] = !beat_valid && !(beat_merge && from_start[i]);
-    end
-  end
+  assign beat_merge = stage_valid && (stage_step == STEP_FIRST) && !open_complete
+                    && (!open_valid || stage_merge);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -360,17 +380,17 @@ module packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!beat_valid) begin
-      beat_line <= beat_merge ? current_line : open_line;
-      beat_low <= (beat_merge && !open_partial) ? current_start : open_low;
-      beat_high <= beat_merge ? current_limit : open_high;
-    end
-    for (int i = 0; i < 64; i++) begin
-      beat_data[8*i +: 8] <= ({8{beat_take_lane[i]}} & rotated[8*(i % 16) +: 8])
-                           | ({8{beat_take_open[i]}} & open_data[8*i +: 8])
-                           | ({8{beat_valid}} & beat_data[8*i +: 8]);
-    end
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (!beat_valid),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_line_n <= ~(beat_merge ? current_line : open_line);
+    beat_low <= (beat_merge && !open_partial) ? current_start : open_low;
+    beat_high <= beat_merge ? current_limit : open_high;
   end
 
   // strobes from the range
@@ -383,23 +403,30 @@ module packer (
   // one beat per burst
   assign burst_valid = beat_valid;
   assign burst_length = 8'd0;
-  assign burst_address = {beat_line, 6'd0};
+  assign burst_address = {~beat_line_n, 6'd0};
+  assign beat_data = open_select ? line_data[0] : line_data[1];
 
   // OPEN LINE PREDICTION
-  // A lane is compared, as it is taken, with the line that the open line will hold
-  // once the stage's lane is done, so that the merge decision is a register. A lane
-  // is taken only when the stage's lane finishes in this cycle, so that line is the
-  // open line's next value. A flush or time-out can only empty the open line early,
-  // and a merge predicted for a line that is no longer open is ignored.
+  // A lane is compared, as it is taken, with the end of the last run taken before it,
+  // which is where any open line ends, so that the merge decision is a register. A
+  // flush or time-out can only empty the open line early, and a merge predicted for a
+  // line that is no longer open is ignored. After a straddle the lane's line differs
+  // from the run's line exactly in the increment carry, which avoids an adder here.
   logic        predict_open;
   logic        predict_covered;
+  logic [57:0] line_difference;
+  logic        match_end;
   logic        lane_merge;
   logic        lane_flush_first;
   logic        capture;
 
   assign capture = lane_valid && run_valid[0];
-  assign lane_merge = predict_open && !predict_covered && (lane_connection == stage_connection)
-                    && (run_address[0][5:0] == open_high_next[5:0]) && (run_address[0][63:6] == open_line_next);
+  assign line_difference = run_address[0][63:6] ^ current_line;
+  assign match_end = (line_difference == (current_straddle ? current_carry : 58'd0))
+                     && (run_address[0][5:0] == current_end[5:0]);
+  assign lane_merge = match_end && predict_open && !predict_covered
+                    && (lane_connection == stage_connection);
+
   assign lane_flush_first = predict_open && !lane_merge;
 
   always_ff @(posedge clk) begin
@@ -444,39 +471,66 @@ module packer (
     end
   end
 
-  // lane fields
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      stage_connection <= lane_connection;
-    end
-  end
-
-  // The ready flag promises a free stage in the next cycle, so the lane fields load
-  // on it alone. Only the connection, which the prediction reads after the lane is
-  // done, waits for a lane.
   always_ff @(posedge clk) begin
     if (packer_ready) begin
-      stage_data <= lane_data;
       stage_merge <= lane_merge;
       stage_second <= run_valid[1];
-      current_shift <= {2{lane_shift[0]}};
-      current_start <= run_address[0][5:0];
-      current_end <= lane_end[0];
-      current_close <= run_close[0];
-      current_line <= run_address[0][63:6];
-      second_shift <= lane_shift[1];
-      second_start <= run_address[1][5:0];
-      second_end <= lane_end[1];
-      second_close <= run_close[1];
-      second_line <= run_address[1][63:6];
     end else if (stage_advance && stage_to_second) begin
       stage_merge <= 1'b0;
       stage_second <= 1'b0;
-      current_shift <= {2{second_shift}};
-      current_start <= second_start;
-      current_end <= second_end;
-      current_close <= second_close;
-      current_line <= second_line;
+    end
+  end
+
+  // The lane fields load only with a lane, so that after the lane is done the current
+  // run's fields still give the end of its last run to the prediction.
+  logic stage_clk;
+  logic current_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_connection <= lane_connection;
+    stage_data <= lane_data;
+    second_shift <= lane_shift[1];
+    run_start[1] <= run_address[1][5:0];
+    run_end[1] <= lane_end[1];
+    run_straddle[1] <= lane_straddle[1];
+    run_needs_end[1] <= lane_needs_end[1];
+    run_needs_tail[1] <= lane_needs_tail[1];
+    run_line[1] <= run_address[1][63:6];
+  end
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (capture || (stage_advance && stage_to_second)),
+    .test_enable (test_enable),
+    .gated_clk   (current_clk)
+  );
+
+  // The ready flag chooses the source, because a lane is taken only while ready and
+  // the second run moves up only while not.
+  always_ff @(posedge current_clk) begin
+    if (packer_ready) begin
+      current_shift <= {4{lane_shift[0]}};
+      run_start[0] <= run_address[0][5:0];
+      run_end[0] <= lane_end[0];
+      run_straddle[0] <= lane_straddle[0];
+      run_needs_end[0] <= lane_needs_end[0];
+      run_needs_tail[0] <= lane_needs_tail[0];
+      run_line[0] <= run_address[0][63:6];
+    end else begin
+      current_shift <= {4{second_shift}};
+      run_start[0] <= run_start[1];
+      run_end[0] <= run_end[1];
+      run_straddle[0] <= run_straddle[1];
+      run_needs_end[0] <= run_needs_end[1];
+      run_needs_tail[0] <= run_needs_tail[1];
+      run_line[0] <= run_line[1];
     end
   end
 
@@ -494,7 +548,8 @@ module packer (
   // READY
   // The ready flag is registered, so it is computed for the lane that the stage will
   // hold in the next cycle. That lane must finish in one step even if the beat
-  // register is not popped in that cycle.
+  // is not popped in that cycle. For a lane taken now, both outcomes of the merge
+  // compare are worked out first, and the compare only chooses between them.
   logic       next_stage_valid;
   logic [1:0] next_step;
   logic       next_flush_first;
@@ -507,23 +562,19 @@ module packer (
   logic       next_open_after;
   logic       next_beat_valid;
   logic       next_complete;
+  logic       ready_staying;
+  logic       ready_joining;
+  logic       ready_flushing;
 
   always_comb begin
-    next_stage_valid = capture || (stage_valid && !stage_done);
+    next_stage_valid = stage_valid && !stage_done;
     next_step = stage_advance ? step_next : stage_step;
     next_flush_first = !stage_advance && first_flush;
     next_more = stage_second;
     next_needs_end = current_needs_end;
     next_needs_tail = current_needs_tail;
     next_straddle = current_straddle;
-    if (capture) begin
-      next_step = STEP_FIRST;
-      next_flush_first = lane_flush_first;
-      next_more = run_valid[1];
-      next_needs_end = lane_needs_end[0];
-      next_needs_tail = lane_needs_tail[0];
-      next_straddle = lane_straddle[0];
-    end else if (stage_advance && stage_to_second) begin
+    if (stage_advance && stage_to_second) begin
       next_more = 1'b0;
       next_needs_end = second_needs_end;
       next_needs_tail = second_needs_tail;
@@ -551,15 +602,24 @@ module packer (
     next_beat_valid = beat_load || (beat_valid && !beat_pop);
     next_complete = (step_go && step_push && !step_open_after && !push_to_beat)
                   || (open_complete && !move_complete && !step_go);
+
+    ready_staying = !next_stage_valid
+                  || (next_last && !(next_complete && next_beat_valid)
+                      && !(next_push && next_open_after && (next_beat_valid || next_complete)));
+
+    // a lane taken now, at its first step
+    ready_joining = !run_valid[1] && !lane_needs_tail[0] && !(next_complete && next_beat_valid)
+                  && !(lane_needs_end[0] && lane_straddle[0] && (next_beat_valid || next_complete));
+    ready_flushing = !run_valid[1] && !lane_needs_end[0] && !next_complete && !next_beat_valid;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       packer_ready <= 1'b0;
+    end else if (capture) begin
+      packer_ready <= lane_flush_first ? ready_flushing : ready_joining;
     end else begin
-      packer_ready <= !next_stage_valid
-                    || (next_last && !(next_complete && next_beat_valid)
-                        && !(next_push && next_open_after && (next_beat_valid || next_complete)));
+      packer_ready <= ready_staying;
     end
   end
 

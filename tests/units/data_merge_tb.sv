@@ -63,6 +63,7 @@ module data_merge_tb;
     packer u_packer (
       .clk(clk),
       .reset(reset),
+      .test_enable(1'b0),
       .lane_valid(lane_valid[e]),
       .lane_connection(lane_connection[e]),
       .lane_data(lane_data[e]),

@@ -9,9 +9,11 @@ module packer_tb;
   localparam int PHASE_STREAM = 1;
   localparam int PHASE_RANDOM = 2;
   localparam int PHASE_DRAIN = 3;
+  localparam int PHASE_SHIFTED = 4;
 
   logic             clk = 1'b0;
   logic             reset = 1'b1;
+  logic             test_enable = 1'b0;
   logic             lane_valid = 1'b0;
   logic [6:0]       lane_connection = '0;
   logic [127:0]     lane_data = '0;
@@ -225,6 +227,7 @@ module packer_tb;
   int  latency_start;
   int  latency_seen;
   int  current_connection = 0;
+  int  lines_before;
 
   task automatic idle_cycle();
     lane_valid = 1'b0;
@@ -308,6 +311,33 @@ module packer_tb;
     check(ready_low_cycles == 0, $sformatf("ready low in %0d cycles of a plain stream", ready_low_cycles));
     aligned_entries = 1'b0;
     repeat (20) idle_cycle();
+
+    // SHIFTED STREAM
+    // Full lanes into an entry that starts 7 bytes into a line: the runs continue
+    // across every line end and across a short gap with junk on the idle run fields,
+    // so each of the 32 lines the entry touches leaves once, and the packer still takes
+    // a lane in every cycle.
+    phase = PHASE_SHIFTED;
+    entry_address[0] = ((entry_address[0] + 64'd8191) & ~64'd4095) + 64'd7;
+    entry_left[0] = 2000;
+    lines_before = lines_out;
+    ready_low_cycles = 0;
+    for (int i = 0; i < 125; i++) begin
+      if (i == 70) begin
+        repeat (3) begin
+          run_address[0] = {$urandom, $urandom};
+          run_count[0] = 5'($urandom);
+          idle_cycle();
+        end
+      end
+      if (!packer_ready) begin
+        ready_low_cycles++;
+      end
+      send_lane(0, 0, 16);
+    end
+    repeat (20) idle_cycle();
+    check(lines_out - lines_before == 32, $sformatf("%0d lines for an entry over 32 lines", lines_out - lines_before));
+    check(ready_low_cycles == 0, $sformatf("ready low in %0d cycles of a shifted stream", ready_low_cycles));
 
     // RANDOM
     // Random connections, lane windows, entries, gaps, flushes and merge pauses.
