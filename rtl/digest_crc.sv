@@ -65,24 +65,33 @@ module digest_crc (
     end
   end
 
-  // split range, the same way over the first 12 bytes
+  // SPLIT RANGE
+  // The closing range of a split lane is moved to the end of a 12-byte tree here and reduced
+  // in the output stage, which is where its value is taken anyway. The lane register loads
+  // on every edge, and a copy of the result is held while the output stage stalls, which
+  // costs far less than an enable on all its bits.
   logic [31:0]  close_input;
-  logic [4:0]   split_shift;
   logic [127:0] close_bytes;
-  logic [127:0] split_bytes;
-  logic [31:0]  split_carry;
-  logic [31:0]  split_next;
-  logic [31:0]  split_state;
+  logic [4:0]   split_shift;
+  logic [127:0] split_next;
+  logic [127:0] split_lane;
+  logic         split_fresh;      // split_lane holds the lane now in the output stage
+  logic [31:0]  split_value;
+  logic [31:0]  split_held;
   logic         split_valid;
   logic         loop_close_valid;
   logic         loop_pause_valid;
 
   assign close_input = close_seed ? close_seed_value : loop_copy;
-  assign split_shift = 5'(SPLIT_BYTES) - close_end;
   assign close_bytes = fold32(lane_data & bit_mask(close_mask), close_input);
-  assign split_bytes = {32'h0, close_bytes[8*SPLIT_BYTES-1:0] << (8 * split_shift)};
-  assign split_carry = close_input << (8 * close_end);
-  assign split_next = apply_lane32(SPLIT, split_bytes) ^ split_carry;
+
+  assign split_shift = 5'(SPLIT_BYTES) - close_end;
+  assign split_next = {32'(close_input << (8 * close_end)), 96'(close_bytes[95:0] << (8 * split_shift))};
+
+  always_ff @(posedge clk) begin
+    split_lane <= split_next;
+    split_fresh <= advance;
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -92,17 +101,19 @@ module digest_crc (
     end
   end
 
+  // OUTPUT STAGE
+  // A split lane can also pause the range that opens in it, so both outputs have a source.
+  assign split_value = apply_lane32(SPLIT, {32'h0, split_lane[95:0]}) ^ split_lane[127:96];
+
   always_ff @(posedge clk) begin
-    if (advance & lane_valid & close_split) begin
-      split_state <= split_next;
+    if (split_fresh) begin
+      split_held <= split_value;
     end
   end
 
   assign state = loop_copy;
   assign deficit = 4'd0;
 
-  // OUTPUT STAGE
-  // A split lane can also pause the range that opens in it, so both outputs have a source.
   always_ff @(posedge clk) begin
     if (advance) begin
       closed_valid <= split_valid | loop_close_valid;
@@ -112,7 +123,7 @@ module digest_crc (
 
   always_ff @(posedge clk) begin
     if (advance & (split_valid | loop_close_valid)) begin
-      closed_value <= split_valid ? split_state : loop_copy;
+      closed_value <= split_valid ? (split_fresh ? split_value : split_held) : loop_copy;
     end
     if (advance & loop_pause_valid) begin
       paused_value <= loop_copy;

@@ -55,41 +55,71 @@ module guard_crc (
     end
   end
 
-  // STOP TREE
-  // The second tree gives the state of the range that stops in the lane: the closing
-  // block of a split lane, or the loop range when it closes or pauses in this lane. Its
-  // bytes move to the end of the tree with the state folded into its first bytes, so
-  // nothing trails them, and state bits pushed past the end are a polynomial below x^16
-  // and are added as they are. A lane without loop bytes that stops the loop range brings
-  // the loop register forward over the bytes that were real, and the next stage takes it
-  // back over the whole lane (x^-128).
+  // STOP LANE
+  // The value of the range that stops in the lane is found a stage later: the closing block
+  // of a split lane, or the loop range when it closes or pauses in this lane. Its bytes move
+  // to the end of the tree with the state folded into its first bytes, and state bits pushed
+  // past the end are a polynomial below x^16 and are added as they are. A lane without loop
+  // bytes that stops the loop range takes the loop register back over the whole lane
+  // (x^-128) and then forward over the bytes that were real.
   logic [15:0]  stop_input;
   logic [15:0]  stop_mask;
-  logic [4:0]   stop_shift;
   logic [127:0] stop_bytes;
-  logic [15:0]  stop_carry;
-  logic [15:0]  stop_next;
-  logic [15:0]  stop_state;
-  logic         stop_back;
-  logic         stop_closes;
-  logic         stop_pauses;
+  logic [16:0]  stop_hot;
+  logic [143:0] stop_next;
 
-  assign stop_input = close_split ? (close_seed ? close_seed_value : loop_state) : loop_input;
+  assign stop_input = close_split ? (close_seed ? close_seed_value : loop_state)
+                    : (lane_busy ? loop_input : apply16(BACK_LANE, loop_state));
   assign stop_mask = close_split ? close_mask : loop_mask;
+  assign stop_bytes = fold16(lane_data & bit_mask(stop_mask), stop_input);
+
+  // The three end decodes are formed apart and gated, so that the slow bytes-present test
+  // only gates them and does not lie ahead of the decode.
+  logic [16:0] close_hot;
+  logic [16:0] loop_hot;
+  logic [16:0] back_hot;
+  logic        take_close;
+  logic        take_loop;
+  logic        take_back;
 
   always_comb begin
-    if (close_split) begin
-      stop_shift = 5'd16 - close_end;
-    end else if (lane_busy) begin
-      stop_shift = 5'd16 - loop_end;
-    end else begin
-      stop_shift = {1'b0, loop_deficit};
+    for (int position = 0; position <= 16; position++) begin
+      close_hot[position] = (close_end == 5'(position));
+      loop_hot[position] = (loop_end == 5'(position));
+      back_hot[position] = (5'd16 - {1'b0, loop_deficit} == 5'(position));
     end
   end
 
-  assign stop_bytes = fold16(lane_data & bit_mask(stop_mask), stop_input) << (8 * stop_shift);
-  assign stop_carry = stop_input << (8 * (5'd16 - stop_shift));
-  assign stop_next = apply_lane16(LANE, stop_bytes) ^ stop_carry;
+  assign take_close = close_split;
+  assign take_loop = ~close_split & lane_busy;
+  assign take_back = ~close_split & ~lane_busy;
+  assign stop_hot = ({17{take_close}} & close_hot) | ({17{take_loop}} & loop_hot) | ({17{take_back}} & back_hot);
+
+  always_comb begin
+    stop_next = '0;
+    for (int target = 0; target < 16; target++) begin
+      for (int last = 16 - target; last <= 16; last++) begin
+        stop_next[8*target+:8] |= {8{stop_hot[last]}} & stop_bytes[8*(target+last-16)+:8];
+      end
+    end
+    for (int target = 0; target < 2; target++) begin
+      for (int last = 0; last <= target; last++) begin
+        stop_next[128+8*target+:8] |= {8{stop_hot[last]}} & stop_input[8*(target-last)+:8];
+      end
+    end
+  end
+
+  // The lane register loads on every edge, and a copy of its result is held while the
+  // second stage stalls, which costs far less than an enable on all its bits.
+  logic [143:0] stop_lane;
+  logic         stop_fresh;   // stop_lane holds the lane in the second stage
+  logic         stop_closes;
+  logic         stop_pauses;
+
+  always_ff @(posedge clk) begin
+    stop_lane <= stop_next;
+    stop_fresh <= advance;
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -98,20 +128,23 @@ module guard_crc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance & lane_valid & (close_split | close_loop | pause_loop)) begin
-      stop_state <= stop_next;
-      stop_back <= ~close_split & ~lane_busy;
-    end
-  end
-
   assign state = loop_state;
   assign deficit = loop_deficit;
 
-  // OUTPUT STAGE
+  // SECOND STAGE
+  logic [15:0] stop_value;
+  logic [15:0] stop_held;
   logic [15:0] stopped;
 
-  assign stopped = stop_back ? apply16(BACK_LANE, stop_state) : stop_state;
+  assign stop_value = apply_lane16(LANE, stop_lane[127:0]) ^ stop_lane[143:128];
+
+  always_ff @(posedge clk) begin
+    if (stop_fresh) begin
+      stop_held <= stop_value;
+    end
+  end
+
+  assign stopped = stop_fresh ? stop_value : stop_held;
 
   always_ff @(posedge clk) begin
     if (advance) begin

@@ -41,21 +41,33 @@ module memory_bist (
   logic                finishing;
   logic                draining;
 
-  logic                active;
-  logic                single_operation;
-  logic                descending;
+  logic                active;            // running, and not finishing or draining
+  logic                stepping;          // a copy of active for the sequence registers
   logic                operation_read;
   logic                operation_write;
   logic                address_complete;
-  logic [6:0]          last_address;
-  logic [6:0]          end_address;
   logic                element_complete;
-  logic                next_descending;
-  logic                background;
+  logic                at_end;            // the address is the element's last
+
+  // decoded from the element and memory type, one register each
+  typedef struct packed {
+    logic       single_operation;
+    logic       descending;
+    logic       next_descending;
+    logic       last;
+    logic       background;
+    logic [6:0] last_address;
+    logic [6:0] before_end;
+  } element_flags_t;
+
+  element_flags_t      flags;
+  element_flags_t      flags_next;
+  logic                testing_ram_next;
+  logic [2:0]          element_next;
 
   logic [6:0]          port_address;
-  logic                regfile_pattern;
-  logic                ram_pattern;
+  logic [3:0]          regfile_pattern;   // copies, each driving 16 write data bits
+  logic [7:0]          ram_pattern;       // copies, each driving 32 write data bits
   logic                port_expected;
   logic                regfile_compare;
   logic                ram_compare;
@@ -66,29 +78,38 @@ module memory_bist (
   // MARCH C- SEQUENCE
   // Elements 0 to 5: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0.
   // Every read and every write takes its own cycle, on both macro types.
-  assign active           = running & !finishing & !draining;
-  assign single_operation = (element == 3'd0) | (element == ELEMENT_LAST);
-  assign descending       = (element == 3'd3) | (element == 3'd4);
-  assign next_descending  = (element == 3'd2) | (element == 3'd3);
-  assign operation_read   = active & ((element == ELEMENT_LAST) | ((element != 3'd0) & read_step));
-  assign operation_write  = active & ((element == 3'd0) | ((element != ELEMENT_LAST) & !read_step));
-  assign address_complete = single_operation | !read_step;
-  assign last_address     = testing_ram ? RAM_LAST : REGFILE_LAST;
-  assign end_address      = descending ? 7'd0 : last_address;
-  assign element_complete = address_complete & (address == end_address);
-  assign background       = element[0];
+  function automatic element_flags_t element_flags(input logic [2:0] element, input logic testing_ram);
+    element_flags.single_operation = (element == 3'd0) | (element == ELEMENT_LAST);
+    element_flags.descending = (element == 3'd3) | (element == 3'd4);
+    element_flags.next_descending = (element == 3'd2) | (element == 3'd3);
+    element_flags.last = (element == ELEMENT_LAST);
+    element_flags.background = element[0];
+    element_flags.last_address = testing_ram ? RAM_LAST : REGFILE_LAST;
+    element_flags.before_end = element_flags.descending ? 7'd1 : element_flags.last_address - 7'd1;
+  endfunction
+
+  assign operation_read   = active & (flags.last | ((element != 3'd0) & read_step));
+  assign operation_write  = active & ((element == 3'd0) | (!flags.last & !read_step));
+  assign address_complete = flags.single_operation | !read_step;
+  assign element_complete = address_complete & at_end;
 
   // The last operation reaches the macro one cycle after it is issued and its
   // read data is checked one cycle later, so done waits two cycles.
   always_ff @(posedge clk) begin
     if (reset) begin
       running   <= 1'b0;
+      active    <= 1'b0;
+      stepping  <= 1'b0;
       finishing <= 1'b0;
       draining  <= 1'b0;
       done      <= 1'b0;
     end else if (start & !running & !done) begin
-      running <= 1'b1;
-    end else if (active & element_complete & (element == ELEMENT_LAST) & testing_ram) begin
+      running  <= 1'b1;
+      active   <= 1'b1;
+      stepping <= 1'b1;
+    end else if (active & element_complete & flags.last & testing_ram) begin
+      active    <= 1'b0;
+      stepping  <= 1'b0;
       finishing <= 1'b1;
     end else if (finishing) begin
       finishing <= 1'b0;
@@ -100,31 +121,47 @@ module memory_bist (
     end
   end
 
+  // The next element and its flags depend on registers only, and are taken when the
+  // element completes.
+  logic element_step;
+
+  assign element_next = flags.last ? 3'd0 : element + 3'd1;
+  assign testing_ram_next = testing_ram | flags.last;
+  assign flags_next = element_flags(element_next, testing_ram_next);
+  assign element_step = element_complete & !(flags.last & testing_ram);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       testing_ram <= 1'b0;
       element     <= 3'd0;
+      flags       <= element_flags(3'd0, 1'b0);
       address     <= 7'd0;
+      at_end      <= 1'b0;
       read_step   <= 1'b1;
-    end else if (active) begin
+    end else if (stepping) begin
+      if (element_step) begin
+        testing_ram <= testing_ram_next;
+        element     <= element_next;
+        flags       <= flags_next;
+      end
       if (!address_complete) begin
         read_step <= 1'b0;
       end else if (!element_complete) begin
         read_step <= 1'b1;
-        if (descending) begin
+        at_end    <= (address == flags.before_end);
+        if (flags.descending) begin
           address <= address - 7'd1;
         end else begin
           address <= address + 7'd1;
         end
-      end else if (element != ELEMENT_LAST) begin
+      end else if (!flags.last) begin
         read_step <= 1'b1;
-        element   <= element + 3'd1;
-        address   <= next_descending ? last_address : 7'd0;
+        at_end    <= 1'b0;
+        address   <= flags.next_descending ? flags.last_address : 7'd0;
       end else if (!testing_ram) begin
-        read_step   <= 1'b1;
-        testing_ram <= 1'b1;
-        element     <= 3'd0;
-        address     <= 7'd0;
+        read_step <= 1'b1;
+        at_end    <= 1'b0;
+        address   <= 7'd0;
       end
     end
   end
@@ -152,17 +189,23 @@ module memory_bist (
   always_ff @(posedge clk) begin
     if (active) begin
       port_address    <= address;
-      regfile_pattern <= background;
-      ram_pattern     <= background;
-      port_expected   <= !background;
+      regfile_pattern <= {4{flags.background}};
+      ram_pattern     <= {8{flags.background}};
+      port_expected   <= !flags.background;
     end
   end
 
   assign regfile_bist_read_address  = port_address;
   assign regfile_bist_write_address = port_address;
-  assign regfile_bist_write_data    = {64{regfile_pattern}};
   assign ram_bist_address           = port_address[5:0];
-  assign ram_bist_write_data        = {256{ram_pattern}};
+
+  for (genvar i = 0; i < 4; i++) begin : g_regfile_pattern
+    assign regfile_bist_write_data[16*i +: 16] = {16{regfile_pattern[i]}};
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_ram_pattern
+    assign ram_bist_write_data[32*i +: 32] = {32{ram_pattern[i]}};
+  end
 
   // COMPARE
   // Read data is checked in the cycle after the macro read, against the
@@ -183,11 +226,13 @@ module memory_bist (
     end
   end
 
+  // Each word is reduced both ways and the expected bit only picks one, so that it drives
+  // seven selects instead of every compared bit.
   for (genvar i = 0; i < REGFILES; i++) begin : g_regfile_compare
-    assign regfile_mismatch[i] = (regfile_read_data[64*i +: 64] != {64{expected}});
+    assign regfile_mismatch[i] = expected ? ~(&regfile_read_data[64*i +: 64]) : (|regfile_read_data[64*i +: 64]);
   end
 
-  assign ram_mismatch = (ram_read_data != {256{expected}});
+  assign ram_mismatch = expected ? ~(&ram_read_data) : (|ram_read_data);
 
   always_ff @(posedge clk) begin
     if (reset) begin
