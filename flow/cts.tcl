@@ -40,6 +40,8 @@ proc leaf_nets {net} {
                 if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
                 set inst [$iterm getInst]
                 if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} continue
+                # An SRAM's own buffer is no leaf for the next SRAM, or the buffers chain.
+                if {[string match sram_clock_buffer_* [$inst getName]]} continue
                 lappend next [[$inst findITerm Y] getNet]
                 incr buffers
             }
