@@ -102,11 +102,11 @@ macros. A write-back is repeated with the same words while the pipeline is stall
        entries, contexts, transfer offset, block boundaries, destination runs; loop on the
        cursor state
    * - P2
-     - ``digest_crc`` correction, ``guard_crc`` loop
-     - digest range values corrected; guard loop
+     - ``digest_crc`` close tree, ``guard_crc`` loop
+     - closed digest ranges reduced; guard loop; cursor words written back
    * - P3
-     - ``guard_crc`` correction, digest compare
-     - guard values corrected; header and data digest verdicts
+     - ``guard_crc`` close tree, digest compare
+     - guard values made true; header and data digest verdicts
    * - P4
      - ``tuple_builder``, write-back
      - tuples to ``metadata_stage``; runs to ``packer``, gated by the run's fatal state and
@@ -122,22 +122,24 @@ lane is parsed in two cycles.
 CRC loops
 ---------
 
-Only a fixed 16-byte update and a seed select sit in each loop, so the loop is one
-cycle by requirement. The loop computes ``R' = X * x^128 + F(lane)`` modulo the
-polynomial, where ``F`` is the contribution of the lane from a zero state with every byte
-outside the range zeroed, and ``X`` is either the loop register or a seed. A range that
-starts at byte ``a`` of a lane is seeded with ``init * x^(-8a)``, a constant from a table.
-A range that ends at byte ``b`` leaves ``16 - b`` trailing zero bytes in the register; the
-next stage takes them out by one multiplication by ``x^(-8(16-b))`` modulo the polynomial.
-The same correction gives the true state of a range that stops short of a lane end without
-ending (a segment that ends mid-lane, or the end of a run), and that true state is what
-the residue word keeps and what a resumed range is seeded with. A guard range that resumes
-at byte ``a`` after a PDU boundary is seeded with ``R * x^(-8(d+a))`` from its register
-``R`` and trailing count ``d``.
+Both CRC loops are one cycle by requirement, and each keeps a fixed 16-byte update tree
+inside it. The digest loop folds its state (the register or a seed) into the first bytes of
+the lane by XOR and shifts the range's bytes to the end of the tree (four levels of 2:1
+selects) ahead of the update, so the register always holds the true CRC32C of the range so
+far and needs no correction afterwards. A 32-bit copy of the register feeds everything
+outside the loop. The guard loop has only the update and a seed select; its register keeps
+the range's trailing zero bytes, and the value is made true a stage later, by a second tree
+that is byte-aligned, with one fixed step of ``x^(-128)`` for a lane that stops the range
+without any of its bytes.
 
-Each CRC unit has two trees, so one lane can end one range and start the next: a block
-boundary for the guard, and the end of one PDU's data with the start of the next header
-for the digest unit.
+Each CRC unit has a second path, so one lane can end one range and start the next: a block
+boundary for the guard, and the end of one PDU's data with the start of the next header for
+the digest unit. The closing range's bytes are shifted in the loop stage and reduced by its
+tree in the next stage, where the closed value is loaded anyway. A digest range that closes
+in a split lane lies in bytes 0 to 11, since four digest bytes and at least one byte of the
+next range follow it, so that tree spans 12 bytes. A guard range is never paused in a split
+lane. A guard range that resumes at byte ``a`` after a PDU boundary is seeded with
+``R * x^(-8(d+a))`` from its stored value, one 16-bit factor chosen by the byte count.
 
 A resumed range needs the corrected value two cycles after the lane that stopped it. When
 a resuming lane follows its stopping lane directly (a segment that ended mid-lane, followed
@@ -290,9 +292,9 @@ Timing budget
 740 ps less 22 ps of uncertainty, about 40 ps of skew, a scan flip-flop's clock-to-Q
 (about 105 ps) and setup with the scan mux (about 40 ps), and 5% OCV on clock and logic,
 leave about 490 ps of logic and wire per stage at SS, about 14 RVT gate levels. The loops
-are held to that: the digest loop is an XOR tree of 6 levels behind a 2-input seed select
-and the byte masks; the guard loop is shorter. The multiplications modulo the polynomial
-sit in their own stages. LVT is allowed on the loops.
+are held to that: the digest loop is an XOR tree of 6 levels behind the seed select, the
+fold and four levels of byte shift; the guard loop is shorter. The close trees sit in the
+stage after their loop. LVT is allowed on the loops.
 
 Floorplan
 ---------
