@@ -27,8 +27,9 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     {*}[tool_options TREE]
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the leaf net whose driver
-# is nearest the pin, so that it sees the flops' latency and its load and wire stay off the leaf.
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net ahead of the leaf
+# buffer nearest the pin. The SRAM then sees about the flops' latency, its load and wire stay off
+# the leaf, and its 240 ps read stays clear of the extra stage that a leaf feed would add.
 proc leaf_nets {net} {
     set leaves {}
     set frontier [list $net]
@@ -51,7 +52,7 @@ proc leaf_nets {net} {
     }
     return $leaves
 }
-set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set sram_index 0
 foreach pair $sram_clocks {
     lassign $pair iterm net
@@ -65,8 +66,12 @@ foreach pair $sram_clocks {
             if {![$driver isOutputSignal]} continue
             lassign [[$driver getInst] getLocation] dx dy
             set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+            if {$distance < $best_distance} { set best $leaf; set best_distance $distance; set best_driver $driver }
         }
+    }
+    if {$best ne $net} {
+        set leaf_input [[$best_driver getInst] findITerm A]
+        if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} { set best [$leaf_input getNet] }
     }
     set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$sram_index"]
     set pin_net [odb::dbNet_create $block "sram_clock_$sram_index"]

@@ -43,6 +43,12 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL* ICG*}
 
+# REPAIR SETTINGS
+# The repair's own trade of area against period, from the make include of the tools.
+if {[info exists ::env(FLOW_OPT_OPTIONS)] && $::env(FLOW_OPT_OPTIONS) ne ""} {
+    set_opt_config {*}$::env(FLOW_OPT_OPTIONS)
+}
+
 proc stage_dir {name} {
     set dir $::env(FLOW_BUILD)/$name
     file mkdir $dir
