@@ -3,6 +3,7 @@ SHELL := /bin/bash
 ENGINES ?= 4
 THREADS ?= 4
 BUILD := build
+SYNTH_DIR ?= $(BUILD)/synth
 
 -include tools/tools.mk
 -include Makefile.flow
