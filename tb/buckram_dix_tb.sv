@@ -958,6 +958,10 @@ module buckram_dix_tb;
     foreach (credits_returned[key]) returned[key % 2] += credits_returned[key];
     $display("  credited items sent: %0d data list, %0d metadata list; credits returned: %0d data list, %0d metadata list",
              sent[0], sent[1], returned[0], returned[1]);
+    if (desc_valid && !desc_ready)
+      $display("  descriptor kind %0d for connection %0d offered and not accepted", descriptor_kind(desc_data),
+               descriptor_conn(desc_data));
+    $display("  s_axis_engine_ready %b, s_axis_tvalid %0d", s_axis_engine_ready, s_axis_tvalid);
     foreach (model.memory[address]) begin
       if (!written.exists(address) && shown < 5) begin
         $display("  byte %h of connection %0d transfer %0d not written", address, model.memory[address].conn,
@@ -2058,6 +2062,129 @@ module buckram_dix_tb;
     check_counters(4'b0100, 1);
   endtask
 
+  // POOL STARVATION
+
+  function automatic int items_sent(int conn, int list);
+    int key = key_of(conn, list);
+    return credits_sent.exists(key) ? credits_sent[key] : 0;
+  endfunction
+
+  function automatic longint bytes_accepted(int conn);
+    return conn_stream_bytes.exists(conn) ? conn_stream_bytes[conn] : 0;
+  endfunction
+
+  // One engine: five idle connections fill their data lists ahead, a running connection
+  // exhausts its posted data entry mid-PDU with two connections queued behind it, and the
+  // items of those two go out before the running connection's next entry
+  task automatic run_starvation();
+    localparam int ENGINE = 1;
+    connection_plan idle[$];
+    connection_plan running;
+    connection_plan head;
+    connection_plan following;
+    connection_plan plan;
+    transfer_spec spec;
+    segment pieces[$];
+    segment head_pieces[$];
+    segment following_pieces[$];
+    logic [127:0] running_entry;
+    longint accepted_before;
+    string held;
+    int wait_count;
+    max_cycles = 20000;
+
+    // idle connections post two transfers of data items and no metadata yet
+    for (int i = 0; i < 5; i++) begin
+      plan = new(ENGINE + ENGINES * (3 + i));
+      spec = new();
+      spec.block_size = 512;
+      spec.blocks = 4;
+      spec.entry_bytes = '{1024, 1024};
+      plan.add_transfer(spec, hosts, random);
+      plan.add_simple_transfer(2, 512, 1024, hosts, random);
+      foreach (plan.data_items[j]) post_item(plan.data_items[j]);
+      idle.push_back(plan);
+    end
+
+    // until the block stops returning credits to them
+    wait_count = 0;
+    accepted_before = -1;
+    while (wait_count < 200) begin
+      wait_cycles(1);
+      if (descriptors_accepted == accepted_before) wait_count++;
+      else wait_count = 0;
+      accepted_before = descriptors_accepted;
+    end
+    held = "";
+    foreach (idle[i]) held = {held, $sformatf(" %0d", items_sent(idle[i].conn, LIST_DATA))};
+    info($sformatf("data items held by the idle connections:%s", held));
+
+    // the running connection's PDU outruns its first data entry
+    running = new(ENGINE);
+    spec = new();
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.entry_bytes = '{1000, 3096};
+    running.add_transfer(spec, hosts, random);
+    running_entry = running.data_items[2];
+    post_item(running.data_items[0]);
+    post_item(running.data_items[1]);
+    post_item(running.meta_items[0]);
+
+    head = new(ENGINE + ENGINES);
+    head.add_simple_transfer(1, 512, 512, hosts, random);
+    following = new(ENGINE + 2 * ENGINES);
+    following.add_simple_transfer(1, 512, 512, hosts, random);
+
+    // the stream breaks just past the entry end, so that one beat of each waiting
+    // connection can follow the stalled lane into the engine
+    cut_segments(running.conn, running.payload, '{28 + 1000 + 20, 8960}, pieces);
+    cut_segments(head.conn, head.payload, '{64, 8960}, head_pieces);
+    cut_segments(following.conn, following.payload, '{64, 8960}, following_pieces);
+    queue_segments('{pieces[0], head_pieces[0], following_pieces[0], pieces[1], head_pieces[1], following_pieces[1]});
+
+    // the items the source may send for the waiting connections, once their beats are in
+    wait_count = 0;
+    while (bytes_accepted(head.conn) == 0 && wait_count < 4000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (bytes_accepted(head.conn) == 0) fail("the running connection stopped before its entry ran out");
+    wait_count = 0;
+    while (bytes_accepted(following.conn) == 0 && wait_count < 300) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    info($sformatf("stream bytes accepted: connection %0d %0d, connection %0d %0d, connection %0d %0d", running.conn,
+                   bytes_accepted(running.conn), head.conn, bytes_accepted(head.conn), following.conn,
+                   bytes_accepted(following.conn)));
+    wait_cycles(random.range(0, 20));
+    post_item(head.data_items[0]);
+    post_item(head.meta_items[0]);
+    post_item(following.data_items[0]);
+    wait_count = 0;
+    while ((items_sent(head.conn, LIST_DATA) == 0 || items_sent(head.conn, LIST_META) == 0 ||
+            items_sent(following.conn, LIST_DATA) == 0) && wait_count < 2000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (wait_count == 2000) fail("the waiting connections' items were not accepted");
+    else info($sformatf("waiting connections' items sent after %0d cycles", wait_count));
+
+    // then the running connection's next entry, and the rest of every list and stream
+    post_item(running_entry);
+    post_item(head.data_items[1]);
+    post_item(following.data_items[1]);
+    post_item(following.meta_items[0]);
+    foreach (idle[i]) foreach (idle[i].meta_items[j]) post_item(idle[i].meta_items[j]);
+    pieces = {};
+    foreach (idle[i]) cut_segments(idle[i].conn, idle[i].payload, '{8960}, pieces);
+    queue_segments(pieces);
+
+    wait_idle(6000, "pool starvation");
+    check_counters('1, 1);
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.74;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2086,6 +2213,7 @@ module buckram_dix_tb;
       "ring_bist": run_ring_bist();
       "backpressure": run_backpressure();
       "transfers": run_transfers();
+      "starvation": run_starvation();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
