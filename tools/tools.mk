@@ -23,8 +23,9 @@ LAYOUT_REPAIR_OPTIONS = -skip_placing_again
 LAYOUT_ROUTE_OPTIONS = -droute_time_limit $(FLOW_ROUTE_SECONDS)
 LAYOUT_ECO_ROUTE_OPTIONS = -droute_time_limit $(FLOW_ECO_ROUTE_SECONDS)
 # Its repair weighs area against period and stops early on a far miss; these let it spend area
-# for period at high effort and close every end within reach.
-LAYOUT_OPT_OPTIONS = -effort high -area_per_period 20 -close_reachable 1
+# for period and close every end within reach. High effort took 35 minutes at the tree for
+# 185,000 cells, so it stays off.
+LAYOUT_OPT_OPTIONS = -area_per_period 20 -close_reachable 1
 # Its extraction refuses a route with opens or shorts unless told to keep the result.
 LAYOUT_EXTRACT_OPTIONS = -allow_connection_faults
 
