@@ -31,6 +31,7 @@ module descriptor_pool
   // CONNECTIONS WHOSE WORDS THE PIPELINE OWNS
   input  logic [6:0]    busy_index [8],
   input  logic [7:0]    busy_valid,
+  input  logic [7:0]    fill_stop,          // entries of busy_index whose words a fill may not write
 
   // WORD WRITES FOR FILLS AND CLEARS
   output logic          word_write,
@@ -120,11 +121,14 @@ module descriptor_pool
   logic [85:3]       meta_word;
   logic              fill_valid;
   logic              fill_pending;          // the entry's cursor bit waits for its port
+  logic              fill_with_pipe;        // and is written with a pipeline event of its row
   logic              clearing;
   logic [6:0]        clearing_index;
   logic              clear_written;
   logic              clear_done;
   logic              clear_push;
+  logic              clear_allowed_last;
+  logic              clear_parked;          // the clear waits, and leaves the ports to fills
 
   // FREE SLOTS
   // Counts are kept as thermometer codes, summed as trees: bit k is set for k or more.
@@ -168,11 +172,25 @@ module descriptor_pool
   assign open_count = at_least(~count_used | slot_clear);
 
   // CONNECTIONS OWNED BY THE PIPELINE
-  function automatic logic is_busy(input logic [6:0] index);
+  // Entries 1 and 2 are the first two beats of the ingress buffer, which only wait.
+  localparam logic [7:0] WAITING = 8'b0000_0110;
+
+  function automatic logic is_busy(input logic [6:0] index, input logic [7:0] entries);
     is_busy = 1'b0;
     for (int entry = 0; entry < 8; entry++) begin
-      if (busy_valid[entry] && (busy_index[entry] == index)) begin
+      if (busy_valid[entry] && entries[entry] && (busy_index[entry] == index)) begin
         is_busy = 1'b1;
+      end
+    end
+  endfunction
+
+  // A connection that only waits in the ingress buffer is filled until its start reads
+  // the words, so that its items never hold the slots that the open run needs.
+  function automatic logic fill_stopped(input logic [6:0] index);
+    fill_stopped = 1'b0;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (fill_stop[entry] && (busy_index[entry] == index)) begin
+        fill_stopped = 1'b1;
       end
     end
   endfunction
@@ -259,6 +277,7 @@ module descriptor_pool
   logic             fill_ready_meta;
   logic             fill_ready_context;
   logic             fill_ready_cursor;      // the list's cursor word holds an entry
+  logic             fill_ready_stopped;     // the pipeline owned its words last cycle
   logic             fill_try;
   logic             fill_steal;
   logic             clear_steal;
@@ -315,12 +334,17 @@ module descriptor_pool
     fill_ready_meta <= pointer_meta;
     fill_ready_context <= pointer_context;
     fill_ready_cursor <= pointer_cursor;
+    fill_ready_stopped <= fill_stopped(pointer_index);
   end
 
   // One fill at a time, none while the cursor bits of a pipeline event are written, none
-  // while a clear is under way. The slot is checked again: it may have been freed.
-  assign fill_try = fill_ready & ~fill_ready_cursor & (|(fill_ready_slot & slot_full)) & ~is_busy(fill_ready_index)
-                  & ~fill_valid & ~fill_pending & ~pipe_event & ~clearing;
+  // while a clear is under way. A clear that waits for its connection to leave the engine
+  // stops only fills of that connection, since the items of the others may be needed to
+  // let it leave. The slot is checked again: it may have been freed. The stop is taken
+  // from the cycle before, which keeps it off the port select; the write checks it again.
+  assign fill_try = fill_ready & ~fill_ready_cursor & (|(fill_ready_slot & slot_full)) & ~fill_ready_stopped
+                  & ~fill_valid & ~fill_pending & ~pipe_event
+                  & ~(clearing & ~clear_parked) & ~(clearing & (clearing_index == fill_ready_index));
   assign fill_steal = fill_try;
 
   // READ PORTS
@@ -418,7 +442,9 @@ module descriptor_pool
       fill_valid <= fill_steal;
       if (fill_go && !fill_context) begin
         fill_pending <= 1'b1;
-      end else if (!pipe_event && !clear_done) begin
+      end else if ((!pipe_event || fill_with_pipe) && !clear_done) begin
+        fill_pending <= 1'b0;
+      end else if (clear_done && (clearing_index == fill_index)) begin
         fill_pending <= 1'b0;
       end
       fill_pointer <= {fill_pointer[SLOTS-2:0], fill_pointer[SLOTS-1]};
@@ -435,7 +461,7 @@ module descriptor_pool
   end
 
   // the slot is checked again: a clear may have freed it
-  assign fill_write = fill_valid & (|(fill_slot & slot_full)) & ~is_busy(fill_index);
+  assign fill_write = fill_valid & (|(fill_slot & slot_full)) & ~fill_stopped(fill_index);
 
   // CLEAR MACHINE
   logic              clear_loaded;
@@ -457,7 +483,18 @@ module descriptor_pool
 
   // Once the words are written, the clear frees the connection's slots and restores its
   // credits when the list state ports are free, then sends its event.
-  assign clear_steal = clearing & ~clear_written & ~clear_event & clear_allowed;
+  // The clear takes the ports only once it was allowed in the cycle before as well, so that
+  // a fill let through while it waited never meets it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_allowed_last <= 1'b0;
+    end else begin
+      clear_allowed_last <= clear_allowed;
+    end
+  end
+
+  assign clear_parked = ~clear_allowed_last & ~clear_loaded & ~clear_written & ~clear_event;
+  assign clear_steal = clearing & ~clear_written & ~clear_event & clear_allowed & clear_allowed_last;
   assign clear_write = clear_loaded & clear_allowed;
   assign clear_done = clear_written & ~item_write & ~pipe_event;
   assign fill_go = fill_write & ~clear_write & word_grant;
@@ -666,7 +703,9 @@ module descriptor_pool
 
   // A connection in the pipeline may reserve past the prefetch limit while two slots stay
   // free for unreserved arrivals: its lane may need the item to use up the entry it holds,
-  // and items held for waiting connections must not keep it from its credit.
+  // and items held for waiting connections must not keep it from its credit. A connection
+  // that only waits in the buffer leaves three: the open run may then still need a metadata
+  // and a data item before it can take either, and the intake has two items in flight.
   // A grant waits while an item arrives, so that the item may take the first free slot and a
   // second item of its list in the next cycle still finds no credit. It also waits for the
   // list state ports.
@@ -678,6 +717,7 @@ module descriptor_pool
   logic [SLOTS-1:0] held_kept;
   logic             prefetch_room;
   logic             spare_room;
+  logic             wait_room;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -692,6 +732,7 @@ module descriptor_pool
     held_slots <= candidate_pop ? held_now : held_kept;
     prefetch_room <= open_count[ROOM_W] & free_count[2];
     spare_room <= free_count[3];
+    wait_room <= free_count[4];
   end
 
   always_comb begin
@@ -712,7 +753,8 @@ module descriptor_pool
     end else begin
       held_under = cursor_at_candidate ? ~held_in_slots[2] : ~held_in_slots[3];
     end
-    candidate_reservable = prefetch_room | (is_busy(candidate_key) & spare_room);
+    candidate_reservable = prefetch_room | (is_busy(candidate_key, ~WAITING) & spare_room)
+                         | (is_busy(candidate_key, WAITING) & wait_room);
     candidate_open = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
                    & ~credit_at_candidate;
     candidate_grant = 1'b0;
@@ -1055,10 +1097,18 @@ module descriptor_pool
     cursor_row_index = fill_index[6:3];
     if (pipe_event) begin
       cursor_row_index = pipe_index[6:3];
-      cursor_change[{pipe_index[2:0], 1'b0}] = pipe_data_clear | pipe_data_set;
-      cursor_change[{pipe_index[2:0], 1'b1}] = pipe_meta_clear | pipe_meta_set;
-      cursor_value[{pipe_index[2:0], 1'b0}] = ~pipe_data_clear;
-      cursor_value[{pipe_index[2:0], 1'b1}] = ~pipe_meta_clear;
+      if (fill_with_pipe) begin
+        cursor_change[{fill_index[2:0], fill_meta}] = 1'b1;
+        cursor_value[{fill_index[2:0], fill_meta}] = 1'b1;
+      end
+      if (pipe_data_clear || pipe_data_set) begin
+        cursor_change[{pipe_index[2:0], 1'b0}] = 1'b1;
+        cursor_value[{pipe_index[2:0], 1'b0}] = ~pipe_data_clear;
+      end
+      if (pipe_meta_clear || pipe_meta_set) begin
+        cursor_change[{pipe_index[2:0], 1'b1}] = 1'b1;
+        cursor_value[{pipe_index[2:0], 1'b1}] = ~pipe_meta_clear;
+      end
     end else if (clear_done) begin
       cursor_row_index = clearing_index[6:3];
       cursor_change[{clearing_index[2:0], 1'b0}] = 1'b1;
@@ -1073,6 +1123,10 @@ module descriptor_pool
     end
     cursor_row_write = pipe_event | clear_done | fill_pending;
   end
+
+  // A fill's cursor bit goes with a pipeline event of its row rather than wait behind it.
+  // The connection's own run may start right after the fill, and its events must come last.
+  assign fill_with_pipe = fill_pending & (fill_index[6:3] == pipe_index[6:3]);
 
   for (genvar row = 0; row < 16; row++) begin : g_list_row
     logic        credit_clk;

@@ -200,9 +200,9 @@ module engine
 
   // STATE READ FOR THE NEXT RUN START
   // The words of a connection are read only once nothing can write them before its run
-  // starts: no run of it is open and no close lane of it is in flight. The pool does not
-  // fill the words of a beat in the first two places of the buffer, so a read is never
-  // stale and no write has to be forwarded.
+  // starts: no run of it is open and no close lane of it is in flight. The pool writes
+  // the words of a waiting beat only before they are read (see the pool's fill stops), so
+  // a read is never stale and no write has to be forwarded.
   logic           target_valid;
   logic [6:0]     target_index;
   logic           target_clear;
@@ -247,17 +247,32 @@ module engine
   // the previous start lane has left P1, which still uses the old ones.
   assign words_take = read_pending & ~(p1.valid & p1.run_start & stall_issue);
 
+  // A pool write into the target's residue word (a context) leaves the read or the taken
+  // words stale, so both are dropped and the read is made again. The pool never writes the
+  // words while the start is offered.
+  logic         words_stale;
+  logic         pool_write;
+  logic [6:0]   pool_write_index;
+  logic [383:0] pool_write_mask;
+  logic         pool_grant;
+
+  assign words_stale = pool_write & pool_grant & (|pool_write_mask[127:0]) & (pool_write_index == target_index);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pending <= 1'b0;
       words_valid <= 1'b0;
     end else begin
-      if (residue_read) begin
+      if (words_stale) begin
+        read_pending <= 1'b0;
+      end else if (residue_read) begin
         read_pending <= 1'b1;
       end else if (words_take) begin
         read_pending <= 1'b0;
       end
-      if (words_take) begin
+      if (words_stale) begin
+        words_valid <= 1'b0;
+      end else if (words_take) begin
         words_valid <= 1'b1;
       end else if (issue_start) begin
         words_valid <= 1'b0;
@@ -1212,11 +1227,8 @@ module engine
   // DESCRIPTOR POOL
   logic [6:0]   busy_index [8];
   logic [7:0]   busy_valid_set;
-  logic         pool_write;
-  logic [6:0]   pool_write_index;
+  logic [7:0]   fill_stop;           // entries whose words a fill may not write
   logic [383:0] pool_write_words;
-  logic [383:0] pool_write_mask;
-  logic         pool_grant;
   logic         clear_allowed;
   logic         descriptor_error;
   logic         pool_holding;
@@ -1235,6 +1247,16 @@ module engine
       busy_index[4+stage] = close_index[stage];
       busy_valid_set[4+stage] = close_in_flight[stage];
     end
+  end
+
+  // A connection that only waits in the buffer still takes fills, so that its items never
+  // hold pool slots that the open run needs. Its cursor words are read in every cycle of
+  // its start offer and the run uses the last read, so a fill waits only while the offer
+  // stands. A context written after its residue word was read makes the read start again.
+  always_comb begin
+    fill_stop = busy_valid_set;
+    fill_stop[1] = offer_start;
+    fill_stop[2] = 1'b0;
   end
 
   always_comb begin
@@ -1271,6 +1293,7 @@ module engine
     .transfer_ended    (transfer_ended),
     .busy_index        (busy_index),
     .busy_valid        (busy_valid_set),
+    .fill_stop         (fill_stop),
     .word_write        (pool_write),
     .word_index        (pool_write_index),
     .word_data         (pool_write_words),
