@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=ring_bist",
       "+test=backpressure",
-      "+test=transfers"
+      "+test=transfers",
+      "+test=starvation"
     ],
     "timescale": "1ns/1ps"
   },
