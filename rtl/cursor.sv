@@ -125,7 +125,8 @@ module cursor
   // STAGE CLOCKS
   // Every register of the stage holds while the lanes below it hold, so the stage sits
   // behind a gate instead of an enable on each register. The cursor state has a second
-  // gate that also closes for a lane that waits.
+  // gate, open for any valid lane, and a load enable that holds it for a lane that waits.
+  // The wait is known only after the item and word checks, too late for the gate's enable.
   logic stage_clk;
   logic state_clk;
   logic state_enable;
@@ -139,7 +140,7 @@ module cursor
 
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (state_enable),
+    .enable      (lane.valid | reset),
     .test_enable (test_enable),
     .gated_clk   (state_clk)
   );
@@ -536,18 +537,20 @@ module cursor
   assign state_enable = lane.valid & (~stall | take_context) & ~downstream_stall;
 
   always_ff @(posedge state_clk) begin
-    data_state <= data_next;
-    data_step <= data_step_next;
-    meta_state <= meta_next;
-    meta_step <= next_tuple_valid & ~stall;
-    ttag_state <= ttag_next;
-    ending_state <= (lane.pdu_end && !stall) ? 1'b0 : ending_next;
-    guard_fresh <= fresh_now & (stall | !lane_data);
-    if (!stall && lane_data) begin
-      last_back <= 5'd16 - lane.data_end;
-      resume_back <= 5'd16 - lane.data_end;
-    end else begin
-      resume_back <= fresh_now ? 5'd0 : last_back;
+    if (state_enable) begin
+      data_state <= data_next;
+      data_step <= data_step_next;
+      meta_state <= meta_next;
+      meta_step <= next_tuple_valid & ~stall;
+      ttag_state <= ttag_next;
+      ending_state <= (lane.pdu_end && !stall) ? 1'b0 : ending_next;
+      guard_fresh <= fresh_now & (stall | !lane_data);
+      if (!stall && lane_data) begin
+        last_back <= 5'd16 - lane.data_end;
+        resume_back <= 5'd16 - lane.data_end;
+      end else begin
+        resume_back <= fresh_now ? 5'd0 : last_back;
+      end
     end
   end
 

@@ -280,15 +280,19 @@ module engine
     end
   end
 
+  // The gate opens on the pending read alone, because words_take waits for the stall that
+  // follows the regfile read. The capture register holds on its own load enable.
   clock_gate u_words_gate (
     .clk         (clk),
-    .enable      (words_take | reset),
+    .enable      (read_pending | reset),
     .test_enable (test_enable),
     .gated_clk   (words_clk)
   );
 
   always_ff @(posedge words_clk) begin
-    start_residue <= read_words[127:0];
+    if (words_take || reset) begin
+      start_residue <= read_words[127:0];
+    end
   end
 
   // The cursor words are read while the start lane waits at P0 and are taken from the

@@ -523,16 +523,12 @@ module pdu_parser
   end
 
   // P1 REGISTER
-  // The lane record is clocked only while P1 moves on; its valid bit and the parse state
-  // stay on the free-running clock because they are reset.
-  logic lane_clk;
+  // The record holds on a load enable instead of a clock gate. The stall comes from the
+  // cursor's item and word checks after the regfile read, too late for a gate enable, and
+  // an early enable (the pipeline stall alone) would seldom close a gate.
+  logic lane_load;
 
-  clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (~stall | reset),
-    .test_enable (test_enable),
-    .gated_clk   (lane_clk)
-  );
+  assign lane_load = ~stall | reset;
 
   // The record is held inverted, so that the flip-flops' inverted outputs drive the
   // later stages without inverters.
@@ -543,20 +539,24 @@ module pdu_parser
 
   assign ranges = digest_ranges(lane, header_found, data_found);
 
-  always_ff @(posedge lane_clk) begin
-    lane_record_inverted <= ~lane;
-    ranges_out <= ranges;
+  always_ff @(posedge clk) begin
+    if (lane_load) begin
+      lane_record_inverted <= ~lane;
+      ranges_out <= ranges;
+    end
   end
 
   // Each copy of the seed choice drives one byte of the two seeds in the engine, which
   // keeps the select nets short ahead of the digest unit.
   for (genvar copy = 0; copy < 4; copy++) begin : g_seed_select
-    always_ff @(posedge lane_clk) begin
-      seed_select[copy].run_start <= lane.run_start;
-      seed_select[copy].loop_fixed <= ranges.loop_seed_fixed;
-      seed_select[copy].loop_position <= ranges.loop_seed_position;
-      seed_select[copy].close_fixed <= ranges.close_seed_fixed;
-      seed_select[copy].close_position <= ranges.close_seed_position;
+    always_ff @(posedge clk) begin
+      if (lane_load) begin
+        seed_select[copy].run_start <= lane.run_start;
+        seed_select[copy].loop_fixed <= ranges.loop_seed_fixed;
+        seed_select[copy].loop_position <= ranges.loop_seed_position;
+        seed_select[copy].close_fixed <= ranges.close_seed_fixed;
+        seed_select[copy].close_position <= ranges.close_seed_position;
+      end
     end
   end
 
