@@ -65,8 +65,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set strip [lsort -real -index 2 {*}[expr {$chain % 2 ? "-decreasing" : ""}] $strip]
     if {$chain == $chains - 1} { set strip [concat $strip [lsort -real -index 2 $ring_flops]] }
     set members [lmap entry $strip { lindex $entry 0 }]
-    if {[first_stage [[lindex $members end] getName]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    # The nearest flop that is no first stage moves to the end; synchronizers often sit in pairs.
+    set last [expr {[llength $members] - 1}]
+    while {$last >= 0 && [first_stage [[lindex $members $last] getName]]} { incr last -1 }
+    if {$last < 0} { error "chain $chain holds only synchronizer first stages" }
+    if {$last != [llength $members] - 1} {
+        set moved [lindex $members $last]
+        set members [concat [lreplace $members $last $last] [list $moved]]
     }
     if {[first_stage [[lindex $members end] getName]]} {
         error "chain $chain would end on the synchronizer stage [[lindex $members end] getName]"
