@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 the plan. Each finding below gives the failing case, its severity, the fix now in the plan
 and the interface specification, and the test or run that covers it. A second reading of
 the plan found cases 16 to 21. Case 22 was found by working through the rebuilt pool's
-reservation rule and is open. Runs are the testbench runs named in tb/README.rst. Whether
+reservation rule. Runs are the testbench runs named in tb/README.rst. Whether
 a run has passed on the RTL is recorded in runs/, not here.
 
 .. list-table::
@@ -164,9 +164,13 @@ a run has passed on the RTL is recorded in runs/, not here.
        ``desc_ready`` drops with the running connection's item in the intake, and the
        engine never moves again. Clears for the waiting connections do the same.
      - high
-     - None yet. A fixed cap on reservations (3 outside the pipeline, 5 in all) stalled the
-       ``splits`` and ``backpressure`` runs and lost the workload rate. Two fixes remain to
-       be tried: fill items of connections that only wait in the ingress buffer and read
-       their words again when their run starts, or give the item that the running
-       connection waits for a place outside the pool's shared free count.
-     - none; the sequence was worked out by hand and has not been simulated
+     - An item whose cursor word is empty is written into it unless the pipeline owns the
+       connection's words (an open run, a lane at P1, a close lane in P1 to P4, or its start
+       offered at P0, while the words are read every cycle). A context that lands after the
+       read makes the engine read again. A waiting connection reserves only while four
+       slots are free, a running one while three are. Two variants remain open, worked out
+       by hand and not simulated: clears queued behind a clear that waits for its
+       connection's beats can take the last free slots, and a running connection that
+       reserved past the limit can see its unreserved metadata item land before its
+       reserved data item.
+     - ``starvation`` (the sequence above, engine 1); the pool's unit bench

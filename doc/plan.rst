@@ -20,30 +20,25 @@ open. Figures marked estimate come from hand calculation, not from a run.
 Size
 ----
 
-The requirements plan about 80,000 cells. Trial synthesis of this RTL at ENGINES = 4 gives
-421,873 cells with 73,689 registers (run synth-1 in runs/). ENGINES of 2 and 3 cannot carry
-the stream rate, and 5 is larger still, so ENGINES stays at 4, and the planned size is
-corrected here to the measured one until the RTL is made smaller. The measured size is five
-times the plan, and more than the sign-off machine takes in one level (about 110,000
-cells), so it cannot be signed off as it stands.
+The requirements plan about 80,000 cells. Trial synthesis of the first RTL at ENGINES = 4
+gave 421,873 cells with 73,689 registers (run place-1). ENGINES of 2 and 3 cannot carry
+the stream rate, and 5 is larger still, so ENGINES stays at 4. The units were then rebuilt
+without removing any function, and the design now synthesizes to 188,471 cells with 43,145
+registers (run place-7), 41,307 um2 of which 12,966 um2 are macros. The planned size is
+corrected here to that figure. It is still more than twice the plan and above the roughly
+110,000 cells that the sign-off machine takes in one level, so it cannot be signed off
+whole as it stands.
 
-The registers an engine holds, by unit (synth-1): packer 3,858, descriptor pool 3,419
-(items, list state and credit queues), ingress buffer 2,114, the engine's own stage and
-beat registers 4,500 (two beats of 512 bits with their state words, the words carried
-through P2 to P4, and a copy of the last write for forwarding), cursor 1,214, metadata
-stage 991. The reductions we plan, none of which removes a function:
-
-- Write the data and metadata cursor words back from P1, where they are final, so that they
-  are not carried to P4; keep only the residue word's late fields.
-- Hold a beat in the ingress buffer until its lanes are issued instead of copying it into
-  two beat registers, and delay a state read that meets a write of its own index instead of
-  keeping a copy of the last write.
-- Keep the per-connection list state (credits, cursor occupancy, transfer activity) in the
-  spare bits of the cursor words, and shrink the pool to 12 slots.
-- A three-line packer queue with bursts of up to three beats.
-- Move the header field checks and the item waits out of the parser's stall path, which is
-  the worst path of synth-1 (-2,320 ps): a lane that needs an item is held at P0 by a
-  registered flag rather than by the cursor stage's combinational result.
+An engine is now 44,734 cells and 9,844 registers in out-of-context synthesis (commit
+84d1559): the descriptor pool 10,774, the cursor 5,783, the parser 4,754, the engine's own
+stages 4,593, the packer 3,998, the digest and guard units 6,202, the ingress buffer 2,696,
+the metadata stage and completion tracker 2,384, the register bank 1,512, the BIST 682 and
+the memory wrappers 1,149 (runs/restructure-1.rst). A register with a load enable costs about three cells on ASAP7 (the
+flip-flop has only QN, so an inverter follows, and the enable becomes a hold multiplexer),
+and a register behind a clock gate about 1.6, so registers that load together sit behind
+a gate wherever the gate's enable can be early. What remains to take out, in order of
+size: the pool's slot storage and two read ports (about 1,900 registers), the parser's
+lane record, and the 384-bit write-port multiplexer of the state words.
 
 Data flow
 ---------
@@ -161,8 +156,13 @@ Descriptors, pool and credits
 -----------------------------
 
 Items land in a 4-entry landing buffer per engine. An item whose list cursor word is empty
-and whose connection is not in the pipeline is written into the cursor word with a bit
-mask (a context sets the transfer fields of all three words). Otherwise it goes into the
+is written into the cursor word with a bit mask (a context sets the transfer fields of all
+three words) unless the pipeline owns the connection's words: an open run, a lane at P1, a
+close lane in P1 to P4, or its start offered at P0. While a start is offered the words are
+read every cycle and the run uses the last read, and a context that lands in the residue
+word after the read makes the engine read again. A connection whose beats only wait in the
+ingress buffer is therefore filled, and its items never hold the slots that the open run
+needs. Otherwise it goes into the
 engine's pool of 14 slots, each 87 bits wide and written on its own gated clock (a context
 keeps TTAG[15:5] in address bits that a context does not use). A running connection takes
 its next items from the pool at P1, looked up one cycle ahead by index and list. A fill or
@@ -178,8 +178,10 @@ reserved pool slot. A list has at most one credit outstanding. When an item arri
 pool slot can be reserved, the credit for the next item goes out at once, so a data list
 holds up to two items ahead of its cursor (the next context and its first entry) and a
 metadata list one. At most 10 of the 14 slots are reserved ahead for lists whose
-connection is not in the pipeline; a connection in the pipeline may reserve beyond that
-while three slots are free. A reservation is given back when its cursor word empties with
+connection is not in the pipeline. Beyond that, a running connection may reserve while
+three slots are free and a waiting one while four are, so that three stay free: the open
+run may need a metadata and a data item before it can take either, and the intake has two
+items in flight. A reservation is given back when its cursor word empties with
 nothing of that list held. When no slot can be reserved the credit waits until the cursor
 word empties. This keeps a transfer boundary from waiting for the credit loop, and no
 arrival can find its place taken, so the landing buffer always drains.

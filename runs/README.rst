@@ -43,5 +43,97 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - not routed
      - not routed
      - 70,259 after synthesis (12,674 of it macros)
+   * - place-2
+     - cc85bef
+     - synthesis, floorplan, placement
+     - -549.4
+     - -4,507.6
+     - +19.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 48,243 after synthesis
+   * - place-3
+     - 302d956
+     - synthesis, floorplan, placement
+     - -239.4
+     - -564.7
+     - 
+     - not routed
+     - not routed
+     - 39,050 after synthesis
+   * - tree-1
+     - 6b14321
+     - through detailed routing (clock tree faulty)
+     - -1,136.9 after the tree
+     - -3,597.6
+     - -1.9 at FF
+     - 546 edges over the held-back share, none over full capacity
+     - 87 after routing
+     - SRAM clock buffers chained; figures not usable
+   * - place-4, tree-2
+     - 4da3dc8
+     - synthesis to the clock tree
+     - -100.8 placed; -224.6 after the tree
+     - -91.6 placed; -499.4 after the tree
+     - +1.0 at SS, 0.0 at FF after the tree
+     - not routed
+     - not routed
+     - 40,940 after synthesis
+   * - eq-1
+     - 9c0943a (RTL of 4da3dc8)
+     - equivalence of the synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - EQUIVALENT in 55 s
+   * - place-5, tree-3
+     - 9c0943a
+     - placement; tree stopped in hold repair
+     - -118.7 placed; -80.1 after the tree's setup repair
+     - -59.1 placed
+     - shift -337.8 (ring_clk to clk)
+     - not routed
+     - not routed
+     - repair at high effort, 35 minutes at the tree
+   * - place-6
+     - 836ef53
+     - placement; tree stopped
+     - -107.7
+     - -100.6
+     - +16.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 
+   * - function-3
+     - f5420a4
+     - sign-off lock, design, bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 runs pass; mutants in the pending list
+   * - eq-2
+     - f5420a4
+     - equivalence of the synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - EQUIVALENT in 53 s
+   * - place-7, tree-4
+     - f5420a4, flow at 84d1559
+     - see runs/restructure-1.rst
+     - -139.9 placed
+     - -301.4 placed
+     - +14.2 (ideal clocks)
+     - 
+     - 
+     - 41,307 after synthesis
 
-Records: function-2.rst, place-1.rst.
+Records: function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+scripts on the trial netlist of place-1 with placement wires) is described in the README's
+targets table.
