@@ -48,6 +48,8 @@ set_false_path -hold -from $reset_inputs
 # CROSSINGS
 # In shift every flop takes its scan input, and the ring_clk flops sit at the tail of the last
 # chain, so no shift path runs from ring_clk into clk. The ring-to-core paths that remain are
-# the bridge's functional inputs, which shift never selects; their hold against a tree about
-# 500 ps deeper on clk would only add delay to the bridge.
-set_false_path -from [get_clocks ring_clk] -to [get_clocks clk]
+# the bridge's functional inputs, which shift never selects. They are bounded by one tester
+# period like the resets, and their hold against a tree about 500 ps deeper on clk is not
+# checked, since it would only add delay to the bridge.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 10000
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
