@@ -22,10 +22,11 @@ LAYOUT_TREE_OPTIONS = -max_skew 30 -max_sink_slew 60 -no_gate_clones
 LAYOUT_REPAIR_OPTIONS = -skip_placing_again
 LAYOUT_ROUTE_OPTIONS = -droute_time_limit $(FLOW_ROUTE_SECONDS)
 LAYOUT_ECO_ROUTE_OPTIONS = -droute_time_limit $(FLOW_ECO_ROUTE_SECONDS)
-# Its repair weighs area against period and stops early on a far miss; these let it spend area
-# for period and close every end within reach. High effort took 35 minutes at the tree for
-# 185,000 cells, so it stays off.
-LAYOUT_OPT_OPTIONS = -area_per_period 20 -close_reachable 1
+# Its repair weighs area against period and stops early on a far miss; this lets it spend area
+# for period. High effort took 35 minutes at the tree for 185,000 cells, and closing every end
+# within reach made the tree's hold repair alternate with setup repair for 25 minutes, so both
+# stay off.
+LAYOUT_OPT_OPTIONS = -area_per_period 20
 # Its extraction refuses a route with opens or shorts unless told to keep the result.
 LAYOUT_EXTRACT_OPTIONS = -allow_connection_faults
 
