@@ -126,12 +126,13 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - EQUIVALENT in 53 s
    * - place-7, tree-4
      - f5420a4, flow at 84d1559
-     - see runs/restructure-1.rst
-     - -139.9 placed
+     - placement, scan stitching and the tree; the tree's hold repair was stopped after 22
+       minutes of alternating with setup repair
+     - -139.9 placed; -225.4 at the tree, -174.2 after its setup repair
      - -301.4 placed
-     - +14.2 (ideal clocks)
-     - 
-     - 
+     - +14.2 (ideal clocks); -76.3 at a stream input after the first hold pass
+     - not routed
+     - not routed
      - 41,307 after synthesis
 
 Records: function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power

@@ -99,3 +99,37 @@ setup uncertainty, four threads up to place-4 and eight from place-5.
      - -100.8
      - -91.6
      - parser ranges into the digest loop, cursor, engine, pool, all within 100 ps
+
+Clock tree
+----------
+
+The flow now runs past placement (scan stitching, the tree, routing, ECO, GDS). The first
+trees showed three faults, each fixed before the next run:
+
+- tree-1: the search for the nearest leaf followed the buffers already placed for other
+  SRAMs, so up to eight ended in a chain and an SRAM was clocked 1,490 ps after the root
+  against 509 ps at the flops (setup -1,136.9 ps after repair). The search now skips them.
+- tree-2: the SRAMs were still clocked about 734 ps after the root against 550 to 640 ps
+  at the flops, and the worst ends were clock-gate enables that carried the pipeline stall
+  (the parser's lane gate, the words gate, the cursor's state gate), whose clock arrives
+  150 to 200 ps before their flops. Each SRAM's buffer is now fed ahead of the leaf, and
+  those enables now come from registers, with the stall as an ordinary load enable.
+- tree-3: with the repair at high effort the tree reached -80.1 ps after setup repair, but
+  hold repair could not end: shift mode timed the bridge's ring_clk-to-clk inputs against a
+  clk tree 500 ps deeper than the ring_clk tree (-337.8 ps of hold). Shift never selects
+  those inputs; they are now bounded by a tester period with hold unchecked.
+
+tree-4 (final RTL) ended its setup repair at -174.2 ps; its hold repair alternated with
+setup repair for 22 minutes and was stopped, and the repair settings that caused that were
+taken out.
+
+What failed or went unchecked
+-----------------------------
+
+- Placed timing stays 100 to 140 ps short of the -37 ps goal. The worst paths start at the
+  regfile reads (240 ps clock to output at SS) and end in the parser's state and the
+  ingress buffer's pick registers.
+- The design is 188,471 cells, more than twice the plan and above what a whole sign-off
+  run takes, so no whole sign-off was started.
+- No run here reached a routed database on the final RTL; tree-1 routed the earlier RTL
+  with 87 violations left after detailed routing.
