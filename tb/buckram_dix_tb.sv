@@ -1238,6 +1238,41 @@ module buckram_dix_tb;
     check_counters('1, 0);
   endtask
 
+  // The workload with PDO 32. The data of every fourth PDU then starts at a lane start and
+  // a page start, so that every fourth lane fills its host line exactly. The rate figure of
+  // the interface names no PDO, so it must still reach 63 bytes a cycle.
+  task automatic run_pdo32();
+    connection_plan plans[$];
+    longint start;
+    longint stop;
+    real rate;
+    max_cycles = 20000;
+    plans = {};
+    for (int conn = 0; conn < 4 * ENGINES; conn++) begin
+      connection_plan plan = new(conn);
+      repeat (4) begin
+        transfer_spec spec = new();
+        spec.pdo = 32;
+        plan.add_transfer(spec, hosts, random);
+      end
+      plans.push_back(plan);
+    end
+    record_rate = 1;
+    send_plans(plans, '{8960});
+    wait_stream_done(8000);
+    record_rate = 0;
+    start = first_beat_cycle + 200;
+    stop = engine_idle_cycle[0];
+    foreach (engine_idle_cycle[e]) if (engine_idle_cycle[e] < stop) stop = engine_idle_cycle[e];
+    stop -= 20;
+    rate = window_rate(start, stop);
+    info($sformatf("PDO 32: %0.2f stream bytes per cycle over cycles %0d to %0d", rate, start, stop));
+    if (stop - start < 1000) fail($sformatf("PDO 32 window only %0d cycles", stop - start));
+    if (rate < 63.0) fail($sformatf("PDO 32 stream rate %0.2f bytes per cycle, below 63", rate));
+    wait_idle(3000, "PDO 32");
+    check_counters('1, 0);
+  endtask
+
   // LATENCY
 
   task automatic run_latency();
@@ -1355,7 +1390,7 @@ module buckram_dix_tb;
     int cuts[$];
     longint beats_before;
     longint w_before;
-    max_cycles = 30000;
+    max_cycles = 60000;
 
     // engine 0, A-B-A: odd entries, blocks across pages and entries, 512-byte blocks
     plan = new(0);
@@ -1516,6 +1551,71 @@ module buckram_dix_tb;
     send_plans(plans, '{64});
     wait_idle(4000, "engines alternating by beat");
     print_rate("engines alternating by beat", beats_before, w_before);
+
+    // LANE CORNERS ON EVERY ENGINE
+    for (int e = 0; e < ENGINES; e++) begin
+      connection_plan other;
+      segment other_pieces[$];
+      longint unsigned base;
+      pdu_fields_t skip = h2c_fields(0, 0);
+
+      // a block resumed across a header cut with another connection between, then one
+      // stopped mid-lane by a segment end and resumed by the next segment at once
+      plan = new(32 + e);
+      spec = new();
+      spec.block_size = 4096;
+      spec.pdu_bytes = '{2000, 2096};
+      plan.add_transfer(spec, hosts, random);
+      spec = new();
+      spec.block_size = 512;
+      spec.blocks = 4;
+      spec.pdu_bytes = '{700, 1348};
+      plan.add_transfer(spec, hosts, random);
+      post_plan(plan);
+      pieces = {};
+      cut_segments(plan.conn, plan.payload, '{2032 + 10, 2128 - 10 + 28 + 307, 8960}, pieces);
+      other = new(36 + e);
+      other.add_simple_transfer(4, 512, 2048, hosts, random);
+      post_plan(other);
+      other_pieces = {};
+      cut_segments(other.conn, other.payload, '{1460}, other_pieces);
+      queue_segments('{pieces[0], other_pieces[0]});
+      pieces.delete(0);
+      other_pieces.delete(0);
+      queue_segments(pieces);
+      queue_segments(other_pieces);
+
+      // Contiguous data entries, each ending at the last byte of a lane and inside a host
+      // line. The next entry's first lane must start a new beat, never join the line.
+      plan = new(40 + e);
+      spec = new();
+      spec.block_size = 512;
+      spec.blocks = 8;
+      spec.entry_bytes = '{100, 208, 704, 3084};
+      base = hosts.data(4096, 17 * e);
+      spec.entry_addresses = '{base, base + 100, base + 308, base + 1012};
+      plan.add_transfer(spec, hosts, random);
+      send_plans('{plan}, '{8960});
+
+      // PLEN 0x10004, so that its low bits borrow from bit 16 once a lane's bytes are taken
+      // off. PLEN byte 7 lies in the lane after byte 6: the first header's by a segment
+      // end, the second's by a start at lane byte 9 behind a 25-byte PDU of another type.
+      plan = new(44 + e);
+      spec = new();
+      spec.blocks = 16;
+      spec.pdu_bytes = '{65508, 28};
+      plan.add_transfer(spec, hosts, random);
+      cuts = '{7};
+      repeat (7) cuts.push_back(8960);
+      cuts.push_back(plan.payload.size() - 7 - 7 * 8960);
+      cuts.push_back(8960);
+      skip.pdu_type = 8'h04;
+      skip.header_digest = 0;
+      plan.add_bytes(build_pdu(skip, random.bytes(1)));
+      plan.add_transfer(spec, hosts, random);
+      send_plans('{plan}, cuts);
+    end
+    wait_idle(20000, "lane corners");
 
     check_counters('1, 1);
   endtask
@@ -2076,8 +2176,7 @@ module buckram_dix_tb;
   // One engine: five idle connections fill their data lists ahead, a running connection
   // exhausts its posted data entry mid-PDU with two connections queued behind it, and the
   // items of those two go out before the running connection's next entry
-  task automatic run_starvation();
-    localparam int ENGINE = 1;
+  task automatic starve_engine(int engine);
     connection_plan idle[$];
     connection_plan running;
     connection_plan head;
@@ -2091,11 +2190,10 @@ module buckram_dix_tb;
     longint accepted_before;
     string held;
     int wait_count;
-    max_cycles = 20000;
 
     // idle connections post two transfers of data items and no metadata yet
     for (int i = 0; i < 5; i++) begin
-      plan = new(ENGINE + ENGINES * (3 + i));
+      plan = new(engine + ENGINES * (3 + i));
       spec = new();
       spec.block_size = 512;
       spec.blocks = 4;
@@ -2120,7 +2218,7 @@ module buckram_dix_tb;
     info($sformatf("data items held by the idle connections:%s", held));
 
     // the running connection's PDU outruns its first data entry
-    running = new(ENGINE);
+    running = new(engine);
     spec = new();
     spec.block_size = 512;
     spec.blocks = 8;
@@ -2131,9 +2229,9 @@ module buckram_dix_tb;
     post_item(running.data_items[1]);
     post_item(running.meta_items[0]);
 
-    head = new(ENGINE + ENGINES);
+    head = new(engine + ENGINES);
     head.add_simple_transfer(1, 512, 512, hosts, random);
-    following = new(ENGINE + 2 * ENGINES);
+    following = new(engine + 2 * ENGINES);
     following.add_simple_transfer(1, 512, 512, hosts, random);
 
     // the stream breaks just past the entry end, so that one beat of each waiting
@@ -2181,7 +2279,51 @@ module buckram_dix_tb;
     foreach (idle[i]) cut_segments(idle[i].conn, idle[i].payload, '{8960}, pieces);
     queue_segments(pieces);
 
-    wait_idle(6000, "pool starvation");
+    wait_idle(6000, $sformatf("pool starvation on engine %0d", engine));
+
+    // Eight idle connections post both lists ahead until the block returns no further
+    // credit. Each list may hold its cursor word's items and the places ahead (two data
+    // items, one metadata item), and at most 10 pool slots hold items of idle connections.
+    idle = {};
+    for (int i = 0; i < 8; i++) begin
+      plan = new(engine + ENGINES * (8 + i));
+      repeat (3) plan.add_simple_transfer(2, 512, 1024, hosts, random);
+      post_plan(plan);
+      idle.push_back(plan);
+    end
+    wait_count = 0;
+    accepted_before = -1;
+    while (wait_count < 200) begin
+      wait_cycles(1);
+      if (descriptors_accepted == accepted_before) wait_count++;
+      else wait_count = 0;
+      accepted_before = descriptors_accepted;
+    end
+    held = "";
+    begin
+      int ahead = 0;
+      foreach (idle[i]) begin
+        int data_held = items_sent(idle[i].conn, LIST_DATA);
+        int meta_held = items_sent(idle[i].conn, LIST_META);
+        held = {held, $sformatf(" %0d/%0d", data_held, meta_held)};
+        if (data_held > 4 || meta_held > 2)
+          fail($sformatf("idle connection %0d holds %0d data and %0d metadata items", idle[i].conn, data_held,
+                         meta_held));
+        ahead += (data_held > 2 ? data_held - 2 : 0) + (meta_held > 1 ? meta_held - 1 : 0);
+      end
+      info($sformatf("engine %0d, data/metadata items held by eight idle connections:%s", engine, held));
+      if (ahead > 10) fail($sformatf("idle connections on engine %0d hold %0d items in the pool", engine, ahead));
+    end
+    pieces = {};
+    foreach (idle[i]) cut_segments(idle[i].conn, idle[i].payload, '{1460}, pieces);
+    queue_segments(pieces);
+    wait_idle(8000, $sformatf("idle lists on engine %0d", engine));
+  endtask
+
+  task automatic run_starvation();
+    int order[ENGINES] = '{1, 0, 2, 3};
+    max_cycles = 40000;
+    foreach (order[i]) starve_engine(order[i]);
     check_counters('1, 1);
   endtask
 
@@ -2214,6 +2356,7 @@ module buckram_dix_tb;
       "backpressure": run_backpressure();
       "transfers": run_transfers();
       "starvation": run_starvation();
+      "pdo32": run_pdo32();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
