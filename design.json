@@ -81,7 +81,8 @@
       "+test=ring_bist",
       "+test=backpressure",
       "+test=transfers",
-      "+test=starvation"
+      "+test=starvation",
+      "+test=pdo32"
     ],
     "timescale": "1ns/1ps"
   },
