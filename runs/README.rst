@@ -134,6 +134,33 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - not routed
      - not routed
      - 41,307 after synthesis
+   * - flow-1
+     - f100ae3
+     - synthesis to GDS in 20.5 minutes on 8 threads
+     - -159.7 placed; -189.6 after the tree; -190.6 at global route; -175.6 final (SS, func)
+     - -456.0 placed; -805.2 final
+     - final +0.9 at SS, -0.9 at FF (hold TNS -2.5 ps)
+     - 826 edges over the held-back share, none over full capacity
+     - 506 after routing, 111 after the ECO's reroute (24 shorts)
+     - 51,113 placed, 75% of the core
+   * - early-2
+     - f683dc3 on the placed DEF of place-7
+     - early sign-off: lock, placement, exceptions, constrained, sdc all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - function-4
+     - e7d0bcc
+     - sign-off lock, design, bench (12 runs), mutants all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 26 of 30 and 16 of 20 control
 
 Records: function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
