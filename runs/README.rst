@@ -161,6 +161,15 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - mutants 26 of 30 and 16 of 20 control
+   * - eq-3
+     - the routed netlist of flow-1
+     - equivalence of the routed netlist with the RTL, scan_en at 0, scan_out removed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - INCONCLUSIVE after 900 s, no register relation found
 
 Records: function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
