@@ -170,6 +170,15 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - INCONCLUSIVE after 900 s, no register relation found
+   * - timing-1
+     - the routed layout of flow-1
+     - sign-off timing group (parasitics, corners, slack, electrical); still running at landing
+     - -168.5 at SS, func
+     - -738.9 (8,952 of 91,611 ends)
+     - -5.7 at SS, -2.5 at FF (a scan shift path between engines)
+     - 
+     - 
+     - slew 0.457 ns on 127 scan-enable pins at SS (limit 0.32); 128 ports without a buffer
 
 Records: function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
