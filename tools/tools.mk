@@ -1,5 +1,7 @@
 # SYNTHESIS
-SYNTH_VT ?= RVT LVT
+# SLVT is open to synthesis and repair: it took placed slack from -159.7 ps to -20.1 ps (run place-8)
+# at 20% of the cells, against the specification's ceiling of 32%.
+SYNTH_VT ?= RVT LVT SLVT
 SYNTH_COMMAND = TMPDIR=/tmp gatesyn tools/synth.tcl $(SYNTH_DIR)/files.f $(SYNTH_DIR) $(ENGINES) "$(SYNTH_VT)" constraints/buckram_dix_func.sdc
 SYNTH_VERSION_COMMAND = gatesyn --version
 
@@ -22,6 +24,9 @@ LAYOUT_TREE_OPTIONS = -max_skew 30 -max_sink_slew 60 -no_gate_clones
 LAYOUT_REPAIR_OPTIONS = -skip_placing_again
 LAYOUT_ROUTE_OPTIONS = -droute_time_limit $(FLOW_ROUTE_SECONDS)
 LAYOUT_ECO_ROUTE_OPTIONS = -droute_time_limit $(FLOW_ECO_ROUTE_SECONDS)
+# Its design-rule repair leaves the nets of ports under case analysis (scan_en) unbuffered unless
+# told to take them.
+LAYOUT_CASE_OPTIONS = -case_ports
 # Its repair weighs area against period and stops early on a far miss; this lets it spend area
 # for period. High effort took 35 minutes at the tree for 185,000 cells, and closing every end
 # within reach made the tree's hold repair alternate with setup repair for 25 minutes, so both
@@ -45,7 +50,7 @@ EQUIVALENCE_VERSION_COMMAND = eqcheck --version
 # The checker refuses paths through links and inputs in its own folder: it runs in the
 # real folder, with its inputs one folder below.
 EQUIVALENCE_DIR = $(BUILD)/equivalence
-EQUIVALENCE_LIBS = $(foreach vt,RVT LVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+EQUIVALENCE_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group).lib.gz) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 EQUIVALENCE_WALL ?= 900
 
