@@ -96,7 +96,7 @@ read_mode_constraints
 estimate_parasitics -placement
 report_scenes tree
 
-repair_design
+repair_design {*}[tool_options CASE]
 repair_timing -setup {*}[tool_options REPAIR]
 repair_timing -hold {*}[tool_options REPAIR]
 detailed_placement

@@ -35,9 +35,11 @@ report_scenes routed
 # Hold is mended in full, setup only by sizing, so that the wiring of most nets stays.
 set before [instance_signatures]
 global_route -start_incremental
-repair_design
+repair_design {*}[tool_options CASE]
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 3 {*}[tool_options REPAIR]
-repair_timing -hold {*}[tool_options REPAIR]
+# Hold is aimed 10 ps past zero: sign-off's own extraction read shift paths up to 6 ps worse
+# than this stage's estimate (run timing-1).
+repair_timing -hold -hold_margin 10 {*}[tool_options REPAIR]
 detailed_placement
 set after [instance_signatures]
 

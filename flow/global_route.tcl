@@ -31,9 +31,11 @@ report_scenes routed
 
 # REPAIR ON THE ROUTES
 global_route -start_incremental
-repair_design
+repair_design {*}[tool_options CASE]
 repair_timing -setup {*}[tool_options REPAIR]
-repair_timing -hold {*}[tool_options REPAIR]
+# Hold is aimed 10 ps past zero: sign-off's own extraction read shift paths up to 6 ps worse
+# than this stage's estimate (run timing-1).
+repair_timing -hold -hold_margin 10 {*}[tool_options REPAIR]
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $out/congestion.rpt -verbose

@@ -9,13 +9,19 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] g
     }
 }
 
+# PORT BUFFERS
+# Every port reaches the logic through a buffer of its own. Ports under case analysis are left
+# out here and get theirs from the design-rule repair below.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.62
 
 # DESIGN RULES
-# scan_en is held by case analysis in the functional mode, but its net still needs a buffer tree.
+# scan_en is held by case analysis in both modes, but its net still needs a buffer tree; the
+# repair takes such nets only when told to.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[tool_options CASE]
 
 # TIMING
 repair_timing -setup

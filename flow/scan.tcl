@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # NEW CELLS AND SHIFT WIRES
 # The lockup latches and scan_out buffers stand on top of flops until they are legalized.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[tool_options CASE]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -22,11 +22,6 @@ foreach mode $modes {
     }
 }
 
-# Options that only the team's place-and-route tool takes come from the make include of the tools.
-proc tool_options {name} {
-    expr {[info exists ::env(FLOW_${name}_OPTIONS)] ? $::env(FLOW_${name}_OPTIONS) : ""}
-}
-
 proc read_mode_constraints {} {
     foreach mode $::modes {
         set_mode $mode

@@ -49,6 +49,11 @@ if {[info exists ::env(FLOW_OPT_OPTIONS)] && $::env(FLOW_OPT_OPTIONS) ne ""} {
     set_opt_config {*}$::env(FLOW_OPT_OPTIONS)
 }
 
+# Options that only the team's place-and-route tool takes come from the make include of the tools.
+proc tool_options {name} {
+    expr {[info exists ::env(FLOW_${name}_OPTIONS)] ? $::env(FLOW_${name}_OPTIONS) : ""}
+}
+
 proc stage_dir {name} {
     set dir $::env(FLOW_BUILD)/$name
     file mkdir $dir
