@@ -1,5 +1,7 @@
 # Buckram-DIX build. Tool command lines live in tools/tools.mk; stage scripts in flow/.
 SHELL := /bin/bash
+# A stage that fails leaves no target behind, so the next call runs it again.
+.DELETE_ON_ERROR:
 ENGINES ?= 4
 THREADS ?= 4
 BUILD := build

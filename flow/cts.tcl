@@ -24,7 +24,9 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+# SLVT buffers: with RVT ones the tree under an engine gate took twelve stages and 675 ps at SS,
+# and 5% OCV on that much latency cost paths between branches about 60 ps (run flow-2).
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     {*}[tool_options TREE]
 
 # Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net ahead of the leaf
@@ -52,7 +54,7 @@ proc leaf_nets {net} {
     }
     return $leaves
 }
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set sram_index 0
 foreach pair $sram_clocks {
     lassign $pair iterm net

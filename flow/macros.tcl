@@ -88,7 +88,11 @@ for {set e 0} {$e < $engines} {incr e} {
     if {$e < ($engines + 1) / 2} { lappend south_engines $e } else { lappend north_engines $e }
 }
 set stacks 0
-set slot_width [expr {$core_width / [llength $south_engines]}]
+# Each engine's slot is a whole number of 1.728 um, the least common multiple of the site and the
+# pitches of the vertical tracks, so that every engine's macro pins meet the tracks as engine 0's
+# do. A slot of 159.03 um left about 1,500 pin-access violations at engine 1's macros (run flow-2).
+set track_period 1.728
+set slot_width [expr {floor($core_width / [llength $south_engines] / $track_period) * $track_period}]
 while {$stacks <= [llength $units]} {
     set widest [tcl::mathfunc::max {*}[lmap e [concat $south_engines $north_engines] { columns_width [engine_columns $e $stacks] }]]
     if {$widest <= $slot_width} break
