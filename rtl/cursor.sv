@@ -96,22 +96,25 @@ module cursor
   endfunction
 
   localparam logic [31:0][15:0] GUARD_FACTORS = guard_factors();
+  localparam logic [15:0][15:0] GUARD_X1 = guard_power_matrix(1);
+  localparam logic [15:0][15:0] GUARD_X2 = guard_power_matrix(2);
+  localparam logic [15:0][15:0] GUARD_X3 = guard_power_matrix(3);
   localparam logic [15:0][15:0] GUARD_X4 = guard_power_matrix(4);
   localparam logic [15:0][15:0] GUARD_X8 = guard_power_matrix(8);
   localparam logic [15:0][15:0] GUARD_X12 = guard_power_matrix(12);
 
   // The source's multiples by x^0 to x^15 come from registers alone. Four of them are
-  // taken straight from the source and the rest one step on, so that none is more than
-  // seven gates deep and all are ready before the factor.
+  // taken straight from the source and the rest up to three steps on in one matrix, so
+  // that none is more than six gates deep.
   function automatic logic [15:0][15:0] guard_multiples(input logic [15:0] value);
     guard_multiples[0] = value;
     guard_multiples[4] = apply16(GUARD_X4, value);
     guard_multiples[8] = apply16(GUARD_X8, value);
     guard_multiples[12] = apply16(GUARD_X12, value);
-    for (int degree = 1; degree < 16; degree++) begin
-      if ((degree % 4) != 0) begin
-        guard_multiples[degree] = step16(guard_multiples[degree - 1], 1'b0);
-      end
+    for (int base = 0; base < 16; base += 4) begin
+      guard_multiples[base + 1] = apply16(GUARD_X1, guard_multiples[base]);
+      guard_multiples[base + 2] = apply16(GUARD_X2, guard_multiples[base]);
+      guard_multiples[base + 3] = apply16(GUARD_X3, guard_multiples[base]);
     end
   endfunction
 
@@ -122,11 +125,49 @@ module cursor
     end
   endfunction
 
+  // COUNTS BY GATES
+  // A bit of an increment flips when every bit below it is one, of a decrement when every
+  // bit below it is zero. Written as trees, these stay shallow on the late regfile words
+  // instead of becoming a shared ripple.
+  function automatic logic [15:0] increment16(input logic [15:0] value);
+    for (int index = 0; index < 16; index++) begin
+      increment16[index] = value[index] ^ (&(value | ~((16'(1) << index) - 16'd1)));
+    end
+  endfunction
+
+  function automatic logic [15:0] decrement16(input logic [15:0] value);
+    for (int index = 0; index < 16; index++) begin
+      decrement16[index] = value[index] ^ ~(|(value & ((16'(1) << index) - 16'd1)));
+    end
+  endfunction
+
+  function automatic logic [17:0] decrement18(input logic [17:0] value);
+    for (int index = 0; index < 18; index++) begin
+      decrement18[index] = value[index] ^ ~(|(value & ((18'(1) << index) - 18'd1)));
+    end
+  endfunction
+
+  // Whether first + second equals sum in the low width bits, without a carry chain: where
+  // the lower bits agree, the carry into a bit follows from that lower bit alone.
+  function automatic logic sum_equals(input logic [7:0] first, input logic [7:0] second, input logic [7:0] sum,
+                                      input int width);
+    logic carry;
+    sum_equals = 1'b1;
+    for (int index = 0; index < width; index++) begin
+      carry = (index == 0) ? 1'b0 : ((first[index-1] & second[index-1])
+                                     | ((first[index-1] ^ second[index-1]) & ~sum[index-1]));
+      if ((first[index] ^ second[index] ^ carry) != sum[index]) begin
+        sum_equals = 1'b0;
+      end
+    end
+  endfunction
+
   // STAGE CLOCKS
   // Every register of the stage holds while the lanes below it hold, so the stage sits
   // behind a gate instead of an enable on each register. The cursor state has a second
-  // gate, open for any valid lane, and a load enable that holds it for a lane that waits.
-  // The wait is known only after the item and word checks, too late for the gate's enable.
+  // gate that opens only for a lane that moves on, or for a waiting lane that takes a
+  // context. Its enable carries the wait, so the wait logic below is kept flat enough to
+  // meet the gate's setup from the regfile outputs.
   logic stage_clk;
   logic state_clk;
   logic state_enable;
@@ -140,7 +181,7 @@ module cursor
 
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (lane.valid | reset),
+    .enable      (state_enable | reset),
     .test_enable (test_enable),
     .gated_clk   (state_clk)
   );
@@ -170,71 +211,14 @@ module cursor
     meta_real.reference_tag = meta_state.reference_tag + 32'(meta_step);
   end
 
-  // LANE RESULTS
+  // WORDS OF THIS LANE
+  // A run's first lane takes its words from the regfile outputs, which come late, so the
+  // decisions below are written flat on the few fields they need.
   data_word_t    data_now;
   meta_word_t    meta_now;
   logic [15:0]   ttag_now;
   logic          ending_now;
   logic          fresh_now;
-
-  data_word_t    data_next;
-  logic [4:0]    data_step_next;
-  meta_word_t    meta_next;
-  logic [15:0]   ttag_next;
-  logic          ending_next;
-  logic          take_data;
-  logic          take_context;
-  data_word_t    data_after_context;
-  logic          take_meta;
-  logic          wait_item;
-  logic          check_fail;
-  logic          beyond;
-
-  logic [1:0]    next_run_valid;
-  logic [63:0]   next_run_address;
-  logic [3:0]    next_run_first [2];
-  logic [4:0]    next_run_count [2];
-  logic [1:0]    next_run_close_entry;
-  logic          next_tuple_valid;
-  logic          next_tuple_close;
-  logic [15:0]   next_guard_loop_mask;
-  logic [15:0]   next_guard_seed_value;
-  logic          next_guard_seed;
-  logic [15:0]   next_guard_close_mask;
-  logic          next_guard_split;
-  logic          next_guard_close_seed;
-  logic [15:0]   next_guard_close_seed_value;
-  logic          next_guard_close;
-
-  // DATA RUN GEOMETRY
-  logic [4:0]    data_count;
-  logic          lane_data;
-  logic          first_exhausts;
-  logic [4:0]    first_count;
-  logic [4:0]    second_count;
-  logic          entry_from_item;
-  logic          second_run;
-  logic [20:0]   left_of_first;
-  logic [20:0]   left_of_second;
-  logic [20:0]   offset_after_data;
-  logic [4:0]    block_low_sum;
-  logic          block_near_end;
-  logic [20:0]   expected_offset;
-  logic [19:0]   expected_datal;
-  logic [15:0][7:0] expected_field;
-  logic [7:0]    field_byte;
-  logic          field_seen;
-  logic          field_mismatch;
-  logic          ttag_here;
-  logic          offset_after_end;
-  logic [3:0]    code;
-  logic [11:0]   block_offset;
-  logic          block_closes;
-  logic [4:0]    block_close_position;
-  logic          block_continues;
-  logic [15:0]   guard_seed_source;
-  logic [4:0]    guard_back_bytes;
-  logic [15:0]   guard_factor;
 
   always_comb begin
     data_now = lane.run_start ? load_data : data_real;
@@ -242,53 +226,29 @@ module cursor
     ttag_now = lane.run_start ? load_residue.ttag : ttag_state;
     ending_now = lane.run_start ? load_residue.transfer_ending : ending_state;
     fresh_now = lane.run_start ? 1'b1 : guard_fresh;
+  end
 
-    data_next = data_now;
-    data_step_next = 5'd0;
-    meta_next = meta_now;
-    ttag_next = ttag_now;
-    ending_next = ending_now;
-    take_data = 1'b0;
-    take_context = 1'b0;
-    take_meta = 1'b0;
-    wait_item = 1'b0;
-    check_fail = 1'b0;
-    beyond = 1'b0;
+  // LANE FIELDS
+  // One lane holds at most one PDU boundary, so every DATAO byte of a lane belongs
+  // to the same PDU: before the boundary the offset so far, after it the offset
+  // after this lane's data. The parser puts data_first on data_end in a lane without
+  // data, so the count needs no test of the mask.
+  logic             lane_data;
+  logic [4:0]       data_count;
+  logic             ttag_here;
+  logic             offset_after_end;
+  logic [15:1][7:0] field_byte;
+  logic [15:1]      field_seen;
+  logic [8:0]       datal_less;         // PDO and data digest, taken from PLEN for DATAL
+  logic             datal_borrow8;
+  logic             datal_borrow16;
+  logic             fixed_mismatch;     // fields whose expected value the lane carries itself
+  logic             length_fail;
+  logic [3:0]       code;
 
-    next_run_valid = 2'b00;
-    next_run_address = data_now.address;
-    next_run_first[0] = lane.data_first[3:0];
-    next_run_first[1] = 4'd0;
-    next_run_count[0] = 5'd0;
-    next_run_count[1] = 5'd0;
-    next_run_close_entry = 2'b00;
-    next_tuple_valid = 1'b0;
-    next_tuple_close = 1'b0;
-
-    // CONTEXT TAKES EFFECT AFTER THE LAST ENTRY OF THE PREVIOUS TRANSFER
-    if (lane.valid && !lane.run_close && !data_now.active && !data_now.entry_valid
-        && data_item_valid && (data_item.kind == KIND_CONTEXT)) begin
-      take_data = 1'b1;
-      take_context = 1'b1;
-      data_next.active = 1'b1;
-      data_next.transfer_offset = 21'd0;
-      data_next.block_4k = data_item.payload[0];
-      data_next.application_tag = data_item.payload[79:64];
-      ttag_next = data_item.payload[95:80];
-      meta_next.reference_tag = data_item.payload[63:32];
-    end
-
-    data_after_context = data_next;
-
-    // HEADER FIELD CHECKS
-    // One lane holds at most one PDU boundary, so every DATAO byte of a lane belongs
-    // to the same PDU: before the boundary the offset so far, after it the offset
-    // after this lane's data. The parser puts data_first on data_end in a lane without
-    // data, so the count needs no test of the mask.
+  always_comb begin
     lane_data = |lane.data_mask;
     data_count = lane.data_end - lane.data_first;
-    offset_after_data = data_now.transfer_offset + 21'(data_count);
-    expected_datal = lane.plen - 20'(lane.state.pdo) - (lane.state.ddgst ? 20'd4 : 20'd0);
 
     ttag_here = 1'b0;
     offset_after_end = 1'b0;
@@ -301,187 +261,329 @@ module cursor
         offset_after_end = lane.pdu_end;
       end
     end
-    // a context starts the transfer at offset zero
-    if (take_context) begin
-      expected_offset = offset_after_end ? 21'(data_count) : 21'd0;
-    end else begin
-      expected_offset = offset_after_end ? offset_after_data : data_now.transfer_offset;
-    end
 
-    expected_field = '0;
-    expected_field[1] = ttag_next[7:0];
-    expected_field[2] = ttag_next[15:8];
-    expected_field[3] = expected_offset[7:0];
-    expected_field[4] = expected_offset[15:8];
-    expected_field[5] = {3'b000, expected_offset[20:16]};
-    expected_field[7] = expected_datal[7:0];
-    expected_field[8] = expected_datal[15:8];
-    expected_field[9] = {4'h0, expected_datal[19:16]};
-
-    // Each expected byte meets the lane byte that carries its field code, so the late
-    // expected offset passes only the compare. Fields of two headers meet in one lane
-    // only after a PLEN below 24, which has failed its own check by then.
-    field_mismatch = 1'b0;
+    // Fields of two headers meet in one lane only after a PLEN below 24, which has
+    // failed its own check by then.
     for (int field = 1; field < 16; field++) begin
-      field_byte = 8'h00;
-      field_seen = 1'b0;
+      field_byte[field] = 8'h00;
+      field_seen[field] = 1'b0;
       for (int position = 0; position < 16; position++) begin
         if (lane.field_code[4*position+:4] == 4'(field)) begin
-          field_byte = field_byte | lane.data[8*position+:8];
-          field_seen = 1'b1;
-        end
-      end
-      if (field_seen && (field_byte != expected_field[field])) begin
-        field_mismatch = 1'b1;
-      end
-    end
-    if (lane.valid && !lane.drop) begin
-      check_fail = field_mismatch;
-      // the next context may still be on its way: wait for it rather than fail
-      if (ttag_here && !data_next.active) begin
-        if (data_item_valid) begin
-          check_fail = 1'b1;
-        end else begin
-          wait_item = 1'b1;
-        end
-      end
-      if (lane.hlen_seen) begin
-        if (lane.state.h2c ? (lane.hlen_value != 8'd24) : (lane.hlen_value < 8'd24)) begin
-          check_fail = 1'b1;
-        end
-      end
-      if (lane.pdo_seen && (lane.state.pdo < (lane.state.hdgst ? 8'd28 : 8'd24))) begin
-        check_fail = 1'b1;
-      end
-      if (lane.plen_done) begin
-        if (lane.plen_high || (lane.plen < 20'd24)) begin
-          check_fail = 1'b1;
-        end
-        if (lane.state.h2c) begin
-          if (lane.plen < (20'(lane.state.pdo) + (lane.state.ddgst ? 20'd5 : 20'd1))) begin
-            check_fail = 1'b1;
-          end
-          if (lane.plen < (lane.state.hdgst ? 20'd28 : 20'd24)) begin
-            check_fail = 1'b1;
-          end
-        end else if (lane.plen < (20'(lane.state.pdo) + (lane.state.hdgst ? 20'd4 : 20'd0))) begin
-          check_fail = 1'b1;
+          field_byte[field] = field_byte[field] | lane.data[8*position+:8];
+          field_seen[field] = 1'b1;
         end
       end
     end
 
-    // DATA ENTRIES
-    // A lane takes at most one entry from the list: the first when the cursor holds
-    // none, or the next when the first runs out. One subtraction serves both.
-    first_exhausts = 1'b0;
-    first_count = data_count;
-    second_count = 5'd0;
-    entry_from_item = 1'b0;
-    second_run = 1'b0;
-    if (lane.valid && !lane.drop && lane_data) begin
-      if (!data_now.entry_valid) begin
-        if (data_item_valid && (data_item.kind == KIND_DATA) && !take_data) begin
-          take_data = 1'b1;
-          entry_from_item = 1'b1;
-          data_next.address = data_item.payload[63:0];
-          data_next.entry_left = data_item.payload[84:64];
-          data_next.entry_last = data_item.last;
-          data_next.entry_valid = 1'b1;
-        end else begin
-          wait_item = 1'b1;
-        end
-      end
-      if (!wait_item) begin
-        if (data_next.entry_left <= 21'(data_count)) begin
-          first_exhausts = 1'b1;
-          first_count = data_next.entry_left[4:0];
-          second_count = data_count - data_next.entry_left[4:0];
-        end
-        next_run_valid[0] = 1'b1;
-        next_run_address = data_next.address;
-        next_run_count[0] = first_count;
-        next_run_close_entry[0] = first_exhausts;
-        data_step_next = first_count;
-        if (first_exhausts) begin
-          data_next.entry_valid = 1'b0;
-          if (data_next.entry_last) begin
-            data_next.active = 1'b0;
-            ending_next = 1'b1;
-            if (second_count != 5'd0) begin
-              beyond = 1'b1;
-            end
-          end else if (second_count != 5'd0) begin
-            if (data_item_valid && (data_item.kind == KIND_DATA) && !take_data) begin
-              take_data = 1'b1;
-              second_run = 1'b1;
-              next_run_valid[1] = 1'b1;
-              next_run_first[1] = 4'(lane.data_first + data_next.entry_left[4:0]);
-              next_run_count[1] = second_count;
-              data_next.address = data_item.payload[63:0];
-              data_step_next = second_count;
-              data_next.entry_last = data_item.last;
-            end else begin
-              wait_item = 1'b1;
-            end
-          end
-        end
-        data_next.transfer_offset = offset_after_data;
+    // DATAL is PLEN - PDO - 4 x DDGSTF. Each byte is checked as DATAL byte plus the
+    // subtrahend's byte and borrow against the PLEN byte, so the lane bytes pass no
+    // subtraction.
+    datal_less = 9'(lane.state.pdo) + (lane.state.ddgst ? 9'd4 : 9'd0);
+    datal_borrow8 = lane.plen[7:0] < datal_less[7:0];
+    datal_borrow16 = lane.plen[15:0] < 16'(datal_less);
+    fixed_mismatch = 1'b0;
+    for (int field = 6; field < 16; field++) begin
+      if (field_seen[field]) begin
+        case (field)
+          7: fixed_mismatch = fixed_mismatch | ~sum_equals(field_byte[field], datal_less[7:0], lane.plen[7:0], 8);
+          8: fixed_mismatch = fixed_mismatch | ~sum_equals(field_byte[field], 8'(datal_less[8]) + 8'(datal_borrow8),
+                                                          lane.plen[15:8], 8);
+          9: fixed_mismatch = fixed_mismatch | (field_byte[field][7:4] != 4'h0)
+                            | ~sum_equals(field_byte[field], 8'(datal_borrow16), {4'h0, lane.plen[19:16]}, 4);
+          default: fixed_mismatch = fixed_mismatch | (field_byte[field] != 8'h00);
+        endcase
       end
     end
 
-    // both remainders are formed beside the decisions that choose between them
-    left_of_first = (entry_from_item ? data_item.payload[84:64] : data_now.entry_left) - 21'(data_count);
-    left_of_second = data_item.payload[84:64] - 21'(data_count - data_now.entry_left[4:0]);
-    if (next_run_valid[0]) begin
-      if (second_run) begin
-        data_next.entry_left = left_of_second;
-      end else begin
-        data_next.entry_left = first_exhausts ? 21'd0 : left_of_first;
+    length_fail = 1'b0;
+    if (lane.hlen_seen) begin
+      if (lane.state.h2c ? (lane.hlen_value != 8'd24) : (lane.hlen_value < 8'd24)) begin
+        length_fail = 1'b1;
       end
     end
-    if (second_run) begin
-      data_next.entry_valid = left_of_second != 21'd0;
-      next_run_close_entry[1] = left_of_second == 21'd0;
-      if ((left_of_second == 21'd0) && data_item.last) begin
-        data_next.active = 1'b0;
-        ending_next = 1'b1;
+    if (lane.pdo_seen && (lane.state.pdo < (lane.state.hdgst ? 8'd28 : 8'd24))) begin
+      length_fail = 1'b1;
+    end
+    if (lane.plen_done) begin
+      if (lane.plen_high || (lane.plen < 20'd24)) begin
+        length_fail = 1'b1;
+      end
+      if (lane.state.h2c) begin
+        if (lane.plen < (20'(lane.state.pdo) + (lane.state.ddgst ? 20'd5 : 20'd1))) begin
+          length_fail = 1'b1;
+        end
+        if (lane.plen < (lane.state.hdgst ? 20'd28 : 20'd24)) begin
+          length_fail = 1'b1;
+        end
+      end else if (lane.plen < (20'(lane.state.pdo) + (lane.state.hdgst ? 20'd4 : 20'd0))) begin
+        length_fail = 1'b1;
       end
     end
+  end
 
-    // BLOCK BOUNDARY
+  // ENTRY AND OFFSET ARITHMETIC
+  // Byte counts are below 32 only when their upper bits are zero, so every compare with
+  // the lane's count is a zero test beside a five-bit compare.
+  logic          data_left_small;
+  logic          data_left_below;    // the entry ends before the lane's data does
+  logic          data_left_within;   // the entry ends in the lane
+  logic          item_left_small;
+  logic          item_left_below;
+  logic          item_left_within;
+  logic [5:0]    data_low_after;
+  logic [20:0]   data_left_after;
+  logic [15:0]   item_high_less;
+  logic [5:0]    item_low_after;
+  logic [20:0]   item_left_after;
+  logic [5:0]    second_low;
+  logic [4:0]    second_count;
+  logic [20:0]   second_left;
+  logic          second_left_zero;
+  logic [5:0]    offset_low_sum;
+  logic          offset_carry8;
+  logic          offset_carry16;
+  logic [20:0]   offset_after_data;
+  logic [4:0]    block_low_sum;
+  logic          block_near_end;
+  logic          block_closes;
+  logic [11:0]   block_offset;
+  logic [4:0]    block_close_position;
+  logic          block_continues;
+  logic [17:0]   meta_left_after;
+  logic [17:0]   meta_item_left_after;
+
+  always_comb begin
+    data_left_small = data_now.entry_left[20:5] == 16'd0;
+    data_left_below = data_left_small & (data_now.entry_left[4:0] < data_count);
+    data_left_within = data_left_small & (data_now.entry_left[4:0] <= data_count);
+    item_left_small = data_item.payload[84:69] == 16'd0;
+    item_left_below = item_left_small & (data_item.payload[68:64] < data_count);
+    item_left_within = item_left_small & (data_item.payload[68:64] <= data_count);
+
+    data_low_after = {1'b0, data_now.entry_left[4:0]} - {1'b0, data_count};
+    data_left_after = {data_low_after[5] ? decrement16(data_now.entry_left[20:5]) : data_now.entry_left[20:5],
+                       data_low_after[4:0]};
+    item_high_less = decrement16(data_item.payload[84:69]);
+    item_low_after = {1'b0, data_item.payload[68:64]} - {1'b0, data_count};
+    item_left_after = {item_low_after[5] ? item_high_less : data_item.payload[84:69], item_low_after[4:0]};
+    second_count = data_count - data_now.entry_left[4:0];
+    // the first entry ends inside the lane, so the low sum fits six bits
+    second_low = {1'b0, data_item.payload[68:64]} + {1'b0, data_now.entry_left[4:0]} - {1'b0, data_count};
+    second_left = {second_low[5] ? item_high_less : data_item.payload[84:69], second_low[4:0]};
+    second_left_zero = item_left_small & (data_item.payload[68:64] == second_count);
+
+    offset_low_sum = {1'b0, data_now.transfer_offset[4:0]} + 6'(data_count);
+    offset_carry8 = offset_low_sum[5] & (&data_now.transfer_offset[7:5]);
+    offset_carry16 = offset_carry8 & (&data_now.transfer_offset[15:8]);
+    offset_after_data = {offset_low_sum[5] ? increment16(data_now.transfer_offset[20:5]) : data_now.transfer_offset[20:5],
+                         offset_low_sum[4:0]};
+
     // A lane holds at most 16 data bytes, so a block can only end in it when the offset
     // lies in the block's last 16 bytes. Blocks are a multiple of 32 bytes, so the end
     // position needs only the offset's low five bits.
     block_offset = data_now.block_4k ? data_now.transfer_offset[11:0] : {3'b000, data_now.transfer_offset[8:0]};
     block_near_end = data_now.block_4k ? (&data_now.transfer_offset[11:4]) : (&data_now.transfer_offset[8:4]);
     block_low_sum = {1'b0, data_now.transfer_offset[3:0]} + data_count;
-    block_closes = lane_data && block_near_end && block_low_sum[4];
+    block_closes = lane_data & block_near_end & block_low_sum[4];
     block_close_position = lane.data_first - block_offset[4:0];
-    block_continues = block_closes && (block_close_position < lane.data_end);
+    block_continues = block_closes & (block_close_position < lane.data_end);
 
-    if (lane.valid && !lane.drop && block_closes && !wait_item) begin
-      if (!meta_now.entry_valid) begin
-        if (meta_item_valid && (meta_item.kind == KIND_META)) begin
-          take_meta = 1'b1;
-          meta_next.address = meta_item.payload[63:3];
-          meta_next.entry_left = meta_item.payload[84:67];
-          meta_next.entry_last = meta_item.last;
-          meta_next.entry_valid = 1'b1;
-        end else begin
-          wait_item = 1'b1;
-        end
+    meta_left_after = decrement18(meta_now.entry_left);
+    meta_item_left_after = decrement18(meta_item.payload[84:67]);
+  end
+
+  // LIST DECISIONS
+  // A lane takes at most one data entry from the list: the first when the cursor holds
+  // none, or the next when the first runs out. A context takes effect after the last
+  // entry of the previous transfer, and a lane that finds no item waits.
+  logic          item_data;
+  logic          item_context;
+  logic          item_meta;
+  logic          lane_live;
+  logic          lane_uses_data;
+  logic          take_context;
+  logic          entry_from_item;
+  logic          first_run;
+  logic          second_run;
+  logic          first_exhausts;
+  logic          first_ends_transfer;
+  logic          second_ends_transfer;
+  logic          transfer_ends;
+  logic          beyond;
+  logic          wait_context;
+  logic          wait_data;
+  logic          wait_meta;
+  logic          data_waits;
+  logic          take_meta;
+  logic          tuple_now;
+  logic          state_take_meta;
+  logic          state_tuple;
+  logic          context_waits;
+  logic          tuple_closes;
+  logic [4:0]    first_count;
+
+  always_comb begin
+    item_data = data_item_valid & (data_item.kind == KIND_DATA);
+    item_context = data_item_valid & (data_item.kind == KIND_CONTEXT);
+    item_meta = meta_item_valid & (meta_item.kind == KIND_META);
+    lane_live = lane.valid & ~lane.drop;
+    lane_uses_data = lane_live & lane_data;
+
+    take_context = lane.valid & ~lane.run_close & ~data_now.active & ~data_now.entry_valid & item_context;
+    entry_from_item = lane_uses_data & ~data_now.entry_valid & item_data;
+
+    // the next context may still be on its way: wait for it rather than fail
+    wait_context = lane_live & ttag_here & ~data_now.active & ~data_item_valid;
+    first_run = lane_uses_data & ~wait_context & (data_now.entry_valid | item_data);
+    second_run = lane_uses_data & ~wait_context & data_now.entry_valid & data_left_below
+               & ~data_now.entry_last & item_data;
+    wait_data = lane_uses_data & (data_now.entry_valid
+                                  ? (data_left_below & ~data_now.entry_last & ~item_data)
+                                  : (~item_data | (item_left_below & ~data_item.last)));
+    data_waits = wait_context | wait_data;
+
+    first_exhausts = data_now.entry_valid ? data_left_within : item_left_within;
+    first_count = first_exhausts ? (data_now.entry_valid ? data_now.entry_left[4:0] : data_item.payload[68:64])
+                                 : data_count;
+    first_ends_transfer = first_run & (data_now.entry_valid ? (data_left_within & data_now.entry_last)
+                                                            : (item_left_within & data_item.last));
+    second_ends_transfer = second_run & second_left_zero & data_item.last;
+    transfer_ends = first_ends_transfer | second_ends_transfer;
+    beyond = first_run & (data_now.entry_valid ? (data_left_below & data_now.entry_last)
+                                               : (item_left_below & data_item.last));
+
+    wait_meta = lane_live & block_closes & ~meta_now.entry_valid & ~item_meta;
+    take_meta = lane_live & block_closes & ~data_waits & ~meta_now.entry_valid & item_meta;
+    tuple_now = lane_live & block_closes & ~data_waits & (meta_now.entry_valid | item_meta);
+    tuple_closes = meta_now.entry_valid ? (meta_now.entry_left == 18'd1) : (meta_item.payload[84:67] == 18'd1);
+
+    // The state loads only for a lane that moves on or that takes a context, and a lane
+    // with a context waits exactly when it has data. The state's inputs therefore leave the
+    // late wait out.
+    state_take_meta = lane_live & block_closes & ~take_context & ~meta_now.entry_valid & item_meta;
+    state_tuple = lane_live & block_closes & ~take_context & (meta_now.entry_valid | item_meta);
+    context_waits = take_context & lane_uses_data;
+
+    stall = data_waits | wait_meta;
+  end
+
+  // NEXT STATE
+  // A waiting lane that takes a context stores it; nothing else of that lane is done yet.
+  data_word_t    data_next;
+  logic [4:0]    data_step_next;
+  meta_word_t    meta_next;
+  logic [15:0]   ttag_next;
+  logic          ending_next;
+
+  always_comb begin
+    data_next = data_now;
+    if (entry_from_item || second_run) begin
+      data_next.address = data_item.payload[63:0];
+      data_next.entry_last = data_item.last;
+    end
+    if (first_run) begin
+      if (second_run) begin
+        data_next.entry_left = second_left;
+        data_next.entry_valid = ~second_left_zero;
+      end else if (data_now.entry_valid) begin
+        data_next.entry_left = data_left_within ? 21'd0 : data_left_after;
+        data_next.entry_valid = ~data_left_within;
+      end else begin
+        data_next.entry_left = item_left_within ? 21'd0 : item_left_after;
+        data_next.entry_valid = ~item_left_within;
       end
-      if (!wait_item) begin
-        next_tuple_valid = 1'b1;
-        meta_next.entry_left = meta_next.entry_left - 18'd1;
-        if (meta_next.entry_left == 18'd0) begin
-          meta_next.entry_valid = 1'b0;
-          next_tuple_close = 1'b1;
-        end
-      end
+      data_next.transfer_offset = offset_after_data;
+    end
+    if (transfer_ends) begin
+      data_next.active = 1'b0;
+    end
+    if (take_context) begin
+      data_next.active = 1'b1;
+      data_next.transfer_offset = 21'd0;
+      data_next.block_4k = data_item.payload[0];
+      data_next.application_tag = data_item.payload[79:64];
+    end
+    data_step_next = first_run ? (second_run ? second_count : first_count) : 5'd0;
+
+    ttag_next = take_context ? data_item.payload[95:80] : ttag_now;
+    ending_next = ending_now | transfer_ends;
+
+    meta_next = meta_now;
+    if (state_take_meta) begin
+      meta_next.address = meta_item.payload[63:3];
+      meta_next.entry_last = meta_item.last;
+    end
+    if (state_tuple) begin
+      meta_next.entry_left = meta_now.entry_valid ? meta_left_after : meta_item_left_after;
+      meta_next.entry_valid = ~tuple_closes;
+    end
+    if (take_context) begin
+      meta_next.reference_tag = data_item.payload[63:32];
+    end
+  end
+
+  // HEADER FIELD CHECKS
+  // Each expected byte meets the lane byte that carries its field code. The offset is
+  // late for a run's first lane, so a sum is compared bit by bit without its carry chain,
+  // and the late carries into the upper bytes only pick a result.
+  logic          ttag_mismatch;
+  logic          offset_mismatch;
+  logic          context_offset_mismatch;
+  logic          check_fail;
+
+  always_comb begin
+    if (take_context) begin
+      ttag_mismatch = (field_seen[1] & (field_byte[1] != data_item.payload[87:80]))
+                    | (field_seen[2] & (field_byte[2] != data_item.payload[95:88]));
+    end else begin
+      ttag_mismatch = (field_seen[1] & (field_byte[1] != ttag_now[7:0]))
+                    | (field_seen[2] & (field_byte[2] != ttag_now[15:8]));
     end
 
-    // GUARD MASKS AND SEED
+    // a context starts the transfer at offset zero
+    context_offset_mismatch = (field_seen[3] & (field_byte[3] != (offset_after_end ? {3'b000, data_count} : 8'h00)))
+                            | (field_seen[4] & (field_byte[4] != 8'h00))
+                            | (field_seen[5] & (field_byte[5] != 8'h00));
+    if (offset_after_end) begin
+      offset_mismatch = field_seen[3] & ~sum_equals(data_now.transfer_offset[7:0], {3'b000, data_count}, field_byte[3], 8);
+    end else begin
+      offset_mismatch = field_seen[3] & (data_now.transfer_offset[7:0] != field_byte[3]);
+    end
+    if (offset_after_end && offset_carry8) begin
+      offset_mismatch = offset_mismatch | (field_seen[4] & ~sum_equals(data_now.transfer_offset[15:8], 8'd1, field_byte[4], 8));
+    end else begin
+      offset_mismatch = offset_mismatch | (field_seen[4] & (data_now.transfer_offset[15:8] != field_byte[4]));
+    end
+    // the offset has 21 bits, so its top byte wraps at 32
+    if (offset_after_end && offset_carry16) begin
+      offset_mismatch = offset_mismatch | (field_seen[5] & ((field_byte[5][7:5] != 3'b000)
+                                                            | ~sum_equals({3'b000, data_now.transfer_offset[20:16]}, 8'd1,
+                                                                          field_byte[5], 5)));
+    end else begin
+      offset_mismatch = offset_mismatch | (field_seen[5] & ({3'b000, data_now.transfer_offset[20:16]} != field_byte[5]));
+    end
+    if (take_context) begin
+      offset_mismatch = context_offset_mismatch;
+    end
+
+    check_fail = lane_live & (fixed_mismatch | ttag_mismatch | offset_mismatch | length_fail
+                              | (ttag_here & ~data_now.active & ~take_context & data_item_valid));
+  end
+
+  // GUARD MASKS AND SEED
+  logic [15:0]   next_guard_loop_mask;
+  logic [15:0]   next_guard_seed_value;
+  logic          next_guard_seed;
+  logic [15:0]   next_guard_close_mask;
+  logic          next_guard_split;
+  logic          next_guard_close_seed;
+  logic [15:0]   next_guard_close_seed_value;
+  logic          next_guard_close;
+  logic [15:0]   guard_seed_source;
+  logic [4:0]    guard_back_bytes;
+  logic [15:0]   guard_factor;
+
+  always_comb begin
     next_guard_loop_mask = 16'h0;
     next_guard_close_mask = 16'h0;
     next_guard_split = 1'b0;
@@ -490,9 +592,9 @@ module cursor
     next_guard_close = 1'b0;
     next_guard_seed = 1'b0;
     guard_seed_source = fresh_now ? load_residue.guard : guard_loop_state;
-    // a run's first lane goes back by data_first alone, so it takes its own factor
-    guard_back_bytes = lane.data_first + resume_back;
-    guard_factor = lane.run_start ? GUARD_FACTORS[lane.data_first] : GUARD_FACTORS[guard_back_bytes];
+    // a run's first lane goes back by data_first alone
+    guard_back_bytes = lane.data_first + (lane.run_start ? 5'd0 : resume_back);
+    guard_factor = GUARD_FACTORS[guard_back_bytes];
     next_guard_seed_value = guard_multiply(guard_multiples(guard_seed_source), guard_factor);
     if (lane_data) begin
       if (block_offset == 12'd0) begin
@@ -521,36 +623,34 @@ module cursor
         next_guard_close = block_closes;
       end
     end
-
-    stall = lane.valid & wait_item;
   end
 
   // A context is applied even when the same lane then waits for its first entry.
-  assign consume_data = (take_data & ~stall & ~downstream_stall) | (take_context & stall & ~downstream_stall);
-  assign data_emptied = lane.valid & ~stall & ~downstream_stall & ~lane.drop & (data_now.entry_valid | take_data) & ~data_next.entry_valid;
-  assign transfer_ended = lane.valid & ~stall & ~downstream_stall & ~lane.drop & data_after_context.active & ~data_next.active;
-  assign meta_emptied = lane.valid & ~stall & ~downstream_stall & ~lane.drop & (meta_now.entry_valid | take_meta) & ~meta_next.entry_valid;
-  assign consume_meta = take_meta & ~stall & ~downstream_stall;
+  assign consume_data = ~downstream_stall & (take_context | ((entry_from_item | second_run) & ~stall));
+  assign data_emptied = lane_live & ~stall & ~downstream_stall
+                      & (data_now.entry_valid | take_context | entry_from_item | second_run) & ~data_next.entry_valid;
+  assign transfer_ended = lane_live & ~stall & ~downstream_stall & (data_now.active | take_context) & ~data_next.active;
+  assign meta_emptied = lane_live & ~stall & ~downstream_stall & (meta_now.entry_valid | take_meta) & ~meta_next.entry_valid;
+  assign consume_meta = take_meta & ~downstream_stall;
 
   // STATE REGISTERS
-  // A waiting lane that takes a context stores it; nothing else of that lane is done yet.
+  // The gate is open in reset, so the state loads whatever the lane inputs hold then. No
+  // lane reads it before a run's first lane has loaded it.
   assign state_enable = lane.valid & (~stall | take_context) & ~downstream_stall;
 
   always_ff @(posedge state_clk) begin
-    if (state_enable) begin
-      data_state <= data_next;
-      data_step <= data_step_next;
-      meta_state <= meta_next;
-      meta_step <= next_tuple_valid & ~stall;
-      ttag_state <= ttag_next;
-      ending_state <= (lane.pdu_end && !stall) ? 1'b0 : ending_next;
-      guard_fresh <= fresh_now & (stall | !lane_data);
-      if (!stall && lane_data) begin
-        last_back <= 5'd16 - lane.data_end;
-        resume_back <= 5'd16 - lane.data_end;
-      end else begin
-        resume_back <= fresh_now ? 5'd0 : last_back;
-      end
+    data_state <= data_next;
+    data_step <= data_step_next;
+    meta_state <= meta_next;
+    meta_step <= state_tuple;
+    ttag_state <= ttag_next;
+    ending_state <= (lane.pdu_end && !context_waits) ? 1'b0 : ending_next;
+    guard_fresh <= fresh_now & (context_waits | !lane_data);
+    if (!context_waits && lane_data) begin
+      last_back <= 5'd16 - lane.data_end;
+      resume_back <= 5'd16 - lane.data_end;
+    end else begin
+      resume_back <= fresh_now ? 5'd0 : last_back;
     end
   end
 
@@ -573,15 +673,15 @@ module cursor
     out_data_digest_mask <= lane.data_digest_mask;
     out_digest_index <= lane.digest_index;
     residue_low <= lane.state[40:0];
-    out_run_valid <= next_run_valid & {2{~stall}};
-    out_run_address[0] <= next_run_address;
-    out_run_first[0] <= next_run_first[0];
-    out_run_first[1] <= next_run_first[1];
-    out_run_count[0] <= next_run_count[0];
-    out_run_count[1] <= next_run_count[1];
-    out_run_close_entry <= next_run_close_entry;
-    out_tuple_valid <= next_tuple_valid & ~stall;
-    out_tuple_close <= next_tuple_close;
+    out_run_valid <= {second_run, first_run} & {2{~stall}};
+    out_run_address[0] <= entry_from_item ? data_item.payload[63:0] : data_now.address;
+    out_run_first[0] <= lane.data_first[3:0];
+    out_run_first[1] <= second_run ? 4'(lane.data_first + data_now.entry_left[4:0]) : 4'd0;
+    out_run_count[0] <= first_run ? first_count : 5'd0;
+    out_run_count[1] <= second_run ? second_count : 5'd0;
+    out_run_close_entry <= {second_run & second_left_zero, first_run & first_exhausts};
+    out_tuple_valid <= tuple_now;
+    out_tuple_close <= tuple_now & tuple_closes;
     out_guard_loop_mask <= next_guard_loop_mask;
     out_guard_loop_end <= lane.data_end;
     out_guard_seed_value <= next_guard_seed_value;
