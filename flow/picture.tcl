@@ -1,7 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach tag {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(FLOW_DEF)

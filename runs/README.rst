@@ -179,7 +179,61 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - slew 0.457 ns on 127 scan-enable pins at SS (limit 0.32); 128 ports without a buffer
+   * - place-8
+     - 68dc75a with SLVT open to synthesis
+     - synthesis, floorplan, placement
+     - -20.1
+     - -2.1
+     - +19.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 182,348 cells after synthesis; SLVT 19.9% of cells placed
+   * - place-9
+     - 68dc75a with clock gates inferred by synthesis (RVT and LVT only)
+     - synthesis, floorplan, placement
+     - -92.0
+     - -25.1
+     - -4.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 177,933 cells after synthesis, 1,724 inferred gates; not adopted yet
+   * - flow-2
+     - acc8276
+     - synthesis to final extraction; the GDS stopped on SLVT cells missing from the merge
+     - -17.6 placed; -67.3 after the tree; -76.1 at global route; -58.5 final (SS, func)
+     - -1.3 placed; -124.6 final
+     - final +3.7 at SS, +1.3 at FF
+     - 469 edges over the held-back share, none over full capacity
+     - 1,792 after routing, 1,578 after the ECO, nearly all M4 pin access at engine 1 and 3 macros
+     - 50,744 final, 76% of the core; SLVT 18.4% of cells; clk insertion 417 to 629 ps at SS
+   * - eq-4
+     - the synthesized netlist of flow-2
+     - equivalence of the synthesized netlist with the RTL, scan_en at 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - EQUIVALENT in 47 s
+   * - flow-3
+     - ac8d594
+     - synthesis to GDS in about 29 minutes on 8 threads
+     - -50.3 placed; -73.8 after the tree; -50.7 at global route; -45.8 final (SS, func)
+     - -27.4 placed; -23.8 final
+     - final +10.0 at SS, +3.9 at FF
+     - 388 edges over the held-back share, none over full capacity
+     - 6 after routing, 1 after the ECO's reroute
+     - 49,714 final, 74.2% of the core; SLVT 18.1% of cells; clk insertion 283 to 443 ps at SS
+   * - place-10
+     - ac8d594 with clock gates inferred by synthesis
+     - synthesis, floorplan, placement
+     - -55.9
+     - -3.6
+     - +20.8 (ideal clocks)
+     - not routed
+     - not routed
+     - 172,140 cells after synthesis; no gain in slack over flow-3's placement, not adopted
 
-Records: function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-2.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
