@@ -166,8 +166,8 @@ a run has passed on the RTL is recorded in runs/, not here.
      - high
      - An item whose cursor word is empty is written into it unless the pipeline owns the
        connection's words (an open run, a lane at P1, a close lane in P1 to P4, or its start
-       offered at P0). A fill into any of the target's words after the read makes the engine
-       read again. A waiting connection reserves only while four
+       offered at P0, while the words are read every cycle). A context that lands after the
+       read makes the engine read again. A waiting connection reserves only while four
        slots are free, a running one while three are. Two variants remain open, worked out
        by hand and not simulated: clears queued behind a clear that waits for its
        connection's beats can take the last free slots, and a running connection that

@@ -84,8 +84,8 @@ macros. A write-back is repeated with the same words while the pipeline is stall
    * - beat
      - ``ingress_buffer``
      - 3-beat buffer, each entry behind its own clock gate; the oldest beat is read in
-       place, lane by lane; the three state words of the next target are read once, when its
-       beat becomes the target, and the fields that P1 decides on are registered
+       place, lane by lane, and the state words of a run's first beat are read while its
+       first lane is offered to P0
    * - P0
      - ``lane_slicer``, ``pdu_parser``
      - selects the lane, classifies every byte (header, header digest, pad, data, data
@@ -158,10 +158,9 @@ Descriptors, pool and credits
 Items land in a 4-entry landing buffer per engine. An item whose list cursor word is empty
 is written into the cursor word with a bit mask (a context sets the transfer fields of all
 three words) unless the pipeline owns the connection's words: an open run, a lane at P1, a
-close lane in P1 to P4, or its start offered at P0. The words are read once, when the beat
-becomes the target, and the run uses that read. Any fill into one of the target's words after
-the read makes the engine read again, and no read or take is made while a start lane sits at
-P1. A connection whose beats only wait in the
+close lane in P1 to P4, or its start offered at P0. While a start is offered the words are
+read every cycle and the run uses the last read, and a context that lands in the residue
+word after the read makes the engine read again. A connection whose beats only wait in the
 ingress buffer is therefore filled, and its items never hold the slots that the open run
 needs. Otherwise it goes into the
 engine's pool of 14 slots, each 87 bits wide and written on its own gated clock (a context

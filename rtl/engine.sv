@@ -199,24 +199,20 @@ module engine
   end
 
   // STATE READ FOR THE NEXT RUN START
-  // The three words of a connection are read together, once nothing can write them before
-  // its run starts: no run of it is open and no close lane of it is in flight. The residue
-  // word and the cursor fields that the cursor stage decides on are taken into registers.
-  // The addresses and tags only pass a select or two into registers, so they are used from
-  // the regfile outputs, which hold them until the next read.
+  // The words of a connection are read only once nothing can write them before its run
+  // starts: no run of it is open and no close lane of it is in flight. The pool writes
+  // the words of a waiting beat only before they are read (see the pool's fill stops), so
+  // a read is never stale and no write has to be forwarded.
   logic           target_valid;
   logic [6:0]     target_index;
   logic           target_clear;
-  logic           words_read;
-  logic           words_enable;
+  logic           residue_read;
+  logic           residue_enable;
   logic           read_pending;
   logic           words_take;
   logic           words_valid;
   logic           words_clk;
-  logic           start_at_p1;
   residue_word_t  start_residue;
-  data_word_t     start_data;
-  meta_word_t     start_meta;
 
   function automatic logic index_clear(input logic [6:0] index, input logic open, input logic [6:0] open_index,
                                        input logic [3:0] closing, input logic [6:0] closing_index [4]);
@@ -242,34 +238,25 @@ module engine
     target_clear = index_clear(target_index, run_open, run_index, close_in_flight, close_index);
   end
 
-  // The macros are read whenever a target waits, so that their enable does not wait for
-  // the index compares; a read counts only once its target is clear. A start lane uses the
-  // words while it is at P1, so neither a read nor a take is made then. Leaving the stall
-  // out of this test keeps the read and the take on registers alone, and costs a cycle only
-  // when a start lane waits at P1.
-  assign start_at_p1 = p1.valid & p1.run_start;
-  assign words_read = target_valid & target_clear & ~words_valid & ~read_pending & ~start_at_p1 & sweep_done
-                    & ~bist_select;
-  assign words_enable = target_valid & ~words_valid & ~read_pending & ~start_at_p1 & sweep_done & ~bist_select;
-  assign words_take = read_pending & ~start_at_p1;
+  // The residue macros are read whenever a target waits, so that their enable does not wait
+  // for the index compares; a read counts only once its target is clear.
+  assign residue_read = target_valid & target_clear & ~words_valid & ~read_pending & sweep_done & ~bist_select;
+  assign residue_enable = target_valid & ~words_valid & ~read_pending & sweep_done & ~bist_select;
 
-  always_comb begin
-    for (int macro = 0; macro < 6; macro++) begin
-      read_enable[macro] = words_enable;
-      read_address[macro] = target_index;
-    end
-  end
+  // The regfile keeps its outputs until the next read, so the words are taken only once
+  // the previous start lane has left P1, which still uses the old ones.
+  assign words_take = read_pending & ~(p1.valid & p1.run_start & stall_issue);
 
-  // A pool write into any of the target's words after the read leaves the read or the
-  // taken words stale, so both are dropped and the read is made again. The pool never
-  // writes the words while the start is offered, which covers the cycle of the issue.
+  // A pool write into the target's residue word (a context) leaves the read or the taken
+  // words stale, so both are dropped and the read is made again. The pool never writes the
+  // words while the start is offered.
   logic         words_stale;
   logic         pool_write;
   logic [6:0]   pool_write_index;
   logic [383:0] pool_write_mask;
   logic         pool_grant;
 
-  assign words_stale = pool_write & pool_grant & (pool_write_index == target_index);
+  assign words_stale = pool_write & pool_grant & (|pool_write_mask[127:0]) & (pool_write_index == target_index);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -278,7 +265,7 @@ module engine
     end else begin
       if (words_stale) begin
         read_pending <= 1'b0;
-      end else if (words_read) begin
+      end else if (residue_read) begin
         read_pending <= 1'b1;
       end else if (words_take) begin
         read_pending <= 1'b0;
@@ -293,17 +280,30 @@ module engine
     end
   end
 
+  // The gate opens on the pending read alone, because words_take waits for the stall that
+  // follows the regfile read. The capture register holds on its own load enable.
   clock_gate u_words_gate (
     .clk         (clk),
-    .enable      (words_take | reset),
+    .enable      (read_pending | reset),
     .test_enable (test_enable),
     .gated_clk   (words_clk)
   );
 
   always_ff @(posedge words_clk) begin
-    start_residue <= read_words[127:0];
-    start_data <= read_words[255:128];
-    start_meta <= read_words[383:256];
+    if (words_take || reset) begin
+      start_residue <= read_words[127:0];
+    end
+  end
+
+  // The cursor words are read while the start lane waits at P0 and are taken from the
+  // regfile outputs at P1, where they stay until the next start.
+  logic           offer_start;
+
+  always_comb begin
+    for (int macro = 0; macro < 6; macro++) begin
+      read_enable[macro] = (macro < 2) ? residue_enable : offer_start;
+      read_address[macro] = (macro < 2) ? target_index : head_index;
+    end
   end
 
   // LANE GEOMETRY
@@ -337,7 +337,6 @@ module engine
   // The lane offered to the parser depends on registers alone; the stalls only decide
   // whether it is taken.
   logic           offer_lane;
-  logic           offer_start;
   logic           offer_close;
   logic           offer;
   logic           hazard;
@@ -345,6 +344,7 @@ module engine
   logic           clear_waiting;
   logic [6:0]     clear_index;
 
+  logic           digest_open;
   logic           data_present;
   logic           data_at_zero;
   logic [1:0]     p1_run_id;
@@ -361,12 +361,10 @@ module engine
 
   // A resumed range needs the corrected value of the lane that stopped it, and a resumed
   // guard needs its loop register after the previous data lane: such a lane waits a cycle.
-  // A range that a lane of the run pauses is open at the start of the run's next lane, so
-  // the pause alone marks the first case, without the parser's late open test.
   always_comb begin
     hazard = 1'b0;
     if (p1.valid && !p1.run_close && (p1_run_id == run_id)) begin
-      if (p1.digest_pause) begin
+      if (p1.digest_pause && digest_open) begin
         hazard = 1'b1;
       end
       if ((|p1.data_mask) && data_present && !((p1.data_end == 5'd16) && data_at_zero)) begin
@@ -491,6 +489,7 @@ module engine
     .stall         (stall_issue),
     .consumed_end  (consumed_end),
     .lane_whole    (lane_whole),
+    .digest_open   (digest_open),
     .data_present  (data_present),
     .data_at_zero  (data_at_zero),
     .lane_out      (p1),
@@ -499,27 +498,14 @@ module engine
   );
 
   // RUN VALUES BESIDE THE PARSER'S LANE
-  // A start lane at P1 takes its words from the capture registers and the regfile outputs,
-  // both held until it moves on.
+  // A start lane at P1 takes its cursor words from the regfile outputs and its residue word
+  // from the capture register, both held until it moves on.
   data_word_t    p1_load_data;
   meta_word_t    p1_load_meta;
   residue_word_t p1_load_residue;
 
-  data_word_t    read_data_word;
-  meta_word_t    read_meta_word;
-
-  assign read_data_word = read_words[255:128];
-  assign read_meta_word = read_words[383:256];
-
-  always_comb begin
-    p1_load_data = start_data;
-    p1_load_data.address = read_data_word.address;
-    p1_load_data.application_tag = read_data_word.application_tag;
-    p1_load_meta = start_meta;
-    p1_load_meta.address = read_meta_word.address;
-    p1_load_meta.reference_tag = read_meta_word.reference_tag;
-  end
-
+  assign p1_load_data = read_words[255:128];
+  assign p1_load_meta = read_words[383:256];
   assign p1_load_residue = start_residue;
 
   always_ff @(posedge clk) begin
@@ -740,11 +726,9 @@ module engine
   logic [15:0] run_loaded_guard;
   logic [15:0] p2_loaded_guard;
 
-  // A lane that waits at P1 leaves a bubble at P2 and loads the same values again when it
-  // passes, so these registers do not wait for the cursor stage's late stall.
   always_ff @(posedge stage_clk) begin
     p2_run_id <= p1_run_id;
-    if (p1.valid) begin
+    if (p1.valid && !cursor_stall) begin
       if (p1.run_start) begin
         p1_guard_fresh <= ~(|p1.data_mask);
         run_loaded_guard <= p1_load_residue.guard;
@@ -807,6 +791,7 @@ module engine
     end
   endfunction
 
+  logic          p3_run_start;
   logic [1:0]    p3_run_id;
   logic [127:0]  p3_data;
   logic          p3_drop;
@@ -831,6 +816,7 @@ module engine
   digest_bytes_t p3_data_digest;
   residue_word_t p2_close_record;
   residue_word_t p3_close_record;
+  residue_word_t p3_load_residue;
 
   // a header error is counted when its run first turns fatal
   logic p2_late;
@@ -849,6 +835,7 @@ module engine
   end
 
   always_ff @(posedge stage_clk) begin
+    p3_run_start <= p2_run_start;
     p3_run_close <= p2_run_close;
     p3_index <= p2_index;
     p3_run_id <= p2_run_id;
@@ -876,18 +863,20 @@ module engine
     p3_data_digest <= digest_bytes(p2_data_digest_mask, p2_digest_index);
   end
 
-  // the words loaded with the run reach P2 beside its first lane
+  // the words loaded with the run reach P3 beside its first lane
   residue_word_t p2_load_residue;
 
   always_ff @(posedge stage_clk) begin
-    p2_load_residue <= p1_load_residue;
+    if (!cursor_stall) begin
+      p2_load_residue <= p1_load_residue;
+    end
+    p3_load_residue <= p2_load_residue;
   end
 
   logic [31:0] expected_digest;
   logic        compare_mismatch;
   logic        transfer_error;
   logic [31:0] expected_before;
-  logic        error_before;
   logic [31:0] header_expected;
   logic [31:0] data_expected;
   logic [31:0] expected_now;
@@ -908,7 +897,9 @@ module engine
   // A lane can hold the end of one digest and the start of the other; each is compared
   // with its own value, and a digest split over lanes keeps its partial result.
   always_comb begin
-    transfer_error_now = error_before;
+    expected_before = p3_run_start ? p3_load_residue.digest : expected_digest;
+    mismatch_before = p3_run_start ? p3_load_residue.digest_mismatch : compare_mismatch;
+    transfer_error_now = p3_run_start ? p3_load_residue.transfer_error : transfer_error;
     header_expected = expected_before;
     data_expected = expected_before;
     expected_now = expected_before;
@@ -973,25 +964,6 @@ module engine
     expected_digest <= expected_now;
     compare_mismatch <= mismatch_now;
     transfer_error <= p3_transfer_done ? 1'b0 : transfer_error_now;
-  end
-
-  // The values a lane starts its compare from are chosen as it enters P3: the loaded words
-  // for a run's first lane, else what the compare registers hold after the same edge. This
-  // keeps the run-start select and its fan-out off the compare.
-  always_ff @(posedge stage_clk) begin
-    if (p2_run_start) begin
-      expected_before <= p2_load_residue.digest;
-      mismatch_before <= p2_load_residue.digest_mismatch;
-      error_before <= p2_load_residue.transfer_error;
-    end else if (p3_valid) begin
-      expected_before <= expected_now;
-      mismatch_before <= mismatch_now;
-      error_before <= p3_transfer_done ? 1'b0 : transfer_error_now;
-    end else begin
-      expected_before <= expected_digest;
-      mismatch_before <= compare_mismatch;
-      error_before <= transfer_error;
-    end
   end
 
   // STICKY LATE FATAL OF EACH RUN
@@ -1282,8 +1254,9 @@ module engine
   end
 
   // A connection that only waits in the buffer still takes fills, so that its items never
-  // hold pool slots that the open run needs. A fill written after its words were read makes
-  // the read start again, so a fill waits only while the start is offered.
+  // hold pool slots that the open run needs. Its cursor words are read in every cycle of
+  // its start offer and the run uses the last read, so a fill waits only while the offer
+  // stands. A context written after its residue word was read makes the read start again.
   always_comb begin
     fill_stop = busy_valid_set;
     fill_stop[1] = offer_start;

@@ -22,6 +22,7 @@ module pdu_parser
 
   output logic [4:0]    consumed_end,   // this cycle parses lane_start up to here
   output logic          lane_whole,     // consumed_end is lane_end
+  output logic          digest_open,    // a digest range is open at the lane start
   output logic          data_present,   // the whole lane, uncut, carries data bytes
   output logic          data_at_zero,   // and its first data byte is byte 0
   output parse_lane_t   lane_out,
@@ -31,7 +32,6 @@ module pdu_parser
 
   residue_word_t state;
   residue_word_t current;
-  logic          digest_open;       // a digest range is open at the lane start
   residue_word_t next;
   parse_lane_t   lane;
   logic          paused;
@@ -239,6 +239,7 @@ module pdu_parser
   logic [15:0] data_digest_mask;
   logic [63:0] field_code;
   logic [31:0] digest_index;
+  logic [15:0] whole_data_mask;
   logic [4:0]  from_start;
   logic [4:0]  new_offset;
   logic        after_data_low;
@@ -291,6 +292,10 @@ module pdu_parser
         // counted back from the PDU end, so a digest split over lanes keeps its order
         digest_index[2*position+:2] = from_start[1:0] - current.bytes_left[1:0];
       end
+      // Data bytes lie before the data end, so they never belong to a new PDU. A cut only
+      // shortens the lane, so these bytes include those of a cut lane.
+      whole_data_mask[position] = live & current.h2c & current.plen_known & (5'(position) < lane_end)
+                                & after_data_low & before_data_end;
       if (in_lane[position] && !old_part[position] && next_h2c) begin
         header_mask[position] = 1'b1;
         if (new_offset >= 5'd10) begin
@@ -513,12 +518,8 @@ module pdu_parser
   // OPEN RANGE AT THE LANE START
   always_comb begin
     digest_open = (current.h2c & ~current.fatal) & (((current.offset < 8'd24) & (current.offset > 8'd0)) | data_open_after(current));
-    // Data bytes lie before the data end, so they never belong to a new PDU, and a cut
-    // only shortens the lane. The whole lane holds data when the data start lies before
-    // both the lane end and the data end.
-    data_present = live & current.h2c & current.plen_known & ~only_digest_left & (distance_data < 9'(span))
-                 & (~data_ends | (distance_data < 9'(data_left)));
-    data_at_zero = data_present & (lane_start == 5'd0) & (distance_data == 9'd0);
+    data_present = |whole_data_mask;
+    data_at_zero = whole_data_mask[0];
   end
 
   // P1 REGISTER
