@@ -66,3 +66,10 @@ input_ns = [0.0, 0.370]
 output_ns = [0.0, 0.370]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# POWER FEED POINTS
+# The 50 um bump array over the M9 straps, written by 'make power-sources' (scripts/power_sources.py) from
+# the placed DEF of run flow-4; the outline and grid are those of every run since flow-3.
+[power]
+sources.VDD = [["M9", 29.160, 26.460], ["M9", 29.160, 32.460], ["M9", 29.160, 38.460], ["M9", 29.160, 126.460], ["M9", 29.160, 132.460], ["M9", 29.160, 138.460], ["M9", 39.160, 26.460], ["M9", 39.160, 32.460], ["M9", 39.160, 38.460], ["M9", 39.160, 126.460], ["M9", 39.160, 132.460], ["M9", 39.160, 138.460], ["M9", 79.160, 76.460], ["M9", 79.160, 82.460], ["M9", 79.160, 88.460], ["M9", 79.160, 176.460], ["M9", 79.160, 182.460], ["M9", 79.160, 188.460], ["M9", 89.160, 76.460], ["M9", 89.160, 82.460], ["M9", 89.160, 88.460], ["M9", 89.160, 176.460], ["M9", 89.160, 182.460], ["M9", 89.160, 188.460], ["M9", 129.160, 26.460], ["M9", 129.160, 32.460], ["M9", 129.160, 38.460], ["M9", 129.160, 126.460], ["M9", 129.160, 132.460], ["M9", 129.160, 138.460], ["M9", 139.160, 26.460], ["M9", 139.160, 32.460], ["M9", 139.160, 38.460], ["M9", 139.160, 126.460], ["M9", 139.160, 132.460], ["M9", 139.160, 138.460], ["M9", 179.160, 76.460], ["M9", 179.160, 82.460], ["M9", 179.160, 88.460], ["M9", 179.160, 176.460], ["M9", 179.160, 182.460], ["M9", 179.160, 188.460], ["M9", 189.160, 76.460], ["M9", 189.160, 82.460], ["M9", 189.160, 88.460], ["M9", 189.160, 176.460], ["M9", 189.160, 182.460], ["M9", 189.160, 188.460], ["M9", 229.160, 26.460], ["M9", 229.160, 32.460], ["M9", 229.160, 38.460], ["M9", 229.160, 126.460], ["M9", 229.160, 132.460], ["M9", 229.160, 138.460], ["M9", 239.160, 26.460], ["M9", 239.160, 32.460], ["M9", 239.160, 38.460], ["M9", 239.160, 126.460], ["M9", 239.160, 132.460], ["M9", 239.160, 138.460], ["M9", 279.160, 76.460], ["M9", 279.160, 82.460], ["M9", 279.160, 88.460], ["M9", 279.160, 176.460], ["M9", 279.160, 182.460], ["M9", 279.160, 188.460], ["M9", 289.160, 76.460], ["M9", 289.160, 82.460], ["M9", 289.160, 88.460], ["M9", 289.160, 176.460], ["M9", 289.160, 182.460], ["M9", 289.160, 188.460]]
+sources.VSS = [["M9", 34.160, 76.460], ["M9", 34.160, 82.460], ["M9", 34.160, 88.460], ["M9", 34.160, 176.460], ["M9", 34.160, 182.460], ["M9", 34.160, 188.460], ["M9", 84.160, 26.460], ["M9", 84.160, 32.460], ["M9", 84.160, 38.460], ["M9", 84.160, 126.460], ["M9", 84.160, 132.460], ["M9", 84.160, 138.460], ["M9", 134.160, 76.460], ["M9", 134.160, 82.460], ["M9", 134.160, 88.460], ["M9", 134.160, 176.460], ["M9", 134.160, 182.460], ["M9", 134.160, 188.460], ["M9", 184.160, 26.460], ["M9", 184.160, 32.460], ["M9", 184.160, 38.460], ["M9", 184.160, 126.460], ["M9", 184.160, 132.460], ["M9", 184.160, 138.460], ["M9", 234.160, 76.460], ["M9", 234.160, 82.460], ["M9", 234.160, 88.460], ["M9", 234.160, 176.460], ["M9", 234.160, 182.460], ["M9", 234.160, 188.460], ["M9", 284.160, 26.460], ["M9", 284.160, 32.460], ["M9", 284.160, 38.460], ["M9", 284.160, 126.460], ["M9", 284.160, 132.460], ["M9", 284.160, 138.460]]
