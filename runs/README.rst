@@ -233,7 +233,63 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - not routed
      - not routed
      - 172,140 cells after synthesis; no gain in slack over flow-3's placement, not adopted
+   * - flow-4
+     - b61b904
+     - synthesis to GDS in about 22 minutes on 8 threads
+     - +8.8 placed; +5.6 after the tree; +5.5 at global route; +3.8 final (SS, func)
+     - 0 placed; 0 final
+     - final +16.1 at SS, +9.9 at FF
+     - 129 edges over the held-back share, none over full capacity
+     - 0 after routing, 0 after the ECO's reroute
+     - 49,250 final, 73.5% of the core; SLVT 25.9% of cells; clk insertion 268 to 437 ps at SS
+   * - flow-5
+     - 0408aeb (the single read of the state words, later held back)
+     - synthesis to GDS
+     - -17.0 placed; +2.0 after the tree; +1.1 at global route; -0.2 final (SS, func)
+     - -0.02 placed; -0.0002 final
+     - final +15.2 at SS, +9.4 at FF
+     - 522 edges over the held-back share, none over full capacity
+     - 1 after routing, 1 after the ECO's reroute
+     - 48,747 final, 73% of the core
+   * - timing-3
+     - the routed layout of flow-4
+     - sign-off timing group
+     - slack passes (36 of 36 items): setup +14.7 ps, hold +9.3 ps, both modes at SS and FF
+     - 
+     - 
+     - 
+     - 
+     - electrical (13 of 13), parasitics and corners pass; clocks, sdc, constrained and
+       exceptions ended as errors at the audit's 60-minute time-out
+   * - function-5
+     - b61b904
+     - sign-off lock, design, bench (12 runs), mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench passes; mutants 25 of 30 (bar 26) and 14 of 20 control (bar 14)
+   * - coverage-2
+     - b61b904 (RTL of flow-4)
+     - sign-off coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (3 of 3 items): lines and branches at 90% or more
+   * - logic-1
+     - the routed layout of flow-4
+     - sign-off logic group
+     - 
+     - 
+     - 
+     - 
+     - 
+     - size, equiv (final against synthesized) and rtl pass; structure (lockup latch, 12
+       unread inputs) and crossings (no entries) fail
 
-Records: flow-2.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-2.rst (with flow-3), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
