@@ -30,7 +30,7 @@ def cell_models(out, netlist):
 
     The models have no delays, so the order of events within one edge would decide whether a flop
     behind more clock buffers and gates than its neighbour takes the old bit. Ten picoseconds on
-    the data outputs settle that. The low-threshold cells get copies of the regular ones.
+    the data outputs settle that. The low- and super-low-threshold cells get copies of the regular ones.
     """
     home = os.environ["FLOW_HOME"]
     regular = []
@@ -41,7 +41,7 @@ def cell_models(out, netlist):
         regular.append(text)
     text = "\n".join(regular)
     modules = "\n".join(re.findall(r"(?:`timescale[^\n]*\n)?(?:`celldefine\n)?module \w+_ASAP7_75t_R\b.*?endmodule\n(?:`endcelldefine\n)?", text, re.S))
-    low = re.sub(r"(\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_L", modules)
+    low = "\n".join(re.sub(r"(\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_" + tag, modules) for tag in ("L", "SL"))
     # Fill and tap cells without a model have no pins, so an empty module stands in for each.
     known = set(re.findall(r"^\s*module (\w+)", text + low, re.M))
     used = set(re.findall(r"^\s*((?:DECAP|FILLER|TAPCELL)\w+)\s", open(netlist).read(), re.M))
