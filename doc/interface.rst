@@ -159,6 +159,10 @@ otherwise 1 as long as the offload keeps the contract. A beat sent against the c
 not lost: ``s_axis_tready`` drops instead. A beat whose TUSER is ``128 * ENGINES`` or more
 is accepted and dropped, and counted in the top bank.
 
+The block does not read ``s_axis_tlast``. Each beat's TUSER names its connection and its
+TKEEP gives its length, and each connection's context tracks PDU boundaries by length, so
+a segment's end needs no marker. The port stays for the AXI4-Stream interface.
+
 A segment boundary is invisible to PDU parsing: PDUs, headers, digests and blocks may be
 split across segments anywhere, with other connections' segments in between.
 

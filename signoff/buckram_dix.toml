@@ -88,6 +88,11 @@ what = "unread_input"
 names = ["desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]"]
 reason = "descriptor bits 122 to 112 are reserved and sent as 0; the block does not check them"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "each beat names its connection in TUSER and its length in TKEEP, and PDU boundaries are tracked by length, so the engines need no segment end; the flag is carried to the ingress buffer and left unused there"
+
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "reset"
