@@ -289,6 +289,17 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - size, equiv (final against synthesized) and rtl pass; structure (lockup latch, 12
        unread inputs) and crossings (no entries) fail
+   * - logic-2
+     - the routed layout of flow-4, with the [[allow]] and [[crossing]] entries of b773fc9
+     - sign-off structure and crossings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both pass (7 of 7 and 8 of 8 items): one listed lockup latch, 12 listed unread inputs
+       (s_axis_tlast and the reserved descriptor bits); crossings notes that held_write_data
+       is listed and not verified, and that mode shift was not searched
 
 Records: flow-2.rst (with flow-3), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
