@@ -461,7 +461,10 @@ module descriptor_pool
   end
 
   // the slot is checked again: a clear may have freed it
-  assign fill_write = fill_valid & (|(fill_slot & slot_full)) & ~fill_stopped(fill_index);
+  // always_comb, not assign, because fill_stopped reads fill_stop and busy_index directly
+  always_comb begin
+    fill_write = fill_valid & (|(fill_slot & slot_full)) & ~fill_stopped(fill_index);
+  end
 
   // CLEAR MACHINE
   logic              clear_loaded;
