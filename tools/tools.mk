@@ -63,6 +63,20 @@ equivalence: $(SYNTH_DIR)/buckram_dix.v
 	python3 scripts/equivalence_job.py $(EQUIVALENCE_WALL) $(EQUIVALENCE_LIBS) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > log.txt 2>&1; status=$$?; tail -20 log.txt; exit $$status
 
+# The routed netlist against the same reference: scan chains drive scan_out there only,
+# so the port leaves both sides; register names follow synthesis, so its stages serve.
+EQUIVALENCE_FINAL_DIR = $(BUILD)/equivalence_final
+.PHONY: equivalence equivalence-final
+
+equivalence-final: $(FLOW_DIR)/final/buckram_dix.v
+	rm -rf $(EQUIVALENCE_FINAL_DIR) && mkdir -p $(EQUIVALENCE_FINAL_DIR)/in
+	TMPDIR=/tmp gatesyn ref --top buckram_dix $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_FINAL_DIR)/in/findings.txt -o $(EQUIVALENCE_FINAL_DIR)/in/ref.v $$(cat rtl/files.f)
+	python3 scripts/equivalence_netlist.py $(FLOW_DIR)/final/buckram_dix.v $(EQUIVALENCE_FINAL_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_FINAL_DIR)/in/stages
+	python3 scripts/equivalence_job.py $(EQUIVALENCE_WALL) $(EQUIVALENCE_LIBS) > $(EQUIVALENCE_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_FINAL_DIR)) && eqcheck --config job.yaml > log.txt 2>&1; status=$$?; tail -20 log.txt; exit $$status
+
 # SIMULATION FOR THE PROJECT'S SIGN-OFF SCRIPTS
 # The scripts fill in the names in braces.
 SIMULATION_COMMAND = TMPDIR=/tmp poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top {top} -f {files} {extra}
