@@ -300,6 +300,16 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - both pass (7 of 7 and 8 of 8 items): one listed lockup latch, 12 listed unread inputs
        (s_axis_tlast and the reserved descriptor bits); crossings notes that held_write_data
        is listed and not verified, and that mode shift was not searched
+   * - eq-5
+     - the routed netlist of flow-4 against the RTL of c88fa32
+     - equivalence of the routed netlist (``make equivalence-final``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - EQUIVALENT in 59 s with scan_en held at 0, scan_out off both sides, fill, decap
+       and tap cells dropped, and the synthesis stages as hints
 
 Records: flow-2.rst (with flow-3), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's

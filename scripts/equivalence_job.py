@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Equivalence job for the synthesized netlist against the RTL reference; scan held off.
+# Equivalence job for a synthesized or routed netlist against the RTL reference; scan held off.
 import sys
 
 wall = sys.argv[1]
