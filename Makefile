@@ -115,6 +115,8 @@ scripts-selftest:
 	$(call expect_failure,python3 scripts/power_ratios.py --reports $(SELFTEST)/power_unparsed,power_unparsed,"FAIL power-ratios: power row not understood")
 	$(call expect_failure,$(SCRIPT_TOOLS) python3 scripts/power_ratios.py --netlist tests/cases/missing.v --out $(SELFTEST)/power_missing,\
 	  power_missing,"FAIL power-ratios: tests/cases/missing.v does not exist")
+	$(call expect_failure,python3 scripts/equivalence_netlist.py tests/cases/equivalence_no_scan_out.v $(SELFTEST)/equivalence_netlist.v,\
+	  equivalence_netlist,"equivalence netlist: no scan_out in the port list")
 	@echo "every sign-off script fails its bad cases as it should"
 
 # SIGN-OFF
