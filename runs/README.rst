@@ -310,6 +310,16 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - EQUIVALENT in 59 s with scan_en held at 0, scan_out off both sides, fill, decap
        and tap cells dropped, and the synthesis stages as hints
+   * - layout-1
+     - the routed layout of flow-4
+     - sign-off placement, macros, grid, routing, antenna
+     - 
+     - 
+     - 
+     - 
+     - 0 (router's checker run afresh; no opens, shorts or wires outside)
+     - placement 4 of 4, macros 11 of 11, grid 7 of 7, routing 6 of 6 pass; antenna N/A
+       (no rules in the kit); 35,926 um2 of cells, 1.96 m of signal wire
 
 Records: flow-2.rst (with flow-3), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
