@@ -320,6 +320,16 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0 (router's checker run afresh; no opens, shorts or wires outside)
      - placement 4 of 4, macros 11 of 11, grid 7 of 7, routing 6 of 6 pass; antenna N/A
        (no rules in the kit); 35,926 um2 of cells, 1.96 m of signal wire
+   * - ci-1
+     - 51c20d3, in a fresh clone with an empty HOME and eight threads
+     - the test command (``bash .ci/run``), 21 steps
+     - +8.8 placed, +5.5 at global route
+     - 0
+     - 
+     - 
+     - 0
+     - every step passes in 47 minutes; the final DEF and netlist are byte for byte those of
+       flow-4, so a fresh layout at eight threads repeats flow-4
 
 Records: flow-2.rst (with flow-3), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
