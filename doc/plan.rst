@@ -311,6 +311,10 @@ sit on the north edge (M5, M7). Signals use M1 to M7; M8 and M9 carry the grid, 
 bumps at a 50 um pitch in a VDD and VSS checkerboard. The floorplan scripts derive the
 outline and channels from the synthesized netlist and print the derivation.
 
+For the frozen RTL the derivation gives 31,164 um2 of cells with scan flip-flops and
+12,966 um2 of macros, so a core of 318.06 by 210.60 um (66,983 um2) and a die of 322.38 by
+214.92 um (69,286 um2), with a 2.16 um margin on every side.
+
 Power and IR
 ------------
 
@@ -319,3 +323,10 @@ are runs of the same testbench; their standard-cell power ratios are measured at
 activity on the routed netlist. For static IR the macros count 3 mW (regfile) and 5 mW
 (staging RAM) at full load, 92 mW in all. The limit of 3% at 1.25 times full-load power is
 2.4% at full load, since static drop is linear in current.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run flow-4
+unchanged. A later RTL change needs a reason from a report, a review case or a failing
+test, and the commit that makes it names that reason.
