@@ -13,8 +13,17 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // Power runs start the output at 0: an idle window that never reads the macro would
+  // otherwise carry its unknown output into the logic behind it for the whole window.
+  // The read port is a plain always block so that this second writer is legal.
+`ifdef MACRO_OUTPUT_START_ZERO
+  initial begin
+    rdata_out = '0;
+  end
+`endif
+
   // READ PORT
-  always_ff @(posedge rclk) begin
+  always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
