@@ -81,4 +81,5 @@ equivalence-final: $(FLOW_DIR)/final/buckram_dix.v
 # The scripts fill in the names in braces.
 SIMULATION_COMMAND = TMPDIR=/tmp poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top {top} -f {files} {extra}
 ACTIVITY_OPTIONS = --activity {file} --activity-scope {scope} --activity-from {from_ps}
-POWER_START_OPTIONS = -initreg 1
+# Power runs start every flop at 1 and every macro output at 0.
+POWER_START_OPTIONS = -initreg 1 +define+MACRO_OUTPUT_START_ZERO
