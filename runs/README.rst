@@ -330,6 +330,17 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0
      - every step passes in 47 minutes; the final DEF and netlist are byte for byte those of
        flow-4, so a fresh layout at eight threads repeats flow-4
+   * - power-3
+     - the routed netlist of flow-4, TT parasitics extracted by sign-off (timing-3), 5714908
+     - the project's power ratios (``make power-ratios``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle 7.7% and one engine 31.5% of full-load standard-cell power (131.28 mW; 323.88 mW
+       with the macros), no net-time unknown; before the macro outputs started at 0 the idle
+       run stopped at 13.2% of net-time unknown
 
 Records: flow-2.rst (with flow-3), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
