@@ -341,6 +341,16 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - idle 7.7% and one engine 31.5% of full-load standard-cell power (131.28 mW; 323.88 mW
        with the macros), no net-time unknown; before the macro outputs started at 0 the idle
        run stopped at 13.2% of net-time unknown
+   * - scripts-1
+     - flow-4 (synthesized netlist, routed DEF and the routed netlist of timing-3), 53fcb2f
+     - the project's reset-x, slvt-share and utilization scripts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass: no output unknown after reset in the RTL or the routed netlist, SLVT 25.93%
+       of the routed logic cells, every band within its bound
 
 Records: flow-2.rst (with flow-3), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
