@@ -962,6 +962,12 @@ module buckram_dix_tb;
       $display("  descriptor kind %0d for connection %0d offered and not accepted", descriptor_kind(desc_data),
                descriptor_conn(desc_data));
     $display("  s_axis_engine_ready %b, s_axis_tvalid %0d", s_axis_engine_ready, s_axis_tvalid);
+    foreach (engine_queue[e]) if (engine_queue[e].size() != 0) begin
+      string text = "";
+      foreach (engine_queue[e][i]) if (i < 8) text = {text, $sformatf(" %0d", engine_queue[e][i].conn)};
+      $display("  engine %0d: byte %0d of a %0d-byte segment, segments of connections%s", e, engine_position[e],
+               engine_queue[e][0].bytes.size(), text);
+    end
     foreach (model.memory[address]) begin
       if (!written.exists(address) && shown < 5) begin
         $display("  byte %h of connection %0d transfer %0d not written", address, model.memory[address].conn,
@@ -1614,11 +1620,147 @@ module buckram_dix_tb;
       plan.add_bytes(build_pdu(skip, random.bytes(1)));
       plan.add_transfer(spec, hosts, random);
       send_plans('{plan}, cuts);
+
+      // PDUs without a data digest whose data ends at lane byte 1, 2 and 3, so that the next
+      // header's DATAO bytes 0 to 2, 0 and 1, or 0 share the lane. The expected offset
+      // carries into bit 16, into bit 8, and not at all.
+      plan = new(48 + e);
+      spec = new();
+      spec.blocks = 17;
+      spec.pdu_bytes = '{65536, 256, 1040, 2800};
+      spec.pdu_pdos = '{33, 33, 33, 28};
+      spec.pdu_data_digests = '{0, 0, 0, 1};
+      plan.add_transfer(spec, hosts, random);
+      send_plans('{plan}, '{8960});
     end
     wait_idle(20000, "lane corners");
 
     check_counters('1, 1);
   endtask
+
+  // HEADER CHECKS AT EVERY LANE POSITION
+
+  localparam int FIELD_CASES = 160;     // ten checked header bytes at sixteen header starts
+  localparam int LENGTH_CASES = 18;
+
+  // Other-type PDU of 24 to 39 bytes, so that the bytes after it start at lane byte start
+  function automatic void add_lane_shift(connection_plan plan, int start);
+    pdu_fields_t fields = h2c_fields(0, 0);
+    fields.pdu_type = 8'h04;
+    fields.header_digest = 0;
+    plan.add_bytes(build_pdu(fields, random.bytes((start + 8) % 16)));
+  endfunction
+
+  // Below FIELD_CASES: a good PDU of 16 data bytes, then a PDU that differs in one checked
+  // header byte (TTAG 0 to 1, DATAO 0 to 3, DATAL 0 to 3), both headers starting at lane
+  // byte number % 16. From FIELD_CASES on: PLEN 16 to 23 for another type and for
+  // H2CData, then HLEN 20 and PLEN 2^20.
+  function automatic connection_plan header_case(int conn, int number);
+    connection_plan plan = new(conn);
+    pdu_fields_t fields;
+    int ttag = plan.next_ttag;
+    int length_case = number - FIELD_CASES;
+    plan.add_context(ttag, random.range(0, 16'hFFFF), random.next(), 0);
+    plan.add_data_entry(hosts.data(512), 512, 1);
+    plan.add_meta_entry(hosts.meta(8), 8, 1);
+    if (number < FIELD_CASES) begin
+      int field = number / 16;
+      add_lane_shift(plan, number % 16);
+      plan.add_bytes(build_h2c(ttag, 0, random.bytes(16)));
+      fields = h2c_fields(ttag, 16);
+      if (field < 2) fields.ttag ^= 1 << (8 * field + 1);
+      else if (field < 6) fields.datao ^= 1 << (8 * (field - 2) + 2);
+      else fields.datal = 16 ^ (1 << (8 * (field - 6) + 2));
+      plan.add_bytes(build_pdu(fields, random.bytes(16)));
+    end else begin
+      add_lane_shift(plan, (5 * length_case + 3) % 16);
+      fields = h2c_fields(ttag, 0, 28, length_case % 2);
+      if (length_case < 8 || length_case == 16) fields.pdu_type = 8'h04;
+      fields.plen = 16 + length_case % 8;
+      if (length_case == 16) begin
+        fields.hlen = 20;
+        fields.plen = 48;
+      end
+      if (length_case == 17) fields.plen = 1 << 20;
+      plan.add_bytes(build_pdu(fields, random.bytes(16)));
+    end
+    return plan;
+  endfunction
+
+  // Cases first to last - 1 on every engine, 32 at a time, on connections of index 32 to
+  // 127. Every connection must turn fatal, and the batch is cleared once it has streamed.
+  // The batches keep the fatal connections of an engine that wait for a clear well below
+  // the 60 or so at which the descriptor port stalls on the current RTL.
+  task automatic run_header_cases(int first, int last);
+    while (first < last) begin
+      connection_plan plans[$];
+      int count = last - first;
+      if (count > 32) count = 32;
+      for (int i = 0; i < count; i++)
+        for (int e = 0; e < ENGINES; e++)
+          plans.push_back(header_case(e + ENGINES * (32 + (first + i) % 96), first + i));
+      send_plans(plans, '{8960});
+      wait_idle(4000, $sformatf("header cases %0d to %0d", first, first + count - 1));
+      foreach (plans[i]) begin
+        if (!model.connection_fatal(plans[i].conn))
+          fail($sformatf("header case %0d on connection %0d not fatal", first + i / ENGINES, plans[i].conn));
+        post_clear(plans[i].conn);
+      end
+      wait_idle(4000, $sformatf("clears after header cases %0d to %0d", first, first + count - 1));
+      first += count;
+    end
+  endtask
+
+  // SPLIT DIGESTS AND OFFSETS AFTER A DATA END
+
+  // On every engine, digests whose wrong byte 0 lies ahead of a segment end after digest
+  // byte 1, with another connection's segment between: a header digest on connection
+  // 32 + e, the data digest of a transfer's last PDU on connection 36 + e. Then a PDU
+  // without a data digest whose data ends at lane byte 2, with the next header's DATAO
+  // bytes 0 and 1 in that lane: byte 1 wrong where the expected offset carries into bit 8
+  // (connection 44 + e), byte 0 wrong (connection 48 + e).
+  function automatic void add_split_cases(ref connection_plan plans[$], ref int fatal_conns[$]);
+    connection_plan plan;
+    transfer_spec spec;
+    for (int e = 0; e < ENGINES; e++) begin
+      connection_plan between = new(40 + e);
+      segment header_pieces[$];
+      segment data_pieces[$];
+      segment between_pieces[$];
+      between.add_simple_transfer(2, 512, 512, hosts, random);
+      post_plan(between);
+      cut_segments(between.conn, between.payload, '{544}, between_pieces);
+
+      plan = new(32 + e);
+      plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+      plan.payload[24] ^= 8'h01;
+      post_plan(plan);
+      cut_segments(plan.conn, plan.payload, '{26, 8960}, header_pieces);
+      fatal_conns.push_back(plan.conn);
+
+      plan = new(36 + e);
+      plan.add_simple_transfer(1, 512, 512, hosts, random);
+      plan.payload[540] ^= 8'h01;
+      post_plan(plan);
+      cut_segments(plan.conn, plan.payload, '{542, 8960}, data_pieces);
+
+      queue_segments('{header_pieces[0], between_pieces[0], header_pieces[1], data_pieces[0], between_pieces[1],
+                       data_pieces[1]});
+
+      for (int wrong = 0; wrong < 2; wrong++) begin
+        spec = new();
+        spec.block_size = 512;
+        spec.pdu_bytes = '{256, 256};
+        spec.pdu_pdos = '{34, 28};
+        spec.pdu_data_digests = '{0, 1};
+        spec.pdu_dataos = '{0, wrong ? 32'h101 : 32'h000};
+        plan = new(44 + 4 * wrong + e);
+        plan.add_transfer(spec, hosts, random);
+        plans.push_back(plan);
+        fatal_conns.push_back(plan.conn);
+      end
+    end
+  endfunction
 
   // ERRORS
 
@@ -1628,7 +1770,8 @@ module buckram_dix_tb;
     pdu_fields_t fields;
     int fatal_conns[$] = '{0, 4, 8, 12, 1, 9, 2, 6};
     byte_queue_t data;
-    max_cycles = 40000;
+    bit crowded = $test$plusargs("crowded_splits");   // the split cases beside the full-rate traffic
+    max_cycles = 60000;
 
     // malformed descriptors, before any credited item
     post_direct(entry_descriptor(5, 3, 64'h1000, 64, 0), 0);
@@ -1718,9 +1861,18 @@ module buckram_dix_tb;
     plan.add_simple_transfer(1, 4096, 4096, hosts, random);
     plans.push_back(plan);
 
+    if (crowded) add_split_cases(plans, fatal_conns);
     send_plans(plans, '{8960});
     wait_idle(20000, "error traffic");
     check_counters('1, 1);
+
+    if (!crowded) begin
+      plans = {};
+      add_split_cases(plans, fatal_conns);
+      send_plans(plans, '{8960});
+      wait_idle(4000, "split digests and offsets after a data end");
+      check_counters('1, 1);
+    end
 
     // clear every fatal connection and use it again
     foreach (fatal_conns[i]) begin
@@ -1734,6 +1886,12 @@ module buckram_dix_tb;
     wait_idle(6000, "traffic after clears");
     foreach (fatal_conns[i])
       if (model.connection_fatal(fatal_conns[i])) fail($sformatf("connection %0d still fatal", fatal_conns[i]));
+    check_counters('1, 1);
+
+    // The length cases fail on the current RTL (see tb/README.rst), so they run only with
+    // +length_cases.
+    run_header_cases(0, FIELD_CASES);
+    if ($test$plusargs("length_cases")) run_header_cases(FIELD_CASES, FIELD_CASES + LENGTH_CASES);
     check_counters('1, 1);
 
     // error bits clear by writing ones
@@ -2284,9 +2442,11 @@ module buckram_dix_tb;
     // Eight idle connections post both lists ahead until the block returns no further
     // credit. Each list may hold its cursor word's items and the places ahead (two data
     // items, one metadata item), and at most 10 pool slots hold items of idle connections.
+    // Their indices lie in every other group of eight, so that each odd row of the list
+    // state is used.
     idle = {};
     for (int i = 0; i < 8; i++) begin
-      plan = new(engine + ENGINES * (8 + i));
+      plan = new(engine + ENGINES * (16 * i + 8 + i));
       repeat (3) plan.add_simple_transfer(2, 512, 1024, hosts, random);
       post_plan(plan);
       idle.push_back(plan);

@@ -42,8 +42,11 @@ package buckram_tb_pkg;
     int meta_tuples[$];      // tuples per metadata entry, empty for one entry
     int meta_offset = 0;
     int pdo = 28;
+    int pdu_pdos[$];         // PDO of each PDU, empty for pdo
     bit header_digest = 1;
     bit data_digest = 1;
+    bit pdu_data_digests[$]; // DDGSTF of each PDU, empty for data_digest
+    int unsigned pdu_dataos[$];  // DATAO field of each PDU, empty for the true offsets
     bit bad_last_data_digest = 0;
     int context_release = -1;  // stream bytes accepted before the context may be sent
     int entry_release = -1;    // the same for the data and metadata entries
@@ -133,7 +136,10 @@ package buckram_tb_pkg;
       if (sum != total) $fatal(1, "PDUs carry %0d bytes, transfer %0d", sum, total);
       offset = 0;
       foreach (pdus[i]) begin
-        pdu_fields_t fields = h2c_fields(ttag, offset, spec.pdo, spec.header_digest, spec.data_digest);
+        pdu_fields_t fields = h2c_fields(ttag, offset, i < spec.pdu_pdos.size() ? spec.pdu_pdos[i] : spec.pdo,
+                                         spec.header_digest,
+                                         i < spec.pdu_data_digests.size() ? spec.pdu_data_digests[i] : spec.data_digest);
+        if (i < spec.pdu_dataos.size()) fields.datao = spec.pdu_dataos[i];
         fields.bad_data_digest = spec.bad_last_data_digest && i == pdus.size() - 1;
         data = random.bytes(pdus[i]);
         add_bytes(build_pdu(fields, data));
