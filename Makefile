@@ -28,12 +28,23 @@ units:
 	  done < "$$list"; \
 	done; exit $$status
 
+# MACRO VIEWS FOR THE SIGN-OFF COMMAND
+# The sign-off configuration names these copies of the kit's SRAM Liberty, whose power the
+# requirements' estimates replace. They sit at a fixed path, whatever BUILD is.
+MACRO_VIEWS = build/macro_views/fakeregfile_128x64.lib build/macro_views/fakeram7_64x256.lib
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
+
+build/macro_views/%.lib: scripts/macro_views.py
+	@mkdir -p $(dir $@)
+	python3 scripts/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 # SIGN-OFF GROUPS THAT NEED ONLY THE SOURCES
-signoff-function:
+signoff-function: $(MACRO_VIEWS)
 	signoff run signoff/buckram_dix.toml --only lock,design,bench --out $(BUILD)/signoff-function
 
 # CONSTRAINTS AND TAPS OF THE PLACED DESIGN
-early: $(FLOW_DIR)/place/buckram_dix.def
+early: $(FLOW_DIR)/place/buckram_dix.def $(MACRO_VIEWS)
 	signoff run signoff/buckram_dix.toml --early $(FLOW_DIR)/place/buckram_dix.def --out $(BUILD)/signoff-early
 
 # SIGN-OFF SCRIPTS
@@ -117,11 +128,13 @@ scripts-selftest:
 	  power_missing,"FAIL power-ratios: tests/cases/missing.v does not exist")
 	$(call expect_failure,python3 scripts/equivalence_netlist.py tests/cases/equivalence_no_scan_out.v $(SELFTEST)/equivalence_netlist.v,\
 	  equivalence_netlist,"equivalence netlist: no scan_out in the port list")
+	$(call expect_failure,python3 scripts/macro_views.py tests/cases/macro_no_power.lib $(SELFTEST)/macro_no_power.lib,\
+	  macro_views,"macro_views.py: tests/cases/macro_no_power.lib has no internal_power group")
 	@echo "every sign-off script fails its bad cases as it should"
 
 # SIGN-OFF
 # The sign-off command first, then the project's own scripts on the same layout; each reports, and any failure fails the target.
-signoff: $(SYNTH_DIR)/buckram_dix.v $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/floorplan/plan.json
+signoff: $(SYNTH_DIR)/buckram_dix.v $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/floorplan/plan.json $(MACRO_VIEWS)
 	@status=0; \
 	signoff run signoff/buckram_dix.toml --out $(SIGNOFF_OUT) || status=1; \
 	for target in reset-x slvt-share utilization power-ratios; do \

@@ -17,16 +17,18 @@ sdc = ["constraints/buckram_dix_func.sdc"]
 name = "shift"
 sdc = ["constraints/buckram_dix_shift.sdc"]
 
+# The kit's SRAM Liberty, less its placeholder power tables (make macro-views): the limits'
+# macro_mw, the requirements' full-load estimates for IR, is then each macro's whole power.
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+lib = { typical = "build/macro_views/fakeregfile_128x64.lib" }
 model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+lib = { typical = "build/macro_views/fakeram7_64x256.lib" }
 model = ["rtl/macro_models/fakeram7_64x256.sv"]
 
 [[inserted]]
