@@ -8,8 +8,8 @@ read_mode_constraints
 # ROUTING RESOURCES
 # A quarter of each layer is held back for what the global router cannot see (pin access, vias
 # and the grid's straps), as in the platform's own setting.
-set_global_routing_layer_adjustment M1-M7 0.25
-set_routing_layers -signal M1-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Total overflow from the router's last congestion table, or unknown if it printed none.
 proc overflow_of {text} {

@@ -38,7 +38,7 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
-    set_routing_layers -signal M1-M7 -clock M4-M7
+    set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL* ICG*}

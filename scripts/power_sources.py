@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Print the supply feed points of the bump array for the sign-off configuration's [power] table.
 
-Bumps sit on a 50 um grid centred on the die, VDD and VSS alternating as on a checkerboard. Each
-bump is a 16 um square pad, and it feeds the M9 straps of its own supply that run under it, at
-three points on each strap spread over the pad."""
+Bumps sit on a 50 um grid centred on the die, as many columns and rows as fit with the whole pad
+inside the die, VDD and VSS alternating as on a checkerboard. Each bump is a 16 um square pad,
+and it feeds the M9 straps of its own supply that run under it, at points 2 um apart along each
+strap over the pad's length."""
 import re
 import sys
 
 PITCH = 50.0
 PAD = 16.0
+STEP = 2.0
 LAYER = "M9"
 
 
@@ -40,8 +42,8 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: power_sources.py LAYOUT.def")
     die, straps = read_straps(sys.argv[1])
-    columns = int((die[2] - die[0]) // PITCH)
-    rows = int((die[3] - die[1]) // PITCH)
+    columns = int((die[2] - die[0] - PAD) // PITCH) + 1
+    rows = int((die[3] - die[1] - PAD) // PITCH) + 1
     x_first = die[0] + (die[2] - die[0] - (columns - 1) * PITCH) / 2
     y_first = die[1] + (die[3] - die[1] - (rows - 1) * PITCH) / 2
     points = {"VDD": [], "VSS": []}
@@ -54,7 +56,9 @@ def main():
             for strap_x, low, high, width in straps[net]:
                 if abs(strap_x - x) > (PAD - width) / 2:
                     continue
-                for offset in (-PAD / 2 + 2, 0.0, PAD / 2 - 2):
+                count = int((PAD - width) // STEP) + 1
+                for index in range(count):
+                    offset = (index - (count - 1) / 2) * STEP
                     point_y = min(max(y + offset, low), high)
                     points[net].append((strap_x, point_y))
                 fed += 1
