@@ -598,12 +598,14 @@ module buckram_dix_tb;
   bit [ENGINES-1:0] engines_locked = '0;
   bit [ENGINES-1:0] engines_held = '0;
   bit contract_watch = 0;
+  bit reset_acted = 0;                // the first reset has reached every register
 
   function automatic void monitor_resets();
     if (!rst_n) begin
       reset_low_cycles++;
       // two synchronizer stages and the reset register itself
       if (reset_low_cycles > 5) begin
+        reset_acted = 1;
         if (s_axis_tready || s_axis_engine_ready != 0 || desc_ready)
           fail("a port is ready while rst_n is low");
         if (m_data_awvalid || m_data_wvalid || m_meta_awvalid || m_meta_wvalid || desc_credit_valid)
@@ -686,13 +688,16 @@ module buckram_dix_tb;
       end
       desc_pending = desc_valid && !desc_ready;
 
-      monitor_master(0, m_data_awvalid, m_data_awready, m_data_awaddr, m_data_awlen, m_data_awid, m_data_wvalid,
-                     m_data_wready, m_data_wdata, m_data_wstrb, m_data_wlast, m_data_bvalid, m_data_bready,
-                     m_data_bid, m_data_bresp);
-      monitor_master(1, m_meta_awvalid, m_meta_awready, m_meta_awaddr, m_meta_awlen, m_meta_awid, m_meta_wvalid,
-                     m_meta_wready, {384'd0, m_meta_wdata}, {48'd0, m_meta_wstrb}, m_meta_wlast, m_meta_bvalid,
-                     m_meta_bready, m_meta_bid, m_meta_bresp);
-      monitor_credits();
+      // Outputs are judged once the first reset has acted: a netlist starts in any state.
+      if (reset_acted) begin
+        monitor_master(0, m_data_awvalid, m_data_awready, m_data_awaddr, m_data_awlen, m_data_awid, m_data_wvalid,
+                       m_data_wready, m_data_wdata, m_data_wstrb, m_data_wlast, m_data_bvalid, m_data_bready,
+                       m_data_bid, m_data_bresp);
+        monitor_master(1, m_meta_awvalid, m_meta_awready, m_meta_awaddr, m_meta_awlen, m_meta_awid, m_meta_wvalid,
+                       m_meta_wready, {384'd0, m_meta_wdata}, {48'd0, m_meta_wstrb}, m_meta_wlast, m_meta_bvalid,
+                       m_meta_bready, m_meta_bid, m_meta_bresp);
+        monitor_credits();
+      end
 
       if (cycle >= max_cycles) begin
         fail($sformatf("watchdog: %0d cycles", cycle));
