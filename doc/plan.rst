@@ -324,6 +324,15 @@ activity on the routed netlist. For static IR the macros count 3 mW (regfile) an
 (staging RAM) at full load, 92 mW in all. The limit of 3% at 1.25 times full-load power is
 2.4% at full load, since static drop is linear in current.
 
+The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch, M7 straps at
+10.8 um, and an M8 and M9 mesh of 1.9 um straps whose VDD and VSS pair repeats every 6 um.
+M8 and M9 allow 2 um at most, so the mesh gives each supply almost a third of both layers.
+Seven columns and four rows of bumps fit the die at the 50 um pitch with the whole 16 um pad
+inside it, 28 bumps in all. Each bump feeds the M9 straps of its supply that lie wholly under
+its pad, at points 2 um apart along each strap. The sign-off configuration gives the SRAMs a
+copy of the kit's Liberty without its placeholder power tables, so that the 92 mW above is
+their whole power in the analysis.
+
 RTL freeze
 ----------
 
