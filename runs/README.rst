@@ -351,6 +351,62 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - all pass: no output unknown after reset in the RTL or the routed netlist, SLVT 25.93%
        of the routed logic cells, every band within its bound
+   * - audit-1
+     - the routed layout of flow-4, patience 6
+     - sign-off clocks, sdc, constrained, exceptions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all four pass (16, 21, 19 and 3 items) in 2 h 9 min; 185,170 endpoints timed, 12
+       exceptions over 342 endpoints; rst_n, ring_rst_n and scan_out[15] are timed by
+       set_max_delay alone
+   * - decks-1
+     - the routed layout of flow-4
+     - sign-off drc and lvs
+     - 
+     - 
+     - 
+     - 
+     - 6 V0.M1.AUX.3 markers in 146 of 726 windows
+     - lvs passes (7 of 7); drc fails on V0.M1.AUX.3 (V0 of a cell's M1 pin under an M1 wire
+       of the router), which stock blocks do not break; 140,598 markers of 18 rules that stock
+       blocks break too are not judged
+   * - power-2
+     - the routed layout of flow-4
+     - sign-off power and ir
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power passes (374.3 mW at TT, 264.6 mW of it the SRAMs: the kit's tables plus the
+       limits' 92 mW); ir fails: VDD 9.97% (69.8 mV), VSS 12.95% (90.6 mV), worst at the
+       regfiles in the west corners, against 2.4%
+   * - ir-1
+     - flow-4, copies of power-2's analysis with changed inputs
+     - static IR of VSS and VDD, one change at a time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VSS worst 90.6 mV as signed off; 72.5 with feed points every 2 um under each pad; 57.8
+       with twice the M8 and M9 metal (resistance halved); 28.2 with the SRAMs at 92 mW and
+       the feed points; 19.1 with all three; with seven bump columns as well, VSS 13.9 mV and
+       VDD 18.7 mV, the worst at a cluster of clock and hold buffers beside a bump
+   * - gatesim-1
+     - flow-4 (synthesized and final netlists), bench of 1ab39d2
+     - sign-off gatesim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails 0 of 24: every run stopped at cycle 1 on an m_meta burst that the netlist's random
+       start state showed before reset had acted; the bench now judges the masters only once
+       the first reset has acted (97ccf63)
 
 Records: flow-2.rst (with flow-3), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
