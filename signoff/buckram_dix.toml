@@ -74,10 +74,10 @@ load_ff = 5.0
 
 # POWER FEED POINTS
 # The 50 um bump array over the M9 straps, written by 'make power-sources' (scripts/power_sources.py) from
-# the placed DEF of run flow-4; the outline and grid are those of every run since flow-3.
+# the final DEF of run flow-6; the outline is that of every run since flow-3, the grid that of flow-6.
 [power]
-sources.VDD = [["M9", 29.160, 26.460], ["M9", 29.160, 32.460], ["M9", 29.160, 38.460], ["M9", 29.160, 126.460], ["M9", 29.160, 132.460], ["M9", 29.160, 138.460], ["M9", 39.160, 26.460], ["M9", 39.160, 32.460], ["M9", 39.160, 38.460], ["M9", 39.160, 126.460], ["M9", 39.160, 132.460], ["M9", 39.160, 138.460], ["M9", 79.160, 76.460], ["M9", 79.160, 82.460], ["M9", 79.160, 88.460], ["M9", 79.160, 176.460], ["M9", 79.160, 182.460], ["M9", 79.160, 188.460], ["M9", 89.160, 76.460], ["M9", 89.160, 82.460], ["M9", 89.160, 88.460], ["M9", 89.160, 176.460], ["M9", 89.160, 182.460], ["M9", 89.160, 188.460], ["M9", 129.160, 26.460], ["M9", 129.160, 32.460], ["M9", 129.160, 38.460], ["M9", 129.160, 126.460], ["M9", 129.160, 132.460], ["M9", 129.160, 138.460], ["M9", 139.160, 26.460], ["M9", 139.160, 32.460], ["M9", 139.160, 38.460], ["M9", 139.160, 126.460], ["M9", 139.160, 132.460], ["M9", 139.160, 138.460], ["M9", 179.160, 76.460], ["M9", 179.160, 82.460], ["M9", 179.160, 88.460], ["M9", 179.160, 176.460], ["M9", 179.160, 182.460], ["M9", 179.160, 188.460], ["M9", 189.160, 76.460], ["M9", 189.160, 82.460], ["M9", 189.160, 88.460], ["M9", 189.160, 176.460], ["M9", 189.160, 182.460], ["M9", 189.160, 188.460], ["M9", 229.160, 26.460], ["M9", 229.160, 32.460], ["M9", 229.160, 38.460], ["M9", 229.160, 126.460], ["M9", 229.160, 132.460], ["M9", 229.160, 138.460], ["M9", 239.160, 26.460], ["M9", 239.160, 32.460], ["M9", 239.160, 38.460], ["M9", 239.160, 126.460], ["M9", 239.160, 132.460], ["M9", 239.160, 138.460], ["M9", 279.160, 76.460], ["M9", 279.160, 82.460], ["M9", 279.160, 88.460], ["M9", 279.160, 176.460], ["M9", 279.160, 182.460], ["M9", 279.160, 188.460], ["M9", 289.160, 76.460], ["M9", 289.160, 82.460], ["M9", 289.160, 88.460], ["M9", 289.160, 176.460], ["M9", 289.160, 182.460], ["M9", 289.160, 188.460]]
-sources.VSS = [["M9", 34.160, 76.460], ["M9", 34.160, 82.460], ["M9", 34.160, 88.460], ["M9", 34.160, 176.460], ["M9", 34.160, 182.460], ["M9", 34.160, 188.460], ["M9", 84.160, 26.460], ["M9", 84.160, 32.460], ["M9", 84.160, 38.460], ["M9", 84.160, 126.460], ["M9", 84.160, 132.460], ["M9", 84.160, 138.460], ["M9", 134.160, 76.460], ["M9", 134.160, 82.460], ["M9", 134.160, 88.460], ["M9", 134.160, 176.460], ["M9", 134.160, 182.460], ["M9", 134.160, 188.460], ["M9", 184.160, 26.460], ["M9", 184.160, 32.460], ["M9", 184.160, 38.460], ["M9", 184.160, 126.460], ["M9", 184.160, 132.460], ["M9", 184.160, 138.460], ["M9", 234.160, 76.460], ["M9", 234.160, 82.460], ["M9", 234.160, 88.460], ["M9", 234.160, 176.460], ["M9", 234.160, 182.460], ["M9", 234.160, 188.460], ["M9", 284.160, 26.460], ["M9", 284.160, 32.460], ["M9", 284.160, 38.460], ["M9", 284.160, 126.460], ["M9", 284.160, 132.460], ["M9", 284.160, 138.460]]
+sources.VDD = [["M9", 7.160, 25.460], ["M9", 7.160, 27.460], ["M9", 7.160, 29.460], ["M9", 7.160, 31.460], ["M9", 7.160, 33.460], ["M9", 7.160, 35.460], ["M9", 7.160, 37.460], ["M9", 7.160, 39.460], ["M9", 7.160, 125.460], ["M9", 7.160, 127.460], ["M9", 7.160, 129.460], ["M9", 7.160, 131.460], ["M9", 7.160, 133.460], ["M9", 7.160, 135.460], ["M9", 7.160, 137.460], ["M9", 7.160, 139.460], ["M9", 13.160, 25.460], ["M9", 13.160, 27.460], ["M9", 13.160, 29.460], ["M9", 13.160, 31.460], ["M9", 13.160, 33.460], ["M9", 13.160, 35.460], ["M9", 13.160, 37.460], ["M9", 13.160, 39.460], ["M9", 13.160, 125.460], ["M9", 13.160, 127.460], ["M9", 13.160, 129.460], ["M9", 13.160, 131.460], ["M9", 13.160, 133.460], ["M9", 13.160, 135.460], ["M9", 13.160, 137.460], ["M9", 13.160, 139.460], ["M9", 55.160, 75.460], ["M9", 55.160, 77.460], ["M9", 55.160, 79.460], ["M9", 55.160, 81.460], ["M9", 55.160, 83.460], ["M9", 55.160, 85.460], ["M9", 55.160, 87.460], ["M9", 55.160, 89.460], ["M9", 55.160, 175.460], ["M9", 55.160, 177.460], ["M9", 55.160, 179.460], ["M9", 55.160, 181.460], ["M9", 55.160, 183.460], ["M9", 55.160, 185.460], ["M9", 55.160, 187.460], ["M9", 55.160, 189.460], ["M9", 61.160, 75.460], ["M9", 61.160, 77.460], ["M9", 61.160, 79.460], ["M9", 61.160, 81.460], ["M9", 61.160, 83.460], ["M9", 61.160, 85.460], ["M9", 61.160, 87.460], ["M9", 61.160, 89.460], ["M9", 61.160, 175.460], ["M9", 61.160, 177.460], ["M9", 61.160, 179.460], ["M9", 61.160, 181.460], ["M9", 61.160, 183.460], ["M9", 61.160, 185.460], ["M9", 61.160, 187.460], ["M9", 61.160, 189.460], ["M9", 67.160, 75.460], ["M9", 67.160, 77.460], ["M9", 67.160, 79.460], ["M9", 67.160, 81.460], ["M9", 67.160, 83.460], ["M9", 67.160, 85.460], ["M9", 67.160, 87.460], ["M9", 67.160, 89.460], ["M9", 67.160, 175.460], ["M9", 67.160, 177.460], ["M9", 67.160, 179.460], ["M9", 67.160, 181.460], ["M9", 67.160, 183.460], ["M9", 67.160, 185.460], ["M9", 67.160, 187.460], ["M9", 67.160, 189.460], ["M9", 109.160, 25.460], ["M9", 109.160, 27.460], ["M9", 109.160, 29.460], ["M9", 109.160, 31.460], ["M9", 109.160, 33.460], ["M9", 109.160, 35.460], ["M9", 109.160, 37.460], ["M9", 109.160, 39.460], ["M9", 109.160, 125.460], ["M9", 109.160, 127.460], ["M9", 109.160, 129.460], ["M9", 109.160, 131.460], ["M9", 109.160, 133.460], ["M9", 109.160, 135.460], ["M9", 109.160, 137.460], ["M9", 109.160, 139.460], ["M9", 115.160, 25.460], ["M9", 115.160, 27.460], ["M9", 115.160, 29.460], ["M9", 115.160, 31.460], ["M9", 115.160, 33.460], ["M9", 115.160, 35.460], ["M9", 115.160, 37.460], ["M9", 115.160, 39.460], ["M9", 115.160, 125.460], ["M9", 115.160, 127.460], ["M9", 115.160, 129.460], ["M9", 115.160, 131.460], ["M9", 115.160, 133.460], ["M9", 115.160, 135.460], ["M9", 115.160, 137.460], ["M9", 115.160, 139.460], ["M9", 157.160, 75.460], ["M9", 157.160, 77.460], ["M9", 157.160, 79.460], ["M9", 157.160, 81.460], ["M9", 157.160, 83.460], ["M9", 157.160, 85.460], ["M9", 157.160, 87.460], ["M9", 157.160, 89.460], ["M9", 157.160, 175.460], ["M9", 157.160, 177.460], ["M9", 157.160, 179.460], ["M9", 157.160, 181.460], ["M9", 157.160, 183.460], ["M9", 157.160, 185.460], ["M9", 157.160, 187.460], ["M9", 157.160, 189.460], ["M9", 163.160, 75.460], ["M9", 163.160, 77.460], ["M9", 163.160, 79.460], ["M9", 163.160, 81.460], ["M9", 163.160, 83.460], ["M9", 163.160, 85.460], ["M9", 163.160, 87.460], ["M9", 163.160, 89.460], ["M9", 163.160, 175.460], ["M9", 163.160, 177.460], ["M9", 163.160, 179.460], ["M9", 163.160, 181.460], ["M9", 163.160, 183.460], ["M9", 163.160, 185.460], ["M9", 163.160, 187.460], ["M9", 163.160, 189.460], ["M9", 205.160, 25.460], ["M9", 205.160, 27.460], ["M9", 205.160, 29.460], ["M9", 205.160, 31.460], ["M9", 205.160, 33.460], ["M9", 205.160, 35.460], ["M9", 205.160, 37.460], ["M9", 205.160, 39.460], ["M9", 205.160, 125.460], ["M9", 205.160, 127.460], ["M9", 205.160, 129.460], ["M9", 205.160, 131.460], ["M9", 205.160, 133.460], ["M9", 205.160, 135.460], ["M9", 205.160, 137.460], ["M9", 205.160, 139.460], ["M9", 211.160, 25.460], ["M9", 211.160, 27.460], ["M9", 211.160, 29.460], ["M9", 211.160, 31.460], ["M9", 211.160, 33.460], ["M9", 211.160, 35.460], ["M9", 211.160, 37.460], ["M9", 211.160, 39.460], ["M9", 211.160, 125.460], ["M9", 211.160, 127.460], ["M9", 211.160, 129.460], ["M9", 211.160, 131.460], ["M9", 211.160, 133.460], ["M9", 211.160, 135.460], ["M9", 211.160, 137.460], ["M9", 211.160, 139.460], ["M9", 217.160, 25.460], ["M9", 217.160, 27.460], ["M9", 217.160, 29.460], ["M9", 217.160, 31.460], ["M9", 217.160, 33.460], ["M9", 217.160, 35.460], ["M9", 217.160, 37.460], ["M9", 217.160, 39.460], ["M9", 217.160, 125.460], ["M9", 217.160, 127.460], ["M9", 217.160, 129.460], ["M9", 217.160, 131.460], ["M9", 217.160, 133.460], ["M9", 217.160, 135.460], ["M9", 217.160, 137.460], ["M9", 217.160, 139.460], ["M9", 259.160, 75.460], ["M9", 259.160, 77.460], ["M9", 259.160, 79.460], ["M9", 259.160, 81.460], ["M9", 259.160, 83.460], ["M9", 259.160, 85.460], ["M9", 259.160, 87.460], ["M9", 259.160, 89.460], ["M9", 259.160, 175.460], ["M9", 259.160, 177.460], ["M9", 259.160, 179.460], ["M9", 259.160, 181.460], ["M9", 259.160, 183.460], ["M9", 259.160, 185.460], ["M9", 259.160, 187.460], ["M9", 259.160, 189.460], ["M9", 265.160, 75.460], ["M9", 265.160, 77.460], ["M9", 265.160, 79.460], ["M9", 265.160, 81.460], ["M9", 265.160, 83.460], ["M9", 265.160, 85.460], ["M9", 265.160, 87.460], ["M9", 265.160, 89.460], ["M9", 265.160, 175.460], ["M9", 265.160, 177.460], ["M9", 265.160, 179.460], ["M9", 265.160, 181.460], ["M9", 265.160, 183.460], ["M9", 265.160, 185.460], ["M9", 265.160, 187.460], ["M9", 265.160, 189.460], ["M9", 307.160, 25.460], ["M9", 307.160, 27.460], ["M9", 307.160, 29.460], ["M9", 307.160, 31.460], ["M9", 307.160, 33.460], ["M9", 307.160, 35.460], ["M9", 307.160, 37.460], ["M9", 307.160, 39.460], ["M9", 307.160, 125.460], ["M9", 307.160, 127.460], ["M9", 307.160, 129.460], ["M9", 307.160, 131.460], ["M9", 307.160, 133.460], ["M9", 307.160, 135.460], ["M9", 307.160, 137.460], ["M9", 307.160, 139.460], ["M9", 313.160, 25.460], ["M9", 313.160, 27.460], ["M9", 313.160, 29.460], ["M9", 313.160, 31.460], ["M9", 313.160, 33.460], ["M9", 313.160, 35.460], ["M9", 313.160, 37.460], ["M9", 313.160, 39.460], ["M9", 313.160, 125.460], ["M9", 313.160, 127.460], ["M9", 313.160, 129.460], ["M9", 313.160, 131.460], ["M9", 313.160, 133.460], ["M9", 313.160, 135.460], ["M9", 313.160, 137.460], ["M9", 313.160, 139.460]]
+sources.VSS = [["M9", 4.160, 75.460], ["M9", 4.160, 77.460], ["M9", 4.160, 79.460], ["M9", 4.160, 81.460], ["M9", 4.160, 83.460], ["M9", 4.160, 85.460], ["M9", 4.160, 87.460], ["M9", 4.160, 89.460], ["M9", 4.160, 175.460], ["M9", 4.160, 177.460], ["M9", 4.160, 179.460], ["M9", 4.160, 181.460], ["M9", 4.160, 183.460], ["M9", 4.160, 185.460], ["M9", 4.160, 187.460], ["M9", 4.160, 189.460], ["M9", 10.160, 75.460], ["M9", 10.160, 77.460], ["M9", 10.160, 79.460], ["M9", 10.160, 81.460], ["M9", 10.160, 83.460], ["M9", 10.160, 85.460], ["M9", 10.160, 87.460], ["M9", 10.160, 89.460], ["M9", 10.160, 175.460], ["M9", 10.160, 177.460], ["M9", 10.160, 179.460], ["M9", 10.160, 181.460], ["M9", 10.160, 183.460], ["M9", 10.160, 185.460], ["M9", 10.160, 187.460], ["M9", 10.160, 189.460], ["M9", 16.160, 75.460], ["M9", 16.160, 77.460], ["M9", 16.160, 79.460], ["M9", 16.160, 81.460], ["M9", 16.160, 83.460], ["M9", 16.160, 85.460], ["M9", 16.160, 87.460], ["M9", 16.160, 89.460], ["M9", 16.160, 175.460], ["M9", 16.160, 177.460], ["M9", 16.160, 179.460], ["M9", 16.160, 181.460], ["M9", 16.160, 183.460], ["M9", 16.160, 185.460], ["M9", 16.160, 187.460], ["M9", 16.160, 189.460], ["M9", 58.160, 25.460], ["M9", 58.160, 27.460], ["M9", 58.160, 29.460], ["M9", 58.160, 31.460], ["M9", 58.160, 33.460], ["M9", 58.160, 35.460], ["M9", 58.160, 37.460], ["M9", 58.160, 39.460], ["M9", 58.160, 125.460], ["M9", 58.160, 127.460], ["M9", 58.160, 129.460], ["M9", 58.160, 131.460], ["M9", 58.160, 133.460], ["M9", 58.160, 135.460], ["M9", 58.160, 137.460], ["M9", 58.160, 139.460], ["M9", 64.160, 25.460], ["M9", 64.160, 27.460], ["M9", 64.160, 29.460], ["M9", 64.160, 31.460], ["M9", 64.160, 33.460], ["M9", 64.160, 35.460], ["M9", 64.160, 37.460], ["M9", 64.160, 39.460], ["M9", 64.160, 125.460], ["M9", 64.160, 127.460], ["M9", 64.160, 129.460], ["M9", 64.160, 131.460], ["M9", 64.160, 133.460], ["M9", 64.160, 135.460], ["M9", 64.160, 137.460], ["M9", 64.160, 139.460], ["M9", 106.160, 75.460], ["M9", 106.160, 77.460], ["M9", 106.160, 79.460], ["M9", 106.160, 81.460], ["M9", 106.160, 83.460], ["M9", 106.160, 85.460], ["M9", 106.160, 87.460], ["M9", 106.160, 89.460], ["M9", 106.160, 175.460], ["M9", 106.160, 177.460], ["M9", 106.160, 179.460], ["M9", 106.160, 181.460], ["M9", 106.160, 183.460], ["M9", 106.160, 185.460], ["M9", 106.160, 187.460], ["M9", 106.160, 189.460], ["M9", 112.160, 75.460], ["M9", 112.160, 77.460], ["M9", 112.160, 79.460], ["M9", 112.160, 81.460], ["M9", 112.160, 83.460], ["M9", 112.160, 85.460], ["M9", 112.160, 87.460], ["M9", 112.160, 89.460], ["M9", 112.160, 175.460], ["M9", 112.160, 177.460], ["M9", 112.160, 179.460], ["M9", 112.160, 181.460], ["M9", 112.160, 183.460], ["M9", 112.160, 185.460], ["M9", 112.160, 187.460], ["M9", 112.160, 189.460], ["M9", 118.160, 75.460], ["M9", 118.160, 77.460], ["M9", 118.160, 79.460], ["M9", 118.160, 81.460], ["M9", 118.160, 83.460], ["M9", 118.160, 85.460], ["M9", 118.160, 87.460], ["M9", 118.160, 89.460], ["M9", 118.160, 175.460], ["M9", 118.160, 177.460], ["M9", 118.160, 179.460], ["M9", 118.160, 181.460], ["M9", 118.160, 183.460], ["M9", 118.160, 185.460], ["M9", 118.160, 187.460], ["M9", 118.160, 189.460], ["M9", 154.160, 25.460], ["M9", 154.160, 27.460], ["M9", 154.160, 29.460], ["M9", 154.160, 31.460], ["M9", 154.160, 33.460], ["M9", 154.160, 35.460], ["M9", 154.160, 37.460], ["M9", 154.160, 39.460], ["M9", 154.160, 125.460], ["M9", 154.160, 127.460], ["M9", 154.160, 129.460], ["M9", 154.160, 131.460], ["M9", 154.160, 133.460], ["M9", 154.160, 135.460], ["M9", 154.160, 137.460], ["M9", 154.160, 139.460], ["M9", 160.160, 25.460], ["M9", 160.160, 27.460], ["M9", 160.160, 29.460], ["M9", 160.160, 31.460], ["M9", 160.160, 33.460], ["M9", 160.160, 35.460], ["M9", 160.160, 37.460], ["M9", 160.160, 39.460], ["M9", 160.160, 125.460], ["M9", 160.160, 127.460], ["M9", 160.160, 129.460], ["M9", 160.160, 131.460], ["M9", 160.160, 133.460], ["M9", 160.160, 135.460], ["M9", 160.160, 137.460], ["M9", 160.160, 139.460], ["M9", 166.160, 25.460], ["M9", 166.160, 27.460], ["M9", 166.160, 29.460], ["M9", 166.160, 31.460], ["M9", 166.160, 33.460], ["M9", 166.160, 35.460], ["M9", 166.160, 37.460], ["M9", 166.160, 39.460], ["M9", 166.160, 125.460], ["M9", 166.160, 127.460], ["M9", 166.160, 129.460], ["M9", 166.160, 131.460], ["M9", 166.160, 133.460], ["M9", 166.160, 135.460], ["M9", 166.160, 137.460], ["M9", 166.160, 139.460], ["M9", 208.160, 75.460], ["M9", 208.160, 77.460], ["M9", 208.160, 79.460], ["M9", 208.160, 81.460], ["M9", 208.160, 83.460], ["M9", 208.160, 85.460], ["M9", 208.160, 87.460], ["M9", 208.160, 89.460], ["M9", 208.160, 175.460], ["M9", 208.160, 177.460], ["M9", 208.160, 179.460], ["M9", 208.160, 181.460], ["M9", 208.160, 183.460], ["M9", 208.160, 185.460], ["M9", 208.160, 187.460], ["M9", 208.160, 189.460], ["M9", 214.160, 75.460], ["M9", 214.160, 77.460], ["M9", 214.160, 79.460], ["M9", 214.160, 81.460], ["M9", 214.160, 83.460], ["M9", 214.160, 85.460], ["M9", 214.160, 87.460], ["M9", 214.160, 89.460], ["M9", 214.160, 175.460], ["M9", 214.160, 177.460], ["M9", 214.160, 179.460], ["M9", 214.160, 181.460], ["M9", 214.160, 183.460], ["M9", 214.160, 185.460], ["M9", 214.160, 187.460], ["M9", 214.160, 189.460], ["M9", 256.160, 25.460], ["M9", 256.160, 27.460], ["M9", 256.160, 29.460], ["M9", 256.160, 31.460], ["M9", 256.160, 33.460], ["M9", 256.160, 35.460], ["M9", 256.160, 37.460], ["M9", 256.160, 39.460], ["M9", 256.160, 125.460], ["M9", 256.160, 127.460], ["M9", 256.160, 129.460], ["M9", 256.160, 131.460], ["M9", 256.160, 133.460], ["M9", 256.160, 135.460], ["M9", 256.160, 137.460], ["M9", 256.160, 139.460], ["M9", 262.160, 25.460], ["M9", 262.160, 27.460], ["M9", 262.160, 29.460], ["M9", 262.160, 31.460], ["M9", 262.160, 33.460], ["M9", 262.160, 35.460], ["M9", 262.160, 37.460], ["M9", 262.160, 39.460], ["M9", 262.160, 125.460], ["M9", 262.160, 127.460], ["M9", 262.160, 129.460], ["M9", 262.160, 131.460], ["M9", 262.160, 133.460], ["M9", 262.160, 135.460], ["M9", 262.160, 137.460], ["M9", 262.160, 139.460], ["M9", 268.160, 25.460], ["M9", 268.160, 27.460], ["M9", 268.160, 29.460], ["M9", 268.160, 31.460], ["M9", 268.160, 33.460], ["M9", 268.160, 35.460], ["M9", 268.160, 37.460], ["M9", 268.160, 39.460], ["M9", 268.160, 125.460], ["M9", 268.160, 127.460], ["M9", 268.160, 129.460], ["M9", 268.160, 131.460], ["M9", 268.160, 133.460], ["M9", 268.160, 135.460], ["M9", 268.160, 137.460], ["M9", 268.160, 139.460], ["M9", 304.160, 75.460], ["M9", 304.160, 77.460], ["M9", 304.160, 79.460], ["M9", 304.160, 81.460], ["M9", 304.160, 83.460], ["M9", 304.160, 85.460], ["M9", 304.160, 87.460], ["M9", 304.160, 89.460], ["M9", 304.160, 175.460], ["M9", 304.160, 177.460], ["M9", 304.160, 179.460], ["M9", 304.160, 181.460], ["M9", 304.160, 183.460], ["M9", 304.160, 185.460], ["M9", 304.160, 187.460], ["M9", 304.160, 189.460], ["M9", 310.160, 75.460], ["M9", 310.160, 77.460], ["M9", 310.160, 79.460], ["M9", 310.160, 81.460], ["M9", 310.160, 83.460], ["M9", 310.160, 85.460], ["M9", 310.160, 87.460], ["M9", 310.160, 89.460], ["M9", 310.160, 175.460], ["M9", 310.160, 177.460], ["M9", 310.160, 179.460], ["M9", 310.160, 181.460], ["M9", 310.160, 183.460], ["M9", 310.160, 185.460], ["M9", 310.160, 187.460], ["M9", 310.160, 189.460], ["M9", 316.160, 75.460], ["M9", 316.160, 77.460], ["M9", 316.160, 79.460], ["M9", 316.160, 81.460], ["M9", 316.160, 83.460], ["M9", 316.160, 85.460], ["M9", 316.160, 87.460], ["M9", 316.160, 89.460], ["M9", 316.160, 175.460], ["M9", 316.160, 177.460], ["M9", 316.160, 179.460], ["M9", 316.160, 181.460], ["M9", 316.160, 183.460], ["M9", 316.160, 185.460], ["M9", 316.160, 187.460], ["M9", 316.160, 189.460]]
 
 # STRUCTURE
 [[allow]]
