@@ -732,18 +732,21 @@ module buckram_dix_tb;
   longint ring_response_cycle[16];
   int ring_tag = 0;
   int ring_forwarded = 0;
+  bit ring_reset_acted = 0;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
     if (!finished) begin
       if (!ring_rst_n) begin
         ring_reset_cycles++;
+        if (ring_reset_cycles > 4) ring_reset_acted = 1;
         if (ring_reset_cycles > 4 && ring_out_valid) fail("ring output valid during ring_rst_n");
       end else begin
         ring_reset_cycles = 0;
       end
 
-      if (ring_out_valid) begin
+      // As on the core side, the ring output is judged once the first ring reset has acted.
+      if (ring_out_valid && ring_reset_acted) begin
         logic [63:0] packet;
         packet = ring_out_data;
         if (forward_expected && packet == forward_packet) begin
