@@ -41,9 +41,9 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buf
 # than this stage's estimate (run timing-1).
 repair_timing -hold -hold_margin 10 {*}[tool_options REPAIR]
 # A hold buffer on a net into an SRAM's wide mask pins can break the slew limit (575 ps in
-# flow-6), so the design rules are repaired again, and hold after them.
+# flow-6), so the design rules are repaired again. A second hold pass is left out: in flow-7
+# it found no violation and still added 3,983 buffers for the margin.
 repair_design {*}[tool_options CASE]
-repair_timing -hold -hold_margin 10 {*}[tool_options REPAIR]
 detailed_placement
 set after [instance_signatures]
 
