@@ -721,6 +721,9 @@ module descriptor_pool
   logic             prefetch_room;
   logic             spare_room;
   logic             wait_room;
+  logic             candidate_release;
+  logic             release_pending;
+  logic [SLOTS-1:0] release_slot;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -760,6 +763,14 @@ module descriptor_pool
                          | (is_busy(candidate_key, WAITING) & wait_room);
     candidate_open = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
                    & ~credit_at_candidate;
+    // While the prefetch limit is reached, the unused reservation of a list whose connection
+    // is out of the pipeline is given back. Such a reservation was often taken past the limit
+    // while the connection ran, and one left behind by a connection that moved on or turned
+    // fatal would keep a slot that the next run needs. The credit stays with the source, and
+    // its item lands in a free slot like any unreserved arrival.
+    candidate_release = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
+                      & credit_at_candidate & ~prefetch_room & ~is_busy(candidate_key, 8'hFF)
+                      & (|(held_slots & ~slot_full));
     candidate_grant = 1'b0;
     candidate_reserve = 1'b0;
     if (candidate_open) begin
@@ -780,6 +791,15 @@ module descriptor_pool
     end else begin
       grant_pending <= candidate_grant;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_pending <= 1'b0;
+    end else begin
+      release_pending <= candidate_release;
+    end
+    release_slot <= held_slots & ~slot_full;
   end
 
   always_ff @(posedge clk) begin
@@ -953,6 +973,7 @@ module descriptor_pool
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_freed[slot] = (pipe_data_take & pipe_data_slot[slot]) | (pipe_meta_take & pipe_meta_slot[slot])
                        | (fill_go & fill_slot[slot]) | (!clearing && clear_pick[slot])
+                       | (release_pending & release_slot[slot] & ~slot_full[slot])
                        | (clear_done & ~slot_clear[slot] & clear_match[slot])
                        | (consume_match[slot] & ~slot_full[slot]
                           & (slot_meta[slot] ? (pipe_meta_clear & ~meta_left) : (pipe_data_clear & ~data_left)));

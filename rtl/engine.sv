@@ -821,9 +821,11 @@ module engine
   // a header error is counted when its run first turns fatal
   logic p2_late;
   logic p3_header_error;
+  logic p3_fatal_before;               // an earlier lane of the run failed
 
   always_ff @(posedge stage_clk) begin
     p3_header_error <= p2_late & ~sticky_fatal[p2_run_id];
+    p3_fatal_before <= sticky_fatal[p2_run_id];
   end
 
   always_ff @(posedge clk) begin
@@ -989,6 +991,7 @@ module engine
   logic [1:0]    p4_run_id;
   logic [127:0]  p4_data;
   logic          p4_drop;
+  logic          p4_end_drop;         // the PDU ending in the lane came after a failure
   logic [1:0]    p4_run_valid;
   logic [63:0]   p4_run_address [2];
   logic [3:0]    p4_run_first [2];
@@ -1022,6 +1025,10 @@ module engine
     p4_index <= p3_index;
     p4_run_id <= p3_run_id;
     p4_drop <= p3_drop | sticky_fatal[p3_run_id] | header_digest_fail | p3_check_fail;
+    // A header that fails in the lane where the PDU before it ends drops the lane, but that
+    // PDU was whole and is still counted. A data digest that closes after a header failed in
+    // an earlier lane of the run belongs to the failed PDU and is not counted.
+    p4_end_drop <= p3_drop | p3_fatal_before;
     p4_run_valid <= p3_run_valid;
     p4_run_close_entry <= p3_run_close_entry;
     p4_tuple_valid <= p3_tuple_valid;
@@ -1398,10 +1405,10 @@ module engine
     .bist_pass            (bist_pass),
     .bist_fail_map        (bist_fail_map),
     .pdu_done             (p4_valid & ~pipe_stall & p4_pdu_end & p4_pdu_end_h2c & ~p4_drop),
-    .pdu_skipped          (p4_valid & ~pipe_stall & p4_pdu_end & ~p4_pdu_end_h2c & ~p4_drop),
+    .pdu_skipped          (p4_valid & ~pipe_stall & p4_pdu_end & ~p4_pdu_end_h2c & ~p4_end_drop),
     .header_error         (p4_valid & ~pipe_stall & p4_header_error),
     .header_digest_error  (p4_valid & ~pipe_stall & p4_header_digest_fail),
-    .data_digest_error    (p4_valid & ~pipe_stall & p4_data_digest_fail),
+    .data_digest_error    (p4_valid & ~pipe_stall & p4_data_digest_fail & ~p4_end_drop),
     .descriptor_error     (descriptor_error),
     .block_done           (tuple_to_stage & ~pipe_stall),
     .write_response_error (data_write_response_error | meta_write_response_error)

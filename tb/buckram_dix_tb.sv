@@ -1695,26 +1695,33 @@ module buckram_dix_tb;
     return plan;
   endfunction
 
-  // Cases first to last - 1 on every engine, 32 at a time, on connections of index 32 to
-  // 127. Every connection must turn fatal, and the batch is cleared once it has streamed.
+  // Cases first to last - 1 on every engine, 32 at a time (+sweep_batch=N, up to 96), on
+  // connections of index 32 to 127. Every connection must turn fatal, and the batch is
+  // cleared once it has streamed.
   // The batches keep the fatal connections of an engine that wait for a clear well below
   // the 60 or so at which the descriptor port stalls on the current RTL.
   task automatic run_header_cases(int first, int last);
+    int batch = 32;
+    void'($value$plusargs("sweep_batch=%d", batch));
+    if (batch < 1 || batch > 96) begin
+      fail($sformatf("sweep_batch %0d outside 1 to 96", batch));
+      batch = 32;
+    end
     while (first < last) begin
       connection_plan plans[$];
       int count = last - first;
-      if (count > 32) count = 32;
+      if (count > batch) count = batch;
       for (int i = 0; i < count; i++)
         for (int e = 0; e < ENGINES; e++)
           plans.push_back(header_case(e + ENGINES * (32 + (first + i) % 96), first + i));
       send_plans(plans, '{8960});
-      wait_idle(4000, $sformatf("header cases %0d to %0d", first, first + count - 1));
+      wait_idle(4000 * ((count + 31) / 32), $sformatf("header cases %0d to %0d", first, first + count - 1));
       foreach (plans[i]) begin
         if (!model.connection_fatal(plans[i].conn))
           fail($sformatf("header case %0d on connection %0d not fatal", first + i / ENGINES, plans[i].conn));
         post_clear(plans[i].conn);
       end
-      wait_idle(4000, $sformatf("clears after header cases %0d to %0d", first, first + count - 1));
+      wait_idle(4000 * ((count + 31) / 32), $sformatf("clears after header cases %0d to %0d", first, first + count - 1));
       first += count;
     end
   endtask
