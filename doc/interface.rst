@@ -248,7 +248,8 @@ beyond the last entry of its transfer. The bytes of a fatal connection are consu
 full rate and dropped, nothing more is written for it, and no transfer-done event follows
 for its open transfer. It stays fatal until a connection-clear descriptor or ``rst_n``.
 Other connections are not affected. Every error is flagged in the engine's ERRORS register
-and counted.
+and counted. A PDU that fails a header check has no data digest check, and a PDU of another
+type that ends in front of a failing header is still counted in SKIPPED_PDUS.
 
 .. list-table::
    :header-rows: 1

@@ -173,7 +173,7 @@ lists, each row on its own gated clock. Credit decisions come from one register 
 arrivals, fills and pipeline events, a walk of the slots and a scan of all 256 lists; a
 grant is decided in one cycle and made in the next.
 
-Every credit on the port is backed by a reserved place: the empty cursor word, or a
+Every credit is backed by a reserved place when it is returned: the empty cursor word, or a
 reserved pool slot. A list has at most one credit outstanding. When an item arrives and a
 pool slot can be reserved, the credit for the next item goes out at once, so a data list
 holds up to two items ahead of its cursor (the next context and its first entry) and a
@@ -183,8 +183,13 @@ three slots are free and a waiting one while four are, so that three stay free: 
 run may need a metadata and a data item before it can take either, and the intake has two
 items in flight. A reservation is given back when its cursor word empties with
 nothing of that list held. When no slot can be reserved the credit waits until the cursor
-word empties. This keeps a transfer boundary from waiting for the credit loop, and no
-arrival can find its place taken, so the landing buffer always drains.
+word empties. This keeps a transfer boundary from waiting for the credit loop.
+
+While 10 or more slots are used, a list whose connection is not in the pipeline also gives
+back an unused slot reservation. Its credit stays with the source, and its item then lands
+in a free slot like an unreserved arrival. Without this, reservations taken past the limit
+by running connections, and those of fatal connections that wait for their clear, kept the
+free slots that the open run needs, and the descriptor port stalled for every engine.
 
 A connection-clear item waits until no beat of the connection is in the engine and the
 completion tracker is idle, then writes the connection's three words to their reset value,
@@ -339,3 +344,9 @@ RTL freeze
 The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run flow-4
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
+
+Since the freeze, one change has been made, in commit dc35eec, for three failing cases of
+the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
+(``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
+descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
+the drop of the lane before a failing header (``errors +length_cases``).

@@ -1698,8 +1698,6 @@ module buckram_dix_tb;
   // Cases first to last - 1 on every engine, 32 at a time (+sweep_batch=N, up to 96), on
   // connections of index 32 to 127. Every connection must turn fatal, and the batch is
   // cleared once it has streamed.
-  // The batches keep the fatal connections of an engine that wait for a clear well below
-  // the 60 or so at which the descriptor port stalls on the current RTL.
   task automatic run_header_cases(int first, int last);
     int batch = 32;
     void'($value$plusargs("sweep_batch=%d", batch));
