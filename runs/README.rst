@@ -407,7 +407,56 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - fails 0 of 24: every run stopped at cycle 1 on an m_meta burst that the netlist's random
        start state showed before reset had acted; the bench now judges the masters only once
        the first reset has acted (97ccf63)
+   * - flow-6
+     - a081e39 (RTL of flow-4; M8 and M9 mesh 1.9 um at 6 um, signal wires from M2)
+     - synthesis to GDS, eight threads
+     - +11.7 placed; +1.1 at global route; -2.2 final
+     - -0.0067 final
+     - +9.2 at FF
+     - fits (all edges have free tracks)
+     - 0
+     - 73.9% of the core; one hold buffer on an SRAM mask net at 575 ps of slew
+   * - ir-2, decks-2
+     - the routed layout of flow-6, SRAM Liberty without power (3e9e262)
+     - sign-off power, ir, lvs (drc stopped unfinished)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power passes at 204.7 mW (92.0 mW of it the SRAMs); ir passes: VDD 2.06% (14.4 mV),
+       VSS 2.22% (15.5 mV), both at SRAM clock buffers on the west edge, against 2.4%; lvs
+       passes (7 of 7)
+   * - flow-7
+     - flow-6 with design rules and hold repaired again in the ECO
+     - ECO to GDS
+     - -1.9 final
+     - 
+     - +9.3 at FF
+     - 
+     - 0
+     - no design-rule violation, but the second hold pass added 3,983 buffers for the 10 ps
+       margin alone and took the core to 74.3%
+   * - flow-8
+     - flow-6 with one design-rule repair after the hold repair
+     - ECO to GDS
+     - -2.2 final
+     - -0.0067
+     - +9.2 at FF
+     - 
+     - 0
+     - no design-rule violation, 73.9%
+   * - flow-9
+     - dc35eec (the pool and counter fixes), flow of flow-8
+     - synthesis to GDS, eight threads, 18 minutes
+     - +11.2 placed; +0.7 at global route; +1.6 final
+     - 0 final
+     - +8.9 at FF
+     - fits (all edges have free tracks)
+     - 0
+     - 181,817 cells and 43,213 registers after synthesis; 73.5% of the core; SLVT 24.56%;
+       no design-rule violation
 
-Records: flow-2.rst (with flow-3), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
