@@ -68,11 +68,12 @@ equivalence: $(SYNTH_DIR)/buckram_dix.v
 EQUIVALENCE_FINAL_DIR = $(BUILD)/equivalence_final
 .PHONY: equivalence equivalence-final
 
-equivalence-final: $(FLOW_DIR)/final/buckram_dix.v
+# The flow's folder is set after this file is read, so the netlist is named from BUILD.
+equivalence-final: $(BUILD)/flow/final/buckram_dix.v
 	rm -rf $(EQUIVALENCE_FINAL_DIR) && mkdir -p $(EQUIVALENCE_FINAL_DIR)/in
 	TMPDIR=/tmp gatesyn ref --top buckram_dix $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIVALENCE_FINAL_DIR)/in/findings.txt -o $(EQUIVALENCE_FINAL_DIR)/in/ref.v $$(cat rtl/files.f)
-	python3 scripts/equivalence_netlist.py $(FLOW_DIR)/final/buckram_dix.v $(EQUIVALENCE_FINAL_DIR)/in/net.v
+	python3 scripts/equivalence_netlist.py $< $(EQUIVALENCE_FINAL_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_FINAL_DIR)/in/stages
 	python3 scripts/equivalence_job.py $(EQUIVALENCE_WALL) $(EQUIVALENCE_LIBS) > $(EQUIVALENCE_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_FINAL_DIR)) && eqcheck --config job.yaml > log.txt 2>&1; status=$$?; tail -20 log.txt; exit $$status
