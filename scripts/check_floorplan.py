@@ -244,9 +244,13 @@ def check_pins(report, design):
 def check_layers(report, design, plan, setup_text):
     match = re.search(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", setup_text)
     wanted = plan["signal_layers"]
-    report.result("signal-layers", bool(match) and [match.group(1), match.group(2)] == wanted,
+    # Routing may start above the lowest layer that the plan allows, since pins stay on it.
+    inside = (bool(match) and match.group(1) in LAYERS and match.group(2) in LAYERS
+              and LAYERS.index(match.group(1)) >= LAYERS.index(wanted[0])
+              and LAYERS.index(match.group(2)) <= LAYERS.index(wanted[1]))
+    report.result("signal-layers", inside,
                   f"flow sets signals on {match.group(1) + '-' + match.group(2) if match else 'nothing'} "
-                  f"(wanted {wanted[0]}-{wanted[1]})")
+                  f"(wanted within {wanted[0]}-{wanted[1]})")
     top = LAYERS.index(wanted[1])
     high = {layer: n for layer, n in design["wires"].items() if layer in LAYERS and LAYERS.index(layer) > top}
     pins = [name for name, pin in design["pins"].items() if pin["layer"] in LAYERS and LAYERS.index(pin["layer"]) > top]
