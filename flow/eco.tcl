@@ -35,6 +35,23 @@ report_scenes routed
 # Hold is mended in full, setup only by sizing, so that the wiring of most nets stays.
 set before [instance_signatures]
 global_route -start_incremental
+
+# PORT BUFFERS
+# A repair before the ECO can take an input's buffer away (desc_valid in flow-9, where an
+# AND gate took the port directly); every input that meets logic gets a buffer back.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {$bare} {
+        puts "ECO: buffer on input [$bterm getName]"
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_net
+    }
+}
+
 repair_design {*}[tool_options CASE]
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 3 {*}[tool_options REPAIR]
 # Hold is aimed 10 ps past zero: sign-off's own extraction read shift paths up to 6 ps worse
@@ -42,8 +59,10 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buf
 repair_timing -hold -hold_margin 10 {*}[tool_options REPAIR]
 # A hold buffer on a net into an SRAM's wide mask pins can break the slew limit (575 ps in
 # flow-6), so the design rules are repaired again. A second hold pass is left out: in flow-7
-# it found no violation and still added 3,983 buffers for the margin.
-repair_design {*}[tool_options CASE]
+# it found no violation and still added 3,983 buffers for the margin. Slew is held 20% under
+# its limit here, since sign-off's extraction read 391 ps on a flow-9 enable net that this
+# stage's estimate kept under 320.
+repair_design -slew_margin 20 {*}[tool_options CASE]
 detailed_placement
 set after [instance_signatures]
 
