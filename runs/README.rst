@@ -456,6 +456,51 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0
      - 181,817 cells and 43,213 registers after synthesis; 73.5% of the core; SLVT 24.56%;
        no design-rule violation
+   * - timing-6, ir-3, decks-3, audit-2, gatesim-2
+     - the routed layout of flow-9
+     - sign-off timing, power, ir, gatesim (drc, lvs and the timing audit later rows)
+     - setup +3.1 (m_data_wready to the write merge's skid register)
+     - 
+     - +8.1
+     - 
+     - 
+     - slack (36 of 36), parasitics and corners pass; electrical fails: 61 enable pins of the
+       descriptor intake at up to 415 ps of slew behind one INVx2 (limit 320), and desc_valid
+       meets an AND gate with no buffer. Power passes at 201.5 mW (92.0 of it the SRAMs); ir
+       passes: VDD 1.96% (13.7 mV), VSS 2.14% (15.0 mV). gatesim passes 24 of 24 on the
+       synthesized and final netlists from three random starts and from all ones
+   * - function-6
+     - dc35eec
+     - sign-off lock, design, bench, mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, design, bench (16 of 16) and coverage pass; mutants 25 of 30 (bar 26), control 18
+       of 20; stream 63.28 bytes a cycle, first write latency 15 cycles
+   * - ci-2
+     - 8fa1d2a, in a fresh clone with an empty HOME
+     - the test command, 23 steps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19 pass; the floorplan and both scan target checks failed on the new M2 bottom layer
+       (the check wanted exactly M1 to M7) and the routed-netlist equivalence target found no
+       rule (its netlist path was read before the flow's folder was set); both mended in
+       b45aeac and 1e48b5f
+   * - flow-10
+     - 0ed5b70 (flow-9 with the ECO's port buffers and 20% slew margin)
+     - ECO to GDS
+     - -0.8 final
+     - -0.0008
+     - +8.9 at FF
+     - 
+     - 0
+     - buffers put back on desc_valid and scan_en; 73.5% of the core; no design-rule
+       violation by the flow's report
 
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
