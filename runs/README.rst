@@ -501,6 +501,17 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0
      - buffers put back on desc_valid and scan_en; 73.5% of the core; no design-rule
        violation by the flow's report
+   * - timing-7
+     - the routed layout of flow-10
+     - sign-off slack and electrical
+     - setup +2.1
+     - 
+     - +7.7
+     - 
+     - 
+     - slack passes (36 of 36); electrical passes the port buffer check but still fails slew:
+       the same 61 enable pins at up to 409 ps, behind rebuffer2265 (INVx1) and rebuffer2270
+       (INVx2), which the flow's own report does not list
 
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
