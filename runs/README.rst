@@ -512,6 +512,16 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - slack passes (36 of 36); electrical passes the port buffer check but still fails slew:
        the same 61 enable pins at up to 409 ps, behind rebuffer2265 (INVx1) and rebuffer2270
        (INVx2), which the flow's own report does not list
+   * - ci-3
+     - 0ed5b70, in a fresh clone with an empty HOME
+     - the test command, 23 steps
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - every step passes in about 50 minutes, with the flow of flow-10, both equivalence
+       checks and the target checks on the M2 bottom layer
 
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
