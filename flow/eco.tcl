@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] design_rules.tcl]
 set out [stage_dir eco]
 set block [ord::get_db_block]
 read_mode_constraints
@@ -61,8 +62,13 @@ repair_timing -hold -hold_margin 10 {*}[tool_options REPAIR]
 # flow-6), so the design rules are repaired again. A second hold pass is left out: in flow-7
 # it found no violation and still added 3,983 buffers for the margin. Slew is held 20% under
 # its limit here, since sign-off's extraction read 391 ps on a flow-9 enable net that this
-# stage's estimate kept under 320.
+# stage's estimate kept under 320. The scan enable tree is repaired with the rest (design_rules.tcl).
+free_scan_enable
+report_enable_slews before
 repair_design -slew_margin 20 {*}[tool_options CASE]
+report_enable_slews after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt
+hold_scan_enable
 detailed_placement
 set after [instance_signatures]
 

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] design_rules.tcl]
 set out [stage_dir final]
 read_mode_constraints
 
@@ -16,7 +17,10 @@ report_scenes final
 report_clock_tree
 report_checks -path_delay max -scenes ss_func -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $out/worst_paths.txt
 report_checks -path_delay min -scenes {ff_func ff_shift} -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $out/worst_hold.txt
+free_scan_enable
+report_enable_slews final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt
+hold_scan_enable
 
 # FILL
 # Each threshold flavour needs fillers of its own implant, so both are offered.
