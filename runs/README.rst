@@ -522,6 +522,27 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0
      - every step passes in about 50 minutes, with the flow of flow-10, both equivalence
        checks and the target checks on the M2 bottom layer
+   * - flow-11
+     - ad6ddfa (RTL of dc35eec), the ECO of flow-10 again on the route of flow-9
+     - ECO, reroute, final and GDS in 4 minutes on 8 threads
+     - +0.4 final (SS, func)
+     - 0.0
+     - +8.0 at FF
+     - 
+     - 0
+     - the ECO's design-rule repair runs with scan_en free: rebuffer2270/Y falls from 425 ps
+       to 166 ps by the flow's estimate, and the final report (also with scan_en free) lists
+       no violation
+   * - timing-8
+     - the routed layout of flow-11
+     - sign-off slack, electrical, parasitics, corners
+     - setup +1.1
+     - 
+     - +8.1
+     - 
+     - 
+     - slack (36 of 36), parasitics and corners pass; electrical passes every item, the worst
+       slew is 253 ps against 320, and only its stale pending row fails
 
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
