@@ -544,6 +544,6 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - slack (36 of 36), parasitics and corners pass; electrical passes every item, the worst
        slew is 253 ps against 320, and only its stale pending row fails
 
-Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
