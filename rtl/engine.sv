@@ -822,10 +822,14 @@ module engine
   logic p2_late;
   logic p3_header_error;
   logic p3_fatal_before;               // an earlier lane of the run failed
+  logic p3_tail_fail;                  // only the header after the lane's PDU end failed
 
+  // A lane with a PDU end holds no header bytes of the PDU that ends, so a failed check
+  // there is the next header's, and the data before the end still goes out.
   always_ff @(posedge stage_clk) begin
     p3_header_error <= p2_late & ~sticky_fatal[p2_run_id];
     p3_fatal_before <= sticky_fatal[p2_run_id];
+    p3_tail_fail <= p2_check_fail & p2_pdu_end & ~p2_beyond & ~sticky_fatal[p2_run_id];
   end
 
   always_ff @(posedge clk) begin
@@ -1024,10 +1028,13 @@ module engine
     p4_run_close <= p3_run_close;
     p4_index <= p3_index;
     p4_run_id <= p3_run_id;
-    p4_drop <= p3_drop | sticky_fatal[p3_run_id] | header_digest_fail | p3_check_fail;
-    // A header that fails in the lane where the PDU before it ends drops the lane, but that
-    // PDU was whole and is still counted. A data digest that closes after a header failed in
-    // an earlier lane of the run belongs to the failed PDU and is not counted.
+    // The sticky bit of a tail failure is the lane's own, so only a header digest that
+    // failed in the lane just ahead (now at P4) still drops it.
+    p4_drop <= p3_drop | header_digest_fail
+             | (p3_tail_fail ? (p4_valid & p4_header_digest_fail & (p4_run_id == p3_run_id))
+                             : (sticky_fatal[p3_run_id] | p3_check_fail));
+    // A data digest that closes after a header failed in an earlier lane of the run belongs
+    // to the failed PDU and is not counted.
     p4_end_drop <= p3_drop | p3_fatal_before;
     p4_run_valid <= p3_run_valid;
     p4_run_close_entry <= p3_run_close_entry;

@@ -1650,6 +1650,7 @@ module buckram_dix_tb;
 
   localparam int FIELD_CASES = 160;     // ten checked header bytes at sixteen header starts
   localparam int LENGTH_CASES = 18;
+  localparam int TAIL_CASES = 2 * LENGTH_CASES;
 
   // Other-type PDU of 24 to 39 bytes, so that the bytes after it start at lane byte start
   function automatic void add_lane_shift(connection_plan plan, int start);
@@ -1662,12 +1663,16 @@ module buckram_dix_tb;
   // Below FIELD_CASES: a good PDU of 16 data bytes, then a PDU that differs in one checked
   // header byte (TTAG 0 to 1, DATAO 0 to 3, DATAL 0 to 3), both headers starting at lane
   // byte number % 16. From FIELD_CASES on: PLEN 16 to 23 for another type and for
-  // H2CData, then HLEN 20 and PLEN 2^20.
+  // H2CData, then HLEN 20 and PLEN 2^20. The TAIL_CASES after them repeat the length cases
+  // behind a good PDU of 16 data bytes that ends where the failing header starts, first
+  // with a data digest and then without one.
   function automatic connection_plan header_case(int conn, int number);
     connection_plan plan = new(conn);
     pdu_fields_t fields;
     int ttag = plan.next_ttag;
-    int length_case = number - FIELD_CASES;
+    int length_case = (number - FIELD_CASES) % LENGTH_CASES;
+    int tail = (number - FIELD_CASES) / LENGTH_CASES;
+    int start = (5 * length_case + 3) % 16;
     plan.add_context(ttag, random.range(0, 16'hFFFF), random.next(), 0);
     plan.add_data_entry(hosts.data(512), 512, 1);
     plan.add_meta_entry(hosts.meta(8), 8, 1);
@@ -1681,8 +1686,14 @@ module buckram_dix_tb;
       else fields.datal = 16 ^ (1 << (8 * (field - 6) + 2));
       plan.add_bytes(build_pdu(fields, random.bytes(16)));
     end else begin
-      add_lane_shift(plan, (5 * length_case + 3) % 16);
-      fields = h2c_fields(ttag, 0, 28, length_case % 2);
+      if (tail == 0) begin
+        add_lane_shift(plan, start);
+      end else begin
+        // the good PDU is 48 bytes long with its data digest and 44 without
+        add_lane_shift(plan, tail == 1 ? start : (start + 4) % 16);
+        plan.add_bytes(build_h2c(ttag, 0, random.bytes(16), 28, 1, tail == 1));
+      end
+      fields = h2c_fields(ttag, tail ? 16 : 0, 28, length_case % 2);
       if (length_case < 8 || length_case == 16) fields.pdu_type = 8'h04;
       fields.plen = 16 + length_case % 8;
       if (length_case == 16) begin
@@ -1901,10 +1912,12 @@ module buckram_dix_tb;
       if (model.connection_fatal(fatal_conns[i])) fail($sformatf("connection %0d still fatal", fatal_conns[i]));
     check_counters('1, 1);
 
-    // The length cases fail on the current RTL (see tb/README.rst), so they run only with
-    // +length_cases.
+    // The length cases run only with +length_cases, and behind a good PDU only with
+    // +tail_cases (see tb/README.rst).
     run_header_cases(0, FIELD_CASES);
     if ($test$plusargs("length_cases")) run_header_cases(FIELD_CASES, FIELD_CASES + LENGTH_CASES);
+    if ($test$plusargs("tail_cases"))
+      run_header_cases(FIELD_CASES + LENGTH_CASES, FIELD_CASES + LENGTH_CASES + TAIL_CASES);
     check_counters('1, 1);
 
     // error bits clear by writing ones
