@@ -248,8 +248,9 @@ beyond the last entry of its transfer. The bytes of a fatal connection are consu
 full rate and dropped, nothing more is written for it, and no transfer-done event follows
 for its open transfer. It stays fatal until a connection-clear descriptor or ``rst_n``.
 Other connections are not affected. Every error is flagged in the engine's ERRORS register
-and counted. A PDU that fails a header check has no data digest check, and a PDU of another
-type that ends in front of a failing header is still counted in SKIPPED_PDUS.
+and counted. A PDU that fails a header check has no data digest check. A PDU that ends in
+front of a failing header is whole: H2CData is written, its tuples are built and it is
+counted in PDUS, and a PDU of another type is counted in SKIPPED_PDUS.
 
 .. list-table::
    :header-rows: 1

@@ -152,6 +152,11 @@ run until the write-back, and enters the parse state at P0 one cycle later. No d
 PDU is written before its header has passed every check and its header digest has been
 compared, because data lanes reach P4 after the verdict of any earlier lane of the run.
 
+A lane that holds the end of a PDU holds no header bytes of that PDU, so a length failure in
+it belongs to the next header. Such a lane still passes P4 with the data, tuple, done event
+and PDUS count of the PDU that ends in it, and only a header digest failure of its own or of
+the lane ahead of it in the run drops it. The run's sticky flag is set as for any failure.
+
 Descriptors, pool and credits
 -----------------------------
 
@@ -345,8 +350,10 @@ The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
 
-Since the freeze, one change has been made, in commit dc35eec, for three failing cases of
-the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
+Since the freeze, two changes have been made. The first, in commit dc35eec, is for three
+failing cases of the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
 (``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
 descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
-the drop of the lane before a failing header (``errors +length_cases``).
+the drop of the lane before a failing header (``errors +length_cases``). A second change
+keeps the data of an H2CData PDU that ends in the lane where the next header fails its
+length check, which was dropped with the lane (``errors +tail_cases``).
