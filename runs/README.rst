@@ -543,6 +543,27 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - slack (36 of 36), parasitics and corners pass; electrical passes every item, the worst
        slew is 253 ps against 320, and only its stale pending row fails
+   * - decks-5
+     - the routed layout of flow-11
+     - sign-off drc
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - every drc item passes on the 146 windows drawn; the six V0.M1.AUX.3 markers of flow-4
+       are gone with signal routing from M2; only the stale pending row fails
+   * - logic-3
+     - the routed layout of flow-11
+     - sign-off size, equiv, rtl, structure, crossings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - size, structure and equiv pass; crossings fails: chain 15 now ends on
+       u_ring_stop.held_data[17], and the entry for the chain's ring_clk tail named only
+       u_ring_bridge.held_write_data
 
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's

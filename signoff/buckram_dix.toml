@@ -129,6 +129,6 @@ reason = "the core holds the result before response_toggle moves, and the ring s
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_bridge.held_write_data"]
+from = ["u_reset_control.u_ring_sync.stage2"]
 to = ["scan_out"]
-reason = "scan chain 15 ends on ring_clk flops; scan_out carries the last of them and is read only by the tester in shift mode"
+reason = "scan chain 15 ends on ring_clk flops; scan_out carries the last of them and is read only by the tester in shift mode; the stitching orders that tail by place, so the name here follows the layout (flow-12)"
