@@ -23,11 +23,11 @@ Size
 The requirements plan about 80,000 cells. Trial synthesis of the first RTL at ENGINES = 4
 gave 421,873 cells with 73,689 registers (run place-1). ENGINES of 2 and 3 cannot carry
 the stream rate, and 5 is larger still, so ENGINES stays at 4. The units were then rebuilt
-without removing any function, and the design now synthesizes to 188,471 cells with 43,145
-registers (run place-7), 41,307 um2 of which 12,966 um2 are macros. The planned size is
-corrected here to that figure. It is still more than twice the plan and above the roughly
-110,000 cells that the sign-off machine takes in one level, so it cannot be signed off
-whole as it stands.
+without removing any function, and the RTL as laid out in run flow-12 synthesizes to
+182,265 cells with 43,217 registers, 40,561 um2 of which 12,966 um2 are macros. The
+planned size is corrected here to that figure. It is still more than twice the plan and
+above the roughly 110,000 cells that the sign-off machine takes in one level, so it cannot
+be signed off whole as it stands.
 
 An engine is now 44,734 cells and 9,844 registers in out-of-context synthesis (commit
 84d1559): the descriptor pool 10,774, the cursor 5,783, the parser 4,754, the engine's own
