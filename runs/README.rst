@@ -564,7 +564,27 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - size, structure and equiv pass; crossings fails: chain 15 now ends on
        u_ring_stop.held_data[17], and the entry for the chain's ring_clk tail named only
        u_ring_bridge.held_write_data
+   * - flow-12
+     - 6e6e356 (RTL of 7695393)
+     - synthesis to GDS in 18 minutes on 8 threads
+     - +5.5 placed; +2.0 after global-route repair; +1.1 final (SS, func)
+     - 0.0
+     - +9.0 at FF
+     - 
+     - 0
+     - the tail fix of 7695393 laid out with the ECO of flow-11; 182,265 cells and 43,217
+       registers after synthesis; 74% of the core; SLVT 26.11%; no design-rule violation
+       by the flow's report with scan_en free
+   * - timing-9
+     - the routed layout of flow-12
+     - sign-off slack, electrical, parasitics, corners
+     - setup +8.9
+     - 
+     - +5.0
+     - 
+     - 
+     - all four pass (slack 36 of 36, electrical 13 of 13)
 
-Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
