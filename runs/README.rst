@@ -584,6 +584,27 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - all four pass (slack 36 of 36, electrical 13 of 13)
+   * - scripts-2
+     - flow-12 (synthesized netlist, routed DEF, the routed netlist and TT parasitics of
+       timing-9), cdd1da9
+     - the project's reset-x, slvt-share, utilization and power-ratios scripts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass: no output unknown after reset in the RTL or the routed netlist; SLVT 26.11%
+       of the routed logic cells; every band within its bound (core 93.0% with macros);
+       idle 7.6% and one engine 31.5% of full-load standard-cell power (132.66 mW at TT)
+   * - eq-6
+     - the routed netlist of flow-12, cdd1da9
+     - equivalence of the routed netlist with the RTL (``make equivalence-final``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - EQUIVALENT, scan_en held at 0 and scan_out taken off both sides
 
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
