@@ -605,6 +605,28 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - EQUIVALENT, scan_en held at 0 and scan_out taken off both sides
+   * - function-8
+     - 6e6e356 (RTL of 7695393)
+     - sign-off design, bench, coverage, mutants (lock runs only from the project's own
+       checkout; see lock-2)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - design, bench (16 of 16) and coverage pass; mutants open at 25 of 30 (bar 26), the
+       same five survivors as function-6, and 18 of 20 control; stream 63.28 bytes a cycle,
+       first write latency 15 cycles
+   * - logic-5
+     - the routed layout of flow-12
+     - sign-off size, equiv, rtl, structure, crossings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all five pass, crossings with the scan tail entry on
+       u_reset_control.u_ring_sync.stage2
 
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
