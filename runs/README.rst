@@ -627,6 +627,64 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - all five pass, crossings with the scan tail entry on
        u_reset_control.u_ring_sync.stage2
+   * - decks-6, decks-7
+     - the routed layout and GDS of flow-12
+     - sign-off drc, then lvs
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - drc passes on the 146 of 726 windows that the command draws (40 minutes); lvs passes
+       (7 of 7)
+   * - layout-2
+     - the routed layout of flow-12
+     - sign-off placement, macros, grid, routing, antenna
+     - 
+     - 
+     - 
+     - 
+     - 
+     - placement, macros, grid and routing pass; antenna does not apply (the kit has no
+       antenna rules); 1.97 m of wire
+   * - lock-2
+     - 72509bf, in the project's own checkout
+     - sign-off lock
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes: the project's copies of the limits equal the specification's
+   * - power-5
+     - the routed layout of flow-12
+     - sign-off power and ir
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both pass: 202.7 mW at TT on the workload (92.0 mW of it the SRAMs); static drop VDD
+       2.06% and VSS 2.18% (limit 2.4%), worst at the SRAM clock buffers on the west edge
+   * - gatesim-3
+     - the synthesized and routed netlists of flow-12
+     - sign-off gatesim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes 24 of 24: the bench on both netlists from three random starts and from all ones
+   * - ci-4
+     - 72509bf, in a fresh clone with an empty HOME
+     - the test command, 23 steps
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - every step passes in about 53 minutes beside other runs; the clone's final DEF equals
+       flow-12's byte for byte
 
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
