@@ -685,6 +685,16 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0
      - every step passes in about 53 minutes beside other runs; the clone's final DEF equals
        flow-12's byte for byte
+   * - audit-4
+     - the routed layout of flow-12
+     - sign-off clocks, sdc, constrained, exceptions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all four pass (16, 21, 19 and 3 items) in 3 hours 36 minutes beside the other groups;
+       185,460 timed endpoints, 12 exceptions covering 342 endpoints
 
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
