@@ -52,6 +52,17 @@ set shortest [expr {$total / $chains}]
 set longer [expr {$total % $chains}]
 if {[llength $ring_flops] >= $shortest} { error "[llength $ring_flops] ring flops do not fit in one chain of $shortest" }
 
+# RING TAIL
+# The last chain ends on one named ring_clk flop, so that the crossing entry for scan_out holds
+# on every layout; the other ring flops go ahead of it by place.
+set ring_tail {u_reset_control.u_ring_sync.stage2*}
+proc ring_tail_order {flops} {
+    set flops [lsort -real -index 2 $flops]
+    set found [lsearch -exact [lmap entry $flops { string match $::ring_tail [[lindex $entry 0] getName] }] 1]
+    if {$found < 0} { error "no ring_clk scan flop matches $::ring_tail" }
+    return [concat [lreplace $flops $found $found] [list [lindex $flops $found]]]
+}
+
 # CHAIN ORDER
 # Strips by x, then up and down by y in turn; the last chain ends with the ring flops.
 set ordered [lsort -real -index 1 $core_flops]
@@ -63,7 +74,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set strip [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
     set strip [lsort -real -index 2 {*}[expr {$chain % 2 ? "-decreasing" : ""}] $strip]
-    if {$chain == $chains - 1} { set strip [concat $strip [lsort -real -index 2 $ring_flops]] }
+    if {$chain == $chains - 1} { set strip [concat $strip [ring_tail_order $ring_flops]] }
     set members [lmap entry $strip { lindex $entry 0 }]
     # The nearest flop that is no first stage moves to the end; synchronizers often sit in pairs.
     set last [expr {[llength $members] - 1}]

@@ -131,4 +131,4 @@ reason = "the core holds the result before response_toggle moves, and the ring s
 scheme = "other"
 from = ["u_reset_control.u_ring_sync.stage2"]
 to = ["scan_out"]
-reason = "scan chain 15 ends on ring_clk flops; scan_out carries the last of them and is read only by the tester in shift mode; the stitching orders that tail by place, so the name here follows the layout (flow-12)"
+reason = "scan chain 15 ends on ring_clk flops, and the scan stitching puts this one last by name; scan_out carries it and is read only by the tester in shift mode"
