@@ -2511,6 +2511,273 @@ module buckram_dix_tb;
     max_cycles = 40000;
     foreach (order[i]) starve_engine(order[i]);
     check_counters('1, 1);
+    run_pool_cases(1);
+  endtask
+
+  // POOL CASES
+
+  // A running engine frees a buffer entry every four or five cycles, so 16 cycles of
+  // engine_ready low with a beat waiting show a stopped one
+  localparam int STOPPED_CYCLES = 16;
+
+  task automatic wait_engine_stopped(int engine, string what);
+    int low = 0;
+    for (int i = 0; i < 3000 && low < STOPPED_CYCLES; i++) begin
+      wait_cycles(1);
+      low = s_axis_engine_ready[engine] || engine_queue[engine].size() == 0 ? 0 : low + 1;
+    end
+    if (low < STOPPED_CYCLES) fail($sformatf("%s: engine %0d never stopped", what, engine));
+  endtask
+
+  // Until the block returns no further credit
+  task automatic wait_descriptors_quiet();
+    longint accepted_before = -1;
+    int quiet = 0;
+    while (quiet < 700) begin
+      wait_cycles(1);
+      quiet = descriptors_accepted == accepted_before ? quiet + 1 : 0;
+      accepted_before = descriptors_accepted;
+    end
+  endtask
+
+  // A case that leaves work behind has failed already. rst_n then clears the block, so
+  // that the next case starts from an idle one.
+  task automatic end_pool_case(int engine, int timeout, string what);
+    wait_idle(timeout, what);
+    check_counters(1 << engine, 1);
+    if (work_outstanding() == 0 && source_items_left() == 0) return;
+    info($sformatf("%s: rst_n after the failure", what));
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+  endtask
+
+  // H2CData without a header digest at PDO 24, so that a run that resumes at header byte
+  // 9 or 10 starts with a lane that holds TTAG and data. The connection's items go out
+  // only once that lane waits for them.
+  task automatic context_retry_case(int engine);
+    connection_plan late = new(engine + ENGINES * 40);
+    connection_plan other = new(engine + ENGINES * 41);
+    transfer_spec spec = new();
+    segment late_pieces[$];
+    segment other_pieces[$];
+    int cut = random.range(9, 10);
+    int wait_count = 0;
+
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.pdo = 24;
+    spec.header_digest = 0;
+    late.add_transfer(spec, hosts, random);
+    other.add_simple_transfer(1, 512, 512, hosts, random);
+    post_plan(other);
+    while (source_items_left() != 0 && wait_count < 1000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    cut_segments(late.conn, late.payload, '{cut, 8960}, late_pieces);
+    cut_segments(other.conn, other.payload, '{8960}, other_pieces);
+    queue_segments('{late_pieces[0], other_pieces[0], late_pieces[1]});
+
+    wait_count = 0;
+    while (bytes_accepted(late.conn) <= cut && wait_count < 3000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    wait_engine_stopped(engine, "context retry");
+    info($sformatf("context retry: connection %0d waits at header byte %0d with %0d bytes accepted", late.conn,
+                   cut, bytes_accepted(late.conn)));
+    wait_cycles(random.range(0, 20));
+    post_plan(late);
+    end_pool_case(engine, 3000, "context retry");
+  endtask
+
+  // The running connection's PDU outruns its first entry, with one beat of another
+  // connection behind it, a PDU of another type that needs no item. That connection's clear
+  // waits for its beat, and 13 clears of idle connections follow it ahead of the running
+  // connection's next entry.
+  task automatic queued_clears_case(int engine);
+    connection_plan running = new(engine + ENGINES * 42);
+    connection_plan skipped = new(engine + ENGINES * 43);
+    transfer_spec spec = new();
+    pdu_fields_t fields = h2c_fields(0, 0);
+    segment pieces[$];
+    segment skipped_pieces[$];
+    logic [127:0] running_entry;
+    int wait_count = 0;
+
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.entry_bytes = '{1000, 3096};
+    running.add_transfer(spec, hosts, random);
+    running_entry = running.data_items[2];
+    post_item(running.data_items[0]);
+    post_item(running.data_items[1]);
+    post_item(running.meta_items[0]);
+
+    fields.pdu_type = 8'h04;
+    fields.header_digest = 0;
+    skipped.add_bytes(build_pdu(fields, random.bytes(16)));
+    cut_segments(running.conn, running.payload, '{28 + 1000 + 20, 8960}, pieces);
+    cut_segments(skipped.conn, skipped.payload, '{8960}, skipped_pieces);
+    queue_segments('{pieces[0], skipped_pieces[0], pieces[1]});
+
+    while (bytes_accepted(skipped.conn) == 0 && wait_count < 3000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (bytes_accepted(skipped.conn) == 0) fail("queued clears: the beat of another type was not accepted");
+    wait_cycles(random.range(0, 20));
+    post_clear(skipped.conn);
+    for (int i = 0; i < 13; i++) post_clear(engine + ENGINES * (44 + i));
+    post_item(running_entry);
+    end_pool_case(engine, 3000, "queued clears");
+  endtask
+
+  // Idle connections hold nine pool slots. A holder connection takes its first entry while
+  // it streams, gets two more past it and stops inside the first. A running connection
+  // takes its first entry the same way, and its credit for the second comes with a slot
+  // past the prefetch limit. Its metadata entry, sent against the credit held since reset,
+  // goes out a few cycles ahead of that entry, although it is needed only at the end of the
+  // first block.
+  task automatic early_metadata_case(int engine);
+    connection_plan idle[$];
+    connection_plan holder = new(engine + ENGINES * 57);
+    connection_plan running = new(engine + ENGINES * 58);
+    transfer_spec spec;
+    segment holder_pieces[$];
+    segment pieces[$];
+    int data_key = key_of(running.conn, LIST_DATA);
+    int wait_count = 0;
+
+    // the last idle connection holds back its second transfer
+    for (int i = 0; i < 5; i++) begin
+      connection_plan plan = new(engine + ENGINES * (59 + i));
+      spec = new();
+      spec.block_size = 512;
+      spec.blocks = 4;
+      spec.entry_bytes = '{1024, 1024};
+      plan.add_transfer(spec, hosts, random);
+      plan.add_simple_transfer(2, 512, 1024, hosts, random);
+      foreach (plan.data_items[j]) if (i < 4 || j < 3) post_item(plan.data_items[j]);
+      idle.push_back(plan);
+    end
+    wait_descriptors_quiet();
+
+    spec = new();
+    spec.blocks = 1;
+    spec.entry_bytes = '{2048, 1024, 1024};
+    holder.add_transfer(spec, hosts, random);
+    post_item(holder.data_items[0]);
+    post_item(holder.data_items[1], 1);
+    post_item(holder.data_items[2]);
+    post_item(holder.data_items[3]);
+    cut_segments(holder.conn, holder.payload, '{28 + 1000, 8960}, holder_pieces);
+    queue_segments('{holder_pieces[0]});
+    while (items_sent(holder.conn, LIST_DATA) < 4 && wait_count < 3000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (items_sent(holder.conn, LIST_DATA) < 4) fail("early metadata: the holder's entries were not sent");
+    wait_descriptors_quiet();
+
+    spec = new();
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.entry_bytes = '{300, 3796};
+    running.add_transfer(spec, hosts, random);
+    post_item(running.data_items[0]);
+    post_item(running.data_items[1], 1);
+    cut_segments(running.conn, running.payload, '{8960}, pieces);
+    queue_segments(pieces);
+    wait_count = 0;
+    while ((items_sent(running.conn, LIST_DATA) < 2 || credit_of(data_key) < 1) && wait_count < 3000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    wait_engine_stopped(engine, "early metadata");
+    info($sformatf("early metadata: connection %0d waits after %0d bytes, holding %0d data credits", running.conn,
+                   bytes_accepted(running.conn), credit_of(data_key)));
+    post_item(running.meta_items[0]);
+    wait_count = 0;
+    while (items_sent(running.conn, LIST_META) == 0 && wait_count < 1000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    wait_cycles(random.range(3, 20));
+    post_item(running.data_items[2]);
+
+    foreach (idle[4].data_items[j]) if (j >= 3) post_item(idle[4].data_items[j]);
+    foreach (idle[i]) foreach (idle[i].meta_items[j]) post_item(idle[i].meta_items[j]);
+    post_item(holder.meta_items[0]);
+    pieces = {holder_pieces[1]};
+    foreach (idle[i]) cut_segments(idle[i].conn, idle[i].payload, '{8960}, pieces);
+    queue_segments(pieces);
+    end_pool_case(engine, 4000, "early metadata");
+  endtask
+
+  // Four connections turn fatal at their first header and post three transfers each,
+  // whose items the block holds until the clears. A running connection then posts its
+  // items and streams a PDU that outruns its first entry. Last, the fatal connections are
+  // cleared and used again.
+  task automatic fatal_items_case(int engine);
+    connection_plan fatal[$];
+    connection_plan running = new(engine + ENGINES * 68);
+    transfer_spec spec = new();
+    segment lists[$][$];
+    segment merged[$];
+    segment pieces[$];
+    string held = "";
+
+    for (int i = 0; i < 4; i++) begin
+      connection_plan plan = new(engine + ENGINES * (64 + i));
+      pdu_fields_t fields = h2c_fields(plan.next_ttag, 0);
+      repeat (3) plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+
+      // a DATAL mismatch, then two more PDUs that are dropped
+      plan.payload = {};
+      fields.datal = 4000;
+      plan.add_bytes(build_pdu(fields, random.bytes(4096)));
+      repeat (2) plan.add_bytes(build_pdu(h2c_fields(plan.next_ttag, 4096), random.bytes(4096)));
+      post_plan(plan);
+      pieces = {};
+      cut_segments(plan.conn, plan.payload, '{1460}, pieces);
+      lists.push_back(pieces);
+      fatal.push_back(plan);
+    end
+    interleave(lists, merged);
+    queue_segments(merged);
+    wait_stream_done(8000);
+    wait_descriptors_quiet();
+    foreach (fatal[i]) begin
+      if (!model.connection_fatal(fatal[i].conn)) fail($sformatf("connection %0d should be fatal", fatal[i].conn));
+      held = {held, $sformatf(" %0d/%0d", items_sent(fatal[i].conn, LIST_DATA), items_sent(fatal[i].conn, LIST_META))};
+    end
+    info($sformatf("fatal items: data/metadata items sent to four fatal connections:%s", held));
+
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.entry_bytes = '{1000, 3096};
+    running.add_transfer(spec, hosts, random);
+    post_plan(running);
+    wait_descriptors_quiet();
+    cut_segments(running.conn, running.payload, '{8960}, pieces);
+    queue_segments(pieces);
+    wait_idle(3000, "running connection beside fatal items");
+
+    foreach (fatal[i]) post_clear(fatal[i].conn);
+    wait_idle(3000, "clears of the fatal connections");
+    foreach (fatal[i]) fatal[i] = jumbo_plan(fatal[i].conn, 1);
+    send_plans(fatal, '{8960});
+    end_pool_case(engine, 4000, "fatal connections used again");
+  endtask
+
+  task automatic run_pool_cases(int engine);
+    max_cycles = cycle + 60000;
+    context_retry_case(engine);
+    queued_clears_case(engine);
+    early_metadata_case(engine);
+    fatal_items_case(engine);
   endtask
 
   initial begin
