@@ -199,6 +199,7 @@ module cursor
   logic          guard_fresh;        // no data of this run has reached the guard yet
   logic [4:0]    last_back;          // bytes after the run's previous data lane ended
   logic [4:0]    resume_back;        // last_back, or zero while the run is fresh
+  logic          context_stored;     // the waiting lane's context is in the state
 
   data_word_t    data_real;
   meta_word_t    meta_real;
@@ -213,7 +214,10 @@ module cursor
 
   // WORDS OF THIS LANE
   // A run's first lane takes its words from the regfile outputs, which come late, so the
-  // decisions below are written flat on the few fields they need.
+  // decisions below are written flat on the few fields they need. Once it has taken a
+  // context and waits, it reads the state instead, because the regfile words do not hold
+  // the context.
+  logic          words_loaded;
   data_word_t    data_now;
   meta_word_t    meta_now;
   logic [15:0]   ttag_now;
@@ -221,10 +225,11 @@ module cursor
   logic          fresh_now;
 
   always_comb begin
-    data_now = lane.run_start ? load_data : data_real;
-    meta_now = lane.run_start ? load_meta : meta_real;
-    ttag_now = lane.run_start ? load_residue.ttag : ttag_state;
-    ending_now = lane.run_start ? load_residue.transfer_ending : ending_state;
+    words_loaded = lane.run_start & ~context_stored;
+    data_now = words_loaded ? load_data : data_real;
+    meta_now = words_loaded ? load_meta : meta_real;
+    ttag_now = words_loaded ? load_residue.ttag : ttag_state;
+    ending_now = words_loaded ? load_residue.transfer_ending : ending_state;
     fresh_now = lane.run_start ? 1'b1 : guard_fresh;
   end
 
@@ -644,6 +649,7 @@ module cursor
     meta_state <= meta_next;
     meta_step <= state_tuple;
     ttag_state <= ttag_next;
+    context_stored <= context_waits & ~reset;
     ending_state <= (lane.pdu_end && !context_waits) ? 1'b0 : ending_next;
     guard_fresh <= fresh_now & (context_waits | !lane_data);
     if (!context_waits && lane_data) begin
