@@ -141,6 +141,8 @@ module buckram_dix #(
   logic [ENGINES-1:0]      item_write;
   logic [ENGINES-1:0]      item_room;
   logic [ENGINES-1:0]      item_pending;
+  logic [1:0][31:0]        queued_data;
+  logic [ENGINES-1:0][1:0] queued_reserved;
   logic [ENGINES-1:0]      credit_valid;
   logic [ENGINES-1:0][6:0] credit_index;
   logic [ENGINES-1:0][2:0] credit_kind;
@@ -164,6 +166,8 @@ module buckram_dix #(
     .item_write              (item_write),
     .item_room               (item_room),
     .item_pending            (item_pending),
+    .queued_data             (queued_data),
+    .queued_reserved         (queued_reserved),
     .credit_valid            (credit_valid),
     .credit_index            (credit_index),
     .credit_kind             (credit_kind),
@@ -371,6 +375,8 @@ module buckram_dix #(
       .item_write                 (item_write[engine_index]),
       .item_data                  (item_data),
       .item_room                  (item_room[engine_index]),
+      .queued_data                (queued_data),
+      .queued_reserved            (queued_reserved[engine_index]),
       .credit_valid               (credit_valid[engine_index]),
       .credit_index               (credit_index[engine_index]),
       .credit_kind                (credit_kind[engine_index]),

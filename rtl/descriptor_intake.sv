@@ -26,6 +26,8 @@ module descriptor_intake #(
   output logic [ENGINES-1:0]      item_write,
   input  logic [ENGINES-1:0]      item_room,        // room for two more items
   output logic [ENGINES-1:0]      item_pending,     // gate look-ahead
+  output logic [1:0][31:0]        queued_data,      // bits [127:96] of each queue entry
+  input  logic [ENGINES-1:0][1:0] queued_reserved,  // the entry's list holds a reserved slot
 
   // RETURNS FROM THE ENGINES
   input  logic [ENGINES-1:0]      credit_valid,
@@ -60,6 +62,8 @@ module descriptor_intake #(
   logic               head_valid;
   logic [127:0]       head_data;
   logic               head_move;
+  logic [1:0]         entry_written;    // in the last cycle
+  logic [1:0]         entry_written_before;
 
   assign port_accept = desc_valid & desc_ready;
   assign head_valid = entry_count != 2'd0;
@@ -94,6 +98,24 @@ module descriptor_intake #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_written <= '0;
+      entry_written_before <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        entry_written[i] <= port_accept & (write_pointer == 1'(i));
+      end
+      entry_written_before <= entry_written;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      queued_data[i] = entry_data[i][127:96];
+    end
+  end
+
   // FORMAT CHECKS
   logic [3:0]              head_kind;
   logic [15:0]             head_conn;
@@ -108,6 +130,8 @@ module descriptor_intake #(
   logic                    length_bad;
   logic                    engine_locked;
   logic                    engine_room;
+  logic                    head_settled;
+  logic [ENGINES-1:0]      head_reserved;
 
   assign head_kind = head_data[127:124];
   assign head_conn = head_data[111:96];
@@ -132,7 +156,19 @@ module descriptor_intake #(
   assign length_bad = (head_kind == KIND_DATA & data_length_bad)
                       | (head_kind == KIND_METADATA & metadata_length_bad);
   assign engine_locked = |(head_engine & engine_bist_lock);
-  assign engine_room = |(head_engine & item_room);
+
+  // An item whose list holds a reserved slot needs no free one. The engines answer for each
+  // entry from its words of two cycles ago, since an engine's clock may start a cycle after
+  // the entry arrives, and the answer counts only while no other item is on its way.
+  assign head_settled = ~entry_written[read_pointer] & ~entry_written_before[read_pointer];
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      head_reserved[e] = queued_reserved[e][read_pointer] & head_settled & ~item_write[e];
+    end
+  end
+
+  assign engine_room = |(head_engine & (item_room | head_reserved));
 
   // HEAD ACTION
   // Checks run in this order: kind and connection range, engine lock, length.

@@ -14,6 +14,8 @@ module descriptor_pool
   input  logic          item_write,
   input  logic [127:0]  item_data,
   output logic          item_room,
+  input  logic [1:0][31:0] queued_data,     // bits [127:96] of the intake's two entries
+  output logic [1:0]    queued_reserved,    // the entry's list holds a reserved slot
 
   // NEXT ITEMS OF THE CONNECTION AT THE PARSER, FOR THE CURSOR STAGE
   input  logic [6:0]    lookup_index,
@@ -898,6 +900,35 @@ module descriptor_pool
 
   always_ff @(posedge clk) begin
     item_room <= ~reset & (room_taken ? free_count[3] : free_count[2]);
+  end
+
+  // RESERVED SLOTS OF THE QUEUED ITEMS
+  // The intake lets in an item whose list holds a reserved slot without room. The answer is
+  // withheld for a cycle after an item lands or a reservation is given back, since a grant
+  // may then take the last free slot before the item arrives.
+  logic [1:0][7:0] queued_key;
+  logic [1:0]      queued_listed;           // an entry or a context
+  logic [1:0]      queued_found;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      queued_key[entry] = {queued_data[entry][31:28] == KIND_META, 7'(queued_data[entry][15:0] / 16'(ENGINES))};
+      queued_listed[entry] = queued_data[entry][31:28] == KIND_DATA || queued_data[entry][31:28] == KIND_META
+                           || queued_data[entry][31:28] == KIND_CONTEXT;
+      queued_found[entry] = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        queued_found[entry] = queued_found[entry] | (arrival_used[slot] & ~slot_full[slot] & ~slot_clear[slot]
+                                                     & (arrival_key[slot] == queued_key[entry]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queued_reserved <= '0;
+    end else begin
+      queued_reserved <= queued_found & queued_listed & {2{~item_write & ~release_pending}};
+    end
   end
 
   // ITEM STORAGE

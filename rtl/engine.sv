@@ -21,6 +21,8 @@ module engine
   input  logic               item_write,
   input  logic [127:0]       item_data,
   output logic               item_room,
+  input  logic [1:0][31:0]   queued_data,
+  output logic [1:0]         queued_reserved,
 
   // CREDITS AND EVENTS
   output logic               credit_valid,
@@ -1298,6 +1300,8 @@ module engine
     .item_write        (item_write),
     .item_data         (item_data),
     .item_room         (item_room),
+    .queued_data       (queued_data),
+    .queued_reserved   (queued_reserved),
     .lookup_index      (run_open ? run_index : head_index),
     .data_item_valid   (data_item_valid),
     .data_item         (data_item),

@@ -39,6 +39,8 @@ module descriptor_intake_tb #(
   logic [ENGINES-1:0]      item_write;
   logic [ENGINES-1:0]      item_room;
   logic [ENGINES-1:0]      item_pending;
+  logic [1:0][31:0]        queued_data;
+  logic [ENGINES-1:0][1:0] queued_reserved = '0;
   logic [ENGINES-1:0]      credit_valid;
   logic [ENGINES-1:0][6:0] credit_index;
   logic [ENGINES-1:0][2:0] credit_kind;

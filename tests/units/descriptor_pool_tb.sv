@@ -16,6 +16,8 @@ module descriptor_pool_tb;
   logic          item_write;
   logic [127:0]  item_data;
   logic          item_room;
+  logic [1:0][31:0] queued_data = '0;
+  logic [1:0]    queued_reserved;
   logic [6:0]    lookup_index;
   logic          data_item_valid;
   item_t         data_item;
@@ -478,6 +480,44 @@ module descriptor_pool_tb;
     check(context_fills[10] == 1, "context fill once the offer is gone");
     check(errors_seen == 0, $sformatf("%0d items without a credit flagged", errors_seen));
     check(returned[10][0] == 2, "credit for the context of the head");
+
+    // AN ITEM WITH A RESERVED SLOT AND NO FREE ROOM
+    // HEAD reserves past the prefetch limit, and the run's next credit comes with a reserved
+    // slot. A metadata item of the run then takes a free slot, so the data entry finds no
+    // room but must be let in on its reservation.
+    set_owners(RUNNING, HEAD, SECOND);
+    fill_stop = 8'b0000_0001;
+    restart();
+    for (int parked = 0; parked < 5; parked++) begin
+      for (int item = 0; item < 3; item++) begin
+        wait_credit(FIRST_PARKED + parked, 0, 600);
+        send(data_entry(FIRST_PARKED + parked, 64'h10_0000 * 64'(parked + 1) + 64'h1000 * 64'(item), 512), 600);
+      end
+    end
+    wait_credit(HEAD, 0, 1);
+    send(data_entry(HEAD, 64'hC0_0000, 4096), 600);
+    wait_credit(HEAD, 0, 600);
+    wait_credit(RUNNING, 0, 1);
+    send(data_entry(RUNNING, 64'hC1_0000, 4096), 600);
+    repeat (8) @(negedge clk);
+    consume_data = 1'b1;
+    @(negedge clk);
+    consume_data = 1'b0;
+    wait_credit(RUNNING, 0, 600);
+    wait_credit(RUNNING, 1, 1);
+    send(meta_entry(RUNNING, 64'hC2_0000, 64), 600);
+    queued_data[0] = 32'(data_entry(RUNNING, 64'hC3_0000, 4096) >> 96);
+    repeat (8) @(negedge clk);
+    check(!item_room, "no room for an unreserved item");
+    check(queued_reserved[0], "reserved slot of the queued entry");
+    item_write = 1'b1;
+    item_data = data_entry(RUNNING, 64'hC3_0000, 4096);
+    @(negedge clk);
+    item_write = 1'b0;
+    queued_data[0] = '0;
+    repeat (8) @(negedge clk);
+    expect_item(1'b1, 64'hC3_0000, "entry let in on its reservation");
+    check(errors_seen == 0, $sformatf("%0d items without a credit flagged", errors_seen));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
