@@ -335,7 +335,9 @@ rules is malformed.
 Credits. After ``rst_n`` the source holds one credit for each (connection, list), and
 sends an item of a list only against a credit of that list. The block returns a credit on
 ``desc_credit_*`` whenever it frees or reserves a place for a further item of that list,
-so a source may at times hold more than one. A connection-clear descriptor needs no credit.
+so a source may at times hold more than one. A connection-clear descriptor needs no credit and
+takes no place, so clears that wait for their connections never hold back the items behind
+them.
 
 .. list-table:: ``desc_credit_kind``
    :header-rows: 1

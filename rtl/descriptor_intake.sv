@@ -48,6 +48,7 @@ module descriptor_intake #(
 
   localparam logic [3:0] KIND_DATA = 4'd0;
   localparam logic [3:0] KIND_METADATA = 4'd1;
+  localparam logic [3:0] KIND_CLEAR = 4'd3;
 
   // INPUT QUEUE
   // Two entries written in turn. A stalled head changes only the pointers,
@@ -157,7 +158,7 @@ module descriptor_intake #(
                       | (head_kind == KIND_METADATA & metadata_length_bad);
   assign engine_locked = |(head_engine & engine_bist_lock);
 
-  // An item whose list holds a reserved slot needs no free one. The engines answer for each
+  // A clear takes no slot. An item whose list holds a reserved slot needs no free one. The engines answer for each
   // entry from its words of two cycles ago, since an engine's clock may start a cycle after
   // the entry arrives, and the answer counts only while no other item is on its way.
   assign head_settled = ~entry_written[read_pointer] & ~entry_written_before[read_pointer];
@@ -168,7 +169,7 @@ module descriptor_intake #(
     end
   end
 
-  assign engine_room = |(head_engine & (item_room | head_reserved));
+  assign engine_room = (head_kind == KIND_CLEAR) | (|(head_engine & (item_room | head_reserved)));
 
   // HEAD ACTION
   // Checks run in this order: kind and connection range, engine lock, length.

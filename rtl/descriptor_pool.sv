@@ -84,7 +84,6 @@ module descriptor_pool
   // SLOTS
   logic [SLOTS-1:0]        slot_used;       // reserved or full
   logic [SLOTS-1:0]        slot_full;
-  logic [SLOTS-1:0]        slot_clear;      // holds a connection clear
   logic [SLOTS-1:0]        slot_meta;       // list: 0 data, 1 metadata
   logic [SLOTS-1:0][6:0]   slot_index;
   logic [SLOTS-1:0][6:0]   lookup_key;      // copies of slot_index for the lookup and arrivals alone
@@ -134,8 +133,7 @@ module descriptor_pool
 
   // FREE SLOTS
   // Counts are kept as thermometer codes, summed as trees: bit k is set for k or more.
-  // Fewer than PREFETCH_SLOTS slots are reserved or full when free and clear slots number
-  // ROOM_W or more.
+  // Fewer than PREFETCH_SLOTS slots are reserved or full when free slots number ROOM_W or more.
   localparam int ROOM_W = SLOTS - PREFETCH_SLOTS + 1;
 
   function automatic logic [ROOM_W:1] at_least(input logic [SLOTS-1:0] bits);
@@ -167,11 +165,9 @@ module descriptor_pool
   logic [SLOTS-1:0]  count_used;            // copies of slot_used for the counts and arrivals
   logic [SLOTS-1:0]  arrival_used;
   logic [ROOM_W:1]   free_count;
-  logic [ROOM_W:1]   open_count;            // free or holding a clear
 
   assign first_free = ~slot_used & (slot_used + SLOTS'(1));
   assign free_count = at_least(~count_used);
-  assign open_count = at_least(~count_used | slot_clear);
 
   // CONNECTIONS OWNED BY THE PIPELINE
   // Entries 1 and 2 are the first two beats of the ingress buffer, which only wait.
@@ -230,11 +226,11 @@ module descriptor_pool
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      data_first[slot] = slot_full[slot] & ~slot_clear[slot] & ~slot_meta[slot] & (lookup_key[slot] == lookup_index)
+      data_first[slot] = slot_full[slot] & ~slot_meta[slot] & (lookup_key[slot] == lookup_index)
                        & (slot_rank[slot] == {1'b0, data_skip});
-      data_second[slot] = slot_full[slot] & ~slot_clear[slot] & ~slot_meta[slot] & (lookup_key[slot] == lookup_index)
+      data_second[slot] = slot_full[slot] & ~slot_meta[slot] & (lookup_key[slot] == lookup_index)
                         & (slot_rank[slot] == {data_skip, ~data_skip});
-      meta_first[slot] = slot_full[slot] & ~slot_clear[slot] & slot_meta[slot] & (lookup_key[slot] == lookup_index)
+      meta_first[slot] = slot_full[slot] & slot_meta[slot] & (lookup_key[slot] == lookup_index)
                        & (slot_rank[slot] == {1'b0, meta_skip});
     end
   end
@@ -247,11 +243,11 @@ module descriptor_pool
     meta_rank_held = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int rank = 0; rank < 3; rank++) begin
-        data_rank_held[rank] = data_rank_held[rank] | (slot_full[slot] & ~slot_clear[slot] & ~slot_meta[slot]
+        data_rank_held[rank] = data_rank_held[rank] | (slot_full[slot] & ~slot_meta[slot]
                              & (lookup_key[slot] == lookup_index) & (slot_rank[slot] == 2'(rank)));
       end
       for (int rank = 0; rank < 2; rank++) begin
-        meta_rank_held[rank] = meta_rank_held[rank] | (slot_full[slot] & ~slot_clear[slot] & slot_meta[slot]
+        meta_rank_held[rank] = meta_rank_held[rank] | (slot_full[slot] & slot_meta[slot]
                              & (lookup_key[slot] == lookup_index) & (slot_rank[slot] == 2'(rank)));
       end
     end
@@ -263,7 +259,6 @@ module descriptor_pool
   // FILL CANDIDATE UNDER THE POINTER
   logic [SLOTS-1:0] fill_pointer;           // one-hot, walks the slots
   logic             pointer_full;
-  logic             pointer_clear;
   logic             pointer_first;
   logic             pointer_meta;
   logic             pointer_context;
@@ -287,7 +282,6 @@ module descriptor_pool
   // The slot under the pointer is copied first; a copy taken while slots changed is not used.
   always_ff @(posedge clk) begin
     pointer_full <= 1'b0;
-    pointer_clear <= 1'b0;
     pointer_first <= 1'b0;
     pointer_meta <= 1'b0;
     pointer_context <= 1'b0;
@@ -297,7 +291,6 @@ module descriptor_pool
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (fill_pointer[slot]) begin
         pointer_full <= slot_full[slot];
-        pointer_clear <= slot_clear[slot];
         pointer_first <= slot_rank[slot] == 2'd0;
         pointer_meta <= slot_meta[slot];
         pointer_context <= slot_word[slot][WORD_W-1];
@@ -313,7 +306,7 @@ module descriptor_pool
   // transfer before it, so the transfer has ended when that entry is used up. The cursor bit
   // is read a cycle later, after a cycle in which only a clear could write it, and the
   // clearing connection is not filled.
-  assign pointer_ready = pointer_full & ~pointer_clear & pointer_first & ~slots_changed & ~pipe_event & ~fill_pending;
+  assign pointer_ready = pointer_full & pointer_first & ~slots_changed & ~pipe_event & ~fill_pending;
 
   always_comb begin
     pointer_cursor = 1'b0;
@@ -472,17 +465,49 @@ module descriptor_pool
   logic              clear_loaded;
   logic              clear_write;
   logic              clear_event;            // the clear's event waits for the queue
-  logic [SLOTS-1:0]  clear_pick;
-  logic [SLOTS-1:0]  clear_held;
   logic [6:0]        clear_pick_index;
 
-  assign clear_held = slot_full & slot_clear;
-  assign clear_pick = clear_held & (~clear_held + SLOTS'(1));
+  // PENDING CLEARS
+  // An arriving clear sets its connection's bit here and takes no slot, so that no number of
+  // clears can keep an item out. The machine takes one at a time, looking at one row of
+  // eight connections a cycle.
+  logic [15:0][7:0] clear_queued;
+  logic [3:0]       clear_row;
+  logic [7:0]       clear_row_bits;
+  logic [7:0]       clear_row_first;
+  logic             clear_found;
+  logic             clear_take;
+  logic             clear_any;
+
+  assign clear_row_bits = clear_queued[clear_row];
+  assign clear_row_first = clear_row_bits & (~clear_row_bits + 8'd1);
+  assign clear_found = |clear_row_bits;
+  assign clear_take = ~clearing & clear_found;
+  assign clear_any = |clear_queued;
 
   always_comb begin
-    clear_pick_index = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      clear_pick_index = clear_pick_index | ({7{clear_pick[slot]}} & slot_index[slot]);
+    clear_pick_index = {clear_row, 3'd0};
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (clear_row_first[bit_index]) begin
+        clear_pick_index[2:0] = 3'(bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_queued <= '0;
+      clear_row <= '0;
+    end else begin
+      if (!clearing && !clear_found && clear_any) begin
+        clear_row <= clear_row + 4'd1;
+      end
+      if (clear_take) begin
+        clear_queued[clear_row] <= clear_row_bits & ~clear_row_first;
+      end
+      if (item_write && arrival_clear) begin
+        clear_queued[arrival_index[6:3]][arrival_index[2:0]] <= 1'b1;
+      end
     end
   end
 
@@ -524,7 +549,7 @@ module descriptor_pool
       if (clear_push) begin
         clearing <= 1'b0;
         clear_event <= 1'b0;
-      end else if (!clearing && (|clear_held)) begin
+      end else if (clear_take) begin
         clearing <= 1'b1;
       end
     end
@@ -654,7 +679,7 @@ module descriptor_pool
 
   assign candidate_queued = fill_change | pipe_change_data | pipe_change_meta | arrival_change;
   assign candidate_ports = ~item_write & ~clear_done & ~pipe_event & ~fill_pending & ~grant_pending;
-  assign pointer_turn = ~candidate_queued & ~scan_turn & pointer_full & ~pointer_clear;
+  assign pointer_turn = ~candidate_queued & ~scan_turn & pointer_full;
 
   always_comb begin
     if (fill_change) begin
@@ -729,16 +754,16 @@ module descriptor_pool
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      held_now[slot] = slot_used[slot] & ~slot_clear[slot] & (slot_index[slot] == next_list[6:0])
+      held_now[slot] = slot_used[slot] & (slot_index[slot] == next_list[6:0])
                      & (slot_meta[slot] == next_list[7]);
-      held_kept[slot] = slot_used[slot] & ~slot_clear[slot] & (slot_index[slot] == candidate_index)
+      held_kept[slot] = slot_used[slot] & (slot_index[slot] == candidate_index)
                       & (slot_meta[slot] == candidate_meta);
     end
   end
 
   always_ff @(posedge clk) begin
     held_slots <= candidate_pop ? held_now : held_kept;
-    prefetch_room <= open_count[ROOM_W] & free_count[2];
+    prefetch_room <= free_count[ROOM_W];
     spare_room <= free_count[3];
     wait_room <= free_count[4];
   end
@@ -878,12 +903,12 @@ module descriptor_pool
 
   always_comb begin
     arrival_credit = credit_at_arrival;
-    arrival_land = item_write & (arrival_clear | arrival_credit);
+    arrival_land = arrival_item & arrival_credit;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      arrival_list[slot] = arrival_used[slot] & ~slot_clear[slot] & (arrival_key[slot] == {arrival_meta, arrival_index});
+      arrival_list[slot] = arrival_used[slot] & (arrival_key[slot] == {arrival_meta, arrival_index});
     end
     arrival_reserved = arrival_list & ~slot_full;
-    arrival_slot = (!arrival_clear && (|arrival_reserved)) ? arrival_reserved : first_free;
+    arrival_slot = (|arrival_reserved) ? arrival_reserved : first_free;
     // items of the list that stay after this cycle, at most two ahead of the new one
     arrival_ahead = arrival_list & slot_full & ~(pipe_data_slot & {SLOTS{pipe_data_take}})
                   & ~(pipe_meta_slot & {SLOTS{pipe_meta_take}});
@@ -917,7 +942,7 @@ module descriptor_pool
                            || queued_data[entry][31:28] == KIND_CONTEXT;
       queued_found[entry] = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        queued_found[entry] = queued_found[entry] | (arrival_used[slot] & ~slot_full[slot] & ~slot_clear[slot]
+        queued_found[entry] = queued_found[entry] | (arrival_used[slot] & ~slot_full[slot]
                                                      & (arrival_key[slot] == queued_key[entry]));
       end
     end
@@ -992,7 +1017,7 @@ module descriptor_pool
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      consume_match[slot] = slot_used[slot] & ~slot_clear[slot] & pipe_match[slot];
+      consume_match[slot] = slot_used[slot] & pipe_match[slot];
     end
     consume_left = consume_match & slot_full & ~(pipe_data_slot & {SLOTS{pipe_data_take}})
                  & ~(pipe_meta_slot & {SLOTS{pipe_meta_take}});
@@ -1003,9 +1028,9 @@ module descriptor_pool
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_freed[slot] = (pipe_data_take & pipe_data_slot[slot]) | (pipe_meta_take & pipe_meta_slot[slot])
-                       | (fill_go & fill_slot[slot]) | (!clearing && clear_pick[slot])
+                       | (fill_go & fill_slot[slot])
                        | (release_pending & release_slot[slot] & ~slot_full[slot])
-                       | (clear_done & ~slot_clear[slot] & clear_match[slot])
+                       | (clear_done & clear_match[slot])
                        | (consume_match[slot] & ~slot_full[slot]
                           & (slot_meta[slot] ? (pipe_meta_clear & ~meta_left) : (pipe_data_clear & ~data_left)));
       rank_down[slot] = slot_full[slot] & (slot_rank[slot] != 2'd0)
@@ -1038,7 +1063,7 @@ module descriptor_pool
           count_used[slot] <= 1'b1;
           arrival_used[slot] <= 1'b1;
           slot_full[slot] <= 1'b1;
-          slot_rank[slot] <= arrival_clear ? 2'd0 : arrival_rank;
+          slot_rank[slot] <= arrival_rank;
         end
         if (credit_push && grant_reserve && first_free[slot]) begin
           slot_used[slot] <= 1'b1;
@@ -1055,7 +1080,6 @@ module descriptor_pool
   // reservation has the same list. The list of a free slot is never read.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_list
     logic       list_clk;
-    logic       clear;
     logic       meta;
     logic [6:0] index;
     logic [6:0] lookup;
@@ -1069,14 +1093,12 @@ module descriptor_pool
     );
 
     always_ff @(posedge list_clk) begin
-      clear <= item_write & arrival_clear;
       meta <= item_write ? arrival_meta : grant_meta;
       index <= item_write ? arrival_index : grant_index;
       lookup <= item_write ? arrival_index : grant_index;
       arrival <= item_write ? {arrival_meta, arrival_index} : {grant_meta, grant_index};
     end
 
-    assign slot_clear[slot] = clear;
     assign slot_meta[slot] = meta;
     assign slot_index[slot] = index;
     assign lookup_key[slot] = lookup;
@@ -1312,7 +1334,7 @@ module descriptor_pool
   end
 
   assign holding = |slot_full;
-  assign busy = clearing | (queue_count != 0) | candidate_queued | fill_valid | fill_pending | pipe_event
+  assign busy = clearing | clear_any | (queue_count != 0) | candidate_queued | fill_valid | fill_pending | pipe_event
               | (scan_left != 9'd0);
 
 endmodule

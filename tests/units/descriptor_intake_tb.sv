@@ -252,7 +252,7 @@ module descriptor_intake_tb #(
     // Items written to the landing buffers
     for (int e = 0; e < ENGINES; e++) begin
       if (item_write[e]) begin
-        check(landing_count[e] < LANDING, $sformatf("landing buffer %0d overflow", e));
+        check(landing_count[e] < LANDING || item_data[127:124] == 4'd3, $sformatf("landing buffer %0d overflow", e));
         if (item_count[e] == 0) begin
           check(1'b0, $sformatf("unexpected item for engine %0d", e));
         end else begin
@@ -342,7 +342,8 @@ module descriptor_intake_tb #(
       if (landing_count[e] > 0 && $urandom_range(99) < drain_percent) begin
         landing_count[e]--;
       end
-      if (item_write[e]) begin
+      // a clear takes no landing place
+      if (item_write[e] && item_data[127:124] != 4'd3) begin
         landing_count[e]++;
       end
     end

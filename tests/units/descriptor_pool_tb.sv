@@ -1,4 +1,4 @@
-// Unit testbench for the descriptor pool: lookups around takes, items without a credit, and items the open run must not starve for.
+// Unit testbench for the descriptor pool: lookups around takes, items without a credit, items the open run must not starve for, and clears.
 module descriptor_pool_tb;
   import engine_pkg::*;
 
@@ -480,6 +480,33 @@ module descriptor_pool_tb;
     check(context_fills[10] == 1, "context fill once the offer is gone");
     check(errors_seen == 0, $sformatf("%0d items without a credit flagged", errors_seen));
     check(returned[10][0] == 2, "credit for the context of the head");
+
+    // FOURTEEN QUEUED CLEARS
+    // Clears that wait for their beats take no slot, so the entry of the run still lands
+    // behind them.
+    set_owners(RUNNING, HEAD, SECOND);
+    fill_stop = 8'b0000_0001;
+    restart();
+    clear_allowed = 1'b0;
+    for (int parked = 0; parked < 5; parked++) begin
+      for (int item = 0; item < 3; item++) begin
+        wait_credit(FIRST_PARKED + parked, 0, 600);
+        send(data_entry(FIRST_PARKED + parked, 64'h10_0000 * 64'(parked + 1) + 64'h1000 * 64'(item), 512), 600);
+      end
+    end
+    repeat (600) @(negedge clk);
+    for (int index = 40; index < 54; index++) begin
+      send(clear_item(index), 600);
+    end
+    wait_credit(RUNNING, 0, 1);
+    send(data_entry(RUNNING, 64'hB0_0000, 4096), 2000);
+    repeat (8) @(negedge clk);
+    expect_item(1'b1, 64'hB0_0000, "entry of the run behind fourteen clears");
+    clear_allowed = 1'b1;
+    repeat (600) @(negedge clk);
+    for (int index = 40; index < 54; index++) begin
+      check(clears_done[index] == 1, $sformatf("queued clear of connection %0d done", index));
+    end
 
     // AN ITEM WITH A RESERVED SLOT AND NO FREE ROOM
     // HEAD reserves past the prefetch limit, and the run's next credit comes with a reserved
