@@ -252,6 +252,11 @@ and counted. A PDU that fails a header check has no data digest check. A PDU tha
 front of a failing header is whole: H2CData is written, its tuples are built and it is
 counted in PDUS, and a PDU of another type is counted in SKIPPED_PDUS.
 
+The items held for a fatal connection, and those sent for it later, are dropped without a
+count. Their places return no credit. Once no beat of the connection is left in the engine,
+its lists get no further credit until the clear, after which the source holds one credit
+for each list again.
+
 .. list-table::
    :header-rows: 1
 
@@ -284,6 +289,8 @@ counted in PDUS, and a PDU of another type is counted in SKIPPED_PDUS.
      - dropped, top bank DESCRIPTOR_DROPS, no credit returned
    * - item without a credit
      - dropped, engine DESCRIPTOR_ERRORS
+   * - item for a fatal connection
+     - dropped, not counted, no credit returned
    * - BRESP other than OKAY
      - ERRORS.write_response_error; the engine's next transfer-done event carries an error
 

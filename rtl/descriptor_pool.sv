@@ -42,6 +42,10 @@ module descriptor_pool
   output logic [383:0]  word_mask,
   input  logic          word_grant,
 
+  // CONNECTION TURNING FATAL
+  input  logic          fatal_valid,        // a run closes with its connection fatal
+  input  logic [6:0]    fatal_index,
+
   // CONNECTION CLEAR
   output logic          clear_waiting,
   output logic [6:0]    clear_index,
@@ -101,6 +105,7 @@ module descriptor_pool
   logic         credit_at_arrival;
   logic         credit_at_candidate;
   logic         cursor_at_candidate;
+  logic         fatal_at_candidate;
   logic         pipe_event;
   logic [6:0]   pipe_index;
   logic         pipe_data_set;
@@ -259,6 +264,7 @@ module descriptor_pool
   // FILL CANDIDATE UNDER THE POINTER
   logic [SLOTS-1:0] fill_pointer;           // one-hot, walks the slots
   logic             pointer_full;
+  logic             pointer_used;
   logic             pointer_first;
   logic             pointer_meta;
   logic             pointer_context;
@@ -275,6 +281,11 @@ module descriptor_pool
   logic             fill_ready_context;
   logic             fill_ready_cursor;      // the list's cursor word holds an entry
   logic             fill_ready_stopped;     // the pipeline owned its words last cycle
+  logic             fill_ready_fatal;
+  logic             drop_ready;             // the slot looked at last cycle may be dropped
+  logic             drop_go;
+  logic             pointer_fatal;
+  logic [15:0][7:0] fatal_bits;             // the connection is fatal until its clear
   logic             fill_try;
   logic             fill_steal;
   logic             clear_steal;
@@ -282,6 +293,7 @@ module descriptor_pool
   // The slot under the pointer is copied first; a copy taken while slots changed is not used.
   always_ff @(posedge clk) begin
     pointer_full <= 1'b0;
+    pointer_used <= 1'b0;
     pointer_first <= 1'b0;
     pointer_meta <= 1'b0;
     pointer_context <= 1'b0;
@@ -291,6 +303,7 @@ module descriptor_pool
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (fill_pointer[slot]) begin
         pointer_full <= slot_full[slot];
+        pointer_used <= slot_used[slot];
         pointer_first <= slot_rank[slot] == 2'd0;
         pointer_meta <= slot_meta[slot];
         pointer_context <= slot_word[slot][WORD_W-1];
@@ -310,16 +323,25 @@ module descriptor_pool
 
   always_comb begin
     pointer_cursor = 1'b0;
+    pointer_fatal = 1'b0;
     for (int row = 0; row < 16; row++) begin
       pointer_cursor = pointer_cursor | (pointer_row[row] & (|(pointer_bit & cursor_bits[16*row +: 16])));
+      for (int connection = 0; connection < 8; connection++) begin
+        pointer_fatal = pointer_fatal | (pointer_row[row] & fatal_bits[row][connection]
+                                         & (pointer_bit[2*connection] | pointer_bit[2*connection+1]));
+      end
     end
   end
 
+  // A slot of a fatal connection is dropped, reserved or full, once the connection has left
+  // the pipeline, which may still look its items up.
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_ready <= 1'b0;
+      drop_ready <= 1'b0;
     end else begin
       fill_ready <= pointer_ready;
+      drop_ready <= pointer_used & pointer_fatal & ~slots_changed & ~is_busy(pointer_index, 8'hFF);
     end
   end
 
@@ -330,6 +352,7 @@ module descriptor_pool
     fill_ready_context <= pointer_context;
     fill_ready_cursor <= pointer_cursor;
     fill_ready_stopped <= fill_stopped(pointer_index);
+    fill_ready_fatal <= pointer_fatal;
   end
 
   // One fill at a time, none while the cursor bits of a pipeline event are written, none
@@ -338,9 +361,10 @@ module descriptor_pool
   // let it leave. The slot is checked again: it may have been freed. The stop is taken
   // from the cycle before, which keeps it off the port select; the write checks it again.
   assign fill_try = fill_ready & ~fill_ready_cursor & (|(fill_ready_slot & slot_full)) & ~fill_ready_stopped
-                  & ~fill_valid & ~fill_pending & ~pipe_event
+                  & ~fill_ready_fatal & ~fill_valid & ~fill_pending & ~pipe_event
                   & ~(clearing & ~clear_parked) & ~(clearing & (clearing_index == fill_ready_index));
   assign fill_steal = fill_try;
+  assign drop_go = drop_ready & (|(fill_ready_slot & slot_used));
 
   // READ PORTS
   // The data list has a first and a second read port. A fill or a clear borrows the second
@@ -561,6 +585,29 @@ module descriptor_pool
     end
   end
 
+  // FATAL CONNECTIONS
+  logic       fatal_arrived;
+  logic [6:0] fatal_arrived_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fatal_arrived <= 1'b0;
+      fatal_bits <= '0;
+    end else begin
+      fatal_arrived <= fatal_valid;
+      if (clear_done) begin
+        fatal_bits[clearing_index[6:3]][clearing_index[2:0]] <= 1'b0;
+      end
+      if (fatal_arrived) begin
+        fatal_bits[fatal_arrived_index[6:3]][fatal_arrived_index[2:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fatal_arrived_index <= fatal_index;
+  end
+
   // WORD WRITE REQUEST
   // The mask groups are registered when the ports are taken, so that the wide mask leaves
   // flops of its own: all of them for a clear, one group for a fill.
@@ -771,9 +818,14 @@ module descriptor_pool
   always_comb begin
     cursor_at_candidate = 1'b0;
     credit_at_candidate = 1'b0;
+    fatal_at_candidate = 1'b0;
     for (int row = 0; row < 16; row++) begin
       cursor_at_candidate = cursor_at_candidate | (candidate_row[row] & (|(candidate_bit & cursor_bits[16*row +: 16])));
       credit_at_candidate = credit_at_candidate | (credit_row_select[row] & (|(credit_bit_select & credit_bits[16*row +: 16])));
+      for (int connection = 0; connection < 8; connection++) begin
+        fatal_at_candidate = fatal_at_candidate | (candidate_row[row] & fatal_bits[row][connection]
+                                                   & (candidate_bit[2*connection] | candidate_bit[2*connection+1]));
+      end
     end
   end
 
@@ -789,7 +841,7 @@ module descriptor_pool
     candidate_reservable = prefetch_room | (is_busy(candidate_key, ~WAITING) & spare_room)
                          | (is_busy(candidate_key, WAITING) & wait_room);
     candidate_open = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
-                   & ~credit_at_candidate;
+                   & ~credit_at_candidate & ~fatal_at_candidate;
     // While the prefetch limit is reached, the unused reservation of a list whose connection
     // is out of the pipeline is given back. Such a reservation was often taken past the limit
     // while the connection ran, and one left behind by a connection that moved on or turned
@@ -929,8 +981,8 @@ module descriptor_pool
 
   // RESERVED SLOTS OF THE QUEUED ITEMS
   // The intake lets in an item whose list holds a reserved slot without room. The answer is
-  // withheld for a cycle after an item lands or a reservation is given back, since a grant
-  // may then take the last free slot before the item arrives.
+  // withheld for a cycle after an item lands or a reservation is given back or dropped, since
+  // a grant may then take the last free slot before the item arrives.
   logic [1:0][7:0] queued_key;
   logic [1:0]      queued_listed;           // an entry or a context
   logic [1:0]      queued_found;
@@ -952,7 +1004,7 @@ module descriptor_pool
     if (reset) begin
       queued_reserved <= '0;
     end else begin
-      queued_reserved <= queued_found & queued_listed & {2{~item_write & ~release_pending}};
+      queued_reserved <= queued_found & queued_listed & {2{~item_write & ~release_pending & ~drop_go}};
     end
   end
 
@@ -1028,7 +1080,7 @@ module descriptor_pool
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_freed[slot] = (pipe_data_take & pipe_data_slot[slot]) | (pipe_meta_take & pipe_meta_slot[slot])
-                       | (fill_go & fill_slot[slot])
+                       | (fill_go & fill_slot[slot]) | (drop_go & fill_ready_slot[slot])
                        | (release_pending & release_slot[slot] & ~slot_full[slot])
                        | (clear_done & clear_match[slot])
                        | (consume_match[slot] & ~slot_full[slot]

@@ -1253,6 +1253,7 @@ module engine
   logic         descriptor_error;
   logic         pool_holding;
   logic         pool_busy;
+  logic         fatal_close;                  // a run closes with its connection fatal
 
   always_comb begin
     busy_index[0] = run_index;
@@ -1321,6 +1322,8 @@ module engine
     .word_data         (pool_write_words),
     .word_mask         (pool_write_mask),
     .word_grant        (pool_grant),
+    .fatal_valid       (fatal_close),
+    .fatal_index       (p4_index),
     .clear_waiting     (clear_waiting),
     .clear_index       (clear_index),
     .clear_allowed     (clear_allowed),
@@ -1357,6 +1360,8 @@ module engine
     residue_back.guard = p4_close_record.spare[0] ? p4_close_record.guard : guard_paused_value;
     residue_back.spare = '0;
   end
+
+  assign fatal_close = writeback_residue & residue_back.fatal;
 
   always_comb begin
     pool_grant = 1'b0;

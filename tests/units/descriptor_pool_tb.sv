@@ -1,4 +1,4 @@
-// Unit testbench for the descriptor pool: lookups around takes, items without a credit, items the open run must not starve for, and clears.
+// Unit testbench for the descriptor pool: lookups around takes, items without a credit, items the open run must not starve for, clears and fatal connections.
 module descriptor_pool_tb;
   import engine_pkg::*;
 
@@ -37,6 +37,8 @@ module descriptor_pool_tb;
   logic [383:0]  word_data;
   logic [383:0]  word_mask;
   logic          word_grant;
+  logic          fatal_valid = 1'b0;
+  logic [6:0]    fatal_index = '0;
   logic          clear_waiting;
   logic [6:0]    clear_index;
   logic          clear_allowed;
@@ -545,6 +547,33 @@ module descriptor_pool_tb;
     repeat (8) @(negedge clk);
     expect_item(1'b1, 64'hC3_0000, "entry let in on its reservation");
     check(errors_seen == 0, $sformatf("%0d items without a credit flagged", errors_seen));
+
+    // ITEMS OF A FATAL CONNECTION
+    // A parked connection turns fatal: its held items are dropped and it gets no credit
+    // until its clear.
+    set_owners(RUNNING, HEAD, SECOND);
+    fill_stop = 8'b0000_0001;
+    restart();
+    for (int item = 0; item < 3; item++) begin
+      wait_credit(FIRST_PARKED, 0, 600);
+      send(data_entry(FIRST_PARKED, 64'hD0_0000 + 64'h1000 * 64'(item), 512), 600);
+    end
+    repeat (600) @(negedge clk);
+    lookup_index = 7'(FIRST_PARKED);
+    repeat (4) @(negedge clk);
+    expect_item(1'b1, 64'hD0_1000, "held item before the connection turns fatal");
+    fatal_valid = 1'b1;
+    fatal_index = 7'(FIRST_PARKED);
+    @(negedge clk);
+    fatal_valid = 1'b0;
+    repeat (600) @(negedge clk);
+    expect_item(1'b0, '0, "held items dropped");
+    check(returned[FIRST_PARKED][0] == spent[FIRST_PARKED][0], "no credit for a fatal connection");
+    check(!holding, "no item held");
+    lookup_index = 7'(RUNNING);
+    send(clear_item(FIRST_PARKED), 600);
+    repeat (300) @(negedge clk);
+    check(clears_done[FIRST_PARKED] == 1, "clear of the fatal connection done");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
