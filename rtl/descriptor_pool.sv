@@ -494,13 +494,15 @@ module descriptor_pool
   // PENDING CLEARS
   // An arriving clear sets its connection's bit here and takes no slot, so that no number of
   // clears can keep an item out. The machine takes one at a time, looking at one row of
-  // eight connections a cycle.
+  // eight connections a cycle. The bit taken is removed a cycle later through the registered
+  // index, which keeps the row search off the bits' inputs.
   logic [15:0][7:0] clear_queued;
   logic [3:0]       clear_row;
   logic [7:0]       clear_row_bits;
   logic [7:0]       clear_row_first;
   logic             clear_found;
   logic             clear_take;
+  logic             clear_taken;
   logic             clear_any;
 
   assign clear_row_bits = clear_queued[clear_row];
@@ -522,12 +524,14 @@ module descriptor_pool
     if (reset) begin
       clear_queued <= '0;
       clear_row <= '0;
+      clear_taken <= 1'b0;
     end else begin
+      clear_taken <= clear_take;
       if (!clearing && !clear_found && clear_any) begin
         clear_row <= clear_row + 4'd1;
       end
-      if (clear_take) begin
-        clear_queued[clear_row] <= clear_row_bits & ~clear_row_first;
+      if (clear_taken) begin
+        clear_queued[clearing_index[6:3]][clearing_index[2:0]] <= 1'b0;
       end
       if (item_write && arrival_clear) begin
         clear_queued[arrival_index[6:3]][arrival_index[2:0]] <= 1'b1;
