@@ -158,9 +158,10 @@ module descriptor_intake #(
                       | (head_kind == KIND_METADATA & metadata_length_bad);
   assign engine_locked = |(head_engine & engine_bist_lock);
 
-  // A clear takes no slot. An item whose list holds a reserved slot needs no free one. The engines answer for each
-  // entry from its words of two cycles ago, since an engine's clock may start a cycle after
-  // the entry arrives, and the answer counts only while no other item is on its way.
+  // A clear takes no slot, and an item whose list holds a reserved slot needs no free one.
+  // The engines answer for each entry from its words of two cycles ago, since an engine's
+  // clock may start a cycle after the entry arrives, and the answer counts only while no
+  // other item is on its way to that engine.
   assign head_settled = ~entry_written[read_pointer] & ~entry_written_before[read_pointer];
 
   always_comb begin
