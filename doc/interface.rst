@@ -378,9 +378,9 @@ already accepted has been processed and every pending transfer-done event of the
 has been sent. It then resets the connection's parse state, both cursors and any items
 held for it, ends its fatal state, and returns event kind 4. The source then holds one
 credit for each of the connection's lists again. Between sending the clear and receiving
-its event, the source sends no item and the offload no beat for that connection. A clear
-is the way to reuse a connection ID after a disconnection or a fatal error, without
-disturbing the other 511 connections.
+its event, the source sends no item and no second clear, and the offload no beat, for that
+connection. A clear is the way to reuse a connection ID after a disconnection or a fatal
+error, without disturbing the other 511 connections.
 
 Data and metadata placement
 ---------------------------
