@@ -196,10 +196,21 @@ in a free slot like an unreserved arrival. Without this, reservations taken past
 by running connections, and those of fatal connections that wait for their clear, kept the
 free slots that the open run needs, and the descriptor port stalled for every engine.
 
-A connection-clear item waits until no beat of the connection is in the engine and the
-completion tracker is idle, then writes the connection's three words to their reset value,
-frees its pool slots and reservations, restores one credit per list, and then returns
-event 4.
+The intake admits an item whose list holds a reserved slot without free room, since its
+place is already set aside. Without this, an unreserved item that took the last free
+places could keep a reserved one out of the pool for good.
+
+A connection-clear descriptor takes no slot. It sets a pending bit for its connection (128
+an engine), and the clear machine takes one pending clear at a time, searching a row of
+eight connections a cycle. The clear waits until no beat of the connection is in the
+engine and the completion tracker is idle, then writes the connection's three words to
+their reset value, frees its pool slots and reservations, restores one credit per list,
+and then returns event 4. Clears held in slots could fill the pool while the first of them
+waited for its connection's beats, with a credited item stuck behind them in the intake.
+
+When a run closes on a fatal connection the pool marks the connection fatal. Its held
+items are dropped and their slots freed, items that arrive for it later are dropped at
+once, and its lists get no credit until the clear, which ends the mark.
 
 Write side
 ----------
@@ -350,10 +361,17 @@ The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
 
-Since the freeze, two changes have been made. The first, in commit dc35eec, is for three
+Since the freeze, three changes have been made. The first, in commit dc35eec, is for three
 failing cases of the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
 (``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
 descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
 the drop of the lane before a failing header (``errors +length_cases``). A second change
 keeps the data of an H2CData PDU that ends in the lane where the next header fails its
-length check, which was dropped with the lane (``errors +tail_cases``).
+length check, which was dropped with the lane (``errors +tail_cases``). The third is for the
+four pool cases of the ``starvation`` run, which failed: a start lane that has taken a
+context and waits reads the cursor state on its retry, not the regfile words that lack the
+context (the connection turned fatal); clears are held as pending bits instead of in pool
+slots (a deadlock behind queued clears); an item whose list holds a reserved slot is
+admitted without free room (a deadlock after an unreserved metadata item took the last
+room); and the items of a fatal connection are dropped (they held slots until the clear
+and stalled a healthy connection).
