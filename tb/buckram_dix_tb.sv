@@ -1642,6 +1642,7 @@ module buckram_dix_tb;
       send_plans('{plan}, '{8960});
     end
     wait_idle(20000, "lane corners");
+    if ($test$plusargs("resume_cases")) run_resume_cases();
 
     check_counters('1, 1);
   endtask
@@ -2778,6 +2779,43 @@ module buckram_dix_tb;
     queued_clears_case(engine);
     early_metadata_case(engine);
     fatal_items_case(engine);
+  endtask
+
+  // BLOCKS RESUMED BEHIND A HEADER
+
+  // Engine by engine, so that beats arrive back to back: a 4 KiB block over two PDUs whose
+  // second header is cut after byte 10, with another connection's segment between. The run
+  // that resumes it is one beat long and ends 14 bytes into the data, and a third
+  // connection's segment follows at once. PDO 28 to 60 puts the first data byte of that run
+  // in its second to fourth lane, so the block resumes after the third connection's words
+  // are read.
+  task automatic run_resume_cases();
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int pdo = 28; pdo <= 60; pdo += 4) begin
+        int number = (pdo - 28) / 4;
+        connection_plan plan = new(e + ENGINES * (16 + 3 * number));
+        connection_plan between = new(e + ENGINES * (17 + 3 * number));
+        connection_plan behind = new(e + ENGINES * (18 + 3 * number));
+        transfer_spec spec = new();
+        segment pieces[$];
+        segment between_pieces[$];
+        segment behind_pieces[$];
+        spec.block_size = 4096;
+        spec.pdu_bytes = '{2000, 2096};
+        spec.pdu_pdos = '{28, pdo};
+        plan.add_transfer(spec, hosts, random);
+        post_plan(plan);
+        cut_segments(plan.conn, plan.payload, '{28 + 2000 + 4 + 10, pdo + 4, 8960}, pieces);
+        between.add_simple_transfer(1, 512, 512, hosts, random);
+        post_plan(between);
+        cut_segments(between.conn, between.payload, '{8960}, between_pieces);
+        behind.add_simple_transfer(1, 512, 512, hosts, random);
+        post_plan(behind);
+        cut_segments(behind.conn, behind.payload, '{8960}, behind_pieces);
+        queue_segments('{pieces[0], between_pieces[0], pieces[1], behind_pieces[0], pieces[2]});
+      end
+      wait_idle(6000, $sformatf("blocks resumed behind a header on engine %0d", e));
+    end
   endtask
 
   initial begin
