@@ -695,7 +695,48 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - all four pass (16, 21, 19 and 3 items) in 3 hours 36 minutes beside the other groups;
        185,460 timed endpoints, 12 exceptions covering 342 endpoints
+   * - rebuild-1
+     - 0f85156, on a new build machine with an empty build folder
+     - ``make gds`` from synthesis to GDS in 18 minutes on 8 threads
+     - +1.1 final (SS, func)
+     - 0.0
+     - +9.0 at FF
+     - 
+     - 0
+     - the figures of flow-12 again (182,265 cells, the same final slacks and clock-pin
+       slew), so the flow repeats from committed files
+   * - whole-1
+     - 5eabbec, the routed layout of rebuild-1
+     - a whole sign-off run (``make signoff``, four checks at a time), stopped after 1 hour
+       45 minutes when the RTL changed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17 checks had passed (among them size, equiv, crossings, rtl, bench, coverage, slack,
+       electrical, corners, power, grid, placement), and the timing audit of both modes, drc,
+       ir, gatesim and mutants were running; memory had peaked at 36 GB
+   * - function-9
+     - 66b10b3 (the four pool and cursor fixes)
+     - sign-off lock, design, bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass; bench 16 of 16 with the four pool cases of ``starvation``
+   * - flow-13
+     - 66b10b3 (the four pool and cursor fixes)
+     - synthesis to GDS in 22 minutes on 8 threads
+     - +2.9 placed; +1.7 after global-route repair; -0.4 final (SS, func)
+     - -0.0009
+     - +9.7 at FF
+     - 
+     - 0
+     - 187,238 cells and 44,261 registers after synthesis; chain 15 ends on
+       u_reset_control.u_ring_sync.stage2 by name (runs/flow-13.rst)
 
-Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
