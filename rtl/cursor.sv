@@ -197,6 +197,7 @@ module cursor
   logic [15:0]   ttag_state;
   logic          ending_state;
   logic          guard_fresh;        // no data of this run has reached the guard yet
+  logic [15:0]   guard_start;        // guard of the residue word the run started from
   logic [4:0]    last_back;          // bytes after the run's previous data lane ended
   logic [4:0]    resume_back;        // last_back, or zero while the run is fresh
   logic          context_stored;     // the waiting lane's context is in the state
@@ -584,6 +585,7 @@ module cursor
   logic          next_guard_close_seed;
   logic [15:0]   next_guard_close_seed_value;
   logic          next_guard_close;
+  logic [15:0]   guard_start_now;
   logic [15:0]   guard_seed_source;
   logic [4:0]    guard_back_bytes;
   logic [15:0]   guard_factor;
@@ -596,7 +598,10 @@ module cursor
     next_guard_close_seed_value = 16'h0;
     next_guard_close = 1'b0;
     next_guard_seed = 1'b0;
-    guard_seed_source = fresh_now ? load_residue.guard : guard_loop_state;
+    // The residue word is held for the start lane only, and the next start's word can
+    // replace it while the run is still fresh, so later lanes take the held copy.
+    guard_start_now = lane.run_start ? load_residue.guard : guard_start;
+    guard_seed_source = fresh_now ? guard_start_now : guard_loop_state;
     // a run's first lane goes back by data_first alone
     guard_back_bytes = lane.data_first + (lane.run_start ? 5'd0 : resume_back);
     guard_factor = GUARD_FACTORS[guard_back_bytes];
@@ -652,6 +657,7 @@ module cursor
     context_stored <= context_waits & ~reset;
     ending_state <= (lane.pdu_end && !context_waits) ? 1'b0 : ending_next;
     guard_fresh <= fresh_now & (context_waits | !lane_data);
+    guard_start <= guard_start_now;
     if (!context_waits && lane_data) begin
       last_back <= 5'd16 - lane.data_end;
       resume_back <= 5'd16 - lane.data_end;
