@@ -1642,7 +1642,7 @@ module buckram_dix_tb;
       send_plans('{plan}, '{8960});
     end
     wait_idle(20000, "lane corners");
-    if ($test$plusargs("resume_cases")) run_resume_cases();
+    run_resume_cases();
 
     check_counters('1, 1);
   endtask
