@@ -54,7 +54,9 @@ foreach bterm [$block getBTerms] {
 }
 
 repair_design {*}[tool_options CASE]
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 3 {*}[tool_options REPAIR]
+# Setup is sized 5 ps past zero: sign-off's extraction has read the worst path between 0.7 ps
+# (flow-11) and 7.8 ps (flow-12) better than this stage, and flow-13 ended at -0.4 ps here.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 3 {*}[tool_options REPAIR]
 # Hold is aimed 10 ps past zero: sign-off's own extraction read shift paths up to 6 ps worse
 # than this stage's estimate (run timing-1).
 repair_timing -hold -hold_margin 10 {*}[tool_options REPAIR]
