@@ -23,11 +23,11 @@ Size
 The requirements plan about 80,000 cells. Trial synthesis of the first RTL at ENGINES = 4
 gave 421,873 cells with 73,689 registers (run place-1). ENGINES of 2 and 3 cannot carry
 the stream rate, and 5 is larger still, so ENGINES stays at 4. The units were then rebuilt
-without removing any function, and the RTL as laid out in run flow-12 synthesizes to
-182,265 cells with 43,217 registers, 40,561 um2 of which 12,966 um2 are macros. The
-planned size is corrected here to that figure. It is still more than twice the plan and
-above the roughly 110,000 cells that the sign-off machine takes in one level, so it cannot
-be signed off whole as it stands.
+without removing any function, and the RTL as laid out in run flow-14 synthesizes to
+188,802 cells with 44,325 registers, 41,488 um2 of which 12,966 um2 are macros. The
+planned size is corrected here to that figure. It is still more than twice the plan. A
+whole sign-off run of it fits the build machine's 48 GB only with its checks run four at a
+time (``make signoff``, SIGNOFF_JOBS).
 
 An engine is now 44,734 cells and 9,844 registers in out-of-context synthesis (commit
 84d1559): the descriptor pool 10,774, the cursor 5,783, the parser 4,754, the engine's own
@@ -332,9 +332,10 @@ sit on the north edge (M5, M7). Signals use M1 to M7; M8 and M9 carry the grid, 
 bumps at a 50 um pitch in a VDD and VSS checkerboard. The floorplan scripts derive the
 outline and channels from the synthesized netlist and print the derivation.
 
-For the frozen RTL the derivation gives 31,164 um2 of cells with scan flip-flops and
-12,966 um2 of macros, so a core of 318.06 by 210.60 um (66,983 um2) and a die of 322.38 by
-214.92 um (69,286 um2), with a 2.16 um margin on every side.
+For the RTL of flow-14 the derivation gives 32,045 um2 of cells with scan flip-flops and
+12,966 um2 of macros, so a core of 321.30 by 212.76 um (68,360 um2) and a die of 325.62 by
+217.08 um (70,686 um2), with a 2.16 um margin on every side. The frozen RTL of c88fa32 gave
+a die of 322.38 by 214.92 um; the changes since the freeze added 2.8% to the cell area.
 
 Power and IR
 ------------
@@ -361,7 +362,7 @@ The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
 
-Since the freeze, three changes have been made. The first, in commit dc35eec, is for three
+Since the freeze, four changes have been made. The first, in commit dc35eec, is for three
 failing cases of the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
 (``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
 descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
@@ -374,4 +375,7 @@ context (the connection turned fatal); clears are held as pending bits instead o
 slots (a deadlock behind queued clears); an item whose list holds a reserved slot is
 admitted without free room (a deadlock after an unreserved metadata item took the last
 room); and the items of a fatal connection are dropped (they held slots until the clear
-and stalled a healthy connection).
+and stalled a healthy connection). The fourth keeps the guard that a run started from in
+the cursor state, because a block resumed after a cut header could reach its data after
+the next start's residue word had been taken, and seeded its guard from another
+connection (the resume cases of ``splits``).

@@ -737,6 +737,45 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 187,238 cells and 44,261 registers after synthesis; chain 15 ends on
        u_reset_control.u_ring_sync.stage2 by name (runs/flow-13.rst)
 
-Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+   * - whole-2
+     - abf4232, the routed layout of flow-13
+     - a whole sign-off run (``make signoff``, four checks at a time), stopped after one
+       hour for the guard fix of ce7b7d6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, size, design, structure, equiv and grid had passed
+   * - flow-14
+     - a226d03 (the guard fix and the ECO's setup margin)
+     - synthesis to GDS in 15 minutes on 8 threads
+     - +8.9 placed; +3.1 after global-route repair; +5.7 final (SS, func)
+     - 0.0
+     - +9.8 at FF
+     - 
+     - 0
+     - 188,802 cells and 44,325 registers after synthesis; 28,180 hold buffers; 73.9% of
+       the core at the end (runs/flow-14.rst)
+   * - checks-1
+     - flow-14, 5d71705
+     - the floorplan and scan target script on the placed and routed layouts, and the scan
+       shift through the routed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass: 16 chains of 2,770 or 2,771 flops, each shifted through and matched
+   * - eq-7
+     - the synthesized and routed netlists of flow-14, 5d71705
+     - ``make equivalence`` and ``make equivalence-final``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both EQUIVALENT, scan_en held at 0 and scan_out taken off both sides
+Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
