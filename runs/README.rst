@@ -759,14 +759,16 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        the core at the end (runs/flow-14.rst)
    * - checks-1
      - flow-14, 5d71705
-     - the floorplan and scan target script on the placed and routed layouts, and the scan
-       shift through the routed netlist
+     - the floorplan and scan target script on the placed and routed layouts, the scan
+       shift through the routed netlist, ``make early`` on the placed DEF, the unit benches
+       and the sign-off scripts' bad cases
      - 
      - 
      - 
      - 
      - 
-     - all pass: 16 chains of 2,770 or 2,771 flops, each shifted through and matched
+     - all pass: 16 chains of 2,770 or 2,771 flops, each shifted through and matched;
+       early placement, sdc, constrained and exceptions pass (189,860 timed endpoints)
    * - eq-7
      - the synthesized and routed netlists of flow-14, 5d71705
      - ``make equivalence`` and ``make equivalence-final``
