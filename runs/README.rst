@@ -778,6 +778,19 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - both EQUIVALENT, scan_en held at 0 and scan_out taken off both sides
+   * - whole-3
+     - 5d71705, the routed layout of flow-14
+     - a whole sign-off run (``make signoff``, four checks at a time), started at 06:31 UTC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - by 08:20: lock, size, design, structure, equiv, rtl, bench (16 of 16; stream 63.28
+       bytes a cycle, first write latency 15) and coverage pass; drc, power and gatesim
+       running; the audit and the remaining checks not started. A bench build of the
+       sign-off command (one compiler process at a time) holds all four job slots, so the
+       run took far longer than whole-1 to this point
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
