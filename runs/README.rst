@@ -790,7 +790,7 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        grid, power, ir (static drop 2.22% and 2.20% against 2.4%), lvs, gatesim (24 of 24),
        bench (16 of 16; stream 63.28 bytes a cycle, first write latency 15), coverage,
        slack (setup +9.9 ps at SS, hold +9.5 ps at FF), electrical, parasitics and corners
-       pass; drc passes at 09:12 (146 of 726 windows); mutants open at 25 of 30 and 18 of 20 control; routing and the audit not ended. While the command built its
+       pass; drc passes at 09:12 (146 of 726 windows); mutants open at 25 of 30 and 18 of 20 control; clocks, sdc, constrained and exceptions pass at 10:45; routing not ended at the last note. While the command built its
        Verilator bench (about 20 minutes each time, on one compiler process), no other
        check ran beside it, so this run is slower than whole-1 was to the same point
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
