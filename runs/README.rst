@@ -786,13 +786,11 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - 
-     - by 09:00: lock, size, design, structure, equiv, rtl, crossings, placement, macros,
-       grid, power, ir (static drop 2.22% and 2.20% against 2.4%), lvs, gatesim (24 of 24),
-       bench (16 of 16; stream 63.28 bytes a cycle, first write latency 15), coverage,
-       slack (setup +9.9 ps at SS, hold +9.5 ps at FF), electrical, parasitics and corners
-       pass; drc passes at 09:12 (146 of 726 windows); mutants open at 25 of 30 and 18 of 20 control; clocks, sdc, constrained and exceptions pass at 10:45; routing not ended at the last note. While the command built its
-       Verilator bench (about 20 minutes each time, on one compiler process), no other
-       check ran beside it, so this run is slower than whole-1 was to the same point
+     - ended 10:53 UTC: SIGNOFF FAIL, 27 checks pass (all but two), mutants open (listed,
+       25 of 30), and record errs because runs/signoff.csv has no row (no run has used
+       --record yet). The project scripts after it: slvt-share and utilization pass; reset-x
+       and power-ratios did not run, since the Makefile looks for the routed netlist under
+       a folder that a whole run does not write
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
