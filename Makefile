@@ -54,8 +54,8 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 FINAL_DIR ?= $(FLOW_DIR)/final
 FINAL_DEF ?= $(FINAL_DIR)/buckram_dix.def
 FINAL_GDS ?= $(FINAL_DIR)/buckram_dix.gds
-FINAL_NETLIST ?= $(SIGNOFF_OUT)/buckram_dix/layout/final.v
-FINAL_SPEF ?= $(SIGNOFF_OUT)/buckram_dix/parasitics/TT.spef
+FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+FINAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
 MACRO_MODELS = rtl/macro_models/fakeram7_64x256.sv rtl/macro_models/fakeregfile_128x64.sv
 SCRIPT_TOOLS = SIMULATION_COMMAND='$(SIMULATION_COMMAND)' ACTIVITY_OPTIONS='$(ACTIVITY_OPTIONS)' \
 	POWER_START_OPTIONS='$(POWER_START_OPTIONS)' LAYOUT_COMMAND='$(LAYOUT_COMMAND)'
