@@ -791,6 +791,28 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        --record yet). The project scripts after it: slvt-share and utilization pass; reset-x
        and power-ratios did not run, since the Makefile looks for the routed netlist under
        a folder that a whole run does not write
+   * - scripts-14
+     - 5d71705 (Makefile of ea5bd4d), the routed layout of flow-14 and the netlist and
+       TT parasitics that whole-3 wrote
+     - ``make reset-x power-ratios`` on whole-3's output
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both pass: no control output unknown after reset in the RTL or the routed netlist;
+       idle 7.6% and one engine busy 32.2% of the full load (327.998 mW at TT, extracted
+       wires), against 15% and 40%
+   * - whole-4
+     - 18036c9, the routed layout of flow-14
+     - a whole sign-off run with --record (``make signoff SIGNOFF_FLAGS=--record``), started
+       at 11:58 UTC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - running
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
