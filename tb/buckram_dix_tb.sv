@@ -2778,10 +2778,10 @@ module buckram_dix_tb;
   // are given back at the prefetch limit. A running connection then holds a reserved slot on
   // both lists while it streams a 64 KiB PDU. Five times, the items of a transfer of a
   // connection of another engine with the running connection's index pass the intake, and a
-  // few cycles later one of those metadata entries comes for the full engine. Once the free
-  // slots are taken, each must wait for room, which the running connection gives back when
-  // it has left the engine.
-  task automatic reserved_alias_case(int engine);
+  // few cycles later one of those metadata entries comes for the full engine, always into the
+  // same intake entry. Once the free slots are taken, each must wait for room, which the
+  // running connection gives back when it has left the engine.
+  task automatic reserved_alias_case(int engine, int entry);
     connection_plan idle[$];
     connection_plan keeper = new(engine + ENGINES * 86);
     connection_plan running = new(engine + ENGINES * 80);
@@ -2791,11 +2791,16 @@ module buckram_dix_tb;
     segment pieces[$];
     string held = "";
     int wait_count = 0;
+    longint first_accepted;
+    int posted = 0;
+    logic [127:0] held_back[$];
 
-    // from rst_n, so that the pool holds only what the case sends
+    // from rst_n, so that the pool holds only what the case sends and the intake writes
+    // its entry 0 first
     core_reset(4 * ring_period_ns);
     reset_and_reopen(0);
     wait_ready();
+    first_accepted = descriptors_accepted;
 
     for (int i = 0; i < 5; i++) begin
       connection_plan plan = new(engine + ENGINES * (81 + i));
@@ -2842,22 +2847,32 @@ module buckram_dix_tb;
       connection_plan plan = new((engine + e) % ENGINES + ENGINES * 80);
       others.push_back(plan);
     end
+    posted = descriptors_accepted - first_accepted;
     for (int round = 0; round < 5; round++) begin
       connection_plan other = others[round % 3];
       int transfer = round / 3;
       other.add_simple_transfer(1, 512, 512, hosts, random);
       post_item(other.data_items[2 * transfer]);
       post_item(other.data_items[2 * transfer + 1]);
-      post_item(other.meta_items[transfer]);
+      posted += 2;
+
+      // the metadata entry goes out here only where it puts the next item into the entry
+      if (posted % 2 != entry) begin
+        post_item(other.meta_items[transfer]);
+        posted++;
+      end else begin
+        held_back.push_back(other.meta_items[transfer]);
+      end
       wait_count = 0;
-      while ((items_sent(other.conn, LIST_DATA) < 2 * transfer + 2 || items_sent(other.conn, LIST_META) <= transfer) &&
-             wait_count < 4000) begin
+      while (descriptors_accepted - first_accepted < posted && wait_count < 4000) begin
         wait_cycles(1);
         wait_count++;
       end
       wait_cycles(random.range(2, 6));
       post_item(idle[round].meta_items[1]);
+      posted++;
     end
+    foreach (held_back[i]) post_item(held_back[i]);
 
     pieces = {};
     foreach (others[i]) cut_segments(others[i].conn, others[i].payload, '{8960}, pieces);
@@ -2871,7 +2886,7 @@ module buckram_dix_tb;
     queued_clears_case(engine);
     early_metadata_case(engine);
     fatal_items_case(engine);
-    reserved_alias_case(engine);
+    for (int entry = 0; entry < 2; entry++) reserved_alias_case(engine, entry);
   endtask
 
   // BLOCKS RESUMED BEHIND A HEADER
