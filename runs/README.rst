@@ -813,6 +813,17 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - running
+   * - mutants-10
+     - 4356632 (the reserved alias case in ``starvation``), RTL of ce7b7d6
+     - the sign-off command's mutants check alone (``--only mutants``, three at a time)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: 26 of 30 caught (86.7%, bar 85%), 17 of 20 control (85%, bar 70%); mutant 11
+       (the intake's written-entry flags) is now caught, survivors 6, 15, 22, 27 and 91,
+       102, 103 stay; 34 minutes
 Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
