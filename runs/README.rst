@@ -807,12 +807,14 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 18036c9, the routed layout of flow-14
      - a whole sign-off run with --record (``make signoff SIGNOFF_FLAGS=--record``), started
        at 11:58 UTC
+     - +9.9 (sign-off, both modes, SS and FF)
+     - 
+     - +9.5
      - 
      - 
-     - 
-     - 
-     - 
-     - running
+     - ended 16:10 UTC: SIGNOFF OPEN, 27 checks pass, mutants open (listed at that commit,
+       25 of 30 on its bench), record writes runs/signoff.csv; every project script
+       passes (runs/whole-4.rst)
    * - mutants-10
      - 4356632 (the reserved alias case in ``starvation``), RTL of ce7b7d6
      - the sign-off command's mutants check alone (``--only mutants``, three at a time)
@@ -824,6 +826,6 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - pass: 26 of 30 caught (86.7%, bar 85%), 17 of 20 control (85%, bar 70%); mutant 11
        (the intake's written-entry flags) is now caught, survivors 6, 15, 22, 27 and 91,
        102, 103 stay; 34 minutes
-Records: flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: whole-4.rst (and runs/signoff.csv, which its --record generated), flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
