@@ -826,6 +826,15 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - pass: 26 of 30 caught (86.7%, bar 85%), 17 of 20 control (85%, bar 70%); mutant 11
        (the intake's written-entry flags) is now caught, survivors 6, 15, 22, 27 and 91,
        102, 103 stay; 34 minutes
+   * - function-10
+     - 5ce94fd (both new ``starvation`` cases; the pool stall case only with its plusarg)
+     - the sign-off command's lock, design and bench checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: bench 16 of 16, 63.28 bytes a cycle, first write after 15 cycles
 Records: whole-4.rst (and runs/signoff.csv, which its --record generated), flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
