@@ -22,6 +22,8 @@ module cursor
   output logic          data_emptied,     // the data entry is used up after this lane
   output logic          meta_emptied,
   output logic          transfer_ended,   // the transfer's last entry was used up in this lane
+  output logic          data_wanted,      // the lane waits for an item of the data list
+  output logic          meta_wanted,      // the lane waits for a metadata item alone
 
   // GUARD UNIT STATE FOR RESUMED BLOCKS
   input  logic [15:0]   guard_loop_state,
@@ -472,6 +474,9 @@ module cursor
 
     stall = data_waits | wait_meta;
   end
+
+  assign data_wanted = data_waits;
+  assign meta_wanted = wait_meta & ~data_waits;
 
   // NEXT STATE
   // A waiting lane that takes a context stores it; nothing else of that lane is done yet.

@@ -29,6 +29,8 @@ module descriptor_pool
   input  logic          cursor_data_empty,  // the cursor stage used up its data entry
   input  logic          cursor_meta_empty,
   input  logic          transfer_ended,     // the cursor stage ended the connection's transfer
+  input  logic          data_wanted,        // the lane at the cursor stage waits for an item of the list
+  input  logic          meta_wanted,
 
   // CONNECTIONS WHOSE WORDS THE PIPELINE OWNS
   input  logic [6:0]    busy_index [8],
@@ -799,6 +801,10 @@ module descriptor_pool
   logic             prefetch_room;
   logic             spare_room;
   logic             wait_room;
+  logic             last_room;
+  logic             lane_data_wait;
+  logic             lane_meta_wait;
+  logic             lane_need;              // the waiting lane needs the candidate's next item
   logic             candidate_release;
   logic             release_pending;
   logic [SLOTS-1:0] release_slot;
@@ -817,6 +823,17 @@ module descriptor_pool
     prefetch_room <= free_count[ROOM_W];
     spare_room <= free_count[3];
     wait_room <= free_count[4];
+    last_room <= free_count[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_data_wait <= 1'b0;
+      lane_meta_wait <= 1'b0;
+    end else begin
+      lane_data_wait <= data_wanted;
+      lane_meta_wait <= meta_wanted;
+    end
   end
 
   always_comb begin
@@ -854,12 +871,18 @@ module descriptor_pool
     candidate_release = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
                       & credit_at_candidate & ~prefetch_room & ~is_busy(candidate_key, 8'hFF)
                       & (|(held_slots & ~slot_full));
+    // The list whose item the lane at the cursor stage waits for may reserve the last free
+    // slot, also with its cursor word empty. Items sent against given-back credits can take
+    // every other slot, and the lane's item needs one to land, since a connection in the
+    // pipeline is not filled.
+    lane_need = (candidate_key == pipe_index) & (candidate_meta ? lane_meta_wait : lane_data_wait)
+              & ~held_in_slots[1] & last_room;
     candidate_grant = 1'b0;
     candidate_reserve = 1'b0;
     if (candidate_open) begin
-      if (held_none) begin
+      if (held_none && !lane_need) begin
         candidate_grant = 1'b1;
-      end else if (held_under && candidate_reservable) begin
+      end else if (held_under && (candidate_reservable || lane_need)) begin
         candidate_grant = 1'b1;
         candidate_reserve = 1'b1;
       end

@@ -526,6 +526,8 @@ module engine
   logic        cursor_data_empty;
   logic        cursor_meta_empty;
   logic        transfer_ended;
+  logic        cursor_wants_data;
+  logic        cursor_wants_meta;
   logic [15:0] guard_state;
   logic [3:0]  guard_deficit;
 
@@ -583,6 +585,8 @@ module engine
     .data_emptied           (cursor_data_empty),
     .meta_emptied           (cursor_meta_empty),
     .transfer_ended         (transfer_ended),
+    .data_wanted            (cursor_wants_data),
+    .meta_wanted            (cursor_wants_meta),
     .guard_loop_state       (guard_state),
     .downstream_stall       (pipe_stall),
     .stall                  (cursor_stall),
@@ -1314,6 +1318,8 @@ module engine
     .cursor_data_empty (cursor_data_empty),
     .cursor_meta_empty (cursor_meta_empty),
     .transfer_ended    (transfer_ended),
+    .data_wanted       (cursor_wants_data),
+    .meta_wanted       (cursor_wants_meta),
     .busy_index        (busy_index),
     .busy_valid        (busy_valid_set),
     .fill_stop         (fill_stop),

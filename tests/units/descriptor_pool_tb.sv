@@ -29,6 +29,8 @@ module descriptor_pool_tb;
   logic          cursor_data_empty;
   logic          cursor_meta_empty;
   logic          transfer_ended;
+  logic          data_wanted = 1'b0;
+  logic          meta_wanted = 1'b0;
   logic [6:0]    busy_index [8];
   logic [7:0]    busy_valid;
   logic [7:0]    fill_stop;
