@@ -196,6 +196,15 @@ in a free slot like an unreserved arrival. Without this, reservations taken past
 by running connections, and those of fatal connections that wait for their clear, kept the
 free slots that the open run needs, and the descriptor port stalled for every engine.
 
+A given-back credit has no place behind it, so the items sent against such credits can take
+every free slot. A running connection whose lane then needs its next entry would find none:
+its cursor word still holds the entry that runs out, and it reserves only while three slots
+are free. The cursor stage therefore tells the pool which list its waiting lane needs an
+item of, and that list may reserve the last free slot. This holds also when its cursor word
+is empty, because a connection in the pipeline is not filled and its item must land in a
+slot. The item is then admitted on its reservation. The lane can still wait for good if its
+item is queued behind items of given-back credits that find no free slot at all.
+
 The intake admits an item whose list holds a reserved slot without free room, since its
 place is already set aside. Without this, an unreserved item that took the last free
 places could keep a reserved one out of the pool for good.
@@ -362,7 +371,7 @@ The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
 
-Since the freeze, four changes have been made. The first, in commit dc35eec, is for three
+Since the freeze, five changes have been made. The first, in commit dc35eec, is for three
 failing cases of the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
 (``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
 descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
@@ -378,4 +387,7 @@ room); and the items of a fatal connection are dropped (they held slots until th
 and stalled a healthy connection). The fourth keeps the guard that a run started from in
 the cursor state, because a block resumed after a cut header could reach its data after
 the next start's residue word had been taken, and seeded its guard from another
-connection (the resume cases of ``splits``).
+connection (the resume cases of ``splits``). The fifth lets the list that the waiting lane
+needs reserve the last free pool slot, because items sent against given-back reservations
+filled the pool while idle connections streamed, and the first of them waited for its last
+entry for good (``starvation +pool_stall_case``).
