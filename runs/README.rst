@@ -835,6 +835,56 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - pass: bench 16 of 16, 63.28 bytes a cycle, first write after 15 cycles
-Records: whole-4.rst (and runs/signoff.csv, which its --record generated), flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+   * - flow-15
+     - 5cf167f (the pool change of 4fbc251), merged unchanged in design inputs as ff68cd1
+     - synthesis to GDS, eight threads, 20 minutes
+     - +2.6 (flow's extraction, final); +10.3 placed
+     - 
+     - +8.9
+     - 0
+     - 0 routing violations
+     - 188,211 cells and 44,337 registers after synthesis; 24,034 hold buffers; 72.9% of
+       the core (runs/flow-15.rst)
+   * - eq-15
+     - the routed netlist of flow-15
+     - ``make equivalence-final``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - EQUIVALENT, scan_en held at 0
+   * - checks-15
+     - the routed layout of flow-15
+     - the floorplan and scan target script
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass, 0 failed checks; 16 chains, chain 15 ends on the ring reset synchronizer's
+       second stage
+   * - mutants-11
+     - 5cf167f, RTL with the pool change
+     - the sign-off command's mutants check alone (``--only mutants``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: 26 of 30 caught (86.7%), 17 of 20 control (85%), the same survivors as
+       mutants-10; 37 minutes
+   * - whole-5
+     - c77e1bb, the routed layout of flow-15
+     - a whole sign-off run with --record (``make signoff SIGNOFF_FLAGS=--record``, four
+       checks at a time), started at 18:27 UTC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - running
+
+Records: whole-4.rst (and runs/signoff.csv, which its --record generated), flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
