@@ -2977,6 +2977,118 @@ module buckram_dix_tb;
     end_pool_case(engine, 6000, "reserve limit");
   endtask
 
+  // The traffic of the first form of the reserved alias case, with three items held back by
+  // the source: the first idle connection's last data entry and the second metadata entries
+  // of the last two idle connections, whose reservations the pool gives back. Once the first
+  // idle connection holds the credit for its entry, the two metadata entries go out two
+  // cycles apart, and the entry right behind the second.
+  task automatic intake_head_case(int engine);
+    connection_plan idle[$];
+    connection_plan keeper = new(engine + ENGINES * 86);
+    connection_plan running = new(engine + ENGINES * 80);
+    connection_plan others[$];
+    transfer_spec spec = new();
+    pdu_fields_t fields = h2c_fields(0, 0);
+    segment pieces[$];
+    string held = "";
+    int wait_count = 0;
+    logic [127:0] last_entry;
+    logic [127:0] held_back[$];
+
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+    max_cycles = cycle + 20000;
+
+    // idle connections, two entries a transfer
+    for (int i = 0; i < 5; i++) begin
+      connection_plan plan = new(engine + ENGINES * (81 + i));
+      repeat (2) begin
+        transfer_spec idle_spec = new();
+        idle_spec.block_size = 512;
+        idle_spec.blocks = 3;
+        idle_spec.entry_bytes = '{1024, 512};
+        plan.add_transfer(idle_spec, hosts, random);
+      end
+      post_item(plan.meta_items[0]);
+      idle.push_back(plan);
+    end
+    wait_descriptors_quiet();
+
+    // a skipped PDU keeps the engine running while the data items go out
+    fields.pdu_type = 8'h04;
+    fields.header_digest = 0;
+    keeper.add_bytes(build_pdu(fields, random.bytes(16384)));
+    cut_segments(keeper.conn, keeper.payload, '{8960}, pieces);
+    queue_segments(pieces);
+    last_entry = idle[0].data_items.pop_back();
+    foreach (idle[i]) foreach (idle[i].data_items[j]) post_item(idle[i].data_items[j]);
+    wait_stream_done(6000);
+    wait_descriptors_quiet();
+    foreach (idle[i]) held = {held, $sformatf(" %0d/%0d", items_sent(idle[i].conn, LIST_DATA),
+                                              credit_of(key_of(idle[i].conn, LIST_META)))};
+    info($sformatf("intake head: data items sent and metadata credits held by five idle connections:%s", held));
+
+    // running connection
+    spec.block_size = 4096;
+    spec.blocks = 16;
+    running.add_transfer(spec, hosts, random);
+    post_plan(running);
+    pieces = {};
+    cut_segments(running.conn, running.payload, '{8960}, pieces);
+    queue_segments(pieces);
+    while ((items_sent(running.conn, LIST_DATA) < 2 || credit_of(key_of(running.conn, LIST_DATA)) < 1 ||
+            items_sent(running.conn, LIST_META) < 1 || credit_of(key_of(running.conn, LIST_META)) < 1) &&
+           wait_count < 600) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    pieces = {};
+    foreach (idle[i]) cut_segments(idle[i].conn, idle[i].payload, '{8960}, pieces);
+    queue_segments(pieces);
+
+    // other engines' connections with the running connection's index
+    for (int e = 1; e < ENGINES; e++) begin
+      connection_plan plan = new((engine + e) % ENGINES + ENGINES * 80);
+      others.push_back(plan);
+    end
+    for (int round = 0; round < 5; round++) begin
+      connection_plan other = others[round % 3];
+      int transfer = round / 3;
+      other.add_simple_transfer(1, 512, 512, hosts, random);
+      post_item(other.data_items[2 * transfer]);
+      post_item(other.data_items[2 * transfer + 1]);
+      post_item(other.meta_items[transfer]);
+      wait_count = 0;
+      while ((items_sent(other.conn, LIST_DATA) < 2 * transfer + 2 || items_sent(other.conn, LIST_META) <= transfer) &&
+             wait_count < 4000) begin
+        wait_cycles(1);
+        wait_count++;
+      end
+      wait_cycles(random.range(2, 6));
+      if (round < 3) post_item(idle[round].meta_items[1]);
+      else held_back.push_back(idle[round].meta_items[1]);
+    end
+    pieces = {};
+    foreach (others[i]) cut_segments(others[i].conn, others[i].payload, '{8960}, pieces);
+    queue_segments(pieces);
+
+    // the held items, once the credit for the last entry is back
+    wait_count = 0;
+    while ((items_sent(idle[0].conn, LIST_DATA) < idle[0].data_items.size() ||
+            credit_of(key_of(idle[0].conn, LIST_DATA)) < 1) && wait_count < 8000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    info($sformatf("intake head: connection %0d holds the credit for its last entry after %0d bytes", idle[0].conn,
+                   bytes_accepted(idle[0].conn)));
+    post_item(held_back[0]);
+    wait_cycles(2);
+    post_item(held_back[1]);
+    post_item(last_entry);
+    end_pool_case(engine, 6000, "intake head");
+  endtask
+
   task automatic run_pool_cases(int engine);
     max_cycles = cycle + 60000;
     context_retry_case(engine);
@@ -2985,6 +3097,7 @@ module buckram_dix_tb;
     fatal_items_case(engine);
     for (int entry = 0; entry < 2; entry++) reserved_alias_case(engine, entry);
     if ($test$plusargs("pool_stall_case")) reserve_limit_case(engine);
+    if ($test$plusargs("intake_head_case")) intake_head_case(engine);
   endtask
 
   // BLOCKS RESUMED BEHIND A HEADER
