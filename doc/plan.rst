@@ -203,7 +203,10 @@ are free. The cursor stage therefore tells the pool which list its waiting lane 
 item of, and that list may reserve the last free slot. This holds also when its cursor word
 is empty, because a connection in the pipeline is not filled and its item must land in a
 slot. The item is then admitted on its reservation. The lane can still wait for good if its
-item is queued behind items of given-back credits that find no free slot at all.
+item is queued behind an item of a given-back credit that the intake does not admit. The
+testbench's intake head case shows this with legal traffic: the intake admits an unreserved
+item only while the pool has room for two, one slot is free, and the reserved item waits
+behind it. This is open.
 
 The intake admits an item whose list holds a reserved slot without free room, since its
 place is already set aside. Without this, an unreserved item that took the last free
