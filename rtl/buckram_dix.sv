@@ -140,6 +140,7 @@ module buckram_dix #(
   logic [127:0]            item_data;
   logic [ENGINES-1:0]      item_write;
   logic [ENGINES-1:0]      item_room;
+  logic [ENGINES-1:0]      item_last_room;
   logic [ENGINES-1:0]      item_pending;
   logic [1:0][31:0]        queued_data;
   logic [ENGINES-1:0][1:0] queued_reserved;
@@ -165,6 +166,7 @@ module buckram_dix #(
     .item_data               (item_data),
     .item_write              (item_write),
     .item_room               (item_room),
+    .item_last_room          (item_last_room),
     .item_pending            (item_pending),
     .queued_data             (queued_data),
     .queued_reserved         (queued_reserved),
@@ -375,6 +377,7 @@ module buckram_dix #(
       .item_write                 (item_write[engine_index]),
       .item_data                  (item_data),
       .item_room                  (item_room[engine_index]),
+      .item_last_room             (item_last_room[engine_index]),
       .queued_data                (queued_data),
       .queued_reserved            (queued_reserved[engine_index]),
       .credit_valid               (credit_valid[engine_index]),

@@ -25,6 +25,7 @@ module descriptor_intake #(
   output logic [127:0]            item_data,
   output logic [ENGINES-1:0]      item_write,
   input  logic [ENGINES-1:0]      item_room,        // room for two more items
+  input  logic [ENGINES-1:0]      item_last_room,   // room for one, with no other item on its way
   output logic [ENGINES-1:0]      item_pending,     // gate look-ahead
   output logic [1:0][31:0]        queued_data,      // bits [127:96] of each queue entry
   input  logic [ENGINES-1:0][1:0] queued_reserved,  // the entry's list holds a reserved slot
@@ -133,6 +134,7 @@ module descriptor_intake #(
   logic                    engine_room;
   logic                    head_settled;
   logic [ENGINES-1:0]      head_reserved;
+  logic [ENGINES-1:0]      head_last;
 
   assign head_kind = head_data[127:124];
   assign head_conn = head_data[111:96];
@@ -167,10 +169,11 @@ module descriptor_intake #(
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       head_reserved[e] = queued_reserved[e][read_pointer] & head_settled & ~item_write[e];
+      head_last[e] = item_last_room[e] & ~item_write[e];
     end
   end
 
-  assign engine_room = (head_kind == KIND_CLEAR) | (|(head_engine & (item_room | head_reserved)));
+  assign engine_room = (head_kind == KIND_CLEAR) | (|(head_engine & (item_room | head_reserved | head_last)));
 
   // HEAD ACTION
   // Checks run in this order: kind and connection range, engine lock, length.

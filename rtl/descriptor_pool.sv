@@ -14,6 +14,7 @@ module descriptor_pool
   input  logic          item_write,
   input  logic [127:0]  item_data,
   output logic          item_room,
+  output logic          item_last_room,     // the last free slot, while nothing else is on its way
   input  logic [1:0][31:0] queued_data,     // bits [127:96] of the intake's two entries
   output logic [1:0]    queued_reserved,    // the entry's list holds a reserved slot
 
@@ -995,6 +996,12 @@ module descriptor_pool
     arrival_rank = fill_go ? rank_of(at_least(arrival_after_fill)) : rank_of(at_least(arrival_ahead));
   end
 
+`ifndef SYNTHESIS
+  // a landing item finds its reserved slot or a free one
+  assert property (@(posedge clk) disable iff (reset) arrival_land |-> (|arrival_reserved) || (|first_free))
+    else $error("item of list %0d, index %0d, landed with no slot", arrival_meta, arrival_index);
+`endif
+
   // ROOM FOR ONE MORE UNRESERVED ARRIVAL AFTER THE ONE IN FLIGHT
   // Taken from a low bound of the next cycle's free count: an arrival and a reservation never
   // fall in the same cycle, so the count drops by one a cycle at most.
@@ -1187,6 +1194,27 @@ module descriptor_pool
   always_ff @(posedge clk) begin
     slots_changed <= reset | arrival_land | (credit_push & grant_reserve) | (|slot_freed);
   end
+
+  // LAST FREE SLOT FOR THE INTAKE'S HEAD
+  // An unreserved item may take the last free slot while the lane at the cursor stage waits
+  // for a list that holds a slot, because the lane's item may be queued behind it in the
+  // intake and the lane holds the engine. Nothing else may take a slot before the item lands:
+  // none is taken in the cycle of the answer, the answer is withheld while a reserving grant
+  // is pending, and the intake withholds it while an item is on its way.
+  logic lane_data_held;
+  logic lane_meta_held;
+  logic lane_served;
+  logic room_last;
+
+  assign lane_data_held = |(consume_match & ~slot_meta);
+  assign lane_meta_held = |(consume_match & slot_meta);
+  assign lane_served = (lane_data_wait & lane_data_held) | (lane_meta_wait & lane_meta_held);
+
+  always_ff @(posedge clk) begin
+    room_last <= ~reset & lane_served & (room_taken ? free_count[2] : free_count[1]);
+  end
+
+  assign item_last_room = room_last & ~grant_reserve;
 
   // CURSOR STAGE EVENT REGISTERS
   always_ff @(posedge clk) begin

@@ -21,6 +21,7 @@ module engine
   input  logic               item_write,
   input  logic [127:0]       item_data,
   output logic               item_room,
+  output logic               item_last_room,
   input  logic [1:0][31:0]   queued_data,
   output logic [1:0]         queued_reserved,
 
@@ -1305,6 +1306,7 @@ module engine
     .item_write        (item_write),
     .item_data         (item_data),
     .item_room         (item_room),
+    .item_last_room    (item_last_room),
     .queued_data       (queued_data),
     .queued_reserved   (queued_reserved),
     .lookup_index      (run_open ? run_index : head_index),

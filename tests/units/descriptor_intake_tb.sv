@@ -38,6 +38,7 @@ module descriptor_intake_tb #(
   logic [127:0]            item_data;
   logic [ENGINES-1:0]      item_write;
   logic [ENGINES-1:0]      item_room;
+  logic [ENGINES-1:0]      item_last_room = '0;
   logic [ENGINES-1:0]      item_pending;
   logic [1:0][31:0]        queued_data;
   logic [ENGINES-1:0][1:0] queued_reserved = '0;
