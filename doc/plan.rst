@@ -202,11 +202,20 @@ its cursor word still holds the entry that runs out, and it reserves only while 
 are free. The cursor stage therefore tells the pool which list its waiting lane needs an
 item of, and that list may reserve the last free slot. This holds also when its cursor word
 is empty, because a connection in the pipeline is not filled and its item must land in a
-slot. The item is then admitted on its reservation. The lane can still wait for good if its
-item is queued behind an item of a given-back credit that the intake does not admit. The
-testbench's intake head case shows this with legal traffic: the intake admits an unreserved
-item only while the pool has room for two, one slot is free, and the reserved item waits
-behind it. This is open.
+slot. The item is then admitted on its reservation.
+
+The lane's item can also be queued in the intake behind an item of a given-back credit,
+which the intake admits only while the pool has room for two. With one slot free the lane
+then held the engine for good (the testbench's intake head case). So while the lane waits
+for a list that already holds a slot, the pool lets an unreserved item take the last free
+slot, and the lane's item follows on its reservation. The pool offers that slot only when
+nothing else can take a slot before the item lands. No item or reservation takes a slot in
+the cycle in which the offer is made, no reservation is made between its use and the item's
+landing, and the intake holds the offer back while another item is on its way to the
+engine. A lane whose list holds no slot keeps the last slot for its own reservation. A
+stall is still possible if that reservation takes the last slot while an unreserved item
+waits at the intake head in front of the lane's item, and no fill, drop or give-back frees
+a slot.
 
 The intake admits an item whose list holds a reserved slot without free room, since its
 place is already set aside. Without this, an unreserved item that took the last free
@@ -374,7 +383,7 @@ The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
 
-Since the freeze, five changes have been made. The first, in commit dc35eec, is for three
+Since the freeze, six changes have been made. The first, in commit dc35eec, is for three
 failing cases of the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
 (``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
 descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
@@ -393,4 +402,7 @@ the next start's residue word had been taken, and seeded its guard from another
 connection (the resume cases of ``splits``). The fifth lets the list that the waiting lane
 needs reserve the last free pool slot, because items sent against given-back reservations
 filled the pool while idle connections streamed, and the first of them waited for its last
-entry for good (``starvation +pool_stall_case``).
+entry for good (``starvation +pool_stall_case``). The sixth lets an unreserved item take the
+last free slot while the waiting lane's list holds a slot, because such an item at the
+intake head kept the lane's reserved item out and the lane held the engine for good
+(``starvation +intake_head_case``).
