@@ -212,10 +212,12 @@ slot, and the lane's item follows on its reservation. The pool offers that slot 
 nothing else can take a slot before the item lands. No item or reservation takes a slot in
 the cycle in which the offer is made, no reservation is made between its use and the item's
 landing, and the intake holds the offer back while another item is on its way to the
-engine. A lane whose list holds no slot keeps the last slot for its own reservation. A
-stall is still possible if that reservation takes the last slot while an unreserved item
-waits at the intake head in front of the lane's item, and no fill, drop or give-back frees
-a slot.
+engine. While no lane waits, or the lane's list holds no slot, no offer is made and the
+rule of room for two applies, which leaves the last slot to the lane's reservation. A stall
+is still possible if that reservation takes the last slot while an unreserved item waits at
+the intake head in front of the lane's item, and no fill, drop or give-back frees a slot.
+The same holds while the lane waits for an item that was itself sent against a given-back
+credit, which needs room for two.
 
 The intake admits an item whose list holds a reserved slot without free room, since its
 place is already set aside. Without this, an unreserved item that took the last free
