@@ -59,4 +59,7 @@ pool or intake path is among the twenty worst.
 
 On flow-16, the routed netlist is proved equal to the RTL with scan held off (``make
 equivalence-final``, EQUIVALENT) and the floorplan and scan target script passes on the
-routed layout (0 failed checks, 16 chains). No whole sign-off run has been made on flow-16.
+routed layout (0 failed checks, 16 chains). The sign-off command's mutants check alone on
+this commit (mutants-12, three at a time, 36 minutes) passes with 26 of 30 caught (86.7%)
+and 17 of 20 control (85%), the same survivors as mutants-11. No whole sign-off run has
+been made on flow-16.
