@@ -884,6 +884,16 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - running
+   * - function-11
+     - 0732a55 (the intake head case, run only with its plusarg)
+     - the sign-off command's lock, design and bench checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: bench 16 of 16, the twelve runs 20.6 s together; the intake head case itself
+       stops on seeds 1 to 4 (listed in signoff/pending)
 
 Records: whole-4.rst (and runs/signoff.csv, which its --record generated), flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
