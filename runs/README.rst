@@ -864,6 +864,15 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - pass, 0 failed checks; 16 chains, chain 15 ends on the ring reset synchronizer's
        second stage
+   * - shift-15
+     - the routed netlist of flow-15
+     - ``make scan-shift`` on the routed netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: 16 chains of 2,771 or 2,772 flops, 514 bits shifted through each and matched
    * - mutants-11
      - 5cf167f, RTL with the pool change
      - the sign-off command's mutants check alone (``--only mutants``)
@@ -877,13 +886,14 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
    * - whole-5
      - c77e1bb, the routed layout of flow-15
      - a whole sign-off run with --record (``make signoff SIGNOFF_FLAGS=--record``, four
-       checks at a time), started at 18:27 UTC
+       checks at a time), started at 18:25 UTC
+     - +7.5 (sign-off, both modes, SS, TT and FF)
      - 
+     - +8.2
      - 
-     - 
-     - 
-     - 
-     - running
+     - 0
+     - ended 22:37 UTC: SIGNOFF PASS, 28 checks pass, none fails; record writes
+       runs/signoff.csv; every project script passes (runs/whole-5.rst)
    * - function-11
      - 0732a55 (the intake head case, run only with its plusarg)
      - the sign-off command's lock, design and bench checks
@@ -895,6 +905,6 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - pass: bench 16 of 16, the twelve runs 20.6 s together; the intake head case itself
        stops on seeds 1 to 4 (listed in signoff/pending)
 
-Records: whole-4.rst (and runs/signoff.csv, which its --record generated), flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
