@@ -913,8 +913,8 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - pass: 23 steps, 0 failed, 1,866 s; the function checks (design, bench, coverage,
-       mutants 26 of 30 and 17 of 20) took 1,611 s beside the unit benches and the flow; lock
-       is not applicable in a clone placed apart from the specification's lock
+       mutants 26 of 30 and 17 of 20) took 1,611 s beside the unit benches and the flow; the
+       lock check found nothing to compare in that clone and reported not applicable
 
 Records: whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
