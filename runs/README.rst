@@ -915,7 +915,65 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - pass: 23 steps, 0 failed, 1,866 s; the function checks (design, bench, coverage,
        mutants 26 of 30 and 17 of 20) took 1,611 s beside the unit benches and the flow; the
        lock check found nothing to compare in that clone and reported not applicable
+   * - function-12
+     - 30e607b (the last-slot change of f93320f)
+     - the sign-off command's lock, design and bench checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: bench 16 of 16, 18.8 s for the three checks; the intake head case, run with its
+       plusarg, passes on seeds 1 to 4 (tb/README.rst)
+   * - flow-16
+     - 30e607b (the last-slot change of f93320f), merged unchanged in design inputs as 2f93a51
+     - synthesis to GDS, four threads for synthesis, eight for the layout stages (12 minutes)
+     - +5.1 (flow's extraction, final); +0.9 placed
+     - 
+     - +12.5
+     - 0
+     - 0 routing violations
+     - 187,227 cells and 44,341 registers after synthesis; 22,883 hold buffers; 73.4% of
+       the core (runs/flow-16.rst)
+   * - eq-16
+     - the routed netlist of flow-16
+     - ``make equivalence-final``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - EQUIVALENT, scan_en held at 0
+   * - checks-16
+     - the routed layout of flow-16
+     - the floorplan and scan target script
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass, 0 failed checks, 16 chains
+   * - mutants-12
+     - 30e607b
+     - the sign-off command's mutants check alone (``--only mutants``), three at a time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: 26 of 30 caught (86.7%), 17 of 20 control (85%), the same survivors as
+       mutants-11; 36 minutes
+   * - whole-6
+     - 2f93a51, the routed layout of flow-16
+     - a whole sign-off run with --record (``make signoff SIGNOFF_FLAGS=--record``, four
+       checks at a time), started at 23:57 UTC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - running when this row was written; no result yet
 
-Records: whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
