@@ -3089,6 +3089,178 @@ module buckram_dix_tb;
     end_pool_case(engine, 6000, "intake head");
   endtask
 
+  // The traffic of the intake head case up to the other engines' items. The source keeps
+  // back the first idle connection's last data entry and the second metadata entries of the
+  // idle connections marked in held. Those marked in early go out one round ahead.
+  task automatic given_back_traffic(input int engine, input bit [4:0] held, input bit [4:0] early,
+                                    input string what, ref connection_plan idle[$],
+                                    ref connection_plan running, ref logic [127:0] last_entry);
+    connection_plan keeper = new(engine + ENGINES * 86);
+    connection_plan others[$];
+    transfer_spec spec = new();
+    pdu_fields_t fields = h2c_fields(0, 0);
+    segment pieces[$];
+    string held_text = "";
+    int wait_count = 0;
+
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+    max_cycles = cycle + 20000;
+
+    // idle connections, two entries a transfer
+    for (int i = 0; i < 5; i++) begin
+      connection_plan plan = new(engine + ENGINES * (81 + i));
+      repeat (2) begin
+        transfer_spec idle_spec = new();
+        idle_spec.block_size = 512;
+        idle_spec.blocks = 3;
+        idle_spec.entry_bytes = '{1024, 512};
+        plan.add_transfer(idle_spec, hosts, random);
+      end
+      post_item(plan.meta_items[0]);
+      idle.push_back(plan);
+    end
+    wait_descriptors_quiet();
+
+    // a skipped PDU keeps the engine running while the data items go out
+    fields.pdu_type = 8'h04;
+    fields.header_digest = 0;
+    keeper.add_bytes(build_pdu(fields, random.bytes(16384)));
+    cut_segments(keeper.conn, keeper.payload, '{8960}, pieces);
+    queue_segments(pieces);
+    last_entry = idle[0].data_items.pop_back();
+    foreach (idle[i]) foreach (idle[i].data_items[j]) post_item(idle[i].data_items[j]);
+    wait_stream_done(6000);
+    wait_descriptors_quiet();
+    foreach (idle[i]) held_text = {held_text, $sformatf(" %0d/%0d", items_sent(idle[i].conn, LIST_DATA),
+                                                        credit_of(key_of(idle[i].conn, LIST_META)))};
+    info($sformatf("%s: data items sent and metadata credits held by five idle connections:%s", what, held_text));
+
+    // running connection
+    running = new(engine + ENGINES * 80);
+    spec.block_size = 4096;
+    spec.blocks = 16;
+    running.add_transfer(spec, hosts, random);
+    post_plan(running);
+    pieces = {};
+    cut_segments(running.conn, running.payload, '{8960}, pieces);
+    queue_segments(pieces);
+    while ((items_sent(running.conn, LIST_DATA) < 2 || credit_of(key_of(running.conn, LIST_DATA)) < 1 ||
+            items_sent(running.conn, LIST_META) < 1 || credit_of(key_of(running.conn, LIST_META)) < 1) &&
+           wait_count < 600) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    pieces = {};
+    foreach (idle[i]) cut_segments(idle[i].conn, idle[i].payload, '{8960}, pieces);
+    queue_segments(pieces);
+
+    // other engines' connections with the running connection's index
+    for (int e = 1; e < ENGINES; e++) begin
+      connection_plan plan = new((engine + e) % ENGINES + ENGINES * 80);
+      others.push_back(plan);
+    end
+    for (int round = 0; round < 5; round++) begin
+      connection_plan other = others[round % 3];
+      int transfer = round / 3;
+      other.add_simple_transfer(1, 512, 512, hosts, random);
+      post_item(other.data_items[2 * transfer]);
+      post_item(other.data_items[2 * transfer + 1]);
+      post_item(other.meta_items[transfer]);
+      wait_count = 0;
+      while ((items_sent(other.conn, LIST_DATA) < 2 * transfer + 2 || items_sent(other.conn, LIST_META) <= transfer) &&
+             wait_count < 4000) begin
+        wait_cycles(1);
+        wait_count++;
+      end
+      wait_cycles(random.range(2, 6));
+      if (!held[round]) post_item(idle[round].meta_items[1]);
+      if (round < 4 && early[round + 1]) post_item(idle[round + 1].meta_items[1]);
+    end
+    pieces = {};
+    foreach (others[i]) cut_segments(others[i].conn, others[i].payload, '{8960}, pieces);
+    queue_segments(pieces);
+  endtask
+
+  // Until the source holds a credit for the list with the given number of its items sent
+  task automatic wait_list_credit(int conn, int list, int items, int timeout);
+    int wait_count = 0;
+    while ((items_sent(conn, list) < items || credit_of(key_of(conn, list)) < 1) && wait_count < timeout) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+  endtask
+
+  // The waiting lane's list reserves the last free slot. The fourth idle connection's
+  // metadata entry goes out right behind the third's, and the fifth's once the first idle
+  // connection holds a metadata credit again. Once the credit for the first idle
+  // connection's last entry is back, the running connection's next context goes out just
+  // ahead of that entry. The running connection's reserved slots were given back when its
+  // transfer ended.
+  task automatic last_reserve_case(int engine);
+    connection_plan idle[$];
+    connection_plan running;
+    logic [127:0] last_entry;
+    segment pieces[$];
+    byte_queue_t added;
+    int context_index;
+    int payload_start;
+
+    given_back_traffic(engine, 5'b11000, 5'b01000, "last reserve", idle, running, last_entry);
+    context_index = running.data_items.size();
+    payload_start = running.payload.size();
+    running.add_simple_transfer(1, 512, 512, hosts, random);
+
+    wait_list_credit(idle[0].conn, LIST_META, 2, 8000);
+    info($sformatf("last reserve: connection %0d holds a metadata credit after %0d bytes", idle[0].conn,
+                   bytes_accepted(idle[0].conn)));
+    post_item(idle[4].meta_items[1]);
+
+    wait_list_credit(idle[0].conn, LIST_DATA, idle[0].data_items.size(), 8000);
+    info($sformatf("last reserve: connection %0d holds the credit for its last entry after %0d bytes", idle[0].conn,
+                   bytes_accepted(idle[0].conn)));
+    post_item(running.data_items[context_index]);
+    post_item(last_entry);
+
+    // the rest of the running connection's next transfer
+    for (int i = context_index + 1; i < running.data_items.size(); i++) post_item(running.data_items[i]);
+    post_item(running.meta_items[running.meta_items.size() - 1]);
+    for (int i = payload_start; i < running.payload.size(); i++) added.push_back(running.payload[i]);
+    cut_segments(running.conn, added, '{8960}, pieces);
+    queue_segments(pieces);
+    end_pool_case(engine, 6000, "last reserve");
+  endtask
+
+  // The waiting lane's own item is sent against a given-back credit. The source keeps back
+  // the first idle connection's second metadata entry with those of the last two idle
+  // connections. Once the credit for the first idle connection's last entry is back, the
+  // last two go out, then the first idle connection's metadata entry and its last entry.
+  // Each of the first two is followed by three cycles after it is accepted, so that the room
+  // answer seen by the next one counts it.
+  task automatic own_unreserved_case(int engine);
+    connection_plan idle[$];
+    connection_plan running;
+    logic [127:0] last_entry;
+    int order[3] = '{3, 4, 0};
+
+    given_back_traffic(engine, 5'b11001, 5'b00000, "own unreserved", idle, running, last_entry);
+    wait_list_credit(idle[0].conn, LIST_DATA, idle[0].data_items.size(), 8000);
+    info($sformatf("own unreserved: connection %0d holds the credit for its last entry after %0d bytes", idle[0].conn,
+                   bytes_accepted(idle[0].conn)));
+    foreach (order[i]) begin
+      int wait_count = 0;
+      post_item(idle[order[i]].meta_items[1]);
+      while (i < 2 && items_sent(idle[order[i]].conn, LIST_META) < 2 && wait_count < 4000) begin
+        wait_cycles(1);
+        wait_count++;
+      end
+      if (i < 2) wait_cycles(3);
+    end
+    post_item(last_entry);
+    end_pool_case(engine, 6000, "own unreserved");
+  endtask
+
   task automatic run_pool_cases(int engine);
     max_cycles = cycle + 60000;
     context_retry_case(engine);
@@ -3098,6 +3270,8 @@ module buckram_dix_tb;
     for (int entry = 0; entry < 2; entry++) reserved_alias_case(engine, entry);
     if ($test$plusargs("pool_stall_case")) reserve_limit_case(engine);
     if ($test$plusargs("intake_head_case")) intake_head_case(engine);
+    if ($test$plusargs("last_reserve_case")) last_reserve_case(engine);
+    if ($test$plusargs("own_unreserved_case")) own_unreserved_case(engine);
   endtask
 
   // BLOCKS RESUMED BEHIND A HEADER
