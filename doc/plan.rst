@@ -213,11 +213,19 @@ nothing else can take a slot before the item lands. No item or reservation takes
 the cycle in which the offer is made, no reservation is made between its use and the item's
 landing, and the intake holds the offer back while another item is on its way to the
 engine. While no lane waits, or the lane's list holds no slot, no offer is made and the
-rule of room for two applies, which leaves the last slot to the lane's reservation. A stall
-is still possible if that reservation takes the last slot while an unreserved item waits at
-the intake head in front of the lane's item, and no fill, drop or give-back frees a slot.
-The same holds while the lane waits for an item that was itself sent against a given-back
-credit, which needs room for two.
+rule of room for two applies, which leaves the last slot to the lane's reservation.
+
+Two stalls remain, and the testbench reaches both with legal traffic (its last-slot and
+own-unreserved cases, which stop this RTL). In the first, the lane's reservation takes the
+last slot while an unreserved item waits at the intake head in front of the lane's item. In
+the second, the lane waits for an item that was itself sent against a given-back credit,
+which needs room for two while one slot is free. In both, the pool is full of items
+prefetched for connections that wait behind the lane in the engine, so no fill, drop or
+give-back frees a slot. The cause is common to both. Giving back a reservation leaves its
+credit with the source, so the pool can owe more items than it has free slots, and the
+intake is one queue in order for every engine. We expect the fix to count the credits
+that the pool has given back, and to give back a reservation only while every such item
+and one more item for the waiting lane still find a slot. That change is not made yet.
 
 The intake admits an item whose list holds a reserved slot without free room, since its
 place is already set aside. Without this, an unreserved item that took the last free

@@ -963,6 +963,16 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - pass: 26 of 30 caught (86.7%), 17 of 20 control (85%), the same survivors as
        mutants-11; 36 minutes
+   * - function-13
+     - f15cf16 (the last-slot and own-unreserved pool cases, run only with their plusargs)
+     - the sign-off command's lock, design and bench checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: bench 16 of 16, the twelve runs 23.7 s together beside whole-6; the two new
+       cases themselves stop the RTL on seeds 1 to 4 (listed in signoff/pending)
    * - whole-6
      - 2f93a51, the routed layout of flow-16
      - a whole sign-off run with --record (``make signoff SIGNOFF_FLAGS=--record``, four
