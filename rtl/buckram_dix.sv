@@ -143,6 +143,7 @@ module buckram_dix #(
   logic [ENGINES-1:0]      item_last_room;
   logic [ENGINES-1:0]      item_pending;
   logic [1:0][31:0]        queued_data;
+  logic [1:0]              queued_valid;
   logic [ENGINES-1:0][1:0] queued_reserved;
   logic [ENGINES-1:0]      credit_valid;
   logic [ENGINES-1:0][6:0] credit_index;
@@ -169,6 +170,7 @@ module buckram_dix #(
     .item_last_room          (item_last_room),
     .item_pending            (item_pending),
     .queued_data             (queued_data),
+    .queued_valid            (queued_valid),
     .queued_reserved         (queued_reserved),
     .credit_valid            (credit_valid),
     .credit_index            (credit_index),
@@ -379,6 +381,7 @@ module buckram_dix #(
       .item_room                  (item_room[engine_index]),
       .item_last_room             (item_last_room[engine_index]),
       .queued_data                (queued_data),
+      .queued_valid               (queued_valid),
       .queued_reserved            (queued_reserved[engine_index]),
       .credit_valid               (credit_valid[engine_index]),
       .credit_index               (credit_index[engine_index]),

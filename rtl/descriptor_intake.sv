@@ -28,6 +28,7 @@ module descriptor_intake #(
   input  logic [ENGINES-1:0]      item_last_room,   // room for one, with no other item on its way
   output logic [ENGINES-1:0]      item_pending,     // gate look-ahead
   output logic [1:0][31:0]        queued_data,      // bits [127:96] of each queue entry
+  output logic [1:0]              queued_valid,
   input  logic [ENGINES-1:0][1:0] queued_reserved,  // the entry's list holds a reserved slot
 
   // RETURNS FROM THE ENGINES
@@ -117,6 +118,8 @@ module descriptor_intake #(
       queued_data[i] = entry_data[i][127:96];
     end
   end
+
+  assign queued_valid = entry_valid;
 
   // FORMAT CHECKS
   logic [3:0]              head_kind;

@@ -16,6 +16,7 @@ module descriptor_pool
   output logic          item_room,
   output logic          item_last_room,     // the last free slot, while nothing else is on its way
   input  logic [1:0][31:0] queued_data,     // bits [127:96] of the intake's two entries
+  input  logic [1:0]    queued_valid,
   output logic [1:0]    queued_reserved,    // the entry's list holds a reserved slot
 
   // NEXT ITEMS OF THE CONNECTION AT THE PARSER, FOR THE CURSOR STAGE
@@ -287,6 +288,7 @@ module descriptor_pool
   logic             fill_ready_fatal;
   logic             drop_ready;             // the slot looked at last cycle may be dropped
   logic             drop_go;
+  logic             drop_queued;            // an item of the connection under the pointer is queued
   logic             pointer_fatal;
   logic [15:0][7:0] fatal_bits;             // the connection is fatal until its clear
   logic             fill_try;
@@ -367,7 +369,7 @@ module descriptor_pool
                   & ~fill_ready_fatal & ~fill_valid & ~fill_pending & ~pipe_event
                   & ~(clearing & ~clear_parked) & ~(clearing & (clearing_index == fill_ready_index));
   assign fill_steal = fill_try;
-  assign drop_go = drop_ready & (|(fill_ready_slot & slot_used));
+  assign drop_go = drop_ready & ~drop_queued & (|(fill_ready_slot & slot_used));
 
   // READ PORTS
   // The data list has a first and a second read port. A fill or a clear borrows the second
@@ -802,13 +804,9 @@ module descriptor_pool
   logic             prefetch_room;
   logic             spare_room;
   logic             wait_room;
-  logic             last_room;
   logic             lane_data_wait;
   logic             lane_meta_wait;
   logic             lane_need;              // the waiting lane needs the candidate's next item
-  logic             candidate_release;
-  logic             release_pending;
-  logic [SLOTS-1:0] release_slot;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -824,7 +822,6 @@ module descriptor_pool
     prefetch_room <= free_count[ROOM_W];
     spare_room <= free_count[3];
     wait_room <= free_count[4];
-    last_room <= free_count[1];
   end
 
   always_ff @(posedge clk) begin
@@ -864,28 +861,22 @@ module descriptor_pool
                          | (is_busy(candidate_key, WAITING) & wait_room);
     candidate_open = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
                    & ~credit_at_candidate & ~fatal_at_candidate;
-    // While the prefetch limit is reached, the unused reservation of a list whose connection
-    // is out of the pipeline is given back. Such a reservation was often taken past the limit
-    // while the connection ran, and one left behind by a connection that moved on or turned
-    // fatal would keep a slot that the next run needs. The credit stays with the source, and
-    // its item lands in a free slot like any unreserved arrival.
-    candidate_release = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
-                      & credit_at_candidate & ~prefetch_room & ~is_busy(candidate_key, 8'hFF)
-                      & (|(held_slots & ~slot_full));
-    // The list whose item the lane at the cursor stage waits for may reserve the last free
-    // slot, also with its cursor word empty. Items sent against given-back credits can take
-    // every other slot, and the lane's item needs one to land, since a connection in the
-    // pipeline is not filled.
+    // The list whose item the lane at the cursor stage waits for gets its credit without a
+    // reservation when no slot can be reserved. The item then lands in the last free slot:
+    // every other slot is reserved ahead or holds an item of the lane's connection, and a
+    // reservation here could leave an unreserved item at the intake head with no slot.
     lane_need = (candidate_key == pipe_index) & (candidate_meta ? lane_meta_wait : lane_data_wait)
-              & ~held_in_slots[1] & last_room;
+              & ~held_in_slots[1];
     candidate_grant = 1'b0;
     candidate_reserve = 1'b0;
     if (candidate_open) begin
-      if (held_none && !lane_need) begin
+      if (held_none) begin
         candidate_grant = 1'b1;
-      end else if (held_under && (candidate_reservable || lane_need)) begin
+      end else if (held_under && candidate_reservable) begin
         candidate_grant = 1'b1;
         candidate_reserve = 1'b1;
+      end else if (lane_need) begin
+        candidate_grant = 1'b1;
       end
     end
   end
@@ -898,15 +889,6 @@ module descriptor_pool
     end else begin
       grant_pending <= candidate_grant;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      release_pending <= 1'b0;
-    end else begin
-      release_pending <= candidate_release;
-    end
-    release_slot <= held_slots & ~slot_full;
   end
 
   always_ff @(posedge clk) begin
@@ -1015,11 +997,12 @@ module descriptor_pool
 
   // RESERVED SLOTS OF THE QUEUED ITEMS
   // The intake lets in an item whose list holds a reserved slot without room. The answer is
-  // withheld for a cycle after an item lands or a reservation is given back or dropped, since
-  // a grant may then take the last free slot before the item arrives.
+  // withheld for a cycle after an item lands or a reservation is dropped, since a grant may
+  // then take the last free slot before the item arrives.
   logic [1:0][7:0] queued_key;
   logic [1:0]      queued_listed;           // an entry or a context
   logic [1:0]      queued_found;
+  logic            pipe_queued;             // an item of the connection at the cursor stage is queued
 
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
@@ -1038,7 +1021,25 @@ module descriptor_pool
     if (reset) begin
       queued_reserved <= '0;
     end else begin
-      queued_reserved <= queued_found & queued_listed & {2{~item_write & ~release_pending & ~drop_go}};
+      queued_reserved <= queued_found & queued_listed & {2{~item_write & ~drop_go}};
+    end
+  end
+
+  // A reservation is kept while an item of its connection waits in the intake, which may
+  // have let it in on that reservation. The entries are compared a cycle ahead, with the
+  // index of the next pipeline event and the connection under the fill pointer.
+  always_ff @(posedge clk) begin
+    pipe_queued <= 1'b0;
+    drop_queued <= 1'b0;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (queued_valid[entry] && queued_listed[entry]) begin
+        if (queued_key[entry][6:0] == consume_index) begin
+          pipe_queued <= 1'b1;
+        end
+        if (queued_key[entry][6:0] == pointer_index) begin
+          drop_queued <= 1'b1;
+        end
+      end
     end
   end
 
@@ -1115,9 +1116,8 @@ module descriptor_pool
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_freed[slot] = (pipe_data_take & pipe_data_slot[slot]) | (pipe_meta_take & pipe_meta_slot[slot])
                        | (fill_go & fill_slot[slot]) | (drop_go & fill_ready_slot[slot])
-                       | (release_pending & release_slot[slot] & ~slot_full[slot])
                        | (clear_done & clear_match[slot])
-                       | (consume_match[slot] & ~slot_full[slot]
+                       | (consume_match[slot] & ~slot_full[slot] & ~pipe_queued
                           & (slot_meta[slot] ? (pipe_meta_clear & ~meta_left) : (pipe_data_clear & ~data_left)));
       rank_down[slot] = slot_full[slot] & (slot_rank[slot] != 2'd0)
                       & ((consume_match[slot] & (slot_meta[slot] ? pipe_meta_take : pipe_data_take))
@@ -1196,22 +1196,13 @@ module descriptor_pool
   end
 
   // LAST FREE SLOT FOR THE INTAKE'S HEAD
-  // An unreserved item may take the last free slot while the lane at the cursor stage waits
-  // for a list that holds a slot, because the lane's item may be queued behind it in the
-  // intake and the lane holds the engine. Nothing else may take a slot before the item lands:
-  // none is taken in the cycle of the answer, the answer is withheld while a reserving grant
-  // is pending, and the intake withholds it while an item is on its way.
-  logic lane_data_held;
-  logic lane_meta_held;
-  logic lane_served;
+  // An unreserved item may take the last free slot when nothing else can take a slot before
+  // it lands: none is taken in the cycle of the answer, the answer is withheld while a
+  // reserving grant is pending, and the intake withholds it while an item is on its way.
   logic room_last;
 
-  assign lane_data_held = |(consume_match & ~slot_meta);
-  assign lane_meta_held = |(consume_match & slot_meta);
-  assign lane_served = (lane_data_wait & lane_data_held) | (lane_meta_wait & lane_meta_held);
-
   always_ff @(posedge clk) begin
-    room_last <= ~reset & lane_served & (room_taken ? free_count[2] : free_count[1]);
+    room_last <= ~reset & (room_taken ? free_count[2] : free_count[1]);
   end
 
   assign item_last_room = room_last & ~grant_reserve;

@@ -23,6 +23,7 @@ module engine
   output logic               item_room,
   output logic               item_last_room,
   input  logic [1:0][31:0]   queued_data,
+  input  logic [1:0]         queued_valid,
   output logic [1:0]         queued_reserved,
 
   // CREDITS AND EVENTS
@@ -1308,6 +1309,7 @@ module engine
     .item_room         (item_room),
     .item_last_room    (item_last_room),
     .queued_data       (queued_data),
+    .queued_valid      (queued_valid),
     .queued_reserved   (queued_reserved),
     .lookup_index      (run_open ? run_index : head_index),
     .data_item_valid   (data_item_valid),

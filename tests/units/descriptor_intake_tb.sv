@@ -41,6 +41,7 @@ module descriptor_intake_tb #(
   logic [ENGINES-1:0]      item_last_room = '0;
   logic [ENGINES-1:0]      item_pending;
   logic [1:0][31:0]        queued_data;
+  logic [1:0]              queued_valid;
   logic [ENGINES-1:0][1:0] queued_reserved = '0;
   logic [ENGINES-1:0]      credit_valid;
   logic [ENGINES-1:0][6:0] credit_index;

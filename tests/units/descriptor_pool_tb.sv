@@ -18,6 +18,7 @@ module descriptor_pool_tb;
   logic          item_room;
   logic          item_last_room;
   logic [1:0][31:0] queued_data = '0;
+  logic [1:0]    queued_valid = '0;
   logic [1:0]    queued_reserved;
   logic [6:0]    lookup_index;
   logic          data_item_valid;
