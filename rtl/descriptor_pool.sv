@@ -338,15 +338,16 @@ module descriptor_pool
     end
   end
 
-  // A slot of a fatal connection is dropped, reserved or full, once the connection has left
-  // the pipeline, which may still look its items up.
+  // A slot of a fatal connection is dropped, reserved or full, unless the pipeline owns the
+  // connection's words and may still look its items up. Beats that only wait in the ingress
+  // buffer do not keep its slots, and the drop checks the owners again, as a fill does.
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_ready <= 1'b0;
       drop_ready <= 1'b0;
     end else begin
       fill_ready <= pointer_ready;
-      drop_ready <= pointer_used & pointer_fatal & ~slots_changed & ~is_busy(pointer_index, 8'hFF);
+      drop_ready <= pointer_used & pointer_fatal & ~slots_changed & ~fill_stopped(pointer_index);
     end
   end
 
@@ -369,7 +370,10 @@ module descriptor_pool
                   & ~fill_ready_fatal & ~fill_valid & ~fill_pending & ~pipe_event
                   & ~(clearing & ~clear_parked) & ~(clearing & (clearing_index == fill_ready_index));
   assign fill_steal = fill_try;
-  assign drop_go = drop_ready & ~drop_queued & (|(fill_ready_slot & slot_used));
+
+  always_comb begin
+    drop_go = drop_ready & ~drop_queued & (|(fill_ready_slot & slot_used)) & ~fill_stopped(fill_ready_index);
+  end
 
   // READ PORTS
   // The data list has a first and a second read port. A fill or a clear borrows the second
