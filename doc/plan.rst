@@ -178,8 +178,9 @@ lists, each row on its own gated clock. Credit decisions come from one register 
 arrivals, fills and pipeline events, a walk of the slots and a scan of all 256 lists; a
 grant is decided in one cycle and made in the next.
 
-Every credit is backed by a reserved place when it is returned: the empty cursor word, or a
-reserved pool slot. A list has at most one credit outstanding. When an item arrives and a
+Every credit is backed by a reserved place when it is returned (the empty cursor word or a
+reserved pool slot), except one for the list that the waiting lane needs, described below.
+A list has at most one credit outstanding. When an item arrives and a
 pool slot can be reserved, the credit for the next item goes out at once, so a data list
 holds up to two items ahead of its cursor (the next context and its first entry) and a
 metadata list one. At most 10 of the 14 slots are reserved ahead for lists whose
@@ -187,45 +188,35 @@ connection is not in the pipeline. Beyond that, a running connection may reserve
 three slots are free and a waiting one while four are, so that three stay free: the open
 run may need a metadata and a data item before it can take either, and the intake has two
 items in flight. A reservation is given back when its cursor word empties with
-nothing of that list held. When no slot can be reserved the credit waits until the cursor
-word empties. This keeps a transfer boundary from waiting for the credit loop.
+nothing of that list held, unless an item of the connection waits in the intake, which may
+have let it in on that reservation. When no slot can be reserved the credit waits until the
+cursor word empties. This keeps a transfer boundary from waiting for the credit loop.
 
-While 10 or more slots are used, a list whose connection is not in the pipeline also gives
-back an unused slot reservation. Its credit stays with the source, and its item then lands
-in a free slot like an unreserved arrival. Without this, reservations taken past the limit
-by running connections, and those of fatal connections that wait for their clear, kept the
-free slots that the open run needs, and the descriptor port stalled for every engine.
+Reservations are kept past the prefetch limit. A reservation given back while its list
+still holds an entry leaves a credit whose item must stay in the pool, and such items could
+fill every free slot while the lane at the cursor stage held the engine, with the items
+prefetched for the connections queued behind it. Every reservation leaves at least two
+slots free, so reserved slots and the items that landed in them never number more than 12.
 
-A given-back credit has no place behind it, so the items sent against such credits can take
-every free slot. A running connection whose lane then needs its next entry would find none:
-its cursor word still holds the entry that runs out, and it reserves only while three slots
-are free. The cursor stage therefore tells the pool which list its waiting lane needs an
-item of, and that list may reserve the last free slot. This holds also when its cursor word
-is empty, because a connection in the pipeline is not filled and its item must land in a
-slot. The item is then admitted on its reservation.
+The cursor stage tells the pool which list its waiting lane needs an item of. When that
+list can reserve no slot, its credit goes out without one, and the item lands in a free
+slot. Any unreserved item may take the last free slot when nothing else can take a slot
+before it lands. No item or reservation takes a slot in the cycle in which the offer is
+made, no reservation is made between its use and the item's landing, and the intake holds
+the offer back while another item is on its way to the engine.
 
-The lane's item can also be queued in the intake behind an item of a given-back credit,
-which the intake admits only while the pool has room for two. With one slot free the lane
-then held the engine for good (the testbench's intake head case). So while the lane waits
-for a list that already holds a slot, the pool lets an unreserved item take the last free
-slot, and the lane's item follows on its reservation. The pool offers that slot only when
-nothing else can take a slot before the item lands. No item or reservation takes a slot in
-the cycle in which the offer is made, no reservation is made between its use and the item's
-landing, and the intake holds the offer back while another item is on its way to the
-engine. While no lane waits, or the lane's list holds no slot, no offer is made and the
-rule of room for two applies, which leaves the last slot to the lane's reservation.
-
-Two stalls remain, and the testbench reaches both with legal traffic (its last-slot and
-own-unreserved cases, which stop this RTL). In the first, the lane's reservation takes the
-last slot while an unreserved item waits at the intake head in front of the lane's item. In
-the second, the lane waits for an item that was itself sent against a given-back credit,
-which needs room for two while one slot is free. In both, the pool is full of items
-prefetched for connections that wait behind the lane in the engine, so no fill, drop or
-give-back frees a slot. The cause is common to both. Giving back a reservation leaves its
-credit with the source, so the pool can owe more items than it has free slots, and the
-intake is one queue in order for every engine. We expect the fix to count the credits
-that the pool has given back, and to give back a reservation only while every such item
-and one more item for the waiting lane still find a slot. That change is not made yet.
+These rules keep one invariant. Every credit with the source has a reserved slot, or its
+list holds nothing (empty cursor word, no held item), or it is the waiting lane's list, or
+its connection is fatal. While the lane waits, the close lanes ahead of it leave and its
+own connection is the only one whose words the pipeline owns. The slots that then stay used
+are the 12 at most taken through reservations and one unreserved item of the lane's other
+list, so at least one slot is free or about to be freed. An unreserved item of another
+connection lands there and is filled into its empty cursor word or dropped, and the lane's
+own item lands there or in its reservation. The intake head therefore always moves, and no
+order of items sent against the credits keeps the lane's item out. Earlier forms of the
+pool gave back reservations at the prefetch limit and let the waiting lane's list reserve
+the last free slot, and the testbench stopped them with legal traffic (its last-slot and
+own-unreserved cases).
 
 The intake admits an item whose list holds a reserved slot without free room, since its
 place is already set aside. Without this, an unreserved item that took the last free
@@ -241,7 +232,9 @@ waited for its connection's beats, with a credited item stuck behind them in the
 
 When a run closes on a fatal connection the pool marks the connection fatal. Its held
 items are dropped and their slots freed, items that arrive for it later are dropped at
-once, and its lists get no credit until the clear, which ends the mark.
+once, and its lists get no credit until the clear, which ends the mark. A drop waits only
+while the pipeline owns the connection's words, not while its beats wait in the ingress
+buffer.
 
 Write side
 ----------
@@ -393,7 +386,7 @@ The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
 
-Since the freeze, six changes have been made. The first, in commit dc35eec, is for three
+Since the freeze, seven changes have been made. The first, in commit dc35eec, is for three
 failing cases of the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
 (``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
 descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
@@ -415,4 +408,10 @@ filled the pool while idle connections streamed, and the first of them waited fo
 entry for good (``starvation +pool_stall_case``). The sixth lets an unreserved item take the
 last free slot while the waiting lane's list holds a slot, because such an item at the
 intake head kept the lane's reserved item out and the lane held the engine for good
-(``starvation +intake_head_case``).
+(``starvation +intake_head_case``). The seventh stops the give-back of the first change,
+gives the waiting lane's list its credit without a reservation when none can be made,
+offers the last free slot to any unreserved item, keeps a reservation while an item of its
+connection is queued, and drops a fatal connection's slots while its beats wait in the
+ingress buffer. Items sent against given-back credits still filled the pool while the lane
+held the engine, and the last-slot reservation could shut out an unreserved item queued
+ahead of the lane's (``starvation +last_reserve_case`` and ``+own_unreserved_case``).
