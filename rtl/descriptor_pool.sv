@@ -866,9 +866,9 @@ module descriptor_pool
     candidate_open = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
                    & ~credit_at_candidate & ~fatal_at_candidate;
     // The list whose item the lane at the cursor stage waits for gets its credit without a
-    // reservation when no slot can be reserved. The item then lands in the last free slot:
-    // every other slot is reserved ahead or holds an item of the lane's connection, and a
-    // reservation here could leave an unreserved item at the intake head with no slot.
+    // reservation when none can be made. Its item then lands in a free slot, which the
+    // reservation limits leave to it. Reserving the last slot instead could shut out an
+    // unreserved item queued ahead of the lane's.
     lane_need = (candidate_key == pipe_index) & (candidate_meta ? lane_meta_wait : lane_data_wait)
               & ~held_in_slots[1];
     candidate_grant = 1'b0;
@@ -1200,8 +1200,8 @@ module descriptor_pool
   end
 
   // LAST FREE SLOT FOR THE INTAKE'S HEAD
-  // An unreserved item may take the last free slot when nothing else can take a slot before
-  // it lands: none is taken in the cycle of the answer, the answer is withheld while a
+  // An unreserved item may take the last free slot when nothing else can take one before it
+  // lands. No slot is taken in the cycle of the answer, the answer is withheld while a
   // reserving grant is pending, and the intake withholds it while an item is on its way.
   logic room_last;
 
