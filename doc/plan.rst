@@ -213,7 +213,9 @@ are the 12 at most taken through reservations and one unreserved item of the lan
 list, so at least one slot is free or about to be freed. An unreserved item of another
 connection lands there and is filled into its empty cursor word or dropped, and the lane's
 own item lands there or in its reservation. The intake head therefore always moves, and no
-order of items sent against the credits keeps the lane's item out. Earlier forms of the
+order of items sent against the credits keeps the lane's item out. One case is left open.
+A connection whose clear waits for its beats behind the lane has its items held unfilled
+until the clear, and two such items could take the last free slots. Earlier forms of the
 pool gave back reservations at the prefetch limit and let the waiting lane's list reserve
 the last free slot, and the testbench stopped them with legal traffic (its last-slot and
 own-unreserved cases).
