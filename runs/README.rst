@@ -977,13 +977,14 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 2f93a51, the routed layout of flow-16
      - a whole sign-off run with --record (``make signoff SIGNOFF_FLAGS=--record``, four
        checks at a time), started at 23:57 UTC
+     - +11.2 (sign-off, both modes, SS, TT and FF)
      - 
+     - +2.0
      - 
-     - 
-     - 
-     - 
-     - running when this row was written; no result yet
+     - 0
+     - ended 04:38 UTC: SIGNOFF PASS, 28 checks pass, none fails; record writes
+       runs/signoff.csv; every project script passes (runs/whole-6.rst)
 
-Records: flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
