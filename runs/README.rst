@@ -984,7 +984,45 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0
      - ended 04:38 UTC: SIGNOFF PASS, 28 checks pass, none fails; record writes
        runs/signoff.csv; every project script passes (runs/whole-6.rst)
+   * - flow-17
+     - 90fd8fe (the pool change of 4a039ab and 97c367f)
+     - synthesis to GDS, four threads for synthesis, eight for the layout stages
+     - +15.6 (flow's extraction, final); +9.3 placed
+     - 
+     - +9.2
+     - 0
+     - 0 routing violations
+     - 187,691 cells and 44,285 registers after synthesis; 30,127 hold buffers; 75% design
+       area by the flow's report (runs/flow-17.rst)
+   * - eq-17
+     - the routed netlist of flow-17
+     - ``make equivalence-final``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - EQUIVALENT, scan_en held at 0
+   * - checks-17
+     - the routed layout of flow-17
+     - the floorplan and scan target script
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass, 0 failed checks, 16 chains
+   * - function-14
+     - 90fd8fe
+     - the sign-off command's lock, design, bench, coverage and mutants checks, two at a time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, design, bench (16 of 16) and coverage pass; mutants had not ended when this row
+       was written
 
-Records: whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
