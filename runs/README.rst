@@ -1020,8 +1020,9 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - 
-     - lock, design, bench (16 of 16) and coverage pass; mutants had not ended when this row
-       was written
+     - pass: bench 16 of 16 (63.27 bytes a cycle), coverage 98.9% of lines and 98.5% of
+       branches, mutants 26 of 30 and 17 of 20 control; 104 minutes beside other runs. A new
+       control survivor (the pool's queued-item hold on a give-back, inverted) has no test yet
 
 Records: flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's

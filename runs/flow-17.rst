@@ -64,6 +64,10 @@ The hold buffers rose by 7,244, and the cause was not looked into here.
 
 On flow-17, the routed netlist is proved equal to the RTL with scan held off (``make
 equivalence-final``, EQUIVALENT) and the floorplan and scan target script passes on the
-routed layout (0 failed checks, 16 chains). The sign-off command's lock, design, bench and
-coverage checks pass on this commit (function-14); its mutants check had not ended when this
-record was written. No whole sign-off run has been made on flow-17.
+routed layout (0 failed checks, 16 chains). The sign-off command's lock, design, bench,
+coverage and mutants checks pass on this commit (function-14): 63.27 bytes a cycle against
+63.36 before, 98.9% of lines and 98.5% of branches, 26 of 30 mutants and 17 of 20 control.
+One control survivor is new. Inverting the hold that keeps a reservation while an item of
+its connection is queued (``pipe_queued`` in the pool's slot release) changes no result of
+the twelve runs, so no run yet depends on that hold, and it needs a test of its own. No
+whole sign-off run has been made on flow-17.
