@@ -984,6 +984,17 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0
      - ended 04:38 UTC: SIGNOFF PASS, 28 checks pass, none fails; record writes
        runs/signoff.csv; every project script passes (runs/whole-6.rst)
+   * - ci-6
+     - a fresh clone of 6a761c9 (the RTL of flow-16 with the two new pool cases)
+     - ``bash .ci/run`` with an empty HOME, eight layout threads, beside a mutants check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: 23 steps, 0 failed, 2,012 s; the function checks (design, bench, coverage,
+       mutants) passed in 2,008 s beside the flow; the lock check found nothing to compare in
+       that clone and reported not applicable
 
 Records: whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
