@@ -1034,6 +1034,19 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - pass: 23 steps, 0 failed, 2,012 s; the function checks (design, bench, coverage,
        mutants) passed in 2,008 s beside the flow; the lock check found nothing to compare in
        that clone and reported not applicable
+   * - ci-7
+     - 376e48e, as CI ran it on landing
+     - ``bash .ci/run``, the function checks beside the flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fail after 1,892 s: 22 steps pass, the function step fails on mutants, 25 of 30 in
+       the main draw (bar 26) and 17 of 20 control. Mutant 26, proved equivalent in whole-6
+       and function-14 (48 of the proof's 68 CPU seconds in whole-6), counted as a survivor,
+       as a proof still open at its limit does. CI now runs the function checks first and
+       alone on eight cores
 
 Records: flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
