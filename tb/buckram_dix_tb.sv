@@ -2513,6 +2513,7 @@ module buckram_dix_tb;
     foreach (order[i]) starve_engine(order[i]);
     check_counters('1, 1);
     run_pool_cases(1);
+    run_engine_pool_cases();
   endtask
 
   // POOL CASES
@@ -3272,6 +3273,80 @@ module buckram_dix_tb;
     if ($test$plusargs("intake_head_case")) intake_head_case(engine);
     if ($test$plusargs("last_reserve_case")) last_reserve_case(engine);
     if ($test$plusargs("own_unreserved_case")) own_unreserved_case(engine);
+  endtask
+
+  // POOL CASE ON ENGINE 2
+
+  // Eight connections run one transfer each, with every item sent while the engine is idle,
+  // so that their lists end with credits for items that never come. A running connection's
+  // PDU then outruns its first entry, with one beat of a PDU of another type behind it. The
+  // connection of that beat sends a metadata entry and a context against the credits held
+  // since rst_n, then its clear, and the running connection's next entry follows.
+  task automatic finished_lists_case(int engine);
+    connection_plan finished[$];
+    connection_plan running = new(engine + ENGINES * 96);
+    connection_plan cleared = new(engine + ENGINES);    // in the first row of pending clears
+    connection_plan cleared_items = new(engine + ENGINES);
+    transfer_spec spec = new();
+    pdu_fields_t fields = h2c_fields(0, 0);
+    segment pieces[$];
+    segment cleared_pieces[$];
+    logic [127:0] running_entry;
+    int wait_count = 0;
+
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+
+    for (int i = 0; i < 8; i++) begin
+      connection_plan plan = new(engine + ENGINES * (88 + i));
+      plan.add_simple_transfer(1, 512, 512, hosts, random);
+      post_plan(plan);
+      finished.push_back(plan);
+    end
+    wait_descriptors_quiet();
+    foreach (finished[i]) cut_segments(finished[i].conn, finished[i].payload, '{8960}, pieces);
+    queue_segments(pieces);
+    wait_idle(3000, "finished lists, first transfers");
+
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.entry_bytes = '{1000, 3096};
+    running.add_transfer(spec, hosts, random);
+    running_entry = running.data_items[2];
+    post_item(running.data_items[0]);
+    post_item(running.data_items[1]);
+    post_item(running.meta_items[0]);
+    fields.pdu_type = 8'h04;
+    fields.header_digest = 0;
+    cleared.add_bytes(build_pdu(fields, random.bytes(16)));
+    cleared_items.add_simple_transfer(1, 512, 512, hosts, random);
+    pieces = {};
+    cut_segments(running.conn, running.payload, '{28 + 1000 + 20, 8960}, pieces);
+    cut_segments(cleared.conn, cleared.payload, '{8960}, cleared_pieces);
+    queue_segments('{pieces[0], cleared_pieces[0], pieces[1]});
+
+    while (bytes_accepted(cleared.conn) == 0 && wait_count < 4000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (bytes_accepted(cleared.conn) == 0) fail("finished lists: the beat of another type was not accepted");
+    post_item(cleared_items.meta_items[0]);
+    post_item(cleared_items.data_items[0]);
+    wait_count = 0;
+    while ((items_sent(cleared.conn, LIST_DATA) == 0 || items_sent(cleared.conn, LIST_META) == 0) &&
+           wait_count < 2000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    post_clear(cleared.conn);
+    post_item(running_entry);
+    end_pool_case(engine, 3000, "finished lists");
+  endtask
+
+  task automatic run_engine_pool_cases();
+    max_cycles = cycle + 20000;
+    finished_lists_case(2);
   endtask
 
   // BLOCKS RESUMED BEHIND A HEADER
