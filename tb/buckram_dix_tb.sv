@@ -2513,7 +2513,7 @@ module buckram_dix_tb;
     foreach (order[i]) starve_engine(order[i]);
     check_counters('1, 1);
     run_pool_cases(1);
-    run_engine_pool_cases();
+    run_cleared_items_cases();
   endtask
 
   // POOL CASES
@@ -3275,7 +3275,7 @@ module buckram_dix_tb;
     if ($test$plusargs("own_unreserved_case")) own_unreserved_case(engine);
   endtask
 
-  // POOL CASE ON ENGINE 2
+  // ITEMS HELD FOR A WAITING CLEAR
 
   // Eight connections run one transfer each, with every item sent while the engine is idle,
   // so that their lists end with credits for items that never come. A running connection's
@@ -3344,9 +3344,93 @@ module buckram_dix_tb;
     end_pool_case(engine, 3000, "finished lists");
   endtask
 
-  task automatic run_engine_pool_cases();
-    max_cycles = cycle + 20000;
+  // Five idle connections hold ten pool slots with the data items of two transfers, and
+  // the running connection reserves two more while it streams. Its PDU outruns its first
+  // entry with one beat of a PDU of another type behind it. The connection of that beat
+  // sends a metadata entry and a context, then its clear. An idle connection's context and
+  // the running connection's next entry follow.
+  task automatic prefetched_lists_case(int engine);
+    connection_plan idle[$];
+    connection_plan running = new(engine + ENGINES * 96);
+    connection_plan cleared = new(engine + ENGINES);
+    connection_plan cleared_items = new(engine + ENGINES);
+    connection_plan late = new(engine + ENGINES * 97);
+    transfer_spec spec;
+    pdu_fields_t fields = h2c_fields(0, 0);
+    segment pieces[$];
+    segment cleared_pieces[$];
+    logic [127:0] running_entry;
+    int wait_count = 0;
+
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+
+    for (int i = 0; i < 5; i++) begin
+      connection_plan plan = new(engine + ENGINES * (88 + i));
+      spec = new();
+      spec.block_size = 512;
+      spec.blocks = 4;
+      spec.entry_bytes = '{1024, 1024};
+      plan.add_transfer(spec, hosts, random);
+      plan.add_simple_transfer(2, 512, 1024, hosts, random);
+      foreach (plan.data_items[j]) post_item(plan.data_items[j]);
+      idle.push_back(plan);
+    end
+    wait_descriptors_quiet();
+
+    spec = new();
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.entry_bytes = '{1000, 3096};
+    running.add_transfer(spec, hosts, random);
+    running_entry = running.data_items[2];
+    post_item(running.data_items[0]);
+    post_item(running.data_items[1]);
+    post_item(running.meta_items[0]);
+    fields.pdu_type = 8'h04;
+    fields.header_digest = 0;
+    cleared.add_bytes(build_pdu(fields, random.bytes(16)));
+    cleared_items.add_simple_transfer(1, 512, 512, hosts, random);
+    late.add_simple_transfer(1, 512, 512, hosts, random);
+    cut_segments(running.conn, running.payload, '{28 + 1000 + 20, 8960}, pieces);
+    cut_segments(cleared.conn, cleared.payload, '{8960}, cleared_pieces);
+    queue_segments('{pieces[0], cleared_pieces[0], pieces[1]});
+
+    while (bytes_accepted(cleared.conn) == 0 && wait_count < 4000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (bytes_accepted(cleared.conn) == 0) fail("prefetched lists: the beat of another type was not accepted");
+    info($sformatf("prefetched lists: connection %0d waits after %0d bytes, holding %0d data and %0d metadata credits",
+                   running.conn, bytes_accepted(running.conn), credit_of(key_of(running.conn, LIST_DATA)),
+                   credit_of(key_of(running.conn, LIST_META))));
+    post_item(cleared_items.meta_items[0]);
+    post_item(cleared_items.data_items[0]);
+    wait_count = 0;
+    while ((items_sent(cleared.conn, LIST_DATA) == 0 || items_sent(cleared.conn, LIST_META) == 0) &&
+           wait_count < 2000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    post_clear(cleared.conn);
+    post_item(late.data_items[0]);
+    post_item(running_entry);
+
+    for (int i = 1; i < late.data_items.size(); i++) post_item(late.data_items[i]);
+    post_item(late.meta_items[0]);
+    foreach (idle[i]) foreach (idle[i].meta_items[j]) post_item(idle[i].meta_items[j]);
+    pieces = {};
+    cut_segments(late.conn, late.payload, '{8960}, pieces);
+    foreach (idle[i]) cut_segments(idle[i].conn, idle[i].payload, '{8960}, pieces);
+    queue_segments(pieces);
+    end_pool_case(engine, 4000, "prefetched lists");
+  endtask
+
+  task automatic run_cleared_items_cases();
+    max_cycles = cycle + 30000;
     finished_lists_case(2);
+    if ($test$plusargs("prefetched_lists_case")) prefetched_lists_case(1);
   endtask
 
   // BLOCKS RESUMED BEHIND A HEADER
