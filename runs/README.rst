@@ -1047,7 +1047,27 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        and function-14 (48 of the proof's 68 CPU seconds in whole-6), counted as a survivor,
        as a proof still open at its limit does. CI now runs the function checks first and
        alone on eight cores
+   * - whole-7
+     - b34ebd9 (the routed layout of flow-17)
+     - the whole sign-off command with ``--record``, four checks at a time, and the
+       project's scripts
+     - +18.2 (sign-off, both modes, SS, TT and FF)
+     - 
+     - +7.4
+     - 
+     - 0
+     - ended 11:33 UTC: SIGNOFF PASS, 28 checks pass, none fails; record writes
+       runs/signoff.csv (runs/whole-7.rst)
+   * - function-15
+     - b51b2b1 (the bench with the finished-lists case)
+     - the sign-off command's lock, design and bench checks, two cores
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass: bench 16 of 16, 63.27 bytes a cycle
 
-Records: flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
