@@ -118,6 +118,12 @@ scripts-selftest:
 	$(call expect_failure,python3 scripts/reset_x_check.py --label crash --rtl-list tests/cases/reset_x_bad.f \
 	  --out $(SELFTEST)/reset_x_crash --simulator 'exit 3; {top} {files}',reset_x_crash,"FAIL reset-x: simulator ended with status 3")
 	$(call expect_failure,python3 scripts/vt_share.py tests/cases/vt_share_bad.def,vt_share,"FAIL slvt-share: SLVT is 33.33")
+	$(call expect_failure,python3 scripts/mutant_survivors.py tests/cases/mutants_bad.csv,mutants_bad,\
+	  "FAIL survivor 40" "PASS survivor 6" "FAIL caught")
+	$(call expect_failure,python3 scripts/mutant_survivors.py tests/cases/mutants_unparsed.csv,mutants_unparsed,\
+	  "FAIL mutant-survivors: .* not understood")
+	$(call expect_failure,python3 scripts/mutant_survivors.py tests/cases/missing.csv,mutants_missing,\
+	  "FAIL mutant-survivors: .*No such file")
 	$(call expect_failure,python3 scripts/vt_share.py tests/cases/vt_share_unparsed.v,vt_share_unparsed,"FAIL slvt-share: .* line 10 not understood")
 	$(call expect_failure,python3 scripts/core_utilization.py tests/cases/utilization_bad.def --plan tests/cases/utilization_bad.json,\
 	  utilization,"FAIL placed" "FAIL inside" "FAIL bands" "FAIL band 0" "PASS band 1")
