@@ -1067,6 +1067,19 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - pass: bench 16 of 16, 63.27 bytes a cycle
+   * - ci-8
+     - a fresh clone of 8b9ec4d
+     - ``bash .ci/run`` with an empty HOME, the function checks first and alone on eight
+       cores; stopped during the clock tree step
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function step fails after 4,828 s: design, bench and coverage pass, mutants 25 of 30
+       in the main draw (bar 26) and 17 of 20 control. Mutant 26 again counted as a
+       survivor, its proof log empty. The next twelve steps, through the scan shift
+       simulation and its self-test, passed before the run was stopped
 
 Records: whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
