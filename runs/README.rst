@@ -1004,14 +1004,15 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - EQUIVALENT, scan_en held at 0
    * - checks-17
-     - the routed layout of flow-17
+     - the scan-stage layout of flow-17 (the script's default layout, not the routed one)
      - the floorplan and scan target script
      - 
      - 
      - 
      - 
      - 
-     - pass, 0 failed checks, 16 chains
+     - pass, 0 failed checks, 16 chains. On the routed layout (ci-9) the script fails its
+       utilization check at 74.5% of the core, against 74%
    * - function-14
      - 90fd8fe
      - the sign-off command's lock, design, bench, coverage and mutants checks, two at a time
