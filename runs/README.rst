@@ -1081,6 +1081,20 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        in the main draw (bar 26) and 17 of 20 control. Mutant 26 again counted as a
        survivor, its proof log empty. The next twelve steps, through the scan shift
        simulation and its self-test, passed before the run was stopped
+   * - ci-9
+     - a fresh clone of 4d12426 (the tool item for the mutants check and the survivors
+       script)
+     - ``bash .ci/run`` with an empty HOME, the function checks beside the flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23 of 24 steps pass in 2,485 s. The function step passes with the mutants check
+       open (25 of 30, mutant 26 again a survivor) and the survivors script passes. The
+       final scan check fails on utilization, 74.5% of the core against 74%; the routed
+       layout equals flow-17's byte for byte. That item is listed in signoff/pending since
+       3a01a17
 
 Records: whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
