@@ -47,7 +47,7 @@ a run has passed on the RTL is recorded in runs/, not here.
      - medium
      - State read with the first lane, gate enable from the port, a complete line goes
        straight to an empty output register, AW with the first W; the latency case
-       counted in the plan (14 cycles; the latency run measures 15).
+       counted in the plan (15 cycles, as the latency run measures).
      - ``latency`` on RTL and the final netlist
    * - 5
      - ``c / 128`` puts low connection IDs on one engine.

@@ -157,7 +157,8 @@ to engine ``c mod ENGINES``. The offload must keep this contract:
 ``s_axis_tready`` follows AXI4-Stream. It is 0 during reset and the memory sweep, and
 otherwise 1 as long as the offload keeps the contract. A beat sent against the contract is
 not lost: ``s_axis_tready`` drops instead. A beat whose TUSER is ``128 * ENGINES`` or more
-is accepted and dropped, and counted in the top bank.
+belongs to no engine: it may be sent in any cycle, also within another connection's segment,
+and is accepted, dropped and counted in the top bank.
 
 The block does not read ``s_axis_tlast``. Each beat's TUSER names its connection and its
 TKEEP gives its length, and each connection's context tracks PDU boundaries by length, so
@@ -375,7 +376,8 @@ for the active transfer in DATAO order.
 
 Connection clear. A clear descriptor takes effect once every beat of that connection
 already accepted has been processed and every pending transfer-done event of the engine
-has been sent. It then resets the connection's parse state, both cursors and any items
+has been sent. A beat accepted in the same cycle as the clear counts as already accepted.
+It then resets the connection's parse state, both cursors and any items
 held for it, ends its fatal state, and returns event kind 4. The source then holds one
 credit for each of the connection's lists again. Between sending the clear and receiving
 its event, the source sends no item and no second clear, and the offload no beat, for that
@@ -445,7 +447,8 @@ The ring is a daisy chain of 64-bit packets on ``ring_clk``, one per cycle while
 Packets for other stations, responses and reserved types pass the block unchanged, one
 ``ring_clk`` cycle later. A request for station 0x01 is taken off the ring and answered by
 exactly one response, placed in a later free slot. The block serves one request at a time.
-A request that arrives while another is being served, or while the core is in reset, is
+A request is served until its answer is made, so one arriving in that cycle is answered not
+ready. A request that arrives while another is being served, or while the core is in reset, is
 answered at once with status not ready, as is a request that the block held when
 ``rst_n`` came. During ``ring_rst_n`` the ring output is idle and arriving packets are lost.
 
@@ -512,7 +515,7 @@ answered at once with status not ready, as is a request that the block held when
    * - 0x03
      - PDUS
      - ro
-     - H2CData PDUs completed
+     - H2CData PDUs completed, those with a data digest mismatch included
    * - 0x04
      - SKIPPED_PDUS
      - ro
@@ -544,7 +547,8 @@ answered at once with status not ready, as is a request that the block held when
        cursor low and high, staging RAM
 
 Counters are 32 bits, saturate, and clear with ``rst_n``. An offset that names no register
-is answered with status address error.
+is answered with status address error. A write to a read-only register is answered ok and
+changes nothing.
 
 Memory BIST. Writing CONTROL.bist_start while CONTROL.hold is set and STATUS.drained
 shows that the engine holds no beat, item or pending write starts a March C- test of the
@@ -581,7 +585,7 @@ Since the resets pass synchronizers, the block's outputs follow them a few cycle
 From the sixth ``clk`` cycle of ``rst_n`` low, no valid output of the ``clk`` domain is
 asserted; from the fifth ``ring_clk`` cycle of ``ring_rst_n`` low the ring output is idle.
 A ring request sent in the first three ``ring_clk`` cycles after ``ring_rst_n`` rises may be
-lost; every later one is answered.
+lost, one sent in the next two may be answered not ready, and every later one is answered.
 
 Meeting requests
 ----------------
@@ -601,9 +605,10 @@ Meeting requests
 Latency and rate
 ----------------
 
-With every output ready, a 64-byte aligned buffer, PDO 28 and a PDU starting at a beat,
-the first W beat leaves at most 16 ``clk`` cycles after the first stream beat with payload
-is accepted, from an idle engine whose clock is gated off.
+With every output ready, a 64-byte aligned buffer, PDO 28 and a PDU that starts at a beat
+and arrives in one segment of full beats, the first W beat leaves at most 16 ``clk`` cycles
+after the first stream beat with payload is accepted, from an idle engine whose clock is
+gated off.
 
 Under the traffic contract, with 8,960-byte segments of back-to-back PDUs carrying 4 KiB of
 data with both digests, on page-aligned buffers, four connections an engine, the block

@@ -328,12 +328,14 @@ gated off) counted cycle by cycle, cycle 0 being the handshake of beat 0 at the 
    * - 12
      - beat 1 lane 1 at P4, into the packer
    * - 13
-     - first line in the engine's output register
+     - the lane in the packer's stage register, its line steps decoded
    * - 14
+     - first line in the packer's beat register, offered to the data merge
+   * - 15
      - first W beat at the port register, handshake at the end of the cycle
 
-That is 14 cycles against the limit of 16. A second register stage anywhere on this path
-would leave one cycle.
+That is 15 cycles against the limit of 16. One more register stage on this path would
+meet the limit exactly.
 
 Timing budget
 -------------
