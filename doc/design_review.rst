@@ -113,7 +113,8 @@ a run has passed on the RTL is recorded in runs/, not here.
    * - 15
      - The throughput goal of 62 bytes a cycle was looser than 86 GB/s.
      - low
-     - Goal 63 bytes a cycle on the jumbo-segment workload.
+     - Goal 63.7 bytes a cycle (86 GB/s) on the jumbo-segment workload, with transfer size
+       and entry counts free.
      - ``workload``
    * - 16
      - A block that spans two PDUs loses its guard when the second header is split across

@@ -612,4 +612,5 @@ gated off.
 
 Under the traffic contract, with 8,960-byte segments of back-to-back PDUs carrying 4 KiB of
 data with both digests, on page-aligned buffers, four connections an engine, the block
-accepts at least 63 bytes a cycle on the stream.
+accepts at least 63.7 bytes a cycle on the stream (86 GB/s at 1.35 GHz), whatever the
+transfer size and the number of entries in a transfer's lists.
