@@ -82,7 +82,9 @@
       "+test=backpressure",
       "+test=transfers",
       "+test=starvation",
-      "+test=pdo32"
+      "+test=pdo32",
+      "+test=entry_ends",
+      "+test=clears"
     ],
     "timescale": "1ns/1ps"
   },

@@ -330,6 +330,7 @@ package buckram_model_pkg;
     bit [6:0] engine_error_bits[ENGINES];
     bit [2:0] top_error_bits;
     string problems[$];         // scenarios the model cannot resolve: test bugs
+    expected_byte_t tolerated[longint unsigned];  // may be written once or not at all
 
     // descriptor lists
     list_item_t data_list[int][$];
@@ -338,6 +339,8 @@ package buckram_model_pkg;
 
     // parse state, one per connection
     byte unsigned waiting[int][$];
+    int waiting_lane[int][$];   // lane byte of each waiting byte
+    longint unsigned lane_data[int][$];  // data bytes taken in the current lane
     parse_phase_t phase[int];
     byte unsigned header[int][$];
     longint pdu_position[int];
@@ -387,6 +390,9 @@ package buckram_model_pkg;
       data_list.delete();
       meta_list.delete();
       waiting.delete();
+      waiting_lane.delete();
+      lane_data.delete();
+      tolerated.delete();
       phase.delete();
       header.delete();
       fatal.delete();
@@ -423,6 +429,8 @@ package buckram_model_pkg;
 
     function void start_connection(int conn);
       waiting[conn] = {};
+      waiting_lane[conn] = {};
+      lane_data[conn] = {};
       phase[conn] = PARSE_HEADER;
       header[conn] = {};
       pdu_position[conn] = 0;
@@ -491,8 +499,9 @@ package buckram_model_pkg;
     function void clear(int conn);
       expected_event_t event_item;
       ensure_connection(conn);
-      if (!fatal[conn] && waiting[conn].size() != 0)
-        note($sformatf("connection %0d cleared while waiting for a list item", conn));
+      // The block waits by lanes, so the bytes of the waiting lane ahead of the wait may be
+      // written or dropped with it
+      if (!fatal[conn] && waiting[conn].size() != 0 && waiting_lane[conn][0] != 0) tolerate_lane(conn);
       start_connection(conn);
       data_list[conn] = {};
       meta_list[conn] = {};
@@ -501,6 +510,19 @@ package buckram_model_pkg;
       event_item.transfer = -1;
       event_item.optional = optional_mode;
       events[conn].push_back(event_item);
+    endfunction
+
+    function void tolerate_lane(int conn);
+      longint unsigned addresses[$] = lane_data[conn];
+      foreach (addresses[i]) begin
+        longint unsigned address = addresses[i];
+        int transfer;
+        if (!memory.exists(address)) continue;
+        transfer = memory[address].transfer;
+        tolerated[address] = memory[address];
+        transfers[transfer].data_bytes = transfers[transfer].data_bytes - 1;
+        memory.delete(address);
+      end
     endfunction
 
     // PAYLOAD
@@ -515,16 +537,24 @@ package buckram_model_pkg;
     function void stream(int conn, byte_queue_t bytes);
       ensure_connection(conn);
       if (fatal[conn]) return;
-      foreach (bytes[i]) waiting[conn].push_back(bytes[i]);
+      foreach (bytes[i]) begin
+        waiting[conn].push_back(bytes[i]);
+        waiting_lane[conn].push_back(i % 16);
+      end
       run(conn);
     endfunction
 
     function void run(int conn);
       while (waiting[conn].size() != 0 && !fatal[conn]) begin
+        if (waiting_lane[conn][0] == 0) lane_data[conn] = {};
         if (!stream_byte(conn, waiting[conn][0])) break;
         void'(waiting[conn].pop_front());
+        void'(waiting_lane[conn].pop_front());
       end
-      if (fatal[conn]) waiting[conn] = {};
+      if (fatal[conn]) begin
+        waiting[conn] = {};
+        waiting_lane[conn] = {};
+      end
     endfunction
 
     // Connection holds payload that waits for a list item
@@ -711,6 +741,7 @@ package buckram_model_pkg;
       pdu_position[conn]++;
       expect_byte(data_entry[conn].address + data_offset[conn], value, conn, transfer_number[conn],
                   data_entry[conn].number, 0);
+      lane_data[conn].push_back(data_entry[conn].address + data_offset[conn]);
       data_offset[conn]++;
       received[conn]++;
       data_crc[conn] = crc32c_update(data_crc[conn], value);

@@ -384,6 +384,14 @@ module buckram_dix_tb;
 
   function automatic void write_byte(int master, burst_record burst, longint unsigned address, byte unsigned value);
     expected_byte_t slot;
+    if (!model.memory.exists(address) && model.tolerated.exists(address)) begin
+      slot = model.tolerated[address];
+      if (slot.value != value)
+        fail($sformatf("byte %h (connection %0d transfer %0d, data byte %0d of a cleared lane) is %h, expected %h",
+                       address, slot.conn, slot.transfer, slot.offset, value, slot.value));
+      model.tolerated.delete(address);
+      return;
+    end
     if (!model.memory.exists(address)) begin
       fail($sformatf("%s write of byte %h outside every posted entry", master ? "metadata" : "data", address));
       return;
@@ -513,6 +521,16 @@ module buckram_dix_tb;
     b_pending[m] = bvalid && !bready;
   endfunction
 
+  // Bytes of a cleared lane that were written already leave the count of written bytes
+  function automatic void settle_tolerated();
+    longint unsigned addresses[$];
+    foreach (model.tolerated[address]) if (written.exists(address)) addresses.push_back(address);
+    foreach (addresses[i]) begin
+      written.delete(addresses[i]);
+      model.tolerated.delete(addresses[i]);
+    end
+  endfunction
+
   // CREDITS AND EVENTS
 
   bit model_live = 0;
@@ -522,6 +540,46 @@ module buckram_dix_tb;
   bit credit_pending = 0;
   logic [USER_W-1:0] held_credit_conn;
   logic [2:0] held_credit_kind;
+
+  int early_clears = 0;
+
+  // A clear is how a cut transfer ends, so its event must follow the response of every
+  // write of the connection on both masters, as a transfer-done event does
+  function automatic void check_clear_writes(int conn);
+    bit early = 0;
+    foreach (model.transfers[t]) begin
+      transfer_info_t info = model.transfers[t];
+      int total = info.data_bytes + info.meta_bytes;
+      int acked = transfer_acked.exists(t) ? transfer_acked[t] : 0;
+      if (info.conn != conn || info.optional || acked >= total) continue;
+      fail($sformatf("connection %0d clear done with %0d of %0d bytes of transfer %0d acknowledged", conn, acked,
+                     total, t));
+      early = 1;
+    end
+    for (int m = 0; m < 2; m++) begin
+      string name = "m_data";
+      if (m) name = "m_meta";
+      foreach (bursts[m][i])
+        if (burst_of_connection(bursts[m][i], conn)) begin
+          fail($sformatf("connection %0d clear done with the %s burst at %h unfinished", conn, name,
+                         bursts[m][i].address));
+          early = 1;
+        end
+      foreach (responses[m][conn % ENGINES][i])
+        if (burst_of_connection(responses[m][conn % ENGINES][i], conn)) begin
+          fail($sformatf("connection %0d clear done before the response of the %s burst at %h", conn, name,
+                         responses[m][conn % ENGINES][i].address));
+          early = 1;
+        end
+    end
+    if (early) early_clears++;
+  endfunction
+
+  function automatic bit burst_of_connection(burst_record burst, int conn);
+    foreach (burst.bytes_of_transfer[t])
+      if (model.transfers.exists(t) && model.transfers[t].conn == conn) return 1;
+    return 0;
+  endfunction
 
   function automatic void check_event(int conn, int kind);
     expected_event_t expected[$];
@@ -556,6 +614,7 @@ module buckram_dix_tb;
       fail($sformatf("connection %0d event kind %0d, expected %0d", conn, kind, item.kind));
     end
     if (kind == EVENT_CLEAR_DONE) begin
+      check_clear_writes(conn);
       conn_blocked[conn] = 0;
       restore_credits(conn);
     end
@@ -684,7 +743,10 @@ module buckram_dix_tb;
       // descriptors
       if (desc_valid && desc_ready) begin
         descriptors_accepted++;
-        if (model_live) void'(model.post(desc_item, desc_item_credit));
+        if (model_live) begin
+          void'(model.post(desc_item, desc_item_credit));
+          if (descriptor_kind(desc_item) == KIND_CLEAR) settle_tolerated();
+        end
       end
       desc_pending = desc_valid && !desc_ready;
 
@@ -3470,6 +3532,343 @@ module buckram_dix_tb;
     end
   endtask
 
+  // ENTRY ENDS
+
+  task automatic wait_items_sent(int conn, int data_items, int meta_items, int timeout, string what);
+    int wait_count = 0;
+    while ((items_sent(conn, LIST_DATA) < data_items || items_sent(conn, LIST_META) < meta_items) &&
+           wait_count < timeout) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (wait_count == timeout)
+      fail($sformatf("%s: items of connection %0d not sent after %0d cycles", what, conn, timeout));
+  endtask
+
+  // Until bytes more of the connection's stream than start are accepted
+  task automatic wait_bytes_accepted(int conn, longint start, longint bytes, int timeout, string what);
+    int wait_count = 0;
+    while (bytes_accepted(conn) - start < bytes && wait_count < timeout) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (bytes_accepted(conn) - start < bytes)
+      fail($sformatf("%s: %0d of %0d bytes of connection %0d accepted after %0d cycles", what,
+                     bytes_accepted(conn) - start, bytes, conn, timeout));
+  endtask
+
+  // Bytes of a fatal connection go at the full rate, so an engine that takes fewer than 32
+  // bytes a cycle over its queued segments counts as stopped
+  task automatic wait_engine_drained(int engine, int bytes, string what);
+    int timeout = bytes / 32 + 300;
+    int wait_count = 0;
+    while (engine_queue[engine].size() != 0 && wait_count < timeout) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (engine_queue[engine].size() != 0)
+      fail($sformatf("%s: engine %0d has not taken its %0d queued bytes after %0d cycles (engine_ready %b)", what,
+                     engine, bytes, timeout, s_axis_engine_ready));
+  endtask
+
+  // A case that has failed is ended by rst_n, so that the next one starts from an idle block
+  task automatic reset_after_failure(int engine, string what);
+    check_counters(1 << engine, 1);
+    info($sformatf("%s: rst_n after the failure", what));
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+  endtask
+
+  function automatic int queued_bytes(segment pieces[$]);
+    int count = 0;
+    foreach (pieces[i]) count += pieces[i].bytes.size();
+    return count;
+  endfunction
+
+  // One PDU of 1,124 data bytes, no digests, for a transfer of one 1,024-byte entry in
+  // 512-byte blocks. PDO 32 ends the entry at a lane end and PDO 24 eight bytes into a lane.
+  // Two more transfers of the connection follow in the stream, and with next_posted their
+  // items go out ahead of it. A neighbour connection streams beside and behind.
+  task automatic beyond_entry_case(int engine, int pdo, bit next_posted);
+    connection_plan plan = new(engine + ENGINES * 20);
+    connection_plan next = new(plan.conn);
+    connection_plan neighbour = new(engine + ENGINES * 21);
+    connection_plan reuse = new(plan.conn);
+    segment pieces[$];
+    segment neighbour_pieces[$];
+    segment queued[$];
+    string what = $sformatf("data beyond the last entry, PDO %0d", pdo);
+    int ttag = plan.next_ttag;
+    int errors_before = errors;
+
+    if (next_posted) what = {what, ", next transfer posted"};
+    plan.add_context(ttag, random.range(0, 16'hFFFF), random.next(), 0);
+    plan.add_data_entry(hosts.data(1024), 1024, 1);
+    plan.add_meta_entry(hosts.meta(16), 16, 1);
+    plan.add_bytes(build_h2c(ttag, 0, random.bytes(1124), pdo, 0, 0));
+    next.next_ttag = ttag + 16'h0040;
+    next.add_simple_transfer(1, 512, 512, hosts, random);
+    next.add_simple_transfer(1, 4096, 4096, hosts, random);
+    plan.add_bytes(next.payload);
+    post_plan(plan);
+    if (next_posted) begin
+      post_plan(next);
+      wait_items_sent(plan.conn, 4, 2, 1000, what);
+    end else begin
+      wait_items_sent(plan.conn, 2, 1, 1000, what);
+    end
+    wait_cycles(20);
+
+    neighbour.add_simple_transfer(2, 4096, 4096, hosts, random);
+    post_plan(neighbour);
+    cut_segments(plan.conn, plan.payload, '{pdo + 1124 + 544, 8960}, pieces);
+    cut_segments(neighbour.conn, neighbour.payload, '{4128}, neighbour_pieces);
+    queued = '{pieces[0], neighbour_pieces[0], pieces[1], neighbour_pieces[1]};
+    queue_segments(queued);
+    wait_engine_drained(engine, queued_bytes(queued), what);
+    if (errors == errors_before) wait_idle(3000, what);
+    if (!model.connection_fatal(plan.conn)) fail($sformatf("%s: connection %0d not fatal", what, plan.conn));
+    if (errors != errors_before) begin
+      reset_after_failure(engine, what);
+      return;
+    end
+
+    // cleared and used again
+    post_clear(plan.conn);
+    wait_idle(2000, $sformatf("%s, clear", what));
+    reuse.add_simple_transfer(2, 512, 1024, hosts, random);
+    send_plans('{reuse}, '{8960});
+    end_pool_case(engine, 3000, what);
+  endtask
+
+  // An entry where the first context of a fresh connection is due. The data and metadata
+  // entries go out while the connection has no beat in the engine, so that the entry is
+  // filled into the empty cursor word, or once its first header is in the engine.
+  task automatic entry_first_case(int engine, int conn, bit cleared, bit after_header);
+    connection_plan plan = new(conn);
+    connection_plan neighbour = new(engine + ENGINES * 26);
+    connection_plan reuse = new(conn);
+    segment pieces[$];
+    segment neighbour_pieces[$];
+    string what = "entry for a connection fresh from ";
+    int errors_before = errors;
+    longint start;
+
+    if (cleared) what = {what, "a clear"};
+    else what = {what, "rst_n"};
+    if (after_header) what = {what, ", sent after its header"};
+    else what = {what, ", sent before its stream"};
+
+    if (cleared) begin
+      connection_plan earlier = new(conn);
+      earlier.add_simple_transfer(1, 512, 512, hosts, random);
+      send_plans('{earlier}, '{8960});
+      wait_idle(2000, $sformatf("%s, transfer before the clear", what));
+      post_clear(conn);
+      wait_idle(2000, $sformatf("%s, clear", what));
+      plan.next_ttag = earlier.next_ttag;
+    end
+
+    plan.add_simple_transfer(1, 512, 512, hosts, random);
+    plan.add_simple_transfer(1, 4096, 4096, hosts, random);
+    plan.data_items.delete(0);
+    plan.data_release.delete(0);
+    neighbour.add_simple_transfer(1, 4096, 4096, hosts, random);
+    post_plan(neighbour);
+    cut_segments(conn, plan.payload, '{28 + 512 + 4, 8960}, pieces);
+    cut_segments(neighbour.conn, neighbour.payload, '{8960}, neighbour_pieces);
+
+    if (!after_header) begin
+      post_item(plan.data_items[0]);
+      post_item(plan.meta_items[0]);
+      wait_items_sent(conn, 1, 1, 1000, what);
+      wait_cycles(20);
+      queue_segments('{pieces[0], neighbour_pieces[0], pieces[1]});
+    end else begin
+      start = bytes_accepted(conn);
+      queue_segments('{pieces[0], neighbour_pieces[0], pieces[1]});
+      wait_bytes_accepted(conn, start, 28, 1000, what);
+      wait_cycles(30);
+      post_item(plan.data_items[0]);
+      post_item(plan.meta_items[0]);
+    end
+    wait_idle(3000, what);
+    if (!model.connection_fatal(conn)) fail($sformatf("%s: connection %0d not fatal", what, conn));
+    if (errors != errors_before) begin
+      reset_after_failure(engine, what);
+      return;
+    end
+
+    post_clear(conn);
+    wait_idle(2000, $sformatf("%s, clear", what));
+    reuse.next_ttag = plan.next_ttag;
+    reuse.add_simple_transfer(1, 4096, 4096, hosts, random);
+    send_plans('{reuse}, '{8960});
+    end_pool_case(engine, 3000, what);
+  endtask
+
+  // +case=N runs case N alone
+  function automatic bit case_selected(int number);
+    int only = -1;
+    void'($value$plusargs("case=%d", only));
+    return only < 0 || only == number;
+  endfunction
+
+  task automatic run_entry_ends();
+    max_cycles = 150000;
+    for (int variant = 0; variant < 4; variant++)
+      if (case_selected(variant)) beyond_entry_case(variant, variant % 2 ? 24 : 32, variant / 2);
+    for (int variant = 0; variant < 4; variant++)
+      if (case_selected(4 + variant)) entry_first_case(variant, variant + ENGINES * (22 + variant), variant / 2, variant % 2);
+    check_counters('1, 1);
+  endtask
+
+  // CLEARS
+
+  // Data entries of 400 and 624 bytes. Once the context and the first entry are sent,
+  // desc_credit_ready is held low, so the second entry's credit stays in the block. The
+  // connection drops after 500 data bytes of a PDU of 1,024, and its clear goes out while
+  // its lane waits for the second entry. A neighbour connection's segment waits behind.
+  task automatic cleared_entry_wait_case(int engine);
+    connection_plan plan = new(engine + ENGINES * 30);
+    connection_plan neighbour = new(engine + ENGINES * 31);
+    connection_plan reuse = new(plan.conn);
+    transfer_spec spec = new();
+    segment pieces[$];
+    segment neighbour_pieces[$];
+    string what = "clear of a connection waiting for its second entry";
+    int errors_before = errors;
+    int wait_count = 0;
+
+    neighbour.add_simple_transfer(1, 4096, 4096, hosts, random);
+    post_plan(neighbour);
+    wait_items_sent(neighbour.conn, 2, 1, 1000, what);
+
+    spec.block_size = 512;
+    spec.blocks = 2;
+    spec.entry_bytes = '{400, 624};
+    spec.pdo = 24;
+    spec.header_digest = 0;
+    spec.data_digest = 0;
+    plan.add_transfer(spec, hosts, random);
+    post_item(plan.data_items[0]);
+    post_item(plan.data_items[1]);
+    post_item(plan.meta_items[0]);
+    wait_items_sent(plan.conn, 2, 1, 1000, what);
+    credit_ready_percent = 0;
+
+    cut_segments(plan.conn, plan.payload, '{24 + 500}, pieces);
+    cut_segments(neighbour.conn, neighbour.payload, '{8960}, neighbour_pieces);
+    queue_segments('{pieces[0], neighbour_pieces[0]});
+    wait_bytes_accepted(plan.conn, 0, 24 + 500, 1000, what);
+    wait_cycles(40);
+    if (desc_credit_valid && desc_credit_conn == plan.conn && desc_credit_kind == EVENT_DATA_CREDIT)
+      info($sformatf("%s: clear of connection %0d with a data credit offered", what, plan.conn));
+    else
+      info($sformatf("%s: clear of connection %0d with no data credit offered", what, plan.conn));
+    post_clear(plan.conn);
+    while ((direct_items.size() != 0 || desc_pending) && wait_count < 1000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    wait_cycles(4);
+    credit_ready_percent = 100;
+    wait_idle(3000, what);
+    if (errors != errors_before) begin
+      reset_after_failure(engine, what);
+      return;
+    end
+
+    reuse.next_ttag = plan.next_ttag;
+    reuse.add_simple_transfer(2, 512, 1024, hosts, random);
+    send_plans('{reuse}, '{8960});
+    end_pool_case(engine, 3000, what);
+  endtask
+
+  // The stream ends inside an H2CData header after its TTAG bytes, with no next context
+  // posted, and the clear follows. A neighbour connection's segment waits behind.
+  task automatic cleared_context_wait_case(int engine);
+    connection_plan plan = new(engine + ENGINES * 32);
+    connection_plan next = new(plan.conn);
+    connection_plan neighbour = new(engine + ENGINES * 33);
+    connection_plan reuse = new(plan.conn);
+    segment pieces[$];
+    segment neighbour_pieces[$];
+    string what = "clear of a connection waiting for its next context";
+    int header_bytes = random.range(12, 23);
+    int errors_before = errors;
+
+    plan.add_simple_transfer(1, 512, 512, hosts, random);
+    post_plan(plan);
+    next.next_ttag = plan.next_ttag;
+    next.add_simple_transfer(1, 512, 512, hosts, random);
+    plan.add_bytes(next.payload);
+    neighbour.add_simple_transfer(1, 4096, 4096, hosts, random);
+    post_plan(neighbour);
+    cut_segments(plan.conn, plan.payload, '{28 + 512 + 4 + header_bytes}, pieces);
+    cut_segments(neighbour.conn, neighbour.payload, '{8960}, neighbour_pieces);
+    queue_segments('{pieces[0], neighbour_pieces[0]});
+    wait_bytes_accepted(plan.conn, 0, 28 + 512 + 4 + header_bytes, 1000, what);
+    wait_cycles(40);
+    info($sformatf("%s: clear of connection %0d after %0d header bytes", what, plan.conn, header_bytes));
+    post_clear(plan.conn);
+    wait_idle(3000, what);
+    if (errors != errors_before) begin
+      reset_after_failure(engine, what);
+      return;
+    end
+
+    reuse.next_ttag = next.next_ttag;
+    reuse.add_simple_transfer(1, 512, 512, hosts, random);
+    send_plans('{reuse}, '{8960});
+    end_pool_case(engine, 3000, what);
+  endtask
+
+  // A transfer of one or two 512-byte blocks, every item posted, its stream cut after a
+  // data byte inside a host line, and the clear sent delay cycles after the last beat
+  task automatic cut_transfer_clear(int conn, int delay);
+    connection_plan plan = new(conn);
+    int blocks = random.range(1, 2);
+    int cut = random.range(1, 512 * blocks - 1);
+    segment pieces[$];
+    string what = $sformatf("clear %0d cycles after a cut on connection %0d", delay, conn);
+    longint start = bytes_accepted(conn);
+
+    if (cut % 64 == 0) cut += random.range(1, 63);
+    if (cut >= 512 * blocks) cut = 512 * blocks - 1;
+    plan.next_ttag = plan.next_ttag + 16'h0040 * delay;
+    plan.add_simple_transfer(blocks, 512, 512 * blocks, hosts, random);
+    post_plan(plan);
+    wait_items_sent(conn, 1 + 1, 1, 1000, what);
+    cut_segments(conn, plan.payload, '{28 + cut}, pieces);
+    queue_segments('{pieces[0]});
+    wait_bytes_accepted(conn, start, 28 + cut, 1000, what);
+    wait_cycles(delay);
+    post_clear(conn);
+    wait_idle(2000, what);
+  endtask
+
+  task automatic run_clears();
+    int clears = 0;
+    max_cycles = 100000;
+    if (case_selected(0)) cleared_entry_wait_case(1);
+    if (case_selected(1)) cleared_context_wait_case(2);
+
+    if (case_selected(2)) begin
+      b_delay_max = 7;
+      for (int delay = 1; delay <= 24; delay++)
+        for (int e = 0; e < ENGINES; e++) begin
+          cut_transfer_clear(e + ENGINES * (40 + delay % 4), delay);
+          clears++;
+        end
+      b_delay_max = 4;
+      info($sformatf("clears after a cut: %0d of %0d came before their writes were acknowledged", early_clears,
+                     clears));
+    end
+    check_counters('1, 1);
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.74;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3500,6 +3899,8 @@ module buckram_dix_tb;
       "transfers": run_transfers();
       "starvation": run_starvation();
       "pdo32": run_pdo32();
+      "entry_ends": run_entry_ends();
+      "clears": run_clears();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
