@@ -100,7 +100,12 @@ report_scenes tree
 
 repair_design {*}[tool_options CASE]
 repair_timing -setup {*}[tool_options REPAIR]
+# The kit's two smallest delay cells are barred with the other weak cells, but they give
+# hold repair more delay for their area than buffers, mostly on scan inputs: 1.3 points less of
+# the core than with buffers alone (run hold-2). They serve hold repair only.
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
 repair_timing -hold {*}[tool_options REPAIR]
+set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -35,7 +35,9 @@ repair_design {*}[tool_options CASE]
 repair_timing -setup {*}[tool_options REPAIR]
 # Hold is aimed 10 ps past zero: sign-off's own extraction read shift paths up to 6 ps worse
 # than this stage's estimate (run timing-1).
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
 repair_timing -hold -hold_margin 10 {*}[tool_options REPAIR]
+set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $out/congestion.rpt -verbose
