@@ -313,6 +313,8 @@ module buckram_dix_tb;
     int entry = -1;
     int bytes_of_transfer[int];
     longint due;
+    logic [1:0] response = 2'b00;
+    int extra_delay = 0;
   endclass
 
   burst_record bursts[2][$];
@@ -329,9 +331,12 @@ module buckram_dix_tb;
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
   int b_delay_max = 4;
+  int b_delay_fixed = -1;               // cycles from the last W beat, -1 for random
   int error_response_countdown = -1;    // bursts until an SLVERR, -1 for none
   int error_response_master = 0;
-  bit error_response_owed[ENGINES] = '{default: 0};
+  logic [1:0] planned_response[longint unsigned];   // by a byte that the burst writes
+  int planned_delay[longint unsigned];
+  bit transfer_response_error[int];
   longint w_beats[2] = '{0, 0};
   longint first_w_cycle = -1;
   bit written[longint unsigned];
@@ -369,7 +374,7 @@ module buckram_dix_tb;
           int id = choices[random.below(choices.size())];
           b_valid[m] = 1;
           b_id[m] = id;
-          b_resp[m] = 2'b00;
+          b_resp[m] = responses[m][id][0].response;
           if (error_response_countdown == 0 && m == error_response_master) begin
             b_resp[m] = 2'b10;
             error_response_countdown = -1;
@@ -398,6 +403,8 @@ module buckram_dix_tb;
       fail($sformatf("byte %h (connection %0d transfer %0d, %s byte %0d) is %h, expected %h", address, slot.conn,
                      slot.transfer, slot.meta ? "tuple" : "data", slot.offset, value, slot.value));
     written[address] = 1;
+    if (planned_response.exists(address)) burst.response = planned_response[address];
+    if (planned_delay.exists(address)) burst.extra_delay = planned_delay[address];
     transfer_written[slot.transfer] = (transfer_written.exists(slot.transfer) ? transfer_written[slot.transfer] : 0) + 1;
     burst.bytes_of_transfer[slot.transfer] =
         (burst.bytes_of_transfer.exists(slot.transfer) ? burst.bytes_of_transfer[slot.transfer] : 0) + 1;
@@ -483,7 +490,7 @@ module buckram_dix_tb;
     // complete bursts wait for their response
     while (bursts[m].size() != 0 && bursts[m][0].address_done && bursts[m][0].beats_done > bursts[m][0].length) begin
       burst_record done = bursts[m].pop_front();
-      done.due = cycle + 1 + random.below(b_delay_max + 1);
+      done.due = cycle + done.extra_delay + (b_delay_fixed >= 0 ? b_delay_fixed : 1 + random.below(b_delay_max + 1));
       responses[m][done.id].push_back(done);
     end
 
@@ -496,8 +503,8 @@ module buckram_dix_tb;
         foreach (done.bytes_of_transfer[t])
           transfer_acked[t] = (transfer_acked.exists(t) ? transfer_acked[t] : 0) + done.bytes_of_transfer[t];
         if (bresp != 0) begin
-          error_response_owed[bid] = 1;
           bench_error_bits[bid][5] = 1;
+          foreach (done.bytes_of_transfer[t]) transfer_response_error[t] = 1;
         end
       end
     end
@@ -536,12 +543,8 @@ module buckram_dix_tb;
     item = expected.pop_front();
     model.events[conn] = expected;
     if (kind == EVENT_DONE || kind == EVENT_DONE_ERROR) begin
-      int engine = conn % ENGINES;
       int want = item.kind;
-      if (error_response_owed[engine]) begin
-        want = EVENT_DONE_ERROR;
-        error_response_owed[engine] = 0;
-      end
+      if (transfer_response_error.exists(item.transfer)) want = EVENT_DONE_ERROR;
       if (want != kind)
         fail($sformatf("connection %0d transfer %0d ended with event kind %0d, expected %0d", conn, item.transfer,
                        kind, want));
@@ -1043,7 +1046,6 @@ module buckram_dix_tb;
     beat_pending = 0;
     s_axis_tvalid = 0;
     flush_axi();
-    error_response_owed = '{default: 0};
     bench_error_bits = '{default: 0};
     engines_locked = '0;
     engines_held = '0;
@@ -2331,7 +2333,7 @@ module buckram_dix_tb;
     credit_ready_percent = 100;
     check_counters('1, 1);
 
-    // an error response ends the engine's next transfer with an error event
+    // an error response ends its own transfer with an error event, and the next one is good
     plan = new(2);
     plan.add_simple_transfer(1, 4096, 4096, hosts, random);
     error_response_master = 0;
@@ -2339,12 +2341,121 @@ module buckram_dix_tb;
     send_plans('{plan}, '{8960});
     wait_idle(3000, "transfer with an error response");
     if (error_response_countdown != -1) fail("error response never sent");
-    if (error_response_owed[2]) fail("no transfer-done event after the error response");
+    if (transfer_response_error.num() == 0) fail("error response not given to a transfer's burst");
     plan = new(2);
     plan.add_simple_transfer(1, 4096, 4096, hosts, random);
     send_plans('{plan}, '{8960});
     wait_idle(3000, "transfer after the error response");
     check_counters(4'b0100, 1);
+    expect_response_error(2);
+
+    write_error_cases();
+  endtask
+
+  // WRITE ERROR RESPONSES
+
+  // ERRORS.write_response_error must be set, and is cleared for the next case
+  task automatic expect_response_error(int engine);
+    expect_register(1 + engine, ENGINE_ERRORS, 32'h20, "ERRORS after an error response", 32'h20);
+    write_register(1 + engine, ENGINE_ERRORS, 32'h20);
+    bench_error_bits[engine][5] = 0;
+    expect_register(1 + engine, ENGINE_ERRORS, 32'h00, "ERRORS after clearing", 32'h20);
+  endtask
+
+  // Transfer 1 of one 512-byte block and transfer 2 of two blocks in PDUs of 600 and 424
+  // bytes, without digests
+  function automatic connection_plan response_pair_plan(int conn);
+    connection_plan plan = new(conn);
+    transfer_spec spec = new();
+    spec.block_size = 512;
+    spec.header_digest = 0;
+    spec.data_digest = 0;
+    spec.pdo = 24;
+    plan.add_transfer(spec, hosts, random);
+    spec.blocks = 2;
+    spec.pdu_bytes = '{600, 424};
+    plan.add_transfer(spec, hosts, random);
+    return plan;
+  endfunction
+
+  // Two blocks of 512 bytes in two PDUs without digests
+  function automatic connection_plan response_cut_plan(int conn);
+    connection_plan plan = new(conn);
+    transfer_spec spec = new();
+    spec.block_size = 512;
+    spec.blocks = 2;
+    spec.pdu_bytes = '{512, 512};
+    spec.header_digest = 0;
+    spec.data_digest = 0;
+    spec.pdo = 24;
+    plan.add_transfer(spec, hosts, random);
+    return plan;
+  endfunction
+
+  task automatic write_error_cases();
+    connection_plan plan;
+    connection_plan other;
+    int cut_length = 24 + 512;
+    max_cycles = cycle + 40000;
+
+    // metadata of transfer 1 answered late, transfer 2's first data write DECERR
+    plan = response_pair_plan(301);
+    planned_delay[plan.meta_items[0][63:0]] = 3000;
+    planned_response[plan.data_items[3][63:0]] = 2'b11;
+    send_plans('{plan}, '{8960});
+    wait_idle(6000, "DECERR on the second transfer behind a late response");
+    check_counters(4'b0010, 1);
+    expect_response_error(1);
+
+    // data of transfer 1 answered late, transfer 2's first metadata write SLVERR
+    plan = response_pair_plan(302);
+    planned_delay[plan.data_items[1][63:0]] = 3000;
+    planned_response[plan.meta_items[1][63:0]] = 2'b10;
+    send_plans('{plan}, '{8960});
+    wait_idle(6000, "metadata SLVERR on the second transfer behind a late response");
+    check_counters(4'b0100, 1);
+    expect_response_error(2);
+
+    // SLVERR on a transfer that then turns fatal at a DATAO mismatch, then another
+    // connection of the engine
+    plan = new(303);
+    begin
+      transfer_spec spec = new();
+      spec.block_size = 512;
+      spec.blocks = 2;
+      spec.pdu_bytes = '{512, 512};
+      spec.pdu_dataos = '{0, 520};
+      spec.header_digest = 0;
+      spec.data_digest = 0;
+      spec.pdo = 24;
+      plan.add_transfer(spec, hosts, random);
+    end
+    planned_response[plan.data_items[1][63:0]] = 2'b10;
+    send_plans('{plan}, '{8960});
+    wait_idle(3000, "SLVERR on a transfer that turns fatal");
+    if (!model.connection_fatal(303)) fail("connection 303 should be fatal");
+    other = response_cut_plan(307);
+    send_plans('{other}, '{8960});
+    wait_idle(3000, "transfer behind a fatal one with an error response");
+    check_counters(4'b1000, 1);
+    expect_response_error(3);
+    post_clear(303);
+    wait_idle(2000, "clear of connection 303");
+
+    // SLVERR on a transfer whose second PDU never comes, cut by a clear, then another
+    // connection of the engine
+    plan = response_cut_plan(304);
+    planned_response[plan.data_items[1][63:0]] = 2'b10;
+    plan.payload = plan.payload[0:cut_length-1];
+    send_plans('{plan}, '{8960});
+    wait_idle(3000, "first PDU of a transfer with an error response");
+    post_clear(304);
+    wait_idle(2000, "clear of a transfer with an error response");
+    other = response_cut_plan(308);
+    send_plans('{other}, '{8960});
+    wait_idle(3000, "transfer behind a cleared one with an error response");
+    check_counters(4'b0001, 1);
+    expect_response_error(0);
   endtask
 
   // POOL STARVATION
