@@ -1933,6 +1933,54 @@ module buckram_dix_tb;
     write_register(0, TOP_ERRORS, 32'h7);
     model.top_error_bits = '0;
     expect_register(0, TOP_ERRORS, 0, "ERRORS after clearing", 32'h7);
+
+    pdo255_cases();
+  endtask
+
+  // PDO 255 WITH A DATA DIGEST
+
+  // One 512-byte block in a PDU of 495 data bytes with a data digest, then a PDU of 17 data
+  // bytes at PDO 255. With lead_pdo 30 the first PDU is 529 bytes long, so the second starts
+  // at lane byte 1 and its data at a lane start. With lead_pdo 34 its data starts at lane
+  // byte 4.
+  function automatic connection_plan pdo255_plan(int conn, bit header_digest, int lead_pdo, bit bad_digest);
+    connection_plan plan = new(conn);
+    transfer_spec spec = new();
+    spec.block_size = 512;
+    spec.pdu_bytes = '{495, 17};
+    spec.pdu_pdos = '{lead_pdo, 255};
+    spec.header_digest = header_digest;
+    spec.bad_last_data_digest = bad_digest;
+    plan.add_transfer(spec, hosts, random);
+    return plan;
+  endfunction
+
+  // The connection's payload cut after cut_at bytes, with a segment of another connection
+  // of the engine between
+  task automatic send_cut_with_between(connection_plan plan, int cut_at, int between_conn);
+    connection_plan between = new(between_conn);
+    segment pieces[$];
+    segment between_pieces[$];
+    between.add_simple_transfer(1, 512, 512, hosts, random);
+    post_plan(plan);
+    post_plan(between);
+    cut_segments(plan.conn, plan.payload, '{cut_at, 8960}, pieces);
+    cut_segments(between.conn, between.payload, '{8960}, between_pieces);
+    queue_segments('{pieces[0], between_pieces[0], pieces[1]});
+  endtask
+
+  task automatic pdo255_cases();
+    // whole on engines 0 and 1, cut in the pad (engine 2) and in the data (engine 3)
+    send_plans('{pdo255_plan(56, 0, 30, 0), pdo255_plan(57, 1, 30, 0)}, '{8960});
+    send_cut_with_between(pdo255_plan(58, 1, 30, 0), 529 + 95, 62);
+    send_cut_with_between(pdo255_plan(59, 0, 34, 0), 533 + 255 + 12, 63);
+    wait_idle(4000, "PDO 255 with a data digest");
+    check_counters('1, 1);
+
+    // a wrong data digest still counts
+    send_plans('{pdo255_plan(64, 1, 30, 1)}, '{8960});
+    wait_idle(3000, "PDO 255 with a wrong data digest");
+    check_counters('1, 1);
   endtask
 
   // RESETS
