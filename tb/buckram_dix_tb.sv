@@ -2201,6 +2201,8 @@ module buckram_dix_tb;
     write_register(3, ENGINE_CONTROL, 32'h0);
     expect_register(3, ENGINE_STATUS, 32'h01, "STATUS", 32'h03);
 
+    drained_cases();
+
     // traffic on engines 0 to 2
     for (int conn = 0; conn < 4 * ENGINES; conn++)
       if (conn % ENGINES != 3) plans.push_back(jumbo_plan(conn, 3));
@@ -2293,6 +2295,59 @@ module buckram_dix_tb;
     send_plans(plans, '{8960});
     wait_idle(4000, "every engine after rst_n");
     check_counters('1, 1);
+  endtask
+
+  // DRAINED WITH ITEMS HELD
+
+  // Items data_skip and meta_skip onwards of a plan's lists
+  function automatic void post_rest(connection_plan plan, int data_skip, int meta_skip);
+    for (int i = data_skip; i < plan.data_items.size(); i++) post_item(plan.data_items[i], plan.data_release[i]);
+    for (int i = meta_skip; i < plan.meta_items.size(); i++) post_item(plan.meta_items[i], plan.meta_release[i]);
+  endfunction
+
+  // One idle connection an engine posts part of a 4 KiB transfer and sends no beat:
+  // only the context (connection 17, engine 1), only the metadata entry (18, engine 2), the
+  // context and the data entry (19, engine 3), only the context and then its clear (20,
+  // engine 0). STATUS.drained must read 0 some 500 cycles later, and 1 once the items have
+  // been used by the rest of the transfer or dropped by the clear.
+  task automatic drained_cases();
+    connection_plan plans[$];
+    logic [31:0] value;
+    int polls;
+    for (int conn = 17; conn <= 20; conn++) plans.push_back(jumbo_plan(conn, 1));
+    post_item(plans[0].data_items[0]);
+    post_item(plans[1].meta_items[0]);
+    post_item(plans[2].data_items[0]);
+    post_item(plans[2].data_items[1]);
+    post_item(plans[3].data_items[0]);
+    for (int i = 0; i < 2000 && source_items_left() != 0; i++) @(posedge clk);
+    if (source_items_left() != 0) fail("items of the drained cases not sent");
+    wait_cycles(500);
+    foreach (plans[i]) begin
+      int engine = plans[i].conn % ENGINES;
+      read_register(1 + engine, ENGINE_STATUS, value);
+      if (value[2:0] != 3'b001)
+        fail($sformatf("engine %0d STATUS %h with items of connection %0d held, expected ready and not drained",
+                       engine, value, plans[i].conn));
+    end
+
+    post_rest(plans[0], 1, 0);
+    post_rest(plans[1], 0, 1);
+    post_rest(plans[2], 2, 0);
+    send_plans(plans[0:2], '{8960}, 0);
+    post_clear(20);
+    wait_idle(6000, "transfers of the drained cases");
+    foreach (plans[i]) begin
+      int engine = plans[i].conn % ENGINES;
+      polls = 0;
+      do begin
+        read_register(1 + engine, ENGINE_STATUS, value);
+        polls++;
+      end while (!value[STATUS_DRAINED] && polls < 10);
+      if (value[2:0] != 3'b101)
+        fail($sformatf("engine %0d STATUS %h once connection %0d has no items left, expected ready and drained",
+                       engine, value, plans[i].conn));
+    end
   endtask
 
   // BACKPRESSURE
