@@ -81,6 +81,7 @@
       "+test=ring_bist",
       "+test=backpressure",
       "+test=transfers",
+      "+test=metadata_pairs",
       "+test=starvation",
       "+test=pdo32"
     ],

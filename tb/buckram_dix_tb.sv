@@ -1256,7 +1256,7 @@ module buckram_dix_tb;
 
   // The workload with PDO 32. The data of every fourth PDU then starts at a lane start and
   // a page start, so that every fourth lane fills its host line exactly. The rate figure of
-  // the interface names no PDO, so it must still reach 63 bytes a cycle.
+  // the interface names no PDO, so it must still reach 63.7 bytes a cycle.
   task automatic run_pdo32();
     connection_plan plans[$];
     longint start;
@@ -1284,8 +1284,48 @@ module buckram_dix_tb;
     rate = window_rate(start, stop);
     info($sformatf("PDO 32: %0.2f stream bytes per cycle over cycles %0d to %0d", rate, start, stop));
     if (stop - start < 1000) fail($sformatf("PDO 32 window only %0d cycles", stop - start));
-    if (rate < 63.0) fail($sformatf("PDO 32 stream rate %0.2f bytes per cycle, below 63", rate));
+    if (rate < 63.7) fail($sformatf("PDO 32 stream rate %0.2f bytes per cycle, below 63.7", rate));
     wait_idle(3000, "PDO 32");
+    check_counters('1, 0);
+  endtask
+
+  // The workload with each 4 KiB PDU a transfer of eight 512-byte blocks, whose tuples go
+  // to two metadata entries. Write responses come two cycles after the last W beat. The rate
+  // figure leaves transfer size and entry counts free, so it must reach 63.7 bytes a cycle.
+  task automatic run_metadata_pairs();
+    connection_plan plans[$];
+    longint start;
+    longint stop;
+    real rate;
+    max_cycles = 20000;
+    b_delay_fixed = 2;
+    for (int conn = 0; conn < 4 * ENGINES; conn++) begin
+      connection_plan plan = new(conn);
+      repeat (4) begin
+        transfer_spec spec = new();
+        spec.block_size = 512;
+        spec.blocks = 8;
+        // The second entry holds one tuple, so that it reaches the cursor only one block
+        // ahead of the next transfer's first tuple.
+        spec.meta_tuples = '{7, 1};
+        plan.add_transfer(spec, hosts, random);
+      end
+      plans.push_back(plan);
+    end
+    record_rate = 1;
+    send_plans(plans, '{8960});
+    wait_stream_done(12000);
+    record_rate = 0;
+    start = first_beat_cycle + 200;
+    stop = engine_idle_cycle[0];
+    foreach (engine_idle_cycle[e]) if (engine_idle_cycle[e] < stop) stop = engine_idle_cycle[e];
+    stop -= 20;
+    rate = window_rate(start, stop);
+    info($sformatf("metadata pairs: %0.2f stream bytes per cycle over cycles %0d to %0d", rate, start, stop));
+    if (stop - start < 2000) fail($sformatf("metadata pairs window only %0d cycles", stop - start));
+    if (rate < 63.7) fail($sformatf("metadata pairs stream rate %0.2f bytes per cycle, below 63.7", rate));
+    wait_idle(3000, "metadata pairs");
+    b_delay_fixed = -1;
     check_counters('1, 0);
   endtask
 
@@ -3703,6 +3743,7 @@ module buckram_dix_tb;
     start_up();
     case (test_name)
       "workload": run_workload();
+      "metadata_pairs": run_metadata_pairs();
       "latency": run_latency();
       "idle": run_idle();
       "one_engine": run_one_engine();
