@@ -313,6 +313,8 @@ module buckram_dix_tb;
     int entry = -1;
     int bytes_of_transfer[int];
     longint due;
+    logic [1:0] response = 2'b00;
+    int extra_delay = 0;
   endclass
 
   burst_record bursts[2][$];
@@ -329,9 +331,12 @@ module buckram_dix_tb;
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
   int b_delay_max = 4;
+  int b_delay_fixed = -1;               // cycles from the last W beat, -1 for random
   int error_response_countdown = -1;    // bursts until an SLVERR, -1 for none
   int error_response_master = 0;
-  bit error_response_owed[ENGINES] = '{default: 0};
+  logic [1:0] planned_response[longint unsigned];   // by a byte that the burst writes
+  int planned_delay[longint unsigned];
+  bit transfer_response_error[int];
   longint w_beats[2] = '{0, 0};
   longint first_w_cycle = -1;
   bit written[longint unsigned];
@@ -369,7 +374,7 @@ module buckram_dix_tb;
           int id = choices[random.below(choices.size())];
           b_valid[m] = 1;
           b_id[m] = id;
-          b_resp[m] = 2'b00;
+          b_resp[m] = responses[m][id][0].response;
           if (error_response_countdown == 0 && m == error_response_master) begin
             b_resp[m] = 2'b10;
             error_response_countdown = -1;
@@ -406,6 +411,8 @@ module buckram_dix_tb;
       fail($sformatf("byte %h (connection %0d transfer %0d, %s byte %0d) is %h, expected %h", address, slot.conn,
                      slot.transfer, slot.meta ? "tuple" : "data", slot.offset, value, slot.value));
     written[address] = 1;
+    if (planned_response.exists(address)) burst.response = planned_response[address];
+    if (planned_delay.exists(address)) burst.extra_delay = planned_delay[address];
     transfer_written[slot.transfer] = (transfer_written.exists(slot.transfer) ? transfer_written[slot.transfer] : 0) + 1;
     burst.bytes_of_transfer[slot.transfer] =
         (burst.bytes_of_transfer.exists(slot.transfer) ? burst.bytes_of_transfer[slot.transfer] : 0) + 1;
@@ -491,7 +498,7 @@ module buckram_dix_tb;
     // complete bursts wait for their response
     while (bursts[m].size() != 0 && bursts[m][0].address_done && bursts[m][0].beats_done > bursts[m][0].length) begin
       burst_record done = bursts[m].pop_front();
-      done.due = cycle + 1 + random.below(b_delay_max + 1);
+      done.due = cycle + done.extra_delay + (b_delay_fixed >= 0 ? b_delay_fixed : 1 + random.below(b_delay_max + 1));
       responses[m][done.id].push_back(done);
     end
 
@@ -504,8 +511,8 @@ module buckram_dix_tb;
         foreach (done.bytes_of_transfer[t])
           transfer_acked[t] = (transfer_acked.exists(t) ? transfer_acked[t] : 0) + done.bytes_of_transfer[t];
         if (bresp != 0) begin
-          error_response_owed[bid] = 1;
           bench_error_bits[bid][5] = 1;
+          foreach (done.bytes_of_transfer[t]) transfer_response_error[t] = 1;
         end
       end
     end
@@ -594,12 +601,8 @@ module buckram_dix_tb;
     item = expected.pop_front();
     model.events[conn] = expected;
     if (kind == EVENT_DONE || kind == EVENT_DONE_ERROR) begin
-      int engine = conn % ENGINES;
       int want = item.kind;
-      if (error_response_owed[engine]) begin
-        want = EVENT_DONE_ERROR;
-        error_response_owed[engine] = 0;
-      end
+      if (transfer_response_error.exists(item.transfer)) want = EVENT_DONE_ERROR;
       if (want != kind)
         fail($sformatf("connection %0d transfer %0d ended with event kind %0d, expected %0d", conn, item.transfer,
                        kind, want));
@@ -1105,7 +1108,6 @@ module buckram_dix_tb;
     beat_pending = 0;
     s_axis_tvalid = 0;
     flush_axi();
-    error_response_owed = '{default: 0};
     bench_error_bits = '{default: 0};
     engines_locked = '0;
     engines_held = '0;
@@ -1316,7 +1318,7 @@ module buckram_dix_tb;
 
   // The workload with PDO 32. The data of every fourth PDU then starts at a lane start and
   // a page start, so that every fourth lane fills its host line exactly. The rate figure of
-  // the interface names no PDO, so it must still reach 63 bytes a cycle.
+  // the interface names no PDO, so it must still reach 63.7 bytes a cycle.
   task automatic run_pdo32();
     connection_plan plans[$];
     longint start;
@@ -1344,8 +1346,48 @@ module buckram_dix_tb;
     rate = window_rate(start, stop);
     info($sformatf("PDO 32: %0.2f stream bytes per cycle over cycles %0d to %0d", rate, start, stop));
     if (stop - start < 1000) fail($sformatf("PDO 32 window only %0d cycles", stop - start));
-    if (rate < 63.0) fail($sformatf("PDO 32 stream rate %0.2f bytes per cycle, below 63", rate));
+    if (rate < 63.7) fail($sformatf("PDO 32 stream rate %0.2f bytes per cycle, below 63.7", rate));
     wait_idle(3000, "PDO 32");
+    check_counters('1, 0);
+  endtask
+
+  // The workload with each 4 KiB PDU a transfer of eight 512-byte blocks, whose tuples go
+  // to two metadata entries. Write responses come two cycles after the last W beat. The rate
+  // figure leaves transfer size and entry counts free, so it must reach 63.7 bytes a cycle.
+  task automatic run_metadata_pairs();
+    connection_plan plans[$];
+    longint start;
+    longint stop;
+    real rate;
+    max_cycles = 20000;
+    b_delay_fixed = 2;
+    for (int conn = 0; conn < 4 * ENGINES; conn++) begin
+      connection_plan plan = new(conn);
+      repeat (4) begin
+        transfer_spec spec = new();
+        spec.block_size = 512;
+        spec.blocks = 8;
+        // The second entry holds one tuple, so that it reaches the cursor only one block
+        // ahead of the next transfer's first tuple.
+        spec.meta_tuples = '{7, 1};
+        plan.add_transfer(spec, hosts, random);
+      end
+      plans.push_back(plan);
+    end
+    record_rate = 1;
+    send_plans(plans, '{8960});
+    wait_stream_done(12000);
+    record_rate = 0;
+    start = first_beat_cycle + 200;
+    stop = engine_idle_cycle[0];
+    foreach (engine_idle_cycle[e]) if (engine_idle_cycle[e] < stop) stop = engine_idle_cycle[e];
+    stop -= 20;
+    rate = window_rate(start, stop);
+    info($sformatf("metadata pairs: %0.2f stream bytes per cycle over cycles %0d to %0d", rate, start, stop));
+    if (stop - start < 2000) fail($sformatf("metadata pairs window only %0d cycles", stop - start));
+    if (rate < 63.7) fail($sformatf("metadata pairs stream rate %0.2f bytes per cycle, below 63.7", rate));
+    wait_idle(3000, "metadata pairs");
+    b_delay_fixed = -1;
     check_counters('1, 0);
   endtask
 
@@ -1993,6 +2035,54 @@ module buckram_dix_tb;
     write_register(0, TOP_ERRORS, 32'h7);
     model.top_error_bits = '0;
     expect_register(0, TOP_ERRORS, 0, "ERRORS after clearing", 32'h7);
+
+    pdo255_cases();
+  endtask
+
+  // PDO 255 WITH A DATA DIGEST
+
+  // One 512-byte block in a PDU of 495 data bytes with a data digest, then a PDU of 17 data
+  // bytes at PDO 255. With lead_pdo 30 the first PDU is 529 bytes long, so the second starts
+  // at lane byte 1 and its data at a lane start. With lead_pdo 34 its data starts at lane
+  // byte 4.
+  function automatic connection_plan pdo255_plan(int conn, bit header_digest, int lead_pdo, bit bad_digest);
+    connection_plan plan = new(conn);
+    transfer_spec spec = new();
+    spec.block_size = 512;
+    spec.pdu_bytes = '{495, 17};
+    spec.pdu_pdos = '{lead_pdo, 255};
+    spec.header_digest = header_digest;
+    spec.bad_last_data_digest = bad_digest;
+    plan.add_transfer(spec, hosts, random);
+    return plan;
+  endfunction
+
+  // The connection's payload cut after cut_at bytes, with a segment of another connection
+  // of the engine between
+  task automatic send_cut_with_between(connection_plan plan, int cut_at, int between_conn);
+    connection_plan between = new(between_conn);
+    segment pieces[$];
+    segment between_pieces[$];
+    between.add_simple_transfer(1, 512, 512, hosts, random);
+    post_plan(plan);
+    post_plan(between);
+    cut_segments(plan.conn, plan.payload, '{cut_at, 8960}, pieces);
+    cut_segments(between.conn, between.payload, '{8960}, between_pieces);
+    queue_segments('{pieces[0], between_pieces[0], pieces[1]});
+  endtask
+
+  task automatic pdo255_cases();
+    // whole on engines 0 and 1, cut in the pad (engine 2) and in the data (engine 3)
+    send_plans('{pdo255_plan(56, 0, 30, 0), pdo255_plan(57, 1, 30, 0)}, '{8960});
+    send_cut_with_between(pdo255_plan(58, 1, 30, 0), 529 + 95, 62);
+    send_cut_with_between(pdo255_plan(59, 0, 34, 0), 533 + 255 + 12, 63);
+    wait_idle(4000, "PDO 255 with a data digest");
+    check_counters('1, 1);
+
+    // a wrong data digest still counts
+    send_plans('{pdo255_plan(64, 1, 30, 1)}, '{8960});
+    wait_idle(3000, "PDO 255 with a wrong data digest");
+    check_counters('1, 1);
   endtask
 
   // RESETS
@@ -2213,6 +2303,8 @@ module buckram_dix_tb;
     write_register(3, ENGINE_CONTROL, 32'h0);
     expect_register(3, ENGINE_STATUS, 32'h01, "STATUS", 32'h03);
 
+    drained_cases();
+
     // traffic on engines 0 to 2
     for (int conn = 0; conn < 4 * ENGINES; conn++)
       if (conn % ENGINES != 3) plans.push_back(jumbo_plan(conn, 3));
@@ -2307,6 +2399,59 @@ module buckram_dix_tb;
     check_counters('1, 1);
   endtask
 
+  // DRAINED WITH ITEMS HELD
+
+  // Items data_skip and meta_skip onwards of a plan's lists
+  function automatic void post_rest(connection_plan plan, int data_skip, int meta_skip);
+    for (int i = data_skip; i < plan.data_items.size(); i++) post_item(plan.data_items[i], plan.data_release[i]);
+    for (int i = meta_skip; i < plan.meta_items.size(); i++) post_item(plan.meta_items[i], plan.meta_release[i]);
+  endfunction
+
+  // One idle connection an engine posts part of a 4 KiB transfer and sends no beat:
+  // only the context (connection 17, engine 1), only the metadata entry (18, engine 2), the
+  // context and the data entry (19, engine 3), only the context and then its clear (20,
+  // engine 0). STATUS.drained must read 0 some 500 cycles later, and 1 once the items have
+  // been used by the rest of the transfer or dropped by the clear.
+  task automatic drained_cases();
+    connection_plan plans[$];
+    logic [31:0] value;
+    int polls;
+    for (int conn = 17; conn <= 20; conn++) plans.push_back(jumbo_plan(conn, 1));
+    post_item(plans[0].data_items[0]);
+    post_item(plans[1].meta_items[0]);
+    post_item(plans[2].data_items[0]);
+    post_item(plans[2].data_items[1]);
+    post_item(plans[3].data_items[0]);
+    for (int i = 0; i < 2000 && source_items_left() != 0; i++) @(posedge clk);
+    if (source_items_left() != 0) fail("items of the drained cases not sent");
+    wait_cycles(500);
+    foreach (plans[i]) begin
+      int engine = plans[i].conn % ENGINES;
+      read_register(1 + engine, ENGINE_STATUS, value);
+      if (value[2:0] != 3'b001)
+        fail($sformatf("engine %0d STATUS %h with items of connection %0d held, expected ready and not drained",
+                       engine, value, plans[i].conn));
+    end
+
+    post_rest(plans[0], 1, 0);
+    post_rest(plans[1], 0, 1);
+    post_rest(plans[2], 2, 0);
+    send_plans(plans[0:2], '{8960}, 0);
+    post_clear(20);
+    wait_idle(6000, "transfers of the drained cases");
+    foreach (plans[i]) begin
+      int engine = plans[i].conn % ENGINES;
+      polls = 0;
+      do begin
+        read_register(1 + engine, ENGINE_STATUS, value);
+        polls++;
+      end while (!value[STATUS_DRAINED] && polls < 10);
+      if (value[2:0] != 3'b101)
+        fail($sformatf("engine %0d STATUS %h once connection %0d has no items left, expected ready and drained",
+                       engine, value, plans[i].conn));
+    end
+  endtask
+
   // BACKPRESSURE
 
   task automatic run_backpressure();
@@ -2393,7 +2538,7 @@ module buckram_dix_tb;
     credit_ready_percent = 100;
     check_counters('1, 1);
 
-    // an error response ends the engine's next transfer with an error event
+    // an error response ends its own transfer with an error event, and the next one is good
     plan = new(2);
     plan.add_simple_transfer(1, 4096, 4096, hosts, random);
     error_response_master = 0;
@@ -2401,12 +2546,121 @@ module buckram_dix_tb;
     send_plans('{plan}, '{8960});
     wait_idle(3000, "transfer with an error response");
     if (error_response_countdown != -1) fail("error response never sent");
-    if (error_response_owed[2]) fail("no transfer-done event after the error response");
+    if (transfer_response_error.num() == 0) fail("error response not given to a transfer's burst");
     plan = new(2);
     plan.add_simple_transfer(1, 4096, 4096, hosts, random);
     send_plans('{plan}, '{8960});
     wait_idle(3000, "transfer after the error response");
     check_counters(4'b0100, 1);
+    expect_response_error(2);
+
+    write_error_cases();
+  endtask
+
+  // WRITE ERROR RESPONSES
+
+  // ERRORS.write_response_error must be set, and is cleared for the next case
+  task automatic expect_response_error(int engine);
+    expect_register(1 + engine, ENGINE_ERRORS, 32'h20, "ERRORS after an error response", 32'h20);
+    write_register(1 + engine, ENGINE_ERRORS, 32'h20);
+    bench_error_bits[engine][5] = 0;
+    expect_register(1 + engine, ENGINE_ERRORS, 32'h00, "ERRORS after clearing", 32'h20);
+  endtask
+
+  // Transfer 1 of one 512-byte block and transfer 2 of two blocks in PDUs of 600 and 424
+  // bytes, without digests
+  function automatic connection_plan response_pair_plan(int conn);
+    connection_plan plan = new(conn);
+    transfer_spec spec = new();
+    spec.block_size = 512;
+    spec.header_digest = 0;
+    spec.data_digest = 0;
+    spec.pdo = 24;
+    plan.add_transfer(spec, hosts, random);
+    spec.blocks = 2;
+    spec.pdu_bytes = '{600, 424};
+    plan.add_transfer(spec, hosts, random);
+    return plan;
+  endfunction
+
+  // Two blocks of 512 bytes in two PDUs without digests
+  function automatic connection_plan response_cut_plan(int conn);
+    connection_plan plan = new(conn);
+    transfer_spec spec = new();
+    spec.block_size = 512;
+    spec.blocks = 2;
+    spec.pdu_bytes = '{512, 512};
+    spec.header_digest = 0;
+    spec.data_digest = 0;
+    spec.pdo = 24;
+    plan.add_transfer(spec, hosts, random);
+    return plan;
+  endfunction
+
+  task automatic write_error_cases();
+    connection_plan plan;
+    connection_plan other;
+    int cut_length = 24 + 512;
+    max_cycles = cycle + 40000;
+
+    // metadata of transfer 1 answered late, transfer 2's first data write DECERR
+    plan = response_pair_plan(301);
+    planned_delay[plan.meta_items[0][63:0]] = 3000;
+    planned_response[plan.data_items[3][63:0]] = 2'b11;
+    send_plans('{plan}, '{8960});
+    wait_idle(6000, "DECERR on the second transfer behind a late response");
+    check_counters(4'b0010, 1);
+    expect_response_error(1);
+
+    // data of transfer 1 answered late, transfer 2's first metadata write SLVERR
+    plan = response_pair_plan(302);
+    planned_delay[plan.data_items[1][63:0]] = 3000;
+    planned_response[plan.meta_items[1][63:0]] = 2'b10;
+    send_plans('{plan}, '{8960});
+    wait_idle(6000, "metadata SLVERR on the second transfer behind a late response");
+    check_counters(4'b0100, 1);
+    expect_response_error(2);
+
+    // SLVERR on a transfer that then turns fatal at a DATAO mismatch, then another
+    // connection of the engine
+    plan = new(303);
+    begin
+      transfer_spec spec = new();
+      spec.block_size = 512;
+      spec.blocks = 2;
+      spec.pdu_bytes = '{512, 512};
+      spec.pdu_dataos = '{0, 520};
+      spec.header_digest = 0;
+      spec.data_digest = 0;
+      spec.pdo = 24;
+      plan.add_transfer(spec, hosts, random);
+    end
+    planned_response[plan.data_items[1][63:0]] = 2'b10;
+    send_plans('{plan}, '{8960});
+    wait_idle(3000, "SLVERR on a transfer that turns fatal");
+    if (!model.connection_fatal(303)) fail("connection 303 should be fatal");
+    other = response_cut_plan(307);
+    send_plans('{other}, '{8960});
+    wait_idle(3000, "transfer behind a fatal one with an error response");
+    check_counters(4'b1000, 1);
+    expect_response_error(3);
+    post_clear(303);
+    wait_idle(2000, "clear of connection 303");
+
+    // SLVERR on a transfer whose second PDU never comes, cut by a clear, then another
+    // connection of the engine
+    plan = response_cut_plan(304);
+    planned_response[plan.data_items[1][63:0]] = 2'b10;
+    plan.payload = plan.payload[0:cut_length-1];
+    send_plans('{plan}, '{8960});
+    wait_idle(3000, "first PDU of a transfer with an error response");
+    post_clear(304);
+    wait_idle(2000, "clear of a transfer with an error response");
+    other = response_cut_plan(308);
+    send_plans('{other}, '{8960});
+    wait_idle(3000, "transfer behind a cleared one with an error response");
+    check_counters(4'b0001, 1);
+    expect_response_error(0);
   endtask
 
   // POOL STARVATION
@@ -3888,6 +4142,7 @@ module buckram_dix_tb;
     start_up();
     case (test_name)
       "workload": run_workload();
+      "metadata_pairs": run_metadata_pairs();
       "latency": run_latency();
       "idle": run_idle();
       "one_engine": run_one_engine();
