@@ -672,7 +672,7 @@ module cursor
   end
 
   // OUTPUT REGISTERS
-  logic [40:0] residue_low;
+  logic [41:0] residue_low;
 
   always_ff @(posedge stage_clk) begin
     out_valid <= lane.valid & ~stall & ~reset;
@@ -689,7 +689,7 @@ module cursor
     out_header_digest_mask <= lane.header_digest_mask;
     out_data_digest_mask <= lane.data_digest_mask;
     out_digest_index <= lane.digest_index;
-    residue_low <= lane.state[40:0];
+    residue_low <= lane.state[41:0];
     out_run_valid <= {second_run, first_run} & {2{~stall}};
     out_run_address[0] <= entry_from_item ? data_item.payload[63:0] : data_now.address;
     out_run_first[0] <= lane.data_first[3:0];
@@ -721,7 +721,7 @@ module cursor
     out_residue = '0;
     out_residue.ttag = ttag_state;
     out_residue.transfer_ending = ending_state;
-    out_residue[40:0] = residue_low;
+    out_residue[41:0] = residue_low;
     out_run_address[1] = data_state.address;
     out_tuple_address = {meta_state.address, 3'b000};
     out_tuple_reference = meta_state.reference_tag;

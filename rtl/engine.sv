@@ -1082,15 +1082,15 @@ module engine
     p2_close_record.digest_mismatch = 1'b0;
     p2_close_record.transfer_error = 1'b0;
     p2_close_record.guard = p2_loaded_guard;
-    p2_close_record.spare = 20'(digest_range_open(p2_residue)) << 1 | 20'(p2_guard_fresh);
+    p2_close_record.spare = 19'(digest_range_open(p2_residue)) << 1 | 19'(p2_guard_fresh);
     p3_close_record = residue_word_t'(p3_data);
     p4_close_record = residue_word_t'(p4_data);
   end
 
   function automatic logic digest_range_open(input residue_word_t word);
     digest_range_open = word.h2c & ~word.fatal
-                      & (((word.offset < 8'd24) & (word.offset > 8'd0))
-                         | (word.plen_known & (word.offset > word.pdo) & (word.bytes_left > (word.ddgst ? 20'd4 : 20'd0))));
+                      & (((word.offset < 9'd24) & (word.offset > 9'd0))
+                         | (word.plen_known & (word.offset > 9'(word.pdo)) & (word.bytes_left > (word.ddgst ? 20'd4 : 20'd0))));
   endfunction
 
   // tuple bytes in host order: guard, application tag, reference tag, each big-endian

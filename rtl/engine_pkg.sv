@@ -3,7 +3,7 @@ package engine_pkg;
 
   // RESIDUE WORD (two 128x64 regfiles)
   typedef struct packed {
-    logic [19:0] spare;
+    logic [18:0] spare;
     logic [15:0] ttag;            // TTAG of the active transfer's context
     logic [15:0] guard;           // guard of the open block, true form
     logic [31:0] digest;          // open digest range, or the expected digest
@@ -17,7 +17,7 @@ package engine_pkg;
     logic        h2c;
     logic [7:0]  pdo;             // PDO, or HLEN for other PDU types
     logic [19:0] bytes_left;      // PDU bytes after this point; raw PLEN before byte 8
-    logic [7:0]  offset;          // PDU bytes seen, saturating at 255
+    logic [8:0]  offset;          // PDU bytes seen, saturating at 256
   } residue_word_t;
 
   // DATA CURSOR WORD

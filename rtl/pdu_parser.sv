@@ -75,12 +75,12 @@ module pdu_parser
               & (current.bytes_left[19:6] == 14'd0) & (current.bytes_left[5:0] <= (6'(span) + 6'(digest_bytes)));
     data_end_position = only_digest_left ? lane_start : (data_ends ? lane_start + data_left : lane_end);
     data_end_distance = only_digest_left ? 5'd0 : (data_ends ? data_left : span);
-    data_end_here = data_ends & ((current.offset == 8'd255)
+    data_end_here = data_ends & ((current.offset == 9'd256)
                   | ((9'(current.pdo) + 9'(digest_bytes)) < (9'(current.offset) + 9'(current.bytes_left[4:0]))));
 
     // header close of the old PDU
-    header_close_here = live & current.h2c & (current.offset < 8'd24) & ((9'(current.offset) + 9'(span)) >= 9'd24);
-    header_close_position = lane_start + 5'(8'd24 - current.offset);
+    header_close_here = live & current.h2c & (current.offset < 9'd24) & ((9'(current.offset) + 9'(span)) >= 9'd24);
+    header_close_position = lane_start + 5'(9'd24 - current.offset);
 
     // A lane closes at most one digest range. Two closes only happen for data lengths of a
     // few bytes, so the second half of such a lane is parsed in the next cycle.
@@ -154,12 +154,12 @@ module pdu_parser
       if (current.plen_known) begin
         header_valid[k] = live & old_ends & ((current.bytes_left[4:0] + 5'(k)) < span);
       end else begin
-        header_valid[k] = live & (current.offset <= 8'(k)) & ((5'(k) - current.offset[4:0]) < span);
+        header_valid[k] = live & (current.offset <= 9'(k)) & ((5'(k) - current.offset[4:0]) < span);
       end
       header_byte[k] = lane_data[8*(4'(header_base + 5'(k)))+:8];
     end
     new_start = current.plen_known & header_valid[0];
-    old_h2c = (current.offset == 8'd0) ? type_byte[lane_start[3:0]] : current.h2c;
+    old_h2c = (current.offset == 9'd0) ? type_byte[lane_start[3:0]] : current.h2c;
     next_h2c = header_valid[0] ? type_byte[header_base[3:0]] : current.h2c;
 
     plen_assembled = new_start ? 20'd0 : current.bytes_left;
@@ -211,8 +211,8 @@ module pdu_parser
   logic [3:0]  field_base;
   logic [1:0]  header_digest_base;
 
-  function automatic logic [4:0] distance_to(input logic [7:0] offset, input logic [4:0] threshold);
-    distance_to = (offset < 8'(threshold)) ? threshold - offset[4:0] : 5'd0;
+  function automatic logic [4:0] distance_to(input logic [8:0] offset, input logic [4:0] threshold);
+    distance_to = (offset < 9'(threshold)) ? threshold - offset[4:0] : 5'd0;
   endfunction
 
   function automatic logic [4:0] position_at(input logic [4:0] start, input logic [8:0] distance);
@@ -224,7 +224,7 @@ module pdu_parser
     distance_20 = distance_to(current.offset, 5'd20);
     distance_24 = distance_to(current.offset, 5'd24);
     distance_28 = distance_to(current.offset, 5'd28);
-    distance_data = (current.pdo > current.offset) ? 9'(current.pdo) - 9'(current.offset) : 9'd0;
+    distance_data = (9'(current.pdo) > current.offset) ? 9'(current.pdo) - current.offset : 9'd0;
     data_low = position_at(lane_start, distance_data);
     old_length = old_ends ? current.bytes_left[4:0] : 5'd31;
     field_base = current.offset[3:0] - 4'd9;
@@ -338,7 +338,7 @@ module pdu_parser
   always_comb begin
     used_new = span - current.bytes_left[4:0];
     offset_sum = 9'(current.offset) + 9'(span);
-    offset_saturated = (offset_sum > 9'd255) ? 9'd255 : offset_sum;
+    offset_saturated = (offset_sum > 9'd256) ? 9'd256 : offset_sum;
 
     // whole lane
     next_full = current;
@@ -360,7 +360,7 @@ module pdu_parser
       next_full.pdo = header_byte[3];
     end
     if (old_ends) begin
-      next_full.offset = 8'(used_new);
+      next_full.offset = 9'(used_new);
       next_full.plen_known = used_new >= 5'd8;
       if (used_new == 5'd0) begin
         next_full.h2c = 1'b0;
@@ -374,7 +374,7 @@ module pdu_parser
         next_full.bytes_left = plen_assembled;
       end
     end else begin
-      next_full.offset = offset_saturated[7:0];
+      next_full.offset = offset_saturated;
       if (current.plen_known) begin
         next_full.bytes_left = less_small(current.bytes_left, span);
       end else if (offset_sum >= 9'd8) begin
@@ -400,14 +400,14 @@ module pdu_parser
     // cut at the header end
     header_left = current.bytes_left + 20'(current.offset) - 20'd24;
     next_header = current;
-    next_header.offset = 8'd24;
+    next_header.offset = 9'd24;
     next_header.bytes_left = header_left;
     pause_header = (header_close_position < 5'd16) & current.plen_known & (current.pdo < 8'd24)
                  & (header_left > 20'(digest_bytes));
 
     // cut at the PDU end
     next_boundary = current;
-    next_boundary.offset = 8'd0;
+    next_boundary.offset = 9'd0;
     next_boundary.plen_known = 1'b0;
     next_boundary.h2c = 1'b0;
     next_boundary.hdgst = 1'b0;
@@ -438,7 +438,7 @@ module pdu_parser
     data_high = (data_end_position < end_used) ? data_end_position : end_used;
     data_found = live & current.h2c & current.plen_known & (distance_data < 9'(data_end_distance))
                & within_used(distance_data, header_cut, boundary_cut, distance_24, current.bytes_left[4:0], span);
-    old_header_found = live & old_h2c & (current.offset < 8'd24)
+    old_header_found = live & old_h2c & (current.offset < 9'd24)
                      & within_used(9'd0, header_cut, boundary_cut, distance_24, current.bytes_left[4:0], span)
                      & (~old_ends | (current.bytes_left[4:0] != 5'd0));
 
@@ -455,7 +455,7 @@ module pdu_parser
     lane.data_digest_mask = data_digest_mask;
     lane.field_code = field_code;
     lane.digest_index = digest_index;
-    lane.header_close_end = run_close ? 5'(8'd24 - current.offset) : header_close_position;
+    lane.header_close_end = run_close ? 5'(9'd24 - current.offset) : header_close_position;
 
     // header fields
     lane.type_seen = header_valid[0] & whole;
@@ -469,7 +469,7 @@ module pdu_parser
     // The data bytes of a lane run from data_low up to the data end or the lane end.
     lane.data_first = data_found ? data_low : lane_used;
     lane.data_end = data_found ? data_high : lane_used;
-    lane.data_open = data_found & (current.offset < 8'd255) & (current.pdo >= current.offset);
+    lane.data_open = data_found & (9'(current.pdo) >= current.offset);
     lane.data_open_position = lane.data_first[3:0];
     lane.data_close = data_found & data_end_here;
 
@@ -512,12 +512,12 @@ module pdu_parser
   end
 
   function automatic logic data_open_after(input residue_word_t word);
-    data_open_after = word.plen_known & word.h2c & (word.offset > word.pdo) & (word.bytes_left > (word.ddgst ? 20'd4 : 20'd0));
+    data_open_after = word.plen_known & word.h2c & (word.offset > 9'(word.pdo)) & (word.bytes_left > (word.ddgst ? 20'd4 : 20'd0));
   endfunction
 
   // OPEN RANGE AT THE LANE START
   always_comb begin
-    digest_open = (current.h2c & ~current.fatal) & (((current.offset < 8'd24) & (current.offset > 8'd0)) | data_open_after(current));
+    digest_open = (current.h2c & ~current.fatal) & (((current.offset < 9'd24) & (current.offset > 9'd0)) | data_open_after(current));
     data_present = |whole_data_mask;
     data_at_zero = whole_data_mask[0];
   end
