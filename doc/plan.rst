@@ -251,10 +251,18 @@ connection changes, at an entry end, on a flush, or after 8 idle cycles.
 
 ``metadata_stage`` builds 16-byte lines of two tuples and passes every line through the
 staging RAM (64 lines), whose output register drives the metadata merge; the engine stalls
-when the staging RAM is nearly full. It accepts a tuple at most every other cycle.
+when the staging RAM is nearly full. It accepts a tuple at most every other cycle. A line or
+burst holds the tuples of one transfer only.
 ``completion_tracker`` keeps two entries per master, each with one countdown of lines and
 bursts, and releases a transfer-done event once the write responses cover every line and
 tuple of the transfer.
+
+Every burst carries a tag of its connection and a transfer parity, which flips with each
+done request of the connection. The tracker queues the tags of the open bursts, up to 8
+data and 2 metadata bursts an engine, and a burst starts only while its queue has room.
+An error response marks the waiting entry with its tag, or else the connection's open
+transfer, which keeps the mark until its done request or a clear of the connection. Only
+that transfer ends with kind 3.
 
 Memories
 --------

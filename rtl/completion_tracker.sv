@@ -1,7 +1,9 @@
 // Holds an engine's transfer-done requests until both masters have acknowledged their writes.
 module completion_tracker #(
   parameter int DEPTH = 2,
-  parameter int COUNT_W = 12
+  parameter int COUNT_W = 12,
+  parameter int DATA_TAGS = 8,
+  parameter int META_TAGS = 2
 ) (
   input  logic       clk,
   input  logic       reset,
@@ -12,11 +14,18 @@ module completion_tracker #(
   input  logic       done_error,
   output logic       done_ready,
   output logic       flush_request,
+  output logic       transfer_parity,   // of done_connection's open transfer
+
+  // CONNECTION CLEAR
+  input  logic       clear_valid,
+  input  logic [6:0] clear_connection,
 
   // DATA MASTER
   input  logic       data_line_pushed,
   input  logic       data_flush_done,
   input  logic       data_burst_start,
+  input  logic [7:0] data_burst_tag,
+  output logic       data_tag_room,
   input  logic       data_beat_pop,
   input  logic       data_write_response,
   input  logic       data_write_response_error,
@@ -25,6 +34,8 @@ module completion_tracker #(
   input  logic       meta_line_pushed,
   input  logic       meta_flush_done,
   input  logic       meta_burst_start,
+  input  logic [7:0] meta_burst_tag,
+  output logic       meta_tag_room,
   input  logic       meta_beat_pop,
   input  logic       meta_write_response,
   input  logic       meta_write_response_error,
@@ -78,6 +89,87 @@ module completion_tracker #(
     end
   end
 
+  // TRANSFER PARITY
+  // Each connection's parity flips with every done request it makes, so a burst tagged
+  // with the connection and parity tells its transfer apart from the next one. The flip,
+  // and the clear of the connection's held error, are made a cycle after the request,
+  // and the reads forward them.
+  logic [127:0] parity;
+  logic         accept_last;
+  logic [6:0]   accept_connection;
+  logic         accept_again;       // the last request was of done_connection too
+
+  assign accept_again = accept_last && (accept_connection == done_connection);
+  assign transfer_parity = parity[done_connection] ^ accept_again;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parity <= '0;
+    end else if (accept_last) begin
+      parity[accept_connection] <= !parity[accept_connection];
+    end
+  end
+
+  // BURST TAGS
+  // One tag per open burst, in start order, so the response of each master finds the
+  // tag of its burst at the queue head. A start is written into the queue a cycle
+  // later, which is still ahead of the earliest response.
+  localparam int TAGS_MAX = (DATA_TAGS > META_TAGS) ? DATA_TAGS : META_TAGS;
+  localparam int TAG_POINTER_W = $clog2(TAGS_MAX);
+
+  logic [1:0][7:0]                      burst_tag;
+  logic [1:0]                           start_last;
+  logic [1:0][7:0]                      start_tag;
+  logic [1:0][TAG_POINTER_W-1:0]        tag_write;
+  logic [1:0][TAG_POINTER_W-1:0]        tag_read;
+  logic [1:0][TAG_POINTER_W-1:0]        tag_limit;
+  logic [1:0][7:0]                      response_tag;
+  logic [1:0]                           tag_room;
+
+  assign burst_tag = {meta_burst_tag, data_burst_tag};
+  assign tag_limit = {TAG_POINTER_W'(META_TAGS - 1), TAG_POINTER_W'(DATA_TAGS - 1)};
+  assign data_tag_room = tag_room[0];
+  assign meta_tag_room = tag_room[1];
+
+  always_ff @(posedge clk) begin
+    start_tag <= burst_tag;
+    if (reset) begin
+      start_last <= '0;
+      tag_write <= '0;
+      tag_read <= '0;
+      tag_room <= '0;
+    end else begin
+      start_last <= burst_start;
+      for (int m = 0; m < 2; m++) begin
+        if (start_last[m]) begin
+          tag_write[m] <= (tag_write[m] == tag_limit[m]) ? '0 : tag_write[m] + 1'b1;
+        end
+        if (write_response[m]) begin
+          tag_read[m] <= (tag_read[m] == tag_limit[m]) ? '0 : tag_read[m] + 1'b1;
+        end
+        tag_room[m] <= (bursts_open[m] + COUNT_W'(burst_start[m]) - COUNT_W'(write_response[m]))
+                     <= COUNT_W'(tag_limit[m]);
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_master
+    localparam int COUNT = (m == 0) ? DATA_TAGS : META_TAGS;
+    localparam int INDEX_W = $clog2(COUNT);
+
+    logic [COUNT-1:0][7:0] queue;
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < COUNT; k++) begin
+        if (start_last[m] && (tag_write[m] == TAG_POINTER_W'(k))) begin
+          queue[k] <= start_tag[m];
+        end
+      end
+    end
+
+    assign response_tag[m] = queue[tag_read[m][INDEX_W-1:0]];
+  end
+
   // PENDING REQUESTS
   // A request waits in three steps on each master: the flush that follows it
   // fixes the last line it needs, the pop of that line fixes the last burst,
@@ -89,6 +181,7 @@ module completion_tracker #(
   logic [DEPTH-1:0]                     entry_valid;
   logic [DEPTH-1:0]                     entry_armed;
   logic [DEPTH-1:0][6:0]                entry_connection;
+  logic [DEPTH-1:0]                     entry_parity;
   logic [DEPTH-1:0]                     entry_error;
   logic [DEPTH-1:0][1:0]                entry_snapped;
   logic [DEPTH-1:0][1:0]                entry_captured;
@@ -99,12 +192,11 @@ module completion_tracker #(
   logic                                 accept;
   logic                                 release_ready;
   logic                                 release_now;
-  logic                                 response_error;
-  logic                                 error_seen;
+  logic [1:0]                           response_error;
 
   assign accept = done_valid && done_ready;
-  assign response_error = (data_write_response && data_write_response_error)
-                        || (meta_write_response && meta_write_response_error);
+  assign response_error = {meta_write_response && meta_write_response_error,
+                           data_write_response && data_write_response_error};
   assign release_ready = entry_valid[read_pointer] && (entry_captured[read_pointer] == 2'b11)
                        && (entry_left[read_pointer][0] == '0) && (entry_left[read_pointer][1] == '0);
   assign release_now = release_ready && (!event_valid || event_taken);
@@ -162,7 +254,73 @@ module completion_tracker #(
     end
     if (accept) begin
       entry_connection[write_pointer] <= done_connection;
-      entry_error[write_pointer] <= done_error;
+      entry_parity[write_pointer] <= transfer_parity;
+    end
+  end
+
+  // RESPONSE ERRORS
+  // An error response goes to the request whose tag it carries while that request still
+  // waits for responses on the master. A request that is no longer waiting there can only
+  // share its tag with a transfer two requests later, whose responses come after its own.
+  // Any other error belongs to its connection's open transfer and is held per connection
+  // until that transfer's request, or until a clear of the connection.
+  logic [DEPTH-1:0][1:0] entry_waiting;
+  logic [DEPTH-1:0][1:0] response_match;
+  logic [1:0]            response_matched;
+  logic [DEPTH-1:0]      entry_error_set;
+  logic [127:0]          open_error;
+  logic [127:0]          open_error_set;
+  logic                  open_error_taken;
+
+  always_comb begin
+    entry_error_set = '0;
+    open_error_set = '0;
+    for (int m = 0; m < 2; m++) begin
+      response_matched[m] = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_waiting[i][m] = entry_valid[i] && !(entry_captured[i][m] && (entry_left[i][m] == '0));
+        response_match[i][m] = entry_waiting[i][m] && (entry_connection[i] == response_tag[m][6:0])
+                             && (entry_parity[i] == response_tag[m][7]);
+        entry_error_set[i] = entry_error_set[i] || (response_match[i][m] && response_error[m]);
+        response_matched[m] = response_matched[m] || response_match[i][m];
+      end
+      if (response_error[m] && !response_matched[m]) begin
+        open_error_set[response_tag[m][6:0]] = 1'b1;
+      end
+    end
+    open_error_taken = (open_error[done_connection] && !accept_again) || open_error_set[done_connection];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_error <= '0;
+    end else begin
+      open_error <= open_error | open_error_set;
+      if (accept_last) begin
+        open_error[accept_connection] <= 1'b0;
+      end
+      if (clear_valid) begin
+        open_error[clear_connection] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_connection <= done_connection;
+    if (reset) begin
+      accept_last <= 1'b0;
+    end else begin
+      accept_last <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (accept && (write_pointer == POINTER_W'(i))) begin
+        entry_error[i] <= done_error || open_error_taken;
+      end else if (entry_error_set[i]) begin
+        entry_error[i] <= 1'b1;
+      end
     end
   end
 
@@ -170,7 +328,6 @@ module completion_tracker #(
   always_ff @(posedge clk) begin
     if (reset) begin
       event_valid <= 1'b0;
-      error_seen <= 1'b0;
       flush_request <= 1'b0;
       done_ready <= 1'b0;
     end else begin
@@ -179,7 +336,6 @@ module completion_tracker #(
       end else if (event_taken) begin
         event_valid <= 1'b0;
       end
-      error_seen <= release_now ? 1'b0 : (error_seen || response_error);
       flush_request <= accept;
       done_ready <= (entry_count + (POINTER_W + 1)'(accept) - (POINTER_W + 1)'(release_now)) < (POINTER_W + 1)'(DEPTH);
     end
@@ -188,7 +344,7 @@ module completion_tracker #(
   always_ff @(posedge clk) begin
     if (release_now) begin
       event_connection <= entry_connection[read_pointer];
-      event_kind <= (entry_error[read_pointer] || error_seen || response_error) ? KIND_DONE_ERROR : KIND_DONE;
+      event_kind <= entry_error[read_pointer] ? KIND_DONE_ERROR : KIND_DONE;
     end
   end
 

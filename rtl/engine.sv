@@ -1121,6 +1121,13 @@ module engine
   logic tuple_to_stage;
   logic done_to_tracker;
   logic done_ready;
+  logic transfer_parity;
+  logic packer_burst_valid;
+  logic stage_burst_valid;
+  logic data_tag_room;
+  logic meta_tag_room;
+  logic [7:0] data_burst_tag;
+  logic [7:0] meta_burst_tag;
 
   assign lane_to_packer = p4_valid & ~p4_run_close & (|p4_run_valid) & ~p4_drop;
   assign tuple_to_stage = p4_valid & p4_tuple_valid & ~p4_drop;
@@ -1132,7 +1139,7 @@ module engine
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_side_busy | p4_valid | p3_valid | bist_running | bist_start | reset),
+    .enable      (write_side_busy | p4_valid | p3_valid | clear_waiting | bist_running | bist_start | reset),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );
@@ -1143,6 +1150,7 @@ module engine
     .test_enable     (test_enable),
     .lane_valid      (lane_to_packer & ~pipe_stall),
     .lane_connection (p4_index),
+    .lane_parity     (transfer_parity),
     .lane_data       (p4_data),
     .run_valid       (p4_run_valid),
     .run_address     ({p4_run_address[1], p4_run_address[0]}),
@@ -1151,7 +1159,8 @@ module engine
     .run_close       (p4_run_close_entry),
     .packer_ready    (packer_ready),
     .flush_request   (flush_request),
-    .burst_valid     (data_burst_valid),
+    .burst_valid     (packer_burst_valid),
+    .burst_tag       (data_burst_tag),
     .burst_address   (data_burst_address),
     .burst_length    (data_burst_length),
     .beat_data       (data_beat_data),
@@ -1196,6 +1205,7 @@ module engine
     .tuple_address  (p4_tuple_address),
     .tuple          (tuple_bytes),
     .tuple_close    (p4_tuple_close),
+    .tuple_tag      ({transfer_parity, p4_index}),
     .tuple_ready    (tuple_ready),
     .flush_request  (flush_request),
     .staging_room   (staging_room),
@@ -1204,7 +1214,8 @@ module engine
     .ram_address    (ram_address),
     .ram_write_data (ram_write_data),
     .ram_read_data  (ram_read_data),
-    .burst_valid    (meta_burst_valid),
+    .burst_valid    (stage_burst_valid),
+    .burst_tag      (meta_burst_tag),
     .burst_address  (meta_burst_address),
     .burst_length   (meta_burst_length),
     .beat_data      (meta_beat_data),
@@ -1215,6 +1226,10 @@ module engine
     .flush_done     (meta_flush_done),
     .busy           (metadata_busy)
   );
+
+  // A burst starts only while the tracker has room for its tag.
+  assign data_burst_valid = packer_burst_valid & data_tag_room;
+  assign meta_burst_valid = stage_burst_valid & meta_tag_room;
 
   logic        tracker_event_valid;
   logic [6:0]  tracker_event_index;
@@ -1229,13 +1244,20 @@ module engine
     .done_error                (p4_transfer_error),
     .done_ready                (done_ready),
     .flush_request             (flush_request),
+    .transfer_parity           (transfer_parity),
+    .clear_valid               (clear_waiting & clear_allowed),
+    .clear_connection          (clear_index),
     .data_line_pushed          (data_line_pushed),
     .meta_line_pushed          (meta_line_pushed),
     .data_flush_done           (data_flush_done),
     .data_burst_start          (data_burst_start),
+    .data_burst_tag            (data_burst_tag),
+    .data_tag_room             (data_tag_room),
     .data_beat_pop             (data_beat_pop),
     .meta_flush_done           (meta_flush_done),
     .meta_burst_start          (meta_burst_start),
+    .meta_burst_tag            (meta_burst_tag),
+    .meta_tag_room             (meta_tag_room),
     .meta_beat_pop             (meta_beat_pop),
     .data_write_response       (data_write_response),
     .data_write_response_error (data_write_response_error),

@@ -11,6 +11,7 @@ module metadata_stage (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [63:0]  tuple,
   input  logic         tuple_close,
+  input  logic [7:0]   tuple_tag,        // transfer parity and connection
   output logic         tuple_ready,
   input  logic         flush_request,
   output logic         staging_room,     // at least four lines free
@@ -26,6 +27,7 @@ module metadata_stage (
 
   // BURST OUTPUT
   output logic         burst_valid,
+  output logic [7:0]   burst_tag,
   output logic [63:0]  burst_address,
   output logic [7:0]   burst_length,     // beats minus one
   output logic [127:0] beat_data,
@@ -51,6 +53,7 @@ module metadata_stage (
   logic         build_high;      // the tuple held is the upper half of the line
   logic [59:0]  build_line;
   logic [63:0]  build_data;
+  logic [7:0]   build_tag;
   logic [3:0]   idle_count;
   logic         flush_pending;
 
@@ -62,9 +65,11 @@ module metadata_stage (
   logic         held_high;
   logic [59:0]  held_line;
   logic [63:0]  held_data;
+  logic [7:0]   held_tag;
 
   // LAST LINE PUSHED
   logic [59:0]  tail_line;
+  logic [7:0]   tail_tag;
   logic         tail_close;
 
   // RAM QUEUE
@@ -83,10 +88,13 @@ module metadata_stage (
   logic [1:0]   burst_remaining;
 
   // TUPLE MERGE
+  // Lines and bursts hold the tuples of one transfer, so that a write response
+  // belongs to one transfer.
   logic         tuple_same_line;
   logic         idle_expired;
 
-  assign tuple_same_line = build_valid && (build_line == held_line) && (build_high != held_high);
+  assign tuple_same_line = build_valid && (build_line == held_line) && (build_high != held_high)
+                         && (build_tag == held_tag);
   assign idle_expired = idle_count == 4'(IDLE_LIMIT);
 
   // PUSH DECISION
@@ -99,6 +107,7 @@ module metadata_stage (
   logic         push;
   logic         line_from_build;
   logic [59:0]  push_line;
+  logic [7:0]   push_tag;
   logic [1:0]   push_halves;
   logic         push_close;
   logic         push_link;
@@ -146,9 +155,10 @@ module metadata_stage (
   assign line_from_build = !held_valid || (build_valid && !tuple_same_line);
   assign push_line = line_from_build ? build_line : held_line;
   assign push_close = line_from_build ? build_close : held_close;
+  assign push_tag = line_from_build ? build_tag : held_tag;
   // a linked line never starts a 4 KiB page, so only the low byte of the line number steps
-  assign push_link = !tail_close && (push_line[59:8] == tail_line[59:8]) && (push_line[7:0] == tail_line[7:0] + 8'd1)
-                   && (push_line[7:0] != 8'd0);
+  assign push_link = !tail_close && (push_tag == tail_tag) && (push_line[59:8] == tail_line[59:8])
+                   && (push_line[7:0] == tail_line[7:0] + 8'd1) && (push_line[7:0] != 8'd0);
 
   always_comb begin
     if (line_from_build) begin
@@ -171,7 +181,8 @@ module metadata_stage (
   assign ram_enable = read_now || write_now;
   assign ram_write_enable = write_now;
   assign ram_address = write_now ? write_pointer : read_pointer;
-  assign ram_write_data[255:206] = '0;
+  assign ram_write_data[255:214] = '0;
+  assign ram_write_data[213:206] = push_tag;
   assign ram_write_data[205] = push_link;
   assign ram_write_data[204] = push_close;
   assign ram_write_data[203:144] = push_line;
@@ -240,6 +251,7 @@ module metadata_stage (
     build_data <= held_data;
     build_high <= held_high;
     build_close <= held_close;
+    build_tag <= held_tag;
   end
 
   always_ff @(posedge tuple_clk) begin
@@ -247,10 +259,12 @@ module metadata_stage (
     held_data <= tuple;
     held_high <= tuple_address[3];
     held_close <= tuple_close;
+    held_tag <= tuple_tag;
   end
 
   always_ff @(posedge tail_clk) begin
     tail_line <= push_line;
+    tail_tag <= push_tag;
   end
 
   // RAM QUEUE UPDATE
@@ -294,6 +308,7 @@ module metadata_stage (
   assign beat_data = ram_read_data[127:0];
   assign beat_strobe = ram_read_data[143:128];
   assign burst_address = {ram_read_data[203:144], 4'd0};
+  assign burst_tag = ram_read_data[213:206];
 
   // BURSTS
   // The offer is formed one cycle after the head settles and counts only linked lines

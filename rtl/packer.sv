@@ -7,6 +7,7 @@ module packer (
   // LANE INPUT
   input  logic             lane_valid,
   input  logic [6:0]       lane_connection,
+  input  logic             lane_parity,      // transfer parity of the connection
   input  logic [127:0]     lane_data,
   input  logic [1:0]       run_valid,
   input  logic [1:0][63:0] run_address,
@@ -18,6 +19,7 @@ module packer (
 
   // BURST OUTPUT
   output logic             burst_valid,
+  output logic [7:0]       burst_tag,        // transfer parity and connection of the beat
   output logic [63:0]      burst_address,
   output logic [7:0]       burst_length,     // beats minus one
   output logic [511:0]     beat_data,
@@ -90,6 +92,7 @@ module packer (
   logic                 stage_second;
   logic                 stage_merge;
   logic [6:0]           stage_connection;
+  logic                 stage_parity;
   logic [127:0]         stage_data;
   logic [3:0][3:0]      current_shift;  // one copy for each quarter of the lane
   logic [3:0]           second_shift;
@@ -155,6 +158,7 @@ module packer (
   logic [57:0]  open_base;
   logic         open_after_base;   // the open line follows the base line
   logic [57:0]  open_line;
+  logic [7:0]   open_tag;
   logic [5:0]   open_low;
   logic [6:0]   open_high;
   logic         open_partial;
@@ -164,6 +168,7 @@ module packer (
   // BEAT
   logic         beat_valid;
   logic [57:0]  beat_line_n;       // inverted, so that the flop's output drives the port
+  logic [7:0]   beat_tag;
   logic [5:0]   beat_low;
   logic [6:0]   beat_high;
 
@@ -346,6 +351,7 @@ module packer (
   // increment is on the way to the beat and not behind the step decode.
   always_ff @(posedge open_clk) begin
     open_base <= current_line;
+    open_tag <= {stage_parity, stage_connection};
     open_after_base <= step_take_next;
     if (step_take_next) begin
       open_high <= {1'b0, current_end[5:0]};
@@ -389,6 +395,7 @@ module packer (
 
   always_ff @(posedge beat_clk) begin
     beat_line_n <= ~(beat_merge ? current_line : open_line);
+    beat_tag <= beat_merge ? {stage_parity, stage_connection} : open_tag;
     beat_low <= (beat_merge && !open_partial) ? current_start : open_low;
     beat_high <= beat_merge ? current_limit : open_high;
   end
@@ -404,6 +411,7 @@ module packer (
   assign burst_valid = beat_valid;
   assign burst_length = 8'd0;
   assign burst_address = {~beat_line_n, 6'd0};
+  assign burst_tag = beat_tag;
   assign beat_data = open_select ? line_data[0] : line_data[1];
 
   // OPEN LINE PREDICTION
@@ -495,6 +503,7 @@ module packer (
 
   always_ff @(posedge stage_clk) begin
     stage_connection <= lane_connection;
+    stage_parity <= lane_parity;
     stage_data <= lane_data;
     second_shift <= lane_shift[1];
     run_start[1] <= run_address[1][5:0];

@@ -11,6 +11,9 @@ module completion_tracker_tb;
   logic       done_error = 1'b0;
   logic       done_ready;
   logic       flush_request;
+  logic       transfer_parity;
+  logic [1:0][7:0] burst_tag = '0;
+  logic [1:0] tag_room;
   logic [1:0] line_pushed = '0;
   logic [1:0] flush_done = '0;
   logic [1:0] burst_start = '0;
@@ -31,15 +34,22 @@ module completion_tracker_tb;
     .done_error(done_error),
     .done_ready(done_ready),
     .flush_request(flush_request),
+    .transfer_parity(transfer_parity),
+    .clear_valid(1'b0),
+    .clear_connection(7'd0),
     .data_line_pushed(line_pushed[0]),
     .data_flush_done(flush_done[0]),
     .data_burst_start(burst_start[0]),
+    .data_burst_tag(burst_tag[0]),
+    .data_tag_room(tag_room[0]),
     .data_beat_pop(beat_pop[0]),
     .data_write_response(write_response[0]),
     .data_write_response_error(write_response_error[0]),
     .meta_line_pushed(line_pushed[1]),
     .meta_flush_done(flush_done[1]),
     .meta_burst_start(burst_start[1]),
+    .meta_burst_tag(burst_tag[1]),
+    .meta_tag_room(tag_room[1]),
     .meta_beat_pop(beat_pop[1]),
     .meta_write_response(write_response[1]),
     .meta_write_response_error(write_response_error[1]),
@@ -69,8 +79,11 @@ module completion_tracker_tb;
   endtask
 
   // MASTER MODELS
-  // Lines are numbered in push order on each master. A burst takes the oldest
-  // lines not yet on W and its response returns in order after a random delay.
+  // Lines are numbered in push order on each master. A line belongs to the transfer
+  // of the next done request, whose connection is chosen ahead from four. A burst
+  // takes the oldest lines not yet on W, all of one transfer, and its response
+  // returns in order after a random delay. No connection makes three requests in a
+  // row, since a real transfer spans more lines than a flush can hold back.
   int push_chance = 30;
   int flush_chance = 20;
   int pop_chance = 70;
@@ -84,6 +97,14 @@ module completion_tracker_tb;
   int burst_master [$];
   int burst_due [$];
   bit burst_error [$];
+  int burst_transfer [$];
+  int line_transfer [2][$];
+  logic [7:0] line_tag [2][$];
+  bit parity_model [128];
+  bit transfer_error [int];
+  int next_connection = 0;
+  int last_connections [2] = '{-1, -2};
+  bit request_parity [$];
   int flush_waiting [2][$];
   int request_cycle [$];
   int request_connection [$];
@@ -91,7 +112,6 @@ module completion_tracker_tb;
   int request_required [2][$];
   int requests_sent = 0;
   int events_seen = 0;
-  int errors_since_event = 0;
   logic previous_event_valid = 1'b0;
   logic previous_event_taken = 1'b0;
   logic sources_on = 1'b1;
@@ -106,10 +126,14 @@ module completion_tracker_tb;
     event_taken = int'($urandom_range(1, 100)) <= 60;
     if (!reset) begin
       for (int m = 0; m < 2; m++) begin
-        // Pushes, with some lines of a request still arriving before its flush done
-        if (sources_on && int'($urandom_range(1, 100)) <= push_chance) begin
+        // Pushes, with some lines of a request still arriving before its flush done. The
+        // packer and the staging RAM hold at most 64 lines not yet on W.
+        if (sources_on && (lines_pushed[m] - lines_issued[m] < 64)
+            && int'($urandom_range(1, 100)) <= push_chance) begin
           line_pushed[m] = 1'b1;
           lines_pushed[m]++;
+          line_transfer[m].push_back(requests_sent);
+          line_tag[m].push_back({parity_model[next_connection], 7'(next_connection)});
         end
 
         // Flush done covers every flush request of an earlier cycle
@@ -133,14 +157,22 @@ module completion_tracker_tb;
               burst_master.push_back(m);
               burst_due.push_back(cycle + $urandom_range(2, 30));
               burst_error.push_back(int'($urandom_range(1, 100)) <= error_chance);
+              burst_transfer.push_back(line_transfer[m][lines_issued[m] - 1]);
             end
           end
-        end else if (lines_pushed[m] > lines_issued[m] && int'($urandom_range(1, 100)) <= pop_chance) begin
+        end else if (lines_pushed[m] > lines_issued[m] && tag_room[m] && int'($urandom_range(1, 100)) <= pop_chance) begin
           burst_left[m] = $urandom_range(1, 4);
           if (burst_left[m] > lines_pushed[m] - lines_issued[m]) begin
             burst_left[m] = lines_pushed[m] - lines_issued[m];
           end
+          for (int k = 1; k < burst_left[m]; k++) begin
+            if (line_transfer[m][lines_issued[m] + k] != line_transfer[m][lines_issued[m]]) begin
+              burst_left[m] = k;
+              break;
+            end
+          end
           burst_start[m] = 1'b1;
+          burst_tag[m] = line_tag[m][lines_issued[m]];
           beat_pop[m] = 1'b1;
           lines_issued[m]++;
           burst_left[m]--;
@@ -149,6 +181,7 @@ module completion_tracker_tb;
             burst_master.push_back(m);
             burst_due.push_back(cycle + $urandom_range(2, 30));
             burst_error.push_back(int'($urandom_range(1, 100)) <= error_chance);
+            burst_transfer.push_back(line_transfer[m][lines_issued[m] - 1]);
           end
         end
       end
@@ -161,10 +194,14 @@ module completion_tracker_tb;
               write_response[m] = 1'b1;
               write_response_error[m] = burst_error[i];
               lines_acknowledged[m] = burst_end[i];
+              if (burst_error[i]) begin
+                transfer_error[burst_transfer[i]] = 1'b1;
+              end
               burst_end.delete(i);
               burst_master.delete(i);
               burst_due.delete(i);
               burst_error.delete(i);
+              burst_transfer.delete(i);
             end
             break;
           end
@@ -175,11 +212,18 @@ module completion_tracker_tb;
       done_valid = 1'b0;
       if (done_ready && requests_sent < REQUESTS && int'($urandom_range(1, 100)) <= 15) begin
         done_valid = 1'b1;
-        done_connection = 7'($urandom);
+        done_connection = 7'(next_connection);
         done_error = $urandom_range(0, 9) == 0;
         request_cycle.push_back(cycle);
-        request_connection.push_back(int'(done_connection));
+        request_connection.push_back(next_connection);
         request_error.push_back(done_error);
+        request_parity.push_back(parity_model[next_connection]);
+        parity_model[next_connection] = !parity_model[next_connection];
+        last_connections[1] = last_connections[0];
+        last_connections[0] = next_connection;
+        do begin
+          next_connection = $urandom_range(0, 3);
+        end while (next_connection == last_connections[0] && next_connection == last_connections[1]);
         requests_sent++;
       end
     end
@@ -195,6 +239,7 @@ module completion_tracker_tb;
       end
       if (done_valid) begin
         check(done_ready, "done request while not ready");
+        check(transfer_parity == request_parity[request_parity.size() - 1], "transfer parity of a done request");
       end
 
       // A new event: the lines of its request are acknowledged on both masters
@@ -203,9 +248,9 @@ module completion_tracker_tb;
           check(1'b0, "event without a request");
         end else begin
           check(int'(event_connection) == request_connection[0], "event connection out of order");
-          check(event_kind == ((request_error[0] || errors_since_event > 0) ? 3'd3 : 3'd2),
-                $sformatf("event kind %0d, request error %0d, response errors %0d", event_kind, request_error[0],
-                          errors_since_event));
+          check(event_kind == ((request_error[0] || transfer_error.exists(events_seen)) ? 3'd3 : 3'd2),
+                $sformatf("event kind %0d of request %0d, request error %0d, response error %0d", event_kind,
+                          events_seen, request_error[0], transfer_error.exists(events_seen)));
           for (int m = 0; m < 2; m++) begin
             check(request_required[m].size() > 0, "event before the flush done");
             if (request_required[m].size() > 0) begin
@@ -220,10 +265,6 @@ module completion_tracker_tb;
           void'(request_error.pop_front());
         end
         events_seen++;
-        errors_since_event = 0;
-      end
-      if ((write_response[0] && write_response_error[0]) || (write_response[1] && write_response_error[1])) begin
-        errors_since_event++;
       end
       previous_event_valid <= event_valid;
       previous_event_taken <= event_taken;

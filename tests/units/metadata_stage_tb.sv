@@ -17,6 +17,7 @@ module metadata_stage_tb;
   logic [63:0]  tuple_address = '0;
   logic [63:0]  tuple = '0;
   logic         tuple_close = 1'b0;
+  logic [7:0]   tuple_tag = '0;
   logic         tuple_ready;
   logic         flush_request = 1'b0;
   logic         staging_room;
@@ -26,6 +27,7 @@ module metadata_stage_tb;
   logic [255:0] ram_write_data;
   logic [255:0] ram_read_data;
   logic         burst_valid;
+  logic [7:0]   burst_tag;
   logic [63:0]  burst_address;
   logic [7:0]   burst_length;
   logic [127:0] beat_data;
@@ -72,6 +74,7 @@ module metadata_stage_tb;
   endtask
 
   logic [7:0] expected_byte [longint unsigned];
+  logic [7:0] expected_tag [longint unsigned];
   int         byte_cycle [longint unsigned];
   bit         close_byte [longint unsigned];
   int         written_line [longint unsigned];
@@ -97,8 +100,10 @@ module metadata_stage_tb;
     tuple_address = entry_address[s];
     tuple = {$urandom, $urandom};
     tuple_close = entry_left[s] == 8;
+    tuple_tag = {s % 2 == 1, 7'(s + 20)};
     for (int k = 0; k < 8; k++) begin
       expected_byte[entry_address[s] + longint'(k)] = tuple[8*k +: 8];
+      expected_tag[entry_address[s] + longint'(k)] = tuple_tag;
       byte_cycle[entry_address[s] + longint'(k)] = cycle;
       bytes_expected++;
     end
@@ -116,6 +121,7 @@ module metadata_stage_tb;
   int          beat_index = 0;
   int          beats_total = 0;
   logic [63:0] current_burst = '0;
+  logic [7:0]  current_tag = '0;
 
   task automatic take_beat();
     longint unsigned address;
@@ -126,6 +132,8 @@ module metadata_stage_tb;
         if (expected_byte.exists(address)) begin
           check(!written_line.exists(address), $sformatf("byte written twice at %h", address));
           check(beat_data[8*i +: 8] == expected_byte[address], $sformatf("data at %h", address));
+          check(current_tag == expected_tag[address], $sformatf("burst tag %h for a byte of tag %h at %h", current_tag,
+                                                                expected_tag[address], address));
           written_line[address] = lines_out;
           bytes_written++;
           if (close_byte.exists(address)) begin
@@ -158,6 +166,7 @@ module metadata_stage_tb;
         burst_start <= 1'b1;
         beat_pop <= 1'b1;
         current_burst = burst_address;
+        current_tag = burst_tag;
         beats_total = int'(burst_length) + 1;
         beat_index = 0;
         take_beat();

@@ -16,6 +16,7 @@ module packer_tb;
   logic             test_enable = 1'b0;
   logic             lane_valid = 1'b0;
   logic [6:0]       lane_connection = '0;
+  logic             lane_parity = 1'b0;
   logic [127:0]     lane_data = '0;
   logic [1:0]       run_valid = '0;
   logic [1:0][63:0] run_address = '0;
@@ -25,6 +26,7 @@ module packer_tb;
   logic             packer_ready;
   logic             flush_request = 1'b0;
   logic             burst_valid;
+  logic [7:0]       burst_tag;
   logic [63:0]      burst_address;
   logic [7:0]       burst_length;
   logic [511:0]     beat_data;
@@ -46,6 +48,7 @@ module packer_tb;
   int phase = PHASE_LATENCY;
 
   logic [7:0]  expected_byte [longint unsigned];
+  logic [7:0]  expected_tag [longint unsigned];
   int          byte_cycle [longint unsigned];
   bit          close_byte [longint unsigned];
   int          written_line [longint unsigned];
@@ -122,6 +125,7 @@ module packer_tb;
         run_close[r] = run_bytes == entry_left[c];
         for (int k = 0; k < run_bytes; k++) begin
           expected_byte[entry_address[c] + longint'(k)] = lane_data[8*(position + k) +: 8];
+          expected_tag[entry_address[c] + longint'(k)] = {c % 3 == 1, 7'(c + 10)};
           byte_cycle[entry_address[c] + longint'(k)] = cycle;
           bytes_expected++;
         end
@@ -135,6 +139,7 @@ module packer_tb;
       end
     end
     lane_connection = 7'(c + 10);
+    lane_parity = c % 3 == 1;
   endtask
 
   // MERGE MODEL
@@ -146,6 +151,7 @@ module packer_tb;
   int          beat_index = 0;
   int          beats_total = 0;
   logic [63:0] current_burst = '0;
+  logic [7:0]  current_tag = '0;
   logic [6:0]  first_line_cycle_gap;
 
   task automatic take_beat();
@@ -159,6 +165,8 @@ module packer_tb;
         if (expected_byte.exists(address)) begin
           check(!written_line.exists(address), $sformatf("byte written twice at %h", address));
           check(beat_data[8*i +: 8] == expected_byte[address], $sformatf("data at %h", address));
+          check(current_tag == expected_tag[address], $sformatf("burst tag %h for a byte of tag %h at %h", current_tag,
+                                                                expected_tag[address], address));
           written_line[address] = lines_out;
           bytes_written++;
           if (close_byte.exists(address)) begin
@@ -190,6 +198,7 @@ module packer_tb;
         burst_start <= 1'b1;
         beat_pop <= 1'b1;
         current_burst = burst_address;
+        current_tag = burst_tag;
         beats_total = int'(burst_length) + 1;
         beat_index = 0;
         take_beat();
