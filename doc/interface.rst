@@ -212,8 +212,8 @@ little-endian.
      - not checked
 
 When HDGSTF is set, a 4-byte header digest follows the HLEN header bytes. Padding fills the
-bytes up to PDO. DATAL data bytes start at PDO, followed by a 4-byte data digest when DDGSTF
-is set. Both digests are CRC32C (reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF,
+bytes up to PDO. DATAL data bytes start at PDO, which may be any byte value from
+24 + 4 x HDGSTF to 255, followed by a 4-byte data digest when DDGSTF is set. Both digests are CRC32C (reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF,
 final XOR 0xFFFFFFFF; "123456789" gives 0xE3069283), stored little-endian; the header digest
 covers the HLEN header bytes and the data digest the DATAL data bytes.
 
@@ -293,7 +293,9 @@ for each list again.
    * - item for a fatal connection
      - dropped, not counted, no credit returned
    * - BRESP other than OKAY
-     - ERRORS.write_response_error; the engine's next transfer-done event carries an error
+     - ERRORS.write_response_error; the transfer whose data or tuples the burst carried
+       ends with kind 3, and no event carries the error when that transfer turns fatal or is
+       cut by a clear
 
 Descriptors
 -----------
@@ -358,15 +360,17 @@ them.
      - one credit for the connection's metadata list
    * - 2
      - transfer done: its last data byte and tuple are written and acknowledged on both
-       masters, and its last data digest matched
+       masters, its data digests matched, and every write of the transfer was answered OKAY
    * - 3
-     - transfer done with an error: a data digest mismatch or an error response
+     - transfer done with an error: a data digest mismatch, or an error response (BRESP
+       other than OKAY) to one of the transfer's own writes on either master
    * - 4
      - connection clear done
 
 A transfer-done event follows the data digest check of the PDU that carried the
 transfer's last byte and the last write response of the transfer on both masters, so the
-target may take it as the completion of the write.
+target may take it as the completion of the write. Error responses to the writes of other
+transfers, of the same connection or another, do not change a transfer's kind.
 
 The engine waits when a list's next item is needed and has not arrived, which holds the
 engine's other connections too. An H2CData header that finds no active transfer waits in
