@@ -232,6 +232,11 @@ their reset value, frees its pool slots and reservations, restores one credit pe
 and then returns event 4. Clears held in slots could fill the pool while the first of them
 waited for its connection's beats, with a credited item stuck behind them in the intake.
 
+A lane that has waited at the cursor stage for eight cycles while a clear of its connection
+is queued or under way is cut, since the source sends no item after a clear. It passes the
+cursor stage as dropped and the rest of its run is parsed as fatal, without a count, so the
+write-back marks the connection fatal until the clear.
+
 When a run closes on a fatal connection the pool marks the connection fatal. Its held
 items are dropped and their slots freed, items that arrive for it later are dropped at
 once, and its lists get no credit until the clear, which ends the mark. A drop waits only

@@ -54,6 +54,8 @@ module descriptor_pool
   output logic          clear_waiting,
   output logic [6:0]    clear_index,
   input  logic          clear_allowed,      // no beat of clear_index in the engine, tracker idle
+  input  logic [6:0]    clear_probe_index,
+  output logic          clear_probe_pending, // a clear of clear_probe_index is queued or under way
 
   // CREDITS AND EVENTS
   input  logic          event_valid,        // transfer done from the completion tracker
@@ -519,6 +521,8 @@ module descriptor_pool
   assign clear_found = |clear_row_bits;
   assign clear_take = ~clearing & clear_found;
   assign clear_any = |clear_queued;
+  assign clear_probe_pending = clear_queued[clear_probe_index[6:3]][clear_probe_index[2:0]]
+                             | (clearing & (clearing_index == clear_probe_index));
 
   always_comb begin
     clear_pick_index = {clear_row, 3'd0};

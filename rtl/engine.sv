@@ -461,6 +461,7 @@ module engine
   // P0: PARSER
   logic [1:0] lane_run_id;
   logic [3:0] sticky_fatal;
+  logic [3:0] clear_cut;             // runs whose remaining lanes a pending clear drops
 
   // The parser sees what the run state offers; a lane it parses is used only if issued.
   // Its state register takes the next run's words once the open run closes, or as they
@@ -488,7 +489,7 @@ module engine
     .lane_span     (lane_span),
     .load          (parser_load),
     .load_state    (parser_load_state),
-    .late_fatal    (sticky_fatal[run_id] & run_open),
+    .late_fatal    ((sticky_fatal[run_id] | clear_cut[run_id]) & run_open),
     .issue         (issue),
     .stall         (stall_issue),
     .consumed_end  (consumed_end),
@@ -532,6 +533,13 @@ module engine
   logic        cursor_wants_meta;
   logic [15:0] guard_state;
   logic [3:0]  guard_deficit;
+  parse_lane_t cursor_lane;
+
+  // a run cut by a pending clear passes the cursor stage as dropped
+  always_comb begin
+    cursor_lane = p1;
+    cursor_lane.drop = p1.drop | clear_cut[p1_run_id];
+  end
 
   // cursor outputs (P2)
   logic          p2_run_start;
@@ -574,7 +582,7 @@ module engine
     .clk                    (clk),
     .reset                  (reset),
     .test_enable            (test_enable),
-    .lane                   (p1),
+    .lane                   (cursor_lane),
     .load_data              (p1_load_data),
     .load_meta              (p1_load_meta),
     .load_residue           (p1_load_residue),
@@ -999,6 +1007,36 @@ module engine
     end
   end
 
+  // CLEAR OF A WAITING RUN
+  // The source sends no item for a connection after its clear, and the intake passes items
+  // in order, so every item that a waiting lane can still get is in the pool when the clear
+  // is seen. A lane may still wait a cycle or two for a held item, while a fill borrows its
+  // port or just after a take, so only a wait of eight cycles is cut.
+  logic       clear_probe_pending;
+  logic       clear_wait_seen;
+  logic [2:0] clear_wait_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_wait_seen <= 1'b0;
+      clear_wait_count <= 3'd0;
+      clear_cut <= 4'h0;
+    end else begin
+      clear_wait_seen <= p1.valid & cursor_stall & clear_probe_pending;
+      if (!clear_wait_seen) begin
+        clear_wait_count <= 3'd0;
+      end else if (clear_wait_count != 3'd7) begin
+        clear_wait_count <= clear_wait_count + 3'd1;
+      end
+      if (issue_start) begin
+        clear_cut[lane_run_id] <= 1'b0;
+      end
+      if (clear_wait_seen && (clear_wait_count == 3'd7)) begin
+        clear_cut[p1_run_id] <= 1'b1;
+      end
+    end
+  end
+
   // P4: OUTPUTS AND WRITE-BACK
   logic [1:0]    p4_run_id;
   logic [127:0]  p4_data;
@@ -1337,6 +1375,8 @@ module engine
     .clear_waiting     (clear_waiting),
     .clear_index       (clear_index),
     .clear_allowed     (clear_allowed),
+    .clear_probe_index (p1.index),
+    .clear_probe_pending (clear_probe_pending),
     .event_valid       (tracker_event_valid),
     .event_index       (tracker_event_index),
     .event_kind        (tracker_event_kind),

@@ -46,6 +46,8 @@ module descriptor_pool_tb;
   logic          clear_waiting;
   logic [6:0]    clear_index;
   logic          clear_allowed;
+  logic [6:0]    clear_probe_index = '0;
+  logic          clear_probe_pending;
   logic          event_valid;
   logic [6:0]    event_index;
   logic [2:0]    event_kind;
@@ -504,6 +506,12 @@ module descriptor_pool_tb;
     for (int index = 40; index < 54; index++) begin
       send(clear_item(index), 600);
     end
+    for (int index = 39; index < 55; index++) begin
+      clear_probe_index = 7'(index);
+      @(negedge clk);
+      check(clear_probe_pending == (index >= 40 && index < 54), $sformatf("clear of connection %0d pending: %0d",
+                                                                         index, clear_probe_pending));
+    end
     wait_credit(RUNNING, 0, 1);
     send(data_entry(RUNNING, 64'hB0_0000, 4096), 2000);
     repeat (8) @(negedge clk);
@@ -512,6 +520,9 @@ module descriptor_pool_tb;
     repeat (600) @(negedge clk);
     for (int index = 40; index < 54; index++) begin
       check(clears_done[index] == 1, $sformatf("queued clear of connection %0d done", index));
+      clear_probe_index = 7'(index);
+      @(negedge clk);
+      check(!clear_probe_pending, $sformatf("clear of connection %0d no longer pending", index));
     end
 
     // AN ITEM WITH A RESERVED SLOT AND NO FREE ROOM
