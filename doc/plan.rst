@@ -227,7 +227,8 @@ places could keep a reserved one out of the pool for good.
 A connection-clear descriptor takes no slot. It sets a pending bit for its connection (128
 an engine), and the clear machine takes one pending clear at a time, searching a row of
 eight connections a cycle. The clear waits until no beat of the connection is in the
-engine and the completion tracker is idle, then writes the connection's three words to
+engine and the packer, the metadata stage and the completion tracker are idle, so that
+every write has its response, then writes the connection's three words to
 their reset value, frees its pool slots and reservations, restores one credit per list,
 and then returns event 4. Clears held in slots could fill the pool while the first of them
 waited for its connection's beats, with a credited item stuck behind them in the intake.

@@ -53,7 +53,7 @@ module descriptor_pool
   // CONNECTION CLEAR
   output logic          clear_waiting,
   output logic [6:0]    clear_index,
-  input  logic          clear_allowed,      // no beat of clear_index in the engine, tracker idle
+  input  logic          clear_allowed,      // no beat of clear_index in the engine, write side idle
   input  logic [6:0]    clear_probe_index,
   output logic          clear_probe_pending, // a clear of clear_probe_index is queued or under way
 

@@ -1325,7 +1325,7 @@ module engine
   end
 
   always_comb begin
-    clear_allowed = ~tracker_busy & ~(run_open & (run_index == clear_index));
+    clear_allowed = ~write_side_busy & ~(run_open & (run_index == clear_index));
     for (int entry = 0; entry < 3; entry++) begin
       if (held_valid[entry] && (held_index[entry] == clear_index)) begin
         clear_allowed = 1'b0;
