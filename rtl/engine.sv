@@ -1445,10 +1445,71 @@ module engine
     end
   end
 
+  // ITEMS IN THE CURSOR WORDS
+  // One bit a connection, set while its cursor words hold an entry or a context. A close
+  // lane writes its bit from P4, where the run's fatal state is final, with the words it
+  // wrote at P2; no fill or clear of the connection comes between. The items of a fatal
+  // connection count as dropped. Every fill sets a valid field and a clear writes them all.
+  logic         p3_words_held;
+  logic         p4_words_held;
+  data_word_t   filled_data;
+  data_word_t   filled_data_mask;
+  meta_word_t   filled_meta;
+  meta_word_t   filled_meta_mask;
+  logic         filled_held;
+  logic         occupancy_write;
+  logic [6:0]   occupancy_index;
+  logic         occupancy_value;
+  logic [127:0] words_held;
+
+  always_ff @(posedge stage_clk) begin
+    p3_words_held <= p2_data_word.active | p2_data_word.entry_valid | p2_meta_word.entry_valid;
+    p4_words_held <= p3_words_held;
+  end
+
+  always_comb begin
+    filled_data = pool_write_words[255:128];
+    filled_data_mask = pool_write_mask[255:128];
+    filled_meta = pool_write_words[383:256];
+    filled_meta_mask = pool_write_mask[383:256];
+    filled_held = (filled_data.active & filled_data_mask.active)
+                | (filled_data.entry_valid & filled_data_mask.entry_valid)
+                | (filled_meta.entry_valid & filled_meta_mask.entry_valid);
+  end
+
+  // The pool is never granted the port in a cycle of a write-back.
+  assign occupancy_write = writeback_residue | (pool_write & pool_grant);
+  assign occupancy_index = writeback_residue ? p4_index : pool_write_index;
+  assign occupancy_value = writeback_residue ? (p4_words_held & ~residue_back.fatal) : filled_held;
+
+  for (genvar row = 0; row < 16; row++) begin : g_occupancy_row
+    logic       occupancy_clk;
+    logic [7:0] occupancy_bits;
+
+    clock_gate u_occupancy_gate (
+      .clk         (clk),
+      .enable      (reset | (occupancy_write & (occupancy_index[6:3] == 4'(row)))),
+      .test_enable (test_enable),
+      .gated_clk   (occupancy_clk)
+    );
+
+    always_ff @(posedge occupancy_clk) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (reset) begin
+          occupancy_bits[bit_index] <= 1'b0;
+        end else if (occupancy_index[2:0] == 3'(bit_index)) begin
+          occupancy_bits[bit_index] <= occupancy_value;
+        end
+      end
+    end
+
+    assign words_held[8*row +: 8] = occupancy_bits;
+  end
+
   // REGISTER BANK AND MEMORY BIST
 
   assign drained = ~head_valid & ~beat_write & ~run_open & ~p1.valid & ~p2_valid & ~p3_valid & ~p4_valid
-                 & ~pool_holding & ~pool_busy & ~write_side_busy & (ingress_free == 3'd3);
+                 & ~pool_holding & ~(|words_held) & ~pool_busy & ~write_side_busy & (ingress_free == 3'd3);
 
   engine_registers u_engine_registers (
     .clk                  (clk),
