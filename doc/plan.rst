@@ -227,10 +227,16 @@ places could keep a reserved one out of the pool for good.
 A connection-clear descriptor takes no slot. It sets a pending bit for its connection (128
 an engine), and the clear machine takes one pending clear at a time, searching a row of
 eight connections a cycle. The clear waits until no beat of the connection is in the
-engine and the completion tracker is idle, then writes the connection's three words to
+engine and the packer, the metadata stage and the completion tracker are idle, so that
+every write has its response, then writes the connection's three words to
 their reset value, frees its pool slots and reservations, restores one credit per list,
 and then returns event 4. Clears held in slots could fill the pool while the first of them
 waited for its connection's beats, with a credited item stuck behind them in the intake.
+
+A lane that has waited at the cursor stage for eight cycles while a clear of its connection
+is queued or under way is cut, since the source sends no item after a clear. It passes the
+cursor stage as dropped and the rest of its run is parsed as fatal, without a count, so the
+write-back marks the connection fatal until the clear.
 
 When a run closes on a fatal connection the pool marks the connection fatal. Its held
 items are dropped and their slots freed, items that arrive for it later are dropped at

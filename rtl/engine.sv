@@ -461,6 +461,7 @@ module engine
   // P0: PARSER
   logic [1:0] lane_run_id;
   logic [3:0] sticky_fatal;
+  logic [3:0] clear_cut;             // runs whose remaining lanes a pending clear drops
 
   // The parser sees what the run state offers; a lane it parses is used only if issued.
   // Its state register takes the next run's words once the open run closes, or as they
@@ -488,7 +489,7 @@ module engine
     .lane_span     (lane_span),
     .load          (parser_load),
     .load_state    (parser_load_state),
-    .late_fatal    (sticky_fatal[run_id] & run_open),
+    .late_fatal    ((sticky_fatal[run_id] | clear_cut[run_id]) & run_open),
     .issue         (issue),
     .stall         (stall_issue),
     .consumed_end  (consumed_end),
@@ -532,6 +533,13 @@ module engine
   logic        cursor_wants_meta;
   logic [15:0] guard_state;
   logic [3:0]  guard_deficit;
+  parse_lane_t cursor_lane;
+
+  // a run cut by a pending clear passes the cursor stage as dropped
+  always_comb begin
+    cursor_lane = p1;
+    cursor_lane.drop = p1.drop | clear_cut[p1_run_id];
+  end
 
   // cursor outputs (P2)
   logic          p2_run_start;
@@ -574,7 +582,7 @@ module engine
     .clk                    (clk),
     .reset                  (reset),
     .test_enable            (test_enable),
-    .lane                   (p1),
+    .lane                   (cursor_lane),
     .load_data              (p1_load_data),
     .load_meta              (p1_load_meta),
     .load_residue           (p1_load_residue),
@@ -999,6 +1007,36 @@ module engine
     end
   end
 
+  // CLEAR OF A WAITING RUN
+  // The source sends no item for a connection after its clear, and the intake passes items
+  // in order, so every item that a waiting lane can still get is in the pool when the clear
+  // is seen. A lane may still wait a cycle or two for a held item, while a fill borrows its
+  // port or just after a take, so only a wait of eight cycles is cut.
+  logic       clear_probe_pending;
+  logic       clear_wait_seen;
+  logic [2:0] clear_wait_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_wait_seen <= 1'b0;
+      clear_wait_count <= 3'd0;
+      clear_cut <= 4'h0;
+    end else begin
+      clear_wait_seen <= p1.valid & cursor_stall & clear_probe_pending;
+      if (!clear_wait_seen) begin
+        clear_wait_count <= 3'd0;
+      end else if (clear_wait_count != 3'd7) begin
+        clear_wait_count <= clear_wait_count + 3'd1;
+      end
+      if (issue_start) begin
+        clear_cut[lane_run_id] <= 1'b0;
+      end
+      if (clear_wait_seen && (clear_wait_count == 3'd7)) begin
+        clear_cut[p1_run_id] <= 1'b1;
+      end
+    end
+  end
+
   // P4: OUTPUTS AND WRITE-BACK
   logic [1:0]    p4_run_id;
   logic [127:0]  p4_data;
@@ -1309,7 +1347,7 @@ module engine
   end
 
   always_comb begin
-    clear_allowed = ~tracker_busy & ~(run_open & (run_index == clear_index));
+    clear_allowed = ~write_side_busy & ~(run_open & (run_index == clear_index));
     for (int entry = 0; entry < 3; entry++) begin
       if (held_valid[entry] && (held_index[entry] == clear_index)) begin
         clear_allowed = 1'b0;
@@ -1359,6 +1397,8 @@ module engine
     .clear_waiting     (clear_waiting),
     .clear_index       (clear_index),
     .clear_allowed     (clear_allowed),
+    .clear_probe_index (p1.index),
+    .clear_probe_pending (clear_probe_pending),
     .event_valid       (tracker_event_valid),
     .event_index       (tracker_event_index),
     .event_kind        (tracker_event_kind),
@@ -1427,10 +1467,71 @@ module engine
     end
   end
 
+  // ITEMS IN THE CURSOR WORDS
+  // One bit a connection, set while its cursor words hold an entry or a context. A close
+  // lane writes its bit from P4, where the run's fatal state is final, with the words it
+  // wrote at P2; no fill or clear of the connection comes between. The items of a fatal
+  // connection count as dropped. Every fill sets a valid field and a clear writes them all.
+  logic         p3_words_held;
+  logic         p4_words_held;
+  data_word_t   filled_data;
+  data_word_t   filled_data_mask;
+  meta_word_t   filled_meta;
+  meta_word_t   filled_meta_mask;
+  logic         filled_held;
+  logic         occupancy_write;
+  logic [6:0]   occupancy_index;
+  logic         occupancy_value;
+  logic [127:0] words_held;
+
+  always_ff @(posedge stage_clk) begin
+    p3_words_held <= p2_data_word.active | p2_data_word.entry_valid | p2_meta_word.entry_valid;
+    p4_words_held <= p3_words_held;
+  end
+
+  always_comb begin
+    filled_data = pool_write_words[255:128];
+    filled_data_mask = pool_write_mask[255:128];
+    filled_meta = pool_write_words[383:256];
+    filled_meta_mask = pool_write_mask[383:256];
+    filled_held = (filled_data.active & filled_data_mask.active)
+                | (filled_data.entry_valid & filled_data_mask.entry_valid)
+                | (filled_meta.entry_valid & filled_meta_mask.entry_valid);
+  end
+
+  // The pool is never granted the port in a cycle of a write-back.
+  assign occupancy_write = writeback_residue | (pool_write & pool_grant);
+  assign occupancy_index = writeback_residue ? p4_index : pool_write_index;
+  assign occupancy_value = writeback_residue ? (p4_words_held & ~residue_back.fatal) : filled_held;
+
+  for (genvar row = 0; row < 16; row++) begin : g_occupancy_row
+    logic       occupancy_clk;
+    logic [7:0] occupancy_bits;
+
+    clock_gate u_occupancy_gate (
+      .clk         (clk),
+      .enable      (reset | (occupancy_write & (occupancy_index[6:3] == 4'(row)))),
+      .test_enable (test_enable),
+      .gated_clk   (occupancy_clk)
+    );
+
+    always_ff @(posedge occupancy_clk) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (reset) begin
+          occupancy_bits[bit_index] <= 1'b0;
+        end else if (occupancy_index[2:0] == 3'(bit_index)) begin
+          occupancy_bits[bit_index] <= occupancy_value;
+        end
+      end
+    end
+
+    assign words_held[8*row +: 8] = occupancy_bits;
+  end
+
   // REGISTER BANK AND MEMORY BIST
 
   assign drained = ~head_valid & ~beat_write & ~run_open & ~p1.valid & ~p2_valid & ~p3_valid & ~p4_valid
-                 & ~pool_holding & ~pool_busy & ~write_side_busy & (ingress_free == 3'd3);
+                 & ~pool_holding & ~(|words_held) & ~pool_busy & ~write_side_busy & (ingress_free == 3'd3);
 
   engine_registers u_engine_registers (
     .clk                  (clk),
