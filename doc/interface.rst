@@ -379,10 +379,16 @@ sends one R2T at a time for each connection, so that H2CData PDUs of one connect
 for the active transfer in DATAO order.
 
 Connection clear. A clear descriptor takes effect once every beat of that connection
-already accepted has been processed and every pending transfer-done event of the engine
-has been sent. A beat accepted in the same cycle as the clear counts as already accepted.
-It then resets the connection's parse state, both cursors and any items
-held for it, ends its fatal state, and returns event kind 4. The source then holds one
+already accepted has been processed, every pending transfer-done event of the engine has
+been sent, and every write of the engine has its write response on both masters. A beat
+accepted in the same cycle as the clear counts as already accepted. When the connection's
+beats wait for a list item (an entry, or the next context for a header) while its clear is
+pending, the clear ends the wait: from the 16-byte lane that needs the item on, the
+connection's bytes are dropped without a count, nothing more is written for them, and no
+transfer-done event follows for the open transfer. The clear then resets the connection's
+parse state, both cursors and any items held for it, ends its fatal state, and returns
+event kind 4, so event 4 follows the write response of every write of the connection and
+the target may then free a cut transfer's buffers. The source then holds one
 credit for each of the connection's lists again. Between sending the clear and receiving
 its event, the source sends no item and no second clear, and the offload no beat, for that
 connection. A clear is the way to reuse a connection ID after a disconnection or a fatal
@@ -554,8 +560,11 @@ Counters are 32 bits, saturate, and clear with ``rst_n``. An offset that names n
 is answered with status address error. A write to a read-only register is answered ok and
 changes nothing.
 
-Memory BIST. Writing CONTROL.bist_start while CONTROL.hold is set and STATUS.drained
-shows that the engine holds no beat, item or pending write starts a March C- test of the
+Memory BIST. STATUS.drained is 1 only when the engine holds no beat, no pending write and
+no item, neither in the pool nor in a connection's cursor words. A context counts while its
+transfer is active and an entry while bytes of it are left, so a finished transfer leaves
+nothing held, and the items of a fatal connection count as dropped. Writing
+CONTROL.bist_start while CONTROL.hold is set and STATUS.drained is 1 starts a March C- test of the
 engine's seven macros. A start without both is refused: ERRORS.bist_start_refused is set
 and traffic goes on undisturbed. From the start until the next ``rst_n`` the engine is
 locked: its ``s_axis_engine_ready`` stays 0 and the intake drops descriptors for it, since
