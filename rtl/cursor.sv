@@ -441,7 +441,7 @@ module cursor
     entry_from_item = lane_uses_data & ~data_now.entry_valid & item_data;
 
     // the next context may still be on its way: wait for it rather than fail
-    wait_context = lane_live & ttag_here & ~data_now.active & ~data_item_valid;
+    wait_context = lane_live & ttag_here & ~data_now.active & ~data_now.entry_valid & ~data_item_valid;
     first_run = lane_uses_data & ~wait_context & (data_now.entry_valid | item_data);
     second_run = lane_uses_data & ~wait_context & data_now.entry_valid & data_left_below
                & ~data_now.entry_last & item_data;
@@ -577,8 +577,10 @@ module cursor
       offset_mismatch = context_offset_mismatch;
     end
 
+    // an entry where a context is due, whether held in the word or offered by the pool
     check_fail = lane_live & (fixed_mismatch | ttag_mismatch | offset_mismatch | length_fail
-                              | (ttag_here & ~data_now.active & ~take_context & data_item_valid));
+                              | (ttag_here & ~data_now.active & ~take_context
+                                 & (data_now.entry_valid | data_item_valid)));
   end
 
   // GUARD MASKS AND SEED
