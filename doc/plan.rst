@@ -148,14 +148,23 @@ P0 captures type, flags, HLEN, PDO and PLEN and passes TTAG, DATAO and DATAL byt
 their field position. P1 compares them byte by byte with the active transfer's TTAG, its
 transfer offset, and PLEN - PDO - 4 x DDGSTF. A failure there, or a header digest mismatch
 at P3, is a late fatal: it gates the lane's own data at P4, is kept in a sticky flag of the
-run until the write-back, and enters the parse state at P0 one cycle later. No data of the
-PDU is written before its header has passed every check and its header digest has been
-compared, because data lanes reach P4 after the verdict of any earlier lane of the run.
+run until the write-back, and enters the parse state at P0 one cycle later. Lanes of the run
+that are already past P0 are dropped at P1 as soon as the failure is known there (a header
+digest verdict one cycle after P3), so that none of them waits for or takes a list item. No
+data of the PDU is written before its header has passed every check and its header digest
+has been compared, because data lanes reach P4 after the verdict of any earlier lane of the
+run.
 
 A lane that holds the end of a PDU holds no header bytes of that PDU, so a length failure in
 it belongs to the next header. Such a lane still passes P4 with the data, tuple, done event
 and PDUS count of the PDU that ends in it, and only a header digest failure of its own or of
 the lane ahead of it in the run drops it. The run's sticky flag is set as for any failure.
+
+Data beyond the transfer's last entry fails at P1 in the lane that holds it. The cursor
+keeps the transfer-ending flag from the last entry's end to the PDU end, so data after an
+entry that ended at a lane end is found as well as an entry that ends inside the lane. That
+lane passes P4 with the bytes up to the entry's end and the tuple of a block that closes
+within them, but without a done event or PDUS count.
 
 Descriptors, pool and credits
 -----------------------------

@@ -8,6 +8,7 @@ module cursor
 
   // LANE FROM THE PARSER
   input  parse_lane_t   lane,
+  input  logic          late_fatal,     // a lane ahead of this one failed the run
   input  data_word_t    load_data,      // words read for a run's first lane
   input  meta_word_t    load_meta,
   input  residue_word_t load_residue,
@@ -355,6 +356,7 @@ module cursor
   logic          block_near_end;
   logic          block_closes;
   logic [11:0]   block_offset;
+  logic [4:0]    block_left;         // bytes to the block's end, once it is near
   logic [4:0]    block_close_position;
   logic          block_continues;
   logic [17:0]   meta_left_after;
@@ -393,6 +395,7 @@ module cursor
     block_near_end = data_now.block_4k ? (&data_now.transfer_offset[11:4]) : (&data_now.transfer_offset[8:4]);
     block_low_sum = {1'b0, data_now.transfer_offset[3:0]} + data_count;
     block_closes = lane_data & block_near_end & block_low_sum[4];
+    block_left = 5'd0 - block_offset[4:0];
     block_close_position = lane.data_first - block_offset[4:0];
     block_continues = block_closes & (block_close_position < lane.data_end);
 
@@ -408,6 +411,7 @@ module cursor
   logic          item_context;
   logic          item_meta;
   logic          lane_live;
+  logic          excess;
   logic          lane_uses_data;
   logic          take_context;
   logic          entry_from_item;
@@ -424,6 +428,7 @@ module cursor
   logic          data_waits;
   logic          take_meta;
   logic          tuple_now;
+  logic          tuple_kept;
   logic          state_take_meta;
   logic          state_tuple;
   logic          context_waits;
@@ -434,14 +439,17 @@ module cursor
     item_data = data_item_valid & (data_item.kind == KIND_DATA);
     item_context = data_item_valid & (data_item.kind == KIND_CONTEXT);
     item_meta = meta_item_valid & (meta_item.kind == KIND_META);
-    lane_live = lane.valid & ~lane.drop;
-    lane_uses_data = lane_live & lane_data;
+    lane_live = lane.valid & ~lane.drop & ~late_fatal;
+    // The flag lasts from the last entry's end to the PDU end, so data in between lies
+    // beyond the transfer even where a fill has since put the next context in the word.
+    excess = lane_live & lane_data & ending_now;
+    lane_uses_data = lane_live & lane_data & ~ending_now;
 
-    take_context = lane.valid & ~lane.run_close & ~data_now.active & ~data_now.entry_valid & item_context;
+    take_context = lane_live & ~excess & ~lane.run_close & ~data_now.active & ~data_now.entry_valid & item_context;
     entry_from_item = lane_uses_data & ~data_now.entry_valid & item_data;
 
     // the next context may still be on its way: wait for it rather than fail
-    wait_context = lane_live & ttag_here & ~data_now.active & ~data_now.entry_valid & ~data_item_valid;
+    wait_context = lane_live & ~excess & ttag_here & ~data_now.active & ~data_now.entry_valid & ~data_item_valid;
     first_run = lane_uses_data & ~wait_context & (data_now.entry_valid | item_data);
     second_run = lane_uses_data & ~wait_context & data_now.entry_valid & data_left_below
                & ~data_now.entry_last & item_data;
@@ -457,19 +465,21 @@ module cursor
                                                             : (item_left_within & data_item.last));
     second_ends_transfer = second_run & second_left_zero & data_item.last;
     transfer_ends = first_ends_transfer | second_ends_transfer;
-    beyond = first_run & (data_now.entry_valid ? (data_left_below & data_now.entry_last)
-                                               : (item_left_below & data_item.last));
+    beyond = excess | (first_run & (data_now.entry_valid ? (data_left_below & data_now.entry_last)
+                                                         : (item_left_below & data_item.last)));
 
-    wait_meta = lane_live & block_closes & ~meta_now.entry_valid & ~item_meta;
-    take_meta = lane_live & block_closes & ~data_waits & ~meta_now.entry_valid & item_meta;
-    tuple_now = lane_live & block_closes & ~data_waits & (meta_now.entry_valid | item_meta);
+    wait_meta = lane_uses_data & block_closes & ~meta_now.entry_valid & ~item_meta;
+    take_meta = lane_uses_data & block_closes & ~data_waits & ~meta_now.entry_valid & item_meta;
+    tuple_now = lane_uses_data & block_closes & ~data_waits & (meta_now.entry_valid | item_meta);
     tuple_closes = meta_now.entry_valid ? (meta_now.entry_left == 18'd1) : (meta_item.payload[84:67] == 18'd1);
+    // a block that the last entry leaves open gets no tuple, even if it closes in this lane
+    tuple_kept = tuple_now & ~(beyond & (first_count < block_left));
 
     // The state loads only for a lane that moves on or that takes a context, and a lane
     // with a context waits exactly when it has data. The state's inputs therefore leave the
     // late wait out.
-    state_take_meta = lane_live & block_closes & ~take_context & ~meta_now.entry_valid & item_meta;
-    state_tuple = lane_live & block_closes & ~take_context & (meta_now.entry_valid | item_meta);
+    state_take_meta = lane_uses_data & block_closes & ~take_context & ~meta_now.entry_valid & item_meta;
+    state_tuple = lane_uses_data & block_closes & ~take_context & (meta_now.entry_valid | item_meta);
     context_waits = take_context & lane_uses_data;
 
     stall = data_waits | wait_meta;
@@ -682,11 +692,11 @@ module cursor
     out_run_close <= lane.run_close;
     out_index <= lane.index;
     out_data <= lane.data;
-    out_drop <= lane.drop;
+    out_drop <= lane.drop | late_fatal;
     out_check_fail <= check_fail;
     out_beyond <= beyond;
-    out_transfer_done <= lane.pdu_end & ending_next & ~lane.drop;
-    out_pdu_end <= lane.pdu_end & ~lane.drop;
+    out_transfer_done <= lane.pdu_end & ending_next & ~lane.drop & ~late_fatal;
+    out_pdu_end <= lane.pdu_end & ~lane.drop & ~late_fatal;
     out_pdu_end_h2c <= lane.pdu_end_h2c;
     out_header_digest_mask <= lane.header_digest_mask;
     out_data_digest_mask <= lane.data_digest_mask;
@@ -699,8 +709,8 @@ module cursor
     out_run_count[0] <= first_run ? first_count : 5'd0;
     out_run_count[1] <= second_run ? second_count : 5'd0;
     out_run_close_entry <= {second_run & second_left_zero, first_run & first_exhausts};
-    out_tuple_valid <= tuple_now;
-    out_tuple_close <= tuple_now & tuple_closes;
+    out_tuple_valid <= tuple_kept;
+    out_tuple_close <= tuple_kept & tuple_closes;
     out_guard_loop_mask <= next_guard_loop_mask;
     out_guard_loop_end <= lane.data_end;
     out_guard_seed_value <= next_guard_seed_value;

@@ -532,6 +532,7 @@ module engine
   logic        cursor_wants_meta;
   logic [15:0] guard_state;
   logic [3:0]  guard_deficit;
+  logic        p1_late_fatal;
 
   // cursor outputs (P2)
   logic          p2_run_start;
@@ -575,6 +576,7 @@ module engine
     .reset                  (reset),
     .test_enable            (test_enable),
     .lane                   (p1),
+    .late_fatal             (p1_late_fatal),
     .load_data              (p1_load_data),
     .load_meta              (p1_load_meta),
     .load_residue           (p1_load_residue),
@@ -830,14 +832,15 @@ module engine
   logic p2_late;
   logic p3_header_error;
   logic p3_fatal_before;               // an earlier lane of the run failed
-  logic p3_tail_fail;                  // only the header after the lane's PDU end failed
+  logic p3_tail_fail;                  // the lane failed only after its own data
 
   // A lane with a PDU end holds no header bytes of the PDU that ends, so a failed check
-  // there is the next header's, and the data before the end still goes out.
+  // there is the next header's, and the data before the end still goes out. A lane that
+  // runs beyond the last entry still writes the bytes and tuple up to the entry's end.
   always_ff @(posedge stage_clk) begin
     p3_header_error <= p2_late & ~sticky_fatal[p2_run_id];
     p3_fatal_before <= sticky_fatal[p2_run_id];
-    p3_tail_fail <= p2_check_fail & p2_pdu_end & ~p2_beyond & ~sticky_fatal[p2_run_id];
+    p3_tail_fail <= (p2_check_fail ? p2_pdu_end : p2_beyond) & ~sticky_fatal[p2_run_id];
   end
 
   always_ff @(posedge clk) begin
@@ -983,6 +986,11 @@ module engine
   // STICKY LATE FATAL OF EACH RUN
   assign p2_late = p2_valid & ~p2_drop & (p2_check_fail | p2_beyond);
 
+  // Lanes already past P0 when their run turns fatal are dropped from P1 on, so that none
+  // of them waits for an item of the failed PDU. A header digest verdict reaches them a
+  // cycle after P3 through the sticky bit.
+  assign p1_late_fatal = sticky_fatal[p1_run_id] | (p2_late & (p2_run_id == p1_run_id));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sticky_fatal <= 4'h0;
@@ -1048,9 +1056,10 @@ module engine
     p4_run_close_entry <= p3_run_close_entry;
     p4_tuple_valid <= p3_tuple_valid;
     p4_tuple_close <= p3_tuple_close;
-    p4_transfer_done <= p3_transfer_done;
+    // the PDU that runs beyond the transfer is neither done nor counted
+    p4_transfer_done <= p3_transfer_done & ~p3_beyond;
     p4_transfer_error <= transfer_error_now;
-    p4_pdu_end <= p3_pdu_end;
+    p4_pdu_end <= p3_pdu_end & ~p3_beyond;
     p4_pdu_end_h2c <= p3_pdu_end_h2c;
     p4_header_error <= p3_header_error;
     p4_header_digest_fail <= header_digest_fail & ~sticky_fatal[p3_run_id];
