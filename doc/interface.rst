@@ -268,17 +268,19 @@ for each list again.
    * - H2CData with HLEN other than 24, PDO 16 (or any PDO too small), DATAL 0, or PLEN
        not PDO + DATAL + digest
      - fatal, HEADER_ERRORS
-   * - H2CData whose data list offers an entry where a context is due, TTAG mismatch or
-       DATAO mismatch
+   * - H2CData whose data list offers an entry where a context is due (posted before the
+       connection's beats or after), TTAG mismatch or DATAO mismatch
      - fatal, HEADER_ERRORS
    * - header digest mismatch
      - fatal, HEADER_DIGEST_ERRORS; nothing of the PDU's data is written
    * - data digest mismatch
      - DATA_DIGEST_ERRORS; the data is already written; the transfer ends with an error
        event
-   * - data beyond the transfer's last data entry
-     - fatal, HEADER_ERRORS; the bytes up to the end of the entry are written, and no tuple
-       for a block that the entries leave incomplete
+   * - data beyond the transfer's last data entry, wherever the entry ends in the stream
+     - fatal, HEADER_ERRORS; the bytes up to the end of the entry are written with the tuple
+       of every block that closes within the entries, a block that they leave incomplete
+       gets no tuple, and the PDU that carries the excess has no transfer-done event and no
+       PDUS count
    * - PDU of another type
      - skipped, SKIPPED_PDUS
    * - TUSER of ``128 * ENGINES`` or more
@@ -374,7 +376,8 @@ transfers, of the same connection or another, do not change a transfer's kind.
 
 The engine waits when a list's next item is needed and has not arrived, which holds the
 engine's other connections too. An H2CData header that finds no active transfer waits in
-the same way for the next context of the connection's data list. Software posts a transfer's entries as credits allow, and
+the same way for the next context of the connection's data list; if the list offers a data
+entry instead, the connection is made fatal (see Errors). Software posts a transfer's entries as credits allow, and
 sends one R2T at a time for each connection, so that H2CData PDUs of one connection arrive
 for the active transfer in DATAO order.
 
