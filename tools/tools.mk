@@ -32,8 +32,9 @@ LAYOUT_CASE_OPTIONS = -case_ports
 # within reach made the tree's hold repair alternate with setup repair for 25 minutes, so both
 # stay off.
 LAYOUT_OPT_OPTIONS = -area_per_period 20
-# Its extraction refuses a route with opens or shorts unless told to keep the result.
-LAYOUT_EXTRACT_OPTIONS = -allow_connection_faults
+# Its extraction refuses a route with opens or shorts unless told to keep the result, which it is
+# only while signoff/pending lists routing violations or unrouted nets.
+LAYOUT_EXTRACT_OPTIONS = $(if $(shell grep -E '^(route_violations|unrouted_nets)[[:space:]]' signoff/pending),-allow_connection_faults)
 
 # The global router's congestion table counts edges over the capacity that the flow holds back
 # for detailed routing. Its last GRT-9010 note says whether any edge is over its full capacity;
