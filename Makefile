@@ -136,6 +136,15 @@ scripts-selftest:
 	  equivalence_netlist,"equivalence netlist: no scan_out in the port list")
 	$(call expect_failure,python3 scripts/macro_views.py tests/cases/macro_no_power.lib $(SELFTEST)/macro_no_power.lib,\
 	  macro_views,"macro_views.py: tests/cases/macro_no_power.lib has no internal_power group")
+	$(call expect_failure,python3 scripts/stage_check.py tests/cases/stage_checks_bad.txt --pending tests/cases/stage_pending.txt \
+	  --expect route_violations unrouted_nets setup_slack hold_slack,stage_check,\
+	  "FAIL route_violations: 12" "NOTE unrouted_nets: 2" "FAIL setup_slack ss_func" "FAIL hold_slack ff_shift" "PASS hold_slack ss_func")
+	$(call expect_failure,python3 scripts/stage_check.py tests/cases/stage_checks_unparsed.txt --expect route_violations,\
+	  stage_check_unparsed,"FAIL stage-check: .* line 2 not understood")
+	$(call expect_failure,python3 scripts/stage_check.py tests/cases/stage_checks_short.txt --expect unrouted_nets setup_slack hold_slack,\
+	  stage_check_short,"FAIL unrouted_nets: not in" "FAIL hold_slack: not in")
+	$(call expect_failure,python3 scripts/stage_check.py tests/cases/missing.txt --expect unrouted_nets,\
+	  stage_check_missing,"FAIL stage-check: tests/cases/missing.txt does not exist")
 	@echo "every sign-off script fails its bad cases as it should"
 
 # SIGN-OFF

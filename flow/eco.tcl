@@ -7,7 +7,8 @@ set out [stage_dir eco]
 set block [ord::get_db_block]
 read_mode_constraints
 
-# The route may still hold a few opens and shorts; their nets are extracted as they stand.
+# Extraction refuses opens and shorts, unless the make include keeps them because signoff/pending
+# lists routing faults.
 proc extract_and_read {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}[tool_options EXTRACT]
     write_spef $spef

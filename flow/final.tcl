@@ -7,13 +7,21 @@ set out [stage_dir final]
 read_mode_constraints
 
 # TIMING OF THE ROUTED DESIGN
-# The route may still hold a few opens and shorts; their nets are extracted as they stand.
+# Extraction refuses opens and shorts, unless the make include keeps them because signoff/pending
+# lists routing faults.
+set unrouted [unrouted_nets $out/unrouted_nets.txt]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[tool_options EXTRACT]
 write_spef $out/$design.spef
 foreach scene [sta::scenes] { read_spef -corner [$scene name] $out/$design.spef }
 
 report_design_area
 report_scenes final
+set checks [list "unrouted_nets $unrouted"]
+foreach scene [sta::scenes] {
+    lappend checks "setup_slack [$scene name] [worst_slack [$scene name] max 3]"
+    lappend checks "hold_slack [$scene name] [worst_slack [$scene name] min 3]"
+}
+write_checks $out/checks.txt $checks
 report_clock_tree
 report_checks -path_delay max -scenes ss_func -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $out/worst_paths.txt
 report_checks -path_delay min -scenes {ff_func ff_shift} -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 > $out/worst_hold.txt

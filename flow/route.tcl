@@ -10,12 +10,10 @@ set started [clock seconds]
 # Signal wires start at M2 and reach the M1 pins by vias, because the deck's V0.M1.AUX.3
 # markers of an earlier layout all lay under the router's M1 wires at a cell's pin.
 detailed_route -output_drc $out/drc.rpt -verbose 1 -bottom_routing_layer M2 -top_routing_layer M7 {*}$options
-set violations 0
-if {[file exists $out/drc.rpt]} {
-    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $out/drc.rpt]]]]
-}
-puts "Route: $violations violations after [expr {[clock seconds] - $started}] s"
-
+set violations [detailed_route_num_drvs]
+set unrouted [unrouted_nets $out/unrouted_nets.txt]
+puts "Route: $violations violations, $unrouted unrouted nets after [expr {[clock seconds] - $started}] s"
+write_checks $out/checks.txt [list "route_violations $violations" "unrouted_nets $unrouted"]
 
 write_db $out/$design.odb
 write_def $out/$design.def

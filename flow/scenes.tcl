@@ -30,21 +30,21 @@ proc read_mode_constraints {} {
 }
 read_mode_constraints
 
+# Worst slack of a scene in ps, or none where the scene has no path.
+proc worst_slack {scene side {digits 1}} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set slack [expr {[$path slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    expr {$worst eq "" ? "none" : [format %.${digits}f $worst]}
+}
+
 # Worst setup and hold slack of each scene, in ps, one line each.
 proc report_scenes {label} {
     foreach scene [sta::scenes] {
         set name [$scene name]
-        set line [format "Timing %s %-8s" $label $name]
-        foreach side {max min} {
-            set worst ""
-            foreach path [find_timing_paths -path_delay $side -scenes $name -group_path_count 1] {
-                set slack [expr {[$path slack] * 1e12}]
-                if {$worst eq "" || $slack < $worst} { set worst $slack }
-            }
-            append line [format "  %s %s" [expr {$side eq "max" ? "setup" : "hold"}] \
-                [expr {$worst eq "" ? "none" : [format %.1f $worst]}]]
-        }
-        puts $line
+        puts [format "Timing %s %-8s  setup %s  hold %s" $label $name [worst_slack $name max] [worst_slack $name min]]
     }
     foreach side {max min} {
         with_output_to_variable text { report_tns -$side -digits 1 }

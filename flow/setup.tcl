@@ -54,6 +54,27 @@ proc tool_options {name} {
     expr {[info exists ::env(FLOW_${name}_OPTIONS)] ? $::env(FLOW_${name}_OPTIONS) : ""}
 }
 
+# Count of signal nets with two or more terminals and no wire; their names go to the file.
+proc unrouted_nets {file} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend names [$net getName] }
+    }
+    set channel [open $file w]
+    foreach name $names { puts $channel $name }
+    close $channel
+    return [llength $names]
+}
+
+# The make rule fails the stage on these lines, through scripts/stage_check.py, unless signoff/pending
+# lists their keys.
+proc write_checks {file lines} {
+    set channel [open $file w]
+    foreach line $lines { puts $channel $line }
+    close $channel
+}
+
 proc stage_dir {name} {
     set dir $::env(FLOW_BUILD)/$name
     file mkdir $dir
