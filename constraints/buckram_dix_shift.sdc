@@ -25,8 +25,16 @@ set ring [at_mean_arrival ring_clk]
 # between the north edge and the chain ends.
 set_input_delay {*}$core -max 2000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 2000 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
+set core_scan_outputs {}
+foreach port $scan_outputs {
+    if {[get_full_name $port] ne "scan_out\[15\]"} { lappend core_scan_outputs $port }
+}
+set_output_delay {*}$core -max 2000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+# Chain 15 ends on ring_clk flops, and the tester strobes scan_out[15] with the ring-side tail, so
+# that output is timed on ring_clk, where its hold is checked.
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # FUNCTIONAL PORTS
 # The tester holds or strobes these on the same 10 ns cycle, with the scan ports' budget.
@@ -47,9 +55,10 @@ set_false_path -hold -from $reset_inputs
 
 # CROSSINGS
 # In shift every flop takes its scan input, and the ring_clk flops sit at the tail of the last
-# chain, so no shift path runs from ring_clk into clk. The ring-to-core paths that remain are
-# the bridge's functional inputs, which shift never selects. They are bounded by one tester
-# period like the resets, and their hold against a tree about 500 ps deeper on clk is not
-# checked, since it would only add delay to the bridge.
+# chain, so no shift path runs from a ring_clk register into a clk register, and the chain's
+# output is timed on ring_clk above. The ring-to-core paths that remain are the bridge's
+# functional inputs, which shift never selects. They are bounded by one tester period like the
+# resets, and their hold against a tree about 500 ps deeper on clk is not checked, since it
+# would only add delay to the bridge.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 10000
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
