@@ -148,14 +148,15 @@ scripts-selftest:
 	@echo "every sign-off script fails its bad cases as it should"
 
 # SIGN-OFF
-# The sign-off command first, then the project's own scripts on the same layout; each reports, and any failure fails the target.
+# The hand-off views first, then the sign-off command, then the project's own scripts and the views' read-back on the
+# same layout; each reports, and any failure fails the target.
 # On every core a whole run of 182,000 cells would outgrow the 48 GB of the build machine, so its checks run a few at a time.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv (commit it after a run that moved them)
 SIGNOFF_FLAGS ?=
-signoff: $(SYNTH_DIR)/buckram_dix.v $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/floorplan/plan.json $(MACRO_VIEWS)
+signoff: $(SYNTH_DIR)/buckram_dix.v $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/floorplan/plan.json $(MACRO_VIEWS) handoff
 	@status=0; \
 	signoff run signoff/buckram_dix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for target in reset-x slvt-share utilization power-ratios; do \
+	for target in handoff-check reset-x slvt-share utilization power-ratios; do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target RESET_NETLIST=$(FINAL_NETLIST) || { echo "FAILED $$target"; status=1; }; \
 	done; exit $$status
