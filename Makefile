@@ -136,17 +136,27 @@ scripts-selftest:
 	  equivalence_netlist,"equivalence netlist: no scan_out in the port list")
 	$(call expect_failure,python3 scripts/macro_views.py tests/cases/macro_no_power.lib $(SELFTEST)/macro_no_power.lib,\
 	  macro_views,"macro_views.py: tests/cases/macro_no_power.lib has no internal_power group")
+	$(call expect_failure,python3 scripts/stage_check.py tests/cases/stage_checks_bad.txt --pending tests/cases/stage_pending.txt \
+	  --expect route_violations unrouted_nets setup_slack hold_slack,stage_check,\
+	  "FAIL route_violations: 12" "NOTE unrouted_nets: 2" "FAIL setup_slack ss_func" "FAIL hold_slack ff_shift" "PASS hold_slack ss_func")
+	$(call expect_failure,python3 scripts/stage_check.py tests/cases/stage_checks_unparsed.txt --expect route_violations,\
+	  stage_check_unparsed,"FAIL stage-check: .* line 2 not understood")
+	$(call expect_failure,python3 scripts/stage_check.py tests/cases/stage_checks_short.txt --expect unrouted_nets setup_slack hold_slack,\
+	  stage_check_short,"FAIL unrouted_nets: not in" "FAIL hold_slack: not in")
+	$(call expect_failure,python3 scripts/stage_check.py tests/cases/missing.txt --expect unrouted_nets,\
+	  stage_check_missing,"FAIL stage-check: tests/cases/missing.txt does not exist")
 	@echo "every sign-off script fails its bad cases as it should"
 
 # SIGN-OFF
-# The sign-off command first, then the project's own scripts on the same layout; each reports, and any failure fails the target.
+# The hand-off views first, then the sign-off command, then the project's own scripts and the views' read-back on the
+# same layout; each reports, and any failure fails the target.
 # On every core a whole run of 182,000 cells would outgrow the 48 GB of the build machine, so its checks run a few at a time.
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv (commit it after a run that moved them)
 SIGNOFF_FLAGS ?=
-signoff: $(SYNTH_DIR)/buckram_dix.v $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/floorplan/plan.json $(MACRO_VIEWS)
+signoff: $(SYNTH_DIR)/buckram_dix.v $(FINAL_DEF) $(FINAL_GDS) $(FLOW_DIR)/floorplan/plan.json $(MACRO_VIEWS) handoff
 	@status=0; \
 	signoff run signoff/buckram_dix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for target in reset-x slvt-share utilization power-ratios; do \
+	for target in handoff-check reset-x slvt-share utilization power-ratios; do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target RESET_NETLIST=$(FINAL_NETLIST) || { echo "FAILED $$target"; status=1; }; \
 	done; exit $$status
