@@ -175,8 +175,9 @@ a clear borrows the lookup port for one cycle, so the cursor stage may wait a cy
 
 The pool keeps one credit bit and one cursor-occupancy bit per list, in 16 rows of 16
 lists, each row on its own gated clock. Credit decisions come from one register each for
-arrivals, fills and pipeline events, a walk of the slots and a scan of all 256 lists; a
-grant is decided in one cycle and made in the next.
+arrivals, fills, pipeline events and a connection reaching the cursor stage, and otherwise
+from turns shared by the lists of the connection at the cursor stage, a walk of the slots
+and a scan of all 256 lists. A grant is decided in one cycle and made in the next.
 
 Every credit is backed by a reserved place when it is returned (the empty cursor word or a
 reserved pool slot), except one for the list that the waiting lane needs, described below.

@@ -699,10 +699,13 @@ module descriptor_pool
   assign word_mask = {write_meta_mask, write_data_mask, write_residue_mask} | clear_mask;
 
   // CREDIT CANDIDATES
-  // A list is looked at when an item of it arrives or is filled, or when its cursor stage
-  // takes or uses up an item, from one register each. Otherwise the list of the slot under
-  // the fill pointer and the next list of a scan over all of them take turns. A list whose change was written
-  // over, or that found no slot for a reservation, is met again by the pointer or the scan.
+  // A list is looked at when an item of it arrives or is filled, when its cursor stage
+  // takes or uses up an item, and when its connection reaches the cursor stage, from one
+  // register each. Otherwise every other turn goes to a list of the connection at the
+  // cursor stage, the one its lane waits for or else data and metadata in turn, and the
+  // list of the slot under the fill pointer and the next list of a scan over all of them
+  // share the others. A list whose change was written over, or that found no slot for a
+  // reservation, is met again by these turns.
   logic                       fill_change;
   logic [7:0]                 fill_change_list;
   logic                       arrival_change;
@@ -710,7 +713,15 @@ module descriptor_pool
   logic                       pipe_change_data;
   logic                       pipe_change_meta;
   logic [6:0]                 pipe_change_index;
+  logic                       pipe_same;      // the pipeline event is of the connection still queued
+  logic                       start_change_data;
+  logic                       start_change_meta;
+  logic [6:0]                 start_change_index;
   logic                       scan_turn;
+  logic                       run_turn;
+  logic                       run_turn_last;  // the last free turn went to the cursor stage's connection
+  logic                       run_meta_turn;
+  logic                       run_list_meta;
   logic                       pointer_turn;
   logic                       candidate_queued;
   logic [7:0]                 candidate_now;
@@ -737,9 +748,12 @@ module descriptor_pool
   logic [6:0]                 grant_index;
   logic                       grant_meta;
 
-  assign candidate_queued = fill_change | pipe_change_data | pipe_change_meta | arrival_change;
+  assign candidate_queued = fill_change | pipe_change_data | pipe_change_meta | arrival_change
+                          | start_change_data | start_change_meta;
   assign candidate_ports = ~item_write & ~clear_done & ~pipe_event & ~fill_pending & ~grant_pending;
-  assign pointer_turn = ~candidate_queued & ~scan_turn & pointer_full;
+  assign run_turn = ~candidate_queued & ~run_turn_last;
+  assign run_list_meta = lane_meta_wait | (~lane_data_wait & run_meta_turn);
+  assign pointer_turn = ~candidate_queued & ~run_turn & ~scan_turn & pointer_full;
 
   always_comb begin
     if (fill_change) begin
@@ -750,6 +764,12 @@ module descriptor_pool
       candidate_now = {1'b1, pipe_change_index};
     end else if (arrival_change) begin
       candidate_now = arrival_change_list;
+    end else if (start_change_data) begin
+      candidate_now = {1'b0, start_change_index};
+    end else if (start_change_meta) begin
+      candidate_now = {1'b1, start_change_index};
+    end else if (run_turn) begin
+      candidate_now = {run_list_meta, pipe_index};
     end else if (pointer_turn) begin
       candidate_now = {pointer_meta, pointer_index};
     end else begin
@@ -1354,7 +1374,11 @@ module descriptor_pool
       arrival_change <= 1'b0;
       pipe_change_data <= 1'b0;
       pipe_change_meta <= 1'b0;
+      start_change_data <= 1'b0;
+      start_change_meta <= 1'b0;
       scan_turn <= 1'b0;
+      run_turn_last <= 1'b0;
+      run_meta_turn <= 1'b0;
       queue_count <= '0;
       queue_write <= '0;
       queue_read <= '0;
@@ -1365,8 +1389,8 @@ module descriptor_pool
         fill_change <= 1'b0;
       end
       if (pipe_event) begin
-        pipe_change_data <= pipe_data_take | pipe_data_clear;
-        pipe_change_meta <= pipe_meta_take | pipe_meta_clear;
+        pipe_change_data <= pipe_data_take | pipe_data_clear | (pipe_change_data & pipe_same);
+        pipe_change_meta <= pipe_meta_take | pipe_meta_clear | (pipe_change_meta & pipe_same);
       end else if (candidate_pop && !fill_change) begin
         if (pipe_change_data) begin
           pipe_change_data <= 1'b0;
@@ -1379,7 +1403,23 @@ module descriptor_pool
       end else if (candidate_pop && !fill_change && !pipe_change_data && !pipe_change_meta) begin
         arrival_change <= 1'b0;
       end
+      if (consume_index != pipe_index) begin
+        start_change_data <= 1'b1;
+        start_change_meta <= 1'b1;
+      end else if (candidate_pop && !fill_change && !pipe_change_data && !pipe_change_meta && !arrival_change) begin
+        if (start_change_data) begin
+          start_change_data <= 1'b0;
+        end else begin
+          start_change_meta <= 1'b0;
+        end
+      end
       if (candidate_pop && !candidate_queued) begin
+        run_turn_last <= run_turn;
+      end
+      if (candidate_pop && run_turn) begin
+        run_meta_turn <= ~run_meta_turn;
+      end
+      if (candidate_pop && !candidate_queued && !run_turn) begin
         scan_turn <= ~scan_turn;
       end
 
@@ -1413,7 +1453,7 @@ module descriptor_pool
   logic       scan_step;
 
   assign scan_next = scan_list + 8'd1;
-  assign scan_step = candidate_pop & ~candidate_queued & ~pointer_turn;
+  assign scan_step = candidate_pop & ~candidate_queued & ~run_turn & ~pointer_turn;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1433,7 +1473,12 @@ module descriptor_pool
     if (pipe_event) begin
       pipe_change_index <= pipe_index;
     end
+    if (consume_index != pipe_index) begin
+      start_change_index <= consume_index;
+    end
   end
+
+  assign pipe_same = pipe_index == pipe_change_index;
 
   assign holding = |slot_full;
   assign busy = clearing | clear_any | (queue_count != 0) | candidate_queued | fill_valid | fill_pending | pipe_event
