@@ -184,7 +184,11 @@ reserved pool slot), except one for the list that the waiting lane needs, descri
 A list has at most one credit outstanding. When an item arrives and a
 pool slot can be reserved, the credit for the next item goes out at once, so a data list
 holds up to two items ahead of its cursor (the next context and its first entry) and a
-metadata list one. At most 10 of the 14 slots are reserved ahead for lists whose
+metadata list one.
+A metadata list whose cursor word is empty reserves for a second item only below the
+prefetch limit, because the next data entry is needed a cycle after its context and a
+metadata entry only at a block end.
+At most 10 of the 14 slots are reserved ahead for lists whose
 connection is not in the pipeline. Beyond that, a running connection may reserve while
 three slots are free and a waiting one while four are, so that three stay free: the open
 run may need a metadata and a data item before it can take either, and the intake has two

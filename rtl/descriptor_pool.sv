@@ -831,6 +831,7 @@ module descriptor_pool
   logic             lane_data_wait;
   logic             lane_meta_wait;
   logic             lane_need;              // the waiting lane needs the candidate's next item
+  logic             meta_second;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -881,8 +882,13 @@ module descriptor_pool
     end else begin
       held_under = cursor_at_candidate ? ~held_in_slots[2] : ~held_in_slots[3];
     end
-    candidate_reservable = prefetch_room | (is_busy(candidate_key, ~WAITING) & spare_room)
-                         | (is_busy(candidate_key, WAITING) & wait_room);
+    // A second metadata item ahead of an empty cursor word reserves only below the prefetch
+    // limit. The slots past it are left to the next data entry, which the lane needs one
+    // cycle after its context, while that metadata item is needed a block later.
+    meta_second = candidate_meta & ~cursor_at_candidate & held_in_slots[1];
+    candidate_reservable = prefetch_room
+                         | (~meta_second & ((is_busy(candidate_key, ~WAITING) & spare_room)
+                                            | (is_busy(candidate_key, WAITING) & wait_room)));
     candidate_open = candidate_ports & ~slots_changed & ~(clearing & (clearing_index == candidate_key))
                    & ~credit_at_candidate & ~fatal_at_candidate;
     // The list whose item the lane at the cursor stage waits for gets its credit without a
