@@ -74,10 +74,11 @@ driver = "BUFx2_ASAP7_75t_R"
 
 # FIGURES FROM THE TESTBENCH
 
-# Stream bytes accepted per core cycle in the sustained workload, four engines busy
+# Stream bytes accepted per core cycle in the sustained workload, four engines busy:
+# 86 GB/s at 1.35 GHz
 [[goal]]
 figure = "bench_stream_bytes_per_cycle"
-min = 63.0
+min = 63.7
 
 # Cycles from the first stream beat with payload to its first W beat, no backpressure
 [[goal]]
