@@ -184,15 +184,20 @@ a clear borrows the lookup port for one cycle, so the cursor stage may wait a cy
 
 The pool keeps one credit bit and one cursor-occupancy bit per list, in 16 rows of 16
 lists, each row on its own gated clock. Credit decisions come from one register each for
-arrivals, fills and pipeline events, a walk of the slots and a scan of all 256 lists; a
-grant is decided in one cycle and made in the next.
+arrivals, fills, pipeline events and a connection reaching the cursor stage, and otherwise
+from turns shared by the lists of the connection at the cursor stage, a walk of the slots
+and a scan of all 256 lists. A grant is decided in one cycle and made in the next.
 
 Every credit is backed by a reserved place when it is returned (the empty cursor word or a
 reserved pool slot), except one for the list that the waiting lane needs, described below.
 A list has at most one credit outstanding. When an item arrives and a
 pool slot can be reserved, the credit for the next item goes out at once, so a data list
 holds up to two items ahead of its cursor (the next context and its first entry) and a
-metadata list one. At most 10 of the 14 slots are reserved ahead for lists whose
+metadata list one.
+A metadata list whose cursor word is empty reserves for a second item only below the
+prefetch limit, because the next data entry is needed a cycle after its context and a
+metadata entry only at a block end.
+At most 10 of the 14 slots are reserved ahead for lists whose
 connection is not in the pipeline. Beyond that, a running connection may reserve while
 three slots are free and a waiting one while four are, so that three stay free: the open
 run may need a metadata and a data item before it can take either, and the intake has two
