@@ -3811,10 +3811,10 @@ module buckram_dix_tb;
                      bytes_accepted(conn) - start, bytes, conn, timeout));
   endtask
 
-  // Bytes of a fatal connection go at the full rate, so an engine that takes fewer than 32
-  // bytes a cycle over its queued segments counts as stopped
+  // Bytes of a fatal connection go at the engine's full rate of 16 bytes a cycle, so an engine
+  // that needs more than 300 cycles beyond that for its queued segments counts as stopped
   task automatic wait_engine_drained(int engine, int bytes, string what);
-    int timeout = bytes / 32 + 300;
+    int timeout = bytes / 16 + 300;
     int wait_count = 0;
     while (engine_queue[engine].size() != 0 && wait_count < timeout) begin
       wait_cycles(1);
