@@ -193,12 +193,10 @@ reserved pool slot), except one for the list that the waiting lane needs, descri
 A list has at most one credit outstanding. When an item arrives and a
 pool slot can be reserved, the credit for the next item goes out at once, so a data list
 holds up to two items ahead of its cursor (the next context and its first entry) and a
-metadata list one.
-A metadata list whose cursor word is empty reserves for a second item only below the
-prefetch limit, because the next data entry is needed a cycle after its context and a
-metadata entry only at a block end.
-At most 10 of the 14 slots are reserved ahead for lists whose
-connection is not in the pipeline. Beyond that, a running connection may reserve while
+metadata list one. A metadata list whose cursor word is empty reserves for a second item
+only below the prefetch limit, because the next data entry is needed a cycle after its
+context and a metadata entry only at a block end. At most 10 of the 14 slots are reserved
+ahead for lists whose connection is not in the pipeline. Beyond that, a running connection may reserve while
 three slots are free and a waiting one while four are, so that three stay free: the open
 run may need a metadata and a data item before it can take either, and the intake has two
 items in flight. A reservation is given back when its cursor word empties with
@@ -418,7 +416,7 @@ The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
 
-Since the freeze, seven changes have been made. The first, in commit dc35eec, is for three
+Since the freeze, eight changes have been made. The first, in commit dc35eec, is for three
 failing cases of the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
 (``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
 descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
@@ -446,4 +444,13 @@ offers the last free slot to any unreserved item, keeps a reservation while an i
 connection is queued, and drops a fatal connection's slots while its beats wait in the
 ingress buffer. Items sent against given-back credits still filled the pool while the lane
 held the engine, and the last-slot reservation could shut out an unreserved item queued
-ahead of the lane's (``starvation +last_reserve_case`` and ``+own_unreserved_case``).
+ahead of the lane's (``starvation +last_reserve_case`` and ``+own_unreserved_case``). The
+eighth mends eight faults seen at the ports (runs ``entry_ends``, ``clears``, ``transfers``,
+``errors``, ``ring_bist`` and ``metadata_pairs``): data beyond the last entry is found
+wherever the entry ends and keeps its valid bytes and tuples; an entry where a context is
+due fails also from the cursor word; lanes behind a fatal lane take no items; a pending
+clear ends a wait for an item and waits for the whole write side; drained counts the items
+in cursor words; an error response marks only the transfer whose bytes its burst carried;
+the residue offset saturates at 256, so that PDO 255 keeps its data digest; and the pool
+looks at the running connection's lists in every other turn, so that a transfer boundary
+does not wait for the credit loop.
