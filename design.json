@@ -81,11 +81,8 @@
       "+test=ring_bist",
       "+test=backpressure",
       "+test=transfers",
-      "+test=metadata_pairs",
       "+test=starvation",
-      "+test=pdo32",
-      "+test=entry_ends",
-      "+test=clears"
+      "+test=pdo32"
     ],
     "timescale": "1ns/1ps"
   },

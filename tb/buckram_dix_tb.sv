@@ -1359,7 +1359,7 @@ module buckram_dix_tb;
     longint start;
     longint stop;
     real rate;
-    max_cycles = 20000;
+    max_cycles = cycle + 20000;
     b_delay_fixed = 2;
     for (int conn = 0; conn < 4 * ENGINES; conn++) begin
       connection_plan plan = new(conn);
@@ -3969,8 +3969,20 @@ module buckram_dix_tb;
     return only < 0 || only == number;
   endfunction
 
+  // A run that goes on with a second set of cases starts it from rst_n, with the rate window
+  // and the counters of the first set left behind
+  task automatic restart_run(string what);
+    info($sformatf("rst_n before the %s cases", what));
+    core_reset(4 * ring_period_ns);
+    reset_and_reopen(0);
+    wait_ready();
+    first_beat_cycle = -1;
+    engine_idle_cycle = '{default: -1};
+    bytes_by_cycle.delete();
+  endtask
+
   task automatic run_entry_ends();
-    max_cycles = 150000;
+    max_cycles = cycle + 150000;
     for (int variant = 0; variant < 4; variant++)
       if (case_selected(variant)) beyond_entry_case(variant, variant % 2 ? 24 : 32, variant / 2);
     for (int variant = 0; variant < 4; variant++)
@@ -4105,7 +4117,7 @@ module buckram_dix_tb;
 
   task automatic run_clears();
     int clears = 0;
-    max_cycles = 100000;
+    max_cycles = cycle + 100000;
     if (case_selected(0)) cleared_entry_wait_case(1);
     if (case_selected(1)) cleared_context_wait_case(2);
 
@@ -4142,20 +4154,27 @@ module buckram_dix_tb;
     start_up();
     case (test_name)
       "workload": run_workload();
-      "metadata_pairs": run_metadata_pairs();
       "latency": run_latency();
       "idle": run_idle();
       "one_engine": run_one_engine();
       "splits": run_splits();
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        restart_run("entry ends");
+        run_entry_ends();
+        restart_run("clears");
+        run_clears();
+      end
       "resets": run_resets();
       "ring_bist": run_ring_bist();
       "backpressure": run_backpressure();
       "transfers": run_transfers();
       "starvation": run_starvation();
-      "pdo32": run_pdo32();
-      "entry_ends": run_entry_ends();
-      "clears": run_clears();
+      "pdo32": begin
+        run_pdo32();
+        restart_run("metadata pairs");
+        run_metadata_pairs();
+      end
       default: fail($sformatf("no run named %s", test_name));
     endcase
     final_checks();
