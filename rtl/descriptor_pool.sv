@@ -35,6 +35,8 @@ module descriptor_pool
   input  logic          meta_wanted,
 
   // CONNECTIONS WHOSE WORDS THE PIPELINE OWNS
+  input  logic          beat_arrival,       // a beat enters the ingress buffer
+  input  logic [6:0]    beat_arrival_index,
   input  logic [6:0]    busy_index [8],
   input  logic [7:0]    busy_valid,
   input  logic [7:0]    fill_stop,          // entries of busy_index whose words a fill may not write
@@ -705,7 +707,9 @@ module descriptor_pool
   // CREDIT CANDIDATES
   // A list is looked at when an item of it arrives or is filled, when its cursor stage
   // takes or uses up an item, and when its connection reaches the cursor stage, from one
-  // register each. Otherwise every other turn goes to a list of the connection at the
+  // register each. A data list is also looked at when a beat of its connection enters the
+  // ingress buffer behind another connection's, so that the entry after a prefetched context
+  // is credited while the beats wait, not once the lane waits for it. Otherwise every other turn goes to a list of the connection at the
   // cursor stage, the one its lane waits for or else data and metadata in turn, and the
   // list of the slot under the fill pointer and the next list of a scan over all of them
   // share the others. A list whose change was written over, or that found no slot for a
@@ -721,6 +725,9 @@ module descriptor_pool
   logic                       start_change_data;
   logic                       start_change_meta;
   logic [6:0]                 start_change_index;
+  logic                       beat_change;    // a beat of another connection entered the buffer
+  logic [6:0]                 beat_change_index;
+  logic [6:0]                 beat_seen_index;
   logic                       scan_turn;
   logic                       run_turn;
   logic                       run_turn_last;  // the last free turn went to the cursor stage's connection
@@ -753,7 +760,7 @@ module descriptor_pool
   logic                       grant_meta;
 
   assign candidate_queued = fill_change | pipe_change_data | pipe_change_meta | arrival_change
-                          | start_change_data | start_change_meta;
+                          | start_change_data | start_change_meta | beat_change;
   assign candidate_ports = ~item_write & ~clear_done & ~pipe_event & ~fill_pending & ~grant_pending;
   assign run_turn = ~candidate_queued & ~run_turn_last;
   assign run_list_meta = lane_meta_wait | (~lane_data_wait & run_meta_turn);
@@ -772,6 +779,8 @@ module descriptor_pool
       candidate_now = {1'b0, start_change_index};
     end else if (start_change_meta) begin
       candidate_now = {1'b1, start_change_index};
+    end else if (beat_change) begin
+      candidate_now = {1'b0, beat_change_index};
     end else if (run_turn) begin
       candidate_now = {run_list_meta, pipe_index};
     end else if (pointer_turn) begin
@@ -1386,6 +1395,8 @@ module descriptor_pool
       pipe_change_meta <= 1'b0;
       start_change_data <= 1'b0;
       start_change_meta <= 1'b0;
+      beat_change <= 1'b0;
+      beat_seen_index <= 7'd0;
       scan_turn <= 1'b0;
       run_turn_last <= 1'b0;
       run_meta_turn <= 1'b0;
@@ -1422,6 +1433,15 @@ module descriptor_pool
         end else begin
           start_change_meta <= 1'b0;
         end
+      end
+      if (beat_arrival && (beat_arrival_index != beat_seen_index)) begin
+        beat_change <= 1'b1;
+      end else if (candidate_pop && !fill_change && !pipe_change_data && !pipe_change_meta && !arrival_change
+                   && !start_change_data && !start_change_meta) begin
+        beat_change <= 1'b0;
+      end
+      if (beat_arrival) begin
+        beat_seen_index <= beat_arrival_index;
       end
       if (candidate_pop && !candidate_queued) begin
         run_turn_last <= run_turn;
@@ -1485,6 +1505,9 @@ module descriptor_pool
     end
     if (consume_index != pipe_index) begin
       start_change_index <= consume_index;
+    end
+    if (beat_arrival && (beat_arrival_index != beat_seen_index)) begin
+      beat_change_index <= beat_arrival_index;
     end
   end
 

@@ -1381,6 +1381,8 @@ module engine
     .queued_valid      (queued_valid),
     .queued_reserved   (queued_reserved),
     .lookup_index      (run_open ? run_index : head_index),
+    .beat_arrival      (beat_write),
+    .beat_arrival_index(beat_index),
     .data_item_valid   (data_item_valid),
     .data_item         (data_item),
     .meta_item_valid   (meta_item_valid),

@@ -33,6 +33,8 @@ module descriptor_pool_tb;
   logic          transfer_ended;
   logic          data_wanted = 1'b0;
   logic          meta_wanted = 1'b0;
+  logic          beat_arrival = 1'b0;
+  logic [6:0]    beat_arrival_index = '0;
   logic [6:0]    busy_index [8];
   logic [7:0]    busy_valid;
   logic [7:0]    fill_stop;
