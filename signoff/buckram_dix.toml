@@ -73,11 +73,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # POWER FEED POINTS
-# The 50 um bump array over the M9 straps, written by 'make power-sources' (scripts/power_sources.py) from
-# the final DEF of run flow-6; the outline is that of every run since flow-3, the grid that of flow-6.
+# The 50 um bump array over the M9 straps, 7 by 5 bumps, written by 'make power-sources'
+# (scripts/power_sources.py) from the placed DEF of run flow-20, whose outline follows the
+# larger netlist of the eighth RTL change.
 [power]
-sources.VDD = [["M9", 7.160, 25.460], ["M9", 7.160, 27.460], ["M9", 7.160, 29.460], ["M9", 7.160, 31.460], ["M9", 7.160, 33.460], ["M9", 7.160, 35.460], ["M9", 7.160, 37.460], ["M9", 7.160, 39.460], ["M9", 7.160, 125.460], ["M9", 7.160, 127.460], ["M9", 7.160, 129.460], ["M9", 7.160, 131.460], ["M9", 7.160, 133.460], ["M9", 7.160, 135.460], ["M9", 7.160, 137.460], ["M9", 7.160, 139.460], ["M9", 13.160, 25.460], ["M9", 13.160, 27.460], ["M9", 13.160, 29.460], ["M9", 13.160, 31.460], ["M9", 13.160, 33.460], ["M9", 13.160, 35.460], ["M9", 13.160, 37.460], ["M9", 13.160, 39.460], ["M9", 13.160, 125.460], ["M9", 13.160, 127.460], ["M9", 13.160, 129.460], ["M9", 13.160, 131.460], ["M9", 13.160, 133.460], ["M9", 13.160, 135.460], ["M9", 13.160, 137.460], ["M9", 13.160, 139.460], ["M9", 55.160, 75.460], ["M9", 55.160, 77.460], ["M9", 55.160, 79.460], ["M9", 55.160, 81.460], ["M9", 55.160, 83.460], ["M9", 55.160, 85.460], ["M9", 55.160, 87.460], ["M9", 55.160, 89.460], ["M9", 55.160, 175.460], ["M9", 55.160, 177.460], ["M9", 55.160, 179.460], ["M9", 55.160, 181.460], ["M9", 55.160, 183.460], ["M9", 55.160, 185.460], ["M9", 55.160, 187.460], ["M9", 55.160, 189.460], ["M9", 61.160, 75.460], ["M9", 61.160, 77.460], ["M9", 61.160, 79.460], ["M9", 61.160, 81.460], ["M9", 61.160, 83.460], ["M9", 61.160, 85.460], ["M9", 61.160, 87.460], ["M9", 61.160, 89.460], ["M9", 61.160, 175.460], ["M9", 61.160, 177.460], ["M9", 61.160, 179.460], ["M9", 61.160, 181.460], ["M9", 61.160, 183.460], ["M9", 61.160, 185.460], ["M9", 61.160, 187.460], ["M9", 61.160, 189.460], ["M9", 67.160, 75.460], ["M9", 67.160, 77.460], ["M9", 67.160, 79.460], ["M9", 67.160, 81.460], ["M9", 67.160, 83.460], ["M9", 67.160, 85.460], ["M9", 67.160, 87.460], ["M9", 67.160, 89.460], ["M9", 67.160, 175.460], ["M9", 67.160, 177.460], ["M9", 67.160, 179.460], ["M9", 67.160, 181.460], ["M9", 67.160, 183.460], ["M9", 67.160, 185.460], ["M9", 67.160, 187.460], ["M9", 67.160, 189.460], ["M9", 109.160, 25.460], ["M9", 109.160, 27.460], ["M9", 109.160, 29.460], ["M9", 109.160, 31.460], ["M9", 109.160, 33.460], ["M9", 109.160, 35.460], ["M9", 109.160, 37.460], ["M9", 109.160, 39.460], ["M9", 109.160, 125.460], ["M9", 109.160, 127.460], ["M9", 109.160, 129.460], ["M9", 109.160, 131.460], ["M9", 109.160, 133.460], ["M9", 109.160, 135.460], ["M9", 109.160, 137.460], ["M9", 109.160, 139.460], ["M9", 115.160, 25.460], ["M9", 115.160, 27.460], ["M9", 115.160, 29.460], ["M9", 115.160, 31.460], ["M9", 115.160, 33.460], ["M9", 115.160, 35.460], ["M9", 115.160, 37.460], ["M9", 115.160, 39.460], ["M9", 115.160, 125.460], ["M9", 115.160, 127.460], ["M9", 115.160, 129.460], ["M9", 115.160, 131.460], ["M9", 115.160, 133.460], ["M9", 115.160, 135.460], ["M9", 115.160, 137.460], ["M9", 115.160, 139.460], ["M9", 157.160, 75.460], ["M9", 157.160, 77.460], ["M9", 157.160, 79.460], ["M9", 157.160, 81.460], ["M9", 157.160, 83.460], ["M9", 157.160, 85.460], ["M9", 157.160, 87.460], ["M9", 157.160, 89.460], ["M9", 157.160, 175.460], ["M9", 157.160, 177.460], ["M9", 157.160, 179.460], ["M9", 157.160, 181.460], ["M9", 157.160, 183.460], ["M9", 157.160, 185.460], ["M9", 157.160, 187.460], ["M9", 157.160, 189.460], ["M9", 163.160, 75.460], ["M9", 163.160, 77.460], ["M9", 163.160, 79.460], ["M9", 163.160, 81.460], ["M9", 163.160, 83.460], ["M9", 163.160, 85.460], ["M9", 163.160, 87.460], ["M9", 163.160, 89.460], ["M9", 163.160, 175.460], ["M9", 163.160, 177.460], ["M9", 163.160, 179.460], ["M9", 163.160, 181.460], ["M9", 163.160, 183.460], ["M9", 163.160, 185.460], ["M9", 163.160, 187.460], ["M9", 163.160, 189.460], ["M9", 205.160, 25.460], ["M9", 205.160, 27.460], ["M9", 205.160, 29.460], ["M9", 205.160, 31.460], ["M9", 205.160, 33.460], ["M9", 205.160, 35.460], ["M9", 205.160, 37.460], ["M9", 205.160, 39.460], ["M9", 205.160, 125.460], ["M9", 205.160, 127.460], ["M9", 205.160, 129.460], ["M9", 205.160, 131.460], ["M9", 205.160, 133.460], ["M9", 205.160, 135.460], ["M9", 205.160, 137.460], ["M9", 205.160, 139.460], ["M9", 211.160, 25.460], ["M9", 211.160, 27.460], ["M9", 211.160, 29.460], ["M9", 211.160, 31.460], ["M9", 211.160, 33.460], ["M9", 211.160, 35.460], ["M9", 211.160, 37.460], ["M9", 211.160, 39.460], ["M9", 211.160, 125.460], ["M9", 211.160, 127.460], ["M9", 211.160, 129.460], ["M9", 211.160, 131.460], ["M9", 211.160, 133.460], ["M9", 211.160, 135.460], ["M9", 211.160, 137.460], ["M9", 211.160, 139.460], ["M9", 217.160, 25.460], ["M9", 217.160, 27.460], ["M9", 217.160, 29.460], ["M9", 217.160, 31.460], ["M9", 217.160, 33.460], ["M9", 217.160, 35.460], ["M9", 217.160, 37.460], ["M9", 217.160, 39.460], ["M9", 217.160, 125.460], ["M9", 217.160, 127.460], ["M9", 217.160, 129.460], ["M9", 217.160, 131.460], ["M9", 217.160, 133.460], ["M9", 217.160, 135.460], ["M9", 217.160, 137.460], ["M9", 217.160, 139.460], ["M9", 259.160, 75.460], ["M9", 259.160, 77.460], ["M9", 259.160, 79.460], ["M9", 259.160, 81.460], ["M9", 259.160, 83.460], ["M9", 259.160, 85.460], ["M9", 259.160, 87.460], ["M9", 259.160, 89.460], ["M9", 259.160, 175.460], ["M9", 259.160, 177.460], ["M9", 259.160, 179.460], ["M9", 259.160, 181.460], ["M9", 259.160, 183.460], ["M9", 259.160, 185.460], ["M9", 259.160, 187.460], ["M9", 259.160, 189.460], ["M9", 265.160, 75.460], ["M9", 265.160, 77.460], ["M9", 265.160, 79.460], ["M9", 265.160, 81.460], ["M9", 265.160, 83.460], ["M9", 265.160, 85.460], ["M9", 265.160, 87.460], ["M9", 265.160, 89.460], ["M9", 265.160, 175.460], ["M9", 265.160, 177.460], ["M9", 265.160, 179.460], ["M9", 265.160, 181.460], ["M9", 265.160, 183.460], ["M9", 265.160, 185.460], ["M9", 265.160, 187.460], ["M9", 265.160, 189.460], ["M9", 307.160, 25.460], ["M9", 307.160, 27.460], ["M9", 307.160, 29.460], ["M9", 307.160, 31.460], ["M9", 307.160, 33.460], ["M9", 307.160, 35.460], ["M9", 307.160, 37.460], ["M9", 307.160, 39.460], ["M9", 307.160, 125.460], ["M9", 307.160, 127.460], ["M9", 307.160, 129.460], ["M9", 307.160, 131.460], ["M9", 307.160, 133.460], ["M9", 307.160, 135.460], ["M9", 307.160, 137.460], ["M9", 307.160, 139.460], ["M9", 313.160, 25.460], ["M9", 313.160, 27.460], ["M9", 313.160, 29.460], ["M9", 313.160, 31.460], ["M9", 313.160, 33.460], ["M9", 313.160, 35.460], ["M9", 313.160, 37.460], ["M9", 313.160, 39.460], ["M9", 313.160, 125.460], ["M9", 313.160, 127.460], ["M9", 313.160, 129.460], ["M9", 313.160, 131.460], ["M9", 313.160, 133.460], ["M9", 313.160, 135.460], ["M9", 313.160, 137.460], ["M9", 313.160, 139.460]]
-sources.VSS = [["M9", 4.160, 75.460], ["M9", 4.160, 77.460], ["M9", 4.160, 79.460], ["M9", 4.160, 81.460], ["M9", 4.160, 83.460], ["M9", 4.160, 85.460], ["M9", 4.160, 87.460], ["M9", 4.160, 89.460], ["M9", 4.160, 175.460], ["M9", 4.160, 177.460], ["M9", 4.160, 179.460], ["M9", 4.160, 181.460], ["M9", 4.160, 183.460], ["M9", 4.160, 185.460], ["M9", 4.160, 187.460], ["M9", 4.160, 189.460], ["M9", 10.160, 75.460], ["M9", 10.160, 77.460], ["M9", 10.160, 79.460], ["M9", 10.160, 81.460], ["M9", 10.160, 83.460], ["M9", 10.160, 85.460], ["M9", 10.160, 87.460], ["M9", 10.160, 89.460], ["M9", 10.160, 175.460], ["M9", 10.160, 177.460], ["M9", 10.160, 179.460], ["M9", 10.160, 181.460], ["M9", 10.160, 183.460], ["M9", 10.160, 185.460], ["M9", 10.160, 187.460], ["M9", 10.160, 189.460], ["M9", 16.160, 75.460], ["M9", 16.160, 77.460], ["M9", 16.160, 79.460], ["M9", 16.160, 81.460], ["M9", 16.160, 83.460], ["M9", 16.160, 85.460], ["M9", 16.160, 87.460], ["M9", 16.160, 89.460], ["M9", 16.160, 175.460], ["M9", 16.160, 177.460], ["M9", 16.160, 179.460], ["M9", 16.160, 181.460], ["M9", 16.160, 183.460], ["M9", 16.160, 185.460], ["M9", 16.160, 187.460], ["M9", 16.160, 189.460], ["M9", 58.160, 25.460], ["M9", 58.160, 27.460], ["M9", 58.160, 29.460], ["M9", 58.160, 31.460], ["M9", 58.160, 33.460], ["M9", 58.160, 35.460], ["M9", 58.160, 37.460], ["M9", 58.160, 39.460], ["M9", 58.160, 125.460], ["M9", 58.160, 127.460], ["M9", 58.160, 129.460], ["M9", 58.160, 131.460], ["M9", 58.160, 133.460], ["M9", 58.160, 135.460], ["M9", 58.160, 137.460], ["M9", 58.160, 139.460], ["M9", 64.160, 25.460], ["M9", 64.160, 27.460], ["M9", 64.160, 29.460], ["M9", 64.160, 31.460], ["M9", 64.160, 33.460], ["M9", 64.160, 35.460], ["M9", 64.160, 37.460], ["M9", 64.160, 39.460], ["M9", 64.160, 125.460], ["M9", 64.160, 127.460], ["M9", 64.160, 129.460], ["M9", 64.160, 131.460], ["M9", 64.160, 133.460], ["M9", 64.160, 135.460], ["M9", 64.160, 137.460], ["M9", 64.160, 139.460], ["M9", 106.160, 75.460], ["M9", 106.160, 77.460], ["M9", 106.160, 79.460], ["M9", 106.160, 81.460], ["M9", 106.160, 83.460], ["M9", 106.160, 85.460], ["M9", 106.160, 87.460], ["M9", 106.160, 89.460], ["M9", 106.160, 175.460], ["M9", 106.160, 177.460], ["M9", 106.160, 179.460], ["M9", 106.160, 181.460], ["M9", 106.160, 183.460], ["M9", 106.160, 185.460], ["M9", 106.160, 187.460], ["M9", 106.160, 189.460], ["M9", 112.160, 75.460], ["M9", 112.160, 77.460], ["M9", 112.160, 79.460], ["M9", 112.160, 81.460], ["M9", 112.160, 83.460], ["M9", 112.160, 85.460], ["M9", 112.160, 87.460], ["M9", 112.160, 89.460], ["M9", 112.160, 175.460], ["M9", 112.160, 177.460], ["M9", 112.160, 179.460], ["M9", 112.160, 181.460], ["M9", 112.160, 183.460], ["M9", 112.160, 185.460], ["M9", 112.160, 187.460], ["M9", 112.160, 189.460], ["M9", 118.160, 75.460], ["M9", 118.160, 77.460], ["M9", 118.160, 79.460], ["M9", 118.160, 81.460], ["M9", 118.160, 83.460], ["M9", 118.160, 85.460], ["M9", 118.160, 87.460], ["M9", 118.160, 89.460], ["M9", 118.160, 175.460], ["M9", 118.160, 177.460], ["M9", 118.160, 179.460], ["M9", 118.160, 181.460], ["M9", 118.160, 183.460], ["M9", 118.160, 185.460], ["M9", 118.160, 187.460], ["M9", 118.160, 189.460], ["M9", 154.160, 25.460], ["M9", 154.160, 27.460], ["M9", 154.160, 29.460], ["M9", 154.160, 31.460], ["M9", 154.160, 33.460], ["M9", 154.160, 35.460], ["M9", 154.160, 37.460], ["M9", 154.160, 39.460], ["M9", 154.160, 125.460], ["M9", 154.160, 127.460], ["M9", 154.160, 129.460], ["M9", 154.160, 131.460], ["M9", 154.160, 133.460], ["M9", 154.160, 135.460], ["M9", 154.160, 137.460], ["M9", 154.160, 139.460], ["M9", 160.160, 25.460], ["M9", 160.160, 27.460], ["M9", 160.160, 29.460], ["M9", 160.160, 31.460], ["M9", 160.160, 33.460], ["M9", 160.160, 35.460], ["M9", 160.160, 37.460], ["M9", 160.160, 39.460], ["M9", 160.160, 125.460], ["M9", 160.160, 127.460], ["M9", 160.160, 129.460], ["M9", 160.160, 131.460], ["M9", 160.160, 133.460], ["M9", 160.160, 135.460], ["M9", 160.160, 137.460], ["M9", 160.160, 139.460], ["M9", 166.160, 25.460], ["M9", 166.160, 27.460], ["M9", 166.160, 29.460], ["M9", 166.160, 31.460], ["M9", 166.160, 33.460], ["M9", 166.160, 35.460], ["M9", 166.160, 37.460], ["M9", 166.160, 39.460], ["M9", 166.160, 125.460], ["M9", 166.160, 127.460], ["M9", 166.160, 129.460], ["M9", 166.160, 131.460], ["M9", 166.160, 133.460], ["M9", 166.160, 135.460], ["M9", 166.160, 137.460], ["M9", 166.160, 139.460], ["M9", 208.160, 75.460], ["M9", 208.160, 77.460], ["M9", 208.160, 79.460], ["M9", 208.160, 81.460], ["M9", 208.160, 83.460], ["M9", 208.160, 85.460], ["M9", 208.160, 87.460], ["M9", 208.160, 89.460], ["M9", 208.160, 175.460], ["M9", 208.160, 177.460], ["M9", 208.160, 179.460], ["M9", 208.160, 181.460], ["M9", 208.160, 183.460], ["M9", 208.160, 185.460], ["M9", 208.160, 187.460], ["M9", 208.160, 189.460], ["M9", 214.160, 75.460], ["M9", 214.160, 77.460], ["M9", 214.160, 79.460], ["M9", 214.160, 81.460], ["M9", 214.160, 83.460], ["M9", 214.160, 85.460], ["M9", 214.160, 87.460], ["M9", 214.160, 89.460], ["M9", 214.160, 175.460], ["M9", 214.160, 177.460], ["M9", 214.160, 179.460], ["M9", 214.160, 181.460], ["M9", 214.160, 183.460], ["M9", 214.160, 185.460], ["M9", 214.160, 187.460], ["M9", 214.160, 189.460], ["M9", 256.160, 25.460], ["M9", 256.160, 27.460], ["M9", 256.160, 29.460], ["M9", 256.160, 31.460], ["M9", 256.160, 33.460], ["M9", 256.160, 35.460], ["M9", 256.160, 37.460], ["M9", 256.160, 39.460], ["M9", 256.160, 125.460], ["M9", 256.160, 127.460], ["M9", 256.160, 129.460], ["M9", 256.160, 131.460], ["M9", 256.160, 133.460], ["M9", 256.160, 135.460], ["M9", 256.160, 137.460], ["M9", 256.160, 139.460], ["M9", 262.160, 25.460], ["M9", 262.160, 27.460], ["M9", 262.160, 29.460], ["M9", 262.160, 31.460], ["M9", 262.160, 33.460], ["M9", 262.160, 35.460], ["M9", 262.160, 37.460], ["M9", 262.160, 39.460], ["M9", 262.160, 125.460], ["M9", 262.160, 127.460], ["M9", 262.160, 129.460], ["M9", 262.160, 131.460], ["M9", 262.160, 133.460], ["M9", 262.160, 135.460], ["M9", 262.160, 137.460], ["M9", 262.160, 139.460], ["M9", 268.160, 25.460], ["M9", 268.160, 27.460], ["M9", 268.160, 29.460], ["M9", 268.160, 31.460], ["M9", 268.160, 33.460], ["M9", 268.160, 35.460], ["M9", 268.160, 37.460], ["M9", 268.160, 39.460], ["M9", 268.160, 125.460], ["M9", 268.160, 127.460], ["M9", 268.160, 129.460], ["M9", 268.160, 131.460], ["M9", 268.160, 133.460], ["M9", 268.160, 135.460], ["M9", 268.160, 137.460], ["M9", 268.160, 139.460], ["M9", 304.160, 75.460], ["M9", 304.160, 77.460], ["M9", 304.160, 79.460], ["M9", 304.160, 81.460], ["M9", 304.160, 83.460], ["M9", 304.160, 85.460], ["M9", 304.160, 87.460], ["M9", 304.160, 89.460], ["M9", 304.160, 175.460], ["M9", 304.160, 177.460], ["M9", 304.160, 179.460], ["M9", 304.160, 181.460], ["M9", 304.160, 183.460], ["M9", 304.160, 185.460], ["M9", 304.160, 187.460], ["M9", 304.160, 189.460], ["M9", 310.160, 75.460], ["M9", 310.160, 77.460], ["M9", 310.160, 79.460], ["M9", 310.160, 81.460], ["M9", 310.160, 83.460], ["M9", 310.160, 85.460], ["M9", 310.160, 87.460], ["M9", 310.160, 89.460], ["M9", 310.160, 175.460], ["M9", 310.160, 177.460], ["M9", 310.160, 179.460], ["M9", 310.160, 181.460], ["M9", 310.160, 183.460], ["M9", 310.160, 185.460], ["M9", 310.160, 187.460], ["M9", 310.160, 189.460], ["M9", 316.160, 75.460], ["M9", 316.160, 77.460], ["M9", 316.160, 79.460], ["M9", 316.160, 81.460], ["M9", 316.160, 83.460], ["M9", 316.160, 85.460], ["M9", 316.160, 87.460], ["M9", 316.160, 89.460], ["M9", 316.160, 175.460], ["M9", 316.160, 177.460], ["M9", 316.160, 179.460], ["M9", 316.160, 181.460], ["M9", 316.160, 183.460], ["M9", 316.160, 185.460], ["M9", 316.160, 187.460], ["M9", 316.160, 189.460]]
+sources.VDD = [["M9", 13.160, 6.210], ["M9", 13.160, 7.700], ["M9", 13.160, 9.700], ["M9", 13.160, 11.700], ["M9", 13.160, 13.700], ["M9", 13.160, 15.700], ["M9", 13.160, 17.700], ["M9", 13.160, 103.700], ["M9", 13.160, 105.700], ["M9", 13.160, 107.700], ["M9", 13.160, 109.700], ["M9", 13.160, 111.700], ["M9", 13.160, 113.700], ["M9", 13.160, 115.700], ["M9", 13.160, 117.700], ["M9", 13.160, 203.700], ["M9", 13.160, 205.700], ["M9", 13.160, 207.700], ["M9", 13.160, 209.700], ["M9", 13.160, 211.700], ["M9", 13.160, 213.700], ["M9", 13.160, 215.700], ["M9", 13.160, 217.700], ["M9", 19.160, 6.210], ["M9", 19.160, 7.700], ["M9", 19.160, 9.700], ["M9", 19.160, 11.700], ["M9", 19.160, 13.700], ["M9", 19.160, 15.700], ["M9", 19.160, 17.700], ["M9", 19.160, 103.700], ["M9", 19.160, 105.700], ["M9", 19.160, 107.700], ["M9", 19.160, 109.700], ["M9", 19.160, 111.700], ["M9", 19.160, 113.700], ["M9", 19.160, 115.700], ["M9", 19.160, 117.700], ["M9", 19.160, 203.700], ["M9", 19.160, 205.700], ["M9", 19.160, 207.700], ["M9", 19.160, 209.700], ["M9", 19.160, 211.700], ["M9", 19.160, 213.700], ["M9", 19.160, 215.700], ["M9", 19.160, 217.700], ["M9", 61.160, 53.700], ["M9", 61.160, 55.700], ["M9", 61.160, 57.700], ["M9", 61.160, 59.700], ["M9", 61.160, 61.700], ["M9", 61.160, 63.700], ["M9", 61.160, 65.700], ["M9", 61.160, 67.700], ["M9", 61.160, 153.700], ["M9", 61.160, 155.700], ["M9", 61.160, 157.700], ["M9", 61.160, 159.700], ["M9", 61.160, 161.700], ["M9", 61.160, 163.700], ["M9", 61.160, 165.700], ["M9", 61.160, 167.700], ["M9", 67.160, 53.700], ["M9", 67.160, 55.700], ["M9", 67.160, 57.700], ["M9", 67.160, 59.700], ["M9", 67.160, 61.700], ["M9", 67.160, 63.700], ["M9", 67.160, 65.700], ["M9", 67.160, 67.700], ["M9", 67.160, 153.700], ["M9", 67.160, 155.700], ["M9", 67.160, 157.700], ["M9", 67.160, 159.700], ["M9", 67.160, 161.700], ["M9", 67.160, 163.700], ["M9", 67.160, 165.700], ["M9", 67.160, 167.700], ["M9", 109.160, 6.210], ["M9", 109.160, 7.700], ["M9", 109.160, 9.700], ["M9", 109.160, 11.700], ["M9", 109.160, 13.700], ["M9", 109.160, 15.700], ["M9", 109.160, 17.700], ["M9", 109.160, 103.700], ["M9", 109.160, 105.700], ["M9", 109.160, 107.700], ["M9", 109.160, 109.700], ["M9", 109.160, 111.700], ["M9", 109.160, 113.700], ["M9", 109.160, 115.700], ["M9", 109.160, 117.700], ["M9", 109.160, 203.700], ["M9", 109.160, 205.700], ["M9", 109.160, 207.700], ["M9", 109.160, 209.700], ["M9", 109.160, 211.700], ["M9", 109.160, 213.700], ["M9", 109.160, 215.700], ["M9", 109.160, 217.700], ["M9", 115.160, 6.210], ["M9", 115.160, 7.700], ["M9", 115.160, 9.700], ["M9", 115.160, 11.700], ["M9", 115.160, 13.700], ["M9", 115.160, 15.700], ["M9", 115.160, 17.700], ["M9", 115.160, 103.700], ["M9", 115.160, 105.700], ["M9", 115.160, 107.700], ["M9", 115.160, 109.700], ["M9", 115.160, 111.700], ["M9", 115.160, 113.700], ["M9", 115.160, 115.700], ["M9", 115.160, 117.700], ["M9", 115.160, 203.700], ["M9", 115.160, 205.700], ["M9", 115.160, 207.700], ["M9", 115.160, 209.700], ["M9", 115.160, 211.700], ["M9", 115.160, 213.700], ["M9", 115.160, 215.700], ["M9", 115.160, 217.700], ["M9", 121.160, 6.210], ["M9", 121.160, 7.700], ["M9", 121.160, 9.700], ["M9", 121.160, 11.700], ["M9", 121.160, 13.700], ["M9", 121.160, 15.700], ["M9", 121.160, 17.700], ["M9", 121.160, 103.700], ["M9", 121.160, 105.700], ["M9", 121.160, 107.700], ["M9", 121.160, 109.700], ["M9", 121.160, 111.700], ["M9", 121.160, 113.700], ["M9", 121.160, 115.700], ["M9", 121.160, 117.700], ["M9", 121.160, 203.700], ["M9", 121.160, 205.700], ["M9", 121.160, 207.700], ["M9", 121.160, 209.700], ["M9", 121.160, 211.700], ["M9", 121.160, 213.700], ["M9", 121.160, 215.700], ["M9", 121.160, 217.700], ["M9", 163.160, 53.700], ["M9", 163.160, 55.700], ["M9", 163.160, 57.700], ["M9", 163.160, 59.700], ["M9", 163.160, 61.700], ["M9", 163.160, 63.700], ["M9", 163.160, 65.700], ["M9", 163.160, 67.700], ["M9", 163.160, 153.700], ["M9", 163.160, 155.700], ["M9", 163.160, 157.700], ["M9", 163.160, 159.700], ["M9", 163.160, 161.700], ["M9", 163.160, 163.700], ["M9", 163.160, 165.700], ["M9", 163.160, 167.700], ["M9", 169.160, 53.700], ["M9", 169.160, 55.700], ["M9", 169.160, 57.700], ["M9", 169.160, 59.700], ["M9", 169.160, 61.700], ["M9", 169.160, 63.700], ["M9", 169.160, 65.700], ["M9", 169.160, 67.700], ["M9", 169.160, 153.700], ["M9", 169.160, 155.700], ["M9", 169.160, 157.700], ["M9", 169.160, 159.700], ["M9", 169.160, 161.700], ["M9", 169.160, 163.700], ["M9", 169.160, 165.700], ["M9", 169.160, 167.700], ["M9", 211.160, 6.210], ["M9", 211.160, 7.700], ["M9", 211.160, 9.700], ["M9", 211.160, 11.700], ["M9", 211.160, 13.700], ["M9", 211.160, 15.700], ["M9", 211.160, 17.700], ["M9", 211.160, 103.700], ["M9", 211.160, 105.700], ["M9", 211.160, 107.700], ["M9", 211.160, 109.700], ["M9", 211.160, 111.700], ["M9", 211.160, 113.700], ["M9", 211.160, 115.700], ["M9", 211.160, 117.700], ["M9", 211.160, 203.700], ["M9", 211.160, 205.700], ["M9", 211.160, 207.700], ["M9", 211.160, 209.700], ["M9", 211.160, 211.700], ["M9", 211.160, 213.700], ["M9", 211.160, 215.700], ["M9", 211.160, 217.700], ["M9", 217.160, 6.210], ["M9", 217.160, 7.700], ["M9", 217.160, 9.700], ["M9", 217.160, 11.700], ["M9", 217.160, 13.700], ["M9", 217.160, 15.700], ["M9", 217.160, 17.700], ["M9", 217.160, 103.700], ["M9", 217.160, 105.700], ["M9", 217.160, 107.700], ["M9", 217.160, 109.700], ["M9", 217.160, 111.700], ["M9", 217.160, 113.700], ["M9", 217.160, 115.700], ["M9", 217.160, 117.700], ["M9", 217.160, 203.700], ["M9", 217.160, 205.700], ["M9", 217.160, 207.700], ["M9", 217.160, 209.700], ["M9", 217.160, 211.700], ["M9", 217.160, 213.700], ["M9", 217.160, 215.700], ["M9", 217.160, 217.700], ["M9", 259.160, 53.700], ["M9", 259.160, 55.700], ["M9", 259.160, 57.700], ["M9", 259.160, 59.700], ["M9", 259.160, 61.700], ["M9", 259.160, 63.700], ["M9", 259.160, 65.700], ["M9", 259.160, 67.700], ["M9", 259.160, 153.700], ["M9", 259.160, 155.700], ["M9", 259.160, 157.700], ["M9", 259.160, 159.700], ["M9", 259.160, 161.700], ["M9", 259.160, 163.700], ["M9", 259.160, 165.700], ["M9", 259.160, 167.700], ["M9", 265.160, 53.700], ["M9", 265.160, 55.700], ["M9", 265.160, 57.700], ["M9", 265.160, 59.700], ["M9", 265.160, 61.700], ["M9", 265.160, 63.700], ["M9", 265.160, 65.700], ["M9", 265.160, 67.700], ["M9", 265.160, 153.700], ["M9", 265.160, 155.700], ["M9", 265.160, 157.700], ["M9", 265.160, 159.700], ["M9", 265.160, 161.700], ["M9", 265.160, 163.700], ["M9", 265.160, 165.700], ["M9", 265.160, 167.700], ["M9", 271.160, 53.700], ["M9", 271.160, 55.700], ["M9", 271.160, 57.700], ["M9", 271.160, 59.700], ["M9", 271.160, 61.700], ["M9", 271.160, 63.700], ["M9", 271.160, 65.700], ["M9", 271.160, 67.700], ["M9", 271.160, 153.700], ["M9", 271.160, 155.700], ["M9", 271.160, 157.700], ["M9", 271.160, 159.700], ["M9", 271.160, 161.700], ["M9", 271.160, 163.700], ["M9", 271.160, 165.700], ["M9", 271.160, 167.700], ["M9", 313.160, 6.210], ["M9", 313.160, 7.700], ["M9", 313.160, 9.700], ["M9", 313.160, 11.700], ["M9", 313.160, 13.700], ["M9", 313.160, 15.700], ["M9", 313.160, 17.700], ["M9", 313.160, 103.700], ["M9", 313.160, 105.700], ["M9", 313.160, 107.700], ["M9", 313.160, 109.700], ["M9", 313.160, 111.700], ["M9", 313.160, 113.700], ["M9", 313.160, 115.700], ["M9", 313.160, 117.700], ["M9", 313.160, 203.700], ["M9", 313.160, 205.700], ["M9", 313.160, 207.700], ["M9", 313.160, 209.700], ["M9", 313.160, 211.700], ["M9", 313.160, 213.700], ["M9", 313.160, 215.700], ["M9", 313.160, 217.700], ["M9", 319.160, 6.210], ["M9", 319.160, 7.700], ["M9", 319.160, 9.700], ["M9", 319.160, 11.700], ["M9", 319.160, 13.700], ["M9", 319.160, 15.700], ["M9", 319.160, 17.700], ["M9", 319.160, 103.700], ["M9", 319.160, 105.700], ["M9", 319.160, 107.700], ["M9", 319.160, 109.700], ["M9", 319.160, 111.700], ["M9", 319.160, 113.700], ["M9", 319.160, 115.700], ["M9", 319.160, 117.700], ["M9", 319.160, 203.700], ["M9", 319.160, 205.700], ["M9", 319.160, 207.700], ["M9", 319.160, 209.700], ["M9", 319.160, 211.700], ["M9", 319.160, 213.700], ["M9", 319.160, 215.700], ["M9", 319.160, 217.700]]
+sources.VSS = [["M9", 10.160, 53.700], ["M9", 10.160, 55.700], ["M9", 10.160, 57.700], ["M9", 10.160, 59.700], ["M9", 10.160, 61.700], ["M9", 10.160, 63.700], ["M9", 10.160, 65.700], ["M9", 10.160, 67.700], ["M9", 10.160, 153.700], ["M9", 10.160, 155.700], ["M9", 10.160, 157.700], ["M9", 10.160, 159.700], ["M9", 10.160, 161.700], ["M9", 10.160, 163.700], ["M9", 10.160, 165.700], ["M9", 10.160, 167.700], ["M9", 16.160, 53.700], ["M9", 16.160, 55.700], ["M9", 16.160, 57.700], ["M9", 16.160, 59.700], ["M9", 16.160, 61.700], ["M9", 16.160, 63.700], ["M9", 16.160, 65.700], ["M9", 16.160, 67.700], ["M9", 16.160, 153.700], ["M9", 16.160, 155.700], ["M9", 16.160, 157.700], ["M9", 16.160, 159.700], ["M9", 16.160, 161.700], ["M9", 16.160, 163.700], ["M9", 16.160, 165.700], ["M9", 16.160, 167.700], ["M9", 22.160, 53.700], ["M9", 22.160, 55.700], ["M9", 22.160, 57.700], ["M9", 22.160, 59.700], ["M9", 22.160, 61.700], ["M9", 22.160, 63.700], ["M9", 22.160, 65.700], ["M9", 22.160, 67.700], ["M9", 22.160, 153.700], ["M9", 22.160, 155.700], ["M9", 22.160, 157.700], ["M9", 22.160, 159.700], ["M9", 22.160, 161.700], ["M9", 22.160, 163.700], ["M9", 22.160, 165.700], ["M9", 22.160, 167.700], ["M9", 64.160, 3.700], ["M9", 64.160, 5.700], ["M9", 64.160, 7.700], ["M9", 64.160, 9.700], ["M9", 64.160, 11.700], ["M9", 64.160, 13.700], ["M9", 64.160, 15.700], ["M9", 64.160, 17.700], ["M9", 64.160, 103.700], ["M9", 64.160, 105.700], ["M9", 64.160, 107.700], ["M9", 64.160, 109.700], ["M9", 64.160, 111.700], ["M9", 64.160, 113.700], ["M9", 64.160, 115.700], ["M9", 64.160, 117.700], ["M9", 64.160, 203.700], ["M9", 64.160, 205.700], ["M9", 64.160, 207.700], ["M9", 64.160, 209.700], ["M9", 64.160, 211.700], ["M9", 64.160, 213.700], ["M9", 64.160, 215.110], ["M9", 70.160, 3.700], ["M9", 70.160, 5.700], ["M9", 70.160, 7.700], ["M9", 70.160, 9.700], ["M9", 70.160, 11.700], ["M9", 70.160, 13.700], ["M9", 70.160, 15.700], ["M9", 70.160, 17.700], ["M9", 70.160, 103.700], ["M9", 70.160, 105.700], ["M9", 70.160, 107.700], ["M9", 70.160, 109.700], ["M9", 70.160, 111.700], ["M9", 70.160, 113.700], ["M9", 70.160, 115.700], ["M9", 70.160, 117.700], ["M9", 70.160, 203.700], ["M9", 70.160, 205.700], ["M9", 70.160, 207.700], ["M9", 70.160, 209.700], ["M9", 70.160, 211.700], ["M9", 70.160, 213.700], ["M9", 70.160, 215.110], ["M9", 112.160, 53.700], ["M9", 112.160, 55.700], ["M9", 112.160, 57.700], ["M9", 112.160, 59.700], ["M9", 112.160, 61.700], ["M9", 112.160, 63.700], ["M9", 112.160, 65.700], ["M9", 112.160, 67.700], ["M9", 112.160, 153.700], ["M9", 112.160, 155.700], ["M9", 112.160, 157.700], ["M9", 112.160, 159.700], ["M9", 112.160, 161.700], ["M9", 112.160, 163.700], ["M9", 112.160, 165.700], ["M9", 112.160, 167.700], ["M9", 118.160, 53.700], ["M9", 118.160, 55.700], ["M9", 118.160, 57.700], ["M9", 118.160, 59.700], ["M9", 118.160, 61.700], ["M9", 118.160, 63.700], ["M9", 118.160, 65.700], ["M9", 118.160, 67.700], ["M9", 118.160, 153.700], ["M9", 118.160, 155.700], ["M9", 118.160, 157.700], ["M9", 118.160, 159.700], ["M9", 118.160, 161.700], ["M9", 118.160, 163.700], ["M9", 118.160, 165.700], ["M9", 118.160, 167.700], ["M9", 160.160, 3.700], ["M9", 160.160, 5.700], ["M9", 160.160, 7.700], ["M9", 160.160, 9.700], ["M9", 160.160, 11.700], ["M9", 160.160, 13.700], ["M9", 160.160, 15.700], ["M9", 160.160, 17.700], ["M9", 160.160, 103.700], ["M9", 160.160, 105.700], ["M9", 160.160, 107.700], ["M9", 160.160, 109.700], ["M9", 160.160, 111.700], ["M9", 160.160, 113.700], ["M9", 160.160, 115.700], ["M9", 160.160, 117.700], ["M9", 160.160, 203.700], ["M9", 160.160, 205.700], ["M9", 160.160, 207.700], ["M9", 160.160, 209.700], ["M9", 160.160, 211.700], ["M9", 160.160, 213.700], ["M9", 160.160, 215.110], ["M9", 166.160, 3.700], ["M9", 166.160, 5.700], ["M9", 166.160, 7.700], ["M9", 166.160, 9.700], ["M9", 166.160, 11.700], ["M9", 166.160, 13.700], ["M9", 166.160, 15.700], ["M9", 166.160, 17.700], ["M9", 166.160, 103.700], ["M9", 166.160, 105.700], ["M9", 166.160, 107.700], ["M9", 166.160, 109.700], ["M9", 166.160, 111.700], ["M9", 166.160, 113.700], ["M9", 166.160, 115.700], ["M9", 166.160, 117.700], ["M9", 166.160, 203.700], ["M9", 166.160, 205.700], ["M9", 166.160, 207.700], ["M9", 166.160, 209.700], ["M9", 166.160, 211.700], ["M9", 166.160, 213.700], ["M9", 166.160, 215.110], ["M9", 172.160, 3.700], ["M9", 172.160, 5.700], ["M9", 172.160, 7.700], ["M9", 172.160, 9.700], ["M9", 172.160, 11.700], ["M9", 172.160, 13.700], ["M9", 172.160, 15.700], ["M9", 172.160, 17.700], ["M9", 172.160, 103.700], ["M9", 172.160, 105.700], ["M9", 172.160, 107.700], ["M9", 172.160, 109.700], ["M9", 172.160, 111.700], ["M9", 172.160, 113.700], ["M9", 172.160, 115.700], ["M9", 172.160, 117.700], ["M9", 172.160, 203.700], ["M9", 172.160, 205.700], ["M9", 172.160, 207.700], ["M9", 172.160, 209.700], ["M9", 172.160, 211.700], ["M9", 172.160, 213.700], ["M9", 172.160, 215.110], ["M9", 214.160, 53.700], ["M9", 214.160, 55.700], ["M9", 214.160, 57.700], ["M9", 214.160, 59.700], ["M9", 214.160, 61.700], ["M9", 214.160, 63.700], ["M9", 214.160, 65.700], ["M9", 214.160, 67.700], ["M9", 214.160, 153.700], ["M9", 214.160, 155.700], ["M9", 214.160, 157.700], ["M9", 214.160, 159.700], ["M9", 214.160, 161.700], ["M9", 214.160, 163.700], ["M9", 214.160, 165.700], ["M9", 214.160, 167.700], ["M9", 220.160, 53.700], ["M9", 220.160, 55.700], ["M9", 220.160, 57.700], ["M9", 220.160, 59.700], ["M9", 220.160, 61.700], ["M9", 220.160, 63.700], ["M9", 220.160, 65.700], ["M9", 220.160, 67.700], ["M9", 220.160, 153.700], ["M9", 220.160, 155.700], ["M9", 220.160, 157.700], ["M9", 220.160, 159.700], ["M9", 220.160, 161.700], ["M9", 220.160, 163.700], ["M9", 220.160, 165.700], ["M9", 220.160, 167.700], ["M9", 262.160, 3.700], ["M9", 262.160, 5.700], ["M9", 262.160, 7.700], ["M9", 262.160, 9.700], ["M9", 262.160, 11.700], ["M9", 262.160, 13.700], ["M9", 262.160, 15.700], ["M9", 262.160, 17.700], ["M9", 262.160, 103.700], ["M9", 262.160, 105.700], ["M9", 262.160, 107.700], ["M9", 262.160, 109.700], ["M9", 262.160, 111.700], ["M9", 262.160, 113.700], ["M9", 262.160, 115.700], ["M9", 262.160, 117.700], ["M9", 262.160, 203.700], ["M9", 262.160, 205.700], ["M9", 262.160, 207.700], ["M9", 262.160, 209.700], ["M9", 262.160, 211.700], ["M9", 262.160, 213.700], ["M9", 262.160, 215.110], ["M9", 268.160, 3.700], ["M9", 268.160, 5.700], ["M9", 268.160, 7.700], ["M9", 268.160, 9.700], ["M9", 268.160, 11.700], ["M9", 268.160, 13.700], ["M9", 268.160, 15.700], ["M9", 268.160, 17.700], ["M9", 268.160, 103.700], ["M9", 268.160, 105.700], ["M9", 268.160, 107.700], ["M9", 268.160, 109.700], ["M9", 268.160, 111.700], ["M9", 268.160, 113.700], ["M9", 268.160, 115.700], ["M9", 268.160, 117.700], ["M9", 268.160, 203.700], ["M9", 268.160, 205.700], ["M9", 268.160, 207.700], ["M9", 268.160, 209.700], ["M9", 268.160, 211.700], ["M9", 268.160, 213.700], ["M9", 268.160, 215.110], ["M9", 310.160, 53.700], ["M9", 310.160, 55.700], ["M9", 310.160, 57.700], ["M9", 310.160, 59.700], ["M9", 310.160, 61.700], ["M9", 310.160, 63.700], ["M9", 310.160, 65.700], ["M9", 310.160, 67.700], ["M9", 310.160, 153.700], ["M9", 310.160, 155.700], ["M9", 310.160, 157.700], ["M9", 310.160, 159.700], ["M9", 310.160, 161.700], ["M9", 310.160, 163.700], ["M9", 310.160, 165.700], ["M9", 310.160, 167.700], ["M9", 316.160, 53.700], ["M9", 316.160, 55.700], ["M9", 316.160, 57.700], ["M9", 316.160, 59.700], ["M9", 316.160, 61.700], ["M9", 316.160, 63.700], ["M9", 316.160, 65.700], ["M9", 316.160, 67.700], ["M9", 316.160, 153.700], ["M9", 316.160, 155.700], ["M9", 316.160, 157.700], ["M9", 316.160, 159.700], ["M9", 316.160, 161.700], ["M9", 316.160, 163.700], ["M9", 316.160, 165.700], ["M9", 316.160, 167.700], ["M9", 322.160, 53.700], ["M9", 322.160, 55.700], ["M9", 322.160, 57.700], ["M9", 322.160, 59.700], ["M9", 322.160, 61.700], ["M9", 322.160, 63.700], ["M9", 322.160, 65.700], ["M9", 322.160, 67.700], ["M9", 322.160, 153.700], ["M9", 322.160, 155.700], ["M9", 322.160, 157.700], ["M9", 322.160, 159.700], ["M9", 322.160, 161.700], ["M9", 322.160, 163.700], ["M9", 322.160, 165.700], ["M9", 322.160, 167.700]]
 
 # STRUCTURE
 [[allow]]
