@@ -367,12 +367,14 @@ module descriptor_pool
 
   // One fill at a time, none while the cursor bits of a pipeline event are written, none
   // while a clear is under way. A clear that waits for its connection to leave the engine
-  // stops only fills of that connection, since the items of the others may be needed to
-  // let it leave. The slot is checked again: it may have been freed. The stop is taken
-  // from the cycle before, which keeps it off the port select; the write checks it again.
+  // stops no fill, not even of that connection: its beats ahead of the clear may still use
+  // its items, and items kept in slots could take the last free ones while another lane
+  // waits. A fill let through while the clear waits writes before the clear takes the ports.
+  // The slot is checked again: it may have been freed. The stop is taken from the cycle
+  // before, which keeps it off the port select; the write checks it again.
   assign fill_try = fill_ready & ~fill_ready_cursor & (|(fill_ready_slot & slot_full)) & ~fill_ready_stopped
                   & ~fill_ready_fatal & ~fill_valid & ~fill_pending & ~pipe_event
-                  & ~(clearing & ~clear_parked) & ~(clearing & (clearing_index == fill_ready_index));
+                  & ~(clearing & ~clear_parked);
   assign fill_steal = fill_try;
 
   always_comb begin
