@@ -225,9 +225,10 @@ are the 12 at most taken through reservations and one unreserved item of the lan
 list, so at least one slot is free or about to be freed. An unreserved item of another
 connection lands there and is filled into its empty cursor word or dropped, and the lane's
 own item lands there or in its reservation. The intake head therefore always moves, and no
-order of items sent against the credits keeps the lane's item out. One case is left open.
-A connection whose clear waits for its beats behind the lane has its items held unfilled
-until the clear, and two such items could take the last free slots. Earlier forms of the
+order of items sent against the credits keeps the lane's item out. A connection whose clear
+waits for its beats behind the lane is filled like any waiting connection, since items held
+unfilled until the clear could take the last free slots (``starvation +prefetched_lists_case``
+stopped such a form of the pool). Earlier forms of the
 pool gave back reservations at the prefetch limit and let the waiting lane's list reserve
 the last free slot, and the testbench stopped them with legal traffic (its last-slot and
 own-unreserved cases).
@@ -240,9 +241,10 @@ A connection-clear descriptor takes no slot. It sets a pending bit for its conne
 an engine), and the clear machine takes one pending clear at a time, searching a row of
 eight connections a cycle. The clear waits until no beat of the connection is in the
 engine and the packer, the metadata stage and the completion tracker are idle, so that
-every write has its response, then writes the connection's three words to
-their reset value, frees its pool slots and reservations, restores one credit per list,
-and then returns event 4. Clears held in slots could fill the pool while the first of them
+every write has its response. Fills go on while it waits, for its own connection too,
+because its beats ahead of the clear may use the items. It then stops fills, writes the
+connection's three words to their reset value, frees its pool slots and reservations,
+restores one credit per list, and returns event 4. Clears held in slots could fill the pool while the first of them
 waited for its connection's beats, with a credited item stuck behind them in the intake.
 
 A lane that has waited at the cursor stage for eight cycles while a clear of its connection
@@ -452,5 +454,9 @@ due fails also from the cursor word; lanes behind a fatal lane take no items; a 
 clear ends a wait for an item and waits for the whole write side; drained counts the items
 in cursor words; an error response marks only the transfer whose bytes its burst carried;
 the residue offset saturates at 256, so that PDO 255 keeps its data digest; and the pool
-looks at the running connection's lists in every other turn, so that a transfer boundary
-does not wait for the credit loop.
+looks at the running connection's lists in every other turn and at a connection's data
+list when its beat enters the ingress buffer, so that a transfer boundary and a run start do
+not wait for the credit loop. With those turns the running connection's data list reserved
+while it streamed, and the order that the plan had left open stopped the pool
+(``starvation +prefetched_lists_case``), so a waiting clear no longer stops the fills of
+its connection.
