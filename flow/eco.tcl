@@ -60,9 +60,9 @@ repair_design {*}[tool_options CASE]
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -max_passes 3 {*}[tool_options REPAIR]
 # Hold is aimed 10 ps past zero: sign-off's own extraction read shift paths up to 6 ps worse
 # than this stage's estimate (run timing-1).
-unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
+# The delay cells stay barred here: in flow-21 this pass turned port buffers on descriptor
+# inputs into HB2xp67 (90 ps at SS) and left setup 1.1 ps short after the reroute.
 repair_timing -hold -hold_margin 10 {*}[tool_options REPAIR]
-set_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7*}
 # A hold buffer on a net into an SRAM's wide mask pins can break the slew limit (575 ps in
 # flow-6), so the design rules are repaired again. A second hold pass is left out: in flow-7
 # it found no violation and still added 3,983 buffers for the margin. Slew is held 20% under
