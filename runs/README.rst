@@ -1095,7 +1095,56 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        final scan check fails on utilization, 74.5% of the core against 74%; the routed
        layout equals flow-17's byte for byte. That item is listed in signoff/pending since
        3a01a17
+   * - flow-18
+     - 917b21c, on a new build machine
+     - synthesis to GDS, eight threads
+     - +15.6 (flow's extraction, final)
+     - 
+     - +9.2
+     - 785 at the first global route
+     - 0 routing violations
+     - figures equal flow-17's; 30,124 hold buffers, 17,150 of their chains ending at a scan
+       input (runs/hold-2.rst)
+   * - hold-1
+     - 917b21c with every delay cell open to hold repair
+     - clock tree to GDS from flow-18's scan database, four threads
+     - +2.5 (flow's extraction, final)
+     - 
+     - +11.5
+     - 527 at the first global route
+     - 0 routing violations
+     - 73.5% of the core in placed cells, taps and macros; worst setup path through an
+       HB4xp67 on a port path (runs/hold-2.rst)
+   * - hold-2
+     - 917b21c with HB1xp67 and HB2xp67 open to hold repair
+     - clock tree to GDS from flow-18's scan database, four threads
+     - +4.0 (flow's extraction, final)
+     - 
+     - +10.3
+     - 
+     - 0 routing violations
+     - 73.2% of the core; the flow takes this setting (67a2ec5, runs/hold-2.rst)
+   * - flow-19
+     - 4208ff9 (the first seven repairs of the eighth RTL change merged)
+     - synthesis to GDS, eight threads
+     - +6.4 (flow's extraction, final); +7.1 placed
+     - 
+     - +10.7
+     - 901 at the first global route, 770 after repair
+     - 0 routing violations, 0 unrouted nets
+     - 201,331 cells and 46,565 registers after synthesis; 73.4% of the core; die grows to
+       332.10 by 221.40 um at the 66% start
+   * - flow-20
+     - 8c57467 (with the pool's look at a connection when its beat enters the buffer)
+     - synthesis to GDS, eight threads for the layout stages
+     - +2.7 (flow's extraction, final)
+     - 
+     - +10.6
+     - 
+     - 0 routing violations, 0 unrouted nets
+     - 200,576 cells and 46,625 registers after synthesis; 73.4% of the core; its RTL stops
+       ``starvation +prefetched_lists_case`` (tb/README.rst), so it was not signed off
 
-Records: whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
