@@ -116,6 +116,7 @@ module descriptor_pool
   logic         fatal_at_candidate;
   logic         pipe_event;
   logic [6:0]   pipe_index;
+  logic         pipe_valid;     // a lane was at P1 last cycle, so pipe_index holds its connection
   logic         pipe_data_set;
   logic         pipe_data_clear;
   logic         pipe_meta_set;
@@ -764,7 +765,7 @@ module descriptor_pool
   assign candidate_queued = fill_change | pipe_change_data | pipe_change_meta | arrival_change
                           | start_change_data | start_change_meta | beat_change;
   assign candidate_ports = ~item_write & ~clear_done & ~pipe_event & ~fill_pending & ~grant_pending;
-  assign run_turn = ~candidate_queued & ~run_turn_last;
+  assign run_turn = ~candidate_queued & ~run_turn_last & pipe_valid;
   assign run_list_meta = lane_meta_wait | (~lane_data_wait & run_meta_turn);
   assign pointer_turn = ~candidate_queued & ~run_turn & ~scan_turn & pointer_full;
 
@@ -1271,6 +1272,16 @@ module descriptor_pool
     end
   end
 
+  // The lane's index is known only while a lane is at P1, so the run's turns and the look at
+  // a new connection wait for one; after rst_n the index flops hold no value yet.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pipe_valid <= 1'b0;
+    end else begin
+      pipe_valid <= busy_valid[3];
+    end
+  end
+
   // a context taken by the cursor stage leaves the entry empty
   always_ff @(posedge clk) begin
     pipe_index <= consume_index;
@@ -1426,7 +1437,7 @@ module descriptor_pool
       end else if (candidate_pop && !fill_change && !pipe_change_data && !pipe_change_meta) begin
         arrival_change <= 1'b0;
       end
-      if (consume_index != pipe_index) begin
+      if (busy_valid[3] && (consume_index != pipe_index)) begin
         start_change_data <= 1'b1;
         start_change_meta <= 1'b1;
       end else if (candidate_pop && !fill_change && !pipe_change_data && !pipe_change_meta && !arrival_change) begin
@@ -1505,7 +1516,7 @@ module descriptor_pool
     if (pipe_event) begin
       pipe_change_index <= pipe_index;
     end
-    if (consume_index != pipe_index) begin
+    if (busy_valid[3] && (consume_index != pipe_index)) begin
       start_change_index <= consume_index;
     end
     if (beat_arrival && (beat_arrival_index != beat_seen_index)) begin
