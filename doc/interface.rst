@@ -211,11 +211,12 @@ little-endian.
      - reserved
      - not checked
 
-When HDGSTF is set, a 4-byte header digest follows the HLEN header bytes. Padding fills the
-bytes up to PDO. DATAL data bytes start at PDO, which may be any byte value from
-24 + 4 x HDGSTF to 255, followed by a 4-byte data digest when DDGSTF is set. Both digests are CRC32C (reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF,
-final XOR 0xFFFFFFFF; "123456789" gives 0xE3069283), stored little-endian; the header digest
-covers the HLEN header bytes and the data digest the DATAL data bytes.
+When HDGSTF is set, a 4-byte header digest follows the HLEN header bytes. Padding fills
+the bytes up to PDO. DATAL data bytes start at PDO, which may be any byte value from
+24 + 4 x HDGSTF to 255, followed by a 4-byte data digest when DDGSTF is set. Both digests are
+CRC32C (reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF;
+"123456789" gives 0xE3069283), stored little-endian; the header digest covers the HLEN
+header bytes and the data digest the DATAL data bytes.
 
 Every header is checked before its PLEN is used, so one 16-byte lane never holds two PDU
 boundaries.
@@ -347,9 +348,9 @@ rules is malformed.
 Credits. After ``rst_n`` the source holds one credit for each (connection, list), and
 sends an item of a list only against a credit of that list. The block returns a credit on
 ``desc_credit_*`` whenever it frees or reserves a place for a further item of that list,
-so a source may at times hold more than one. A connection-clear descriptor needs no credit and
-takes no place, so clears that wait for their connections never hold back the items behind
-them.
+so a source may at times hold more than one. A connection-clear descriptor needs no credit
+and takes no place, so clears that wait for their connections never hold back the items
+behind them.
 
 .. list-table:: ``desc_credit_kind``
    :header-rows: 1
@@ -377,9 +378,9 @@ transfers, of the same connection or another, do not change a transfer's kind.
 The engine waits when a list's next item is needed and has not arrived, which holds the
 engine's other connections too. An H2CData header that finds no active transfer waits in
 the same way for the next context of the connection's data list; if the list offers a data
-entry instead, the connection is made fatal (see Errors). Software posts a transfer's entries as credits allow, and
-sends one R2T at a time for each connection, so that H2CData PDUs of one connection arrive
-for the active transfer in DATAO order.
+entry instead, the connection is made fatal (see Errors). Software posts a transfer's
+entries as credits allow, and sends one R2T at a time for each connection, so that H2CData
+PDUs of one connection arrive for the active transfer in DATAO order.
 
 Connection clear. A clear descriptor takes effect once every beat of that connection
 already accepted has been processed, every pending transfer-done event of the engine has
@@ -460,10 +461,11 @@ The ring is a daisy chain of 64-bit packets on ``ring_clk``, one per cycle while
 Packets for other stations, responses and reserved types pass the block unchanged, one
 ``ring_clk`` cycle later. A request for station 0x01 is taken off the ring and answered by
 exactly one response, placed in a later free slot. The block serves one request at a time.
-A request is served until its answer is made, so one arriving in that cycle is answered not
-ready. A request that arrives while another is being served, or while the core is in reset, is
-answered at once with status not ready, as is a request that the block held when
-``rst_n`` came. During ``ring_rst_n`` the ring output is idle and arriving packets are lost.
+A request is served until its answer is made, so one arriving in that cycle is answered
+not ready. A request that arrives while another is being served, or while the core is in
+reset, is answered at once with status not ready, as is a request that the block held when
+``rst_n`` came. During ``ring_rst_n`` the ring output is idle and arriving packets are
+lost.
 
 .. list-table:: Top bank (bank 0)
    :header-rows: 1
@@ -564,15 +566,16 @@ is answered with status address error. A write to a read-only register is answer
 changes nothing.
 
 Memory BIST. STATUS.drained is 1 only when the engine holds no beat, no pending write and
-no item, neither in the pool nor in a connection's cursor words. A context counts while its
-transfer is active and an entry while bytes of it are left, so a finished transfer leaves
-nothing held, and the items of a fatal connection count as dropped. Writing
-CONTROL.bist_start while CONTROL.hold is set and STATUS.drained is 1 starts a March C- test of the
-engine's seven macros. A start without both is refused: ERRORS.bist_start_refused is set
-and traffic goes on undisturbed. From the start until the next ``rst_n`` the engine is
-locked: its ``s_axis_engine_ready`` stays 0 and the intake drops descriptors for it, since
-the test leaves its memories in a pattern. STATUS shows running, then done and passed, and
-BIST_RESULT names failing macros. The registers answer the ring during the test.
+no item, neither in the pool nor in a connection's cursor words. A context counts while
+its transfer is active and an entry while bytes of it are left, so a finished transfer
+leaves nothing held, and the items of a fatal connection count as dropped. Writing
+CONTROL.bist_start while CONTROL.hold is set and STATUS.drained is 1 starts a March C-
+test of the engine's seven macros. A start without both is refused:
+ERRORS.bist_start_refused is set and traffic goes on undisturbed. From the start until the
+next ``rst_n`` the engine is locked: its ``s_axis_engine_ready`` stays 0 and the intake
+drops descriptors for it, since the test leaves its memories in a pattern. STATUS shows
+running, then done and passed, and BIST_RESULT names failing macros. The registers answer
+the ring during the test.
 
 Resets
 ------
