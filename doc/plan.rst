@@ -190,19 +190,20 @@ and a scan of all 256 lists. A grant is decided in one cycle and made in the nex
 
 Every credit is backed by a reserved place when it is returned (the empty cursor word or a
 reserved pool slot), except one for the list that the waiting lane needs, described below.
-A list has at most one credit outstanding. When an item arrives and a
-pool slot can be reserved, the credit for the next item goes out at once, so a data list
-holds up to two items ahead of its cursor (the next context and its first entry) and a
-metadata list one. A metadata list whose cursor word is empty reserves for a second item
-only below the prefetch limit, because the next data entry is needed a cycle after its
-context and a metadata entry only at a block end. At most 10 of the 14 slots are reserved
-ahead for lists whose connection is not in the pipeline. Beyond that, a running connection may reserve while
-three slots are free and a waiting one while four are, so that three stay free: the open
-run may need a metadata and a data item before it can take either, and the intake has two
-items in flight. A reservation is given back when its cursor word empties with
-nothing of that list held, unless an item of the connection waits in the intake, which may
-have let it in on that reservation. When no slot can be reserved the credit waits until the
-cursor word empties. This keeps a transfer boundary from waiting for the credit loop.
+A list has at most one credit outstanding. When an item arrives and a pool slot can be
+reserved, the credit for the next item goes out at once, so a data list holds up to two
+items ahead of its cursor (the next context and its first entry) and a metadata list one.
+A metadata list whose cursor word is empty reserves for a second item only below the
+prefetch limit, because the next data entry is needed a cycle after its context and a
+metadata entry only at a block end. At most 10 of the 14 slots are reserved ahead for
+lists whose connection is not in the pipeline. Beyond that, a running connection may
+reserve while three slots are free and a waiting one while four are, so that three stay
+free: the open run may need a metadata and a data item before it can take either, and the
+intake has two items in flight. A reservation is given back when its cursor word empties
+with nothing of that list held, unless an item of the connection waits in the intake,
+which may have let it in on that reservation. When no slot can be reserved the credit
+waits until the cursor word empties. This keeps a transfer boundary from waiting for the
+credit loop.
 
 Reservations are kept past the prefetch limit. A reservation given back while its list
 still holds an entry leaves a credit whose item must stay in the pool, and such items could
@@ -220,18 +221,18 @@ the offer back while another item is on its way to the engine.
 These rules keep one invariant. Every credit with the source has a reserved slot, or its
 list holds nothing (empty cursor word, no held item), or it is the waiting lane's list, or
 its connection is fatal. While the lane waits, the close lanes ahead of it leave and its
-own connection is the only one whose words the pipeline owns. The slots that then stay used
-are the 12 at most taken through reservations and one unreserved item of the lane's other
-list, so at least one slot is free or about to be freed. An unreserved item of another
-connection lands there and is filled into its empty cursor word or dropped, and the lane's
-own item lands there or in its reservation. The intake head therefore always moves, and no
-order of items sent against the credits keeps the lane's item out. A connection whose clear
-waits for its beats behind the lane is filled like any waiting connection, since items held
-unfilled until the clear could take the last free slots (``starvation +prefetched_lists_case``
-stopped such a form of the pool). Earlier forms of the
-pool gave back reservations at the prefetch limit and let the waiting lane's list reserve
-the last free slot, and the testbench stopped them with legal traffic (its last-slot and
-own-unreserved cases).
+own connection is the only one whose words the pipeline owns. The slots that then stay
+used are the 12 at most taken through reservations and one unreserved item of the lane's
+other list, so at least one slot is free or about to be freed. An unreserved item of
+another connection lands there and is filled into its empty cursor word or dropped, and
+the lane's own item lands there or in its reservation. The intake head therefore always
+moves, and no order of items sent against the credits keeps the lane's item out. A
+connection whose clear waits for its beats behind the lane is filled like any waiting
+connection, since items held unfilled until the clear could take the last free slots
+(``starvation +prefetched_lists_case`` stopped such a form of the pool). Earlier forms of
+the pool gave back reservations at the prefetch limit and let the waiting lane's list
+reserve the last free slot, and the testbench stopped them with legal traffic (its
+last-slot and own-unreserved cases).
 
 The intake admits an item whose list holds a reserved slot without free room, since its
 place is already set aside. Without this, an unreserved item that took the last free
@@ -244,8 +245,9 @@ engine and the packer, the metadata stage and the completion tracker are idle, s
 every write has its response. Fills go on while it waits, for its own connection too,
 because its beats ahead of the clear may use the items. It then stops fills, writes the
 connection's three words to their reset value, frees its pool slots and reservations,
-restores one credit per list, and returns event 4. Clears held in slots could fill the pool while the first of them
-waited for its connection's beats, with a credited item stuck behind them in the intake.
+restores one credit per list, and returns event 4. Clears held in slots could fill the
+pool while the first of them waited for its connection's beats, with a credited item stuck
+behind them in the intake.
 
 A lane that has waited at the cursor stage for eight cycles while a clear of its connection
 is queued or under way is cut, since the source sends no item after a clear. It passes the
@@ -388,10 +390,11 @@ sit on the north edge (M5, M7). Signals use M1 to M7; M8 and M9 carry the grid, 
 bumps at a 50 um pitch in a VDD and VSS checkerboard. The floorplan scripts derive the
 outline and channels from the synthesized netlist and print the derivation.
 
-For the RTL of flow-14 the derivation gives 32,045 um2 of cells with scan flip-flops and
-12,966 um2 of macros, so a core of 321.30 by 212.76 um (68,360 um2) and a die of 325.62 by
-217.08 um (70,686 um2), with a 2.16 um margin on every side. The frozen RTL of c88fa32 gave
-a die of 322.38 by 214.92 um; the changes since the freeze added 2.8% to the cell area.
+For the RTL of flow-22 the derivation gives 33,925 um2 of cells with scan flip-flops and
+12,966 um2 of macros, so a core of 327.78 by 217.08 um (71,155 um2) and a die of 332.10 by
+221.40 um (73,527 um2), with a 2.16 um margin on every side. The frozen RTL of c88fa32 gave
+a die of 322.38 by 214.92 um; the changes since the freeze added 8.8% to the cell area,
+most of it with the eighth change.
 
 Power and IR
 ------------
@@ -405,8 +408,8 @@ activity on the routed netlist. For static IR the macros count 3 mW (regfile) an
 The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch, M7 straps at
 10.8 um, and an M8 and M9 mesh of 1.9 um straps whose VDD and VSS pair repeats every 6 um.
 M8 and M9 allow 2 um at most, so the mesh gives each supply almost a third of both layers.
-Seven columns and four rows of bumps fit the die at the 50 um pitch with the whole 16 um pad
-inside it, 28 bumps in all. Each bump feeds the M9 straps of its supply that lie wholly under
+Seven columns and five rows of bumps fit the die at the 50 um pitch with the whole 16 um pad
+inside it, 35 bumps in all. Each bump feeds the M9 straps of its supply that lie wholly under
 its pad, at points 2 um apart along each strap. The sign-off configuration gives the SRAMs a
 copy of the kit's Liberty without its placeholder power tables, so that the 92 mW above is
 their whole power in the analysis.
