@@ -74,7 +74,7 @@ load_ff = 5.0
 
 # POWER FEED POINTS
 # The 50 um bump array over the M9 straps, 7 by 5 bumps, written by 'make power-sources'
-# (scripts/power_sources.py) from the placed DEF of run flow-20, whose outline follows the
+# (scripts/power_sources.py) from the placed DEF of run flow-22, whose outline follows the
 # larger netlist of the eighth RTL change.
 [power]
 sources.VDD = [["M9", 13.160, 6.210], ["M9", 13.160, 7.700], ["M9", 13.160, 9.700], ["M9", 13.160, 11.700], ["M9", 13.160, 13.700], ["M9", 13.160, 15.700], ["M9", 13.160, 17.700], ["M9", 13.160, 103.700], ["M9", 13.160, 105.700], ["M9", 13.160, 107.700], ["M9", 13.160, 109.700], ["M9", 13.160, 111.700], ["M9", 13.160, 113.700], ["M9", 13.160, 115.700], ["M9", 13.160, 117.700], ["M9", 13.160, 203.700], ["M9", 13.160, 205.700], ["M9", 13.160, 207.700], ["M9", 13.160, 209.700], ["M9", 13.160, 211.700], ["M9", 13.160, 213.700], ["M9", 13.160, 215.700], ["M9", 13.160, 217.700], ["M9", 19.160, 6.210], ["M9", 19.160, 7.700], ["M9", 19.160, 9.700], ["M9", 19.160, 11.700], ["M9", 19.160, 13.700], ["M9", 19.160, 15.700], ["M9", 19.160, 17.700], ["M9", 19.160, 103.700], ["M9", 19.160, 105.700], ["M9", 19.160, 107.700], ["M9", 19.160, 109.700], ["M9", 19.160, 111.700], ["M9", 19.160, 113.700], ["M9", 19.160, 115.700], ["M9", 19.160, 117.700], ["M9", 19.160, 203.700], ["M9", 19.160, 205.700], ["M9", 19.160, 207.700], ["M9", 19.160, 209.700], ["M9", 19.160, 211.700], ["M9", 19.160, 213.700], ["M9", 19.160, 215.700], ["M9", 19.160, 217.700], ["M9", 61.160, 53.700], ["M9", 61.160, 55.700], ["M9", 61.160, 57.700], ["M9", 61.160, 59.700], ["M9", 61.160, 61.700], ["M9", 61.160, 63.700], ["M9", 61.160, 65.700], ["M9", 61.160, 67.700], ["M9", 61.160, 153.700], ["M9", 61.160, 155.700], ["M9", 61.160, 157.700], ["M9", 61.160, 159.700], ["M9", 61.160, 161.700], ["M9", 61.160, 163.700], ["M9", 61.160, 165.700], ["M9", 61.160, 167.700], ["M9", 67.160, 53.700], ["M9", 67.160, 55.700], ["M9", 67.160, 57.700], ["M9", 67.160, 59.700], ["M9", 67.160, 61.700], ["M9", 67.160, 63.700], ["M9", 67.160, 65.700], ["M9", 67.160, 67.700], ["M9", 67.160, 153.700], ["M9", 67.160, 155.700], ["M9", 67.160, 157.700], ["M9", 67.160, 159.700], ["M9", 67.160, 161.700], ["M9", 67.160, 163.700], ["M9", 67.160, 165.700], ["M9", 67.160, 167.700], ["M9", 109.160, 6.210], ["M9", 109.160, 7.700], ["M9", 109.160, 9.700], ["M9", 109.160, 11.700], ["M9", 109.160, 13.700], ["M9", 109.160, 15.700], ["M9", 109.160, 17.700], ["M9", 109.160, 103.700], ["M9", 109.160, 105.700], ["M9", 109.160, 107.700], ["M9", 109.160, 109.700], ["M9", 109.160, 111.700], ["M9", 109.160, 113.700], ["M9", 109.160, 115.700], ["M9", 109.160, 117.700], ["M9", 109.160, 203.700], ["M9", 109.160, 205.700], ["M9", 109.160, 207.700], ["M9", 109.160, 209.700], ["M9", 109.160, 211.700], ["M9", 109.160, 213.700], ["M9", 109.160, 215.700], ["M9", 109.160, 217.700], ["M9", 115.160, 6.210], ["M9", 115.160, 7.700], ["M9", 115.160, 9.700], ["M9", 115.160, 11.700], ["M9", 115.160, 13.700], ["M9", 115.160, 15.700], ["M9", 115.160, 17.700], ["M9", 115.160, 103.700], ["M9", 115.160, 105.700], ["M9", 115.160, 107.700], ["M9", 115.160, 109.700], ["M9", 115.160, 111.700], ["M9", 115.160, 113.700], ["M9", 115.160, 115.700], ["M9", 115.160, 117.700], ["M9", 115.160, 203.700], ["M9", 115.160, 205.700], ["M9", 115.160, 207.700], ["M9", 115.160, 209.700], ["M9", 115.160, 211.700], ["M9", 115.160, 213.700], ["M9", 115.160, 215.700], ["M9", 115.160, 217.700], ["M9", 121.160, 6.210], ["M9", 121.160, 7.700], ["M9", 121.160, 9.700], ["M9", 121.160, 11.700], ["M9", 121.160, 13.700], ["M9", 121.160, 15.700], ["M9", 121.160, 17.700], ["M9", 121.160, 103.700], ["M9", 121.160, 105.700], ["M9", 121.160, 107.700], ["M9", 121.160, 109.700], ["M9", 121.160, 111.700], ["M9", 121.160, 113.700], ["M9", 121.160, 115.700], ["M9", 121.160, 117.700], ["M9", 121.160, 203.700], ["M9", 121.160, 205.700], ["M9", 121.160, 207.700], ["M9", 121.160, 209.700], ["M9", 121.160, 211.700], ["M9", 121.160, 213.700], ["M9", 121.160, 215.700], ["M9", 121.160, 217.700], ["M9", 163.160, 53.700], ["M9", 163.160, 55.700], ["M9", 163.160, 57.700], ["M9", 163.160, 59.700], ["M9", 163.160, 61.700], ["M9", 163.160, 63.700], ["M9", 163.160, 65.700], ["M9", 163.160, 67.700], ["M9", 163.160, 153.700], ["M9", 163.160, 155.700], ["M9", 163.160, 157.700], ["M9", 163.160, 159.700], ["M9", 163.160, 161.700], ["M9", 163.160, 163.700], ["M9", 163.160, 165.700], ["M9", 163.160, 167.700], ["M9", 169.160, 53.700], ["M9", 169.160, 55.700], ["M9", 169.160, 57.700], ["M9", 169.160, 59.700], ["M9", 169.160, 61.700], ["M9", 169.160, 63.700], ["M9", 169.160, 65.700], ["M9", 169.160, 67.700], ["M9", 169.160, 153.700], ["M9", 169.160, 155.700], ["M9", 169.160, 157.700], ["M9", 169.160, 159.700], ["M9", 169.160, 161.700], ["M9", 169.160, 163.700], ["M9", 169.160, 165.700], ["M9", 169.160, 167.700], ["M9", 211.160, 6.210], ["M9", 211.160, 7.700], ["M9", 211.160, 9.700], ["M9", 211.160, 11.700], ["M9", 211.160, 13.700], ["M9", 211.160, 15.700], ["M9", 211.160, 17.700], ["M9", 211.160, 103.700], ["M9", 211.160, 105.700], ["M9", 211.160, 107.700], ["M9", 211.160, 109.700], ["M9", 211.160, 111.700], ["M9", 211.160, 113.700], ["M9", 211.160, 115.700], ["M9", 211.160, 117.700], ["M9", 211.160, 203.700], ["M9", 211.160, 205.700], ["M9", 211.160, 207.700], ["M9", 211.160, 209.700], ["M9", 211.160, 211.700], ["M9", 211.160, 213.700], ["M9", 211.160, 215.700], ["M9", 211.160, 217.700], ["M9", 217.160, 6.210], ["M9", 217.160, 7.700], ["M9", 217.160, 9.700], ["M9", 217.160, 11.700], ["M9", 217.160, 13.700], ["M9", 217.160, 15.700], ["M9", 217.160, 17.700], ["M9", 217.160, 103.700], ["M9", 217.160, 105.700], ["M9", 217.160, 107.700], ["M9", 217.160, 109.700], ["M9", 217.160, 111.700], ["M9", 217.160, 113.700], ["M9", 217.160, 115.700], ["M9", 217.160, 117.700], ["M9", 217.160, 203.700], ["M9", 217.160, 205.700], ["M9", 217.160, 207.700], ["M9", 217.160, 209.700], ["M9", 217.160, 211.700], ["M9", 217.160, 213.700], ["M9", 217.160, 215.700], ["M9", 217.160, 217.700], ["M9", 259.160, 53.700], ["M9", 259.160, 55.700], ["M9", 259.160, 57.700], ["M9", 259.160, 59.700], ["M9", 259.160, 61.700], ["M9", 259.160, 63.700], ["M9", 259.160, 65.700], ["M9", 259.160, 67.700], ["M9", 259.160, 153.700], ["M9", 259.160, 155.700], ["M9", 259.160, 157.700], ["M9", 259.160, 159.700], ["M9", 259.160, 161.700], ["M9", 259.160, 163.700], ["M9", 259.160, 165.700], ["M9", 259.160, 167.700], ["M9", 265.160, 53.700], ["M9", 265.160, 55.700], ["M9", 265.160, 57.700], ["M9", 265.160, 59.700], ["M9", 265.160, 61.700], ["M9", 265.160, 63.700], ["M9", 265.160, 65.700], ["M9", 265.160, 67.700], ["M9", 265.160, 153.700], ["M9", 265.160, 155.700], ["M9", 265.160, 157.700], ["M9", 265.160, 159.700], ["M9", 265.160, 161.700], ["M9", 265.160, 163.700], ["M9", 265.160, 165.700], ["M9", 265.160, 167.700], ["M9", 271.160, 53.700], ["M9", 271.160, 55.700], ["M9", 271.160, 57.700], ["M9", 271.160, 59.700], ["M9", 271.160, 61.700], ["M9", 271.160, 63.700], ["M9", 271.160, 65.700], ["M9", 271.160, 67.700], ["M9", 271.160, 153.700], ["M9", 271.160, 155.700], ["M9", 271.160, 157.700], ["M9", 271.160, 159.700], ["M9", 271.160, 161.700], ["M9", 271.160, 163.700], ["M9", 271.160, 165.700], ["M9", 271.160, 167.700], ["M9", 313.160, 6.210], ["M9", 313.160, 7.700], ["M9", 313.160, 9.700], ["M9", 313.160, 11.700], ["M9", 313.160, 13.700], ["M9", 313.160, 15.700], ["M9", 313.160, 17.700], ["M9", 313.160, 103.700], ["M9", 313.160, 105.700], ["M9", 313.160, 107.700], ["M9", 313.160, 109.700], ["M9", 313.160, 111.700], ["M9", 313.160, 113.700], ["M9", 313.160, 115.700], ["M9", 313.160, 117.700], ["M9", 313.160, 203.700], ["M9", 313.160, 205.700], ["M9", 313.160, 207.700], ["M9", 313.160, 209.700], ["M9", 313.160, 211.700], ["M9", 313.160, 213.700], ["M9", 313.160, 215.700], ["M9", 313.160, 217.700], ["M9", 319.160, 6.210], ["M9", 319.160, 7.700], ["M9", 319.160, 9.700], ["M9", 319.160, 11.700], ["M9", 319.160, 13.700], ["M9", 319.160, 15.700], ["M9", 319.160, 17.700], ["M9", 319.160, 103.700], ["M9", 319.160, 105.700], ["M9", 319.160, 107.700], ["M9", 319.160, 109.700], ["M9", 319.160, 111.700], ["M9", 319.160, 113.700], ["M9", 319.160, 115.700], ["M9", 319.160, 117.700], ["M9", 319.160, 203.700], ["M9", 319.160, 205.700], ["M9", 319.160, 207.700], ["M9", 319.160, 209.700], ["M9", 319.160, 211.700], ["M9", 319.160, 213.700], ["M9", 319.160, 215.700], ["M9", 319.160, 217.700]]
