@@ -99,6 +99,8 @@ module buckram_dix_tb;
   random_source random;
   host_allocator hosts;
   string test_name = "workload";
+  bit run_started = 0;
+  bit run_finished = 0;
   int seed = 1;
   int errors = 0;
   longint cycle = 0;
@@ -4152,33 +4154,120 @@ module buckram_dix_tb;
     model = new();
     info($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
     start_up();
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "idle": run_idle();
-      "one_engine": run_one_engine();
-      "splits": run_splits();
-      "errors": begin
-        run_errors();
-        restart_run("entry ends");
-        run_entry_ends();
-        restart_run("clears");
-        run_clears();
-      end
-      "resets": run_resets();
-      "ring_bist": run_ring_bist();
-      "backpressure": run_backpressure();
-      "transfers": run_transfers();
-      "starvation": run_starvation();
-      "pdo32": begin
-        run_pdo32();
-        restart_run("metadata pairs");
-        run_metadata_pairs();
-      end
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "latency", "idle", "one_engine", "splits", "errors", "resets", "ring_bist", "backpressure", "transfers", "starvation", "pdo32"})) begin
+      fail($sformatf("no run named %s", test_name));
+      run_finished = 1;
+    end
+    run_started = 1;
+    wait (run_finished);
     final_checks();
     finish_run();
+  end
+
+  // RUNS
+  // Each run starts from an initial block of its own. With every run in one block, Verilator
+  // inlined all tasks into one C++ function of 350,000 lines, which took the compiler over 90
+  // minutes at -O1.
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "latency") begin
+      run_latency();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "idle") begin
+      run_idle();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "one_engine") begin
+      run_one_engine();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "splits") begin
+      run_splits();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "errors") begin
+      run_errors();
+      restart_run("entry ends");
+      run_entry_ends();
+      restart_run("clears");
+      run_clears();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ring_bist") begin
+      run_ring_bist();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "transfers") begin
+      run_transfers();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "starvation") begin
+      run_starvation();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "pdo32") begin
+      run_pdo32();
+      restart_run("metadata pairs");
+      run_metadata_pairs();
+      run_finished = 1;
+    end
   end
 
 endmodule
