@@ -1144,7 +1144,78 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0 routing violations, 0 unrouted nets
      - 200,576 cells and 46,625 registers after synthesis; 73.4% of the core; its RTL stops
        ``starvation +prefetched_lists_case`` (tb/README.rst), so it was not signed off
+   * - flow-21
+     - 850330f (the eighth RTL change with the fill of a waiting clear's items); the ECO of
+       23e41b8
+     - synthesis to GDS, eight threads; the ECO, its reroute and the final stage again
+     - +1.6 (flow's extraction, final); -1.5 placed; -1.1 before the ECO change
+     - 
+     - +9.8
+     - 623 at the first global route, 583 after repair
+     - 0 routing violations, 0 unrouted nets
+     - 200,028 cells and 46,625 registers after synthesis; 26,863 hold cells; 73.7% of the
+       core; SLVT 29.43% routed (runs/flow-21.rst)
+   * - ci-10
+     - a fresh clone of 69576eb
+     - ``bash .ci/run`` with an empty HOME
+     - -1.1 (flow's extraction, final)
+     - 
+     - +9.7
+     - 
+     - 0
+     - the layout equals flow-21's first form; the final step fails on setup (ss_func
+       -1.103 ps) and the final scan check on the missing final layout, as the stage checks
+       require; stopped during the function checks, whose -O1 bench build had run for 90
+       minutes
+   * - ci-11
+     - a fresh clone of ed15efb
+     - ``bash .ci/run`` with an empty HOME; stopped in its unit benches, since the RTL
+       changed again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - flow-22
+     - 2ffecfa (the pool's turns wait for a lane at P1)
+     - synthesis to GDS, eight threads
+     - +4.7 (flow's extraction, final); -27.2 placed
+     - 
+     - +9.4
+     - 876 at the first global route, 843 after repair
+     - 0 routing violations, 0 unrouted nets
+     - 200,908 cells and 46,629 registers after synthesis; 27,434 hold cells; 73.3% of the
+       core; SLVT 8.15% after synthesis and 23.97% routed; the layout of the README
+   * - ci-12
+     - a fresh clone of cb5c85c
+     - ``bash .ci/run`` with an empty HOME; stopped after its ECO step, since the bench's
+       -O1 build had run for 36 minutes and the bench then changed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 steps pass, through the ECO
+   * - ci-13
+     - a fresh clone of a4a24a0
+     - ``bash .ci/run`` with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - started 03:32 UTC; not finished when this table was written
+   * - timing-22
+     - the routed layout of flow-22
+     - the sign-off command's slack check (``--only slack``), three at a time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - started 03:26 UTC; not finished when this table was written
 
-Records: hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.

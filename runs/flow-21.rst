@@ -76,3 +76,44 @@ on flow-16 and flow-17, and its timing check on this layout is run timing-21.
 No whole sign-off run has been made on flow-21. The outline grew with the netlist, so the
 bump array of the sign-off configuration was written again for it (7 by 5 bumps, commit
 ecda9fb), and IR drop and power have not been measured on it.
+
+Flow-22
+-------
+
+In the four-state reset check on flow-21's synthesized netlist, ``desc_credit_valid``,
+``_conn`` and ``_kind`` were unknown after reset: the pool's new turns read the P1 lane's
+index, which holds no value until the first lane passes. Commit 2ffecfa has them wait for a
+lane at P1, and flow-22 lays it out from synthesis with eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow-21
+     - flow-22 (2ffecfa)
+   * - cells and registers after synthesis
+     - 200,028 and 46,625
+     - 200,908 and 46,629
+   * - setup slack placed, SS
+     - -1.5 ps
+     - -27.2 ps
+   * - overflow at the first global route, after repair
+     - 623 and 583
+     - 876 and 843
+   * - final setup and hold by the flow's extraction
+     - +1.6 and +9.8 ps
+     - +4.7 and +9.4 ps
+   * - hold cells
+     - 26,863
+     - 27,434
+   * - placed cells, taps and macros over the core
+     - 73.7%
+     - 73.3%
+   * - SLVT share after synthesis and routed
+     - 8.69% and 29.43%
+     - 8.15% and 23.97%
+
+The outline and the bump array are those of flow-21. The reset check from X, the SLVT share,
+the band utilization and the floorplan and scan target script pass on flow-22. The worst
+final path runs from the PDU parser's lane record into the cursor's guard seed. No whole
+sign-off has been run on it; the slack check alone (timing-22) was started on it.
