@@ -1205,7 +1205,9 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - 
-     - started 03:32 UTC; not finished when this table was written
+     - stopped unfinished when the session ended: 12 steps passed, through the scan shift and its
+       self-test; the function checks' mutants were running (bench 16 of 16 in 562 s, coverage
+       3 of 3)
    * - timing-22
      - the routed layout of flow-22
      - the sign-off command's slack check (``--only slack``), three at a time
@@ -1214,7 +1216,36 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - 
-     - started 03:26 UTC; not finished when this table was written
+     - stopped unfinished, with no result, when the session ended
+   * - ci-14
+     - 5f86692 (the landed head)
+     - the project's CI (``bash .ci/run``), run at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 3,452 s (58 minutes); its log was not kept, since it passed
+   * - whole-8
+     - 5f86692 (the routed layout of flow-22)
+     - ``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``: the whole sign-off command, four
+       checks at a time, and the project's scripts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - started 04:47 UTC
+   * - mutants-8
+     - 5f86692
+     - the sign-off command's mutants check alone (``--only mutants -j 3``), beside whole-8, to
+       read the new draw's survivors early
+     - 
+     - 
+     - 
+     - 
+     - 
+     - started 04:52 UTC
 
 Records: flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
