@@ -3994,6 +3994,38 @@ module buckram_dix_tb;
 
   // CLEARS
 
+  // The cleared connection's new transfer and the four PDUs of its next one alternate with
+  // the four PDUs of a neighbour's transfer, one PDU a segment, so that the engine starts
+  // nine runs after the clear.
+  // Read the counters here only on a failure, before its rst_n, because reading one
+  // engine's counters takes about 1,000 cycles. The check at the end of the clear cases
+  // covers them otherwise.
+  task automatic traffic_after_clear(int engine, connection_plan reuse, connection_plan neighbour, string what);
+    connection_plan other = new(neighbour.conn);
+    segment lists[$][$];
+    segment merged[$];
+    segment pieces[$];
+    segment other_pieces[$];
+    int first_pdu = reuse.payload.size();
+
+    other.next_ttag = neighbour.next_ttag;
+    reuse.add_simple_transfer(1, 512, 128, hosts, random);
+    other.add_simple_transfer(1, 512, 128, hosts, random);
+    post_plan(reuse);
+    post_plan(other);
+    cut_segments(reuse.conn, reuse.payload, '{first_pdu, 28 + 128 + 4}, pieces);
+    cut_segments(other.conn, other.payload, '{28 + 128 + 4}, other_pieces);
+    lists.push_back(pieces);
+    lists.push_back(other_pieces);
+    interleave(lists, merged);
+    queue_segments(merged);
+    what = {what, ", nine PDUs after the clear"};
+    wait_idle(3000, what);
+    if (work_outstanding() == 0 && source_items_left() == 0) return;
+    if (source_items_left() != 0) fail($sformatf("%s: %0d items unsent", what, source_items_left()));
+    reset_after_failure(engine, what);
+  endtask
+
   // Data entries of 400 and 624 bytes. Once the context and the first entry are sent,
   // desc_credit_ready is held low, so the second entry's credit stays in the block. The
   // connection drops after 500 data bytes of a PDU of 1,024, and its clear goes out while
@@ -4005,7 +4037,7 @@ module buckram_dix_tb;
     transfer_spec spec = new();
     segment pieces[$];
     segment neighbour_pieces[$];
-    string what = "clear of a connection waiting for its second entry";
+    string what = $sformatf("clear of a connection waiting for its second entry, engine %0d", engine);
     int errors_before = errors;
     int wait_count = 0;
 
@@ -4050,8 +4082,7 @@ module buckram_dix_tb;
 
     reuse.next_ttag = plan.next_ttag;
     reuse.add_simple_transfer(2, 512, 1024, hosts, random);
-    send_plans('{reuse}, '{8960});
-    end_pool_case(engine, 3000, what);
+    traffic_after_clear(engine, reuse, neighbour, what);
   endtask
 
   // The stream ends inside an H2CData header after its TTAG bytes, with no next context
@@ -4063,7 +4094,7 @@ module buckram_dix_tb;
     connection_plan reuse = new(plan.conn);
     segment pieces[$];
     segment neighbour_pieces[$];
-    string what = "clear of a connection waiting for its next context";
+    string what = $sformatf("clear of a connection waiting for its next context, engine %0d", engine);
     int header_bytes = random.range(12, 23);
     int errors_before = errors;
 
@@ -4089,8 +4120,7 @@ module buckram_dix_tb;
 
     reuse.next_ttag = next.next_ttag;
     reuse.add_simple_transfer(1, 512, 512, hosts, random);
-    send_plans('{reuse}, '{8960});
-    end_pool_case(engine, 3000, what);
+    traffic_after_clear(engine, reuse, neighbour, what);
   endtask
 
   // A transfer of one or two 512-byte blocks, every item posted, its stream cut after a
@@ -4120,8 +4150,10 @@ module buckram_dix_tb;
   task automatic run_clears();
     int clears = 0;
     max_cycles = cycle + 100000;
-    if (case_selected(0)) cleared_entry_wait_case(1);
-    if (case_selected(1)) cleared_context_wait_case(2);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (case_selected(0)) cleared_entry_wait_case(e);
+      if (case_selected(1)) cleared_context_wait_case(e);
+    end
 
     if (case_selected(2)) begin
       b_delay_max = 7;
