@@ -1245,7 +1245,28 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - 
-     - started 04:52 UTC
+     - main draw 25 of 30 caught (bar 26), control 16 of 20; the equivalence proof was
+       killed by the run's own 6 GB memory group, so mutant 26 counted as a survivor; new
+       control survivor 102 (engine 3's clear_cut kept at a run start); tb/README.rst
+   * - timing-22b
+     - 5f86692 (the routed layout of flow-22)
+     - the sign-off command's slack check (``--only slack -j 2``), beside whole-8
+     - +4.2 (sign-off, func SS)
+     - 
+     - +8.5 (func FF)
+     - 
+     - 
+     - pass, 36 of 36 items, in 62 minutes
+   * - function-8
+     - 231afd7 (the clear cases on every engine)
+     - the sign-off command's lock, design, bench, mutants and coverage checks, three at a
+       time, beside whole-8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - started 06:52 UTC
 
 Records: flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
