@@ -1266,7 +1266,10 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - 
      - 
-     - started 06:33 UTC
+     - lock, design, bench (16 of 16, the runs 41 s in all) and coverage pass; mutants open
+       on the listed tool item: main draw 25 of 30 (mutant 26's proof cut at 20 CPU
+       seconds), control 17 of 20 with 102 caught by ``errors``; scripts/mutant_survivors.py
+       passes on its table
 
 Records: flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
