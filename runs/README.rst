@@ -1230,12 +1230,13 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 5f86692 (the routed layout of flow-22)
      - ``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``: the whole sign-off command, four
        checks at a time, and the project's scripts
+     - +4.2 (sign-off, func SS)
+     - 
+     - +8.5 (FF, both modes)
      - 
      - 
-     - 
-     - 
-     - 
-     - started 04:47 UTC
+     - not ended at landing (routing check running); every ended check passes but mutants,
+       open on the tool item with 25 of 30 (runs/whole-8.rst)
    * - mutants-8
      - 5f86692
      - the sign-off command's mutants check alone (``--only mutants -j 3``), beside whole-8, to
@@ -1271,6 +1272,6 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        seconds), control 17 of 20 with 102 caught by ``errors``; scripts/mutant_survivors.py
        passes on its table
 
-Records: flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
