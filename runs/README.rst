@@ -1235,8 +1235,8 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - +8.5 (FF, both modes)
      - 
      - 
-     - not ended at landing (routing check running); every ended check passes but mutants,
-       open on the tool item with 25 of 30 (runs/whole-8.rst)
+     - SIGNOFF OPEN after 5 hours 40 minutes: 27 checks pass, mutants open on the tool item
+       (25 of 30); record writes runs/signoff.csv (runs/whole-8.rst)
    * - mutants-8
      - 5f86692
      - the sign-off command's mutants check alone (``--only mutants -j 3``), beside whole-8, to

@@ -1,18 +1,18 @@
-whole-8: whole sign-off run on flow-22, open on the mutants check
-=================================================================
+whole-8: whole sign-off run on flow-22, SIGNOFF OPEN on the mutants check
+=========================================================================
 
 The sign-off command ran whole on the routed layout of flow-22 (commit 5f86692, whose
 design inputs equal those of 2ffecfa), four checks at a time, with ``--record`` (``make
 signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``). It started at 04:47 UTC in the 42 GB
-memory group and the command had not ended at 10:25 UTC, when this record was written. Our own mutants-8, timing-22b and
+memory group and the command ended after 5 hours 40 minutes (20,421 s). Our own mutants-8, timing-22b and
 function-8 runs shared the machine with it (runs/README.rst). The project's scripts ran
 after it in the same target.
 
-No verdict yet. Every check that had ended passes, except mutants, which is open. The
-routing check was then checking two of its tiles (17 and 21) again in strips, since the
-router's checker marks false violations at its tiles' edges, and goals, levels, faults and
-the record had not ended. whole-7 on flow-17 ended after 5 hours 22 minutes, with the
-routing check last.
+The verdict is SIGNOFF OPEN: 27 checks pass, mutants is open on the listed tool item, and
+frozen, antenna, rebuilt, levels, faults and record have nothing to judge. The routing
+check came last: it checked tiles 17 and 21 again in strips, since the router's checker
+marks false violations at its tiles' edges, and passed 6 of 6. The record check writes its
+17 figures to runs/signoff.csv, which this run generated and which is committed as written.
 
 .. code-block:: text
 
@@ -43,6 +43,11 @@ routing check last.
    PASS  clocks       16 of 16 items passed, 18671 s
    PASS  constrained  19 of 19 items passed, 18672 s
    PASS  sdc          21 of 21 items passed, 18674 s
+   PASS  routing      6 of 6 items passed, 20421 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN buckram_dix (not signed off): 27 passed; open: mutants; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
 
 The mutants check is open on the item that signoff/pending lists as a tool item. The
 main draw caught 25 of 30 against a bar of 26, because the command's equivalence proof of
@@ -65,6 +70,9 @@ tb/README.rst. scripts/mutant_survivors.py passes on function-8's table.
    * - hold slack, worst (ps)
      - +7.4
      - +8.5 (FF, engine 3's descriptor pool into its P4 register, both modes)
+   * - power at TT on the full-load workload (mW)
+     - 206.9
+     - 211.0
    * - IR drop, VDD and VSS (limit 2.4%)
      - 2.20% and 2.12%
      - 1.50% and 1.78%
@@ -89,7 +97,7 @@ constraints read with no warning), reset from X (RTL and netlist, no output unkn
 reset), SLVT share (8.15% after synthesis, 23.97% of the routed layout's logic cells, at most
 32%), utilization (core 93.0%, bands 91.3% to 95.5%), and the power ratios with TT
 parasitics (idle 7.6% and one engine 32.0% of the full load's 140.06 mW of standard cells,
-at most 15% and 40%) all pass.The same scripts in the target after the command had not run when this was written.
+at most 15% and 40%) all pass.The same scripts then ran in the target after the command, with the same results.
 
 Not checked here: antenna (the kit has no antenna rules), levels and faults (nothing to
 judge), drc outside the 157 of 782 windows that the command draws, and the bench's cases run
