@@ -568,7 +568,8 @@ changes nothing.
 Memory BIST. STATUS.drained is 1 only when the engine holds no beat, no pending write and
 no item, neither in the pool nor in a connection's cursor words. A context counts while
 its transfer is active and an entry while bytes of it are left, so a finished transfer
-leaves nothing held, and the items of a fatal connection count as dropped. Writing
+leaves nothing held, and the items of a fatal connection count as dropped, also those that
+arrive after it turned fatal. Writing
 CONTROL.bist_start while CONTROL.hold is set and STATUS.drained is 1 starts a March C-
 test of the engine's seven macros. A start without both is refused:
 ERRORS.bist_start_refused is set and traffic goes on undisturbed. From the start until the
@@ -630,6 +631,7 @@ after the first stream beat with payload is accepted, from an idle engine whose 
 gated off.
 
 Under the traffic contract, with 8,960-byte segments of back-to-back PDUs carrying 4 KiB of
-data with both digests, on page-aligned buffers, four connections an engine, the block
-accepts at least 63.7 bytes a cycle on the stream (86 GB/s at 1.35 GHz), whatever the
-transfer size and the number of entries in a transfer's lists.
+data with both digests, on page-aligned buffers, four connections an engine, and each write
+response up to 256 cycles after the last W beat of its burst, the block accepts at least
+63.7 bytes a cycle on the stream (86 GB/s at 1.35 GHz), whatever the transfer size and the
+number of entries in a transfer's lists.

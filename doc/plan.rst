@@ -280,8 +280,13 @@ bursts, and releases a transfer-done event once the write responses cover every 
 tuple of the transfer.
 
 Every burst carries a tag of its connection and a transfer parity, which flips with each
-done request of the connection. The tracker queues the tags of the open bursts, up to 8
-data and 2 metadata bursts an engine, and a burst starts only while its queue has room.
+done request of the connection. The tracker queues the tags of the open bursts, up to 128
+data and 16 metadata bursts an engine, and a burst starts only while its queue has room.
+At 16 bytes a cycle an engine a one-beat data burst starts every four cycles, so 128 tags
+carry the rate while a burst's response comes within about 500 cycles of its start. With
+512-byte blocks and one tuple a line, a metadata burst starts at most every 32 cycles, and
+16 tags give the same bound. The interface states the rate for responses 256 cycles after
+the last W beat.
 An error response marks the waiting entry with its tag, or else the connection's open
 transfer, which keeps the mark until its done request or a clear of the connection. Only
 that transfer ends with kind 3.

@@ -2,8 +2,8 @@
 module completion_tracker #(
   parameter int DEPTH = 2,
   parameter int COUNT_W = 12,
-  parameter int DATA_TAGS = 8,
-  parameter int META_TAGS = 2
+  parameter int DATA_TAGS = 128,
+  parameter int META_TAGS = 16
 ) (
   input  logic       clk,
   input  logic       reset,

@@ -295,6 +295,9 @@ module descriptor_pool
   logic             drop_go;
   logic             drop_queued;            // an item of the connection under the pointer is queued
   logic             pointer_fatal;
+  logic             pointer_fatal_now;
+  logic             fatal_arrived;
+  logic [6:0]       fatal_arrived_index;
   logic [15:0][7:0] fatal_bits;             // the connection is fatal until its clear
   logic             fill_try;
   logic             fill_steal;
@@ -343,6 +346,10 @@ module descriptor_pool
     end
   end
 
+  // A fatal write-back sets the connection's bit two cycles later, and the pipeline owns the
+  // words until the write-back, so the one pointer cycle in between takes the arriving index.
+  assign pointer_fatal_now = pointer_fatal | (fatal_arrived & (fatal_arrived_index == pointer_index));
+
   // A slot of a fatal connection is dropped, reserved or full, unless the pipeline owns the
   // connection's words and may still look its items up. Beats that only wait in the ingress
   // buffer do not keep its slots, and the drop checks the owners again, as a fill does.
@@ -352,7 +359,7 @@ module descriptor_pool
       drop_ready <= 1'b0;
     end else begin
       fill_ready <= pointer_ready;
-      drop_ready <= pointer_used & pointer_fatal & ~slots_changed & ~fill_stopped(pointer_index);
+      drop_ready <= pointer_used & pointer_fatal_now & ~slots_changed & ~fill_stopped(pointer_index);
     end
   end
 
@@ -363,7 +370,7 @@ module descriptor_pool
     fill_ready_context <= pointer_context;
     fill_ready_cursor <= pointer_cursor;
     fill_ready_stopped <= fill_stopped(pointer_index);
-    fill_ready_fatal <= pointer_fatal;
+    fill_ready_fatal <= pointer_fatal_now;
   end
 
   // One fill at a time, none while the cursor bits of a pipeline event are written, none
@@ -608,9 +615,6 @@ module descriptor_pool
   end
 
   // FATAL CONNECTIONS
-  logic       fatal_arrived;
-  logic [6:0] fatal_arrived_index;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       fatal_arrived <= 1'b0;
