@@ -333,7 +333,7 @@ module buckram_dix_tb;
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
   int b_delay_max = 4;
-  int b_delay_fixed = -1;               // cycles from the last W beat, -1 for random
+  int b_delay_fixed = -1;               // cycles from the last W beat to its response, -1 for random
   int error_response_countdown = -1;    // bursts until an SLVERR, -1 for none
   int error_response_master = 0;
   logic [1:0] planned_response[longint unsigned];   // by a byte that the burst writes
@@ -500,7 +500,9 @@ module buckram_dix_tb;
     // complete bursts wait for their response
     while (bursts[m].size() != 0 && bursts[m][0].address_done && bursts[m][0].beats_done > bursts[m][0].length) begin
       burst_record done = bursts[m].pop_front();
-      done.due = cycle + done.extra_delay + (b_delay_fixed >= 0 ? b_delay_fixed : 1 + random.below(b_delay_max + 1));
+      // A response due in cycle N is offered after edge N and taken at edge N + 1.
+      done.due = cycle + done.extra_delay +
+                 (b_delay_fixed >= 0 ? b_delay_fixed - 1 : 1 + random.below(b_delay_max + 1));
       responses[m][done.id].push_back(done);
     end
 
@@ -1289,32 +1291,46 @@ module buckram_dix_tb;
     if (stream_segments_left() != 0) fail($sformatf("stream not sent after %0d cycles", timeout));
   endtask
 
+  // Steady state: from 200 cycles after the first beat to 20 cycles before the first engine
+  // runs dry. An engine that is still streaming ends it at the current cycle, so that a slow
+  // block still gets a figure.
+  function automatic void steady_window(output longint start, output longint stop);
+    start = first_beat_cycle + 200;
+    stop = cycle;
+    foreach (engine_idle_cycle[e])
+      if (engine_idle_cycle[e] >= 0 && engine_idle_cycle[e] < stop) stop = engine_idle_cycle[e];
+    stop -= 20;
+  endfunction
+
   // WORKLOAD
 
+  // Write responses come 256 cycles after the last W beat, as from a fabric whose answers
+  // take hundreds of cycles. The rate requirement sets no bound on them.
   task automatic run_workload();
     connection_plan plans[$];
     longint start;
     longint stop;
+    real rate;
     max_cycles = 20000;
+    b_delay_fixed = 256;
     for (int conn = 0; conn < 4 * ENGINES; conn++) plans.push_back(jumbo_plan(conn, 4));
     record_rate = 1;
     send_plans(plans, '{8960});
     wait_stream_done(12000);
     record_rate = 0;
 
-    // steady state: from the first beats until the first engine runs dry
-    start = first_beat_cycle + 200;
-    stop = engine_idle_cycle[0];
-    foreach (engine_idle_cycle[e]) if (engine_idle_cycle[e] < stop) stop = engine_idle_cycle[e];
-    stop -= 20;
+    steady_window(start, stop);
+    rate = window_rate(start, stop);
     if (stop - start < 2000) fail($sformatf("steady-state window only %0d cycles", stop - start));
     info($sformatf("steady-state window cycles %0d to %0d", start, stop));
     $display("FIGURE window_start_ns %0.1f", start * period_ns);
     $display("FIGURE window_end_ns %0.1f", stop * period_ns);
-    $display("FIGURE stream_bytes_per_cycle %0.2f", window_rate(start, stop));
+    $display("FIGURE stream_bytes_per_cycle %0.2f", rate);
+    if (rate < 63.7) fail($sformatf("workload stream rate %0.2f bytes per cycle, below 63.7", rate));
     print_rate("workload", 0, 0);
 
     wait_idle(3000, "workload");
+    b_delay_fixed = -1;
     check_counters('1, 0);
   endtask
 
