@@ -1357,10 +1357,7 @@ module buckram_dix_tb;
     send_plans(plans, '{8960});
     wait_stream_done(8000);
     record_rate = 0;
-    start = first_beat_cycle + 200;
-    stop = engine_idle_cycle[0];
-    foreach (engine_idle_cycle[e]) if (engine_idle_cycle[e] < stop) stop = engine_idle_cycle[e];
-    stop -= 20;
+    steady_window(start, stop);
     rate = window_rate(start, stop);
     info($sformatf("PDO 32: %0.2f stream bytes per cycle over cycles %0d to %0d", rate, start, stop));
     if (stop - start < 1000) fail($sformatf("PDO 32 window only %0d cycles", stop - start));
@@ -1396,15 +1393,49 @@ module buckram_dix_tb;
     send_plans(plans, '{8960});
     wait_stream_done(12000);
     record_rate = 0;
-    start = first_beat_cycle + 200;
-    stop = engine_idle_cycle[0];
-    foreach (engine_idle_cycle[e]) if (engine_idle_cycle[e] < stop) stop = engine_idle_cycle[e];
-    stop -= 20;
+    steady_window(start, stop);
     rate = window_rate(start, stop);
     info($sformatf("metadata pairs: %0.2f stream bytes per cycle over cycles %0d to %0d", rate, start, stop));
     if (stop - start < 2000) fail($sformatf("metadata pairs window only %0d cycles", stop - start));
     if (rate < 63.7) fail($sformatf("metadata pairs stream rate %0.2f bytes per cycle, below 63.7", rate));
     wait_idle(3000, "metadata pairs");
+    b_delay_fixed = -1;
+    check_counters('1, 0);
+  endtask
+
+  // Transfers of 32 KiB, eight 4 KiB PDUs into eight page-aligned 4 KiB entries, one a
+  // connection. Half the connections of each engine put the eight tuples in one metadata
+  // entry and half in two. Write responses come 256 cycles after the last W beat.
+  task automatic run_long_transfers();
+    connection_plan plans[$];
+    longint start;
+    longint stop;
+    real rate;
+    max_cycles = cycle + 20000;
+    b_delay_fixed = 256;
+    for (int conn = 0; conn < 4 * ENGINES; conn++) begin
+      connection_plan plan = new(conn);
+      transfer_spec spec = new();
+      spec.blocks = 8;
+      for (int i = 0; i < 8; i++) begin
+        spec.pdu_bytes.push_back(4096);
+        spec.entry_bytes.push_back(4096);
+        spec.entry_offsets.push_back(0);
+      end
+      if (conn / ENGINES % 2) spec.meta_tuples = split(8, 2, 1);
+      plan.add_transfer(spec, hosts, random);
+      plans.push_back(plan);
+    end
+    record_rate = 1;
+    send_plans(plans, '{8960});
+    wait_stream_done(12000);
+    record_rate = 0;
+    steady_window(start, stop);
+    rate = window_rate(start, stop);
+    info($sformatf("32 KiB transfers: %0.2f stream bytes per cycle over cycles %0d to %0d", rate, start, stop));
+    if (stop - start < 2000) fail($sformatf("32 KiB transfers window only %0d cycles", stop - start));
+    if (rate < 63.7) fail($sformatf("32 KiB transfers stream rate %0.2f bytes per cycle, below 63.7", rate));
+    wait_idle(3000, "32 KiB transfers");
     b_delay_fixed = -1;
     check_counters('1, 0);
   endtask
@@ -4314,6 +4345,8 @@ module buckram_dix_tb;
       run_pdo32();
       restart_run("metadata pairs");
       run_metadata_pairs();
+      restart_run("32 KiB transfer");
+      run_long_transfers();
       run_finished = 1;
     end
   end
