@@ -181,6 +181,7 @@ module buckram_dix_tb;
   int credits_returned[int];
   logic [127:0] direct_items[$];
   bit direct_with_credit[$];
+  longint direct_release[$];            // earliest cycle to offer each direct item
   bit conn_blocked[int];
   logic [127:0] desc_item = '0;
   bit desc_item_credit = 0;
@@ -189,6 +190,7 @@ module buckram_dix_tb;
   int desc_gap_percent = 0;
   int credit_ready_percent = 100;
   longint descriptors_accepted = 0;
+  longint kind_accepted_cycle[16] = '{default: -1};  // last handshake of each descriptor kind
 
   function automatic int key_of(int conn, int list);
     return conn * 2 + list;
@@ -210,11 +212,14 @@ module buckram_dix_tb;
     foreach (plan.meta_items[i]) post_item(plan.meta_items[i], plan.meta_release[i]);
   endfunction
 
-  // Sent ahead of the credited items, whatever the credits
-  function automatic void post_direct(logic [127:0] item, bit with_credit);
+  // Sent ahead of the credited items, whatever the credits, and offered no earlier than the
+  // drive after release_cycle, so that its handshake comes in cycle release_cycle + 1 at the
+  // soonest
+  function automatic void post_direct(logic [127:0] item, bit with_credit, longint release_cycle = -1);
     int key;
     direct_items.push_back(item);
     direct_with_credit.push_back(with_credit);
+    direct_release.push_back(release_cycle);
     if (with_credit) begin
       key = key_of(descriptor_conn(item), descriptor_list(item));
       credits[key] = credit_of(key) - 1;
@@ -248,6 +253,8 @@ module buckram_dix_tb;
     desc_valid = 0;
     if (!desc_enable) return;
     if (direct_items.size() != 0) begin
+      if (direct_release[0] > cycle) return;
+      void'(direct_release.pop_front());
       desc_item = direct_items.pop_front();
       desc_item_credit = direct_with_credit.pop_front();
       desc_data = desc_item;
@@ -300,6 +307,7 @@ module buckram_dix_tb;
     source_order = {};
     direct_items = {};
     direct_with_credit = {};
+    direct_release = {};
     conn_blocked.delete();
   endfunction
 
@@ -729,6 +737,7 @@ module buckram_dix_tb;
           conn_stream_bytes[piece.conn] = (conn_stream_bytes.exists(piece.conn) ? conn_stream_bytes[piece.conn] : 0) + count;
         end
         if (first_beat_cycle < 0) first_beat_cycle = cycle;
+        if (engine_position[beat_engine] == 0) piece.accepted_cycle = cycle;
         accepted = count;
         stream_bytes += count;
         stream_beats++;
@@ -750,6 +759,7 @@ module buckram_dix_tb;
       // descriptors
       if (desc_valid && desc_ready) begin
         descriptors_accepted++;
+        kind_accepted_cycle[descriptor_kind(desc_item)] = cycle;
         if (model_live) begin
           void'(model.post(desc_item, desc_item_credit));
           if (descriptor_kind(desc_item) == KIND_CLEAR) settle_tolerated();
@@ -2353,6 +2363,7 @@ module buckram_dix_tb;
     expect_register(3, ENGINE_STATUS, 32'h01, "STATUS", 32'h03);
 
     drained_cases();
+    fatal_drained_cases();
 
     // traffic on engines 0 to 2
     for (int conn = 0; conn < 4 * ENGINES; conn++)
@@ -2498,6 +2509,88 @@ module buckram_dix_tb;
       if (value[2:0] != 3'b101)
         fail($sformatf("engine %0d STATUS %h once connection %0d has no items left, expected ready and drained",
                        engine, value, plans[i].conn));
+    end
+  endtask
+
+  // LATE ENTRIES OF A FATAL CONNECTION
+
+  // A connection fresh from rst_n or a clear gets its context (512-byte blocks) and then one
+  // H2CData PDU with DATAO 8 where 0 is due: PDO 24, DDGSTF set, 512 data bytes, in beats of
+  // 2, eight of 64 and 26 bytes. The first beat is offered lead cycles after the context's
+  // credit comes back. The data entry is accepted k cycles after the first beat and the
+  // metadata entry one cycle later. The PDU turns the connection fatal, so both entries are
+  // dropped, and STATUS.drained must read 1 within 3,000 cycles of the last beat.
+  task automatic fatal_late_entries_case(int k, int lead);
+    int engine = k % ENGINES;
+    connection_plan plan = new(engine + ENGINES * 6);
+    segment pieces[$];
+    string what = $sformatf("entries %0d cycles into a fatal PDU %0d cycles after the context, engine %0d", k,
+                            lead, engine);
+    int ttag = plan.next_ttag;
+    int errors_before = errors;
+    int wait_count = 0;
+    longint start;
+    longint last_beat;
+    longint data_at;
+    longint meta_at;
+    logic [31:0] value;
+
+    plan.add_context(ttag, random.range(0, 16'hFFFF), random.next(), 0);
+    plan.add_data_entry(hosts.data(512), 512, 1);
+    plan.add_meta_entry(hosts.meta(8), 8, 1);
+    plan.add_bytes(build_h2c(ttag, 8, random.bytes(512), 24, 0, 1));
+    post_item(plan.data_items[0]);
+    wait_items_sent(plan.conn, 1, 0, 1000, what);
+    while (credit_of(key_of(plan.conn, LIST_DATA)) < 1 && wait_count < 1000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    if (credit_of(key_of(plan.conn, LIST_DATA)) < 1)
+      fail($sformatf("%s: no data credit %0d cycles after the context", what, wait_count));
+
+    // stream and entries on a fixed schedule
+    start = cycle + lead;
+    cut_segments(plan.conn, plan.payload, '{2, 538}, pieces);
+    pieces[0].release_cycle = start;
+    queue_segments(pieces);
+    post_direct(plan.data_items[1], 1, start + k);
+    post_direct(plan.meta_items[0], 1, start + k + 1);
+    wait_stream_done(1000);
+    last_beat = cycle;
+    wait_count = 0;
+    while (kind_accepted_cycle[KIND_META_ENTRY] <= start && wait_count < 1000) begin
+      wait_cycles(1);
+      wait_count++;
+    end
+    data_at = kind_accepted_cycle[KIND_DATA_ENTRY] - pieces[0].accepted_cycle;
+    meta_at = kind_accepted_cycle[KIND_META_ENTRY] - pieces[0].accepted_cycle;
+    if (data_at != k || meta_at != k + 1)
+      fail($sformatf("%s: entries accepted in cycles %0d and %0d counted from the first beat", what, data_at,
+                     meta_at));
+    if (!model.connection_fatal(plan.conn)) fail($sformatf("%s: connection %0d not fatal", what, plan.conn));
+
+    do read_register(1 + engine, ENGINE_STATUS, value);
+    while (!value[STATUS_DRAINED] && cycle - last_beat < 3000);
+    if (!value[STATUS_DRAINED])
+      fail($sformatf("%s: STATUS %h %0d cycles after the last beat, expected drained", what, value,
+                     cycle - last_beat));
+
+    post_clear(plan.conn);
+    wait_idle(2000, $sformatf("%s, clear", what));
+    if (errors != errors_before) reset_after_failure(engine, what);
+  endtask
+
+  // Every k from 0 to 40, each on the next engine in turn, once with the stream 24 cycles
+  // behind the context's credit and once 4 cycles behind it. Each case counts one header
+  // error, checked on every engine after each sweep.
+  task automatic fatal_drained_cases();
+    int leads[2] = '{24, 4};
+    // a failing case takes up to 4,500 cycles with its poll and rst_n
+    max_cycles += 2 * 41 * 4500;
+    foreach (leads[i]) begin
+      for (int k = 0; k <= 40; k++) fatal_late_entries_case(k, leads[i]);
+      for (int e = 0; e < ENGINES; e++)
+        expect_register(1 + e, ENGINE_HEADER_ERRORS, model.engine_counters[e].header_errors, "HEADER_ERRORS");
     end
   endtask
 

@@ -170,10 +170,12 @@ package buckram_tb_pkg;
     int conn;
     byte_queue_t bytes;
     int release_cycle;       // earliest cycle for its first beat
+    longint accepted_cycle;  // cycle of its first beat's handshake
 
     function new(int conn);
       this.conn = conn;
       release_cycle = 0;
+      accepted_cycle = -1;
     endfunction
   endclass
 
