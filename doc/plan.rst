@@ -395,11 +395,11 @@ sit on the north edge (M5, M7). Signals use M1 to M7; M8 and M9 carry the grid, 
 bumps at a 50 um pitch in a VDD and VSS checkerboard. The floorplan scripts derive the
 outline and channels from the synthesized netlist and print the derivation.
 
-For the RTL of flow-22 the derivation gives 33,925 um2 of cells with scan flip-flops and
-12,966 um2 of macros, so a core of 327.78 by 217.08 um (71,155 um2) and a die of 332.10 by
-221.40 um (73,527 um2), with a 2.16 um margin on every side. The frozen RTL of c88fa32 gave
-a die of 322.38 by 214.92 um; the changes since the freeze added 8.8% to the cell area,
-most of it with the eighth change.
+For the RTL of flow-23 the derivation gives 36,794 um2 of cells with scan flip-flops and
+12,966 um2 of macros, so a core of 337.50 by 223.56 um (75,452 um2) and a die of 341.82 by
+227.88 um (77,894 um2), with a 2.16 um margin on every side. The frozen RTL of c88fa32 gave
+a die of 322.38 by 214.92 um. The changes since the freeze added 18% to the cell area, most
+of it with the eighth change and the burst tags of the ninth.
 
 Power and IR
 ------------
@@ -426,7 +426,7 @@ The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
 
-Since the freeze, eight changes have been made. The first, in commit dc35eec, is for three
+Since the freeze, nine changes have been made. The first, in commit dc35eec, is for three
 failing cases of the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
 (``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
 descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
@@ -467,4 +467,9 @@ list when its beat enters the ingress buffer, so that a transfer boundary and a 
 not wait for the credit loop. With those turns the running connection's data list reserved
 while it streamed, and the order that the plan had left open stopped the pool
 (``starvation +prefetched_lists_case``), so a waiting clear no longer stops the fills of
-its connection.
+its connection. The ninth gives the completion tracker 128 data and 16 metadata burst tags
+an engine, because the 8 and 2 of the eighth held the stream to 8 bytes a cycle with write
+responses 256 cycles after the last W beat (``workload`` and ``pdo32``), and lets the pool's
+fill and drop see a fatal write-back in the cycle before the connection's fatal bit is set,
+because an entry filled in that cycle held STATUS.drained at 0 until a clear
+(``ring_bist``).

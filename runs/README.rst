@@ -1271,7 +1271,29 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        on the listed tool item: main draw 25 of 30 (mutant 26's proof cut at 20 CPU
        seconds), control 17 of 20 with 102 caught by ``errors``; scripts/mutant_survivors.py
        passes on its table
+   * - bench-20
+     - e8f92f8 and c185dcd, with the bench cases of ad9ba72 to d71797e
+     - the bench runs ``workload``, ``pdo32`` and ``ring_bist``, seed 1, on the RTL before and
+       after the ninth change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - before: the rate cases read 8.00 bytes a cycle with 256-cycle responses and a late
+       entry of a fatal connection held STATUS.drained at 0; after: all three pass, workload
+       63.85 (runs/flow-23.rst)
+   * - flow-23
+     - c185dcd (the ninth change: burst tags and the fatal fill)
+     - synthesis to GDS, eight threads, 35 minutes
+     - +2.1 (flow's extraction, final); -1.8 placed
+     - 
+     - +8.7
+     - 1,638 after global-route repair
+     - 0 routing violations, 0 unrouted nets
+     - 219,730 cells and 50,977 registers after synthesis; 30,500 hold buffers; 73.3% of the
+       core; the layout of the README (runs/flow-23.rst)
 
-Records: whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
