@@ -7,14 +7,15 @@ tags an engine and lets the pool's fill and drop see a fatal write-back one cycl
 
 .. code-block:: text
 
-   pdo32:     ERROR ... 32 KiB transfers stream rate 8.00 bytes per cycle, below 63.7
-   workload:  ERROR ... stream not sent after 12000 cycles
-   ring_bist: ERROR ... entries 3 cycles into a fatal PDU 24 cycles after the context,
-              engine 3: STATUS 00000001 3024 cycles after the last beat, expected drained
+   ERROR 9079.430 ns cycle 12269: workload stream rate 8.00 bytes per cycle, below 63.7
+   ERROR 16696.990 ns cycle 22563: 32 KiB transfers stream rate 8.00 bytes per cycle, below 63.7
+   ERROR 7078.300 ns cycle 9565: entries 3 cycles into a fatal PDU 24 cycles after the
+   context, engine 3: STATUS 00000001 3024 cycles after the last beat, expected drained
 
-On the ninth change the three runs pass, and ``workload`` reads 63.85 bytes a cycle with
-every write response 256 cycles after its last W beat (bench builds of the simulator at -O0,
-seed 1).
+The failures on the old RTL are described in tb/README.rst. On the ninth change the three
+runs pass (``workload``, ``pdo32`` and ``ring_bist``, seed 1, bench built at -O0), and
+``workload`` reads 63.85 bytes a cycle with every write response 256 cycles after its last W
+beat.
 
 Flow-23 takes commit c185dcd from synthesis through the layout stages to GDS with eight
 threads (``make gds THREADS=8``), in 35 minutes. The outline follows the larger netlist, so
