@@ -353,6 +353,9 @@ module buckram_dix_tb;
   int transfer_written[int];
   int transfer_acked[int];
   bit [6:0] bench_error_bits[ENGINES] = '{default: 0};
+  bit meta_stall = 0;                   // metadata AW and W closed for 100 to 300 cycles at a time
+  int meta_closed_left = 0;
+  int meta_open_left = 0;
 
   function automatic int bursts_in_flight();
     int count = bursts[0].size() + bursts[1].size();
@@ -393,6 +396,17 @@ module buckram_dix_tb;
           end
         end
       end
+    end
+    if (meta_stall) begin
+      if (meta_closed_left == 0 && meta_open_left == 0) meta_closed_left = random.range(100, 300);
+      if (meta_closed_left > 0) begin
+        meta_closed_left--;
+        if (meta_closed_left == 0) meta_open_left = random.range(1, 6);
+      end else begin
+        meta_open_left--;
+      end
+      aw_ready[1] = meta_closed_left == 0;
+      w_ready[1] = meta_closed_left == 0;
     end
     desc_credit_ready = credit_ready_percent >= 100 || random.chance(credit_ready_percent);
   endfunction
@@ -2621,6 +2635,48 @@ module buckram_dix_tb;
     aw_ready_percent = 100;
     w_ready_percent = 100;
     credit_ready_percent = 100;
+    check_counters('1, 1);
+    metadata_stall_case();
+  endtask
+
+  // Four connections an engine in 512-byte blocks while the metadata master stays closed
+  // for 100 to 300 cycles at a time with windows of 1 to 6 cycles, the data master open.
+  // Metadata entries start at random 8-byte offsets, so lines are shared by two tuples or
+  // left half used.
+  task automatic metadata_stall_case();
+    connection_plan plans[$];
+    int cuts[$];
+    longint start = cycle;
+    max_cycles = cycle + 30000;
+    b_delay_max = 8;
+    desc_gap_percent = 0;
+    stream_gap_percent = 0;
+    for (int i = 0; i < 4 * ENGINES; i++) begin
+      connection_plan plan = new(400 + i);
+      repeat (2) begin
+        transfer_spec spec = new();
+        spec.block_size = 512;
+        spec.blocks = 4;
+        spec.pdu_bytes = split(2048, random.range(1, 2), 1);
+        spec.entry_bytes = split(2048, random.range(1, 2), 16);
+        spec.meta_tuples = split(4, random.range(1, 3), 1);
+        spec.entry_offset = random.range(0, 4095);
+        spec.meta_offset = 8 * random.range(0, 511);
+        spec.header_digest = random.chance(50);
+        spec.data_digest = random.chance(50);
+        spec.pdo = spec.header_digest ? 28 : 24;
+        plan.add_transfer(spec, hosts, random);
+      end
+      plans.push_back(plan);
+    end
+    repeat (50) cuts.push_back(random.range(64, 2000));
+    meta_stall = 1;
+    send_plans(plans, cuts);
+    wait_idle(25000, "traffic with the metadata master stalled");
+    info($sformatf("traffic with the metadata master stalled: %0d cycles", cycle - start));
+    meta_stall = 0;
+    meta_closed_left = 0;
+    meta_open_left = 0;
     check_counters('1, 1);
   endtask
 
