@@ -1069,6 +1069,16 @@ module buckram_dix_tb;
       $display("  engine %0d: byte %0d of a %0d-byte segment, segments of connections%s", e, engine_position[e],
                engine_queue[e][0].bytes.size(), text);
     end
+    for (int m = 0; m < 2; m++) begin
+      foreach (bursts[m][i])
+        $display("  %s burst at %h, ID %0d: address %s, %0d of %0d beats", m ? "metadata" : "data",
+                 bursts[m][i].address, bursts[m][i].id, bursts[m][i].address_done ? "taken" : "waiting",
+                 bursts[m][i].beats_done, bursts[m][i].length + 1);
+      for (int id = 0; id < ENGINES; id++)
+        foreach (responses[m][id][i])
+          $display("  %s burst at %h, ID %0d: response %0d due in cycle %0d", m ? "metadata" : "data",
+                   responses[m][id][i].address, id, responses[m][id][i].response, responses[m][id][i].due);
+    end
     foreach (model.memory[address]) begin
       if (!written.exists(address) && shown < 5) begin
         $display("  byte %h of connection %0d transfer %0d not written", address, model.memory[address].conn,
