@@ -353,6 +353,7 @@ module buckram_dix_tb;
   int transfer_written[int];
   int transfer_acked[int];
   bit [6:0] bench_error_bits[ENGINES] = '{default: 0};
+  int bursts_started[2][ENGINES] = '{default: '{default: 0}};
   bit meta_stall = 0;                   // metadata AW and W closed for 100 to 300 cycles at a time
   int meta_closed_left = 0;
   int meta_open_left = 0;
@@ -472,6 +473,7 @@ module buckram_dix_tb;
       burst.length = awlen;
       burst.id = awid;
       burst.presented = cycle;
+      if (awid < ENGINES) bursts_started[m][awid]++;
       if (awlen > 3) fail($sformatf("%s burst of %0d beats", name, awlen + 1));
       if (awaddr % width != 0) fail($sformatf("%s AWADDR %h not %0d-byte aligned", name, awaddr, width));
       if ((awaddr & 64'hFFF) + width * (awlen + 1) > 4096)
@@ -2763,6 +2765,8 @@ module buckram_dix_tb;
     expect_response_error(2);
 
     write_error_cases();
+    tag_position_cases(127, 0);
+    tag_position_cases(0, 1);
   endtask
 
   // WRITE ERROR RESPONSES
@@ -2869,6 +2873,62 @@ module buckram_dix_tb;
     wait_idle(3000, "transfer behind a cleared one with an error response");
     check_counters(4'b0001, 1);
     expect_response_error(0);
+  endtask
+
+  // ERROR RESPONSE ON EVERY TAG POSITION
+
+  function automatic int error_transfers(int conn);
+    int count = 0;
+    foreach (transfer_response_error[t])
+      if (model.transfers.exists(t) && model.transfers[t].conn == conn) count++;
+    return count;
+  endfunction
+
+  // One connection an engine, alone on it, sends 128 transfers of one 512-byte block in
+  // eight one-beat data bursts. Transfer i gets SLVERR or DECERR on burst (i / 16 + shift)
+  // mod 8, so its error bursts take tag positions base + 8 * (i mod 16) + (i / 16 + shift)
+  // mod 8 and cover all 128 of the data tag queue. Every transfer must end with kind 3.
+  task automatic tag_position_cases(int local_index, int shift);
+    connection_plan plans[$];
+    int errors_before[ENGINES];
+    int bursts_before[ENGINES];
+    longint start = cycle;
+    max_cycles = cycle + 20000;
+    for (int e = 0; e < ENGINES; e++) begin
+      connection_plan plan = new(local_index * ENGINES + e);
+      for (int i = 0; i < 128; i++) begin
+        int burst = (i / 16 + shift) % 8;
+        plan.add_simple_transfer(1, 512, 512, hosts, random, 64 * random.range(0, 56));
+        planned_response[plan.data_items[2 * i + 1][63:0] + 64 * burst] = random.chance(50) ? 2'b10 : 2'b11;
+      end
+      errors_before[e] = error_transfers(plan.conn);
+      bursts_before[e] = bursts_started[0][e];
+      plans.push_back(plan);
+    end
+    // Items posted transfer by transfer across the engines, so that no engine waits for an
+    // item beyond the source's scan window, and segments of 16 whole PDUs. Either wait
+    // would leave a line partial and write it in two bursts.
+    for (int i = 0; i < 128; i++)
+      foreach (plans[e]) begin
+        post_item(plans[e].data_items[2 * i]);
+        post_item(plans[e].data_items[2 * i + 1]);
+        post_item(plans[e].meta_items[i]);
+      end
+    send_plans(plans, '{16 * plans[0].payload.size() / 128}, 0);
+    wait_idle(15000, $sformatf("error responses on every tag position, local index %0d", local_index));
+    info($sformatf("error responses on every tag position, local index %0d: %0d cycles", local_index, cycle - start));
+
+    for (int e = 0; e < ENGINES; e++) begin
+      int conn = local_index * ENGINES + e;
+      if (bursts_started[0][e] - bursts_before[e] != 8 * 128)
+        fail($sformatf("engine %0d wrote %0d data bursts for 128 blocks of 512 bytes, the case needs 1024", e,
+                       bursts_started[0][e] - bursts_before[e]));
+      if (error_transfers(conn) - errors_before[e] != 128)
+        fail($sformatf("connection %0d: %0d of 128 transfers got an error response", conn,
+                       error_transfers(conn) - errors_before[e]));
+    end
+    check_counters('1, 1);
+    for (int e = 0; e < ENGINES; e++) expect_response_error(e);
   endtask
 
   // POOL STARVATION
