@@ -1293,7 +1293,53 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0 routing violations, 0 unrouted nets
      - 219,730 cells and 50,977 registers after synthesis; 30,500 hold buffers; 73.3% of the
        core; the layout of the README (runs/flow-23.rst)
+   * - whole-9
+     - d71797e (the routed layout of flow-23)
+     - ``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``: the whole sign-off command,
+       four checks at a time
+     - +1.6 (sign-off, func SS)
+     - 
+     - +7.8 (FF, both modes)
+     - 
+     - 
+     - stopped unfinished when the session ended; 19 checks passed and mutants ended open
+       (main draw 23 of 30); lvs, ir, routing and the constraint audits had not ended
+       (runs/whole-9.rst)
+   * - scripts-23
+     - d71797e (flow-23, and the netlist that whole-9 exported)
+     - the project's scripts that ``make signoff`` runs after the command, run by hand
+       beside whole-9: slvt-share, utilization, check-floorplan, check-scan, reset-x and
+       power-ratios
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all pass: SLVT 9.76% after synthesis and 22.90% routed, reset from X on the RTL and
+       the netlist, idle 6.9% and one engine 31.5% of 149.94 mW of cells at TT
+   * - bench-21
+     - 1475bab with the cases of 5043fe4 and d54ea3f
+     - ``transfers`` and ``backpressure`` at -O0 and -O1, seed 1, on the RTL as committed and
+       on local copies with the tag queue's position 54 bit 3 held at 0, or the metadata
+       stage's output valid kept one cycle, in every engine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass on the RTL (4.1 s and 2.6 s at -O1, twelve runs 31.2 s); each copy ends with
+       BENCH FAIL in its run (tb/README.rst)
+   * - ir-23
+     - d71797e (flow-23)
+     - the sign-off command's IR check alone (``--only ir -j 2``), beside whole-9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass in 43 minutes: static drop 1.52% on VDD and 1.90% on VSS at full load (at most
+       2.4%), on the bump array of df0306f
 
-Records: flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: whole-9.rst, flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
