@@ -1339,6 +1339,18 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 
      - pass in 43 minutes: static drop 1.52% on VDD and 1.90% on VSS at full load (at most
        2.4%), on the bump array of df0306f
+   * - mutants-9
+     - 497a885 (the tag position and metadata stall cases)
+     - the sign-off command's mutants check alone (``--only mutants -j 6``), after whole-9
+       was stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - open on the tool item in 21 minutes: main draw 25 of 30 (4 caught by ``transfers``,
+       12 by ``backpressure``; the proofs of 7 and 26 did not end), control 16 of 20;
+       scripts/mutant_survivors.py passes on its table
 
 Records: whole-9.rst, flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's

@@ -100,4 +100,12 @@ metadata burst whose position last held another transfer's tag.
 The tag position cases of ``transfers`` and the metadata stall case of ``backpressure``
 (commits d54ea3f and 5043fe4) were written for survivors 4 and 12 and fail on local copies
 of the RTL with those changes in every engine (tb/README.rst). The command's mutants check
-on the bench with them is run mutants-9.
+run alone on the bench with them (mutants-9, 21 minutes, six jobs) caught 4 in
+``transfers`` and 12 in ``backpressure``: 25 of 30 in the main draw and 16 of 20 control
+mutants, still open, since the proofs of 7 and 26 again did not end within the command's
+bounds.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1259 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
