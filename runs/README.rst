@@ -1351,6 +1351,26 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - open on the tool item in 21 minutes: main draw 25 of 30 (4 caught by ``transfers``,
        12 by ``backpressure``; the proofs of 7 and 26 did not end), control 16 of 20;
        scripts/mutant_survivors.py passes on its table
+   * - lvs-23
+     - 0c89ced (flow-23)
+     - the sign-off command's lvs check alone (``--only lvs -j 4``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass, 7 of 7 items in 6 minutes: 0 shorts, 0 of 284,797 nets open, every port label
+       on its pin
+   * - routing-23
+     - 0c89ced (flow-23)
+     - the sign-off command's routing check alone (``--only routing -j 6``), beside lvs-23
+     - 
+     - 
+     - 
+     - 
+     - 0 violations, 0 shorts
+     - pass, 6 of 6 items in 26 minutes, with tiles 17 and 21 checked again in strips; 0 of
+       284,795 signal nets open
 
 Records: whole-9.rst, flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's

@@ -42,7 +42,8 @@ The checks that ended, from the command's log:
 Not ended: lvs, ir, routing, sdc, clocks, constrained, exceptions, goals and the checks
 that judge nothing here (levels, faults, record). The constraint audits of both modes at SS
 had run for about 85 minutes, and lvs, ir and routing waited for memory behind them. The
-IR check ran on its own instead (run ir-23).
+IR, lvs and routing checks ran on their own instead (runs ir-23, lvs-23 and routing-23,
+all pass).
 
 The figures below are read from the checks' own reports, since the run wrote none of its
 own. The worst setup path runs from s_axis_tvalid, whose budget starts at the clock pin
