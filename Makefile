@@ -119,7 +119,7 @@ scripts-selftest:
 	  --out $(SELFTEST)/reset_x_crash --simulator 'exit 3; {top} {files}',reset_x_crash,"FAIL reset-x: simulator ended with status 3")
 	$(call expect_failure,python3 scripts/vt_share.py tests/cases/vt_share_bad.def,vt_share,"FAIL slvt-share: SLVT is 33.33")
 	$(call expect_failure,python3 scripts/mutant_survivors.py tests/cases/mutants_bad.csv,mutants_bad,\
-	  "FAIL survivor 40" "PASS survivor 6" "FAIL caught")
+	  "FAIL survivor 40" "PASS survivor 7" "FAIL caught")
 	$(call expect_failure,python3 scripts/mutant_survivors.py tests/cases/mutants_unparsed.csv,mutants_unparsed,\
 	  "FAIL mutant-survivors: .* not understood")
 	$(call expect_failure,python3 scripts/mutant_survivors.py tests/cases/missing.csv,mutants_missing,\
