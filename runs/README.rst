@@ -1371,6 +1371,27 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - 0 violations, 0 shorts
      - pass, 6 of 6 items in 26 minutes, with tiles 17 and 21 checked again in strips; 0 of
        284,795 signal nets open
+   * - ci-15
+     - e8f92f8 (the landed head)
+     - the project's CI (``bash .ci/run``), run at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 2,998 s (50 minutes)
+   * - ci-16
+     - 6fc42b3 (the landed head)
+     - the project's CI (``bash .ci/run``), run at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - failed after 2,166 s on one step, the scripts' self-test: its bad mutants table still
+       named the argued survivor by its number before the ninth change's draw (6, now 7), so
+       the script found no argued survivor there; the table and its expected line name 7
+       since 6f38d4b. The function checks and the mutant survivors step passed
 
 Records: whole-9.rst, flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
