@@ -1392,7 +1392,19 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        named the argued survivor by its number before the ninth change's draw (6, now 7), so
        the script found no argued survivor there; the table and its expected line name 7
        since 6f38d4b. The function checks and the mutant survivors step passed
+   * - whole-10
+     - 6f38d4b (the routed layout of flow-23)
+     - ``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record``: the whole sign-off command, four
+       checks at a time, alone on the machine, and the project's scripts
+     - +1.6 (sign-off, func SS)
+     - 
+     - +7.8 (FF, both modes)
+     - 
+     - 0 violations, 0 shorts
+     - SIGNOFF OPEN after 4 hours 59 minutes: 27 checks pass, mutants open on the tool item
+       (25 of 30, control 16 of 20); the project's scripts pass; record writes
+       runs/signoff.csv (runs/whole-10.rst)
 
-Records: whole-9.rst, flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: whole-10.rst, whole-9.rst, flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
