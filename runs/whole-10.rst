@@ -1,8 +1,9 @@
 whole-10: whole sign-off run on flow-23, SIGNOFF OPEN on the mutants check
 =========================================================================
 
-The sign-off command ran whole on the routed layout of flow-23 (commit 6f38d4b, whose
-design and bench inputs equal those of d71797e), four checks at a time, with ``--record``
+The sign-off command ran whole on the routed layout of flow-23 (commit 6f38d4b, whose RTL,
+constraints and flow equal those of c185dcd, with the bench of d54ea3f: the tag position
+and metadata stall cases that whole-9's bench lacked), four checks at a time, with ``--record``
 (``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record SIGNOFF_OUT=build/signoff-whole-10``).
 It started at 18:09 UTC in the 42 GB memory group, alone on the machine, and the command
 ended after 4 hours 59 minutes (17,911 s). The project's scripts ran after it in the same
@@ -91,6 +92,7 @@ tables (the worst row of every mode and corner).
      - 25 of 30 and 16 of 20
      - 25 of 30 and 16 of 20
 
-The bench took 39.3 s in this run against 34.1 s in whole-9, on the same bench and RTL,
-with the check sharing the machine with the command's other steps; the command bounds the
+The bench took 39.3 s in this run against 34.1 s in whole-9, whose bench lacked the tag
+position and metadata stall cases, with the check sharing the machine with the command's
+other steps; the command bounds the
 twelve runs at 40 s together, so the bench has little room for more cases.
