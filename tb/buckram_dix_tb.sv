@@ -188,6 +188,7 @@ module buckram_dix_tb;
   bit desc_pending = 0;
   bit desc_enable = 1;
   int desc_gap_percent = 0;
+  int source_window = 256;              // unsent items that the source looks through
   int credit_ready_percent = 100;
   longint descriptors_accepted = 0;
   longint kind_accepted_cycle[16] = '{default: -1};  // last handshake of each descriptor kind
@@ -262,7 +263,7 @@ module buckram_dix_tb;
       return;
     end
     if (desc_gap_percent != 0 && random.chance(desc_gap_percent)) return;
-    scan = source_order.size() < 256 ? source_order.size() : 256;
+    scan = source_order.size() < source_window ? source_order.size() : source_window;
     for (int i = 0; i < scan; i++) begin
       int key = source_order[i];
       int conn = key / 2;
@@ -350,7 +351,6 @@ module buckram_dix_tb;
   longint w_beats[2] = '{0, 0};
   longint first_w_cycle = -1;
   bit written[longint unsigned];
-  int transfer_written[int];
   int transfer_acked[int];
   bit [6:0] bench_error_bits[ENGINES] = '{default: 0};
   int bursts_started[2][ENGINES] = '{default: '{default: 0}};
@@ -414,15 +414,15 @@ module buckram_dix_tb;
 
   function automatic void write_byte(int master, burst_record burst, longint unsigned address, byte unsigned value);
     expected_byte_t slot;
-    if (!model.memory.exists(address) && model.tolerated.exists(address)) begin
-      slot = model.tolerated[address];
-      if (slot.value != value)
-        fail($sformatf("byte %h (connection %0d transfer %0d, data byte %0d of a cleared lane) is %h, expected %h",
-                       address, slot.conn, slot.transfer, slot.offset, value, slot.value));
-      model.tolerated.delete(address);
-      return;
-    end
     if (!model.memory.exists(address)) begin
+      if (model.tolerated.exists(address)) begin
+        slot = model.tolerated[address];
+        if (slot.value != value)
+          fail($sformatf("byte %h (connection %0d transfer %0d, data byte %0d of a cleared lane) is %h, expected %h",
+                         address, slot.conn, slot.transfer, slot.offset, value, slot.value));
+        model.tolerated.delete(address);
+        return;
+      end
       fail($sformatf("%s write of byte %h outside every posted entry", master ? "metadata" : "data", address));
       return;
     end
@@ -436,9 +436,8 @@ module buckram_dix_tb;
       fail($sformatf("byte %h (connection %0d transfer %0d, %s byte %0d) is %h, expected %h", address, slot.conn,
                      slot.transfer, slot.meta ? "tuple" : "data", slot.offset, value, slot.value));
     written[address] = 1;
-    if (planned_response.exists(address)) burst.response = planned_response[address];
-    if (planned_delay.exists(address)) burst.extra_delay = planned_delay[address];
-    transfer_written[slot.transfer] = (transfer_written.exists(slot.transfer) ? transfer_written[slot.transfer] : 0) + 1;
+    if (planned_response.size() != 0 && planned_response.exists(address)) burst.response = planned_response[address];
+    if (planned_delay.size() != 0 && planned_delay.exists(address)) burst.extra_delay = planned_delay[address];
     burst.bytes_of_transfer[slot.transfer] =
         (burst.bytes_of_transfer.exists(slot.transfer) ? burst.bytes_of_transfer[slot.transfer] : 0) + 1;
     if (burst.entry < 0) burst.entry = slot.entry;
@@ -1011,10 +1010,7 @@ module buckram_dix_tb;
 
   function automatic int events_outstanding();
     int count = 0;
-    foreach (model.events[conn]) begin
-      expected_event_t pending[$] = model.events[conn];
-      foreach (pending[i]) if (!pending[i].optional) count++;
-    end
+    foreach (model.events[conn]) foreach (model.events[conn][i]) if (!model.events[conn][i].optional) count++;
     return count;
   endfunction
 
@@ -1028,9 +1024,13 @@ module buckram_dix_tb;
     return count;
   endfunction
 
-  function automatic int work_outstanding();
-    return stream_segments_left() + bursts_in_flight() + events_outstanding() + bytes_outstanding() +
-           stalled_connections() + (beat_pending ? 1 : 0);
+  // Whether any segment, burst, expected byte or event, or waiting connection is left.
+  // The waits call it every cycle, and it stops at the first thing found.
+  function automatic bit work_left();
+    if (beat_pending || stream_segments_left() != 0 || bursts_in_flight() != 0 || bytes_outstanding() != 0 ||
+        stalled_connections() != 0) return 1;
+    foreach (model.events[conn]) foreach (model.events[conn][i]) if (!model.events[conn][i].optional) return 1;
+    return 0;
   endfunction
 
   task automatic wait_cycles(int count);
@@ -1043,7 +1043,7 @@ module buckram_dix_tb;
     int quiet = 0;
     for (int i = 0; i < timeout; i++) begin
       @(posedge clk);
-      if (work_outstanding() == 0 && direct_items.size() == 0) quiet++;
+      if (!work_left() && direct_items.size() == 0) quiet++;
       else quiet = 0;
       if (quiet == 20) return;
     end
@@ -1437,6 +1437,76 @@ module buckram_dix_tb;
     wait_idle(3000, "metadata pairs");
     b_delay_fixed = -1;
     check_counters('1, 0);
+  endtask
+
+  // Adds a transfer of spec to every plan in turn, count times over, and posts each
+  // transfer's items as it is added, so that the source sends them in the order of need
+  function automatic void add_in_order_of_need(connection_plan plans[$], transfer_spec spec, int count);
+    for (int t = 0; t < count; t++) begin
+      foreach (plans[p]) begin
+        int data_before = plans[p].data_items.size();
+        int meta_before = plans[p].meta_items.size();
+        plans[p].add_transfer(spec, hosts, random);
+        for (int i = data_before; i < plans[p].data_items.size(); i++)
+          post_item(plans[p].data_items[i], plans[p].data_release[i]);
+        for (int i = meta_before; i < plans[p].meta_items.size(); i++)
+          post_item(plans[p].meta_items[i], plans[p].meta_release[i]);
+      end
+    end
+  endfunction
+
+  // The workload's traffic (8,960-byte segments of back-to-back PDUs of 4 KiB data, PDO 28,
+  // both digests, four connections an engine, write responses 256 cycles after the last W
+  // beat) with every PDU a transfer of spec, four a connection. The rate figure leaves
+  // transfer size and entry counts free, so it must reach 63.7 bytes a cycle.
+  task automatic rate_case(string name, transfer_spec spec);
+    connection_plan plans[$];
+    longint start;
+    longint stop;
+    real rate;
+    max_cycles = cycle + 20000;
+    b_delay_fixed = 256;
+    source_window = 1024;
+    for (int conn = 0; conn < 4 * ENGINES; conn++) begin
+      connection_plan plan = new(conn);
+      plans.push_back(plan);
+    end
+    add_in_order_of_need(plans, spec, 4);
+    record_rate = 1;
+    send_plans(plans, '{8960}, 0);
+    wait_stream_done(12000);
+    record_rate = 0;
+    steady_window(start, stop);
+    rate = window_rate(start, stop);
+    info($sformatf("%s: %0.2f stream bytes per cycle over cycles %0d to %0d", name, rate, start, stop));
+    if (stop - start < 2000) fail($sformatf("%s window only %0d cycles", name, stop - start));
+    if (rate < 63.7) fail($sformatf("%s stream rate %0.2f bytes per cycle, below 63.7", name, rate));
+    wait_idle(3000, name);
+    b_delay_fixed = -1;
+    source_window = 256;
+    check_counters('1, 0);
+  endtask
+
+  // Eight 512-byte blocks a transfer, each tuple in a metadata entry of its own
+  task automatic run_metadata_singles();
+    transfer_spec spec = new();
+    spec.block_size = 512;
+    spec.blocks = 8;
+    spec.meta_tuples = '{1, 1, 1, 1, 1, 1, 1, 1};
+    rate_case("metadata singles", spec);
+  endtask
+
+  // A transfer's 4 KiB of data in 2, 4, 8 and 16 page-aligned data entries of equal length
+  task automatic run_data_entry_rates();
+    for (int entries = 2; entries <= 16; entries *= 2) begin
+      transfer_spec spec = new();
+      for (int i = 0; i < entries; i++) begin
+        spec.entry_bytes.push_back(4096 / entries);
+        spec.entry_offsets.push_back(0);
+      end
+      rate_case($sformatf("%0d data entries", entries), spec);
+      if (entries != 16) restart_run($sformatf("%0d data entries", 2 * entries));
+    end
   endtask
 
   // Transfers of 32 KiB, eight 4 KiB PDUs into eight page-aligned 4 KiB entries, one a
@@ -3131,7 +3201,7 @@ module buckram_dix_tb;
   task automatic end_pool_case(int engine, int timeout, string what);
     wait_idle(timeout, what);
     check_counters(1 << engine, 1);
-    if (work_outstanding() == 0 && source_items_left() == 0) return;
+    if (!work_left() && source_items_left() == 0) return;
     info($sformatf("%s: rst_n after the failure", what));
     core_reset(4 * ring_period_ns);
     reset_and_reopen(0);
@@ -4287,7 +4357,7 @@ module buckram_dix_tb;
     queue_segments(merged);
     what = {what, ", nine PDUs after the clear"};
     wait_idle(3000, what);
-    if (work_outstanding() == 0 && source_items_left() == 0) return;
+    if (!work_left() && source_items_left() == 0) return;
     if (source_items_left() != 0) fail($sformatf("%s: %0d items unsent", what, source_items_left()));
     reset_after_failure(engine, what);
   endtask
@@ -4566,6 +4636,12 @@ module buckram_dix_tb;
       run_metadata_pairs();
       restart_run("32 KiB transfer");
       run_long_transfers();
+      restart_run("metadata singles");
+      run_metadata_singles();
+      if ($test$plusargs("data_entry_rate_cases")) begin
+        restart_run("2 data entries");
+        run_data_entry_rates();
+      end
       run_finished = 1;
     end
   end
