@@ -269,7 +269,10 @@ after the line's last byte, so a line's strobes are always one contiguous range;
 the open line is pushed first. The open line can hold one complete line while the output
 register is busy, so at most two complete lines wait, and every burst is one beat. A
 complete line goes straight to an empty output register. A partial line is pushed when the
-connection changes, at an entry end, on a flush, or after 8 idle cycles.
+connection changes, at an entry end, on a flush, or after 8 idle cycles. A lane whose data
+entry changes takes two steps, except where the first entry ends at a line end and the
+next starts a line. That lane is taken in one step, as a lane that straddles two lines is,
+so that entries on 64-byte boundaries cost no cycle.
 
 ``metadata_stage`` builds 16-byte lines of two tuples and passes every line through the
 staging RAM (64 lines), whose output register drives the metadata merge; the engine stalls
@@ -426,7 +429,7 @@ The RTL is frozen as of commit c88fa32. Synthesis of it gives the netlist of run
 unchanged. A later RTL change needs a reason from a report, a review case or a failing
 test, and the commit that makes it names that reason.
 
-Since the freeze, nine changes have been made. The first, in commit dc35eec, is for three
+Since the freeze, ten changes have been made. The first, in commit dc35eec, is for three
 failing cases of the testbench: the pool gives back an idle list's unused reservation at the prefetch limit
 (``errors +crowded_splits`` and a header sweep of 64 or 96 connections stalled the
 descriptor port for every engine), and the engine counts a skipped PDU and a data digest by
@@ -472,4 +475,8 @@ an engine, because the 8 and 2 of the eighth held the stream to 8 bytes a cycle 
 responses 256 cycles after the last W beat (``workload`` and ``pdo32``), and lets the pool's
 fill and drop see a fatal write-back in the cycle before the connection's fatal bit is set,
 because an entry filled in that cycle held STATUS.drained at 0 until a clear
-(``ring_bist``).
+(``ring_bist``). The tenth lets the packer take a lane whose data entry changes at a line
+end in one step, as it takes a lane that straddles two lines, because the second step
+that it took for every such lane cost the engine a cycle at each further data entry of a
+PDU, and the stream fell to 62.15 bytes a cycle with eight page-aligned entries a 4 KiB
+transfer (the data entry rate cases of ``pdo32``).

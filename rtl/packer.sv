@@ -71,6 +71,7 @@ module packer (
   logic [1:0]      lane_needs_end;
   logic [1:0]      lane_needs_tail;
   logic [1:0]      lane_leaves_open;
+  logic            lane_joined;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -81,15 +82,23 @@ module packer (
       lane_needs_tail[r] = lane_straddle[r] && run_close[r];
       lane_leaves_open[r] = !run_close[r] && (lane_end[r] != 7'd64);
     end
+    // A second run whose bytes take the first run's shift, after a first run that ends
+    // exactly at its line's end, is handled as a straddle whose next line is the second
+    // run's: one step pushes the first line and opens the second. Page-aligned entries
+    // give exactly this at every entry change.
+    lane_joined = run_valid[1] && (lane_end[0] == 7'd64) && (lane_shift[0] == lane_shift[1])
+                && !lane_needs_end[1];
   end
 
   // STAGE REGISTER
   // Both runs of a lane load together. The first run's fields are the current run,
-  // and the second run's fields move there once the first is done.
+  // and the second run's fields move there once the first is done, unless the second run
+  // is joined to the first and goes in the first run's step.
   logic                 stage_valid;
   logic                 stage_covered;
   logic [1:0]           stage_step;
   logic                 stage_second;
+  logic                 stage_joined;   // the lane's second run is joined to its first
   logic                 stage_merge;
   logic [6:0]           stage_connection;
   logic                 stage_parity;
@@ -107,7 +116,6 @@ module packer (
   logic [5:0]      current_start;
   logic [6:0]      current_end;
   logic [57:0]     current_line;
-  logic [57:0]     current_carry;
   logic            current_straddle;
   logic            current_needs_end;
   logic            current_needs_tail;
@@ -125,7 +133,6 @@ module packer (
   assign current_needs_end = run_needs_end[0];
   assign current_needs_tail = run_needs_tail[0];
   assign current_limit = current_end[6] ? 7'd64 : current_end;
-  assign current_carry = increment_carry_of(current_line);
   assign second_straddle = run_straddle[1];
   assign second_needs_end = run_needs_end[1];
   assign second_needs_tail = run_needs_tail[1];
@@ -350,12 +357,12 @@ module packer (
   // The open line keeps the run's line and a flag for the line after it, so that the
   // increment is on the way to the beat and not behind the step decode.
   always_ff @(posedge open_clk) begin
-    open_base <= current_line;
+    open_base <= (step_take_next && stage_joined) ? run_line[1] : current_line;
     open_tag <= {stage_parity, stage_connection};
-    open_after_base <= step_take_next;
+    open_after_base <= step_take_next && !stage_joined;
     if (step_take_next) begin
-      open_high <= {1'b0, current_end[5:0]};
-      open_low <= 6'd0;
+      open_high <= stage_joined ? run_end[1] : {1'b0, current_end[5:0]};
+      open_low <= stage_joined ? run_start[1] : 6'd0;
     end else begin
       open_high <= current_limit;
       if (!step_keep) begin
@@ -428,10 +435,21 @@ module packer (
   logic        lane_flush_first;
   logic        capture;
 
+  // The end of the last run taken is kept in the second run's fields (see the stage register).
+  logic [57:0] last_line;
+  logic [6:0]  last_end;
+  logic        last_straddle;
+  logic [57:0] last_carry;
+
+  assign last_line = run_line[1];
+  assign last_end = run_end[1];
+  assign last_straddle = run_straddle[1];
+  assign last_carry = increment_carry_of(last_line);
+
   assign capture = lane_valid && run_valid[0];
-  assign line_difference = run_address[0][63:6] ^ current_line;
-  assign match_end = (line_difference == (current_straddle ? current_carry : 58'd0))
-                     && (run_address[0][5:0] == current_end[5:0]);
+  assign line_difference = run_address[0][63:6] ^ last_line;
+  assign match_end = (line_difference == (last_straddle ? last_carry : 58'd0))
+                     && (run_address[0][5:0] == last_end[5:0]);
   assign lane_merge = match_end && predict_open && !predict_covered
                     && (lane_connection == stage_connection);
 
@@ -482,14 +500,14 @@ module packer (
   always_ff @(posedge clk) begin
     if (packer_ready) begin
       stage_merge <= lane_merge;
-      stage_second <= run_valid[1];
+      stage_second <= run_valid[1] && !lane_joined;
     end else if (stage_advance && stage_to_second) begin
       stage_merge <= 1'b0;
       stage_second <= 1'b0;
     end
   end
 
-  // The lane fields load only with a lane, so that after the lane is done the current
+  // The lane fields load only with a lane, so that after the lane is done the second
   // run's fields still give the end of its last run to the prediction.
   logic stage_clk;
   logic current_clk;
@@ -501,17 +519,20 @@ module packer (
     .gated_clk   (stage_clk)
   );
 
+  // The second run's line, end and straddle are the first run's in a lane of one run, so
+  // that they always hold the end of the lane's last run.
   always_ff @(posedge stage_clk) begin
     stage_connection <= lane_connection;
     stage_parity <= lane_parity;
     stage_data <= lane_data;
+    stage_joined <= lane_joined;
     second_shift <= lane_shift[1];
     run_start[1] <= run_address[1][5:0];
-    run_end[1] <= lane_end[1];
-    run_straddle[1] <= lane_straddle[1];
+    run_end[1] <= run_valid[1] ? lane_end[1] : lane_end[0];
+    run_straddle[1] <= run_valid[1] ? lane_straddle[1] : lane_straddle[0];
     run_needs_end[1] <= lane_needs_end[1];
     run_needs_tail[1] <= lane_needs_tail[1];
-    run_line[1] <= run_address[1][63:6];
+    run_line[1] <= run_valid[1] ? run_address[1][63:6] : run_address[0][63:6];
   end
 
   clock_gate u_current_gate (
@@ -528,7 +549,7 @@ module packer (
       current_shift <= {4{lane_shift[0]}};
       run_start[0] <= run_address[0][5:0];
       run_end[0] <= lane_end[0];
-      run_straddle[0] <= lane_straddle[0];
+      run_straddle[0] <= lane_straddle[0] || lane_joined;
       run_needs_end[0] <= lane_needs_end[0];
       run_needs_tail[0] <= lane_needs_tail[0];
       run_line[0] <= run_address[0][63:6];
@@ -617,8 +638,8 @@ module packer (
                       && !(next_push && next_open_after && (next_beat_valid || next_complete)));
 
     // a lane taken now, at its first step
-    ready_joining = !run_valid[1] && !lane_needs_tail[0] && !(next_complete && next_beat_valid)
-                  && !(lane_needs_end[0] && lane_straddle[0] && (next_beat_valid || next_complete));
+    ready_joining = !(run_valid[1] && !lane_joined) && !lane_needs_tail[0] && !(next_complete && next_beat_valid)
+                  && !(lane_needs_end[0] && (lane_straddle[0] || lane_joined) && (next_beat_valid || next_complete));
     ready_flushing = !run_valid[1] && !lane_needs_end[0] && !next_complete && !next_beat_valid;
   end
 

@@ -10,6 +10,8 @@ module packer_tb;
   localparam int PHASE_RANDOM = 2;
   localparam int PHASE_DRAIN = 3;
   localparam int PHASE_SHIFTED = 4;
+  localparam int PHASE_JOINED = 5;
+  localparam int JOINED_LANES = 4000;
 
   logic             clk = 1'b0;
   logic             reset = 1'b1;
@@ -77,10 +79,20 @@ module packer_tb;
   longint unsigned entry_address [CONNECTIONS];
   int              entry_left [CONNECTIONS];
   logic            aligned_entries = 1'b0;
+  int              page_entry_chance = 0;   // percent of entries that start a page at a lane-sized offset
+  int              page_entry_lines = 8;    // and end at a line end within this many lines
+  int              page_entry_offsets = 4;  // lane-sized offsets to choose from
 
   function automatic void new_entry(input int c);
     longint unsigned gap;
-    if (aligned_entries) begin
+    int offset;
+    if (int'($urandom_range(1, 100)) <= page_entry_chance) begin
+      // The next page, 0 to 48 bytes in, up to a line end: an entry change inside a lane
+      // then gives a second run with the first run's shift.
+      offset = 16 * $urandom_range(0, page_entry_offsets - 1);
+      entry_address[c] = ((entry_address[c] + 64'd4095) & ~64'd4095) + 64'(offset);
+      entry_left[c] = 64 * $urandom_range(1, page_entry_lines) - offset;
+    end else if (aligned_entries) begin
       entry_address[c] = (entry_address[c] + 64'd4095) & ~64'd4095;
       entry_left[c] = 4096;
     end else begin
@@ -378,6 +390,67 @@ module packer_tb;
         end
       end
     end
+
+    // JOINED ENTRIES
+    // Full lanes of one connection from a lane byte that is not zero, into entries of one
+    // to four lines at page starts, with a merge that always pops: each entry change puts a second
+    // run into a lane, and the packer must still take a lane in every cycle. (An entry that
+    // starts inside a line can put a straddle right after the joined lane's push, which
+    // waits for the beat as any straddle does.)
+    phase = PHASE_JOINED;
+    pop_chance = 100;
+    start_chance = 100;
+    repeat (20) idle_cycle();
+    page_entry_chance = 100;
+    page_entry_lines = 4;
+    page_entry_offsets = 1;
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      entry_left[c] = 0;
+    end
+    ready_low_cycles = 0;
+    send_lane(0, 4, 12);
+    for (int i = 0; i < 400; i++) begin
+      if (!packer_ready) begin
+        ready_low_cycles++;
+      end
+      send_lane(0, 0, 16);
+    end
+    check(ready_low_cycles == 0, $sformatf("ready low in %0d cycles of a stream over page-aligned entries",
+                                           ready_low_cycles));
+    repeat (20) idle_cycle();
+    // Then random connections, lane windows, entries, flushes and merge pauses, with most
+    // entries page-aligned.
+    page_entry_chance = 75;
+    page_entry_lines = 8;
+    page_entry_offsets = 4;
+    for (int i = 0; i < JOINED_LANES; i++) begin
+      int first;
+      int bytes_wanted;
+      if ($urandom_range(0, 29) == 0) begin
+        current_connection = $urandom_range(0, CONNECTIONS - 1);
+      end
+      if (i % 1000 == 0) begin
+        pop_chance = (i % 2000 == 0) ? 100 : 40;
+        start_chance = (i % 3000 == 0) ? 100 : 30;
+      end
+      if ($urandom_range(0, 3) == 0) begin
+        first = $urandom_range(0, 15);
+      end else begin
+        first = 0;
+      end
+      bytes_wanted = (first == 0 && $urandom_range(0, 1) == 0) ? 16 : $urandom_range(1, 16 - first);
+      flush_request = $urandom_range(0, 60) == 0;
+      send_lane(current_connection, first, bytes_wanted);
+      flush_request = 1'b0;
+      if ($urandom_range(0, 20) == 0) begin
+        repeat ($urandom_range(1, 12)) begin
+          flush_request = $urandom_range(0, 8) == 0;
+          idle_cycle();
+          flush_request = 1'b0;
+        end
+      end
+    end
+    page_entry_chance = 0;
 
     // DRAIN
     phase = PHASE_DRAIN;
