@@ -1496,17 +1496,14 @@ module buckram_dix_tb;
     rate_case("metadata singles", spec);
   endtask
 
-  // A transfer's 4 KiB of data in 2, 4, 8 and 16 page-aligned data entries of equal length
-  task automatic run_data_entry_rates();
-    for (int entries = 2; entries <= 16; entries *= 2) begin
-      transfer_spec spec = new();
-      for (int i = 0; i < entries; i++) begin
-        spec.entry_bytes.push_back(4096 / entries);
-        spec.entry_offsets.push_back(0);
-      end
-      rate_case($sformatf("%0d data entries", entries), spec);
-      if (entries != 16) restart_run($sformatf("%0d data entries", 2 * entries));
+  // A transfer's 4 KiB of data in page-aligned data entries of equal length
+  task automatic data_entry_rate(int entries);
+    transfer_spec spec = new();
+    for (int i = 0; i < entries; i++) begin
+      spec.entry_bytes.push_back(4096 / entries);
+      spec.entry_offsets.push_back(0);
     end
+    rate_case($sformatf("%0d data entries", entries), spec);
   endtask
 
   // Transfers of 32 KiB, eight 4 KiB PDUs into eight page-aligned 4 KiB entries, one a
@@ -4638,9 +4635,15 @@ module buckram_dix_tb;
       run_long_transfers();
       restart_run("metadata singles");
       run_metadata_singles();
+      restart_run("8 data entries");
+      data_entry_rate(8);
       if ($test$plusargs("data_entry_rate_cases")) begin
         restart_run("2 data entries");
-        run_data_entry_rates();
+        data_entry_rate(2);
+        restart_run("4 data entries");
+        data_entry_rate(4);
+        restart_run("16 data entries");
+        data_entry_rate(16);
       end
       run_finished = 1;
     end
