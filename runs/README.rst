@@ -1404,6 +1404,29 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
      - SIGNOFF OPEN after 4 hours 59 minutes: 27 checks pass, mutants open on the tool item
        (25 of 30, control 16 of 20); the project's scripts pass; record writes
        runs/signoff.csv (runs/whole-10.rst)
+   * - ci-17
+     - 61abf02 (the landed head)
+     - the project's CI (``bash .ci/run``), run at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 2,862 s (48 minutes)
+   * - function-24
+     - 8b3f09f (the ninth change's RTL, the bench with the metadata singles case and the
+       faster scoreboard)
+     - ``signoff run --only lock,design,bench,mutants,coverage -j 8``, beside local bench
+       builds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, design, bench and coverage pass, the twelve runs in 45 s by the command's count
+       under that load (30.3 s on a quiet machine, two runs at a time); mutants open on the
+       tool item as before: 25 of 30, the same five survivors, the proofs of 7 and 26 again
+       unfinished within the command's bounds
 
 Records: whole-10.rst, whole-9.rst, flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's

@@ -74,8 +74,8 @@ load_ff = 5.0
 
 # POWER FEED POINTS
 # The 50 um bump array over the M9 straps, 7 by 5 bumps, written by 'make power-sources'
-# (scripts/power_sources.py) from the placed DEF of run flow-23, whose outline follows the
-# larger netlist of the ninth RTL change.
+# (scripts/power_sources.py) from the placed DEF of run flow-23. The placed DEF of flow-24,
+# whose outline is the same, gives the same array.
 [power]
 sources.VDD = [["M9", 19.160, 6.940], ["M9", 19.160, 8.940], ["M9", 19.160, 10.940], ["M9", 19.160, 12.940], ["M9", 19.160, 14.940], ["M9", 19.160, 16.940], ["M9", 19.160, 18.940], ["M9", 19.160, 20.940], ["M9", 19.160, 106.940], ["M9", 19.160, 108.940], ["M9", 19.160, 110.940], ["M9", 19.160, 112.940], ["M9", 19.160, 114.940], ["M9", 19.160, 116.940], ["M9", 19.160, 118.940], ["M9", 19.160, 120.940], ["M9", 19.160, 206.940], ["M9", 19.160, 208.940], ["M9", 19.160, 210.940], ["M9", 19.160, 212.940], ["M9", 19.160, 214.940], ["M9", 19.160, 216.940], ["M9", 19.160, 218.940], ["M9", 19.160, 220.940], ["M9", 25.160, 6.940], ["M9", 25.160, 8.940], ["M9", 25.160, 10.940], ["M9", 25.160, 12.940], ["M9", 25.160, 14.940], ["M9", 25.160, 16.940], ["M9", 25.160, 18.940], ["M9", 25.160, 20.940], ["M9", 25.160, 106.940], ["M9", 25.160, 108.940], ["M9", 25.160, 110.940], ["M9", 25.160, 112.940], ["M9", 25.160, 114.940], ["M9", 25.160, 116.940], ["M9", 25.160, 118.940], ["M9", 25.160, 120.940], ["M9", 25.160, 206.940], ["M9", 25.160, 208.940], ["M9", 25.160, 210.940], ["M9", 25.160, 212.940], ["M9", 25.160, 214.940], ["M9", 25.160, 216.940], ["M9", 25.160, 218.940], ["M9", 25.160, 220.940], ["M9", 67.160, 56.940], ["M9", 67.160, 58.940], ["M9", 67.160, 60.940], ["M9", 67.160, 62.940], ["M9", 67.160, 64.940], ["M9", 67.160, 66.940], ["M9", 67.160, 68.940], ["M9", 67.160, 70.940], ["M9", 67.160, 156.940], ["M9", 67.160, 158.940], ["M9", 67.160, 160.940], ["M9", 67.160, 162.940], ["M9", 67.160, 164.940], ["M9", 67.160, 166.940], ["M9", 67.160, 168.940], ["M9", 67.160, 170.940], ["M9", 73.160, 56.940], ["M9", 73.160, 58.940], ["M9", 73.160, 60.940], ["M9", 73.160, 62.940], ["M9", 73.160, 64.940], ["M9", 73.160, 66.940], ["M9", 73.160, 68.940], ["M9", 73.160, 70.940], ["M9", 73.160, 156.940], ["M9", 73.160, 158.940], ["M9", 73.160, 160.940], ["M9", 73.160, 162.940], ["M9", 73.160, 164.940], ["M9", 73.160, 166.940], ["M9", 73.160, 168.940], ["M9", 73.160, 170.940], ["M9", 115.160, 6.940], ["M9", 115.160, 8.940], ["M9", 115.160, 10.940], ["M9", 115.160, 12.940], ["M9", 115.160, 14.940], ["M9", 115.160, 16.940], ["M9", 115.160, 18.940], ["M9", 115.160, 20.940], ["M9", 115.160, 106.940], ["M9", 115.160, 108.940], ["M9", 115.160, 110.940], ["M9", 115.160, 112.940], ["M9", 115.160, 114.940], ["M9", 115.160, 116.940], ["M9", 115.160, 118.940], ["M9", 115.160, 120.940], ["M9", 115.160, 206.940], ["M9", 115.160, 208.940], ["M9", 115.160, 210.940], ["M9", 115.160, 212.940], ["M9", 115.160, 214.940], ["M9", 115.160, 216.940], ["M9", 115.160, 218.940], ["M9", 115.160, 220.940], ["M9", 121.160, 6.940], ["M9", 121.160, 8.940], ["M9", 121.160, 10.940], ["M9", 121.160, 12.940], ["M9", 121.160, 14.940], ["M9", 121.160, 16.940], ["M9", 121.160, 18.940], ["M9", 121.160, 20.940], ["M9", 121.160, 106.940], ["M9", 121.160, 108.940], ["M9", 121.160, 110.940], ["M9", 121.160, 112.940], ["M9", 121.160, 114.940], ["M9", 121.160, 116.940], ["M9", 121.160, 118.940], ["M9", 121.160, 120.940], ["M9", 121.160, 206.940], ["M9", 121.160, 208.940], ["M9", 121.160, 210.940], ["M9", 121.160, 212.940], ["M9", 121.160, 214.940], ["M9", 121.160, 216.940], ["M9", 121.160, 218.940], ["M9", 121.160, 220.940], ["M9", 127.160, 6.940], ["M9", 127.160, 8.940], ["M9", 127.160, 10.940], ["M9", 127.160, 12.940], ["M9", 127.160, 14.940], ["M9", 127.160, 16.940], ["M9", 127.160, 18.940], ["M9", 127.160, 20.940], ["M9", 127.160, 106.940], ["M9", 127.160, 108.940], ["M9", 127.160, 110.940], ["M9", 127.160, 112.940], ["M9", 127.160, 114.940], ["M9", 127.160, 116.940], ["M9", 127.160, 118.940], ["M9", 127.160, 120.940], ["M9", 127.160, 206.940], ["M9", 127.160, 208.940], ["M9", 127.160, 210.940], ["M9", 127.160, 212.940], ["M9", 127.160, 214.940], ["M9", 127.160, 216.940], ["M9", 127.160, 218.940], ["M9", 127.160, 220.940], ["M9", 169.160, 56.940], ["M9", 169.160, 58.940], ["M9", 169.160, 60.940], ["M9", 169.160, 62.940], ["M9", 169.160, 64.940], ["M9", 169.160, 66.940], ["M9", 169.160, 68.940], ["M9", 169.160, 70.940], ["M9", 169.160, 156.940], ["M9", 169.160, 158.940], ["M9", 169.160, 160.940], ["M9", 169.160, 162.940], ["M9", 169.160, 164.940], ["M9", 169.160, 166.940], ["M9", 169.160, 168.940], ["M9", 169.160, 170.940], ["M9", 175.160, 56.940], ["M9", 175.160, 58.940], ["M9", 175.160, 60.940], ["M9", 175.160, 62.940], ["M9", 175.160, 64.940], ["M9", 175.160, 66.940], ["M9", 175.160, 68.940], ["M9", 175.160, 70.940], ["M9", 175.160, 156.940], ["M9", 175.160, 158.940], ["M9", 175.160, 160.940], ["M9", 175.160, 162.940], ["M9", 175.160, 164.940], ["M9", 175.160, 166.940], ["M9", 175.160, 168.940], ["M9", 175.160, 170.940], ["M9", 217.160, 6.940], ["M9", 217.160, 8.940], ["M9", 217.160, 10.940], ["M9", 217.160, 12.940], ["M9", 217.160, 14.940], ["M9", 217.160, 16.940], ["M9", 217.160, 18.940], ["M9", 217.160, 20.940], ["M9", 217.160, 106.940], ["M9", 217.160, 108.940], ["M9", 217.160, 110.940], ["M9", 217.160, 112.940], ["M9", 217.160, 114.940], ["M9", 217.160, 116.940], ["M9", 217.160, 118.940], ["M9", 217.160, 120.940], ["M9", 217.160, 206.940], ["M9", 217.160, 208.940], ["M9", 217.160, 210.940], ["M9", 217.160, 212.940], ["M9", 217.160, 214.940], ["M9", 217.160, 216.940], ["M9", 217.160, 218.940], ["M9", 217.160, 220.940], ["M9", 223.160, 6.940], ["M9", 223.160, 8.940], ["M9", 223.160, 10.940], ["M9", 223.160, 12.940], ["M9", 223.160, 14.940], ["M9", 223.160, 16.940], ["M9", 223.160, 18.940], ["M9", 223.160, 20.940], ["M9", 223.160, 106.940], ["M9", 223.160, 108.940], ["M9", 223.160, 110.940], ["M9", 223.160, 112.940], ["M9", 223.160, 114.940], ["M9", 223.160, 116.940], ["M9", 223.160, 118.940], ["M9", 223.160, 120.940], ["M9", 223.160, 206.940], ["M9", 223.160, 208.940], ["M9", 223.160, 210.940], ["M9", 223.160, 212.940], ["M9", 223.160, 214.940], ["M9", 223.160, 216.940], ["M9", 223.160, 218.940], ["M9", 223.160, 220.940], ["M9", 265.160, 56.940], ["M9", 265.160, 58.940], ["M9", 265.160, 60.940], ["M9", 265.160, 62.940], ["M9", 265.160, 64.940], ["M9", 265.160, 66.940], ["M9", 265.160, 68.940], ["M9", 265.160, 70.940], ["M9", 265.160, 156.940], ["M9", 265.160, 158.940], ["M9", 265.160, 160.940], ["M9", 265.160, 162.940], ["M9", 265.160, 164.940], ["M9", 265.160, 166.940], ["M9", 265.160, 168.940], ["M9", 265.160, 170.940], ["M9", 271.160, 56.940], ["M9", 271.160, 58.940], ["M9", 271.160, 60.940], ["M9", 271.160, 62.940], ["M9", 271.160, 64.940], ["M9", 271.160, 66.940], ["M9", 271.160, 68.940], ["M9", 271.160, 70.940], ["M9", 271.160, 156.940], ["M9", 271.160, 158.940], ["M9", 271.160, 160.940], ["M9", 271.160, 162.940], ["M9", 271.160, 164.940], ["M9", 271.160, 166.940], ["M9", 271.160, 168.940], ["M9", 271.160, 170.940], ["M9", 277.160, 56.940], ["M9", 277.160, 58.940], ["M9", 277.160, 60.940], ["M9", 277.160, 62.940], ["M9", 277.160, 64.940], ["M9", 277.160, 66.940], ["M9", 277.160, 68.940], ["M9", 277.160, 70.940], ["M9", 277.160, 156.940], ["M9", 277.160, 158.940], ["M9", 277.160, 160.940], ["M9", 277.160, 162.940], ["M9", 277.160, 164.940], ["M9", 277.160, 166.940], ["M9", 277.160, 168.940], ["M9", 277.160, 170.940], ["M9", 319.160, 6.940], ["M9", 319.160, 8.940], ["M9", 319.160, 10.940], ["M9", 319.160, 12.940], ["M9", 319.160, 14.940], ["M9", 319.160, 16.940], ["M9", 319.160, 18.940], ["M9", 319.160, 20.940], ["M9", 319.160, 106.940], ["M9", 319.160, 108.940], ["M9", 319.160, 110.940], ["M9", 319.160, 112.940], ["M9", 319.160, 114.940], ["M9", 319.160, 116.940], ["M9", 319.160, 118.940], ["M9", 319.160, 120.940], ["M9", 319.160, 206.940], ["M9", 319.160, 208.940], ["M9", 319.160, 210.940], ["M9", 319.160, 212.940], ["M9", 319.160, 214.940], ["M9", 319.160, 216.940], ["M9", 319.160, 218.940], ["M9", 319.160, 220.940], ["M9", 325.160, 6.940], ["M9", 325.160, 8.940], ["M9", 325.160, 10.940], ["M9", 325.160, 12.940], ["M9", 325.160, 14.940], ["M9", 325.160, 16.940], ["M9", 325.160, 18.940], ["M9", 325.160, 20.940], ["M9", 325.160, 106.940], ["M9", 325.160, 108.940], ["M9", 325.160, 110.940], ["M9", 325.160, 112.940], ["M9", 325.160, 114.940], ["M9", 325.160, 116.940], ["M9", 325.160, 118.940], ["M9", 325.160, 120.940], ["M9", 325.160, 206.940], ["M9", 325.160, 208.940], ["M9", 325.160, 210.940], ["M9", 325.160, 212.940], ["M9", 325.160, 214.940], ["M9", 325.160, 216.940], ["M9", 325.160, 218.940], ["M9", 325.160, 220.940]]
 sources.VSS = [["M9", 16.160, 56.940], ["M9", 16.160, 58.940], ["M9", 16.160, 60.940], ["M9", 16.160, 62.940], ["M9", 16.160, 64.940], ["M9", 16.160, 66.940], ["M9", 16.160, 68.940], ["M9", 16.160, 70.940], ["M9", 16.160, 156.940], ["M9", 16.160, 158.940], ["M9", 16.160, 160.940], ["M9", 16.160, 162.940], ["M9", 16.160, 164.940], ["M9", 16.160, 166.940], ["M9", 16.160, 168.940], ["M9", 16.160, 170.940], ["M9", 22.160, 56.940], ["M9", 22.160, 58.940], ["M9", 22.160, 60.940], ["M9", 22.160, 62.940], ["M9", 22.160, 64.940], ["M9", 22.160, 66.940], ["M9", 22.160, 68.940], ["M9", 22.160, 70.940], ["M9", 22.160, 156.940], ["M9", 22.160, 158.940], ["M9", 22.160, 160.940], ["M9", 22.160, 162.940], ["M9", 22.160, 164.940], ["M9", 22.160, 166.940], ["M9", 22.160, 168.940], ["M9", 22.160, 170.940], ["M9", 64.160, 6.940], ["M9", 64.160, 8.940], ["M9", 64.160, 10.940], ["M9", 64.160, 12.940], ["M9", 64.160, 14.940], ["M9", 64.160, 16.940], ["M9", 64.160, 18.940], ["M9", 64.160, 20.940], ["M9", 64.160, 106.940], ["M9", 64.160, 108.940], ["M9", 64.160, 110.940], ["M9", 64.160, 112.940], ["M9", 64.160, 114.940], ["M9", 64.160, 116.940], ["M9", 64.160, 118.940], ["M9", 64.160, 120.940], ["M9", 64.160, 206.940], ["M9", 64.160, 208.940], ["M9", 64.160, 210.940], ["M9", 64.160, 212.940], ["M9", 64.160, 214.940], ["M9", 64.160, 216.940], ["M9", 64.160, 218.940], ["M9", 64.160, 220.940], ["M9", 70.160, 6.940], ["M9", 70.160, 8.940], ["M9", 70.160, 10.940], ["M9", 70.160, 12.940], ["M9", 70.160, 14.940], ["M9", 70.160, 16.940], ["M9", 70.160, 18.940], ["M9", 70.160, 20.940], ["M9", 70.160, 106.940], ["M9", 70.160, 108.940], ["M9", 70.160, 110.940], ["M9", 70.160, 112.940], ["M9", 70.160, 114.940], ["M9", 70.160, 116.940], ["M9", 70.160, 118.940], ["M9", 70.160, 120.940], ["M9", 70.160, 206.940], ["M9", 70.160, 208.940], ["M9", 70.160, 210.940], ["M9", 70.160, 212.940], ["M9", 70.160, 214.940], ["M9", 70.160, 216.940], ["M9", 70.160, 218.940], ["M9", 70.160, 220.940], ["M9", 76.160, 6.940], ["M9", 76.160, 8.940], ["M9", 76.160, 10.940], ["M9", 76.160, 12.940], ["M9", 76.160, 14.940], ["M9", 76.160, 16.940], ["M9", 76.160, 18.940], ["M9", 76.160, 20.940], ["M9", 76.160, 106.940], ["M9", 76.160, 108.940], ["M9", 76.160, 110.940], ["M9", 76.160, 112.940], ["M9", 76.160, 114.940], ["M9", 76.160, 116.940], ["M9", 76.160, 118.940], ["M9", 76.160, 120.940], ["M9", 76.160, 206.940], ["M9", 76.160, 208.940], ["M9", 76.160, 210.940], ["M9", 76.160, 212.940], ["M9", 76.160, 214.940], ["M9", 76.160, 216.940], ["M9", 76.160, 218.940], ["M9", 76.160, 220.940], ["M9", 118.160, 56.940], ["M9", 118.160, 58.940], ["M9", 118.160, 60.940], ["M9", 118.160, 62.940], ["M9", 118.160, 64.940], ["M9", 118.160, 66.940], ["M9", 118.160, 68.940], ["M9", 118.160, 70.940], ["M9", 118.160, 156.940], ["M9", 118.160, 158.940], ["M9", 118.160, 160.940], ["M9", 118.160, 162.940], ["M9", 118.160, 164.940], ["M9", 118.160, 166.940], ["M9", 118.160, 168.940], ["M9", 118.160, 170.940], ["M9", 124.160, 56.940], ["M9", 124.160, 58.940], ["M9", 124.160, 60.940], ["M9", 124.160, 62.940], ["M9", 124.160, 64.940], ["M9", 124.160, 66.940], ["M9", 124.160, 68.940], ["M9", 124.160, 70.940], ["M9", 124.160, 156.940], ["M9", 124.160, 158.940], ["M9", 124.160, 160.940], ["M9", 124.160, 162.940], ["M9", 124.160, 164.940], ["M9", 124.160, 166.940], ["M9", 124.160, 168.940], ["M9", 124.160, 170.940], ["M9", 166.160, 6.940], ["M9", 166.160, 8.940], ["M9", 166.160, 10.940], ["M9", 166.160, 12.940], ["M9", 166.160, 14.940], ["M9", 166.160, 16.940], ["M9", 166.160, 18.940], ["M9", 166.160, 20.940], ["M9", 166.160, 106.940], ["M9", 166.160, 108.940], ["M9", 166.160, 110.940], ["M9", 166.160, 112.940], ["M9", 166.160, 114.940], ["M9", 166.160, 116.940], ["M9", 166.160, 118.940], ["M9", 166.160, 120.940], ["M9", 166.160, 206.940], ["M9", 166.160, 208.940], ["M9", 166.160, 210.940], ["M9", 166.160, 212.940], ["M9", 166.160, 214.940], ["M9", 166.160, 216.940], ["M9", 166.160, 218.940], ["M9", 166.160, 220.940], ["M9", 172.160, 6.940], ["M9", 172.160, 8.940], ["M9", 172.160, 10.940], ["M9", 172.160, 12.940], ["M9", 172.160, 14.940], ["M9", 172.160, 16.940], ["M9", 172.160, 18.940], ["M9", 172.160, 20.940], ["M9", 172.160, 106.940], ["M9", 172.160, 108.940], ["M9", 172.160, 110.940], ["M9", 172.160, 112.940], ["M9", 172.160, 114.940], ["M9", 172.160, 116.940], ["M9", 172.160, 118.940], ["M9", 172.160, 120.940], ["M9", 172.160, 206.940], ["M9", 172.160, 208.940], ["M9", 172.160, 210.940], ["M9", 172.160, 212.940], ["M9", 172.160, 214.940], ["M9", 172.160, 216.940], ["M9", 172.160, 218.940], ["M9", 172.160, 220.940], ["M9", 214.160, 56.940], ["M9", 214.160, 58.940], ["M9", 214.160, 60.940], ["M9", 214.160, 62.940], ["M9", 214.160, 64.940], ["M9", 214.160, 66.940], ["M9", 214.160, 68.940], ["M9", 214.160, 70.940], ["M9", 214.160, 156.940], ["M9", 214.160, 158.940], ["M9", 214.160, 160.940], ["M9", 214.160, 162.940], ["M9", 214.160, 164.940], ["M9", 214.160, 166.940], ["M9", 214.160, 168.940], ["M9", 214.160, 170.940], ["M9", 220.160, 56.940], ["M9", 220.160, 58.940], ["M9", 220.160, 60.940], ["M9", 220.160, 62.940], ["M9", 220.160, 64.940], ["M9", 220.160, 66.940], ["M9", 220.160, 68.940], ["M9", 220.160, 70.940], ["M9", 220.160, 156.940], ["M9", 220.160, 158.940], ["M9", 220.160, 160.940], ["M9", 220.160, 162.940], ["M9", 220.160, 164.940], ["M9", 220.160, 166.940], ["M9", 220.160, 168.940], ["M9", 220.160, 170.940], ["M9", 226.160, 56.940], ["M9", 226.160, 58.940], ["M9", 226.160, 60.940], ["M9", 226.160, 62.940], ["M9", 226.160, 64.940], ["M9", 226.160, 66.940], ["M9", 226.160, 68.940], ["M9", 226.160, 70.940], ["M9", 226.160, 156.940], ["M9", 226.160, 158.940], ["M9", 226.160, 160.940], ["M9", 226.160, 162.940], ["M9", 226.160, 164.940], ["M9", 226.160, 166.940], ["M9", 226.160, 168.940], ["M9", 226.160, 170.940], ["M9", 268.160, 6.940], ["M9", 268.160, 8.940], ["M9", 268.160, 10.940], ["M9", 268.160, 12.940], ["M9", 268.160, 14.940], ["M9", 268.160, 16.940], ["M9", 268.160, 18.940], ["M9", 268.160, 20.940], ["M9", 268.160, 106.940], ["M9", 268.160, 108.940], ["M9", 268.160, 110.940], ["M9", 268.160, 112.940], ["M9", 268.160, 114.940], ["M9", 268.160, 116.940], ["M9", 268.160, 118.940], ["M9", 268.160, 120.940], ["M9", 268.160, 206.940], ["M9", 268.160, 208.940], ["M9", 268.160, 210.940], ["M9", 268.160, 212.940], ["M9", 268.160, 214.940], ["M9", 268.160, 216.940], ["M9", 268.160, 218.940], ["M9", 268.160, 220.940], ["M9", 274.160, 6.940], ["M9", 274.160, 8.940], ["M9", 274.160, 10.940], ["M9", 274.160, 12.940], ["M9", 274.160, 14.940], ["M9", 274.160, 16.940], ["M9", 274.160, 18.940], ["M9", 274.160, 20.940], ["M9", 274.160, 106.940], ["M9", 274.160, 108.940], ["M9", 274.160, 110.940], ["M9", 274.160, 112.940], ["M9", 274.160, 114.940], ["M9", 274.160, 116.940], ["M9", 274.160, 118.940], ["M9", 274.160, 120.940], ["M9", 274.160, 206.940], ["M9", 274.160, 208.940], ["M9", 274.160, 210.940], ["M9", 274.160, 212.940], ["M9", 274.160, 214.940], ["M9", 274.160, 216.940], ["M9", 274.160, 218.940], ["M9", 274.160, 220.940], ["M9", 316.160, 56.940], ["M9", 316.160, 58.940], ["M9", 316.160, 60.940], ["M9", 316.160, 62.940], ["M9", 316.160, 64.940], ["M9", 316.160, 66.940], ["M9", 316.160, 68.940], ["M9", 316.160, 70.940], ["M9", 316.160, 156.940], ["M9", 316.160, 158.940], ["M9", 316.160, 160.940], ["M9", 316.160, 162.940], ["M9", 316.160, 164.940], ["M9", 316.160, 166.940], ["M9", 316.160, 168.940], ["M9", 316.160, 170.940], ["M9", 322.160, 56.940], ["M9", 322.160, 58.940], ["M9", 322.160, 60.940], ["M9", 322.160, 62.940], ["M9", 322.160, 64.940], ["M9", 322.160, 66.940], ["M9", 322.160, 68.940], ["M9", 322.160, 70.940], ["M9", 322.160, 156.940], ["M9", 322.160, 158.940], ["M9", 322.160, 160.940], ["M9", 322.160, 162.940], ["M9", 322.160, 164.940], ["M9", 322.160, 166.940], ["M9", 322.160, 168.940], ["M9", 322.160, 170.940]]
