@@ -398,9 +398,9 @@ sit on the north edge (M5, M7). Signals use M1 to M7; M8 and M9 carry the grid, 
 bumps at a 50 um pitch in a VDD and VSS checkerboard. The floorplan scripts derive the
 outline and channels from the synthesized netlist and print the derivation.
 
-For the RTL of flow-23 the derivation gives 36,794 um2 of cells with scan flip-flops and
+For the RTL of flow-24 the derivation gives 36,896 um2 of cells with scan flip-flops and
 12,966 um2 of macros, so a core of 337.50 by 223.56 um (75,452 um2) and a die of 341.82 by
-227.88 um (77,894 um2), with a 2.16 um margin on every side. The frozen RTL of c88fa32 gave
+227.88 um (77,894 um2), with a 2.16 um margin on every side, the outline of flow-23. The frozen RTL of c88fa32 gave
 a die of 322.38 by 214.92 um. The changes since the freeze added 18% to the cell area, most
 of it with the eighth change and the burst tags of the ninth.
 

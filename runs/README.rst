@@ -1427,7 +1427,27 @@ flip-flops, clock gates, 5% OCV and 22 ps of setup uncertainty, with ideal clock
        under that load (30.3 s on a quiet machine, two runs at a time); mutants open on the
        tool item as before: 25 of 30, the same five survivors, the proofs of 7 and 26 again
        unfinished within the command's bounds
+   * - function-25
+     - 35882bb (the tenth change, the packer's, and the bench with the eight-entry case)
+     - ``signoff run --only lock,design,bench,mutants,coverage -j 4``, beside flow-24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, design, bench (twelve runs in 41 s under that load) and coverage pass; mutants
+       open on the tool item: the draw and every verdict as in function-24 (25 of 30,
+       control 16 of 20); scripts/mutant_survivors.py passes on its table
+   * - flow-24
+     - c438400 (the tenth change)
+     - synthesis to GDS, eight threads, 25 minutes (runs/flow-24.rst)
+     - +5.3 (final, SS)
+     - 0.0
+     - +9.2 (FF)
+     - 1,061 after global-route repair
+     - 0 violations, 0 unrouted nets
+     - 55,359 (73% of the core)
 
-Records: whole-10.rst, whole-9.rst, flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
+Records: flow-24.rst, whole-10.rst, whole-9.rst, flow-23.rst, whole-8.rst, flow-21.rst (with flow-22), hold-2.rst (with hold-1 and flow-18), whole-7.rst, flow-17.rst, whole-6.rst, flow-16.rst, whole-5.rst (and runs/signoff.csv, which its --record generated), whole-4.rst, flow-15.rst, flow-2.rst (with flow-3), flow-6.rst (with flow-7 to flow-9), flow-11.rst, flow-12.rst, flow-13.rst, flow-14.rst, function-2.rst, place-1.rst, restructure-1.rst. Run power-1 (the project's power
 scripts on the trial netlist of place-1 with placement wires) is described in the README's
 targets table.
