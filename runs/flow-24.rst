@@ -105,5 +105,8 @@ and the parser's lane record into the cursor's guard seed, as on flow-23. No pac
 among the twenty worst at placement or in the final report. The floorplan and scan target
 scripts pass on the placed DEF (``make check-floorplan check-scan``).
 
-Not run on flow-24 when this record was written: the whole sign-off (whole-11, started
-after the flow), the project's sign-off scripts, equivalence and CI.
+The equivalence checker proves the synthesized and the routed netlists equal to the RTL
+(``make equivalence equivalence-final``). The whole sign-off run on flow-24, whole-11, was
+stopped before its last checks ended (runs/whole-11.rst), and the project's sign-off
+scripts were run by hand on it (scripts-24 in runs/README.rst). CI had not run on flow-24
+when this record was written.
